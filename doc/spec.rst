@@ -1,0 +1,507 @@
+Liffey-ASRC specification
+=========================
+
+Liffey-ASRC is the audio clock regenerator and mixer of a four-port DisplayPort MST docking
+splitter. It takes one 8-channel, 24-bit LPCM stream from the upstream MST depacketizer and
+delivers four independently rate-converted copies of it, one for each downstream HDMI port,
+together with the N and CTS values that each HDMI sink needs to regenerate its audio clock.
+It is built in IHP SG13G2 as a top level, ``asrc_top``, holding four placements of one
+hardened partition, ``asrc_port``. The core clock is 115.2 MHz, so one 192 kHz sample
+period is exactly 600 core cycles.
+
+Ports, registers and the outcome of concurrent requests are given in the interface
+specification (Liffey-ASRC interface). This document gives the function, the arithmetic and
+the physical plan. Every number that the testbench and the reference model need is stated
+once, here or there.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed as
+     - Own cells (estimate)
+     - SRAM macros
+   * - ``asrc_top``
+     - the block
+     - 12,500
+     - none
+   * - ``asrc_port``
+     - ``u_port0`` to ``u_port3``
+     - 18,000 each
+     - 5 each, 20 in all
+
+The partition contains these units:
+
+* ``asrc_history``, the history writer, which stores broadcast frames in the two history
+  memories.
+* ``asrc_interp`` with ``LANES`` copies of ``asrc_mac_lane``, the polyphase interpolator.
+* ``asrc_ratio``, the ratio tracker, which places each port sample instant in the source
+  history.
+* ``asrc_mixer``, the per-channel source select and gain.
+* ``asrc_ncts``, the N/CTS generator with the stream-clock domain.
+* ``asrc_bist_port``, the memory BIST collar.
+
+The top contains the AXI4-Lite register file (``asrc_regs``), the time base
+(``asrc_timebase``), input capture and broadcast (``asrc_capture``) and the memory BIST
+controller (``asrc_mbist``). SRAMs, clock gates, clock muxes, synchronizers and reset
+synchronizers are used only through the wrappers ``asrc_sram_256x48``,
+``asrc_sram_512x32``, ``asrc_sram_256x32``, ``asrc_clock_gate``, ``asrc_clock_mux``,
+``asrc_sync`` and ``asrc_reset_sync``.
+
+``LANES`` is a parameter of ``asrc_port`` with the values 1, 2 or 4. It is set once in the
+RTL and never overridden at instantiation. Its chosen value and the cell counts behind the
+choice are recorded in the run records.
+
+Number formats
+--------------
+
+* Samples are 24-bit two's complement. Channel ``c`` of a 192-bit sample bus occupies bits
+  ``24c+23`` to ``24c``.
+* Prototype filter coefficients are 16-bit two's complement, scaled by 2^-15.
+* Interpolated coefficients are 18-bit two's complement, scaled by 2^-17.
+* Gains are 16-bit two's complement, scaled by 2^-14, so 0x4000 is unity.
+* ``>>>`` is an arithmetic right shift (a floor division by a power of two). ``sat24(v)``
+  clamps ``v`` to the range -8,388,608 to 8,388,607.
+* Time-base values and time stamps are 32-bit and wrap. A difference of two of them is
+  taken modulo 2^32 and read as a signed 32-bit number where this document says signed.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source port
+     - Period
+     - Registers
+   * - ``core_clk``
+     - ``core_clk``
+     - 8.680 ns
+     - all but those below, both levels
+   * - ``axi_clk``
+     - ``axi_clk``
+     - 17.360 ns, core_clk divided by 2, in phase
+     - AXI slave and register file at the top
+   * - ``stream0_clk`` to ``stream3_clk``
+     - ``stream0_clk`` to ``stream3_clk``
+     - 13.333 ns at the shortest, asynchronous to all others
+     - each port's stream domain
+   * - ``stream_clk``
+     - ``stream_clk`` of the partition
+     - 13.333 ns at the shortest
+     - the partition's stream domain
+
+The AXI clock enters at its own pin, because a port on a divided clock must receive that
+clock at the boundary. Transfers between ``axi_clk`` and ``core_clk`` are synchronous and
+fully timed, with no synchronizer and no timing exception.
+
+Each stream clock is the HDMI port's TMDS character clock divided by 8, at most 75 MHz.
+Transfers from a stream domain to the core domain use a toggle through a two-flop
+synchronizer. The data that travels with the toggle (the stream-clock time stamp) is held
+in the stream domain until the next toggle, at least 8 stream cycles later.
+
+Resets
+~~~~~~
+
+All resets are active low. Each domain of each level has its own reset synchronizer.
+
+* ``core_rst_n`` and ``axi_rst_n`` are synchronized on both edges. The pin is sampled by a
+  two-flop synchronizer in its own clock, and the synchronizer's output drives the domain's
+  register resets. A reset therefore asserts and releases on a clock edge of its domain, and
+  every path from a reset register through a cleared register into the other synchronous
+  domain is timed like any other path.
+* ``streamN_rst_n`` (``stream_rst_n`` at the partition) asserts asynchronously and is
+  released through a two-flop synchronizer, because the stream clock may be stopped while a
+  sink is unplugged.
+* In test mode (``test_mode`` = 1) each reset synchronizer passes its pin straight through,
+  so that the tester controls every reset.
+
+The outcome of a reset of one domain alone, in the middle of traffic, is as follows. The
+other domains keep running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - What the ports see
+   * - ``core_rst_n``
+     - Every core-domain register of both levels: the time base (to 0), capture and
+       broadcast, the credits (back to 4), every history writer's buffer, write index and
+       valid count, every ratio tracker, interpolator and mixer, every output register,
+       every CTS fill count, remainder and CTS value, the BIST controller and every fail
+       flag. Memory contents are kept.
+     - ``up_ready`` is low from the first core edge of the reset until the reset has been
+       released for 2 cycles. Every ``portN_valid`` is low. The AXI slave raises no
+       ``awready``, ``wready`` or ``arready`` while the core domain is in reset, and an
+       AXI transfer already accepted completes with its response.
+   * - ``axi_rst_n``
+     - The AXI slave and every register of the register file, which return to their reset
+       values. ``PORT_ENABLE`` becomes 0, so every port stops after the filter pass in
+       flight.
+     - No ``awready``, ``wready``, ``arready``, ``bvalid`` or ``rvalid`` while the AXI
+       domain is in reset. A transfer in flight is abandoned without a response.
+   * - ``streamN_rst_n``
+     - Port N's phase accumulator, stream-clock counter, time stamp and toggle. In the
+       core domain, port N's CTS fill count, remainder and CTS value are cleared, and the
+       instant edge detector raises no event.
+     - Port N makes no new frames from the first core edge at which the synchronized
+       reset is seen until the first real sample instant after the release. A frame
+       already waiting in port N's output register stays there until accepted.
+
+While either the stream reset or the core reset of a port is asserted, and for 3 core
+cycles after both have ended, the core-side edge detector loads its reference from the
+synchronized toggle and raises no event. A reset of one side alone therefore never makes a
+false sample instant.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - func
+     - as above
+     - ``test_mode`` = 0, ``scan_en`` = 0. BIST may be started over AXI in this mode, so
+       every BIST path is timed here too.
+   * - bist
+     - as func
+     - ``test_mode`` = 0, ``scan_en`` = 0, BIST enable = 1 (the partition's ``mbist_en``
+       port, and the controller's enable register at the top)
+   * - shift
+     - ``core_clk`` at 40 ns (25 MHz). ``test_mode`` switches the AXI and stream domains
+       onto ``core_clk`` through ``asrc_clock_mux``.
+     - ``test_mode`` = 1, ``scan_en`` = 1
+
+The memories' ``A_CLK`` and ``A_BIST_CLK`` take the same core clock, because the macro's
+Liberty times ``A_DOUT`` from ``A_CLK`` even for BIST reads.
+
+Time base and broadcast
+-----------------------
+
+The time base ``T`` is a 32-bit counter at the top. It is 0 while the core domain is in
+reset and increments by one on every core cycle after that. It reaches every partition
+through two register stages, the same as the broadcast, so ``tb_count`` in each partition
+equals ``T`` two cycles earlier and the latency is equal for all four.
+
+An upstream frame is accepted on a core edge at which ``up_valid`` and ``up_ready`` are both
+high. It is captured at the top and broadcast to the four partitions through one register
+stage above each partition and the partition's input register. The broadcast carries the
+232 bits of the frame: ``bc_sample``, ``bc_mask`` and ``bc_timestamp``.
+
+The broadcast is credit based. The top holds four credits for each partition, spends one
+per frame and gets it back on that partition's ``bc_done`` pulse, which the history writer
+raises once for each frame that it has written into both history memories. ``up_ready`` is
+a register. It is high in a cycle only if, at the previous edge, every partition had at
+least one credit left after the frames already broadcast, the core domain was out of reset,
+and no BIST run was pending or running. An upstream burst is therefore held off and never
+overruns a history writer.
+
+History writer
+--------------
+
+The partition stamps each broadcast frame on arrival with the ``tb_count`` of the cycle in
+which the frame is in its broadcast input register. Because the time base and the broadcast
+have the same latency, this arrival stamp ``a`` equals ``T`` in the cycle of the upstream
+handshake. The writer buffers up to four frames with their mask, source time stamp ``S``
+and arrival stamp ``a``.
+
+A channel whose mask bit is 0 is stored as zero. Each frame is four 48-bit words, two in each
+history memory. With a 7-bit write index ``i``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Address
+     - Bits 23..0
+     - Bits 47..24
+   * - ``u_hist0``
+     - ``{i, 0}``
+     - channel 0
+     - channel 1
+   * - ``u_hist0``
+     - ``{i, 1}``
+     - channel 2
+     - channel 3
+   * - ``u_hist1``
+     - ``{i, 0}``
+     - channel 4
+     - channel 5
+   * - ``u_hist1``
+     - ``{i, 1}``
+     - channel 6
+     - channel 7
+
+The writer writes a memory only in cycles when the interpolator is not reading it, so
+writes never stall a filter pass. A frame is written when its four words are stored. It then
+becomes the newest frame ``w`` (its index), the write index advances, the frame's mask
+becomes the newest mask, the ratio tracker takes its ``S`` and ``a``, and ``bc_done`` pulses
+for one cycle. Frames are written in arrival order.
+
+The valid count ``vc`` (0 to 255, saturating) counts frames written since it was last
+cleared. It is cleared by the core reset, by a BIST run and by a source underrun (see the
+ratio tracker). The write index is cleared by the core reset and by a BIST run, not by an
+underrun.
+
+Ratio tracker
+-------------
+
+Source timing
+~~~~~~~~~~~~~
+
+``up_timestamp`` is the depacketizer's presentation time of the frame in ticks of the same
+115.2 MHz audio PLL as the core clock. Its offset from the local time base is constant apart
+from delivery jitter, which only ever delays a frame. The tracker keeps the smallest offset
+seen as the estimate ``E``. For each frame as it is written, with ``O = a - S``:
+
+* if ``vc`` was 0 before this frame, ``E = O``;
+* else if ``O - E`` (signed) is negative, ``E = O``;
+* else if ``O - E`` (signed) is 65,536 or more, ``E = O`` (the source has restarted its time
+  stamps);
+* else ``E`` is unchanged.
+
+After that update the newest frame's corrected time is ``R = S + E``.
+
+The source period is measured over 16 frames: ``P16 = S(w) - S(w-16)``, the difference of
+the source time stamps of the newest frame and the frame written 16 frames before it. It is
+defined once ``vc`` is at least 17.
+
+Position of a port sample instant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port sample instant carries a core time stamp ``t`` (see the N/CTS generator). The
+converter plays the source with a fixed delay ``L``, the port's ``LATENCY`` register in core
+cycles. The target time is ``tau = t - L``, and ``D = R - tau`` (signed) is how far the
+newest frame lies after it.
+
+The tracker takes ``w``, ``vc``, ``R`` and ``P16`` as they stand when the instant is seen,
+and decides in this order:
+
+1. If ``vc`` is less than 17, the window is not valid.
+2. If ``D`` is negative, the source has underrun (it has paused or stopped). The window is
+   not valid and ``vc`` is cleared.
+3. If ``16 D`` is at least ``60 P16``, the source is too far ahead of the port. The window is
+   not valid.
+4. Otherwise ``B = floor(D * 2^17 / P16)``, which is less than 60 x 2^13. With ``r = B mod
+   2^13`` and ``k = B >> 13``:
+
+   * if ``r`` is 0, the base frame is ``n = w - k`` and ``x = 0``;
+   * else ``n = w - k - 1`` and ``x = 2^13 - r``.
+
+   The phase is ``p = x >> 8`` (5 bits) and the fraction is ``f = x mod 256`` (8 bits).
+   The window is valid if ``vc`` is at least ``(w - n) + 64``.
+
+Frame indices are taken modulo 128 when they address the history. When the source time
+stamps advance by exactly the same whole number of ticks on every frame, the result does not
+depend on which frame is the newest when the instant is seen, as long as the window is
+valid.
+
+The limit of 60 periods keeps the window clear of the writer: during one filter pass at most
+four more frames can be written, so the oldest frame of the window, ``n - 63``, is never
+overwritten while it is read.
+
+Polyphase interpolator
+----------------------
+
+The prototype filter has 2,048 coefficients ``h[j]``, ``j = 32 t + p`` for tap ``t`` (0 to
+63) and phase ``p`` (0 to 31). ``h[2048]`` is taken as 0. The coefficient memories hold them as
+follows, for word ``m`` from 0 to 31:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Address
+     - Bits 15..0
+     - Bits 31..16
+   * - ``u_coef_even``
+     - ``(p / 2) * 32 + m``, ``p`` even
+     - ``h[32 (2m) + p]``
+     - ``h[32 (2m+1) + p]``
+   * - ``u_coef_odd``
+     - ``((p - 1) / 2) * 32 + m``, ``p`` odd
+     - ``h[32 (2m) + p]``
+     - ``h[32 (2m+1) + p]``
+
+Coefficient word ``c`` of the AXI window (0 to 1,023) is phase ``c >> 5``, word ``c mod 32``.
+
+For a valid window with base frame ``n``, phase ``p`` and fraction ``f``, each tap's
+coefficient is interpolated between adjacent phases:
+
+* ``lo = h[32 t + p]`` and ``hi = h[32 t + p + 1]`` (for ``p`` = 31 this is phase 0 of tap
+  ``t + 1``, and 0 for ``t`` = 63);
+* ``c(t) = 4 lo + ((hi - lo) * f) >>> 6``, an 18-bit value.
+
+Each output channel ``ch`` (0 to 7) is
+
+* ``acc = sum over t = 0..63 of x(ch, n - t) * c(t)``, exactly, in 48 bits;
+* ``y(ch) = sat24((acc + 2^16) >>> 17)``,
+
+where ``x(ch, j)`` is the stored sample of channel ``ch`` of frame ``j``. For an invalid
+window every ``y(ch)`` is 0.
+
+One output frame is 8 channels x 64 taps = 512 multiply-accumulates, which take 512/LANES
+cycles. Each lane works on one channel. With two lanes a history word feeds both lanes, and
+both use the same coefficient. The pass reads ``u_hist0`` for channels 0 to 3 first and
+``u_hist1`` for channels 4 to 7 after that, which leaves each history memory free for writes
+during half of the pass.
+
+Pipeline, one stage per line:
+
+1. Coefficient and history addresses are registered at the macros.
+2. SRAM read. The 512x32 coefficient read takes 6.4 to 6.6 ns at the slow corner, so its
+   output goes straight into a capture register placed at the macro pins.
+3. Coefficient interpolation, first half: ``hi - lo`` and the Booth selection of ``f``.
+4. Coefficient interpolation, second half: the partial-product tree and the final add.
+5. Sample times coefficient, 24 x 18 bits, partial products.
+6. Sample times coefficient, final add.
+7. Accumulate, 48 bits. This loop closes in one cycle.
+8. Round and saturate, and hand the channel result to the mixer.
+
+Gain mixer
+----------
+
+For output channel ``j`` (0 to 7) with select ``s(j)`` and gain ``g(j)`` from the port's
+``CHANNEL`` registers:
+
+* if ``s(j)`` is 0 to 7, ``z(j) = sat24((y(s(j)) * g(j) + 2^13) >>> 14)`` and the output mask
+  bit ``j`` is bit ``s(j)`` of the newest mask, taken when the filter pass starts, or 0 for
+  an invalid window;
+* if ``s(j)`` is 8 to 15, the channel is muted: ``z(j) = 0`` and mask bit ``j`` is 0.
+
+The mixer may reuse the MAC lanes after the filter pass.
+
+N/CTS generator and the stream domain
+-------------------------------------
+
+Sample instants
+~~~~~~~~~~~~~~~
+
+The stream domain runs a 32-bit phase accumulator that adds the port's ``RATE_INC`` on
+every ``stream_clk`` cycle. Each carry out of bit 31 is one port sample instant, so the
+port's sample rate is ``f_stream * RATE_INC / 2^32``. A 32-bit counter ``s`` counts
+``stream_clk`` cycles from the stream reset. On the edge that makes an instant, the stamp
+register takes the value of ``s`` in that cycle and the toggle changes.
+
+The toggle passes a two-flop synchronizer into the core domain, and an edge detector then
+raises the instant. The core time stamp ``t`` of the instant is ``tb_count`` in the cycle in
+which the edge detector raises it. An instant is used only while the port is enabled.
+
+Request and output
+~~~~~~~~~~~~~~~~~~
+
+Each used instant starts one filter pass. An instant that arrives while the previous
+instant's frame is still being computed is dropped, and the port's sticky missed flag is
+set. The finished frame goes into the output register. If the output register still holds
+an unaccepted frame, the new frame is dropped, the old one is held unchanged, and the
+port's sticky overrun flag is set.
+
+The request-to-output latency is counted in core cycles from the first core edge after the
+stream-clock edge that makes the instant to the first edge at which ``portN_valid`` is high
+with that instant's frame. With two lanes it is at most 300 cycles: 3 of synchronizer,
+up to 14 for the position, 4 to issue the first read, 256 of filter, 8 of pipeline drain,
+up to 8 for the mixer and 1 of output register.
+
+CTS
+~~~
+
+The time-stamp memory keeps the last 256 stream-clock stamps of used instants in a ring. The
+fill count ``fc`` (0 to 256) counts stamps stored since it was last cleared. It is cleared by
+the core reset, by the port's stream reset, by enabling the port (``PORT_ENABLE`` bit going
+from 0 to 1) and by a BIST run. The remainder ``rem`` and the value ``CTS`` are cleared with
+it.
+
+For each used instant with stamp ``s(k)``:
+
+* if ``fc`` is 256, ``d = s(k) - s(k-256)`` (32 bits, modulo 2^32), ``q = d * N + rem``,
+  ``CTS = min(q >> 12, 2^20 - 1)`` and ``rem = q mod 4096``;
+* ``s(k)`` is stored and ``fc`` increments up to 256.
+
+Carrying the remainder makes the mean CTS over many frames exact. For a 148.5 MHz TMDS
+clock at 48 kHz with N = 6,144, ``d`` is 99,000 and CTS is 148,500 on every frame. For
+148.5 MHz at 44.1 kHz with N = 6,272 the values alternate between 164,999 and 165,001 such
+that their long-term mean is 165,000 to within one count over the frames observed.
+
+Each output frame carries ``N`` (the port's ``N_VALUE``) and the CTS after its own instant
+was processed. ``portN_update`` is high on a frame if ``fc`` is 256 and its (N, CTS) pair
+differs from the pair of the last frame that the sink accepted since the fill count was
+last cleared, or if the sink has accepted no frame since then. The update is therefore
+kept until a frame that carries it is accepted, even when frames are dropped. While ``fc``
+is below 256, CTS is 0 and ``portN_update`` is low.
+
+Memory BIST
+-----------
+
+One controller at the top runs March C- on all 20 macros in parallel over a 512-word
+address space, with solid data backgrounds:
+
+``up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)``
+
+The 256-word macros are not enabled for addresses 256 to 511. The controller drives an
+enable, an address, read and write strobes, the background bit and a compare strobe. Each
+partition's collar registers that bus, drives the BIST port of its five macros, expands the
+background to the word width, and compares read data in the capture register at the macro
+pins, two cycles after the read. It keeps one sticky fail flag per macro.
+
+A run is 10 operations on each of 512 addresses plus the turnaround between elements, at
+most 5,400 cycles from the accepted start to ``bist_done``, against the 12,000 allowed.
+
+Start and interlock:
+
+* A start comes from a rising edge of the ``bist_start`` pin or a write of 1 to
+  ``BIST_CTRL`` bit 0. It is accepted only while every port is idle: its ``PORT_ENABLE``
+  bit is 0 and its partition reports ``sts_idle``. An AXI start that is not accepted gets
+  SLVERR. A pin start that is not accepted sets the refused flag in ``BIST_STATUS``.
+* An accepted start clears the fail flags and makes the run pending. While it is pending or
+  running, ``up_ready`` is low, writes that would set a ``PORT_ENABLE`` bit and coefficient
+  loads and readbacks get SLVERR. The march begins once every credit has returned.
+* The collar holds ``A_MEN`` and ``A_BIST_MEN`` low for at least one cycle before and after
+  every change of ``A_BIST_EN``.
+* A run leaves the march pattern in every memory. Each port therefore clears its history
+  write index, valid count and CTS fill count, and the coefficients must be loaded again.
+
+At the end ``bist_done`` is high until the next accepted start, ``bist_fail`` is the OR of
+the 20 flags, and ``BIST_FAIL`` holds flag ``5 N + i`` for port ``N`` and macro ``i`` (0
+``u_hist0``, 1 ``u_hist1``, 2 ``u_coef_even``, 3 ``u_coef_odd``, 4 ``u_stamp``).
+
+Scan
+----
+
+Scan uses muxed scan flops (``sg13g2_sdfrbp_1``) and clock gates with a test enable
+(``sg13g2_slgcp_1``). There are 16 chains, shifted at 25 MHz. Chains 0 to 3 are the top's
+own, and chains ``4 + 3N`` to ``6 + 3N`` are partition N's ``scan_in[2:0]`` to
+``scan_out[2:0]``, wired straight to the top's scan pins. Each chain is within 10% of its
+level's mean length. No chain ends on the first stage of a synchronizer.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance in ``asrc_port``
+     - Macro
+     - Contents
+     - Place
+   * - ``u_hist0``, ``u_hist1``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 128 frames of channels 0 to 3 and 4 to 7
+     - west column, R90, pins facing east
+   * - ``u_coef_even``, ``u_coef_odd``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - even and odd phases
+     - east column, R270, pins facing west
+   * - ``u_stamp``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 256 stream-clock stamps
+     - east column below the coefficients, R270
+
+``A_DLY`` is tied to 1 on every macro, and the bit masks are tied to all ones.
