@@ -1,0 +1,31 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 36000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[timing]
+max_delay_ns = 8.68
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func", "bist"]
+period_ns = 8.680
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "stream_clk"
+modes = ["func", "bist"]
+period_ns = 13.333
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.26]
