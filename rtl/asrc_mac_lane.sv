@@ -1,0 +1,48 @@
+// One multiply-accumulate lane of the polyphase interpolator.
+module asrc_mac_lane (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic signed [23:0] sample,
+  input  logic signed [17:0] coefficient,
+  input  logic               first,        // first tap of a channel, in the accumulate cycle
+  input  logic               active,       // any tap, in the accumulate cycle
+  output logic signed [47:0] sum
+);
+
+  logic signed [32:0] upper_product;
+  logic signed [32:0] lower_product;
+  logic signed [41:0] product;
+
+  // PARTIAL PRODUCTS
+  // The coefficient is split at bit 9 so that each half is a 24 x 9 product that fits a cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upper_product <= '0;
+      lower_product <= '0;
+    end else begin
+      upper_product <= sample * signed'(coefficient[17:9]);
+      lower_product <= sample * signed'({1'b0, coefficient[8:0]});
+    end
+  end
+
+  // FINAL ADD
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product <= '0;
+    end else begin
+      product <= (42'(upper_product) <<< 9) + 42'(lower_product);
+    end
+  end
+
+  // ACCUMULATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum <= '0;
+    end else if (first) begin
+      sum <= 48'(product);
+    end else if (active) begin
+      sum <= sum + 48'(product);
+    end
+  end
+
+endmodule
