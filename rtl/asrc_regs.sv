@@ -1,0 +1,570 @@
+// AXI4-Lite slave and register file, with the core-domain registers that face the partitions.
+module asrc_regs (
+  // CLOCKS AND RESETS
+  input  logic         axi_clk,
+  input  logic         axi_rst_n,
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+
+  // AXI4-LITE
+  input  logic [15:0]  s_axi_awaddr,
+  input  logic         s_axi_awvalid,
+  output logic         s_axi_awready,
+  input  logic [31:0]  s_axi_wdata,
+  input  logic [3:0]   s_axi_wstrb,
+  input  logic         s_axi_wvalid,
+  output logic         s_axi_wready,
+  output logic [1:0]   s_axi_bresp,
+  output logic         s_axi_bvalid,
+  input  logic         s_axi_bready,
+  input  logic [15:0]  s_axi_araddr,
+  input  logic         s_axi_arvalid,
+  output logic         s_axi_arready,
+  output logic [31:0]  s_axi_rdata,
+  output logic [1:0]   s_axi_rresp,
+  output logic         s_axi_rvalid,
+  input  logic         s_axi_rready,
+
+  // PARTITION CONFIGURATION AND STATUS
+  output logic         cfg_enable [4],
+  output logic [31:0]  cfg_rate_inc [4],
+  output logic [19:0]  cfg_n [4],
+  output logic [23:0]  cfg_latency [4],
+  output logic [31:0]  cfg_select [4],
+  output logic [127:0] cfg_gain [4],
+  input  logic         sts_idle [4],
+  input  logic         sts_overrun [4],
+  input  logic         sts_missed [4],
+  input  logic [19:0]  sts_cts [4],
+
+  // COEFFICIENT LOAD AND READBACK
+  output logic         coef_write [4],
+  output logic         coef_read [4],
+  output logic [9:0]   coef_addr [4],
+  output logic [31:0]  coef_wdata [4],
+  input  logic         coef_rvalid [4],
+  input  logic [31:0]  coef_rdata [4],
+
+  // BIST CONTROLLER
+  output logic [3:0]   port_enable_view,
+  output logic [3:0]   port_idle,
+  output logic         readback_busy,
+  output logic         bist_request,
+  input  logic         bist_accept,
+  input  logic         bist_busy,
+  input  logic         bist_done,
+  input  logic         bist_fail,
+  input  logic         bist_refused,
+  input  logic [19:0]  bist_flags
+);
+
+  localparam logic [1:0] OKAY   = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    WRITE_ACCEPT,
+    WRITE_EXECUTE,
+    WRITE_WAIT,
+    WRITE_RESPONSE,
+    READ_ACCEPT,
+    READ_EXECUTE,
+    READ_WAIT,
+    READ_RESPONSE
+  } axi_state_t;
+
+  typedef enum logic [1:0] {
+    COEF_WRITE,
+    COEF_READ,
+    BIST_START,
+    STATUS_CLEAR
+  } command_t;
+
+  function automatic logic [31:0] merge_bytes(
+    input logic [31:0] old_value,
+    input logic [31:0] new_value,
+    input logic [3:0]  strobe
+  );
+    for (int b = 0; b < 4; b++) begin
+      merge_bytes[8*b +: 8] = strobe[b] ? new_value[8*b +: 8] : old_value[8*b +: 8];
+    end
+  endfunction
+
+  // AXI SLAVE STATE
+  axi_state_t  state;
+  logic        core_live;         // core domain out of reset
+  logic        ready_rst_n;
+  logic        write_request;
+  logic        read_request;
+  logic        write_ready;
+  logic        read_ready;
+  logic [15:2] address;
+  logic [31:0] write_data;
+  logic [3:0]  write_strobe;
+
+  // REGISTER FILE
+  logic [3:0]  port_enable;
+  logic [5:0]  coef_ctrl;
+  logic [31:0] rate_inc [4];
+  logic [19:0] n_value [4];
+  logic [23:0] latency [4];
+  logic [19:0] channel [4][8];      // [19:16] select, [15:0] gain
+
+  // ADDRESS DECODE
+  logic [15:0] byte_address;
+  logic        select_id;
+  logic        select_enable;
+  logic        select_status;
+  logic        select_coef_ctrl;
+  logic        select_bist_ctrl;
+  logic        select_bist_status;
+  logic        select_bist_fail;
+  logic        select_coef;
+  logic        select_port;
+  logic [1:0]  port;
+  logic        select_rate;
+  logic        select_n;
+  logic        select_latency;
+  logic        select_cts;
+  logic        select_channel;
+  logic [2:0]  channel_index;
+
+  // WRITE CHECKS
+  logic [3:0]  enable_sets;
+  logic        write_refused;
+  logic        write_command;
+  logic        write_commit;
+  logic [31:0] read_value;
+
+  // COMMANDS TO THE CORE DOMAIN
+  logic        command_toggle;
+  command_t    command;
+  logic        command_seen;
+  logic        command_new;
+  logic        response_toggle;
+  logic        response_seen;
+  logic        response_new;
+  logic        response_error;
+  logic [31:0] response_data;
+  logic        readback_wait;
+  logic [3:0]  readback_select;
+  logic [3:0]  coef_touched;
+  logic        coef_allowed;
+  logic        status_clear;
+  logic [3:0]  write_issue;
+  logic [3:0]  read_issue;
+
+  // CORE-DOMAIN STATUS
+  logic        idle_seen [4];
+  logic        overrun_seen [4];
+  logic        missed_seen [4];
+  logic [19:0] cts_seen [4];
+  logic        rvalid_seen [4];
+  logic [31:0] rdata_seen [4];
+  logic [3:0]  idle_bits;
+  logic [3:0]  overrun_bits;
+  logic [3:0]  missed_bits;
+  logic [3:0]  overrun;
+  logic [3:0]  missed;
+  logic [3:0]  overrun_clear;
+  logic [3:0]  missed_clear;
+
+  // ADDRESS DECODE
+  assign byte_address       = {address, 2'b00};
+  assign select_id          = byte_address == 16'h0000;
+  assign select_enable      = byte_address == 16'h0004;
+  assign select_status      = byte_address == 16'h0008;
+  assign select_coef_ctrl   = byte_address == 16'h0010;
+  assign select_bist_ctrl   = byte_address == 16'h0020;
+  assign select_bist_status = byte_address == 16'h0024;
+  assign select_bist_fail   = byte_address == 16'h0028;
+  assign select_coef        = address[15:12] == 4'h1;
+  assign select_port        = address[15:12] == 4'h0 && address[11:8] >= 4'h1 && address[11:8] <= 4'h4;
+  assign port               = 2'(address[11:8] - 4'h1);
+  assign select_rate        = select_port && address[7:2] == 6'h00;
+  assign select_n           = select_port && address[7:2] == 6'h01;
+  assign select_latency     = select_port && address[7:2] == 6'h02;
+  assign select_cts         = select_port && address[7:2] == 6'h03;
+  assign select_channel     = select_port && address[7:5] == 3'b001;
+  assign channel_index      = address[4:2];
+
+  // WRITE CHECKS
+  assign enable_sets   = write_strobe[0] ? write_data[3:0] & ~port_enable : 4'b0000;
+  assign write_refused = (select_coef && write_strobe != 4'hF)
+                      || (select_enable && enable_sets != 4'b0000 && bist_busy)
+                      || (select_rate && port_enable[port]);
+  assign write_command = select_coef || select_status || (select_bist_ctrl && write_strobe[0] && write_data[0]);
+  assign write_commit  = state == WRITE_EXECUTE && !write_refused && !write_command;
+
+  // The BIST controller treats an enable bit being written now as already set. A pin start
+  // on the edge that commits the write is then refused, and the write never meets a start.
+  assign port_enable_view = port_enable | (state == WRITE_EXECUTE && select_enable ? enable_sets : 4'b0000);
+
+  // READY
+  // The core reset also clears ready at once, so that no transfer is taken in a core reset
+  // that begins while ready is raised.
+  assign ready_rst_n   = axi_rst_n && core_rst_n;
+  assign write_request = s_axi_awvalid && s_axi_wvalid && core_live;
+  assign read_request  = s_axi_arvalid && core_live;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_live <= 1'b0;
+    end else begin
+      core_live <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge axi_clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
+      write_ready <= 1'b0;
+      read_ready  <= 1'b0;
+    end else begin
+      write_ready <= state == IDLE && write_request;
+      read_ready  <= state == IDLE && !write_request && read_request;
+    end
+  end
+
+  assign s_axi_awready = write_ready;
+  assign s_axi_wready  = write_ready;
+  assign s_axi_arready = read_ready;
+
+  // TRANSFER SEQUENCE
+  assign response_new = response_toggle != response_seen;
+
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      state          <= IDLE;
+      address        <= '0;
+      write_data     <= '0;
+      write_strobe   <= '0;
+      command_toggle <= 1'b0;
+      command        <= COEF_WRITE;
+      response_seen  <= 1'b0;
+      s_axi_bvalid   <= 1'b0;
+      s_axi_bresp    <= OKAY;
+      s_axi_rvalid   <= 1'b0;
+      s_axi_rresp    <= OKAY;
+      s_axi_rdata    <= '0;
+    end else begin
+      unique case (state)
+        IDLE: begin
+          if (write_request) begin
+            state <= WRITE_ACCEPT;
+          end else if (read_request) begin
+            state <= READ_ACCEPT;
+          end
+        end
+
+        WRITE_ACCEPT: begin
+          if (write_ready) begin
+            state        <= WRITE_EXECUTE;
+            address      <= s_axi_awaddr[15:2];
+            write_data   <= s_axi_wdata;
+            write_strobe <= s_axi_wstrb;
+          end else begin
+            state <= IDLE;
+          end
+        end
+
+        WRITE_EXECUTE: begin
+          if (write_refused) begin
+            state        <= WRITE_RESPONSE;
+            s_axi_bvalid <= 1'b1;
+            s_axi_bresp  <= SLVERR;
+          end else if (write_command) begin
+            state          <= WRITE_WAIT;
+            command_toggle <= !command_toggle;
+            command        <= select_coef ? COEF_WRITE : select_status ? STATUS_CLEAR : BIST_START;
+          end else begin
+            state        <= WRITE_RESPONSE;
+            s_axi_bvalid <= 1'b1;
+            s_axi_bresp  <= OKAY;
+          end
+        end
+
+        WRITE_WAIT: begin
+          if (response_new) begin
+            state         <= WRITE_RESPONSE;
+            response_seen <= response_toggle;
+            s_axi_bvalid  <= 1'b1;
+            s_axi_bresp   <= response_error ? SLVERR : OKAY;
+          end
+        end
+
+        WRITE_RESPONSE: begin
+          if (s_axi_bready) begin
+            state        <= IDLE;
+            s_axi_bvalid <= 1'b0;
+          end
+        end
+
+        READ_ACCEPT: begin
+          if (read_ready) begin
+            state   <= READ_EXECUTE;
+            address <= s_axi_araddr[15:2];
+          end else begin
+            state <= IDLE;
+          end
+        end
+
+        READ_EXECUTE: begin
+          if (select_coef) begin
+            state          <= READ_WAIT;
+            command_toggle <= !command_toggle;
+            command        <= COEF_READ;
+          end else begin
+            state        <= READ_RESPONSE;
+            s_axi_rvalid <= 1'b1;
+            s_axi_rresp  <= OKAY;
+            s_axi_rdata  <= read_value;
+          end
+        end
+
+        READ_WAIT: begin
+          if (response_new) begin
+            state         <= READ_RESPONSE;
+            response_seen <= response_toggle;
+            s_axi_rvalid  <= 1'b1;
+            s_axi_rresp   <= response_error ? SLVERR : OKAY;
+            s_axi_rdata   <= response_data;
+          end
+        end
+
+        default: begin
+          if (s_axi_rready) begin
+            state        <= IDLE;
+            s_axi_rvalid <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // READ DATA
+  always_comb begin
+    read_value = 32'h0000_0000;
+    if (select_id)
+      read_value = 32'h4153_5243;
+    else if (select_enable)
+      read_value = {28'h0, port_enable};
+    else if (select_status)
+      read_value = {20'h0, missed, overrun, idle_bits};
+    else if (select_coef_ctrl)
+      read_value = {26'h0, coef_ctrl};
+    else if (select_bist_status)
+      read_value = {28'h0, bist_refused, bist_fail, bist_done, bist_busy};
+    else if (select_bist_fail)
+      read_value = {12'h0, bist_flags};
+    else if (select_rate)
+      read_value = rate_inc[port];
+    else if (select_n)
+      read_value = {12'h0, n_value[port]};
+    else if (select_latency)
+      read_value = {8'h0, latency[port]};
+    else if (select_cts)
+      read_value = {12'h0, cts_seen[port]};
+    else if (select_channel)
+      read_value = {12'h0, channel[port][channel_index]};
+  end
+
+  // GLOBAL REGISTERS
+  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      port_enable <= 4'b0000;
+      coef_ctrl   <= 6'h0F;
+    end else if (write_commit && write_strobe[0]) begin
+      if (select_enable) begin
+        port_enable <= write_data[3:0];
+      end
+      if (select_coef_ctrl) begin
+        coef_ctrl <= write_data[5:0];
+      end
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_port
+
+    // PORT REGISTERS
+    always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+      if (!axi_rst_n) begin
+        rate_inc[p] <= 32'd0;
+        n_value[p]  <= 20'd6144;
+        latency[p]  <= 24'd24000;
+        for (int j = 0; j < 8; j++) begin
+          channel[p][j] <= {4'(j), 16'h4000};
+        end
+      end else if (write_commit && select_port && port == 2'(p)) begin
+        if (select_rate) begin
+          rate_inc[p] <= merge_bytes(rate_inc[p], write_data, write_strobe);
+        end
+        if (select_n) begin
+          n_value[p] <= 20'(merge_bytes({12'h0, n_value[p]}, write_data, write_strobe));
+        end
+        if (select_latency) begin
+          latency[p] <= 24'(merge_bytes({8'h0, latency[p]}, write_data, write_strobe));
+        end
+        for (int j = 0; j < 8; j++) begin
+          if (select_channel && channel_index == 3'(j)) begin
+            channel[p][j] <= 20'(merge_bytes({12'h0, channel[p][j]}, write_data, write_strobe));
+          end
+        end
+      end
+    end
+
+    // CONFIGURATION FACING REGISTERS
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        cfg_enable[p]   <= 1'b0;
+        cfg_rate_inc[p] <= '0;
+        cfg_n[p]        <= '0;
+        cfg_latency[p]  <= '0;
+        cfg_select[p]   <= '0;
+        cfg_gain[p]     <= '0;
+      end else begin
+        cfg_enable[p]   <= port_enable[p];
+        cfg_rate_inc[p] <= rate_inc[p];
+        cfg_n[p]        <= n_value[p];
+        cfg_latency[p]  <= latency[p];
+        for (int j = 0; j < 8; j++) begin
+          cfg_select[p][4*j +: 4] <= channel[p][j][19:16];
+          cfg_gain[p][16*j +: 16] <= channel[p][j][15:0];
+        end
+      end
+    end
+
+    // COEFFICIENT FACING REGISTERS
+    // Address and data follow the slave's registers, which hold still until the response.
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        coef_write[p] <= 1'b0;
+        coef_read[p]  <= 1'b0;
+        coef_addr[p]  <= '0;
+        coef_wdata[p] <= '0;
+      end else begin
+        coef_write[p] <= write_issue[p];
+        coef_read[p]  <= read_issue[p];
+        coef_addr[p]  <= address[11:2];
+        coef_wdata[p] <= write_data;
+      end
+    end
+
+    // STATUS FACING REGISTERS
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        idle_seen[p]    <= 1'b0;
+        overrun_seen[p] <= 1'b0;
+        missed_seen[p]  <= 1'b0;
+        cts_seen[p]     <= '0;
+        rvalid_seen[p]  <= 1'b0;
+        rdata_seen[p]   <= '0;
+      end else begin
+        idle_seen[p]    <= sts_idle[p];
+        overrun_seen[p] <= sts_overrun[p];
+        missed_seen[p]  <= sts_missed[p];
+        cts_seen[p]     <= sts_cts[p];
+        rvalid_seen[p]  <= coef_rvalid[p];
+        rdata_seen[p]   <= coef_rdata[p];
+      end
+    end
+
+    assign idle_bits[p]    = idle_seen[p];
+    assign overrun_bits[p] = overrun_seen[p];
+    assign missed_bits[p]  = missed_seen[p];
+
+  end
+
+  assign port_idle = idle_bits;
+
+  // CORE-DOMAIN COMMANDS
+  // Every command toggles once and gets exactly one response toggle back. Both ends are
+  // cleared by the AXI reset alone, so a core reset neither repeats nor loses a command.
+  assign command_new     = command_toggle != command_seen;
+  assign readback_select = 4'b0001 << coef_ctrl[5:4];
+  assign coef_touched    = command == COEF_READ ? readback_select : coef_ctrl[3:0];
+  assign coef_allowed    = core_live
+                        && !bist_busy
+                        && !bist_accept
+                        && (coef_touched & (port_enable | ~idle_bits)) == 4'b0000;
+  assign bist_request    = command_new && command == BIST_START && core_live;
+  assign status_clear    = command_new && command == STATUS_CLEAR;
+  assign readback_busy   = readback_wait;
+
+  always_ff @(posedge core_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      command_seen    <= 1'b0;
+      response_toggle <= 1'b0;
+      response_error  <= 1'b0;
+      response_data   <= '0;
+      readback_wait   <= 1'b0;
+    end else begin
+      command_seen <= command_toggle;
+      if (command_new) begin
+        unique case (command)
+          COEF_WRITE: begin
+            response_toggle <= !response_toggle;
+            response_error  <= !coef_allowed;
+            response_data   <= '0;
+          end
+          COEF_READ: begin
+            if (coef_allowed) begin
+              readback_wait <= 1'b1;
+            end else begin
+              response_toggle <= !response_toggle;
+              response_error  <= 1'b1;
+              response_data   <= '0;
+            end
+          end
+          BIST_START: begin
+            response_toggle <= !response_toggle;
+            response_error  <= !bist_request || !bist_accept;
+            response_data   <= '0;
+          end
+          default: begin
+            response_toggle <= !response_toggle;
+            response_error  <= 1'b0;
+            response_data   <= '0;
+          end
+        endcase
+      end else if (readback_wait && !core_live) begin
+        readback_wait   <= 1'b0;
+        response_toggle <= !response_toggle;
+        response_error  <= 1'b1;
+        response_data   <= '0;
+      end else if (readback_wait && rvalid_seen[coef_ctrl[5:4]]) begin
+        readback_wait   <= 1'b0;
+        response_toggle <= !response_toggle;
+        response_error  <= 1'b0;
+        response_data   <= rdata_seen[coef_ctrl[5:4]];
+      end
+    end
+  end
+
+  // COEFFICIENT STROBES
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_issue <= 4'b0000;
+      read_issue  <= 4'b0000;
+    end else begin
+      write_issue <= command_new && command == COEF_WRITE && coef_allowed ? coef_ctrl[3:0] : 4'b0000;
+      read_issue  <= command_new && command == COEF_READ && coef_allowed ? readback_select : 4'b0000;
+    end
+  end
+
+  // PORT STATUS FLAGS
+  // These belong to the register file, so only the AXI reset clears them. A set in the
+  // cycle of a clear wins.
+  assign overrun_clear = status_clear && write_strobe[0] ? write_data[7:4] : 4'b0000;
+  assign missed_clear  = status_clear && write_strobe[1] ? write_data[11:8] : 4'b0000;
+
+  always_ff @(posedge core_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      overrun <= 4'b0000;
+      missed  <= 4'b0000;
+    end else begin
+      overrun <= (overrun & ~overrun_clear) | overrun_bits;
+      missed  <= (missed & ~missed_clear) | missed_bits;
+    end
+  end
+
+endmodule
