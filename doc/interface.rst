@@ -347,7 +347,18 @@ Conflicts
    * - New sample instant during a filter pass
      - The instant is dropped, with the missed flag.
    * - AXI write and read requested in one cycle
-     - The write goes first.
+     - The write goes first. A write counts as requested only when ``s_axi_awvalid`` and
+       ``s_axi_wvalid`` are both high.
+   * - BIST start while a run is pending or running
+     - Refused (SLVERR, or the refused flag for the pin).
+   * - Pin start in the cycle of a ``PORT_ENABLE`` write that sets a bit
+     - The enable bit counts as set, so the start is refused and the write gets OKAY.
+   * - Pin start and AXI start in one cycle
+     - One run. The AXI write gets OKAY.
+   * - Coefficient transfer in the cycle in which a BIST start is accepted
+     - SLVERR.
+   * - ``bist_start`` held high through a core reset
+     - No run. A start needs a rising edge seen after the reset.
    * - ``PORT_STATUS`` flag set and cleared in one cycle
      - The flag stays set.
 

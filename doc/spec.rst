@@ -134,9 +134,11 @@ other domains keep running.
        broadcast, the credits (back to 4), every history writer's buffer, write index and
        valid count, every ratio tracker, interpolator and mixer, every output register,
        every CTS fill count, remainder and CTS value, the BIST controller and every fail
-       flag. Memory contents are kept.
-     - ``up_ready`` is low from the first core edge of the reset until the reset has been
-       released for 2 cycles. Every ``portN_valid`` is low. The AXI slave raises no
+       flag. Memory contents and the AXI-domain registers (configuration and the sticky
+       ``PORT_STATUS`` flags) are kept.
+     - ``up_ready`` is low while the synchronized core reset is asserted, which begins at
+       the second core edge that samples ``core_rst_n`` low, and for 2 cycles after its
+       release. Every ``portN_valid`` is low. The AXI slave raises no
        ``awready``, ``wready`` or ``arready`` while the core domain is in reset, and an
        AXI transfer already accepted completes with its response.
    * - ``axi_rst_n``
@@ -208,9 +210,10 @@ History writer
 --------------
 
 The partition stamps each broadcast frame on arrival with the ``tb_count`` of the cycle in
-which the frame is in its broadcast input register. Because the time base and the broadcast
-have the same latency, this arrival stamp ``a`` equals ``T`` in the cycle of the upstream
-handshake. The writer buffers up to four frames with their mask, source time stamp ``S``
+which the frame is in its broadcast input register. The frame passes the top's capture
+register, the facing register and the partition's input register, and the time base passes
+the facing register and the input register, so this arrival stamp ``a`` equals ``T`` in the
+cycle after the upstream handshake, in which the frame is in the capture register. The writer buffers up to four frames with their mask, source time stamp ``S``
 and arrival stamp ``a``.
 
 A channel whose mask bit is 0 is stored as zero. Each frame is four 48-bit words, two in each

@@ -1,0 +1,201 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the
+plan. Each fault below was shown with a concrete failing case. The specification carries
+every fix. A second reading of the plan against the requirements found cases S1 to S6, and
+the specification settles them in the same way. Changes that we made to the plan while
+writing the specification are listed as C1 to C3 and were worked through the same cases.
+
+The testbench runs named below are the ``+test=`` values of the top-level testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A port's enable is cleared during a filter pass and coefficients are loaded at once.
+       The writes reach the single-port coefficient memory while the pass still reads it.
+       Readback had no interlock.
+     - high
+     - A load or readback is accepted only while every port it touches is disabled and
+       reports idle, and no BIST run is pending or running. Otherwise the whole transfer
+       gets SLVERR.
+     - run ``coef`` (disable mid-pass, immediate load refused, back-to-back loads, full
+       readback of every port)
+   * - R2
+     - Frames arrive on consecutive cycles and each needs two write cycles per history
+       memory. The second frame overwrote the partition's input register before the first
+       was stored.
+     - high
+     - Four-frame buffer in the history writer, writes only in cycles when the interpolator
+       is not reading that memory, four credits per partition returned on ``bc_done``.
+     - run ``burst`` (16 back-to-back frames during filter passes, checked against the
+       model, latency still within 300 cycles)
+   * - R3
+     - BIST started over AXI while ports run. ``A_BIST_EN`` changes during functional
+       accesses, and outputs are built from march patterns.
+     - high
+     - Start accepted only while every port is idle. ``A_MEN`` and ``A_BIST_MEN`` are low
+       one cycle either side of each ``A_BIST_EN`` change. History index and CTS fill count
+       restart after a run.
+     - run ``bist`` (start refused mid-traffic, accepted when idle, reload and traffic
+       after the run)
+   * - R4
+     - CTS computed from unwritten or stale stamps after power-up, enable, stream reset or
+       BIST, with the update strobe set.
+     - high
+     - Fill count per port, cleared by either reset, enable and BIST. CTS stays 0 and the
+       strobe low until 256 stamps are stored.
+     - runs ``reset_stream`` and ``bist`` (first CTS against the model, 148,500 at
+       148.5 MHz, 48 kHz, N = 6,144), and the four-state simulation after reset
+   * - R5
+     - A stream reset alone with the toggle at 1 makes the core side see a false edge and
+       send a frame while the stream domain is in reset. A core reset alone fails the same
+       way at its release.
+     - high
+     - The stream reset is synchronized into the core domain, and the edge detector raises
+       no event while either reset is asserted and for 3 cycles after both end.
+     - runs ``reset_stream`` and ``reset_core`` (toggle at 0 and at 1)
+   * - R6
+     - The SRAM supply stripes are Metal4 along the macro's height. After R90 or R270 they
+       run east and west, parallel to the Metal5 straps, and connect to nothing.
+     - high
+     - A macro grid of vertical TopMetal1 straps over every macro, at least two per supply
+       net, with via stacks down to the Metal4 stripes.
+     - check_power_grid on every supply net in the partition flow (in CI), and static IR
+       drop per macro
+   * - R7
+     - The coefficient interpolation in one stage takes about 10.7 ns at the slow corner
+       against 8.68 ns.
+     - high
+     - Two stages, the difference and Booth selection and then the tree and final add.
+     - placed timing of the partition at the slow corner, recorded in the run records
+   * - R8
+     - Facing register and partition input register are close, while the clock inside the
+       partition arrives about 0.5 ns later. Hold misses on some 2,800 paths.
+     - medium
+     - The partition's timing views carry its clock insertion delay, the top's tree is
+       balanced to it, and the north inputs carry a hold budget.
+     - flat hold timing at the fast corner from the facing registers into each partition
+   * - R9
+     - The BIST compare straight from the raw 512x32 output misses 8.68 ns in func and bist
+       modes.
+     - medium
+     - The compare takes data from the capture register at the macro pins, two cycles after
+       the read.
+     - setup in func and bist modes from the coefficient memories to the fail flags
+   * - R10
+     - With ``out_ready`` registered, a sink that drops ready loses a frame.
+     - medium
+     - ``out_ready`` drives the output register's load enable directly, with a 4.6 ns
+       budget, and is the one partition input not registered at its pin.
+     - run ``backpressure`` (random ready on every port, every frame seen once and in
+       order)
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At 148.5 MHz, 44.1 kHz and N = 6,272 a truncated CTS averages 164,999.2 instead of
+       165,000. The sink's clock runs 4.8 ppm fast and its FIFO underruns within minutes.
+       A model written from the same formula agrees with the RTL.
+     - high
+     - The remainder of each division by 4,096 is carried into the next frame, so the mean
+       CTS is exact.
+     - run ``rates`` (mean CTS over the observed frames against 165,000)
+   * - S2
+     - The source pauses for 5 ms. The read position passes the write index and the port
+       repeats old history. A port enabled after power-up or BIST filters random data or the
+       march pattern.
+     - high
+     - A valid count, cleared by core reset, BIST and a source underrun. The output is zero
+       with a zero mask until the whole 64-tap window has been written since the count was
+       cleared. The read position is taken afresh from time stamps on every instant.
+     - run ``startup_underrun``
+   * - S3
+     - A core reset asserted just before an AXI edge clears status registers that the AXI
+       slave samples, so a write can be accepted with no response pending.
+     - high
+     - Core and AXI resets assert and release on a clock edge of their own domain, so every
+       path through a cleared register into the other synchronous domain is timed.
+     - runs ``reset_core`` and ``reset_axi`` (an access in the first cycle after each
+       reset), and setup and hold timing between core_clk and axi_clk
+   * - S4
+     - A sink stalls for 2,000 cycles at 192 kHz. The plan gives no outcome, and the frame
+       that carries a new CTS can be dropped with its update strobe.
+     - medium
+     - The waiting frame is held, later frames are dropped with a sticky overrun flag, and
+       the update strobe is raised on every frame whose N and CTS differ from the last
+       accepted pair.
+     - run ``backpressure`` (long stall)
+   * - S5
+     - BIST accepted with ports disabled but upstream live. The history writers hold frames
+       that can never be written, credits are lost and ``up_ready`` stays low. A port
+       enabled during the run outputs march data.
+     - medium
+     - A BIST request holds ``up_ready`` low and waits for every credit before the march.
+       Enabling a port during a run gets SLVERR.
+     - runs ``bist`` and ``axi_errors``
+   * - S6
+     - A frame with an invalid channel leaves arbitrary data in the 64-tap window, and the
+       output mask of a selected or muted channel is undefined.
+     - medium
+     - An invalid channel is stored as zero. Output mask bit j is the selected channel's bit
+       of the newest frame when the pass starts, and 0 for a muted channel or an invalid
+       window.
+     - run ``startup_underrun``
+
+Changes made while specifying
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Case
+     - Severity
+     - Decision
+     - Covered by
+   * - C1
+     - The plan computes the position ahead from a predicted instant. The prediction and the
+       newest frame at the time of computing both depend on exact cycle timing, so no model
+       outside the design can check the output bit for bit.
+     - medium
+     - The position is computed from the instant's own stamp after it arrives, with a
+       divider of at most 14 cycles. The budget becomes 3 + 14 + 4 + 256 + 8 + 8 + 1 = 294
+       cycles against 300. With source stamps that advance by a whole number of ticks the
+       result does not depend on which frame is newest.
+     - run ``workload`` (``latency_cycles`` figure) and every bit-exact comparison
+   * - C2
+     - The stream domain reads ``RATE_INC`` from the core domain without a handshake.
+     - medium
+     - A ``RATE_INC`` write while the port is enabled gets SLVERR, so the value is static
+       whenever the port's instants are used. The crossing is listed as static with this
+       reason.
+     - run ``axi_errors``
+   * - C3
+     - The window may lie up to 64 frames behind the newest while the writer adds up to
+       four frames during one pass, which would overwrite the oldest taps being read.
+     - medium
+     - The window is valid only while the position lies less than 60 source periods behind
+       the newest frame.
+     - run ``burst``
