@@ -62,4 +62,603 @@ module asrc_port #(
   output logic         out_update
 );
 
+  // CLOCKS AND RESETS
+  logic core_reset_n;
+  logic stream_clock;
+  logic stream_reset_n;
+
+  asrc_reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_core_reset (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_reset_n)
+  );
+
+  asrc_clock_mux u_stream_clock (
+    .func_clk  (stream_clk),
+    .test_clk  (core_clk),
+    .test_mode (test_mode),
+    .clk       (stream_clock)
+  );
+
+  asrc_reset_sync u_stream_reset (
+    .clk       (stream_clock),
+    .rst_n_in  (stream_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (stream_reset_n)
+  );
+
+  // INPUT REGISTERS
+  // The frame and the time base share one stage, so that time_count is the arrival stamp of
+  // the frame in frame_valid.
+  logic         frame_valid;
+  logic [191:0] frame_sample;
+  logic [7:0]   frame_mask;
+  logic [31:0]  frame_timestamp;
+  logic [31:0]  time_count;
+  logic         enable;
+  logic [31:0]  rate_inc;                   // read by the stream domain as a static value
+  logic [19:0]  n_value;
+  logic [23:0]  latency;
+  logic [31:0]  select;
+  logic [127:0] gain;
+  logic         coef_load;
+  logic         coef_fetch;
+  logic [9:0]   coef_word;
+  logic [31:0]  coef_value;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      frame_valid <= 1'b0;
+      frame_sample <= '0;
+      frame_mask <= '0;
+      frame_timestamp <= '0;
+      time_count <= '0;
+      enable <= 1'b0;
+      rate_inc <= '0;
+      n_value <= '0;
+      latency <= '0;
+      select <= '0;
+      gain <= '0;
+      coef_load <= 1'b0;
+      coef_fetch <= 1'b0;
+      coef_word <= '0;
+      coef_value <= '0;
+    end else begin
+      frame_valid <= bc_valid;
+      frame_sample <= bc_sample;
+      frame_mask <= bc_mask;
+      frame_timestamp <= bc_timestamp;
+      time_count <= tb_count;
+      enable <= cfg_enable;
+      rate_inc <= cfg_rate_inc;
+      n_value <= cfg_n;
+      latency <= cfg_latency;
+      select <= cfg_select;
+      gain <= cfg_gain;
+      coef_load <= coef_write;
+      coef_fetch <= coef_read;
+      coef_word <= coef_addr;
+      coef_value <= coef_wdata;
+    end
+  end
+
+  // BIST COLLAR
+  logic        bist_run;
+  logic        bist_en;
+  logic        guard;
+  logic        long_men;
+  logic        short_men;
+  logic        bist_wen;
+  logic        bist_ren;
+  logic [8:0]  bist_addr;
+  logic [47:0] bist_wdata_wide;
+  logic [31:0] bist_wdata_narrow;
+  logic [47:0] hist0_capture;
+  logic [47:0] hist1_capture;
+  logic [31:0] coef_even_capture;
+  logic [31:0] coef_odd_capture;
+  logic [31:0] stamp_capture;
+
+  asrc_bist_port u_bist (
+    .clk               (core_clk),
+    .rst_n             (core_reset_n),
+    .mbist_en          (mbist_en),
+    .mbist_men         (mbist_men),
+    .mbist_wen         (mbist_wen),
+    .mbist_ren         (mbist_ren),
+    .mbist_hi          (mbist_hi),
+    .mbist_addr        (mbist_addr),
+    .mbist_data        (mbist_data),
+    .mbist_cmp         (mbist_cmp),
+    .mbist_clear       (mbist_clear),
+    .mbist_fail        (mbist_fail),
+    .run               (bist_run),
+    .bist_en           (bist_en),
+    .guard             (guard),
+    .long_men          (long_men),
+    .short_men         (short_men),
+    .bist_wen          (bist_wen),
+    .bist_ren          (bist_ren),
+    .bist_addr         (bist_addr),
+    .bist_wdata_wide   (bist_wdata_wide),
+    .bist_wdata_narrow (bist_wdata_narrow),
+    .hist0_capture     (hist0_capture),
+    .hist1_capture     (hist1_capture),
+    .coef_even_capture (coef_even_capture),
+    .coef_odd_capture  (coef_odd_capture),
+    .stamp_capture     (stamp_capture)
+  );
+
+  // HISTORY WRITER
+  logic             interp_hist0_read;
+  logic [7:0]       interp_hist0_addr;
+  logic             interp_hist1_read;
+  logic [7:0]       interp_hist1_addr;
+  logic [1:0]       hist_free;
+  logic [1:0]       hist_write;
+  logic [1:0][7:0]  hist_write_address;
+  logic [1:0][47:0] hist_write_data;
+  logic [31:0]      written_timestamp;
+  logic [31:0]      written_arrival;
+  logic [7:0]       newest_mask;
+
+  assign hist_free[0] = !interp_hist0_read && !guard && !bist_en;
+  assign hist_free[1] = !interp_hist1_read && !guard && !bist_en;
+
+  asrc_history u_history (
+    .clk               (core_clk),
+    .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
+    .clear             (bist_run),
+    .frame_valid       (frame_valid),
+    .frame_sample      (frame_sample),
+    .frame_mask        (frame_mask),
+    .frame_timestamp   (frame_timestamp),
+    .frame_arrival     (time_count),
+    .memory_free       (hist_free),
+    .memory_write      (hist_write),
+    .memory_address    (hist_write_address),
+    .memory_data       (hist_write_data),
+    .written           (bc_done),
+    .written_timestamp (written_timestamp),
+    .written_arrival   (written_arrival),
+    .newest_mask       (newest_mask)
+  );
+
+  // SAMPLE INSTANTS AND N/CTS
+  logic        instant;
+  logic        accept;
+  logic        stream_running;
+  logic        stamp_read;
+  logic        stamp_write;
+  logic [7:0]  stamp_address;
+  logic [31:0] stamp_data;
+  logic        cts_busy;
+  logic        fill_clear;
+  logic [19:0] frame_n;
+  logic [19:0] frame_cts;
+  logic        frame_full;
+
+  asrc_ncts u_ncts (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_reset_n),
+    .stream_clk     (stream_clock),
+    .stream_rst_n   (stream_reset_n),
+    .enable         (enable),
+    .clear          (bist_run),
+    .rate_inc       (rate_inc),
+    .n_value        (n_value),
+    .instant        (instant),
+    .accept         (accept),
+    .stream_running (stream_running),
+    .stamp_read     (stamp_read),
+    .stamp_write    (stamp_write),
+    .stamp_address  (stamp_address),
+    .stamp_data     (stamp_data),
+    .stamp_capture  (stamp_capture),
+    .busy           (cts_busy),
+    .fill_clear     (fill_clear),
+    .cts            (sts_cts),
+    .frame_n        (frame_n),
+    .frame_cts      (frame_cts),
+    .frame_full     (frame_full)
+  );
+
+  // RATIO TRACKER
+  logic       pass_start;
+  logic       window_valid;
+  logic [6:0] base_index;
+  logic [4:0] phase;
+  logic [7:0] frac;
+  logic [7:0] pass_mask;
+
+  asrc_ratio u_ratio (
+    .clk               (core_clk),
+    .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
+    .clear             (bist_run),
+    .written           (bc_done),
+    .written_timestamp (written_timestamp),
+    .written_arrival   (written_arrival),
+    .newest_mask       (newest_mask),
+    .instant           (accept),
+    .instant_time      (time_count),
+    .latency           (latency),
+    .start             (pass_start),
+    .window_valid      (window_valid),
+    .base_index        (base_index),
+    .phase             (phase),
+    .frac              (frac),
+    .pass_mask         (pass_mask)
+  );
+
+  // INTERPOLATOR
+  logic         interp_coef_read;
+  logic [8:0]   interp_coef_even_addr;
+  logic [8:0]   interp_coef_odd_addr;
+  logic         result_valid;
+  logic [191:0] result;
+
+  asrc_interp #(
+    .LANES (LANES)
+  ) u_interp (
+    .clk            (core_clk),
+    .rst_n          (core_reset_n),
+    .start          (pass_start),
+    .window_valid   (window_valid),
+    .base_index     (base_index),
+    .phase          (phase),
+    .frac           (frac),
+    .busy           (),
+    .hist0_read     (interp_hist0_read),
+    .hist0_addr     (interp_hist0_addr),
+    .hist0_data     (hist0_capture),
+    .hist1_read     (interp_hist1_read),
+    .hist1_addr     (interp_hist1_addr),
+    .hist1_data     (hist1_capture),
+    .coef_read      (interp_coef_read),
+    .coef_even_addr (interp_coef_even_addr),
+    .coef_odd_addr  (interp_coef_odd_addr),
+    .coef_even_data (coef_even_capture),
+    .coef_odd_data  (coef_odd_capture),
+    .result_valid   (result_valid),
+    .result         (result)
+  );
+
+  // MIXER
+  logic         mix_done;
+  logic [191:0] mix_sample;
+  logic [7:0]   mix_mask;
+
+  asrc_mixer u_mixer (
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .start        (result_valid),
+    .channel_in   (result),
+    .window_valid (window_valid),
+    .mask_in      (pass_mask),
+    .select       (select),
+    .gain         (gain),
+    .done         (mix_done),
+    .sample       (mix_sample),
+    .mask         (mix_mask)
+  );
+
+  // PASS CONTROL
+  // A pass runs from the accepted instant to the mixer's done. A stream reset seen during it
+  // discards its frame.
+  logic in_flight;
+  logic discard;
+
+  assign accept = instant && !in_flight;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      in_flight <= 1'b0;
+      discard <= 1'b0;
+      sts_missed <= 1'b0;
+    end else begin
+      if (accept) begin
+        in_flight <= 1'b1;
+      end else if (mix_done) begin
+        in_flight <= 1'b0;
+      end
+
+      if (accept) begin
+        discard <= 1'b0;
+      end else if (!stream_running) begin
+        discard <= 1'b1;
+      end
+
+      sts_missed <= instant && in_flight;
+    end
+  end
+
+  // OUTPUT REGISTER
+  // out_ready drives the load enable directly, so a frame offered in the cycle that the sink
+  // takes the previous one is never lost. The frame in the register is also the last one
+  // accepted once out_valid has fallen, which the update rule compares against.
+  logic deliver;
+  logic taken;
+  logic out_load;
+  logic out_clk;
+  logic accepted_any;
+  logic pair_changed;
+  logic update_next;
+
+  assign deliver = mix_done && !discard && stream_running;
+  assign taken = out_valid && out_ready;
+  assign out_load = deliver && (!out_valid || out_ready);
+  assign pair_changed = frame_n != out_n || frame_cts != out_cts;
+  assign update_next = frame_full && (!(accepted_any || taken) || pair_changed);
+
+  asrc_clock_gate u_out_gate (
+    .clk         (core_clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      out_sample <= '0;
+      out_mask <= '0;
+      out_n <= '0;
+      out_cts <= '0;
+      out_update <= 1'b0;
+    end else begin
+      out_sample <= mix_sample;
+      out_mask <= mix_mask;
+      out_n <= frame_n;
+      out_cts <= frame_cts;
+      out_update <= update_next;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      out_valid <= 1'b0;
+      accepted_any <= 1'b0;
+      sts_overrun <= 1'b0;
+      sts_idle <= 1'b0;
+    end else begin
+      out_valid <= out_load || (out_valid && !out_ready);
+
+      if (fill_clear) begin
+        accepted_any <= 1'b0;
+      end else if (taken) begin
+        accepted_any <= 1'b1;
+      end
+
+      sts_overrun <= deliver && out_valid && !out_ready;
+      sts_idle <= !enable && !in_flight && !cts_busy;
+    end
+  end
+
+  // HISTORY MEMORIES
+  logic        hist0_men;
+  logic        hist0_wen;
+  logic [7:0]  hist0_address;
+  logic [47:0] hist0_rdata;
+  logic        hist1_men;
+  logic        hist1_wen;
+  logic [7:0]  hist1_address;
+  logic [47:0] hist1_rdata;
+
+  assign hist0_men = (interp_hist0_read || hist_write[0]) && !guard;
+  assign hist0_wen = hist_write[0] && !interp_hist0_read;
+  assign hist0_address = interp_hist0_read ? interp_hist0_addr : hist_write_address[0];
+  assign hist1_men = (interp_hist1_read || hist_write[1]) && !guard;
+  assign hist1_wen = hist_write[1] && !interp_hist1_read;
+  assign hist1_address = interp_hist1_read ? interp_hist1_addr : hist_write_address[1];
+
+  asrc_sram_256x48 u_hist0 (
+    .clk        (core_clk),
+    .bist_en    (bist_en),
+    .men        (hist0_men),
+    .wen        (hist0_wen),
+    .ren        (interp_hist0_read),
+    .addr       (hist0_address),
+    .wdata      (hist_write_data[0]),
+    .rdata      (hist0_rdata),
+    .bist_men   (short_men),
+    .bist_wen   (bist_wen),
+    .bist_ren   (bist_ren),
+    .bist_addr  (bist_addr[7:0]),
+    .bist_wdata (bist_wdata_wide)
+  );
+
+  asrc_sram_256x48 u_hist1 (
+    .clk        (core_clk),
+    .bist_en    (bist_en),
+    .men        (hist1_men),
+    .wen        (hist1_wen),
+    .ren        (interp_hist1_read),
+    .addr       (hist1_address),
+    .wdata      (hist_write_data[1]),
+    .rdata      (hist1_rdata),
+    .bist_men   (short_men),
+    .bist_wen   (bist_wen),
+    .bist_ren   (bist_ren),
+    .bist_addr  (bist_addr[7:0]),
+    .bist_wdata (bist_wdata_wide)
+  );
+
+  // COEFFICIENT MEMORIES
+  // Word c of the load window is phase c[9:5], so bit 5 picks the memory and the rest form
+  // the address (phase / 2) * 32 + c[4:0].
+  logic        coef_odd;
+  logic [8:0]  coef_address;
+  logic        coef_even_men;
+  logic        coef_even_wen;
+  logic        coef_even_ren;
+  logic [8:0]  coef_even_address;
+  logic [31:0] coef_even_rdata;
+  logic        coef_odd_men;
+  logic        coef_odd_wen;
+  logic        coef_odd_ren;
+  logic [8:0]  coef_odd_address;
+  logic [31:0] coef_odd_rdata;
+
+  assign coef_odd = coef_word[5];
+  assign coef_address = {coef_word[9:6], coef_word[4:0]};
+  assign coef_even_men = (interp_coef_read || ((coef_load || coef_fetch) && !coef_odd)) && !guard;
+  assign coef_even_wen = coef_load && !coef_odd && !interp_coef_read;
+  assign coef_even_ren = interp_coef_read || (coef_fetch && !coef_odd);
+  assign coef_even_address = interp_coef_read ? interp_coef_even_addr : coef_address;
+  assign coef_odd_men = (interp_coef_read || ((coef_load || coef_fetch) && coef_odd)) && !guard;
+  assign coef_odd_wen = coef_load && coef_odd && !interp_coef_read;
+  assign coef_odd_ren = interp_coef_read || (coef_fetch && coef_odd);
+  assign coef_odd_address = interp_coef_read ? interp_coef_odd_addr : coef_address;
+
+  asrc_sram_512x32 u_coef_even (
+    .clk        (core_clk),
+    .bist_en    (bist_en),
+    .men        (coef_even_men),
+    .wen        (coef_even_wen),
+    .ren        (coef_even_ren),
+    .addr       (coef_even_address),
+    .wdata      (coef_value),
+    .rdata      (coef_even_rdata),
+    .bist_men   (long_men),
+    .bist_wen   (bist_wen),
+    .bist_ren   (bist_ren),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata_narrow)
+  );
+
+  asrc_sram_512x32 u_coef_odd (
+    .clk        (core_clk),
+    .bist_en    (bist_en),
+    .men        (coef_odd_men),
+    .wen        (coef_odd_wen),
+    .ren        (coef_odd_ren),
+    .addr       (coef_odd_address),
+    .wdata      (coef_value),
+    .rdata      (coef_odd_rdata),
+    .bist_men   (long_men),
+    .bist_wen   (bist_wen),
+    .bist_ren   (bist_ren),
+    .bist_addr  (bist_addr),
+    .bist_wdata (bist_wdata_narrow)
+  );
+
+  // TIME-STAMP MEMORY
+  logic        stamp_men;
+  logic [31:0] stamp_rdata;
+
+  assign stamp_men = (stamp_read || stamp_write) && !guard;
+
+  asrc_sram_256x32 u_stamp (
+    .clk        (core_clk),
+    .bist_en    (bist_en),
+    .men        (stamp_men),
+    .wen        (stamp_write),
+    .ren        (stamp_read),
+    .addr       (stamp_address),
+    .wdata      (stamp_data),
+    .rdata      (stamp_rdata),
+    .bist_men   (short_men),
+    .bist_wen   (bist_wen),
+    .bist_ren   (bist_ren),
+    .bist_addr  (bist_addr[7:0]),
+    .bist_wdata (bist_wdata_wide[31:0])
+  );
+
+  // CAPTURE REGISTERS
+  // Each loads in the cycle after its macro was read, functionally or by BIST, and holds the
+  // word until the next read.
+  logic [4:0] capture_load;
+  logic [4:0] capture_clk;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      capture_load <= '0;
+    end else if (bist_en) begin
+      capture_load <= {short_men, long_men, long_men, short_men, short_men} & {5{bist_ren}};
+    end else begin
+      capture_load[0] <= hist0_men && interp_hist0_read;
+      capture_load[1] <= hist1_men && interp_hist1_read;
+      capture_load[2] <= coef_even_men && coef_even_ren;
+      capture_load[3] <= coef_odd_men && coef_odd_ren;
+      capture_load[4] <= stamp_men && stamp_read;
+    end
+  end
+
+  for (genvar memory = 0; memory < 5; memory++) begin : g_capture_gate
+    asrc_clock_gate u_gate (
+      .clk         (core_clk),
+      .enable      (capture_load[memory]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clk[memory])
+    );
+  end
+
+  always_ff @(posedge capture_clk[0] or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      hist0_capture <= '0;
+    end else begin
+      hist0_capture <= hist0_rdata;
+    end
+  end
+
+  always_ff @(posedge capture_clk[1] or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      hist1_capture <= '0;
+    end else begin
+      hist1_capture <= hist1_rdata;
+    end
+  end
+
+  always_ff @(posedge capture_clk[2] or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      coef_even_capture <= '0;
+    end else begin
+      coef_even_capture <= coef_even_rdata;
+    end
+  end
+
+  always_ff @(posedge capture_clk[3] or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      coef_odd_capture <= '0;
+    end else begin
+      coef_odd_capture <= coef_odd_rdata;
+    end
+  end
+
+  always_ff @(posedge capture_clk[4] or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      stamp_capture <= '0;
+    end else begin
+      stamp_capture <= stamp_rdata;
+    end
+  end
+
+  // COEFFICIENT READBACK
+  logic [1:0] fetch_delay;
+  logic [1:0] fetch_odd;
+
+  always_ff @(posedge core_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      fetch_delay <= '0;
+      fetch_odd <= '0;
+      coef_rvalid <= 1'b0;
+      coef_rdata <= '0;
+    end else begin
+      fetch_delay <= {fetch_delay[0], coef_fetch};
+      fetch_odd <= {fetch_odd[0], coef_odd};
+      coef_rvalid <= fetch_delay[1];
+      if (fetch_delay[1]) begin
+        coef_rdata <= fetch_odd[1] ? coef_odd_capture : coef_even_capture;
+      end
+    end
+  end
+
+  // SCAN
+  // Chains are stitched in the layout flow.
+  assign scan_out = '0;
+
 endmodule
