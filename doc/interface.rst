@@ -205,8 +205,9 @@ registered inside the block. A frame completed while the previous one is still w
 dropped and sets the port's overrun flag. The N/CTS update strobe is held as the
 specification says, so a dropped frame never loses an update.
 
-``portN_valid`` is low during a core reset and while the port is disabled, apart from a
-frame already waiting in the output register, which stays until it is accepted.
+``portN_valid`` is low during a core reset and while the port is disabled, apart from the
+frame of a filter pass in flight when the port was disabled and a frame already waiting in
+the output register, which stay until they are accepted.
 
 AXI4-Lite
 ---------

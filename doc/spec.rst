@@ -155,8 +155,8 @@ other domains keep running.
        reset is seen until the first real sample instant after the release. A frame
        already waiting in port N's output register stays there until accepted.
 
-While either the stream reset or the core reset of a port is asserted, and for 3 core
-cycles after both have ended, the core-side edge detector loads its reference from the
+While either the stream reset or the core reset of a port is asserted, and for at least 3
+and at most 6 core cycles after both have ended, the core-side edge detector loads its reference from the
 synchronized toggle and raises no event. A reset of one side alone therefore never makes a
 false sample instant.
 
@@ -430,13 +430,15 @@ For each used instant with stamp ``s(k)``:
 
 Carrying the remainder makes the mean CTS over many frames exact. For a 148.5 MHz TMDS
 clock at 48 kHz with N = 6,144, ``d`` is 99,000 and CTS is 148,500 on every frame. For
-148.5 MHz at 44.1 kHz with N = 6,272 the values alternate between 164,999 and 165,001 such
-that their long-term mean is 165,000 to within one count over the frames observed.
+148.5 MHz at 44.1 kHz with N = 6,272 the values vary by a few counts around 165,000, and
+their mean over the frames observed is 165,000 to within one count divided by the number of
+frames.
 
-Each output frame carries ``N`` (the port's ``N_VALUE``) and the CTS after its own instant
-was processed. ``portN_update`` is high on a frame if ``fc`` is 256 and its (N, CTS) pair
-differs from the pair of the last frame that the sink accepted since the fill count was
-last cleared, or if the sink has accepted no frame since then. The update is therefore
+Each output frame carries the ``N`` (the port's ``N_VALUE``) that was used when its own
+instant was processed, and the CTS after that instant. ``portN_update`` is high on a frame
+if a CTS was computed for its instant (``fc`` was 256 before the stamp was stored) and its
+(N, CTS) pair differs from the pair of the last frame that the sink accepted since the fill
+count was last cleared, or if the sink has accepted no frame since then. The update is therefore
 kept until a frame that carries it is accepted, even when frames are dropped. While ``fc``
 is below 256, CTS is 0 and ``portN_update`` is low.
 
