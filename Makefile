@@ -1,0 +1,98 @@
+SRAM_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+
+include tools/tools.mk
+
+BUILD := build
+COMMON_FLOW := $(wildcard flow/common/*.tcl)
+
+# PARTITION SOURCES
+PORT := asrc_port
+PORT_DIR := $(BUILD)/$(PORT)
+PORT_SDC := constraints/$(PORT).sdc
+PORT_FLOW := flow/$(PORT)
+PORT_RTL := \
+	rtl/asrc_sram_256x48.sv \
+	rtl/asrc_sram_512x32.sv \
+	rtl/asrc_sram_256x32.sv \
+	rtl/asrc_clock_gate.sv \
+	rtl/asrc_clock_mux.sv \
+	rtl/asrc_sync.sv \
+	rtl/asrc_reset_sync.sv \
+	rtl/asrc_mac_lane.sv \
+	rtl/asrc_interp.sv \
+	rtl/asrc_mixer.sv \
+	rtl/asrc_history.sv \
+	rtl/asrc_ratio.sv \
+	rtl/asrc_ncts.sv \
+	rtl/asrc_bist_port.sv \
+	rtl/asrc_port.sv
+PORT_ENV = NETLIST=$(PORT_DIR)/synth.v SDC=$(PORT_SDC) RESULTS=$(PORT_DIR)
+EARLY_OUT ?= $(BUILD)/flow/early
+
+.PHONY: synth-port floorplan-port scan-port place-port check-floorplan-port \
+	check-floorplan-port-bad early-port equivalence-port picture-port ci tools-check clean-port
+
+# SYNTHESIS
+synth-port: $(PORT_DIR)/synth.v $(PORT_DIR)/cells_by_unit.txt
+
+$(PORT_DIR)/synth.v: $(PORT_RTL) $(PORT_SDC) tools/synth.tcl
+	rm -rf $(PORT_DIR)/stages && mkdir -p $(PORT_DIR)
+	printf '%s\n' $(PORT_RTL) > $(PORT_DIR)/rtl_files.f
+	$(call synthesize,$(PORT),$(PORT_DIR)/rtl_files.f,$(PORT_SDC),$(PORT_DIR))
+
+$(PORT_DIR)/cells_by_unit.txt: $(PORT_DIR)/synth.v scripts/cells_by_unit.py
+	python3 scripts/cells_by_unit.py $< $(SLOW_LIB) > $@
+	cat $@
+
+# FLOORPLAN, SCAN AND PLACEMENT
+floorplan-port: $(PORT_DIR)/1_floorplan.odb
+scan-port: $(PORT_DIR)/2_scan.odb
+place-port: $(PORT_DIR)/placed.def
+
+$(PORT_DIR)/1_floorplan.odb: $(PORT_DIR)/synth.v $(PORT_SDC) $(COMMON_FLOW) \
+		$(PORT_FLOW)/setup.tcl $(PORT_FLOW)/floorplan.tcl $(PORT_FLOW)/pins.tcl $(PORT_FLOW)/pdn.tcl
+	$(PORT_ENV) $(call layout,$(PORT_FLOW)/floorplan.tcl,$(PORT_DIR)/floorplan.log)
+	grep '^OUTLINE\|^PINS\|^MACROS\|^PASS\|^SCAN' $(PORT_DIR)/floorplan.log
+
+$(PORT_DIR)/2_scan.odb: $(PORT_DIR)/1_floorplan.odb $(PORT_FLOW)/scan.tcl
+	$(PORT_ENV) $(call layout,$(PORT_FLOW)/scan.tcl,$(PORT_DIR)/scan.log)
+	grep '^SCAN' $(PORT_DIR)/scan.log
+
+$(PORT_DIR)/3_place.odb $(PORT_DIR)/placed.def $(PORT_DIR)/placed.v &: $(PORT_DIR)/2_scan.odb $(PORT_FLOW)/place.tcl
+	$(PORT_ENV) $(call layout,$(PORT_FLOW)/place.tcl,$(PORT_DIR)/place.log)
+	grep '^PASS\|^worst slack\|^tns\|^Design area' $(PORT_DIR)/place.log
+
+# FLOORPLAN AND SCAN TARGETS
+# The bad case turns one history memory to R0, which the checker must refuse.
+check-floorplan-port: $(PORT_DIR)/placed.def
+	DEF=$< SETUP=$(PORT_FLOW)/setup.tcl openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-port-bad: $(PORT_DIR)/placed.def
+	sed -e '/^ *- u_hist0\.u_mem /s/ W ;/ N ;/' $< > $(PORT_DIR)/bad_orientation.def
+	grep -q '^ *- u_hist0\.u_mem .* N ;' $(PORT_DIR)/bad_orientation.def
+	if DEF=$(PORT_DIR)/bad_orientation.def SETUP=$(PORT_FLOW)/setup.tcl \
+	    openroad -no_init -exit scripts/check_floorplan.tcl > $(PORT_DIR)/bad_orientation.log 2>&1; then \
+	  echo "the checker passed a history memory turned to R0"; exit 1; \
+	fi
+	grep '^FAIL' $(PORT_DIR)/bad_orientation.log
+
+# EARLY SIGN-OFF AND EQUIVALENCE
+early-port: $(PORT_DIR)/placed.def
+	signoff run signoff/$(PORT).toml --early $< --out $(EARLY_OUT)
+
+equivalence-port: $(PORT_DIR)/placed.v
+	$(call equivalence,$(PORT),$(PORT_RTL),$(PORT_DIR)/placed.v,$(PORT_DIR)/stages,$(realpath $(PORT_DIR))/equivalence,core_clk stream_clk,scan_out)
+
+# PICTURE
+picture-port: $(PORT_DIR)/placed.png
+
+$(PORT_DIR)/placed.png: $(PORT_DIR)/placed.def scripts/picture.tcl
+	DEF=$< SETUP=$(PORT_FLOW)/setup.tcl IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(PORT_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(PORT_DIR)/picture.log; exit 1; }
+
+# CONTINUOUS INTEGRATION
+ci: place-port check-floorplan-port check-floorplan-port-bad early-port equivalence-port
+
+clean-port:
+	rm -rf $(PORT_DIR)
