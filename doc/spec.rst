@@ -380,7 +380,9 @@ For output channel ``j`` (0 to 7) with select ``s(j)`` and gain ``g(j)`` from th
   an invalid window;
 * if ``s(j)`` is 8 to 15, the channel is muted: ``z(j) = 0`` and mask bit ``j`` is 0.
 
-The mixer may reuse the MAC lanes after the filter pass.
+The mixer has no multipliers of its own. After the filter pass it issues ``LANES`` output
+channels a cycle to the MAC lanes, each with its selected sample and its gain, and the lanes
+return the rounded and saturated products. A muted channel is issued with a gain of 0.
 
 N/CTS generator and the stream domain
 -------------------------------------

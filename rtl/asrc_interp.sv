@@ -30,7 +30,14 @@ module asrc_interp #(
 
   // RESULT
   output logic         result_valid,
-  output logic [191:0] result
+  output logic [191:0] result,
+
+  // MIXER PRODUCTS
+  input  logic                   mix_issue,
+  input  logic [LANES-1:0][23:0] mix_sample,
+  input  logic [LANES-1:0][15:0] mix_gain,
+  output logic                   mix_valid,
+  output logic [LANES-1:0][23:0] mix_product
 );
 
   localparam int STEP_BITS = (LANES == 1) ? 9 : (LANES == 2) ? 8 : 7;
@@ -267,7 +274,6 @@ module asrc_interp #(
   // The sum is 256 lo + (hi - lo) f = (256 - f) lo + f hi, which stays within 256 times the
   // coefficient range, so 24 bits hold it exactly and bits 23..6 are c(t).
   logic signed [23:0] weighted;
-  logic signed [17:0] coefficient;
 
   always_comb begin
     weighted = {lo_held, 8'd0};
@@ -276,11 +282,31 @@ module asrc_interp #(
     end
   end
 
+  // MIXER OPERANDS
+  // After the pass the mixer's products use the lanes. Each lane has its own coefficient
+  // register, which takes the lane's gain in an issue cycle, and a sample register that loads
+  // every cycle and is read only in the cycle after an issue.
+  logic signed [17:0] coefficient [LANES];
+  logic signed [23:0] mix_operand [LANES];
+  logic [3:0]         mix_pipe;        // operands, partial products, product, sum
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      coefficient <= '0;
+      mix_pipe <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        coefficient[lane] <= '0;
+        mix_operand[lane] <= '0;
+      end
     end else begin
-      coefficient <= weighted[23:6];
+      mix_pipe <= {mix_pipe[2:0], mix_issue};
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (mix_issue) begin
+          coefficient[lane] <= 18'(signed'(mix_gain[lane]));
+        end else begin
+          coefficient[lane] <= weighted[23:6];
+        end
+        mix_operand[lane] <= mix_sample[lane];
+      end
     end
   end
 
@@ -290,31 +316,35 @@ module asrc_interp #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [1:0]         source;
     logic [47:0]        word;
+    logic signed [23:0] history_sample;
     logic signed [23:0] sample;
 
     assign source = source_of(3'(group_pipe[2]), 2'(lane));
     assign word = source[1] ? hist1_data : hist0_data;
-    assign sample = source[0] ? word[47:24] : word[23:0];
+    assign history_sample = source[0] ? word[47:24] : word[23:0];
+    assign sample = mix_pipe[0] ? mix_operand[lane] : history_sample;
 
     asrc_mac_lane u_lane (
       .clk         (clk),
       .rst_n       (rst_n),
       .sample      (sample),
-      .coefficient (coefficient),
-      .first       (first_pipe[4]),
+      .coefficient (coefficient[lane]),
+      .first       (first_pipe[4] || mix_pipe[2]),
       .active      (active_pipe[4]),
+      .gain_round  (mix_pipe[2]),
       .sum         (lane_sum[lane])
     );
   end
 
   // ROUND AND SATURATE
-  // The sum of 64 products stays within 2^46, so bits 47..16 plus one cannot overflow.
+  // The sum holds the rounding constant, and 64 products stay within 2^46, so bits 47..17 are
+  // the rounded result.
   logic [23:0] rounded [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_round
     logic [30:0] scaled;
 
-    assign scaled = 31'((lane_sum[lane][47:16] + 32'd1) >> 1);
+    assign scaled = lane_sum[lane][47:17];
 
     always_comb begin
       if (scaled[30:23] == {8{scaled[30]}}) begin
@@ -323,6 +353,26 @@ module asrc_interp #(
         rounded[lane] = 24'h800000;
       end else begin
         rounded[lane] = 24'h7fffff;
+      end
+    end
+  end
+
+  // MIXER ROUND AND SATURATE
+  // A 16-bit gain keeps the product within 2^38, so bits 39..14 are the rounded product.
+  assign mix_valid = mix_pipe[3];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_mix_round
+    logic [25:0] scaled;
+
+    assign scaled = lane_sum[lane][39:14];
+
+    always_comb begin
+      if (scaled[25:23] == {3{scaled[25]}}) begin
+        mix_product[lane] = scaled[23:0];
+      end else if (scaled[25]) begin
+        mix_product[lane] = 24'h800000;
+      end else begin
+        mix_product[lane] = 24'h7fffff;
       end
     end
   end

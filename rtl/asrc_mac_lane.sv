@@ -4,8 +4,9 @@ module asrc_mac_lane (
   input  logic               rst_n,
   input  logic signed [23:0] sample,
   input  logic signed [17:0] coefficient,
-  input  logic               first,        // first tap of a channel, in the accumulate cycle
+  input  logic               first,        // first product of a result, in the accumulate cycle
   input  logic               active,       // any tap, in the accumulate cycle
+  input  logic               gain_round,   // with first, a gain product rounded at bit 14
   output logic signed [47:0] sum
 );
 
@@ -35,11 +36,17 @@ module asrc_mac_lane (
   end
 
   // ACCUMULATE
+  // A result starts from half of its rounding step, so that rounding needs no adder of its
+  // own. A filter result is rounded at bit 17 and a gain product at bit 14.
+  logic signed [47:0] round_half;
+
+  assign round_half = gain_round ? 48'sd8192 : 48'sd65536;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum <= '0;
     end else if (first) begin
-      sum <= 48'(product);
+      sum <= round_half + 48'(product);
     end else if (active) begin
       sum <= sum + 48'(product);
     end

@@ -296,11 +296,16 @@ module asrc_port #(
   );
 
   // INTERPOLATOR
-  logic         interp_coef_read;
-  logic [8:0]   interp_coef_even_addr;
-  logic [8:0]   interp_coef_odd_addr;
-  logic         result_valid;
-  logic [191:0] result;
+  logic                   interp_coef_read;
+  logic [8:0]             interp_coef_even_addr;
+  logic [8:0]             interp_coef_odd_addr;
+  logic                   result_valid;
+  logic [191:0]           result;
+  logic                   lane_issue;
+  logic [LANES-1:0][23:0] lane_sample;
+  logic [LANES-1:0][15:0] lane_gain;
+  logic                   lane_valid;
+  logic [LANES-1:0][23:0] lane_product;
 
   asrc_interp #(
     .LANES (LANES)
@@ -325,26 +330,39 @@ module asrc_port #(
     .coef_even_data (coef_even_capture),
     .coef_odd_data  (coef_odd_capture),
     .result_valid   (result_valid),
-    .result         (result)
+    .result         (result),
+    .mix_issue      (lane_issue),
+    .mix_sample     (lane_sample),
+    .mix_gain       (lane_gain),
+    .mix_valid      (lane_valid),
+    .mix_product    (lane_product)
   );
 
   // MIXER
+  // The mixer's products run through the interpolator's lanes after the filter pass.
   logic         mix_done;
   logic [191:0] mix_sample;
   logic [7:0]   mix_mask;
 
-  asrc_mixer u_mixer (
-    .clk          (core_clk),
-    .rst_n        (core_reset_n),
-    .start        (result_valid),
-    .channel_in   (result),
-    .window_valid (window_valid),
-    .mask_in      (pass_mask),
-    .select       (select),
-    .gain         (gain),
-    .done         (mix_done),
-    .sample       (mix_sample),
-    .mask         (mix_mask)
+  asrc_mixer #(
+    .LANES (LANES)
+  ) u_mixer (
+    .clk           (core_clk),
+    .rst_n         (core_reset_n),
+    .start         (result_valid),
+    .channel_in    (result),
+    .window_valid  (window_valid),
+    .mask_in       (pass_mask),
+    .select        (select),
+    .gain          (gain),
+    .issue         (lane_issue),
+    .issue_sample  (lane_sample),
+    .issue_gain    (lane_gain),
+    .product_valid (lane_valid),
+    .product       (lane_product),
+    .done          (mix_done),
+    .sample        (mix_sample),
+    .mask          (mix_mask)
   );
 
   // PASS CONTROL
