@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off that decided something. WNS, TNS and hold are
+at the slow corner for setup and the fast corner for hold, in ns, unless the record says
+otherwise. Area is the core's cell area without fill. A dash means the stage did not produce
+that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - P1
+     - 8c36094
+     - asrc_port
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 399,938
+     - :doc:`p1_first_synthesis`
+   * - P2
+     - 8c36094
+     - asrc_port
+     - global placement, scan stitched
+     - +1.13
+     - 0
+     - -0.63 (slow, no tree)
+     - -
+     - -
+     - 506,742
+     - :doc:`p2_first_placement`
