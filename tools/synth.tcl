@@ -1,4 +1,4 @@
-lassign $argv top file_list sdc out_dir
+lassign $argv top file_list sdc out_dir black_boxes block_libs
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -8,6 +8,10 @@ set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
   read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
+}
+# Hardened partitions come in as black boxes, timed by their own views where these exist.
+foreach lib $block_libs {
+  read_liberty $lib
 }
 read_lef -tech $platform/lef/sg13g2_tech.lef
 
@@ -32,7 +36,11 @@ foreach line [split [read $list_file] "\n"] {
   if {[string trim $line] ne ""} { lappend files [string trim $line] }
 }
 close $list_file
-read_rtl -top $top {*}$files
+set box_options {}
+foreach box $black_boxes {
+  lappend box_options -blackbox $box
+}
+read_rtl -top $top {*}$box_options {*}$files
 read_sdc -read_dir /opt/signoff $sdc
 
 # BUILD

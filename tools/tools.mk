@@ -6,8 +6,8 @@ SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIBS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 
 # SYNTHESIS
-# $(call synthesize,TOP,FILE_LIST,SDC,OUT_DIR)
-synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) > $(4)/synth.log 2>&1 \
+# $(call synthesize,TOP,FILE_LIST,SDC,OUT_DIR[,BLACK_BOXES,BLOCK_LIBS])
+synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) "$(5)" "$(6)" > $(4)/synth.log 2>&1 \
 	|| { tail -n 30 $(4)/synth.log; exit 1; }
 
 # LAYOUT
@@ -18,10 +18,11 @@ layout = laypnr -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2);
 # The checker refuses paths through links, so it runs in the real folder with its inputs one
 # folder below. Scan is compared in functional mode: scan_en held at 0 and the scan outputs
 # taken off both designs.
-# $(call equivalence,TOP,RTL_FILES,NETLIST,STAGES_DIR,WORK_DIR,CLOCKS,SCAN_OUTPUTS)
+# Hardened partitions stay black boxes in both designs and are compared at their pins.
+# $(call equivalence,TOP,RTL_FILES,NETLIST,STAGES_DIR,WORK_DIR,CLOCKS,SCAN_OUTPUTS[,BLACK_BOXES])
 define equivalence
 	rm -rf $(5) && mkdir -p $(5)/in
-	gatesyn ref --top $(1) --lib $(SLOW_LIB) $(addprefix --lib ,$(SRAM_SLOW_LIBS)) \
+	gatesyn ref --top $(1) --lib $(SLOW_LIB) $(addprefix --lib ,$(SRAM_SLOW_LIBS)) $(addprefix --blackbox ,$(8)) \
 	  --remove-port $(7) --findings $(5)/in/findings.txt -o $(5)/in/ref.v $(2) > $(5)/ref.log 2>&1 \
 	  || { tail -n 20 $(5)/ref.log; exit 1; }
 	sed -e 's/\b$(7),//; s/^\(\s*\)output\(\s*\[[0-9:]*\]\s*$(7);\)/\1wire\2/' $(3) > $(5)/in/net.v
