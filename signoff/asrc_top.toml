@@ -1,11 +1,44 @@
 include = "signoff/asrc_top.limits.toml"
 design = "design.json"
 
+# The layout defaults to the routed design; -D layout=build/asrc_top/placed.def judges the
+# placed one, for crossings before routing.
+[vars]
+layout = "build/asrc_top/final.def"
+
 [files]
 synth = "build/asrc_top/synth.v"
-def = "build/asrc_top/final.def"
+def = "$layout"
 gds = "build/asrc_top/final.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/asrc_top.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/asrc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/asrc_top.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "chains 0 to 3 stand in the RTL with their outputs tied low; the layout swaps the top's flops for scan flops and stitches them into four chains"
+
+# PARTITION
+[[macro]]
+name = "asrc_port"
+lef = "build/asrc_port/views/asrc_port.lef"
+gds = "build/asrc_port/final.gds"
+lib = { slow = "build/asrc_port/views/asrc_port_slow.lib", typical = "build/asrc_port/views/asrc_port_typ.lib", fast = "build/asrc_port/views/asrc_port_fast.lib" }
+
+# MACROS INSIDE THE PARTITION
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
@@ -14,3 +47,28 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1"]
+reason = "the core reset pin is sampled by the core domain's two-flop reset synchronizer at the top, and by each partition's own"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_reset_sync.stage1"]
+reason = "the AXI reset pin is sampled by the AXI domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_port*.core_rst_n"]
+reason = "each partition takes the raw core reset and samples it with its own two-flop reset synchronizer, which the partition's sign-off checks"
+
+[[crossing]]
+scheme = "other"
+from = ["stream*_rst_n"]
+to = ["u_port*.stream_rst_n"]
+reason = "each stream reset goes only to its own partition, which asserts it asynchronously and releases it through the stream domain's reset synchronizer"

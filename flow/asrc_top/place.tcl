@@ -1,0 +1,48 @@
+source flow/asrc_top/setup.tcl
+source flow/asrc_top/read.tcl
+source flow/common/checks.tcl
+
+read_db $::env(RESULTS)/2_scan.odb
+read_sdc $::env(SDC)
+source flow/common/parasitics.tcl
+set reports $::env(RESULTS)/reports
+file mkdir $reports
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+
+# PORT BUFFERS AND DESIGN REPAIR
+# Every switching port gets a buffer of its own. Repair then plans the buffers of every net
+# anew, because scan_en, the resets and the broadcast enable reach the facing registers over
+# the whole width of the strip, more than 4 mm, and buffer trees grown only where a limit
+# breaks miss the period on them.
+estimate_parasitics -placement
+buffer_ports
+repair_design -pre_placement
+
+# TIMING REPAIR
+# Pins are not swapped, because rebuilt cones left long wires on weak drivers here.
+repair_timing -setup -skip_pin_swap
+detailed_placement
+global_connect
+
+# CHECKS
+check_sdc_matches
+check_constrained
+check_macros
+check_supplies $supply_nets
+
+# TIMING AFTER PLACEMENT
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -sort_by_slack -group_path_count 30 -format end > $reports/place_setup_ends.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 5 -format full -fields {fanout cap slew} > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full > $reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_design_area
+
+write_db $::env(RESULTS)/3_place.odb
+write_def $::env(RESULTS)/placed.def
+write_verilog $::env(RESULTS)/placed.v

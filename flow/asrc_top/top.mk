@@ -1,0 +1,85 @@
+# TOP SOURCES
+# The partition's RTL is read for its ports alone. It stays a black box, timed by the
+# partition's slow view.
+TOP := asrc_top
+TOP_DIR := $(BUILD)/$(TOP)
+TOP_SDC := constraints/$(TOP).sdc
+TOP_FLOW := flow/$(TOP)
+TOP_RTL := \
+	rtl/asrc_clock_mux.sv \
+	rtl/asrc_reset_sync.sv \
+	rtl/asrc_regs.sv \
+	rtl/asrc_timebase.sv \
+	rtl/asrc_capture.sv \
+	rtl/asrc_mbist.sv \
+	rtl/asrc_port.sv \
+	rtl/asrc_top.sv
+TOP_PORT_VIEWS := $(PORT_DIR)/views
+TOP_PORT_LEF := $(TOP_PORT_VIEWS)/$(PORT).lef
+TOP_PORT_LIB := $(TOP_PORT_VIEWS)/$(PORT)_slow.lib
+TOP_ENV = NETLIST=$(TOP_DIR)/synth.v SDC=$(TOP_SDC) RESULTS=$(TOP_DIR) PORT_VIEWS=$(TOP_PORT_VIEWS)
+TOP_CHECK_ENV = SETUP=$(TOP_FLOW)/setup.tcl PORT_VIEWS=$(TOP_PORT_VIEWS)
+TOP_EARLY_OUT ?= $(BUILD)/top/early
+
+.PHONY: synth-top floorplan-top scan-top place-top check-floorplan-top check-floorplan-top-bad \
+	early-top equivalence-top picture-top clean-top
+
+# SYNTHESIS
+synth-top: $(TOP_DIR)/synth.v
+
+$(TOP_DIR)/synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_PORT_LIB) tools/synth.tcl
+	rm -rf $(TOP_DIR)/stages && mkdir -p $(TOP_DIR)
+	printf '%s\n' $(TOP_RTL) > $(TOP_DIR)/rtl_files.f
+	$(call synthesize,$(TOP),$(TOP_DIR)/rtl_files.f,$(TOP_SDC),$(TOP_DIR),$(PORT),$(TOP_PORT_LIB))
+	cat $(TOP_DIR)/synth_results.rpt
+
+# FLOORPLAN, SCAN AND PLACEMENT
+floorplan-top: $(TOP_DIR)/1_floorplan.odb
+scan-top: $(TOP_DIR)/2_scan.odb
+place-top: $(TOP_DIR)/placed.def
+
+$(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_PORT_LEF) $(COMMON_FLOW) \
+		$(TOP_FLOW)/setup.tcl $(TOP_FLOW)/read.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pdn.tcl
+	$(TOP_ENV) $(call layout,$(TOP_FLOW)/floorplan.tcl,$(TOP_DIR)/floorplan.log)
+	grep '^PARTITIONS\|^OUTLINE\|^PINS\|^FACING\|^PASS\|^SCAN' $(TOP_DIR)/floorplan.log
+
+$(TOP_DIR)/2_scan.odb: $(TOP_DIR)/1_floorplan.odb $(TOP_FLOW)/scan.tcl
+	$(TOP_ENV) $(call layout,$(TOP_FLOW)/scan.tcl,$(TOP_DIR)/scan.log)
+	grep '^SCAN' $(TOP_DIR)/scan.log
+
+$(TOP_DIR)/3_place.odb $(TOP_DIR)/placed.def $(TOP_DIR)/placed.v &: $(TOP_DIR)/2_scan.odb $(TOP_FLOW)/place.tcl
+	$(TOP_ENV) $(call layout,$(TOP_FLOW)/place.tcl,$(TOP_DIR)/place.log)
+	grep '^PASS\|^worst slack\|^tns\|^Design area' $(TOP_DIR)/place.log
+
+# FLOORPLAN AND SCAN TARGETS
+# The bad case moves u_port3 9.76 um east, which widens its channel to 40 um.
+check-floorplan-top: $(TOP_DIR)/placed.def
+	DEF=$< $(TOP_CHECK_ENV) openroad -no_init -exit scripts/check_top_floorplan.tcl
+
+check-floorplan-top-bad: $(TOP_DIR)/placed.def
+	awk '$$2 == "u_port3" && $$3 == "$(PORT)" { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 9760; break } } { print }' \
+	  $< > $(TOP_DIR)/bad_channel.def
+	grep -q '^ *- u_port3 $(PORT) ' $(TOP_DIR)/bad_channel.def
+	if DEF=$(TOP_DIR)/bad_channel.def $(TOP_CHECK_ENV) \
+	    openroad -no_init -exit scripts/check_top_floorplan.tcl > $(TOP_DIR)/bad_channel.log 2>&1; then \
+	  echo "the checker passed a 40 um channel"; exit 1; \
+	fi
+	grep '^FAIL' $(TOP_DIR)/bad_channel.log
+
+# EARLY SIGN-OFF AND EQUIVALENCE
+early-top: $(TOP_DIR)/placed.def
+	signoff run signoff/$(TOP).toml --early $< --out $(TOP_EARLY_OUT)
+
+equivalence-top: $(TOP_DIR)/placed.v
+	$(call equivalence,$(TOP),$(TOP_RTL),$(TOP_DIR)/placed.v,$(TOP_DIR)/stages,$(realpath $(TOP_DIR))/equivalence,core_clk axi_clk,scan_out,$(PORT))
+
+# PICTURE
+picture-top: $(TOP_DIR)/placed.png
+
+$(TOP_DIR)/placed.png: $(TOP_DIR)/placed.def scripts/picture_top.tcl
+	DEF=$< $(TOP_CHECK_ENV) IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/picture_top.tcl > $(TOP_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/picture.log; exit 1; }
+
+clean-top:
+	rm -rf $(TOP_DIR)
