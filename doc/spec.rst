@@ -135,7 +135,8 @@ other domains keep running.
        valid count, every ratio tracker, interpolator and mixer, every output register,
        every CTS fill count, remainder and CTS value, the BIST controller and every fail
        flag. Memory contents and the AXI-domain registers (configuration and the sticky
-       ``PORT_STATUS`` flags) are kept.
+       ``PORT_STATUS`` flags) are kept. The core-domain registers that carry ``RATE_INC``
+       to the stream domain have no reset, so each port's accumulator keeps its rate.
      - ``up_ready`` is low while the synchronized core reset is asserted, which begins at
        the second core edge that samples ``core_rst_n`` low, and for 2 cycles after its
        release. Every ``portN_valid`` is low. The AXI slave raises no

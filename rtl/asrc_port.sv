@@ -109,6 +109,12 @@ module asrc_port #(
   logic [9:0]   coef_word;
   logic [31:0]  coef_value;
 
+  // The rate keeps its value through a core reset, since the stream domain reads it and goes
+  // on counting.
+  always_ff @(posedge core_clk) begin
+    rate_inc <= cfg_rate_inc;
+  end
+
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       frame_valid <= 1'b0;
@@ -117,7 +123,6 @@ module asrc_port #(
       frame_timestamp <= '0;
       time_count <= '0;
       enable <= 1'b0;
-      rate_inc <= '0;
       n_value <= '0;
       latency <= '0;
       select <= '0;
@@ -133,7 +138,6 @@ module asrc_port #(
       frame_timestamp <= bc_timestamp;
       time_count <= tb_count;
       enable <= cfg_enable;
-      rate_inc <= cfg_rate_inc;
       n_value <= cfg_n;
       latency <= cfg_latency;
       select <= cfg_select;

@@ -416,14 +416,12 @@ module asrc_regs (
     always_ff @(posedge core_clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         cfg_enable[p]   <= 1'b0;
-        cfg_rate_inc[p] <= '0;
         cfg_n[p]        <= '0;
         cfg_latency[p]  <= '0;
         cfg_select[p]   <= '0;
         cfg_gain[p]     <= '0;
       end else begin
         cfg_enable[p]   <= port_enable[p];
-        cfg_rate_inc[p] <= rate_inc[p];
         cfg_n[p]        <= n_value[p];
         cfg_latency[p]  <= latency[p];
         for (int j = 0; j < 8; j++) begin
@@ -431,6 +429,12 @@ module asrc_regs (
           cfg_gain[p][16*j +: 16] <= channel[p][j][15:0];
         end
       end
+    end
+
+    // The rate goes without a core reset because the stream domain keeps counting through
+    // one, and a cleared rate would stop its accumulator.
+    always_ff @(posedge core_clk) begin
+      cfg_rate_inc[p] <= rate_inc[p];
     end
 
     // COEFFICIENT FACING REGISTERS
