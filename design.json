@@ -24,34 +24,113 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.68, "target_ns": 8.68},
-    {"port": "axi_clk", "period_ns": 17.36, "target_ns": 17.36},
-    {"port": "stream0_clk", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "stream1_clk", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "stream2_clk", "period_ns": 13.333, "target_ns": 13.333},
-    {"port": "stream3_clk", "period_ns": 13.333, "target_ns": 13.333}
+    {
+      "port": "core_clk",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 17.36,
+      "target_ns": 17.36
+    },
+    {
+      "port": "stream0_clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "stream1_clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "stream2_clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    },
+    {
+      "port": "stream3_clk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axi_rst_n", "active": "low", "sync": false},
-    {"port": "stream0_rst_n", "active": "low", "sync": false},
-    {"port": "stream1_rst_n", "active": "low", "sync": false},
-    {"port": "stream2_rst_n", "active": "low", "sync": false},
-    {"port": "stream3_rst_n", "active": "low", "sync": false}
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "stream0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "stream1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "stream2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "stream3_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "asrc_tb",
-    "files": ["tb/asrc_model_pkg.sv", "tb/asrc_tb.sv"],
+    "files": [
+      "tb/asrc_model_pkg.sv",
+      "tb/asrc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=bist",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_stream",
+      "+test=rates",
+      "+test=coef",
+      "+test=backpressure",
+      "+test=burst",
+      "+test=axi_errors",
+      "+test=startup_underrun"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/asrc_model_pkg.sv",
-  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "asrc_port"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/asrc_top/config.mk", "sdc": ["constraints/asrc_top.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/asrc_top/setup.tcl",
+    "sdc": [
+      "constraints/asrc_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
