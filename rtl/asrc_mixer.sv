@@ -58,7 +58,7 @@ module asrc_mixer #(
   logic [3:0] source [LANES];
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_select
-    assign issue_channel[lane] = 3'(int'(issue_round) * LANES + lane);
+    assign issue_channel[lane] = 3'(issue_round) * 3'(LANES) + 3'(lane);
     assign source[lane] = select[4*issue_channel[lane] +: 4];
     assign issue_sample[lane] = channel_in[24*source[lane][2:0] +: 24];
     assign issue_gain[lane] = source[lane][3] ? 16'd0 : gain[16*issue_channel[lane] +: 16];
@@ -78,25 +78,31 @@ module asrc_mixer #(
   // OUTPUT SAMPLES
   // Products return in issue order, one round per cycle.
   logic [ROUND_BITS-1:0] product_round;
+  logic [23:0]           result [8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_round <= '0;
       done <= 1'b0;
-      sample <= '0;
     end else begin
       if (product_valid) begin
         product_round <= product_round + 1'b1;
       end
 
       done <= product_valid && (&product_round);
+    end
+  end
 
-      if (product_valid) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          sample[24*(int'(product_round)*LANES+lane) +: 24] <= product[lane];
-        end
+  for (genvar channel = 0; channel < 8; channel++) begin : g_sample
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        result[channel] <= '0;
+      end else if (product_valid && product_round == ROUND_BITS'(channel / LANES)) begin
+        result[channel] <= product[channel % LANES];
       end
     end
+
+    assign sample[24*channel +: 24] = result[channel];
   end
 
 endmodule
