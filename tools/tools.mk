@@ -12,7 +12,7 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) "$(5)" "$(6)" > $(4)/sy
 
 # LAYOUT
 # $(call layout,SCRIPT,LOG); the script reads NETLIST, SDC and RESULTS from the environment.
-layout = laypnr -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
+layout = LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
 
 # EQUIVALENCE
 # The checker refuses paths through links, so it runs in the real folder with its inputs one
@@ -49,6 +49,15 @@ endef
 
 comma := ,
 space := $(empty) $(empty)
+
+# SIMULATION
+# Four-state runs of the testbench, from X, with the kit's cell models as a library and its
+# memory models in their functional form.
+# $(call simulate,SOURCE_LIST,MEMORY_MODELS,PLUSARGS,LOG)
+CELL_MODEL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+simulate = poppy sim +define+FUNCTIONAL $(2) -f $(1) -v $(CELL_MODEL_DIR)/sg13g2_udp.v \
+	-v $(CELL_MODEL_DIR)/sg13g2_stdcell.v --top asrc_tb --timescale 1ns/1ps --seed 1 --threads 1 \
+	$(3) > $(4) 2>&1
 
 # TOOL VERSIONS
 tools-check:
