@@ -96,3 +96,7 @@ ci: place-port check-floorplan-port check-floorplan-port-bad early-port equivale
 
 clean-port:
 	rm -rf $(PORT_DIR)
+
+# PARTITION BACK END AND TOP LEVEL
+include flow/asrc_port/backend.mk
+include flow/asrc_top/top.mk

@@ -41,7 +41,7 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_port0",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=bist", "+test=reset_core", "+test=reset_axi", "+test=reset_stream", "+test=rates", "+test=coef", "+test=backpressure", "+test=burst", "+test=axi_errors", "+test=startup_underrun"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/asrc_model_pkg.sv",

@@ -2,14 +2,15 @@ include = "signoff/asrc_port.limits.toml"
 design = "designs/asrc_port.json"
 
 # The layout defaults to the routed design; -D layout=build/asrc_port/placed.def judges the
-# placed one, for crossings before routing.
+# placed one, for crossings before routing, and -D stream=... a copy of the GDS.
 [vars]
 layout = "build/asrc_port/final.def"
+stream = "build/asrc_port/final.gds"
 
 [files]
 synth = "build/asrc_port/synth.v"
 def = "$layout"
-gds = "build/asrc_port/final.gds"
+gds = "$stream"
 
 # MODES
 [[mode]]

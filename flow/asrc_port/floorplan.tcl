@@ -103,7 +103,7 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 
-set top $core_top
+set top [expr {$core_top - $west_column_drop}]
 foreach name $west_macros {
   set master [[$block findInst $name] getMaster]
   set height [expr {[$master getWidth] / double($dbu)}]
@@ -111,7 +111,7 @@ foreach name $west_macros {
   set top [expr {$top - $height - 2.0 * $other_halo}]
 }
 
-set top $core_top
+set top [expr {$core_top - $east_column_drop}]
 foreach name $east_macros {
   set master [[$block findInst $name] getMaster]
   set width [expr {[$master getHeight] / double($dbu)}]

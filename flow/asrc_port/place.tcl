@@ -16,6 +16,10 @@ global_placement -timing_driven -density $place_density
 # scan_en among them, and mends slew and load.
 estimate_parasitics -placement
 buffer_ports
+# buffer_ports passes by test_mode, which stands under case analysis, and stream_rst_n,
+# which reaches only reset pins and the test bypass, so each gets its buffer here.
+insert_buffer -buffer_cell sg13g2_buf_2 -net test_mode -buffer_name test_mode_buffer -net_name test_mode_buffered
+insert_buffer -buffer_cell sg13g2_buf_2 -net stream_rst_n -buffer_name stream_reset_buffer -net_name stream_reset_buffered
 repair_design
 detailed_placement
 global_connect

@@ -25,6 +25,13 @@ set west_orientation R90
 set east_orientation R270
 set pin_edge_halo 30.0
 set other_halo 10.0
+# Each macro column stands an odd number of hundredths of a um below the core's north edge.
+# The memories' read-data and bit-mask pins come in pairs 0.51 um apart, and the router
+# leaves a Metal2 spacing fault between them where the lower pin starts 0.34 um (bit mask
+# above) or 0.15 um (bit mask below) over a horizontal track. Flush with the edge, the lower
+# pins share the parity in hundredths of those offsets, and an odd drop keeps every pair off.
+set west_column_drop 0.07
+set east_column_drop 0.03
 
 # PINS
 set pin_layers {Metal2 Metal4}
@@ -32,6 +39,10 @@ set south_pins {out_* stream_clk stream_rst_n}
 
 # ROUTING
 set signal_layers Metal1-Metal5
+set route_adjustment 0.30
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # POWER GRID
 set supply_nets {VDD VSS}
@@ -50,3 +61,12 @@ set sync_first_stage {\.stage1($|\$)}
 
 # PLACEMENT
 set place_density 0.60
+
+# CLOCK TREE
+set cts_cluster_size 8
+set cts_max_skew 0.150
+
+# TIMING REPAIR
+# Hold keeps 0.1 ns in hand for the memories' input pins.
+set setup_margin 0.050
+set hold_margin 0.100

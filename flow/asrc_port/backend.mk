@@ -1,0 +1,79 @@
+.PHONY: cts-port route-port finish-port gds-port views-port picture-final-port \
+	slack-port signoff-port
+
+PORT_GDS_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+PORT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+PORT_SIGNOFF ?= $(BUILD)/signoff/$(PORT)
+
+# CLOCK TREE
+cts-port: $(PORT_DIR)/4_cts.odb
+
+$(PORT_DIR)/4_cts.odb: $(PORT_DIR)/3_place.odb $(PORT_FLOW)/cts.tcl flow/common/corners.tcl
+	$(PORT_ENV) $(call layout,$(PORT_FLOW)/cts.tcl,$(PORT_DIR)/cts.log)
+	grep '^corner\|^core_clk\|^stream_clk\|^worst slack\|^tns\|^Design area' $(PORT_DIR)/cts.log
+
+# ROUTING
+route-port: $(PORT_DIR)/5_route.odb
+
+$(PORT_DIR)/5_route.odb: $(PORT_DIR)/4_cts.odb $(PORT_FLOW)/route.tcl
+	$(PORT_ENV) $(call layout,$(PORT_FLOW)/route.tcl,$(PORT_DIR)/route.log)
+	grep '^ROUTE\|^worst slack\|^tns' $(PORT_DIR)/route.log
+
+# FILL AND OUTPUTS
+finish-port: $(PORT_DIR)/final.def
+
+$(PORT_DIR)/6_final.odb $(PORT_DIR)/final.def $(PORT_DIR)/final.v &: $(PORT_DIR)/5_route.odb $(PORT_FLOW)/finish.tcl
+	$(PORT_ENV) $(call layout,$(PORT_FLOW)/finish.tcl,$(PORT_DIR)/finish.log)
+
+# GDS
+# The routed design is streamed with the kit's layer map and merged with the cells' and the
+# memories' own layouts.
+gds-port: $(PORT_DIR)/final.gds
+
+$(PORT_DIR)/final.gds: $(PORT_DIR)/final.def flow/common/merge_gds.py
+	$(PYTHON_EXE) flow/common/merge_gds.py $< $@ $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  $(PORT_LEFS) -- $(PORT_GDS_LIBS) > $(PORT_DIR)/gds.log 2>&1 || { tail -n 20 $(PORT_DIR)/gds.log; exit 1; }
+	cat $(PORT_DIR)/gds.log
+
+# PICTURE OF THE ROUTED PARTITION
+# The rendered picture is cut to 32 colours, which keeps it to a few hundred KB for the README.
+picture-final-port: $(PORT_DIR)/final.png
+
+$(PORT_DIR)/final.png: $(PORT_DIR)/final.def scripts/picture.tcl
+	DEF=$< SETUP=$(PORT_FLOW)/setup.tcl IMAGE=$(PORT_DIR)/final_rendered.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(PORT_DIR)/picture_final.log 2>&1 \
+	  || { tail -n 20 $(PORT_DIR)/picture_final.log; exit 1; }
+	convert $(PORT_DIR)/final_rendered.png -colors 32 $@
+	ls -l $@
+
+# TIMING VIEWS, ABSTRACT AND STUB
+# Views come from the newest database of the partition, so that the top can start from the
+# placed one. Every corner has a session of its own, because with several corners loaded
+# each view would get the slow clock-to-output. From the routed database the views also
+# take the partition's SPEF, for flat timing at the top.
+PORT_VIEWS := $(PORT_DIR)/views
+PORT_VIEW_CORNERS := slow typ fast
+PORT_VIEW_DB ?= $(lastword $(PORT_DIR)/6_final.odb $(wildcard $(PORT_DIR)/3_place.odb $(PORT_DIR)/4_cts.odb $(PORT_DIR)/6_final.odb))
+PORT_VIEW_FILES := $(PORT_VIEWS)/$(PORT).lef $(PORT_VIEWS)/$(PORT).v \
+	$(foreach corner,$(PORT_VIEW_CORNERS),$(PORT_VIEWS)/$(PORT)_$(corner).lib)
+
+views-port: $(PORT_VIEW_FILES)
+
+$(PORT_VIEW_FILES) &: $(PORT_VIEW_DB) $(PORT_SDC) $(PORT_FLOW)/views.tcl flow/common/corners.tcl
+	mkdir -p $(PORT_VIEWS)
+	for corner in $(PORT_VIEW_CORNERS); do \
+	  $(PORT_ENV) VIEW_DB=$(PORT_VIEW_DB) VIEWS=$(PORT_VIEWS) CORNER=$$corner \
+	    $(call layout,$(PORT_FLOW)/views.tcl,$(PORT_VIEWS)/views_$$corner.log) || exit 1; \
+	done
+	ls -l $(PORT_VIEW_FILES)
+
+# SIGN-OFF
+# slack-port judges timing and electrical limits alone, for use between layouts.
+slack-port: $(PORT_DIR)/final.def
+	signoff run signoff/$(PORT).toml --only slack,electrical --out $(PORT_SIGNOFF).slack
+
+signoff-port: $(PORT_DIR)/final.gds
+	signoff run signoff/$(PORT).toml --out $(PORT_SIGNOFF)
