@@ -56,8 +56,8 @@ space := $(empty) $(empty)
 # $(call simulate,SOURCE_LIST,MEMORY_MODELS,PLUSARGS,LOG)
 CELL_MODEL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 simulate = poppy sim +define+FUNCTIONAL $(2) -f $(1) -v $(CELL_MODEL_DIR)/sg13g2_udp.v \
-	-v $(CELL_MODEL_DIR)/sg13g2_stdcell.v --top asrc_tb --timescale 1ns/1ps --seed 1 --threads 1 \
-	$(3) > $(4) 2>&1
+	-v $(CELL_MODEL_DIR)/sg13g2_stdcell.v --top asrc_tb --timescale 1ns/1ps --seed 1 \
+	--threads 1 --build-threads $(THREADS) $(3) > $(4) 2>&1
 
 # TOOL VERSIONS
 tools-check:
@@ -65,3 +65,11 @@ tools-check:
 	@laypnr -version | head -n 1
 	@poppy --version | head -n 1
 	@eqcheck --version | head -n 1
+
+# OWN CHECKS
+# Four-state run of a gate-level netlist from X, with the kit's cell models without their
+# timing and the memory models in their functional form.
+# $(call simulate_netlist,TOP,SOURCE_LIST,OPTIONS,LOG)
+simulate_netlist = poppy sim +define+FUNCTIONAL -nospecify -f $(2) -v $(CELL_MODEL_DIR)/sg13g2_udp.v \
+	-v $(CELL_MODEL_DIR)/sg13g2_stdcell.v --top $(1) --timescale 1ns/1ps --seed 1 --threads 1 \
+	--build-threads $(THREADS) $(3) > $(4) 2>&1
