@@ -92,7 +92,19 @@ $(PORT_DIR)/placed.png: $(PORT_DIR)/placed.def scripts/picture.tcl
 	  || { tail -n 20 $(PORT_DIR)/picture.log; exit 1; }
 
 # CONTINUOUS INTEGRATION
-ci: place-port check-floorplan-port check-floorplan-port-bad early-port equivalence-port
+# The top is placed against views of the placed partition, so CI needs no routing.
+CI_OUT := $(BUILD)/ci
+.PHONY: ci-function ci-port ci-top
+
+ci: ci-function ci-port ci-top
+
+ci-function:
+	signoff run signoff/asrc_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top
+	signoff run signoff/$(PORT).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/port
+
+ci-port: place-port check-floorplan-port check-floorplan-port-bad early-port equivalence-port
+
+ci-top: place-top check-floorplan-top check-floorplan-top-bad early-top equivalence-top
 
 clean-port:
 	rm -rf $(PORT_DIR)
@@ -100,3 +112,6 @@ clean-port:
 # PARTITION BACK END AND TOP LEVEL
 include flow/asrc_port/backend.mk
 include flow/asrc_top/top.mk
+
+# TESTBENCH TARGETS
+include tb/bench.mk

@@ -304,6 +304,7 @@ module asrc_tb;
   logic [1:0]  read_resp;
   event        read_start;
   event        read_end;
+  int          read_hold;            // AXI cycles with rready low after a read is accepted
 
   // A response of 3 means that the AXI reset abandoned the transfer.
   initial begin
@@ -369,6 +370,7 @@ module asrc_tb;
         fail($sformatf("AXI read of 0x%04h not accepted", read_addr));
       if (axi_rst_n && waited < 3000) begin
         axi_read_edge = cyc - 1;
+        repeat (read_hold) @(negedge axi_clk);
         s_axi_rready = 1;
         waited = 0;
         do begin
@@ -457,6 +459,30 @@ module asrc_tb;
     if (core_domain_in_reset()) begin
       if ((s_axi_awvalid && s_axi_awready) || (s_axi_arvalid && s_axi_arready))
         fail("AXI transfer accepted during the core reset");
+    end
+  end
+
+  // One transfer at a time
+  bit read_open;
+  bit write_open;
+
+  always @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      read_open = 0;
+      write_open = 0;
+    end else begin
+      if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready && (read_open || write_open))
+        fail("write accepted while another transfer was waiting for its response");
+      if (s_axi_arvalid && s_axi_arready && (read_open || write_open))
+        fail("read accepted while another transfer was waiting for its response");
+      if (s_axi_rvalid && s_axi_rready)
+        read_open = 0;
+      if (s_axi_bvalid && s_axi_bready)
+        write_open = 0;
+      if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready)
+        write_open = 1;
+      if (s_axi_arvalid && s_axi_arready)
+        read_open = 1;
     end
   end
 
@@ -1128,6 +1154,47 @@ module asrc_tb;
   end
 
   // UNKNOWN CONTROL OUTPUTS
+  // Checked from 20 core cycles after both resets are first released, and through every
+  // later reset. Only a four-state simulator can see an unknown here.
+  int released_cycles;
+
+  function automatic string unknown_outputs();
+    string names;
+    names = "";
+    if ($isunknown(up_ready))
+      names = {names, " up_ready"};
+    if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready}))
+      names = {names, " AXI readies"};
+    if ($isunknown({s_axi_bvalid, s_axi_bresp}))
+      names = {names, " write response"};
+    if ($isunknown({s_axi_rvalid, s_axi_rresp}))
+      names = {names, " read response"};
+    for (int i = 0; i < 4; i++) begin
+      if ($isunknown({port_valid[i], port_update[i]}))
+        names = {names, $sformatf(" port%0d_valid/update", i)};
+      if ($isunknown({port_n[i], port_cts[i]}))
+        names = {names, $sformatf(" port%0d_n/cts", i)};
+    end
+    if ($isunknown({bist_done, bist_fail}))
+      names = {names, " bist_done/fail"};
+    return names;
+  endfunction
+
+  always @(posedge core_clk) begin
+    string names;
+    if (released_cycles < 20) begin
+      if (core_rst_n === 1'b1 && axi_rst_n === 1'b1)
+        released_cycles++;
+      else
+        released_cycles = 0;
+    end else begin
+      names = unknown_outputs();
+      if (names != "")
+        fail({"unknown control output:", names});
+    end
+  end
+
+  // Handshakes are also judged from the time each reset has acted.
   bit axi_reset_applied;
 
   initial axi_reset_applied = 0;
@@ -1452,6 +1519,8 @@ module asrc_tb;
     burst_longest = 0;
     axi_low_run = 0;
     axi_high_run = 0;
+    read_hold = 0;
+    released_cycles = 0;
     coef_ctrl = 6'h0F;
     history = new();
     for (int i = 0; i < 4; i++) begin
@@ -1527,6 +1596,10 @@ module asrc_tb;
   task automatic test_workload();
     int total;
     watchdog_us = 2000.0;
+
+    // Source time stamps wrap at frame 100, well after the first valid frames, so that
+    // every high bit of the stamp changes while the outputs are checked.
+    source_stamp0 = 32'(-100 * source_period);
     bring_up(4'hF, 1);
     wait_valid_all(1);
     wait_valid_all(120);
@@ -1562,9 +1635,22 @@ module asrc_tb;
     history.clear();
     for (int i = 0; i < 4; i++) begin
       tracker[i].reset();
+      filter[i] = new();
       fill_clear(i);
     end
   endfunction
+
+  // March C- ends on w0 and r0, so a few words of both coefficient memories of every port
+  // must read back as 0.
+  task automatic readback_after_bist();
+    int words [4] = '{0, 33, 990, 1023};
+    for (int i = 0; i < 4; i++) begin
+      set_coef_ctrl({2'(i), coef_ctrl[3:0]});
+      foreach (words[k])
+        read_expect(ADDR_COEF_WINDOW + 16'(4 * words[k]), 32'hFFFFFFFF, filter[i].read_word(words[k]),
+                    RESP_OKAY);
+    end
+  endtask
 
   task automatic bist_run_checks(logic [19:0] expected_flags, output int axi_cycles);
     logic [1:0] resp;
@@ -1657,6 +1743,7 @@ module asrc_tb;
     wait_cycles(400);
     bist_run_checks(20'd0, cycles);
     $display("FIGURE bist_cycles %0d", cycles);
+    readback_after_bist();
 
     // reload and resume
     set_coef_ctrl(6'h0F);
@@ -1911,16 +1998,20 @@ module asrc_tb;
   // A 48 kHz source. Port 1 is reset alone with its toggle at 0 and port 2 is
   // enabled late, both at 48 kHz from a 148.5 MHz TMDS clock. Port 3 runs
   // 44.1 kHz from the same clock.
+  // Port 1 runs with N = 6864 and port 2 moves to it after its first CTS, because
+  // with d = 99000 an N of 6144 leaves no low bits in d * N for the remainder.
   task automatic test_rates();
     longint total;
     int     count;
     real    mean;
+    int     expected_cts [3];
     watchdog_us = 7500.0;
     source_period = 2400;
     latency[3] = LATENCY_RESET;
     set_stream(1, 53872, increment(48000.0, 18.5625e6));
     set_stream(2, 53872, increment(48000.0, 18.5625e6));
     set_stream(3, 53872, increment(44100.0, 18.5625e6));
+    n_value[1] = 6864;
     n_value[3] = 6272;
     bring_up(4'hB, 1);
     wait_frames(1, 4);
@@ -1946,11 +2037,15 @@ module asrc_tb;
     wait_fill(2, 258);
     $display("port 1: first CTS after the stream reset is %0d on frame %0d", first_cts[1], first_cts_frame[1]);
     $display("port 2: first CTS after the enable is %0d on frame %0d", first_cts[2], first_cts_frame[2]);
+    expected_cts[1] = int'((64'd99000 * 64'(n_value[1])) >> 12);
+    expected_cts[2] = 148500;
     for (int i = 1; i <= 2; i++) begin
-      if (first_cts[i] != 148500 || first_cts_frame[i] != 257)
-        fail($sformatf("port %0d: first CTS %0d on frame %0d, expected 148500 on frame 257", i, first_cts[i],
-                       first_cts_frame[i]));
+      if (first_cts[i] != expected_cts[i] || first_cts_frame[i] != 257)
+        fail($sformatf("port %0d: first CTS %0d on frame %0d, expected %0d on frame 257", i, first_cts[i],
+                       first_cts_frame[i], expected_cts[i]));
     end
+    wait_quiet(4'h4, 100, 200);
+    set_n(2, 6864);
 
     // mean CTS at 44.1 kHz
     while (cts_seen[3].size() < 16)
@@ -2049,7 +2144,10 @@ module asrc_tb;
     logic [31:0] status;
     int          before_drop;
     watchdog_us = 2000.0;
-    set_stream(0, 13333, 32'h0100_0000);
+
+    // At 288 kHz from 75 MHz, d alternates between 66666 and 66667, so the N of 6272 set
+    // below leaves a remainder in the CTS arithmetic.
+    set_stream(0, 13333, increment(288000.0, 75.0e6));
     set_stream(3, 33670, increment(96000.0, 29.7e6));
     ready_mode = '{1, 1, 1, 1};
     ready_permille = '{500, 200, 900, 50};
@@ -2120,6 +2218,7 @@ module asrc_tb;
   task automatic test_axi_errors();
     logic [31:0] data;
     logic [1:0]  resp;
+    logic [1:0]  held_resp;
     logic [31:0] reset_value;
     logic [31:0] defined;
     bit          writable;
@@ -2187,6 +2286,30 @@ module asrc_tb;
     join
     if (read_done <= write_done)
       fail("read completed before the write issued in the same cycle");
+
+    // write presented while a read waits for its response
+    read_hold = 12;
+    fork
+      begin
+        axi_read(port_reg(1, OFFSET_LATENCY), data, resp);
+        read_done = axi_rresp_edge;
+        if (resp !== RESP_OKAY || data[23:0] !== 24'hABCDEF)
+          fail($sformatf("read held by rready: 0x%06h response %0d", data[23:0], resp));
+      end
+      begin
+        do
+          @(posedge axi_clk);
+        while (!(s_axi_arvalid && s_axi_arready));
+        axi_write(port_reg(1, OFFSET_LATENCY), 32'h3456, 4'hF, held_resp);
+        write_done = axi_write_edge;
+        if (held_resp !== RESP_OKAY)
+          fail($sformatf("write behind a held read: response %0d", held_resp));
+      end
+    join
+    read_hold = 0;
+    if (write_done <= read_done)
+      fail("write accepted before the waiting read response was taken");
+    read_expect(port_reg(1, OFFSET_LATENCY), 32'hFFFFFF, 32'h3456, RESP_OKAY);
 
     // coefficient write with partial strobes
     set_coef_ctrl(6'h0F);
