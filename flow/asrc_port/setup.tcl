@@ -10,9 +10,12 @@ set macro_masters {
 set target_utilization 0.56
 set aspect_ratio 1.5
 # Room for the clock tree and timing repair, as a share of the scan netlist's cell area.
-set growth_allowance 0.15
-# Core width and height in um once the outline is frozen; empty derives them from the netlist.
-set frozen_outline {}
+# The routed partition grew by 11% over it.
+set growth_allowance 0.11
+# Core width and height in um, frozen with the RTL. The routed cell area of 481,378 um2 and
+# the macros' 350,628 um2 at 56% give 1,485,725 um2, which is 2073 sites by 395 rows at an
+# aspect of 1.5.
+set frozen_outline {995.04 1493.10}
 # Margins of the core inside the die, x and y in um, on the site and row grid. They keep the
 # rails and Metal5 straps off the die edge, so that the supply pins are only on TopMetal1.
 set core_margin {3.84 3.78}
