@@ -115,3 +115,6 @@ include flow/asrc_top/top.mk
 
 # TESTBENCH TARGETS
 include tb/bench.mk
+
+# OWN CHECKS
+include scripts/checks.mk

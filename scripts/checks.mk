@@ -1,0 +1,138 @@
+.PHONY: own-checks own-checks-bad flat-timing flat-timing-bad scan-shift scan-shift-port \
+	scan-shift-top scan-shift-bad timebase-latency timebase-latency-bad ir-per-macro ir-per-macro-bad
+
+# INPUTS
+# The checks read the netlists and parasitics of a sign-off run: the whole run's copy, or
+# else that of the slack run between layouts. Until the top has one, its placed database
+# stands in, with a netlist and estimated wires written from it. Each check first copies its
+# inputs, because a layout or sign-off run may rewrite them while it works.
+CHECK_DIR := $(BUILD)/checks
+CORNERS := slow_1p08V_125C fast_1p32V_m40C
+signed = $(patsubst %/layout/final.v,%,$(firstword $(wildcard $(BUILD)/signoff/$(1)/layout/final.v \
+	$(BUILD)/signoff/$(1).slack/layout/final.v)))
+PORT_SIGNED := $(or $(call signed,$(PORT)),$(BUILD)/signoff/$(PORT))
+TOP_ROUTED := $(call signed,$(TOP))
+
+# $(call snapshot,DIR[,PARASITICS])
+define snapshot
+	rm -rf $(1) && mkdir -p $(1)
+	cp $(PORT_SIGNED)/layout/final.v $(1)/port.v
+	$(if $(TOP_ROUTED),cp $(TOP_ROUTED)/layout/final.v $(1)/top.v,TOP_DB=$(TOP_DIR)/3_place.odb RESULTS=$(1) \
+	  PORT_VIEWS=$(TOP_PORT_VIEWS) $(call layout,scripts/top_estimate.tcl,$(1)/top_estimate.log))
+	$(if $(2),for corner in $(CORNERS); do \
+	  cp $(PORT_SIGNED)/parasitics/$$corner.spef $(1)/port_$$corner.spef || exit 1; \
+	  cp $(if $(TOP_ROUTED),$(TOP_ROUTED)/parasitics/$$corner.spef,$(1)/top.spef) $(1)/top_$$corner.spef || exit 1; \
+	done)
+	@printf '%s\n' "INPUTS partition $(PORT_SIGNED)/layout/final.v (routed)" \
+	  "INPUTS top $(if $(TOP_ROUTED),$(TOP_ROUTED)/layout/final.v (routed),$(TOP_DIR)/3_place.odb (placed$(if $(2), with estimated wires)))" \
+	  | tee $(1)/sources.txt
+endef
+
+own-checks: flat-timing scan-shift timebase-latency ir-per-macro
+
+own-checks-bad: flat-timing-bad scan-shift-bad timebase-latency-bad ir-per-macro-bad
+
+# FLAT TIMING
+# One session for each mode and corner, as sign-off times each level. A session that stops
+# leaves no figures, which the summary fails.
+FLAT_DIR := $(CHECK_DIR)/flat_timing
+FLAT_RUNS := func:slow func:fast bist:slow bist:fast shift:slow shift:fast
+corner_name = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
+
+# $(call flat_run,MODE,CORNER,SDC,INPUTS,RESULTS)
+flat_run = ( CORNER=$(2) SIGNOFF_CORNER=$(call corner_name,$(2)) SIGNOFF_MODE=$(1) SDC=$(3) RESULTS=$(5) \
+	PORT_NETLIST=$(4)/port.v PORT_SPEF=$(4)/port_$(call corner_name,$(2)).spef \
+	TOP_NETLIST=$(4)/top.v TOP_SPEF=$(4)/top_$(call corner_name,$(2)).spef \
+	$(call layout,scripts/flat_timing.tcl,$(5).log) ) || true
+
+flat-timing:
+	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	$(call snapshot,$(FLAT_DIR)/inputs,parasitics)
+	@$(foreach run,$(FLAT_RUNS),$(call flat_run,$(firstword $(subst :, ,$(run))),$(lastword $(subst :, ,$(run))),$(TOP_SDC),$(FLAT_DIR)/inputs,$(FLAT_DIR)/$(subst :,_,$(run)));)
+	python3 scripts/flat_timing_summary.py $(FLAT_DIR) $(FLAT_RUNS)
+
+# The bad case times func at the slow corner with the core period cut to 4 ns.
+flat-timing-bad:
+	rm -rf $(FLAT_DIR)_bad && mkdir -p $(FLAT_DIR)_bad
+	sed -e 's/set core_period 8.680/set core_period 4.000/' $(TOP_SDC) > $(FLAT_DIR)_bad/short_period.sdc
+	grep -q 'set core_period 4.000' $(FLAT_DIR)_bad/short_period.sdc
+	$(call snapshot,$(FLAT_DIR)_bad/inputs,parasitics)
+	$(call flat_run,func,slow,$(FLAT_DIR)_bad/short_period.sdc,$(FLAT_DIR)_bad/inputs,$(FLAT_DIR)_bad/func_slow)
+	if python3 scripts/flat_timing_summary.py $(FLAT_DIR)_bad func:slow > $(FLAT_DIR)_bad/summary.txt; then \
+	  echo "flat timing passed a core period of 4 ns"; exit 1; \
+	fi
+	grep '^FAIL.*func slow setup' $(FLAT_DIR)_bad/summary.txt
+
+# SCAN SHIFT
+SCAN_DIR := $(CHECK_DIR)/scan_shift
+SCAN_MEMORIES := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
+
+# The simulation shifts 1,024 cycles more than the longest traced chain, which leaves that
+# many bits to compare on every chain.
+# $(call scan_shift,NAME,TOP,CHAINS,LEVELS,NETLISTS,OPTIONS)
+scan_shift = mkdir -p $(SCAN_DIR) && \
+	printf '%s\n' $(SCAN_MEMORIES) $(5) scripts/scan_shift_tb.sv > $(SCAN_DIR)/$(1).f && \
+	longest=$$(python3 scripts/scan_shift.py lengths --top $(2) --chains $(3) $(5)) && \
+	{ $(call simulate_netlist,scan_shift_tb,$(SCAN_DIR)/$(1).f,$(6) +cycles=$$((longest + 1024)),$(SCAN_DIR)/$(1).log) || true; } && \
+	python3 scripts/scan_shift.py judge --top $(2) --chains $(3) --levels $(4) --log $(SCAN_DIR)/$(1).log $(5)
+
+scan-shift: scan-shift-port scan-shift-top
+
+scan-shift-port:
+	$(call snapshot,$(SCAN_DIR)/port_inputs)
+	$(call scan_shift,port,$(PORT),3,0-2,$(SCAN_DIR)/port_inputs/port.v,)
+
+scan-shift-top:
+	$(call snapshot,$(SCAN_DIR)/top_inputs)
+	$(call scan_shift,top,$(TOP),16,0-3$(comma)4-15,$(SCAN_DIR)/top_inputs/top.v $(SCAN_DIR)/top_inputs/port.v,+define+SCAN_TOP)
+
+# The bad case ties the partition's scan_in[1] off at its first load.
+scan-shift-bad:
+	$(call snapshot,$(SCAN_DIR)/cut_inputs)
+	sed -e "s/(scan_in\[1\])/(1'b0)/" $(SCAN_DIR)/cut_inputs/port.v > $(SCAN_DIR)/cut_chain.v
+	grep -q '(scan_in\[1\])' $(SCAN_DIR)/cut_inputs/port.v && ! grep -q '(scan_in\[1\])' $(SCAN_DIR)/cut_chain.v
+	if $(call scan_shift,cut_chain,$(PORT),3,0-2,$(SCAN_DIR)/cut_chain.v,) > $(SCAN_DIR)/cut_chain.txt; then \
+	  echo "scan shift passed a partition with scan_in[1] tied off"; exit 1; \
+	fi
+	grep '^FAIL.*chain 1 ' $(SCAN_DIR)/cut_chain.txt
+
+# TIME BASE LATENCY
+TIMEBASE_DIR := $(CHECK_DIR)/timebase
+
+timebase-latency:
+	$(call snapshot,$(TIMEBASE_DIR)/inputs)
+	python3 scripts/timebase_latency.py $(TIMEBASE_DIR)/inputs/top.v $(TIMEBASE_DIR)/inputs/port.v
+
+# The bad case puts one more register between the top and u_port3's tb_count[31] pin.
+timebase-latency-bad:
+	$(call snapshot,$(TIMEBASE_DIR)/bad_inputs)
+	awk ' \
+	  /asrc_port u_port3 \(/ { inside = 1 } \
+	  inside && match($$0, /\.tb_count\(\{[^,]*/) { net = substr($$0, RSTART + 11, RLENGTH - 11); sub(/\.tb_count\(\{[^,]*/, ".tb_count({extra_stage") } \
+	  inside && /\);/ { inside = 0 } \
+	  /^endmodule/ && net != "" { print " sg13g2_dfrbp_1 extra_stage_reg (.CLK(core_clk), .D(" net "), .Q(extra_stage), .RESET_B(core_rst_n));" } \
+	  { print }' $(TIMEBASE_DIR)/bad_inputs/top.v > $(TIMEBASE_DIR)/extra_stage.v
+	grep -q 'extra_stage_reg' $(TIMEBASE_DIR)/extra_stage.v
+	if python3 scripts/timebase_latency.py $(TIMEBASE_DIR)/extra_stage.v $(TIMEBASE_DIR)/bad_inputs/port.v \
+	    > $(TIMEBASE_DIR)/extra_stage.txt; then \
+	  echo "the latency check passed an extra stage on u_port3"; exit 1; \
+	fi
+	grep '^FAIL.*u_port3 bits differ' $(TIMEBASE_DIR)/extra_stage.txt
+
+# IR DROP PER MEMORY AND LEVEL
+# Only a whole sign-off run solves the grid.
+IR_PORT := $(BUILD)/signoff/$(PORT)
+IR_TOP := $(BUILD)/signoff/$(TOP)
+
+ir-per-macro:
+	python3 scripts/ir_per_macro.py --port $(IR_PORT) --top $(IR_TOP)
+
+# The bad case holds each level to 0.001% of the supply, far under any solved drop.
+ir-per-macro-bad:
+	mkdir -p $(CHECK_DIR)
+	if python3 scripts/ir_per_macro.py --port $(IR_PORT) --top $(IR_TOP) --level-limit 0.001 \
+	    > $(CHECK_DIR)/ir_low_limit.txt; then \
+	  echo "the IR check passed a limit of 0.001%"; exit 1; \
+	fi
+	grep '^FAIL.*over 0.001%' $(CHECK_DIR)/ir_low_limit.txt
