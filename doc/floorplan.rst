@@ -40,9 +40,30 @@ the clock tree and timing repair,
 
 ``core area = (350,628 + 1.15 A_cells) / 0.56`` and ``width = sqrt(core area / 1.5)``.
 
-The plan's estimate of 18,000 cells at about 18 um2 gives 930 x 1,395 um. The outline is
-fixed at RTL freeze from the synthesized area, and the flow prints the derivation at every
-floorplan.
+The plan's estimate of 18,000 cells at about 18 um2 gave 930 x 1,395 um. The synthesized
+partition has 17,831 cells, and the swap to muxed scan flops adds 16 um2 for each of its
+4,476 flops, so the first outline came out at 1006.56 x 1508.22 um (run S1). The clock tree
+and repair grew the scan netlist's cell area by 11% rather than 15%, which left that
+layout at 54.8%. The outline was then frozen from the routed cell area:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - routed cell area (run S1)
+     - 481,378 um2
+   * - macros
+     - 350,628 um2
+   * - core at 56%
+     - 1,485,725 um2
+   * - core, 2073 sites by 395 rows
+     - 995.04 x 1493.10 um (aspect 1.5005)
+   * - die, with a 3.84 um and 3.78 um margin for the rails
+     - 1002.72 x 1500.66 um
+
+The flow still prints the derivation at every floorplan and checks the frozen outline
+against it.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -56,7 +77,11 @@ column:
 * ``u_coef_even`` and ``u_coef_odd`` along the east edge, R270, pins facing west, then
   ``u_stamp`` below them, 191.34 um wide and 1,250 um tall together.
 
-That leaves a logic column about 620 um wide. Halos of 30 um on the pin edges and 10 um
+That leaves a logic column about 680 um wide. Each column starts at the north edge with
+20 um between macros. The west column sits 0.07 um and the east column 0.03 um below the
+row grid. At those offsets no pair of read-data and bit-mask pins, which stand 0.51 um
+apart on Metal2, straddles a horizontal track in the way that left the router with Metal2
+spacing faults at every other offset we tried. Halos of 30 um on the pin edges and 10 um
 elsewhere keep the pin channels free for the capture registers and the address registers,
 which are placed next to the pins. Data flows from the north edge (history writer at the
 north-west, coefficient loading at the north-east, ratio tracker in the centre) through the
@@ -86,7 +111,8 @@ Top level
 
 The four partitions sit in a row with 30 um channels between them, above a 30 um strip that
 carries the port pins and below a north strip of about 220 um that holds all of the top's
-logic. With 930 um partitions the die is about 3,870 x 1,645 um. In the north strip the
+logic. The channels, the south strip and the side margins are 30.24 um, 30 um rounded up to
+whole sites and rows. With 1002.72 um partitions the die is about 4,160 um wide. In the north strip the
 capture register and the time base sit at the centre near the upstream pins, the register
 file and BIST controller west of centre, and each partition's facing registers and its
 slice of configuration registers directly above it. The 232-bit broadcast runs east and
