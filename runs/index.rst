@@ -42,3 +42,14 @@ that figure.
      - -
      - 506,742
      - :doc:`p2_first_placement`
+   * - S1
+     - aa08900
+     - asrc_port
+     - routed, whole sign-off
+     - +1.083
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 483,690
+     - :doc:`s1_partition_signoff`
