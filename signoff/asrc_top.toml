@@ -1,5 +1,7 @@
 include = "signoff/asrc_top.limits.toml"
 design = "design.json"
+# The decks run over some 8 mm2 of die.
+patience = 3
 
 # The layout defaults to the routed design; -D layout=build/asrc_top/placed.def judges the
 # placed one, for crossings before routing.
@@ -31,12 +33,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "chains 0 to 3 stand in the RTL with their outputs tied low; the layout swaps the top's flops for scan flops and stitches them into four chains"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register is 32 bits wide and word aligned, so bits 1..0 of both AXI addresses are ignored"
+
 # PARTITION
 [[macro]]
 name = "asrc_port"
 lef = "build/asrc_port/views/asrc_port.lef"
 gds = "build/asrc_port/final.gds"
 lib = { slow = "build/asrc_port/views/asrc_port_slow.lib", typical = "build/asrc_port/views/asrc_port_typ.lib", fast = "build/asrc_port/views/asrc_port_fast.lib" }
+report = "build/signoff/asrc_port/report.json"
 
 # MACROS INSIDE THE PARTITION
 [[macro]]

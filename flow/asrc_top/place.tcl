@@ -18,6 +18,15 @@ global_placement -timing_driven -density $place_density
 # breaks miss the period on them.
 estimate_parasitics -placement
 buffer_ports
+
+# Later timing repair takes out buffers that gain it nothing, port buffers too, so these are
+# kept as they are.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { set_dont_touch [$inst getName] }
+  }
+}
 repair_design -pre_placement
 
 # TIMING REPAIR

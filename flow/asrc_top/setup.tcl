@@ -10,10 +10,12 @@ set block_corner slow
 # Room for the clock tree and timing repair, as a share of the scan netlist's cell area.
 set growth_allowance 0.15
 # The north strip is sized for this cell density, low because the broadcast and the
-# configuration buses run along it.
-set strip_utilization 0.40
-# Share of the strip's height, next to the partitions, that holds their facing registers.
-set facing_share 0.45
+# configuration buses run along it. At 40% it was 223 um tall, and global routing overflowed
+# where some 2,550 nets pass east and west of the centre over about 1,700 tracks.
+set strip_utilization 0.22
+# Share of the strip's height, next to the partitions, that holds their facing registers,
+# which keeps each within about 100 um of its partition pin.
+set facing_share 0.25
 set channel_width 30.0
 set south_strip 30.0
 set side_margin 30.0
@@ -34,6 +36,14 @@ set axi_pin_share 0.15
 
 # ROUTING
 set signal_layers Metal1-TopMetal1
+set partition_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+# Global routing gets every track. With the partitions closed to the top's wires, it left
+# three gcell edges over capacity at 0.05, along the partitions' north pin rows, and the
+# detailed router has closed this strip without violations at every setting tried.
+set route_adjustment 0.00
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # POWER GRID
 set supply_nets {VDD VSS}
@@ -50,3 +60,18 @@ set sync_first_stage {\.stage1($|\$)}
 
 # PLACEMENT
 set place_density 0.55
+
+# CLOCK TREE
+set cts_cluster_size 8
+set cts_max_skew 0.150
+
+# TIMING REPAIR
+set setup_margin 0.050
+set hold_margin 0.100
+# Setup margin of the repair on extracted wires, for the slow corner's extra capacitance. The
+# scan paths that cross the 4 mm strip read 0.5 ns worse at sign-off than on nominal wires.
+set routed_setup_margin 0.600
+# Slew and load keep a fifth of their limits in hand, because the extracted wires load the
+# long strip nets more than the estimates do.
+set slew_margin 20
+set cap_margin 20

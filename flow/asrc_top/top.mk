@@ -22,7 +22,8 @@ TOP_CHECK_ENV = SETUP=$(TOP_FLOW)/setup.tcl PORT_VIEWS=$(TOP_PORT_VIEWS)
 TOP_EARLY_OUT ?= $(BUILD)/top/early
 
 .PHONY: synth-top floorplan-top scan-top place-top check-floorplan-top check-floorplan-top-bad \
-	early-top equivalence-top picture-top clean-top
+	early-top equivalence-top picture-top cts-top route-top finish-top gds-top picture-final-top \
+	slack-top signoff-top clean-top
 
 # SYNTHESIS
 synth-top: $(TOP_DIR)/synth.v
@@ -80,6 +81,62 @@ $(TOP_DIR)/placed.png: $(TOP_DIR)/placed.def scripts/picture_top.tcl
 	DEF=$< $(TOP_CHECK_ENV) IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/picture_top.tcl > $(TOP_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(TOP_DIR)/picture.log; exit 1; }
+
+# CLOCK TREE
+TOP_BACKEND_SETUP := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/corners.tcl flow/common/corners.tcl
+TOP_PORT_VIEW_FILES := $(TOP_PORT_LEF) $(foreach corner,slow typ fast,$(TOP_PORT_VIEWS)/$(PORT)_$(corner).lib)
+TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+
+cts-top: $(TOP_DIR)/4_cts.odb
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_BACKEND_SETUP) $(TOP_PORT_VIEW_FILES)
+	$(TOP_ENV) $(call layout,$(TOP_FLOW)/cts.tcl,$(TOP_DIR)/cts.log)
+	grep '^AXI ROOT\|^FACING\|^corner\|^core_clk\|^axi_clk\|^worst slack\|^tns\|^Design area' $(TOP_DIR)/cts.log
+
+# ROUTING
+route-top: $(TOP_DIR)/5_route.odb
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb $(TOP_FLOW)/route.tcl
+	$(TOP_ENV) $(call layout,$(TOP_FLOW)/route.tcl,$(TOP_DIR)/route.log)
+	grep '^ROUTE\|^worst slack\|^tns\|^corner\|^core_clk\|^axi_clk' $(TOP_DIR)/route.log
+
+# FILL AND OUTPUTS
+finish-top: $(TOP_DIR)/final.def
+
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/5_route.odb $(TOP_FLOW)/finish.tcl
+	$(TOP_ENV) $(call layout,$(TOP_FLOW)/finish.tcl,$(TOP_DIR)/finish.log)
+
+# GDS
+# The partitions come in as the routed partition's own GDS, beside the kit's cells.
+TOP_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(abspath $(TOP_PORT_LEF))
+TOP_GDS_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(abspath $(PORT_DIR)/final.gds)
+
+gds-top: $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(PORT_DIR)/final.gds flow/common/merge_gds.py
+	$(PYTHON_EXE) flow/common/merge_gds.py $< $@ $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  $(TOP_LEFS) -- $(TOP_GDS_LIBS) > $(TOP_DIR)/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/gds.log; exit 1; }
+	cat $(TOP_DIR)/gds.log
+
+# PICTURE OF THE ROUTED TOP
+picture-final-top: $(TOP_DIR)/final.png
+
+$(TOP_DIR)/final.png: $(TOP_DIR)/final.def scripts/picture_top.tcl
+	DEF=$< $(TOP_CHECK_ENV) IMAGE=$(TOP_DIR)/final_rendered.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit scripts/picture_top.tcl > $(TOP_DIR)/picture_final.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/picture_final.log; exit 1; }
+	convert $(TOP_DIR)/final_rendered.png -colors 32 $@
+	ls -l $@
+
+# SIGN-OFF
+# slack-top judges timing and electrical limits alone, for use between layouts. The whole run
+# needs the partition's own whole run first.
+slack-top: $(TOP_DIR)/final.def
+	signoff run signoff/$(TOP).toml --only slack,electrical --out $(TOP_SIGNOFF).slack
+
+signoff-top: $(TOP_DIR)/final.gds
+	signoff run signoff/$(TOP).toml --out $(TOP_SIGNOFF)
 
 clean-top:
 	rm -rf $(TOP_DIR)

@@ -1,0 +1,154 @@
+source flow/asrc_top/setup.tcl
+set lib_corners {slow fast}
+source flow/asrc_top/corners.tcl
+source flow/common/checks.tcl
+
+read_db $::env(RESULTS)/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source flow/common/parasitics.tcl
+set reports $::env(RESULTS)/reports
+file mkdir $reports
+
+# PARTITION INPUT DIODES
+# The router's antenna check leaves out the wire below the layer on which the partition's view
+# puts an input's gate, and sign-off's check counts it, so nets into the partitions passed here
+# at ratios up to 245 against 200. Every partition input but the clocks gets a diode beside
+# its pin, outside the partition. A diode joins its partition's facing region, which other
+# cells may not enter.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set diode_master [[ord::get_db] findMaster $antenna_diode]
+set diode_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set outline [$inst getBBox]
+  set region [$block findRegion facing_[$inst getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set pin [$iterm getBBox]
+    set diode [odb::dbInst_create $block $diode_master partition_diode_$diode_count]
+    if {2 * [$pin yMin] > [$outline yMin] + [$outline yMax]} {
+      set y [expr {[$outline yMax] + $dbu}]
+      $region addInst $diode
+    } else {
+      set y [expr {[$outline yMin] - 5 * $dbu}]
+    }
+    [$diode findITerm A] connect $net
+    $diode setLocation [$pin xMin] $y
+    $diode setPlacementStatus PLACED
+    incr diode_count
+  }
+}
+puts "ROUTE $diode_count diodes at partition inputs"
+detailed_placement
+global_connect
+
+# NO TOP WIRES OVER THE PARTITIONS
+# The partition's view leaves gaps in its Metal5 obstruction, and a top net routed through one
+# broke the kit's Metal5 spacing rule M5.e. The partitions' own signal layers are blocked over
+# each partition, short of the pin rows along its north and south edges.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set outline [$inst getBBox]
+  foreach layer $partition_layers {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$outline xMin] [expr {[$outline yMin] + $dbu}] [$outline xMax] [expr {[$outline yMax] - $dbu}]
+  }
+}
+
+# GLOBAL ROUTE
+set_routing_layers -signal $signal_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+global_route -start_incremental
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+foreach corner $lib_corners {
+  puts "corner $corner"
+  report_checks -path_delay max -corner $corner -format slack_only
+  report_checks -path_delay min -corner $corner -format slack_only
+}
+report_checks -path_delay max -sort_by_slack -group_path_count 5 -format full -fields {fanout cap slew} > $reports/grt_setup.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 10 -format full > $reports/grt_hold.rpt
+
+# ANTENNAS
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_placement
+global_connect
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# REPAIR ON EXTRACTED WIRES
+# Global routes underrate some long strip nets that repair buffered late (a nand4_1 driving
+# 600 um read 0.02 pF there and 0.14 pF once extracted), and sign-off reads the slow corner
+# with 12% more capacitance again. Slew, load and timing are therefore repaired once more on
+# the extracted wires, with a wider setup margin, and the touched nets are routed again.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(RESULTS)/route.spef
+read_spef $::env(RESULTS)/route.spef
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# ANTENNAS ON DETAILED ROUTES
+# Antenna violations that the check on global routes passed are mended where they stand,
+# and the route goes on from its wires.
+set antenna_round 0
+while {[set antenna_count [check_antennas]] && $antenna_round < 3} {
+  puts "ROUTE antenna round $antenna_round: $antenna_count nets"
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  detailed_placement
+  global_connect
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+  incr antenna_round
+}
+
+# TIMING ON EXTRACTED WIRES
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $::env(RESULTS)/route.spef
+read_spef $::env(RESULTS)/route.spef
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+foreach corner $lib_corners {
+  puts "corner $corner"
+  report_checks -path_delay max -corner $corner -format slack_only
+  report_checks -path_delay min -corner $corner -format slack_only
+}
+report_checks -path_delay max -sort_by_slack -group_path_count 5 -format full -fields {fanout cap slew} > $reports/route_setup.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 10 -format full > $reports/route_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
+
+check_antennas -report_file $reports/route_antennas.rpt
+puts "ROUTE antenna violations: [check_antennas]"
+set drc [open $reports/route_drc.rpt]
+puts "ROUTE router violations: [regexp -all -line {^violation type:} [read $drc]]"
+close $drc
+
+write_db $::env(RESULTS)/5_route.odb
