@@ -113,6 +113,19 @@ clean-port:
 include flow/asrc_port/backend.mk
 include flow/asrc_top/top.mk
 
+# SIGN-OFF OF EVERY LEVEL
+# The partition signs off first, since the top's levels check reads its run. The own checks
+# then run on both levels' routed netlists and sign-off parasitics. Every step runs even if
+# an earlier one fails, and the target fails if any did.
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) signoff-port || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) sim-four-state test-bist-fault || status=1; \
+	exit $$status
+
 # TESTBENCH TARGETS
 include tb/bench.mk
 
