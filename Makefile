@@ -126,6 +126,15 @@ signoff:
 	$(MAKE) sim-four-state test-bist-fault || status=1; \
 	exit $$status
 
+# PIN ORDER
+# The hand-off's pin lists are generated from the routed layouts and committed.
+.PHONY: pin-order
+pin-order: doc/pins/$(PORT).csv doc/pins/$(TOP).csv
+
+doc/pins/%.csv: $(BUILD)/%/final.def scripts/pin_order.py
+	mkdir -p doc/pins
+	python3 scripts/pin_order.py $< $@
+
 # TESTBENCH TARGETS
 include tb/bench.mk
 

@@ -74,7 +74,11 @@ switch $mode {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Timing views are written without the driving cell, which the model would otherwise add to
+# every arc, the clock ports' included.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # UPSTREAM INPUT

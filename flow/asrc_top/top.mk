@@ -140,3 +140,20 @@ signoff-top: $(TOP_DIR)/final.gds
 
 clean-top:
 	rm -rf $(TOP_DIR)
+
+# HAND-OFF VIEWS
+# One session a corner, as for the partition, from the routed top.
+.PHONY: views-top
+TOP_VIEWS := $(TOP_DIR)/views
+TOP_VIEW_FILES := $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP).spef \
+	$(foreach corner,slow typ fast,$(TOP_VIEWS)/$(TOP)_$(corner).lib)
+
+views-top: $(TOP_VIEW_FILES)
+
+$(TOP_VIEW_FILES) &: $(TOP_DIR)/6_final.odb $(TOP_SDC) $(TOP_FLOW)/views.tcl $(TOP_PORT_VIEW_FILES)
+	mkdir -p $(TOP_VIEWS)
+	for corner in slow typ fast; do \
+	  $(TOP_ENV) VIEWS=$(TOP_VIEWS) CORNER=$$corner \
+	    $(call layout,$(TOP_FLOW)/views.tcl,$(TOP_VIEWS)/views_$$corner.log) || exit 1; \
+	done
+	ls -l $(TOP_VIEW_FILES)
