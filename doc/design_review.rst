@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
 plan. Each fault below was shown with a concrete failing case. The specification carries
 every fix. A second reading of the plan against the requirements found cases S1 to S6, and
 the specification settles them in the same way. Changes that we made to the plan while
-writing the specification are listed as C1 to C3 and were worked through the same cases.
+writing the specification and laying out the top are listed as C1 to C4, each with the
+case that called for it and the run that covers it.
 
 The testbench runs named below are the ``+test=`` values of the top-level testbench.
 
@@ -163,8 +164,8 @@ Second reading
        window.
      - run ``startup_underrun``
 
-Changes made while specifying
------------------------------
+Changes made while specifying and laying out
+--------------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +200,10 @@ Changes made while specifying
      - The window is valid only while the position lies less than 60 source periods behind
        the newest frame.
      - run ``burst``
+   * - C4
+     - With the north strip at the plan's 220 um, about 2,550 nets cross its centre over
+       some 1,700 tracks, and global routing of the top overflowed.
+     - medium
+     - The strip is sized for 22% density and is 408 um tall, making the die 4162.08 x
+       1942.92 um. The partitions' outline and the 30 um channels are unchanged.
+     - top global route with no overflow, and the top's sign-off routing check

@@ -65,6 +65,14 @@ layout at 54.8%. The outline was then frozen from the routed cell area:
 The flow still prints the derivation at every floorplan and checks the frozen outline
 against it.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit fe3d216, after the first whole sign-off runs called for no
+further change. The partition outline that goes with it is a die of 1002.72 x 1500.66 um
+(1,504,738 um2) around the core of 995.04 x 1493.10 um given above. A later change to the
+RTL needs a reason from a report, a review or a failing test, and is made as an ECO.
+
 Macro placement
 ~~~~~~~~~~~~~~~
 
@@ -110,9 +118,14 @@ Top level
 ---------
 
 The four partitions sit in a row with 30 um channels between them, above a 30 um strip that
-carries the port pins and below a north strip of about 220 um that holds all of the top's
-logic. The channels, the south strip and the side margins are 30.24 um, 30 um rounded up to
-whole sites and rows. With 1002.72 um partitions the die is about 4,160 um wide. In the north strip the
+carries the port pins and below a north strip that holds all of the top's logic. The plan
+gave that strip about 220 um, at 40% density. At that height global routing failed: about
+2,550 nets cross the centre of the strip (the 232-bit broadcast four times over, the
+register file's configuration slices and the BIST bus) over some 1,700 tracks. The strip
+is therefore sized for 22% density and is 408 um tall, and Metal1 to Metal5 are blocked
+over the partitions so that no top wire passes through a gap in their obstructions. The channels, the south strip and the side margins are 30.24 um, 30 um rounded up to
+whole sites and rows. With 1002.72 um partitions the die is 4162.08 x 1942.92 um
+(8.09 mm2). In the north strip the
 capture register and the time base sit at the centre near the upstream pins, the register
 file and BIST controller west of centre, and each partition's facing registers and its
 slice of configuration registers directly above it. The 232-bit broadcast runs east and
@@ -121,6 +134,10 @@ own partition, and the test pins are on the west edge.
 
 The top routes signals up to TopMetal1 and uses TopMetal2 only for power, which joins each
 partition's TopMetal1 supply pins.
+
+The facing registers of each partition are held in a placement region in the lower quarter
+of the strip directly above it, so every register that drives a partition input or takes a
+partition output stands within about 100 um of the partition's north edge.
 
 Clocking
 --------

@@ -53,3 +53,14 @@ that figure.
      - 0
      - 483,690
      - :doc:`s1_partition_signoff`
+   * - T1
+     - 01a49a2
+     - asrc_top
+     - global placement, scan stitched
+     - +0.44
+     - 0
+     - +0.27 (slow, no tree)
+     - -
+     - -
+     - 257,202 (synthesized)
+     - :doc:`t1_top_placement`

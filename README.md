@@ -1,0 +1,77 @@
+# Liffey-ASRC
+
+Liffey-ASRC is the multi-sink audio clock regenerator and mixer of a four-port DisplayPort
+MST docking splitter, in IHP SG13G2 at 115.2 MHz. It takes one 8-channel, 24-bit LPCM
+stream and makes a separately rate-converted, mixed copy for each of four HDMI ports, with
+each port's N and CTS values. The top level `asrc_top` holds four placements of one
+hardened partition `asrc_port`, each with five SRAM macros, memory BIST and scan.
+
+![Routed top level asrc_top](doc/images/asrc_top_routed.png)
+
+The routed top (4162.08 x 1942.92 um): the four partitions in a row, the top's logic in the
+north strip, port pins on the south edge under each partition and test pins on the west
+edge. The picture comes from `make picture-final-top`, reduced to 1,200 pixels.
+
+## Status
+
+The design is signed off at the partition and, pending the recorded repeat of its run, at
+the top. Figures come from commit `8a1d377` (RTL frozen at `fe3d216`) and name their run,
+which [runs/](runs/index.rst) records. Open items stand in
+[signoff/pending](signoff/pending) with their figures.
+
+| Target (specification) | Measured | Run | State |
+|---|---|---|---|
+| core clock 8.680 ns, setup at 1.08 V, 125 C, 0.26 ns uncertainty, 5% OCV | partition +1.083 ns, top +0.201 ns | S1, S2 | closed |
+| hold at the fast corner with 0.05 ns uncertainty | partition +0.012 ns, top +0.094 ns | S1, S2 | closed |
+| flat timing across both levels, every mode, slow and fast | setup +0.296 ns, hold +0.012 ns | S2, own check | closed |
+| request to output latency with 2 lanes, at most 300 cycles | 289 cycles | S1 (testbench `workload`) | closed |
+| missed frames, four ports at 192 kHz | 0 | S1 | closed |
+| complete BIST run over 20 macros, at most 12,000 cycles | 5,164 cycles, on RTL and netlists | S1, S2 | closed |
+| time base into four partitions, equal, at most 4 cycles | 2 cycles into all four | own check | closed |
+| partition utilization 56%, 1.5 times as tall as wide | 56.2%, 1.5005 | S1 | closed |
+| channels between partitions at most 35 um | 30.24 um | S2, own check | closed |
+| static IR drop within 3% per rail | partition 0.034%, top 0.19% | S1, S2 | closed |
+| sixteen scan chains within 10% of their level's mean | 3 x 1,492 and 4 x 983 flops, all shifted in simulation | own check | closed |
+| partition about 18,000 cells, top about 12,500 of its own | 17,831 and 9,718 synthesized | S1, S2 | see P1 |
+| every check of the sign-off command at both levels | partition SIGNOFF PASS; top all checks passing, record to be repeated | S1, S2 | see below |
+
+The memories' timing, power and hold figures rest on the kit's SRAM views, so they are
+estimates.
+
+Known weaknesses, none failing a check:
+
+- The top's facing registers are clocked 0.21 to 0.27 ns later than the partitions' port
+  registers at the slow corner, where the plan asks for the same mean arrival. Every slack
+  across the boundary is positive.
+- Hold repair on the top added 3,649 buffers, and the cause is not yet examined.
+- The top carries 2,284 antenna diodes at the partitions' inputs, because the partition's
+  abstract gives no antenna values for its gates.
+- The top's mutation check leaves one survivor in its whole draw, a BIST write enable stuck
+  at 1 on a time-stamp memory, which no port can observe with the kit's memory models, and
+  three in its control draw. The bars are met in both.
+
+## Building
+
+The flow runs on the installed tools: the sign-off command `signoff` (required; it is the
+project's sign-off), the synthesis, layout, simulation and equivalence tools listed in
+[tools/](tools/README.rst) with their versions and steps, OpenROAD, Yosys, Verilator and
+KLayout, and the IHP SG13G2 PDK under `$PDK_ROOT`. Build products go to `build/`, which may
+be a link to a cache.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: testbench, mutants and coverage through sign-off on both levels, both levels through placement with their floorplan checks, early sign-off and equivalence |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on both, then the own checks |
+| `make gds-port views-port`, `make gds-top views-top` | each level's GDS, LEF, Liberty per corner, SPEF and netlist |
+| `make own-checks`, `make own-checks-bad` | the checks that the sign-off command does not make, and each on a bad input |
+| `make sim-four-state`, `make test-bist-fault` | the testbench from X in the four-state simulator, and BIST against a memory with a stuck bit |
+
+## Documents
+
+- [Specification](doc/spec.rst) and [interface specification](doc/interface.rst), with the
+  register map and the BIST registers
+- [Floorplan, clocking and power](doc/floorplan.rst), with the RTL freeze and the outline
+- [Design review](doc/design_review.rst)
+- [Integration notes](doc/integration.rst) and the pin order of [the top](doc/pins/asrc_top.csv)
+  and [the partition](doc/pins/asrc_port.csv)
+- [Own checks](doc/checks.rst) and [run records](runs/index.rst)
