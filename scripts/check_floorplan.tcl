@@ -178,34 +178,7 @@ result [expr {$high_wires == 0}] "no signal wire above Metal5 ($high_wires found
 # passes buffers and inverters and keeps the polarity, starting from both Q and Q_N.
 # Repair may also have resized the scan flops, so every drive strength of the cell counts.
 set scan_cells [regsub {_[0-9]+$} [lindex $scan_flop_map 1] {_*}]
-proc next_stop {starts} {
-  set stops {}
-  set seen {}
-  while {[llength $starts]} {
-    set starts [lassign $starts net inverted]
-    if {$net eq "NULL" || [dict exists $seen $net]} continue
-    dict set seen $net 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match $::scan_cells $master] && $pin eq "SCD"} {
-        if {!$inverted} { lappend stops [list flop $inst] }
-      } elseif {[string match sg13g2_buf_* $master]} {
-        lappend starts [[$inst findITerm X] getNet] $inverted
-      } elseif {[string match sg13g2_inv_* $master]} {
-        lappend starts [[$inst findITerm Y] getNet] [expr {!$inverted}]
-      }
-    }
-    foreach bterm [$net getBTerms] {
-      if {!$inverted && [string first "$::scan_out_port\[" [$bterm getName]] == 0} {
-        lappend stops [list port [$bterm getName]]
-      }
-    }
-  }
-  return $stops
-}
+source scripts/scan_trace.tcl
 
 proc flop_outputs {inst} {
   list [[$inst findITerm Q] getNet] 0 [[$inst findITerm Q_N] getNet] 1
@@ -216,7 +189,7 @@ set chained 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set in_name "$scan_in_port\[$chain\]"
   set out_name "$scan_out_port\[$chain\]"
-  set stops [next_stop [list [[$block findBTerm $in_name] getNet] 0]]
+  set stops [next_stops [list [[$block findBTerm $in_name] getNet] 0]]
   set length 0
   set last ""
   set broken ""
@@ -230,7 +203,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     incr length
     set last $stop
     if {$length > 100000} { set broken "loops"; break }
-    set stops [next_stop [flop_outputs $stop]]
+    set stops [next_stops [flop_outputs $stop]]
   }
   if {$broken ne ""} {
     result 0 "scan chain $chain broken: $broken"

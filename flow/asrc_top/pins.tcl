@@ -1,14 +1,4 @@
-# Ports whose names match any of the patterns.
-proc ports_matching {block patterns} {
-  lsort -dictionary [lmap bterm [$block getBTerms] {
-    set name [$bterm getName]
-    set hit 0
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} { set hit 1 }
-    }
-    expr {$hit && [[$bterm getNet] getSigType] ni {POWER GROUND} ? $name : [continue]}
-  }]
-}
+source flow/common/ports.tcl
 
 set die [$block getDieArea]
 set centre [expr {[microns [$die xMax]] / 2.0}]
