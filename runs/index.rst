@@ -64,3 +64,14 @@ that figure.
      - -
      - 257,202 (synthesized)
      - :doc:`t1_top_placement`
+   * - S2
+     - 3705256
+     - asrc_top
+     - routed, whole sign-off
+     - +0.201
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - see record
+     - :doc:`s2_top_signoff`

@@ -46,6 +46,47 @@ nothing to judge.
 The worst hold path ends at a history memory's ``A_DIN[3]``. The memory's hold figures come
 from the kit's SRAM views, so they are estimates.
 
+The repeated run with ``--record`` (commit 9b99128, same layout) gave, in the sign-off
+command's own summary:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 3 s
+   PASS  structure    6 of 6 items passed, 11 s
+   PASS  placement    3 of 3 items passed, 20 s
+   PASS  antenna      1 of 1 items passed, 24 s
+   PASS  grid         7 of 7 items passed, 28 s
+   PASS  bench        15 of 15 items passed, 44 s
+   PASS  parasitics   3 of 3 items passed, 45 s
+   PASS  crossings    10 of 10 items passed, 45 s
+   PASS  equiv        6 of 6 items passed, 47 s
+   PASS  electrical   28 of 28 items passed, 48 s
+   PASS  corners      15 of 15 items passed, 48 s
+   PASS  slack        57 of 57 items passed, 49 s
+   PASS  macros       15 of 15 items passed, 61 s
+   PASS  coverage     3 of 3 items passed, 63 s
+   PASS  clocks       15 of 15 items passed, 167 s
+   PASS  constrained  26 of 26 items passed, 167 s
+   PASS  exceptions   3 of 3 items passed, 173 s
+   PASS  sdc          33 of 33 items passed, 202 s
+   PASS  routing      6 of 6 items passed, 269 s
+   PASS  power        4 of 4 items passed, 325 s
+   PASS  lvs          12 of 12 items passed, 413 s
+   PASS  ir           2 of 2 items passed, 413 s
+   PASS  gatesim      22 of 22 items passed, 445 s
+   PASS  rtl          7 of 7 items passed, 461 s
+   PASS  mutants      2 of 2 items passed, 513 s
+   PASS  drc          3 of 3 items passed, 852 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS asrc_port: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
 Before the freeze
 -----------------
 
