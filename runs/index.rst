@@ -73,5 +73,5 @@ that figure.
      - +0.094
      - 0
      - 0
-     - see record
+     - 456,050
      - :doc:`s2_top_signoff`

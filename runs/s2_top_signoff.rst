@@ -37,6 +37,47 @@ yet.
 
 DRC took 34 minutes of the 38.
 
+The repeated run with ``--record`` on the same layout (after commit e3d3248) gave, in the
+sign-off command's own summary:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 2 s
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  structure    7 of 7 items passed, 12 s
+   PASS  placement    3 of 3 items passed, 21 s
+   PASS  equiv        6 of 6 items passed, 33 s
+   PASS  antenna      1 of 1 items passed, 49 s
+   PASS  grid         7 of 7 items passed, 63 s
+   PASS  bench        19 of 19 items passed, 70 s
+   PASS  crossings    8 of 8 items passed, 75 s
+   PASS  parasitics   3 of 3 items passed, 81 s
+   PASS  electrical   28 of 28 items passed, 84 s
+   PASS  corners      15 of 15 items passed, 85 s
+   PASS  slack        66 of 66 items passed, 85 s
+   PASS  macros       7 of 7 items passed, 92 s
+   PASS  coverage     3 of 3 items passed, 123 s
+   PASS  exceptions   3 of 3 items passed, 182 s
+   PASS  clocks       21 of 21 items passed, 182 s
+   PASS  constrained  26 of 26 items passed, 183 s
+   PASS  sdc          37 of 37 items passed, 185 s
+   PASS  gatesim      22 of 22 items passed, 255 s
+   PASS  power        8 of 8 items passed, 306 s
+   PASS  rtl          6 of 6 items passed, 407 s
+   PASS  routing      6 of 6 items passed, 423 s
+   PASS  ir           2 of 2 items passed, 431 s
+   PASS  mutants      2 of 2 items passed, 571 s
+   PASS  lvs          10 of 10 items passed, 622 s
+   PASS  drc          3 of 3 items passed, 2281 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS asrc_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
 What the layout needed
 ----------------------
 

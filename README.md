@@ -14,29 +14,35 @@ edge. The picture comes from `make picture-final-top`, reduced to 1,200 pixels.
 
 ## Status
 
-The design is signed off at the partition and, pending the recorded repeat of its run, at
-the top. Figures come from commit `8a1d377` (RTL frozen at `fe3d216`) and name their run,
-which [runs/](runs/index.rst) records. Open items stand in
-[signoff/pending](signoff/pending) with their figures.
+Both levels give SIGNOFF PASS in their whole sign-off runs, S1 for the partition and S2 for
+the top, and the project's own checks pass on those layouts. One item of the flat timing
+across both levels stays open (below and in [signoff/pending](signoff/pending)). Figures
+come from the runs named in the table, which [runs/](runs/index.rst) records, on the layout
+of commit `3705256` with the RTL frozen at `fe3d216`; the own checks ran at `f36bd9c`.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | core clock 8.680 ns, setup at 1.08 V, 125 C, 0.26 ns uncertainty, 5% OCV | partition +1.083 ns, top +0.201 ns | S1, S2 | closed |
 | hold at the fast corner with 0.05 ns uncertainty | partition +0.012 ns, top +0.094 ns | S1, S2 | closed |
-| flat timing across both levels, every mode, slow and fast | setup +0.296 ns, hold +0.012 ns | S2, own check | closed |
-| request to output latency with 2 lanes, at most 300 cycles | 289 cycles | S1 (testbench `workload`) | closed |
-| missed frames, four ports at 192 kHz | 0 | S1 | closed |
-| complete BIST run over 20 macros, at most 12,000 cycles | 5,164 cycles, on RTL and netlists | S1, S2 | closed |
+| flat timing across both levels, every mode, slow and fast, register and memory paths | setup +0.296 ns, hold +0.012 ns | own check on S1 and S2 | closed |
+| flat timing of the top's port paths | `scan_out[3]` -0.181 ns in func at the slow corner | own check on S1 and S2 | open |
+| request to output latency with 2 lanes, at most 300 cycles | 289 cycles | S1, S2 (testbench `workload`) | closed |
+| missed frames, four ports at 192 kHz | 0 | S1, S2 | closed |
+| complete BIST run over 20 macros, at most 12,000 cycles, on RTL and netlists | 5,164 cycles | S1, S2 (testbench `bist`, gate simulation) | closed |
 | time base into four partitions, equal, at most 4 cycles | 2 cycles into all four | own check | closed |
 | partition utilization 56%, 1.5 times as tall as wide | 56.2%, 1.5005 | S1 | closed |
-| channels between partitions at most 35 um | 30.24 um | S2, own check | closed |
-| static IR drop within 3% per rail | partition 0.034%, top 0.19% | S1, S2 | closed |
+| channels between partitions at most 35 um | 30.24 um | S2, floorplan check | closed |
+| static IR drop within 3% per rail, 1.5% per level | partition 0.034%, top 0.19%, both 0.22% | S1, S2, own check | closed |
 | sixteen scan chains within 10% of their level's mean | 3 x 1,492 and 4 x 983 flops, all shifted in simulation | own check | closed |
-| partition about 18,000 cells, top about 12,500 of its own | 17,831 and 9,718 synthesized | S1, S2 | see P1 |
-| every check of the sign-off command at both levels | partition SIGNOFF PASS; top all checks passing, record to be repeated | S1, S2 | see below |
+| partition about 18,000 cells, top about 12,500 of its own | 17,831 and 9,718 synthesized | S1, S2 | closed |
 
 The memories' timing, power and hold figures rest on the kit's SRAM views, so they are
 estimates.
+
+The flat check takes the port budgets' mean clock arrival over the registers of both
+levels, which puts two scan outputs 0.18 and 0.16 ns short in func mode, while the top's own
+sign-off, which takes it over the top's registers, gives +0.201 ns. The flat check reports
+port paths without judging them, and the item stays open.
 
 Known weaknesses, none failing a check:
 
