@@ -44,6 +44,9 @@ levels, which puts two scan outputs 0.18 and 0.16 ns short in func mode, while t
 sign-off, which takes it over the top's registers, gives +0.201 ns. The flat check reports
 port paths without judging them, and the item stays open.
 
+The pending list also names the planned cell counts of the specification's limits (36,000
+for the partition and 25,000 for the top), which are twice its own estimates.
+
 Known weaknesses, none failing a check:
 
 - The top's facing registers are clocked 0.21 to 0.27 ns later than the partitions' port
