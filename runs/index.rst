@@ -75,3 +75,14 @@ that figure.
      - 0
      - 456,050
      - :doc:`s2_top_signoff`
+   * - R1
+     - e3d3248
+     - both
+     - clean rebuild, whole sign-off, own checks
+     - +0.201
+     - 0
+     - +0.094
+     - 0
+     - 0
+     - 456,053 (top)
+     - :doc:`r1_clean_signoff`
