@@ -2,6 +2,7 @@ source flow/asrc_port/setup.tcl
 set lib_corners {slow fast}
 source flow/common/corners.tcl
 source flow/common/checks.tcl
+source flow/common/reports.tcl
 
 read_db $::env(RESULTS)/3_place.odb
 read_sdc $::env(SDC)
@@ -40,18 +41,7 @@ check_supplies $supply_nets
 # TIMING AFTER THE TREE
 estimate_parasitics -placement
 report_clock_latency -digits 3
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-foreach corner $lib_corners {
-  puts "corner $corner"
-  report_checks -path_delay max -corner $corner -format slack_only
-  report_checks -path_delay min -corner $corner -format slack_only
-}
-report_checks -path_delay max -sort_by_slack -group_path_count 5 -format full -fields {fanout cap slew} > $reports/cts_setup.rpt
-report_checks -path_delay min -sort_by_slack -group_path_count 10 -format full > $reports/cts_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+report_stage_timing $reports cts
 report_design_area
 
 write_db $::env(RESULTS)/4_cts.odb

@@ -1,6 +1,7 @@
 source flow/asrc_port/setup.tcl
 source flow/common/read.tcl
 source flow/common/checks.tcl
+source flow/common/reports.tcl
 
 read_db $::env(RESULTS)/2_scan.odb
 read_sdc $::env(SDC)
@@ -32,13 +33,7 @@ check_supplies $supply_nets
 
 # TIMING AFTER PLACEMENT
 estimate_parasitics -placement
-report_worst_slack -max
-report_tns
-report_worst_slack -min
-report_checks -path_delay max -sort_by_slack -group_path_count 30 -format end > $reports/place_setup_ends.rpt
-report_checks -path_delay max -sort_by_slack -group_path_count 5 -format full -fields {fanout cap slew} > $reports/place_setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full > $reports/place_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+report_stage_timing $reports place
 report_design_area
 
 write_db $::env(RESULTS)/3_place.odb

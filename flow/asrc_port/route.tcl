@@ -2,6 +2,7 @@ source flow/asrc_port/setup.tcl
 set lib_corners {slow fast}
 source flow/common/corners.tcl
 source flow/common/checks.tcl
+source flow/common/reports.tcl
 
 read_db $::env(RESULTS)/4_cts.odb
 set ::clock_tree_built 1
@@ -28,12 +29,7 @@ global_route -start_incremental
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-report_checks -path_delay max -sort_by_slack -group_path_count 5 -format full -fields {fanout cap slew} > $reports/grt_setup.rpt
-report_checks -path_delay min -sort_by_slack -group_path_count 10 -format full > $reports/grt_hold.rpt
+report_stage_timing $reports grt
 
 # ANTENNAS
 repair_antennas $antenna_diode -ratio_margin $antenna_margin

@@ -2,6 +2,7 @@ source flow/asrc_top/setup.tcl
 set lib_corners {slow fast}
 source flow/asrc_top/corners.tcl
 source flow/common/checks.tcl
+source flow/common/reports.tcl
 
 read_db $::env(RESULTS)/3_place.odb
 read_sdc $::env(SDC)
@@ -103,18 +104,7 @@ foreach corner $lib_corners {
 # TIMING AFTER THE TREE
 report_clock_latency -digits 3
 report_clock_latency -digits 3 -include_internal_latency
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-foreach corner $lib_corners {
-  puts "corner $corner"
-  report_checks -path_delay max -corner $corner -format slack_only
-  report_checks -path_delay min -corner $corner -format slack_only
-}
-report_checks -path_delay max -sort_by_slack -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} > $reports/cts_setup.rpt
-report_checks -path_delay min -sort_by_slack -group_path_count 10 -format full_clock_expanded > $reports/cts_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+report_stage_timing $reports cts full_clock_expanded
 report_design_area
 
 write_db $::env(RESULTS)/4_cts.odb

@@ -2,6 +2,7 @@ source flow/asrc_top/setup.tcl
 set lib_corners {slow fast}
 source flow/asrc_top/corners.tcl
 source flow/common/checks.tcl
+source flow/common/reports.tcl
 
 read_db $::env(RESULTS)/4_cts.odb
 set ::clock_tree_built 1
@@ -76,17 +77,7 @@ global_route -start_incremental
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-foreach corner $lib_corners {
-  puts "corner $corner"
-  report_checks -path_delay max -corner $corner -format slack_only
-  report_checks -path_delay min -corner $corner -format slack_only
-}
-report_checks -path_delay max -sort_by_slack -group_path_count 5 -format full -fields {fanout cap slew} > $reports/grt_setup.rpt
-report_checks -path_delay min -sort_by_slack -group_path_count 10 -format full > $reports/grt_hold.rpt
+report_stage_timing $reports grt
 
 # ANTENNAS
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
@@ -132,18 +123,7 @@ while {[set antenna_count [check_antennas]] && $antenna_round < 3} {
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(RESULTS)/route.spef
 read_spef $::env(RESULTS)/route.spef
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
-foreach corner $lib_corners {
-  puts "corner $corner"
-  report_checks -path_delay max -corner $corner -format slack_only
-  report_checks -path_delay min -corner $corner -format slack_only
-}
-report_checks -path_delay max -sort_by_slack -group_path_count 5 -format full -fields {fanout cap slew} > $reports/route_setup.rpt
-report_checks -path_delay min -sort_by_slack -group_path_count 10 -format full > $reports/route_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
+report_stage_timing $reports route
 
 check_antennas -report_file $reports/route_antennas.rpt
 puts "ROUTE antenna violations: [check_antennas]"
