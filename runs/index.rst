@@ -86,3 +86,14 @@ that figure.
      - 0
      - 456,053 (top)
      - :doc:`r1_clean_signoff`
+   * - B1
+     - fe3d216
+     - asrc_top
+     - testbench and mutation check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`b1_bench_failures`
