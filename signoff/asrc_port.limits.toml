@@ -29,3 +29,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.26]
+
+# OUTLINE
+# Frozen with the RTL: 56% utilization, 1.5 times as tall as wide (die 1002.72 x 1500.66 um).
+[[goal]]
+figure = "die_area_um2"
+min = 1504000
+max = 1504742
