@@ -3,6 +3,15 @@ SRAM_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist R
 include tools/tools.mk
 
 BUILD := build
+
+# EXTRACTION
+# The routed DEF is extracted with the kit's rules as sign-off extracts it, and copied for each
+# RC corner.
+SRAM_LEFS := $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+EXTRACT_SCRIPTS := flow/common/extract.tcl flow/common/spef_corners.sh
+# $(call extract,DEF,LEFS,PREFIX)
+extract = DEF=$(1) LEFS="$(2)" SPEF=$(3).spef openroad -no_init -threads $(THREADS) -exit flow/common/extract.tcl \
+	> $(3)_extract.log 2>&1 || { tail -n 20 $(3)_extract.log; exit 1; }; flow/common/spef_corners.sh $(3).spef $(3)
 COMMON_FLOW := $(wildcard flow/common/*.tcl)
 
 # PARTITION SOURCES

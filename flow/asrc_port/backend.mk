@@ -52,20 +52,23 @@ $(PORT_DIR)/final.png: $(PORT_DIR)/final.def scripts/picture.tcl
 # TIMING VIEWS, ABSTRACT AND STUB
 # Views come from the newest database of the partition, so that the top can start from the
 # placed one. Every corner has a session of its own, because with several corners loaded
-# each view would get the slow clock-to-output. From the routed database the views also
-# take the partition's SPEF, for flat timing at the top.
+# each view would get the slow clock-to-output. A routed partition's views read the
+# extraction of its DEF at their own RC corner, as sign-off times it.
 PORT_VIEWS := $(PORT_DIR)/views
 PORT_VIEW_CORNERS := slow typ fast
 PORT_VIEW_DB ?= $(lastword $(PORT_DIR)/6_final.odb $(wildcard $(PORT_DIR)/3_place.odb $(PORT_DIR)/4_cts.odb $(PORT_DIR)/6_final.odb))
+PORT_VIEW_ROUTED := $(filter %/6_final.odb,$(PORT_VIEW_DB))
 PORT_VIEW_FILES := $(PORT_VIEWS)/$(PORT).lef $(PORT_VIEWS)/$(PORT).v \
-	$(foreach corner,$(PORT_VIEW_CORNERS),$(PORT_VIEWS)/$(PORT)_$(corner).lib)
+	$(foreach corner,$(PORT_VIEW_CORNERS),$(PORT_VIEWS)/$(PORT)_$(corner).lib $(PORT_VIEWS)/$(PORT)_$(corner).latency)
 
 views-port: $(PORT_VIEW_FILES)
 
-$(PORT_VIEW_FILES) &: $(PORT_VIEW_DB) $(PORT_SDC) $(PORT_FLOW)/views.tcl flow/common/corners.tcl
+$(PORT_VIEW_FILES) &: $(PORT_VIEW_DB) $(PORT_SDC) $(PORT_FLOW)/views.tcl flow/common/corners.tcl \
+		$(if $(PORT_VIEW_ROUTED),$(PORT_DIR)/final.def $(EXTRACT_SCRIPTS))
 	mkdir -p $(PORT_VIEWS)
+	$(if $(PORT_VIEW_ROUTED),$(call extract,$(PORT_DIR)/final.def,$(SRAM_LEFS),$(PORT_VIEWS)/$(PORT)))
 	for corner in $(PORT_VIEW_CORNERS); do \
-	  $(PORT_ENV) VIEW_DB=$(PORT_VIEW_DB) VIEWS=$(PORT_VIEWS) CORNER=$$corner \
+	  $(PORT_ENV) VIEW_DB=$(PORT_VIEW_DB) VIEWS=$(PORT_VIEWS) CORNER=$$corner VIEW_SPEF=$(PORT_VIEWS)/$(PORT)_$$corner.spef \
 	    $(call layout,$(PORT_FLOW)/views.tcl,$(PORT_VIEWS)/views_$$corner.log) || exit 1; \
 	done
 	ls -l $(PORT_VIEW_FILES)

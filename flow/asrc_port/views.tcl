@@ -10,13 +10,13 @@ file mkdir $views
 
 # PARASITICS
 # They come ahead of the constraints, so that the mean clock arrival that the port budgets
-# count from is taken on real wires. The routed partition's SPEF holds the extraction
-# rules' nominal values and is handed on for flat timing at the top.
+# count from is taken on real wires. A routed partition is read with the extraction of its
+# DEF for this corner, the same extraction that sign-off makes.
 source flow/common/parasitics.tcl
 if {$stage >= 5} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $views/$design.spef
-  read_spef $views/$design.spef
+  read_spef $::env(VIEW_SPEF)
+  with_output_to_variable annotation { report_parasitic_annotation }
+  puts "PARASITICS $::env(CORNER): [string trim $annotation]"
 } else {
   estimate_parasitics -placement
 }
@@ -31,6 +31,37 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 report_clock_latency -digits 3
+
+# PORT REGISTER LATENCY
+# The top balances its facing registers against the partition's port registers, which sit
+# behind every data input from the top and ahead of every output. Their mean clock arrival
+# from the core_clk pin goes beside the timing model, since the model holds only the
+# earliest and latest internal arrival.
+set from_top [get_ports -quiet {bc_* tb_count* cfg_* coef_write coef_read coef_addr* coef_wdata* mbist_*}]
+set to_top [get_ports -quiet {bc_done sts_* coef_rvalid coef_rdata* mbist_fail* out_valid out_sample* out_mask* out_n* out_cts* out_update}]
+set port_registers {}
+foreach path [concat \
+    [find_timing_paths -path_delay min -from $from_top -group_path_count 100000 -endpoint_path_count 1] \
+    [find_timing_paths -path_delay min -to $to_top -group_path_count 100000 -endpoint_path_count 1]] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} { set pin [get_property $path startpoint] }
+  set cell [get_cells -of_objects $pin]
+  if {[string match sg13g2_*df* [get_property $cell ref_name]]} { dict set port_registers [get_full_name $cell] 1 }
+}
+set arrivals {}
+foreach name [dict keys $port_registers] {
+  with_output_to_variable text { report_arrival -digits 4 [get_pins $name/CLK] }
+  if {![regexp {\(core_clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+    error "no rising core_clk arrival at $name/CLK"
+  }
+  lappend arrivals [expr {($early + $late) / 2.0}]
+}
+if {[llength $arrivals] < 100} { error "found only [llength $arrivals] port registers" }
+set latency [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set file [open $views/${design}_$::env(CORNER).latency w]
+puts $file "core_clk port_registers [llength $arrivals] mean_arrival_ns [format %.4f $latency]"
+close $file
+puts "PORT REGISTERS $::env(CORNER): [llength $arrivals], mean core_clk arrival [format %.3f $latency] ns"
 
 # TIMING MODEL
 write_timing_model -library_name ${design}_$::env(CORNER) $views/${design}_$::env(CORNER).lib
