@@ -11,15 +11,7 @@ set reports $::env(RESULTS)/reports
 file mkdir $reports
 set block [ord::get_db_block]
 
-# Mean of the early and late rising arrival at a pin, in ns.
-proc rise_arrival {pin corner} {
-  set object [get_pins -quiet $pin]
-  with_output_to_variable text { report_arrival -scene $corner -digits 4 $object }
-  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising arrival at $pin at the $corner corner"
-  }
-  expr {($early + $late) / 2.0}
-}
+source flow/asrc_top/clock_balance.tcl
 
 # CLOCK TREE
 # The partitions' views carry their insertion delay, which the tree builder takes into the
@@ -31,23 +23,35 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}[clock_tree_opti
 # AXI CLOCK ROOT
 # The builder reaches the AXI registers through the test input of the AXI clock mux and
 # balances them from there, while axi_clk enters the mux straight from its pin. Buffers go on
-# the functional input until it is as late as the test input at the slow corner, so that the
-# timed paths between axi_clk and core_clk see no skew from the two roots.
+# the functional input while they bring the worse of its slow and fast offsets from the test
+# input nearer zero, so that the timed paths between axi_clk and core_clk see little skew
+# from the two roots. The buffers gain more delay from fast to slow than the tree does, so
+# the two corners cannot both be met exactly.
+proc axi_root_offset {mux} {
+  tcl::mathfunc::max {*}[lmap corner {slow fast} {
+    expr {abs([rise_arrival $mux/A0 $corner] - [rise_arrival $mux/A1 $corner])}
+  }]
+}
 set axi_mux u_axi_clock_mux.u_cell
 set dbu [$block getDefUnits]
 set mux_box [[$block findInst $axi_mux] getBBox]
 set mux_location [list [expr {[$mux_box xMin] / double($dbu)}] [expr {[$mux_box yMin] / double($dbu)}]]
 estimate_parasitics -placement
-set target [rise_arrival $axi_mux/A1 slow]
-set axi_net axi_clk
+set worst [axi_root_offset $axi_mux]
 set stages 0
-while {[rise_arrival $axi_mux/A0 slow] < $target - 0.02 && $stages < 12} {
-  insert_buffer -net $axi_net -buffer_cell sg13g2_buf_4 -location $mux_location \
-    -buffer_name axi_clk_delay -net_name axi_clk_delayed
-  set axi_net [[[$block findITerm $axi_mux/A0] getNet] getName]
+while {$stages < 16} {
+  insert_buffer -net [[[$block findITerm $axi_mux/A0] getNet] getName] -buffer_cell sg13g2_buf_4 \
+    -location $mux_location -buffer_name axi_clk_delay_${stages}_ -net_name axi_clk_delayed_${stages}_
   estimate_parasitics -placement
+  set trial [axi_root_offset $axi_mux]
+  if {$trial >= $worst} {
+    remove_stage [[[[[$block findITerm $axi_mux/A0] getNet] getFirstOutput] getInst] getName]
+    break
+  }
+  set worst $trial
   incr stages
 }
+estimate_parasitics -placement
 foreach corner $lib_corners {
   puts "AXI ROOT $corner: $stages buffers, functional input [format %.3f [rise_arrival $axi_mux/A0 $corner]] ns, test input [format %.3f [rise_arrival $axi_mux/A1 $corner]] ns"
 }
@@ -59,6 +63,10 @@ foreach port {0 1 2 3} {
     -net_name stream${port}_clk_buffered
 }
 
+# PARTITION CLOCK DELAY
+balance_partition_clocks {estimate_parasitics -placement}
+report_partition_clocks cts
+
 # PORT BUDGETS AFTER THE TREE
 # Reading the constraints again moves the port delays onto the mean clock arrival.
 set ::clock_tree_built 1
@@ -67,11 +75,11 @@ estimate_parasitics -placement
 report_clock_latency -digits 3
 
 # TIMING REPAIR
-# Both corners are loaded, so hold is repaired at the fast corner while setup holds at the
-# slow one.
+# Hold waits for the extracted wires. Estimated here and on global routes, the tree's
+# arrivals were 0.3 to 0.5 ns off those of the routed layout, and hold repair on them
+# added some 4,000 buffers for skew that the routed tree did not have.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
 
@@ -84,22 +92,8 @@ check_sdc_matches
 check_supplies $supply_nets
 
 # FACING REGISTERS AGAINST THE PARTITIONS
-# Mean clock arrival of each partition's facing registers and the arrival at the partition's
-# clock pin, behind which its views add the partition's own insertion delay. Repair buffers
-# join the regions too and are left out.
 estimate_parasitics -placement
-foreach corner $lib_corners {
-  foreach name [lsort [lmap region [$block getRegions] { $region getName }]] {
-    set partition [string range $name [string length facing_] end]
-    set times {}
-    foreach inst [[$block findRegion $name] getRegionInsts] {
-      if {[$inst findITerm CLK] ne "NULL"} { lappend times [rise_arrival [$inst getName]/CLK $corner] }
-    }
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set spread [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
-    puts "FACING $corner $partition: [llength $times] registers, mean [format %.3f $mean] ns, spread [format %.3f $spread] ns, partition pin [format %.3f [rise_arrival $partition/core_clk $corner]] ns"
-  }
-}
+report_partition_clocks repaired
 
 # TIMING AFTER THE TREE
 report_clock_latency -digits 3

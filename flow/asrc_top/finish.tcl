@@ -2,7 +2,7 @@ source flow/asrc_top/setup.tcl
 source flow/asrc_top/read.tcl
 source flow/common/checks.tcl
 
-read_db $::env(RESULTS)/5_route.odb
+read_db $::env(RESULTS)/5_eco.odb
 
 # FILL
 # Plain fill cells only, because the decap cells break the kit's Metal1 rule M1.b.

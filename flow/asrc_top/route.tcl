@@ -11,40 +11,8 @@ source flow/common/parasitics.tcl
 set reports $::env(RESULTS)/reports
 file mkdir $reports
 
-# PARTITION INPUT DIODES
-# The router's antenna check leaves out the wire below the layer on which the partition's view
-# puts an input's gate, and sign-off's check counts it, so nets into the partitions passed here
-# at ratios up to 245 against 200. Every partition input but the clocks gets a diode beside
-# its pin, outside the partition. A diode joins its partition's facing region, which other
-# cells may not enter.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set diode_master [[ord::get_db] findMaster $antenna_diode]
-set diode_count 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set outline [$inst getBBox]
-  set region [$block findRegion facing_[$inst getName]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-    set pin [$iterm getBBox]
-    set diode [odb::dbInst_create $block $diode_master partition_diode_$diode_count]
-    if {2 * [$pin yMin] > [$outline yMin] + [$outline yMax]} {
-      set y [expr {[$outline yMax] + $dbu}]
-      $region addInst $diode
-    } else {
-      set y [expr {[$outline yMin] - 5 * $dbu}]
-    }
-    [$diode findITerm A] connect $net
-    $diode setLocation [$pin xMin] $y
-    $diode setPlacementStatus PLACED
-    incr diode_count
-  }
-}
-puts "ROUTE $diode_count diodes at partition inputs"
-detailed_placement
-global_connect
 
 # NO TOP WIRES OVER THE PARTITIONS
 # The partition's view leaves gaps in its Metal5 obstruction, and a top net routed through one
@@ -70,7 +38,6 @@ report_worst_slack -max
 report_worst_slack -min
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
 global_route -start_incremental
@@ -100,7 +67,6 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
 global_route -end_incremental
@@ -132,3 +98,4 @@ puts "ROUTE router violations: [regexp -all -line {^violation type:} [read $drc]
 close $drc
 
 write_db $::env(RESULTS)/5_route.odb
+write_def $::env(RESULTS)/5_route.def

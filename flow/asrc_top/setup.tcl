@@ -65,9 +65,16 @@ set place_density 0.55
 set cts_cluster_size 8
 set cts_max_skew 0.150
 
+# Buffers that delay each partition's clock pin to its facing registers' arrival.
+set clock_delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_delay_stages 4
+
 # TIMING REPAIR
 set setup_margin 0.050
-set hold_margin 0.100
+# Hold is repaired once, on the routed layout's sign-off extraction, and its margin only
+# covers the wires of the nets that the repair itself adds. At 0.05 ns it took 1,512
+# buffers, most on partition outputs whose slack was already between 0 and 0.05 ns.
+set hold_margin 0.020
 # Setup margin of the repair on extracted wires, for the slow corner's extra capacitance. The
 # scan paths that cross the 4 mm strip read 0.5 ns worse at sign-off than on nominal wires.
 set routed_setup_margin 0.600

@@ -22,7 +22,7 @@ TOP_CHECK_ENV = SETUP=$(TOP_FLOW)/setup.tcl PORT_VIEWS=$(TOP_PORT_VIEWS)
 TOP_EARLY_OUT ?= $(BUILD)/top/early
 
 .PHONY: synth-top floorplan-top scan-top place-top check-floorplan-top check-floorplan-top-bad \
-	early-top equivalence-top picture-top cts-top route-top finish-top gds-top picture-final-top \
+	early-top equivalence-top picture-top cts-top route-top eco-top finish-top gds-top picture-final-top \
 	slack-top signoff-top clean-top
 
 # SYNTHESIS
@@ -84,26 +84,40 @@ $(TOP_DIR)/placed.png: $(TOP_DIR)/placed.def scripts/picture_top.tcl
 
 # CLOCK TREE
 TOP_BACKEND_SETUP := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/corners.tcl flow/common/corners.tcl
-TOP_PORT_VIEW_FILES := $(TOP_PORT_LEF) $(foreach corner,slow typ fast,$(TOP_PORT_VIEWS)/$(PORT)_$(corner).lib)
+TOP_PORT_VIEW_FILES := $(TOP_PORT_LEF) \
+	$(foreach corner,slow typ fast,$(TOP_PORT_VIEWS)/$(PORT)_$(corner).lib $(TOP_PORT_VIEWS)/$(PORT)_$(corner).latency)
 TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 
 cts-top: $(TOP_DIR)/4_cts.odb
 
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_BACKEND_SETUP) $(TOP_PORT_VIEW_FILES)
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_BACKEND_SETUP) \
+		$(TOP_PORT_VIEW_FILES)
 	$(TOP_ENV) $(call layout,$(TOP_FLOW)/cts.tcl,$(TOP_DIR)/cts.log)
-	grep '^AXI ROOT\|^FACING\|^corner\|^core_clk\|^axi_clk\|^worst slack\|^tns\|^Design area' $(TOP_DIR)/cts.log
+	grep '^AXI ROOT\|^CLOCK DELAY\|^FACING\|^corner\|^core_clk\|^axi_clk\|^worst slack\|^tns\|^Design area' $(TOP_DIR)/cts.log
 
 # ROUTING
 route-top: $(TOP_DIR)/5_route.odb
 
-$(TOP_DIR)/5_route.odb: $(TOP_DIR)/4_cts.odb $(TOP_FLOW)/route.tcl
+$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def &: $(TOP_DIR)/4_cts.odb $(TOP_FLOW)/route.tcl
 	$(TOP_ENV) $(call layout,$(TOP_FLOW)/route.tcl,$(TOP_DIR)/route.log)
-	grep '^ROUTE\|^worst slack\|^tns\|^corner\|^core_clk\|^axi_clk' $(TOP_DIR)/route.log
+	grep '^ROUTE\|^CLOCK DELAY\|^FACING\|^worst slack\|^tns\|^corner\|^core_clk\|^axi_clk' $(TOP_DIR)/route.log
+
+# ECO ON EXTRACTED WIRES
+# The routed DEF is extracted as sign-off extracts it. The partitions' clock delay is set on
+# those wires, and the paths that it moves are repaired.
+eco-top: $(TOP_DIR)/5_eco.odb
+
+$(TOP_DIR)/route_slow.spef $(TOP_DIR)/route_typ.spef $(TOP_DIR)/route_fast.spef &: $(TOP_DIR)/5_route.def $(EXTRACT_SCRIPTS)
+	$(call extract,$<,$(abspath $(TOP_PORT_LEF)),$(TOP_DIR)/route)
+
+$(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_DIR)/route_slow.spef $(TOP_DIR)/route_fast.spef $(TOP_FLOW)/eco.tcl
+	$(TOP_ENV) $(call layout,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/eco.log)
+	grep '^ECO\|^CLOCK DELAY\|^FACING\|^worst slack' $(TOP_DIR)/eco.log
 
 # FILL AND OUTPUTS
 finish-top: $(TOP_DIR)/final.def
 
-$(TOP_DIR)/6_final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/5_route.odb $(TOP_FLOW)/finish.tcl
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/5_eco.odb $(TOP_FLOW)/finish.tcl
 	$(TOP_ENV) $(call layout,$(TOP_FLOW)/finish.tcl,$(TOP_DIR)/finish.log)
 
 # GDS

@@ -1,0 +1,178 @@
+# CLOCK ARRIVAL
+# Mean of the early and late rising arrival at a pin, in ns.
+proc rise_arrival {pin corner} {
+  set object [get_pins -quiet $pin]
+  with_output_to_variable text { report_arrival -scene $corner -digits 4 $object }
+  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising arrival at $pin at the $corner corner"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# Mean clock arrival of the partition's port registers behind its core_clk pin, from its views.
+proc port_register_latency {corner} {
+  set file [open $::block_views/${::block_master}_$corner.latency]
+  set line [read $file]
+  close $file
+  if {![regexp {mean_arrival_ns ([-0-9.]+)} $line -> latency]} {
+    error "no port register latency in the partition's $corner view"
+  }
+  return $latency
+}
+
+# Facing registers of a partition, without the repair buffers and diodes that join its region.
+proc facing_registers {partition} {
+  set registers {}
+  foreach inst [[[ord::get_db_block] findRegion facing_$partition] getRegionInsts] {
+    if {[$inst findITerm CLK] ne "NULL"} { lappend registers [$inst getName] }
+  }
+  return $registers
+}
+
+# Port registers' arrival less the facing registers' mean arrival, in ns. The facing mean is
+# kept while a partition's clock delay is sized, since the delay does not move it.
+proc partition_offset {partition corner {keep_facing 0}} {
+  if {!$keep_facing || ![dict exists $::facing_means $partition $corner]} {
+    set times [lmap name [facing_registers $partition] { rise_arrival $name/CLK $corner }]
+    dict set ::facing_means $partition $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  set facing [dict get $::facing_means $partition $corner]
+  set ported [expr {[rise_arrival $partition/core_clk $corner] + [port_register_latency $corner]}]
+  list $facing $ported [expr {$ported - $facing}]
+}
+
+set facing_means {}
+
+proc report_partition_clocks {stage} {
+  foreach partition [partition_names] {
+    foreach corner {slow fast} {
+      lassign [partition_offset $partition $corner] facing ported offset
+      puts "FACING $stage $corner $partition: facing registers [format %.3f $facing] ns,\
+        port registers [format %.3f $ported] ns, offset [format %+.3f $offset] ns"
+    }
+  }
+}
+
+proc partition_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend names [$inst getName] }
+  }
+  lsort $names
+}
+
+# PARTITION CLOCK DELAY
+# The partitions' registers must have the same mean clock arrival as the top's facing
+# registers. The tree builder balances against the views' latest internal arrival, and the
+# top's tree grows more than the partition pins' branches once its wires are routed, so the
+# partitions' port registers come early. A chain of buffers at each partition's clock pin
+# makes up the difference. Each stage takes the size that brings the worse of the slow and
+# fast offsets nearest zero, and stages are added while that improves it. Run again on
+# better parasitics, the proc resizes the stages that stand, then removes or adds stages
+# while that improves the offset. The wires of every net on a chain are taken off, so that
+# the router draws them again.
+proc balance_partition_clocks {estimate} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  foreach partition [partition_names] {
+    set chain {}
+    for {set index 0} {[set inst [chain_stage $partition $index]] ne ""} {incr index} {
+      lappend chain $inst
+    }
+    eval $estimate
+    set ::facing_means {}
+    set worst [partition_worst_offset $partition $estimate]
+    foreach name $chain {
+      set worst [best_delay_size $partition $name $estimate]
+    }
+    while {[llength $chain]} {
+      set last [lindex $chain end]
+      set master [[[$block findInst $last] getMaster] getName]
+      remove_stage $last
+      set trial [partition_worst_offset $partition $estimate]
+      if {$trial < $worst} {
+        set worst $trial
+        set chain [lrange $chain 0 end-1]
+        continue
+      }
+      add_stage $partition [expr {[llength $chain] - 1}] $master
+      set chain [lreplace $chain end end [chain_stage $partition [expr {[llength $chain] - 1}]]]
+      eval $estimate
+      break
+    }
+    while {[llength $chain] < $::clock_delay_stages} {
+      set index [llength $chain]
+      set name [add_stage $partition $index [lindex $::clock_delay_cells 0]]
+      set trial [best_delay_size $partition $name $estimate]
+      if {$trial >= $worst} {
+        remove_stage $name
+        eval $estimate
+        break
+      }
+      set worst $trial
+      lappend chain $name
+    }
+    set nets [list [[$block findITerm $partition/core_clk] getNet]]
+    foreach name $chain {
+      lappend nets [[[$block findInst $name] findITerm A] getNet]
+    }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "CLOCK DELAY $partition: [llength $chain] stages\
+      ([join [lmap name $chain { [[$block findInst $name] getMaster] getName }] {, }]),\
+      worst offset [format %.3f $worst] ns"
+  }
+}
+
+# Inserts a stage that drives the partition's clock pin, placed just outside its edge.
+proc add_stage {partition index master} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set pin [$block findITerm $partition/core_clk]
+  set box [$pin getBBox]
+  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 2.0}]]
+  insert_buffer -net [[$pin getNet] getName] -buffer_cell $master -location $location \
+    -buffer_name ${partition}_clock_delay_${index}_ -net_name ${partition}_clock_delayed_${index}_
+  set name [chain_stage $partition $index]
+  if {$name eq ""} { error "no clock delay stage $index at $partition" }
+  [$block findRegion facing_$partition] addInst [$block findInst $name]
+  return $name
+}
+
+proc remove_stage {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc chain_stage {partition index} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ${partition}_clock_delay_${index}_* [$inst getName]]} { return [$inst getName] }
+  }
+  return ""
+}
+
+proc partition_worst_offset {partition estimate} {
+  eval $estimate
+  tcl::mathfunc::max {*}[lmap corner {slow fast} { expr {abs([lindex [partition_offset $partition $corner 1] 2])} }]
+}
+
+proc best_delay_size {partition name estimate} {
+  set best ""
+  foreach cell $::clock_delay_cells {
+    replace_cell $name $cell
+    set worst [partition_worst_offset $partition $estimate]
+    if {$best eq "" || $worst < [lindex $best 1]} { set best [list $cell $worst] }
+  }
+  replace_cell $name [lindex $best 0]
+  eval $estimate
+  lindex $best 1
+}

@@ -1,0 +1,66 @@
+source flow/asrc_top/setup.tcl
+set lib_corners {slow fast}
+source flow/asrc_top/corners.tcl
+source flow/common/checks.tcl
+source flow/common/reports.tcl
+source flow/asrc_top/clock_balance.tcl
+
+read_db $::env(RESULTS)/5_route.odb
+source flow/common/parasitics.tcl
+set reports $::env(RESULTS)/reports
+file mkdir $reports
+
+# PARASITICS AND CONSTRAINTS
+# The routed layout's extraction at each RC corner, as sign-off reads it. The router's own
+# extraction put the facing registers' clock 0.17 ns earlier at the slow corner. The
+# constraints come after it, so that the port budgets count from the mean arrival on these
+# wires, and the parasitics are read again for the loads that the constraints set.
+proc read_parasitics {} {
+  foreach corner $::lib_corners {
+    read_spef -corner $corner $::env(RESULTS)/route_$corner.spef
+  }
+}
+read_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+read_parasitics
+report_partition_clocks routed
+report_worst_slack -max
+report_worst_slack -min
+
+# PARTITION CLOCK DELAY
+global_route -start_incremental
+balance_partition_clocks {}
+report_partition_clocks balanced
+
+# REPAIR
+# The partitions' outputs now start later, so setup is repaired again. Hold is repaired here
+# alone, on the extraction that sign-off reads.
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+global_route -end_incremental
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+# ANTENNAS
+set antenna_round 0
+while {[set antenna_count [check_antennas]] && $antenna_round < 3} {
+  puts "ECO antenna round $antenna_round: $antenna_count nets"
+  repair_antennas $antenna_diode -ratio_margin $antenna_margin
+  detailed_placement
+  global_connect
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  incr antenna_round
+}
+
+# CHECKS
+check_antennas -report_file $reports/eco_antennas.rpt
+puts "ECO antenna violations: [check_antennas]"
+set drc [open $reports/eco_drc.rpt]
+puts "ECO router violations: [regexp -all -line {^violation type:} [read $drc]]"
+close $drc
+check_placement
+check_supplies $supply_nets
+
+write_db $::env(RESULTS)/5_eco.odb
