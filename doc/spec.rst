@@ -33,6 +33,10 @@ Levels and units
      - 18,000 each
      - 5 each, 20 in all
 
+Synthesis gives 17,831 cells for each partition, with two MAC lanes, and 9,718 for the top's
+own logic. The top's estimate was high. Its size is taken as synthesized, and no logic is
+added to reach the estimate.
+
 The partition contains these units:
 
 * ``asrc_history``, the history writer, which stores broadcast frames in the two history

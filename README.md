@@ -44,8 +44,13 @@ levels, which puts two scan outputs 0.18 and 0.16 ns short in func mode, while t
 sign-off, which takes it over the top's registers, gives +0.201 ns. The flat check reports
 port paths without judging them, and the item stays open.
 
-The pending list also names the planned cell counts of the specification's limits (36,000
-for the partition and 25,000 for the top), which are twice its own estimates.
+The specification's limits plan 36,000 cells for the partition and 25,000 for the top. These
+are the base of the size check's ceiling (1.5 times the plan), set at twice each level's
+estimate because synthesis settings alone move a count by about half. Against the estimates
+themselves, of about 18,000 per partition and 12,500 of the top's own, the project counts
+17,831 cells for the partition with two MAC lanes and 9,718 for the top. The top's estimate
+was high, so the specification now states its synthesized size, and no logic is added to
+reach the estimate.
 
 Known weaknesses, none failing a check:
 
