@@ -2,9 +2,10 @@ Liffey-ASRC checks beyond sign-off
 ==================================
 
 Sign-off judges ``asrc_port`` and ``asrc_top`` one level at a time, with the partition seen
-from the top through its timing views. Four checks of our own cover what that leaves out:
-timing across both levels at once, a scan shift through every chain, the latency of the time
-base into the partitions, and the static IR drop of each memory and of both levels together.
+from the top through its timing views. Five checks of our own cover what that leaves out:
+timing across both levels at once, the clock arrival on both sides of each partition's
+boundary, a scan shift through every chain, the latency of the time base into the
+partitions, and the static IR drop of each memory and of both levels together.
 Each prints one ``PASS`` or ``FAIL`` line with its figure and exits non-zero on a failure. A
 check that cannot read an input, or whose tool stops, fails.
 
@@ -22,8 +23,8 @@ the build folders that a layout run may be rewriting:
 
 Every check first copies its inputs into its own folder under ``build/checks/`` and lists
 where they came from in ``sources.txt`` there, because a layout or sign-off run may replace
-them while the check works. ``make own-checks`` runs all four checks and
-``make own-checks-bad`` runs the four bad cases.
+them while the check works. ``make own-checks`` runs all five checks and
+``make own-checks-bad`` runs the five bad cases.
 
 Flat timing
 -----------
@@ -32,40 +33,82 @@ The top's netlist is linked with the partition's netlist in all four places, eac
 SPEF is read (the partition's once for each of ``u_port0`` to ``u_port3``), and the top's
 constraints are read as sign-off reads them. There is one session for each mode (func, bist,
 shift) and corner (slow at 1.08 V and 125 C with maximum RC, fast at 1.32 V and -40 C with
-minimum RC), with every clock propagated and on-chip variation.
+minimum RC), with every clock propagated and on-chip variation. Setup is timed at the slow
+corner and hold at both.
 
-Each session reports:
+Every timed path falls in one class:
 
-* the worst setup and hold slack of every path that starts at a register or memory
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Paths
+   * - ``reg2reg``
+     - from a register to a register
+   * - ``memory``
+     - from or to a pin of an SRAM macro
+   * - ``in2reg``
+     - from an input port to a register
+   * - ``reg2out``
+     - from a register to an output port
+   * - ``in2out``
+     - from an input port to an output port (``asrc_top`` has none)
+
+The input ports, the macros' clock pins and the registers' clock pins are searched as three
+separate sets of startpoints, so that the worst path into an endpoint cannot hide a path of
+another class. A session stops if the worst slack of the whole design is below that of every
+class, since such a path would lie outside them.
+
+The port budgets count from the mean clock arrival over the registers that the session
+holds. In a flat session these are the registers of both levels, while the top's sign-off
+takes the top's own, so a port path can have another slack here. We keep the flat reference,
+because this is how the specification's budgets are read in flat timing.
+
+Each session also reports:
+
 * hold from the top's facing registers into each partition's input registers (review case
   R8), with the constraints' 50 ps hold uncertainty
 * setup from the coefficient memories' clock pins into their capture registers, and from
   those registers into the two coefficient fail flags (review case R9)
-* the mean clock arrival of the facing registers and of the partition's port registers, and
-  the spread of arrivals over both sets, for each partition
+* the mean clock arrival at the facing registers and at the partition's port registers, for
+  each partition, which the clock arrival check judges
 
 The facing and port registers are found from the timing graph as the two ends of every
 register path between the top and a partition. Every such path runs from a facing register
 to a partition's input register or back, because every partition pin but ``out_ready`` and
 the test and reset pins is registered.
 
-Paths from or to a top-level port are reported as ``setup all`` and ``hold all`` (the worst
-of every path) but are not judged here. Their budgets count from the mean clock arrival at the registers, and a flat
-session takes that mean over the registers of both levels, while the top's sign-off takes it
-over the top's own registers. The port budgets are judged by the top's sign-off.
-
 Pass rule:
 
-* no negative setup or hold slack in any mode and corner
+* no negative setup or hold slack in any class, mode and corner
+* at least one timed path of every class but ``in2out`` in each session and check
 * no negative R8 hold at the fast corner
 * no negative R9 setup in func and bist at the slow corner
 * every net with a load annotated from a SPEF file
+* every session ends with all its figures
 
-Arrivals and spreads are reported and not judged, because hold and setup across the
-boundary already show what they cost.
+The five worst paths of each mode, corner and check (startpoint, endpoint, class and slack)
+are collected in ``worst_paths.txt`` in the check's folder.
 
 Run it with ``make flat-timing``. ``make flat-timing-bad`` times func at the slow corner with
 the core period cut to 4 ns and succeeds only if the check fails on setup.
+
+Clock arrival
+-------------
+
+The top's clock tree is balanced to the partition's insertion delay, so that the facing
+registers and the partition's port registers see the same mean clock arrival (Liffey-ASRC
+floorplan, clocking and power, section Clocking). The check runs the func sessions of flat
+timing at the slow and the fast corner on its own copy of the inputs. For each partition it
+takes the mean arrival of the rising core clock edge over the facing registers and over the
+port registers. A register's arrival is the mean of its early and late arrival at its clock
+pin, and a port register's arrival includes the partition's own clock tree.
+
+Pass rule: for every partition at both corners, the two means differ by at most 0.050 ns.
+
+Run it with ``make clock-arrival``. ``make clock-arrival-bad`` connects ``u_port3``'s
+``core_clk`` pin to the net of the ``core_clk`` port, ahead of the top's tree, in a copy of
+the top's netlist and succeeds only if the check fails on ``u_port3``.
 
 Scan shift
 ----------

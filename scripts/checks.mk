@@ -1,5 +1,6 @@
-.PHONY: own-checks own-checks-bad flat-timing flat-timing-bad scan-shift scan-shift-port \
-	scan-shift-top scan-shift-bad timebase-latency timebase-latency-bad ir-per-macro ir-per-macro-bad
+.PHONY: own-checks own-checks-bad flat-timing flat-timing-bad clock-arrival clock-arrival-bad \
+	scan-shift scan-shift-port scan-shift-top scan-shift-bad timebase-latency timebase-latency-bad \
+	ir-per-macro ir-per-macro-bad
 
 # INPUTS
 # The checks read the netlists and parasitics of a sign-off run: the whole run's copy, or
@@ -28,13 +29,14 @@ define snapshot
 	  | tee $(1)/sources.txt
 endef
 
-own-checks: flat-timing scan-shift timebase-latency ir-per-macro
+own-checks: flat-timing clock-arrival scan-shift timebase-latency ir-per-macro
 
-own-checks-bad: flat-timing-bad scan-shift-bad timebase-latency-bad ir-per-macro-bad
+own-checks-bad: flat-timing-bad clock-arrival-bad scan-shift-bad timebase-latency-bad ir-per-macro-bad
 
 # FLAT TIMING
 # One session for each mode and corner, as sign-off times each level. A session that stops
-# leaves no figures, which the summary fails.
+# leaves no figures, which the summary fails. The worst five paths of each session and check
+# are gathered in worst_paths.txt.
 FLAT_DIR := $(CHECK_DIR)/flat_timing
 FLAT_RUNS := func:slow func:fast bist:slow bist:fast shift:slow shift:fast
 corner_name = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
@@ -62,6 +64,35 @@ flat-timing-bad:
 	  echo "flat timing passed a core period of 4 ns"; exit 1; \
 	fi
 	grep '^FAIL.*func slow setup' $(FLAT_DIR)_bad/summary.txt
+
+# CLOCK ARRIVAL AT THE PARTITIONS
+# The func sessions of flat timing give the mean clock arrival at each partition's port
+# registers and at the top's registers that face them.
+ARRIVAL_DIR := $(CHECK_DIR)/clock_arrival
+
+clock-arrival:
+	rm -rf $(ARRIVAL_DIR) && mkdir -p $(ARRIVAL_DIR)
+	$(call snapshot,$(ARRIVAL_DIR)/inputs,parasitics)
+	@$(foreach corner,slow fast,$(call flat_run,func,$(corner),$(TOP_SDC),$(ARRIVAL_DIR)/inputs,$(ARRIVAL_DIR)/func_$(corner));)
+	python3 scripts/clock_arrival.py $(ARRIVAL_DIR)
+
+# The bad case joins u_port3's core_clk pin to the net of the core_clk port, ahead of the
+# top's tree, so that partition's registers are clocked far too early.
+clock-arrival-bad:
+	rm -rf $(ARRIVAL_DIR)_bad && mkdir -p $(ARRIVAL_DIR)_bad
+	$(call snapshot,$(ARRIVAL_DIR)_bad/inputs,parasitics)
+	awk ' \
+	  /asrc_port u_port3 \(/ { inside = 1 } \
+	  inside { sub(/\.core_clk\([^)]*\)/, ".core_clk(core_clk)") } \
+	  inside && /\);/ { inside = 0 } \
+	  { print }' $(ARRIVAL_DIR)_bad/inputs/top.v > $(ARRIVAL_DIR)_bad/early_clock.v
+	awk '/asrc_port u_port3 \(/, /\);/' $(ARRIVAL_DIR)_bad/early_clock.v | grep -q '\.core_clk(core_clk)'
+	mv $(ARRIVAL_DIR)_bad/early_clock.v $(ARRIVAL_DIR)_bad/inputs/top.v
+	@$(foreach corner,slow fast,$(call flat_run,func,$(corner),$(TOP_SDC),$(ARRIVAL_DIR)_bad/inputs,$(ARRIVAL_DIR)_bad/func_$(corner));)
+	if python3 scripts/clock_arrival.py $(ARRIVAL_DIR)_bad > $(ARRIVAL_DIR)_bad/summary.txt; then \
+	  echo "the clock arrival check passed u_port3 clocked from the core_clk port"; exit 1; \
+	fi
+	grep '^FAIL clock-arrival.*u_port3' $(ARRIVAL_DIR)_bad/summary.txt
 
 # SCAN SHIFT
 SCAN_DIR := $(CHECK_DIR)/scan_shift

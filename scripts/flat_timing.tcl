@@ -69,29 +69,70 @@ puts $file [join $unannotated \n]
 close $file
 figure unannotated [llength $unannotated]
 
-# WORST SLACK
-# Budgets at the ports count from the mean clock arrival over every register that the
-# session holds, here those of both levels, where the top's own sign-off counts the top's
-# alone. Paths from or to a port are therefore reported but not judged here. Every path that
-# starts at a register or memory and ends inside the design is judged.
-set clock_pins [all_registers -clock_pins]
-foreach side {max min} check {setup hold} {
-  figure ${check}_all [format %.3f [worst_slack -$side]]
-  set inside {}
-  foreach end [find_timing_paths -path_delay $side -from $clock_pins -sort_by_slack \
-                 -group_path_count 5000 -endpoint_path_count 1] {
-    if {![get_property [get_property $end endpoint] is_port]} {
-      set inside [get_property $end slack]
-      break
+# PATH CLASSES
+# Each kind of startpoint is searched on its own, so that the worst path into an endpoint
+# never hides a path of another class. A path that starts or ends at a macro pin is a memory
+# path. Port budgets count from the mean clock arrival over every register in the session,
+# here those of both levels, where the top's own sign-off takes the top's registers alone.
+set register_clocks {}
+set memory_clocks {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [get_property $pin instance] ref_name] in $macro_masters} {
+    lappend memory_clocks $pin
+  } else {
+    lappend register_clocks $pin
+  }
+}
+set starts [list input [all_inputs -no_clocks] memory $memory_clocks register $register_clocks]
+set classes {reg2reg memory in2reg reg2out in2out}
+
+set worst_file [open $results/worst_paths.txt w]
+set checks [expr {$::env(CORNER) eq "slow" ? {setup hold} : {hold}}]
+foreach check $checks {
+  set side [dict get {setup max hold min} $check]
+  set found {}
+  foreach {start pins} $starts {
+    foreach path [find_timing_paths -path_delay $side -from $pins -sort_by_slack \
+                    -group_path_count 1000000 -endpoint_path_count 1] {
+      set end [get_property $path endpoint]
+      set port [get_property $end is_port]
+      if {$start eq "memory" || (!$port && [get_property [get_property $end instance] ref_name] in $macro_masters)} {
+        set class memory
+      } elseif {$port} {
+        set class [expr {$start eq "input" ? "in2out" : "reg2out"}]
+      } else {
+        set class [expr {$start eq "input" ? "in2reg" : "reg2reg"}]
+      }
+      dict lappend found $class [list [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name $end]]
     }
   }
-  if {$inside eq ""} { error "no $check path from a register to a register" }
-  figure $check [format %.3f $inside]
-  report_checks -path_delay $side -from $clock_pins -sort_by_slack -group_path_count 50 -format end > $results/${check}_ends.rpt
-  report_checks -path_delay $side -from $clock_pins -sort_by_slack -group_path_count 3 -format full_clock_expanded \
+
+  set lowest ""
+  foreach class $classes {
+    set paths {}
+    if {[dict exists $found $class]} { set paths [lsort -real -index 0 [dict get $found $class]] }
+    figure ${check}_${class}_paths [llength $paths]
+    if {![llength $paths]} continue
+    set slack [lindex $paths 0 0]
+    figure ${check}_$class [format %.3f $slack]
+    if {$lowest eq "" || $slack < $lowest} { set lowest $slack }
+    foreach path [lrange $paths 0 4] {
+      lassign $path value startpoint endpoint
+      puts $worst_file "$check $class [format %.3f $value] $startpoint $endpoint"
+    }
+  }
+
+  # A path worse than every class would start where no search begins.
+  if {$lowest eq "" || [worst_slack -$side] < $lowest - 0.0005} {
+    error "$check: the worst slack [worst_slack -$side] lies outside the path classes"
+  }
+
+  report_checks -path_delay $side -sort_by_slack -group_path_count 50 -format end > $results/${check}_ends.rpt
+  report_checks -path_delay $side -sort_by_slack -group_path_count 3 -format full_clock_expanded \
     -digits 3 > $results/$check.rpt
-  report_checks -path_delay $side -sort_by_slack -group_path_count 20 -format end > $results/${check}_all.rpt
 }
+close $worst_file
 
 # REGISTERS OF EACH LEVEL
 set top_registers {}
@@ -135,7 +176,6 @@ proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values
 # pin, and so is every output, so the register paths between a partition and the top run
 # exactly from a facing register to a port register or back. Hold on the inward paths is
 # review case R8.
-set all_arrivals {}
 foreach partition $partitions {
   set inward [ends_between min $top_registers [dict get $port_registers $partition]]
   set outward [ends_between min [dict get $port_registers $partition] $top_registers]
@@ -158,15 +198,11 @@ foreach partition $partitions {
   }
   set facing_arrivals [lmap name [dict keys $facing] { clock_arrival [get_cells $name] }]
   set port_arrivals [lmap name [dict keys $ported] { clock_arrival [get_cells $name] }]
-  set both [concat $facing_arrivals $port_arrivals]
-  lappend all_arrivals {*}$both
   figure facing_registers_$partition [llength $facing_arrivals]
   figure port_registers_$partition [llength $port_arrivals]
   figure facing_mean_$partition [format %.3f [mean $facing_arrivals]]
   figure port_mean_$partition [format %.3f [mean $port_arrivals]]
-  figure skew_$partition [format %.3f [expr {[tcl::mathfunc::max {*}$both] - [tcl::mathfunc::min {*}$both]}]]
 }
-figure skew [format %.3f [expr {[tcl::mathfunc::max {*}$all_arrivals] - [tcl::mathfunc::min {*}$all_arrivals]}]]
 
 # MEMORY READ TO BIST FAIL FLAGS
 # Review case R9. The compare reads the capture register at the macro pins, so the route

@@ -5,72 +5,97 @@ from pathlib import Path
 results = Path(sys.argv[1])
 runs = [run.split(":") for run in sys.argv[2:]]
 partitions = ["u_port0", "u_port1", "u_port2", "u_port3"]
+classes = ["reg2reg", "memory", "in2reg", "reg2out", "in2out"]
+optional = ["in2out"]
 
-# FIGURES OF EACH RUN
+# FIGURES AND WORST PATHS OF EACH RUN
 figures = {}
+paths = {}
 faults = []
 for mode, corner in runs:
-    path = results / f"{mode}_{corner}" / "figures.txt"
-    if not path.exists():
+    folder = results / f"{mode}_{corner}"
+    if not (folder / "figures.txt").exists() or not (folder / "worst_paths.txt").exists():
         faults.append(f"{mode} {corner} did not finish")
         continue
     values = {}
-    for line in path.read_text().splitlines():
+    for line in (folder / "figures.txt").read_text().splitlines():
         name, value = line.split()
         values[name] = float(value)
     figures[mode, corner] = values
+    paths[mode, corner] = [line.split() for line in (folder / "worst_paths.txt").read_text().splitlines()]
 
-# SLACKS THAT MUST NOT BE NEGATIVE
-# Setup and hold everywhere. Hold into the partitions (R8) at the fast corner, and the BIST
-# read and compare (R9) in func and bist at the slow corner.
-wanted = []
-for (mode, corner), values in figures.items():
-    wanted += [(mode, corner, "setup"), (mode, corner, "hold")]
-    if corner == "fast":
-        wanted += [(mode, corner, f"inward_hold_{partition}") for partition in partitions]
-    if corner == "slow" and mode in ("func", "bist"):
-        wanted += [(mode, corner, "bist_read_setup"), (mode, corner, "bist_compare_setup")]
-
-for (mode, corner), values in figures.items():
-    if "unannotated" not in values:
-        faults.append(f"{mode} {corner} gave no count of nets without parasitics")
-    elif values["unannotated"] > 0:
-        faults.append(f"{mode} {corner} has {int(values['unannotated'])} loaded nets without parasitics")
-
+# CHECKS BY CORNER
+# Setup at the slow corner, hold at both. Hold into the partitions (R8) at the fast corner,
+# and the BIST read and compare (R9) in func and bist at the slow corner.
+checks = {"slow": ["setup", "hold"], "fast": ["hold"]}
 worst = {}
-for mode, corner, name in wanted:
-    values = figures[mode, corner]
-    if name not in values:
-        faults.append(f"{mode} {corner} gave no {name}")
-        continue
-    if values[name] < 0:
-        faults.append(f"{mode} {corner} {name} {values[name]:.3f} ns")
-    kind = "R8 hold" if name.startswith("inward") else "R9 setup" if name.startswith("bist") else name
-    if kind not in worst or values[name] < worst[kind][0]:
-        worst[kind] = (values[name], f"{mode} {corner}")
-
-# TABLE
-# Port paths count from another mean clock arrival than at the top's sign-off, so they are
-# shown and not judged.
-columns = {"setup": "setup", "hold": "hold", "setup_all": "setup all", "hold_all": "hold all"}
-columns.update({f"inward_hold_{partition}": f"R8 {partition[-5:]}" for partition in partitions})
-columns.update({"bist_read_setup": "R9 read", "bist_compare_setup": "R9 compare", "skew": "skew"})
-print(f"{'mode':<6} {'corner':<6} " + " ".join(f"{title:>11}" for title in columns.values()))
 for (mode, corner), values in figures.items():
-    cells = [f"{values[column]:>11.3f}" if column in values else f"{'-':>11}" for column in columns]
+    where = f"{mode} {corner}"
+    if "unannotated" not in values:
+        faults.append(f"{where} gave no count of nets without parasitics")
+    elif values["unannotated"] > 0:
+        faults.append(f"{where} has {int(values['unannotated'])} loaded nets without parasitics")
+
+    for check in checks[corner]:
+        for path_class in classes:
+            count = values.get(f"{check}_{path_class}_paths")
+            slack = values.get(f"{check}_{path_class}")
+            if count is None:
+                faults.append(f"{where} gave no {check} {path_class} count")
+            elif count == 0:
+                if path_class not in optional:
+                    faults.append(f"{where} has no timed {check} path {path_class}")
+            elif slack is None:
+                faults.append(f"{where} gave no {check} {path_class} slack")
+            else:
+                if slack < 0:
+                    endpoint = next((path[4] for path in paths[mode, corner] if path[:2] == [check, path_class]), "?")
+                    faults.append(f"{where} {check} {path_class} {slack:.3f} ns at {endpoint}")
+                if check not in worst or slack < worst[check][0]:
+                    worst[check] = (slack, f"{path_class}, {where}")
+
+    review = []
+    if corner == "fast":
+        review += [("R8 hold", f"inward_hold_{partition}") for partition in partitions]
+    if corner == "slow" and mode in ("func", "bist"):
+        review += [("R9 setup", "bist_read_setup"), ("R9 setup", "bist_compare_setup")]
+    for kind, name in review:
+        if name not in values:
+            faults.append(f"{where} gave no {name}")
+            continue
+        if values[name] < 0:
+            faults.append(f"{where} {name} {values[name]:.3f} ns")
+        if kind not in worst or values[name] < worst[kind][0]:
+            worst[kind] = (values[name], where)
+
+# CLASS TABLE
+print(f"{'mode':<6} {'corner':<6} {'check':<6} " + " ".join(f"{name:>8}" for name in classes))
+for (mode, corner), values in figures.items():
+    for check in checks[corner]:
+        cells = [f"{values[f'{check}_{name}']:>8.3f}" if f"{check}_{name}" in values else f"{'-':>8}"
+                 for name in classes]
+        print(f"{mode:<6} {corner:<6} {check:<6} " + " ".join(cells))
+
+# REVIEW CASES
+columns = {f"inward_hold_{partition}": f"R8 {partition[-5:]}" for partition in partitions}
+columns.update({"bist_read_setup": "R9 read", "bist_compare_setup": "R9 compare"})
+print(f"\n{'mode':<6} {'corner':<6} " + " ".join(f"{title:>10}" for title in columns.values()))
+for (mode, corner), values in figures.items():
+    cells = [f"{values[name]:>10.3f}" if name in values else f"{'-':>10}" for name in columns]
     print(f"{mode:<6} {corner:<6} " + " ".join(cells))
 
-print("\nclock arrival at the port registers (mean of early and late, ns)")
-print(f"{'mode':<6} {'corner':<6} {'partition':<9} {'facing':>8} {'port':>8} {'offset':>8} {'skew':>8} {'registers':>10}")
-for (mode, corner), values in figures.items():
-    for partition in partitions:
-        if f"facing_mean_{partition}" not in values:
-            continue
-        facing = values[f"facing_mean_{partition}"]
-        port = values[f"port_mean_{partition}"]
-        count = int(values[f"facing_registers_{partition}"] + values[f"port_registers_{partition}"])
-        print(f"{mode:<6} {corner:<6} {partition:<9} {facing:>8.3f} {port:>8.3f} {port - facing:>8.3f} "
-              f"{values[f'skew_{partition}']:>8.3f} {count:>10}")
+# WORST FIVE PATHS
+rows = [["mode", "corner", "check", "class", "slack", "startpoint", "endpoint"]]
+for (mode, corner), lines in paths.items():
+    for check in checks[corner]:
+        chosen = sorted((path for path in lines if path[0] == check), key=lambda path: float(path[2]))[:5]
+        rows += [[mode, corner, check, path[1], path[2], path[3], path[4]] for path in chosen]
+widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+table = results / "worst_paths.txt"
+table.write_text("".join(" ".join(cell.rjust(width) if column == 4 else cell.ljust(width)
+                                  for column, (cell, width) in enumerate(zip(row, widths))).rstrip() + "\n"
+                         for row in rows))
+print(f"\nworst five paths of each mode, corner and check in {table}")
 
 # VERDICT
 summary = ", ".join(f"{kind} {value:.3f} ns ({where})" for kind, (value, where) in worst.items()) or "no figures"

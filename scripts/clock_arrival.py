@@ -1,0 +1,37 @@
+#!/usr/bin/env python3
+import sys
+from pathlib import Path
+
+results = Path(sys.argv[1])
+partitions = ["u_port0", "u_port1", "u_port2", "u_port3"]
+limit = 0.050
+
+faults = []
+largest = None
+print(f"{'partition':<9} {'corner':<6} {'facing':>8} {'port':>8} {'offset':>8} {'registers':>10}")
+for corner in ("slow", "fast"):
+    path = results / f"func_{corner}" / "figures.txt"
+    if not path.exists():
+        faults.append(f"func {corner} did not finish")
+        continue
+    values = dict(line.split() for line in path.read_text().splitlines())
+
+    for partition in partitions:
+        names = [f"{kind}_{partition}" for kind in ("facing_mean", "port_mean", "facing_registers", "port_registers")]
+        if not all(name in values for name in names):
+            faults.append(f"{partition} {corner} has no clock arrivals")
+            continue
+        facing, port, facing_count, port_count = (float(values[name]) for name in names)
+        offset = port - facing
+        print(f"{partition:<9} {corner:<6} {facing:>8.3f} {port:>8.3f} {offset:>+8.3f} {int(facing_count + port_count):>10}")
+        if abs(offset) > limit:
+            faults.append(f"{partition} {corner} {offset:+.3f} ns")
+        if largest is None or abs(offset) > abs(largest[0]):
+            largest = (offset, f"{partition} {corner}")
+
+# VERDICT
+if faults or largest is None:
+    print(f"FAIL clock-arrival: {', '.join(faults) or 'no arrivals'} (port registers against facing registers, "
+          f"limit {limit:.3f} ns)")
+    sys.exit(1)
+print(f"PASS clock-arrival: largest offset {largest[0]:+.3f} ns ({largest[1]}), within {limit:.3f} ns")
