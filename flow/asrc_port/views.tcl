@@ -34,11 +34,12 @@ report_clock_latency -digits 3
 
 # PORT REGISTER LATENCY
 # The top balances its facing registers against the partition's port registers, which sit
-# behind every data input from the top and ahead of every output. Their mean clock arrival
-# from the core_clk pin goes beside the timing model, since the model holds only the
-# earliest and latest internal arrival.
+# behind every data input from the top's registers and ahead of every output into them. The
+# out_* registers feed the top's ports and are not counted. Their mean clock arrival from the
+# core_clk pin goes beside the timing model, since the model holds only the earliest and
+# latest internal arrival.
 set from_top [get_ports -quiet {bc_* tb_count* cfg_* coef_write coef_read coef_addr* coef_wdata* mbist_*}]
-set to_top [get_ports -quiet {bc_done sts_* coef_rvalid coef_rdata* mbist_fail* out_valid out_sample* out_mask* out_n* out_cts* out_update}]
+set to_top [get_ports -quiet {bc_done sts_* coef_rvalid coef_rdata* mbist_fail*}]
 set port_registers {}
 foreach path [concat \
     [find_timing_paths -path_delay min -from $from_top -group_path_count 100000 -endpoint_path_count 1] \

@@ -66,7 +66,9 @@ proc partition_names {} {
 # registers. The tree builder balances against the views' latest internal arrival, and the
 # top's tree grows more than the partition pins' branches once its wires are routed, so the
 # partitions' port registers come early. A chain of buffers at each partition's clock pin
-# makes up the difference. Each stage takes the size that brings the worse of the slow and
+# makes up the difference. The first stage drives the pin and is a strong buffer, because
+# the partition's views take their internal latency at a sharp clock edge, and later stages
+# go ahead of it. Each stage takes the size that brings the worse of the slow and
 # fast offsets nearest zero, and stages are added while that improves it. Run again on
 # better parasitics, the proc resizes the stages that stand, then removes or adds stages
 # while that improves the offset. The wires of every net on a chain are taken off, so that
@@ -102,7 +104,7 @@ proc balance_partition_clocks {estimate} {
     }
     while {[llength $chain] < $::clock_delay_stages} {
       set index [llength $chain]
-      set name [add_stage $partition $index [lindex $::clock_delay_cells 0]]
+      set name [add_stage $partition $index [lindex [expr {$index ? $::clock_delay_cells : $::clock_delay_pin_cells}] 0]]
       set trial [best_delay_size $partition $name $estimate]
       if {$trial >= $worst} {
         remove_stage $name
@@ -132,7 +134,11 @@ proc add_stage {partition index master} {
   set pin [$block findITerm $partition/core_clk]
   set box [$pin getBBox]
   set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 2.0}]]
-  insert_buffer -net [[$pin getNet] getName] -buffer_cell $master -location $location \
+  set net [$pin getNet]
+  if {$index > 0} {
+    set net [[[$block findInst [chain_stage $partition 0]] findITerm A] getNet]
+  }
+  insert_buffer -net [$net getName] -buffer_cell $master -location $location \
     -buffer_name ${partition}_clock_delay_${index}_ -net_name ${partition}_clock_delayed_${index}_
   set name [chain_stage $partition $index]
   if {$name eq ""} { error "no clock delay stage $index at $partition" }
@@ -167,7 +173,8 @@ proc partition_worst_offset {partition estimate} {
 
 proc best_delay_size {partition name estimate} {
   set best ""
-  foreach cell $::clock_delay_cells {
+  set cells [expr {[string match ${partition}_clock_delay_0_* $name] ? $::clock_delay_pin_cells : $::clock_delay_cells}]
+  foreach cell $cells {
     replace_cell $name $cell
     set worst [partition_worst_offset $partition $estimate]
     if {$best eq "" || $worst < [lindex $best 1]} { set best [list $cell $worst] }

@@ -5,7 +5,7 @@ source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/asrc_top/clock_balance.tcl
 
-read_db $::env(RESULTS)/5_route.odb
+read_db $::env(ECO_INPUT)
 source flow/common/parasitics.tcl
 set reports $::env(RESULTS)/reports
 file mkdir $reports
@@ -17,7 +17,7 @@ file mkdir $reports
 # wires, and the parasitics are read again for the loads that the constraints set.
 proc read_parasitics {} {
   foreach corner $::lib_corners {
-    read_spef -corner $corner $::env(RESULTS)/route_$corner.spef
+    read_spef -corner $corner $::env(ECO_PARASITICS)_$corner.spef
   }
 }
 read_parasitics
@@ -29,6 +29,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # PARTITION CLOCK DELAY
+# The nets that the chains change have no parasitics until they are routed and extracted
+# again, which left port registers up to 0.06 ns later than estimated. A second round on the
+# new extraction trims that.
 global_route -start_incremental
 balance_partition_clocks {}
 report_partition_clocks balanced
@@ -63,4 +66,5 @@ close $drc
 check_placement
 check_supplies $supply_nets
 
-write_db $::env(RESULTS)/5_eco.odb
+write_db $::env(ECO_OUTPUT).odb
+write_def $::env(ECO_OUTPUT).def

@@ -65,8 +65,11 @@ set place_density 0.55
 set cts_cluster_size 8
 set cts_max_skew 0.150
 
-# Buffers that delay each partition's clock pin to its facing registers' arrival.
+# Buffers that delay each partition's clock pin to its facing registers' arrival. The stage
+# at the pin is the strongest buffer: the views take the partition's latency at a sharp
+# edge, and with a buf_8 there the port registers came 0.06 ns later than estimated.
 set clock_delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_delay_pin_cells {sg13g2_buf_16}
 set clock_delay_stages 4
 
 # TIMING REPAIR

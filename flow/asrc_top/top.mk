@@ -104,15 +104,25 @@ $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def &: $(TOP_DIR)/4_cts.odb $(TOP_FLOW
 
 # ECO ON EXTRACTED WIRES
 # The routed DEF is extracted as sign-off extracts it. The partitions' clock delay is set on
-# those wires, and the paths that it moves are repaired.
+# those wires and the paths that it moves are repaired, in two rounds.
 eco-top: $(TOP_DIR)/5_eco.odb
+
+# $(call eco_round,INPUT_ODB,PARASITICS_PREFIX,OUTPUT_PREFIX,LOG)
+eco_round = ECO_INPUT=$(1) ECO_PARASITICS=$(2) ECO_OUTPUT=$(3) $(TOP_ENV) $(call layout,$(TOP_FLOW)/eco.tcl,$(4)) && \
+	grep '^ECO\|^CLOCK DELAY\|^FACING\|^worst slack' $(4)
 
 $(TOP_DIR)/route_slow.spef $(TOP_DIR)/route_typ.spef $(TOP_DIR)/route_fast.spef &: $(TOP_DIR)/5_route.def $(EXTRACT_SCRIPTS)
 	$(call extract,$<,$(abspath $(TOP_PORT_LEF)),$(TOP_DIR)/route)
 
-$(TOP_DIR)/5_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_DIR)/route_slow.spef $(TOP_DIR)/route_fast.spef $(TOP_FLOW)/eco.tcl
-	$(TOP_ENV) $(call layout,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/eco.log)
-	grep '^ECO\|^CLOCK DELAY\|^FACING\|^worst slack' $(TOP_DIR)/eco.log
+$(TOP_DIR)/5_eco1.odb $(TOP_DIR)/5_eco1.def &: $(TOP_DIR)/5_route.odb $(TOP_DIR)/route_slow.spef $(TOP_FLOW)/eco.tcl \
+		$(TOP_FLOW)/clock_balance.tcl
+	$(call eco_round,$(TOP_DIR)/5_route.odb,$(TOP_DIR)/route,$(TOP_DIR)/5_eco1,$(TOP_DIR)/eco1.log)
+
+$(TOP_DIR)/eco1_slow.spef $(TOP_DIR)/eco1_typ.spef $(TOP_DIR)/eco1_fast.spef &: $(TOP_DIR)/5_eco1.def $(EXTRACT_SCRIPTS)
+	$(call extract,$<,$(abspath $(TOP_PORT_LEF)),$(TOP_DIR)/eco1)
+
+$(TOP_DIR)/5_eco.odb $(TOP_DIR)/5_eco.def &: $(TOP_DIR)/5_eco1.odb $(TOP_DIR)/eco1_slow.spef
+	$(call eco_round,$(TOP_DIR)/5_eco1.odb,$(TOP_DIR)/eco1,$(TOP_DIR)/5_eco,$(TOP_DIR)/eco.log)
 
 # FILL AND OUTPUTS
 finish-top: $(TOP_DIR)/final.def
@@ -150,7 +160,7 @@ slack-top: $(TOP_DIR)/final.def
 	signoff run signoff/$(TOP).toml --only slack,electrical --out $(TOP_SIGNOFF).slack
 
 signoff-top: $(TOP_DIR)/final.gds
-	signoff run signoff/$(TOP).toml --out $(TOP_SIGNOFF)
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF)
 
 clean-top:
 	rm -rf $(TOP_DIR)
@@ -159,15 +169,17 @@ clean-top:
 # One session a corner, as for the partition, from the routed top.
 .PHONY: views-top
 TOP_VIEWS := $(TOP_DIR)/views
-TOP_VIEW_FILES := $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP).spef \
-	$(foreach corner,slow typ fast,$(TOP_VIEWS)/$(TOP)_$(corner).lib)
+TOP_VIEW_FILES := $(TOP_VIEWS)/$(TOP).lef \
+	$(foreach corner,slow typ fast,$(TOP_VIEWS)/$(TOP)_$(corner).lib $(TOP_VIEWS)/$(TOP)_$(corner).spef)
 
 views-top: $(TOP_VIEW_FILES)
 
-$(TOP_VIEW_FILES) &: $(TOP_DIR)/6_final.odb $(TOP_SDC) $(TOP_FLOW)/views.tcl $(TOP_PORT_VIEW_FILES)
+$(TOP_VIEW_FILES) &: $(TOP_DIR)/6_final.odb $(TOP_DIR)/final.def $(TOP_SDC) $(TOP_FLOW)/views.tcl $(TOP_PORT_VIEW_FILES) \
+		$(EXTRACT_SCRIPTS)
 	mkdir -p $(TOP_VIEWS)
+	$(call extract,$(TOP_DIR)/final.def,$(abspath $(TOP_PORT_LEF)),$(TOP_VIEWS)/$(TOP))
 	for corner in slow typ fast; do \
-	  $(TOP_ENV) VIEWS=$(TOP_VIEWS) CORNER=$$corner \
+	  $(TOP_ENV) VIEWS=$(TOP_VIEWS) CORNER=$$corner VIEW_SPEF=$(TOP_VIEWS)/$(TOP)_$$corner.spef \
 	    $(call layout,$(TOP_FLOW)/views.tcl,$(TOP_VIEWS)/views_$$corner.log) || exit 1; \
 	done
 	ls -l $(TOP_VIEW_FILES)
