@@ -127,6 +127,9 @@ include flow/asrc_top/top.mk
 # then run on both levels' routed netlists and sign-off parasitics. Every step runs even if
 # an earlier one fails, and the target fails if any did.
 .PHONY: signoff
+# SIGNOFF_FLAGS passes options to both sign-off runs, --release --record for a release.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	status=0; \
 	$(MAKE) signoff-port || status=1; \

@@ -79,4 +79,4 @@ slack-port: $(PORT_DIR)/final.def
 	signoff run signoff/$(PORT).toml --only slack,electrical --out $(PORT_SIGNOFF).slack
 
 signoff-port: $(PORT_DIR)/final.gds
-	signoff run signoff/$(PORT).toml --out $(PORT_SIGNOFF)
+	signoff run signoff/$(PORT).toml $(SIGNOFF_FLAGS) --out $(PORT_SIGNOFF)

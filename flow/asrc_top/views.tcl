@@ -7,14 +7,10 @@ set views $::env(VIEWS)
 file mkdir $views
 
 # PARASITICS
-# Extracted ahead of the constraints, so that the port budgets count from the mean clock
-# arrival on real wires. The SPEF holds the rules' nominal values and is handed on with the
-# views.
+# The extraction of the final DEF at this corner, read ahead of the constraints, so that the
+# port budgets count from the mean clock arrival on real wires.
 source flow/common/parasitics.tcl
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-if {$::env(CORNER) eq "slow"} {
-  write_spef $views/$design.spef
-}
+read_spef $::env(VIEW_SPEF)
 
 # CONSTRAINTS
 set ::timing_view 1
