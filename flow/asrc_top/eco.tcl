@@ -28,19 +28,20 @@ report_partition_clocks routed
 report_worst_slack -max
 report_worst_slack -min
 
-# PARTITION CLOCK DELAY
-# The nets that the chains change have no parasitics until they are routed and extracted
-# again, which left port registers up to 0.06 ns later than estimated. A second round on the
-# new extraction trims that.
+# PARTITION CLOCK DELAY OR REPAIR
+# The nets that a chain changes have no parasitics until they are routed and extracted again,
+# which left port registers up to 0.06 ns later than estimated. Two rounds set the chains, and
+# a third repairs setup and hold with no chain changing, so that every path it judges has
+# its extracted wires. Hold is repaired there alone, and only at the ends under its margin.
 global_route -start_incremental
-balance_partition_clocks {}
-report_partition_clocks balanced
-
-# REPAIR
-# The partitions' outputs now start later, so setup is repaired again. Hold is repaired here
-# alone, on the extraction that sign-off reads.
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+if {$::env(ECO_STEP) eq "balance"} {
+  balance_partition_clocks {}
+  report_partition_clocks balanced
+} else {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  source $::env(LAYOUT_HOOKS)
+  repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
+}
 detailed_placement
 global_connect
 global_route -end_incremental

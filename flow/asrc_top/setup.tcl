@@ -75,8 +75,7 @@ set clock_delay_stages 4
 # TIMING REPAIR
 set setup_margin 0.050
 # Hold is repaired once, on the routed layout's sign-off extraction, and its margin only
-# covers the wires of the nets that the repair itself adds. At 0.05 ns it took 1,512
-# buffers, most on partition outputs whose slack was already between 0 and 0.05 ns.
+# covers the wires of the nets that the repair itself adds.
 set hold_margin 0.020
 # Setup margin of the repair on extracted wires, for the slow corner's extra capacitance. The
 # scan paths that cross the 4 mm strip read 0.5 ns worse at sign-off than on nominal wires.

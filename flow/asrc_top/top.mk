@@ -103,26 +103,29 @@ $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def &: $(TOP_DIR)/4_cts.odb $(TOP_FLOW
 	grep '^ROUTE\|^CLOCK DELAY\|^FACING\|^worst slack\|^tns\|^corner\|^core_clk\|^axi_clk' $(TOP_DIR)/route.log
 
 # ECO ON EXTRACTED WIRES
-# The routed DEF is extracted as sign-off extracts it. The partitions' clock delay is set on
-# those wires and the paths that it moves are repaired, in two rounds.
+# The routed DEF is extracted as sign-off extracts it. Two rounds set the partitions' clock
+# delay on those wires, and a third repairs the paths, each on the previous round's
+# extraction.
 eco-top: $(TOP_DIR)/5_eco.odb
 
-# $(call eco_round,INPUT_ODB,PARASITICS_PREFIX,OUTPUT_PREFIX,LOG)
-eco_round = ECO_INPUT=$(1) ECO_PARASITICS=$(2) ECO_OUTPUT=$(3) $(TOP_ENV) $(call layout,$(TOP_FLOW)/eco.tcl,$(4)) && \
-	grep '^ECO\|^CLOCK DELAY\|^FACING\|^worst slack' $(4)
+# $(call eco_round,STEP,INPUT,OUTPUT)
+eco_round = ECO_STEP=$(1) ECO_INPUT=$(TOP_DIR)/$(2).odb ECO_PARASITICS=$(TOP_DIR)/$(2) ECO_OUTPUT=$(TOP_DIR)/$(3) \
+	$(TOP_ENV) $(call layout,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/$(3).log) && \
+	grep '^ECO\|^CLOCK DELAY\|^FACING\|^worst slack' $(TOP_DIR)/$(3).log
 
-$(TOP_DIR)/route_slow.spef $(TOP_DIR)/route_typ.spef $(TOP_DIR)/route_fast.spef &: $(TOP_DIR)/5_route.def $(EXTRACT_SCRIPTS)
-	$(call extract,$<,$(abspath $(TOP_PORT_LEF)),$(TOP_DIR)/route)
+.PRECIOUS: $(TOP_DIR)/%_slow.spef $(TOP_DIR)/%_typ.spef $(TOP_DIR)/%_fast.spef
 
-$(TOP_DIR)/5_eco1.odb $(TOP_DIR)/5_eco1.def &: $(TOP_DIR)/5_route.odb $(TOP_DIR)/route_slow.spef $(TOP_FLOW)/eco.tcl \
-		$(TOP_FLOW)/clock_balance.tcl
-	$(call eco_round,$(TOP_DIR)/5_route.odb,$(TOP_DIR)/route,$(TOP_DIR)/5_eco1,$(TOP_DIR)/eco1.log)
+$(TOP_DIR)/%_slow.spef $(TOP_DIR)/%_typ.spef $(TOP_DIR)/%_fast.spef: $(TOP_DIR)/%.def $(EXTRACT_SCRIPTS)
+	$(call extract,$<,$(abspath $(TOP_PORT_LEF)),$(TOP_DIR)/$*)
 
-$(TOP_DIR)/eco1_slow.spef $(TOP_DIR)/eco1_typ.spef $(TOP_DIR)/eco1_fast.spef &: $(TOP_DIR)/5_eco1.def $(EXTRACT_SCRIPTS)
-	$(call extract,$<,$(abspath $(TOP_PORT_LEF)),$(TOP_DIR)/eco1)
+$(TOP_DIR)/5_eco1.odb $(TOP_DIR)/5_eco1.def &: $(TOP_DIR)/5_route_slow.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl
+	$(call eco_round,balance,5_route,5_eco1)
 
-$(TOP_DIR)/5_eco.odb $(TOP_DIR)/5_eco.def &: $(TOP_DIR)/5_eco1.odb $(TOP_DIR)/eco1_slow.spef
-	$(call eco_round,$(TOP_DIR)/5_eco1.odb,$(TOP_DIR)/eco1,$(TOP_DIR)/5_eco,$(TOP_DIR)/eco.log)
+$(TOP_DIR)/5_eco2.odb $(TOP_DIR)/5_eco2.def &: $(TOP_DIR)/5_eco1_slow.spef
+	$(call eco_round,balance,5_eco1,5_eco2)
+
+$(TOP_DIR)/5_eco.odb $(TOP_DIR)/5_eco.def &: $(TOP_DIR)/5_eco2_slow.spef
+	$(call eco_round,repair,5_eco2,5_eco)
 
 # FILL AND OUTPUTS
 finish-top: $(TOP_DIR)/final.def
