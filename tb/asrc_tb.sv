@@ -719,6 +719,7 @@ module asrc_tb;
   int     first_cts [4];
   int     first_cts_frame [4];
   int     frames_since_clear [4];
+  int     n_only_updates [4];        // updates owed to a change of N alone
   longint blank_from [4];
   longint blank_to [4];
   event   frame_event;
@@ -1001,6 +1002,8 @@ module asrc_tb;
     frames_since_clear[i]++;
     pair = {20'(n), 20'(cts_model[i].cts)};
     expected_update = cts_model[i].fill == 256 && (!accepted_since_clear[i] || accepted_pair[i] != pair);
+    if (expected_update && accepted_since_clear[i] && accepted_pair[i][19:0] == pair[19:0])
+      n_only_updates[i]++;
     alternative_update = expected_update;
     if (accept_edge[i] == v - 1)
       alternative_update = cts_model[i].fill == 256 && (!before_since_clear[i] || before_pair[i] != pair);
@@ -1548,6 +1551,7 @@ module asrc_tb;
       missed[i] = 0;
       dropped[i] = 0;
       first_valid_frame[i] = -1;
+      n_only_updates[i] = 0;
       accept_edge[i] = -10;
       frames_accepted[i] = 0;
       last_number[i] = -1;
@@ -2000,6 +2004,7 @@ module asrc_tb;
   // 44.1 kHz from the same clock.
   // Port 1 runs with N = 6864 and port 2 moves to it after its first CTS, because
   // with d = 99000 an N of 6144 leaves no low bits in d * N for the remainder.
+  // Port 1 then moves through two values of N that both saturate CTS, and back.
   task automatic test_rates();
     longint total;
     int     count;
@@ -2058,6 +2063,22 @@ module asrc_tb;
     $display("port 3: mean CTS %0.3f over %0d frames at 44.1 kHz with N 6272", mean, count);
     if (mean < 164999.0 || mean > 165001.0)
       fail($sformatf("port 3: mean CTS %0.3f is not 165000 within one count", mean));
+
+    // Port 1 keeps N = 6864 up to here, so that its remainder is checked over many frames.
+    // Any N above 43,383 saturates CTS at d = 99000, so the second change below leaves the
+    // frames' pairs differing in N alone. Each change waits until the last frame is out,
+    // because the bench takes a frame's N from the time of the change.
+    wait_quiet(4'h2, 400, 200);
+    set_n(1, 50000);
+    wait_frames(1, 2);
+    wait_quiet(4'h2, 400, 200);
+    set_n(1, 60000);
+    wait_frames(1, 2);
+    if (n_only_updates[1] == 0)
+      fail("port 1: no frame carried an update for a change of N alone");
+    wait_quiet(4'h2, 400, 200);
+    set_n(1, 6864);
+    wait_frames(1, 2);
 
     // CTS register once the ports stop
     set_enable(4'h0, RESP_OKAY);
