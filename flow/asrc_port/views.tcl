@@ -72,6 +72,20 @@ write_timing_model -library_name ${design}_$::env(CORNER) $views/${design}_$::en
 if {$::env(CORNER) eq "slow"} {
   write_abstract_lef $views/$design.lef
 
+  # ANTENNA GATE AREAS
+  # The abstract gives each input's gate area on its pin layer. The router's antenna check
+  # then leaves out top-level wire on the layers below, which sign-off's check counts: three
+  # partition inputs at the top reached ratios of 204 to 298 on Metal3. Stated without a
+  # layer, the gate area counts against every layer, and the router repairs those nets.
+  set file [open $views/$design.lef]
+  set abstract [read $file]
+  close $file
+  set count [regsub -all {(ANTENNAGATEAREA [0-9.]+) LAYER \S+ ;} $abstract {\1 ;} abstract]
+  set file [open $views/$design.lef w]
+  puts -nonewline $file $abstract
+  close $file
+  puts "ABSTRACT gate areas for every layer on $count pins"
+
   set widths {}
   set directions {}
   foreach bterm [[ord::get_db_block] getBTerms] {
