@@ -121,6 +121,7 @@ clean-port:
 # PARTITION BACK END AND TOP LEVEL
 include flow/asrc_port/backend.mk
 include flow/asrc_top/top.mk
+include flow/handoff.mk
 
 # SIGN-OFF OF EVERY LEVEL
 # The partition signs off first, since the top's levels check reads its run. The own checks

@@ -59,7 +59,8 @@ PORT_VIEW_CORNERS := slow typ fast
 PORT_VIEW_DB ?= $(lastword $(PORT_DIR)/6_final.odb $(wildcard $(PORT_DIR)/3_place.odb $(PORT_DIR)/4_cts.odb $(PORT_DIR)/6_final.odb))
 PORT_VIEW_ROUTED := $(filter %/6_final.odb,$(PORT_VIEW_DB))
 PORT_VIEW_FILES := $(PORT_VIEWS)/$(PORT).lef $(PORT_VIEWS)/$(PORT).v \
-	$(foreach corner,$(PORT_VIEW_CORNERS),$(PORT_VIEWS)/$(PORT)_$(corner).lib $(PORT_VIEWS)/$(PORT)_$(corner).latency)
+	$(foreach corner,$(PORT_VIEW_CORNERS),$(PORT_VIEWS)/$(PORT)_$(corner).lib $(PORT_VIEWS)/$(PORT)_$(corner).latency) \
+	$(if $(PORT_VIEW_ROUTED),$(foreach corner,$(PORT_VIEW_CORNERS),$(PORT_VIEWS)/$(PORT)_$(corner).spef))
 
 views-port: $(PORT_VIEW_FILES)
 

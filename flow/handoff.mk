@@ -1,0 +1,160 @@
+# HAND-OFF PACKAGE
+# What chip integration receives for each level, gathered under build/handoff/LEVEL/ from the
+# flow's own outputs: the merged GDS with its fill cells, the LEF abstract, Liberty and SPEF
+# at the slow, typical and fast corners, the final netlist, and the constraints of each
+# sign-off mode. The partition also hands over its port registers' mean clock arrival beside
+# each Liberty view. Files are copied, so that a later rebuild of a level cannot change the
+# package under its MANIFEST.txt, which lists every file with its size and sha256. Nothing
+# here is committed.
+.PHONY: handoff handoff-check handoff-check-bad pin-order-check pin-order-check-bad
+
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func bist shift
+PORT_HANDOFF := $(HANDOFF_DIR)/$(PORT)
+TOP_HANDOFF := $(HANDOFF_DIR)/$(TOP)
+
+# $(call handoff_views,DESIGN): the files that the views rules write
+handoff_views = $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef)
+# $(call handoff_sdcs,DESIGN)
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
+
+PORT_HANDOFF_VIEWS := $(call handoff_views,$(PORT)) $(foreach corner,$(HANDOFF_CORNERS),$(PORT)_$(corner).latency)
+PORT_HANDOFF_NAMES := $(PORT).gds $(PORT).v $(PORT_HANDOFF_VIEWS) $(call handoff_sdcs,$(PORT))
+TOP_HANDOFF_VIEWS := $(call handoff_views,$(TOP))
+TOP_HANDOFF_NAMES := $(TOP).gds $(TOP).v $(TOP_HANDOFF_VIEWS) $(call handoff_sdcs,$(TOP))
+
+handoff: $(PORT_HANDOFF)/MANIFEST.txt $(TOP_HANDOFF)/MANIFEST.txt handoff-check
+
+# COPIES
+# Written under a temporary name and renamed, so that a stopped copy leaves no whole-looking file.
+handoff_copy = mkdir -p $(@D) && cp $< $@.part && mv $@.part $@
+
+$(PORT_HANDOFF)/$(PORT).gds: $(PORT_DIR)/final.gds
+	$(handoff_copy)
+$(PORT_HANDOFF)/$(PORT).v: $(PORT_DIR)/final.v
+	$(handoff_copy)
+$(addprefix $(PORT_HANDOFF)/,$(PORT_HANDOFF_VIEWS)): $(PORT_HANDOFF)/%: $(PORT_VIEWS)/%
+	$(handoff_copy)
+
+$(TOP_HANDOFF)/$(TOP).gds: $(TOP_DIR)/final.gds
+	$(handoff_copy)
+$(TOP_HANDOFF)/$(TOP).v: $(TOP_DIR)/final.v
+	$(handoff_copy)
+$(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_VIEWS)): $(TOP_HANDOFF)/%: $(TOP_VIEWS)/%
+	$(handoff_copy)
+
+# CONSTRAINTS BY MODE
+# One layout session a mode: the final database with the kit's slow libraries and the views'
+# slow extraction, the committed SDC read in that mode with the tree taken as built, and
+# write_sdc. The port budgets come out with the register nearest the mean clock arrival as
+# their reference pin, found by the helper that sign-off also sources.
+HANDOFF_SDC_SCRIPTS := scripts/mode_sdc.tcl /opt/signoff/sdc.tcl flow/common/corners.tcl flow/common/parasitics.tcl
+
+$(addprefix $(PORT_HANDOFF)/,$(call handoff_sdcs,$(PORT))): $(PORT_HANDOFF)/$(PORT)_%.sdc: $(PORT_DIR)/6_final.odb \
+		$(PORT_VIEWS)/$(PORT)_slow.lib $(PORT_SDC) $(PORT_FLOW)/setup.tcl $(HANDOFF_SDC_SCRIPTS)
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	DESIGN=$(PORT) DB=$(PORT_DIR)/6_final.odb SPEF=$(PORT_VIEWS)/$(PORT)_slow.spef SDC=$(PORT_SDC) MODE=$* OUT=$@.part \
+	  $(call layout,scripts/mode_sdc.tcl,$(HANDOFF_LOGS)/$(PORT)_$*.log)
+	mv $@.part $@
+	grep '^REFERENCE\|^SDC' $(HANDOFF_LOGS)/$(PORT)_$*.log
+
+$(addprefix $(TOP_HANDOFF)/,$(call handoff_sdcs,$(TOP))): $(TOP_HANDOFF)/$(TOP)_%.sdc: $(TOP_DIR)/6_final.odb \
+		$(TOP_VIEWS)/$(TOP)_slow.spef $(TOP_SDC) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/corners.tcl $(TOP_PORT_VIEW_FILES) \
+		$(HANDOFF_SDC_SCRIPTS)
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	DESIGN=$(TOP) DB=$(TOP_DIR)/6_final.odb SPEF=$(TOP_VIEWS)/$(TOP)_slow.spef SDC=$(TOP_SDC) MODE=$* OUT=$@.part \
+	  PORT_VIEWS=$(TOP_PORT_VIEWS) $(call layout,scripts/mode_sdc.tcl,$(HANDOFF_LOGS)/$(TOP)_$*.log)
+	mv $@.part $@
+	grep '^REFERENCE\|^SDC' $(HANDOFF_LOGS)/$(TOP)_$*.log
+
+# MANIFEST
+# A file in the folder that the package does not name fails, rather than being listed or
+# left unlisted.
+# $(call manifest,FOLDER,NAMES)
+define manifest
+	rm -f $(1)/*.part
+	extra=$$(ls -A $(1) | grep -v -x -F -e MANIFEST.txt $(addprefix -e ,$(2))); \
+	  if [ -n "$$extra" ]; then echo "$(1) holds files that the hand-off does not name:" $$extra; exit 1; fi
+	cd $(1) && { \
+	  echo "# $(notdir $(1)) hand-off: file, size in bytes, sha256"; \
+	  for file in $(2); do \
+	    printf '%-24s %10s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1) || exit 1; \
+	  done; } > MANIFEST.txt.part && mv MANIFEST.txt.part MANIFEST.txt
+	cat $(1)/MANIFEST.txt
+endef
+
+$(PORT_HANDOFF)/MANIFEST.txt: $(addprefix $(PORT_HANDOFF)/,$(PORT_HANDOFF_NAMES))
+	$(call manifest,$(PORT_HANDOFF),$(PORT_HANDOFF_NAMES))
+
+$(TOP_HANDOFF)/MANIFEST.txt: $(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_NAMES))
+	$(call manifest,$(TOP_HANDOFF),$(TOP_HANDOFF_NAMES))
+
+# READ-BACK OF THE CONSTRAINTS
+# Each mode's SDC is read in a fresh OpenSTA session on the level's hand-off netlist, with the
+# kit's Liberty at each corner and, at the top, the partition's hand-off Liberty. Any error or
+# warning fails, and so does a constraint that does not come out of the session as it went in.
+HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
+# The kit's corners as flow/common/corners.tcl names them; the memories are characterized at
+# -55 C where the cells are at -40 C.
+handoff_cell_corner = $(word 2,$(subst :, ,$(filter $(1):%,slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C)))
+handoff_macro_corner = $(word 2,$(subst :, ,$(filter $(1):%,slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m55C)))
+handoff_cell_lib = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(call handoff_cell_corner,$(1)).lib
+port_check_libs = $(call handoff_cell_lib,$(1)) $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_$(call handoff_macro_corner,$(1)).lib)
+top_check_libs = $(call handoff_cell_lib,$(1)) $(PORT_HANDOFF)/$(PORT)_$(1).lib
+
+# $(call read_back,DESIGN,NETLIST,LIBS,SDC,WORK): passes only on the script's PASS line
+read_back = ( DESIGN=$(1) NETLIST=$(2) LIBS="$(3)" SDC=$(4) WORK=$(5) \
+	sta -no_init -no_splash -exit scripts/read_sdc_check.tcl > $(5)_$(basename $(notdir $(4))).log 2>&1; \
+	status=$$?; grep '^PASS\|^FAIL' $(5)_$(basename $(notdir $(4))).log || tail -n 20 $(5)_$(basename $(notdir $(4))).log; \
+	[ $$status -eq 0 ] && grep -q '^PASS' $(5)_$(basename $(notdir $(4))).log )
+
+handoff-check: scripts/read_sdc_check.tcl \
+		$(addprefix $(PORT_HANDOFF)/,$(PORT).v $(call handoff_sdcs,$(PORT))) \
+		$(addprefix $(TOP_HANDOFF)/,$(TOP).v $(call handoff_sdcs,$(TOP))) \
+		$(foreach corner,$(HANDOFF_CORNERS),$(PORT_HANDOFF)/$(PORT)_$(corner).lib)
+	rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
+	status=0; \
+	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
+	  $(call read_back,$(PORT),$(PORT_HANDOFF)/$(PORT).v,$(call port_check_libs,$(corner)),$(PORT_HANDOFF)/$(PORT)_$(mode).sdc,$(HANDOFF_CHECK_DIR)/$(corner)) || status=1; \
+	  $(call read_back,$(TOP),$(TOP_HANDOFF)/$(TOP).v,$(call top_check_libs,$(corner)),$(TOP_HANDOFF)/$(TOP)_$(mode).sdc,$(HANDOFF_CHECK_DIR)/$(corner)) || status=1;)) \
+	exit $$status
+
+# The bad case renames the port out_ready in the first constraint of the partition's func SDC
+# that names it, which the check must refuse as a name that matches nothing.
+HANDOFF_BAD_DIR := $(HANDOFF_DIR)/check_bad
+
+handoff-check-bad: scripts/read_sdc_check.tcl $(PORT_HANDOFF)/$(PORT).v $(PORT_HANDOFF)/$(PORT)_func.sdc
+	rm -rf $(HANDOFF_BAD_DIR) && mkdir -p $(HANDOFF_BAD_DIR)
+	sed -e '0,/\[get_ports {out_ready}\]/s//[get_ports {out_readx}]/' $(PORT_HANDOFF)/$(PORT)_func.sdc \
+	  > $(HANDOFF_BAD_DIR)/renamed_port.sdc
+	[ $$(grep -c 'get_ports {out_readx}' $(HANDOFF_BAD_DIR)/renamed_port.sdc) -eq 1 ]
+	if $(call read_back,$(PORT),$(PORT_HANDOFF)/$(PORT).v,$(call port_check_libs,slow),$(HANDOFF_BAD_DIR)/renamed_port.sdc,$(HANDOFF_BAD_DIR)/slow); then \
+	  echo "the check passed an SDC that names a port out_readx"; exit 1; \
+	fi
+	grep -q "^FAIL.*'out_readx' not found" $(HANDOFF_BAD_DIR)/slow_renamed_port.log
+
+# PIN ORDER CHECK
+# Compares the routed DEF of each level with its committed pin order. Both levels are checked
+# even if the first fails.
+pin-order-check: $(PORT_DIR)/final.def $(TOP_DIR)/final.def scripts/pin_order.py
+	status=0; \
+	python3 scripts/pin_order.py --check $(PORT_DIR)/final.def doc/pins/$(PORT).csv || status=1; \
+	python3 scripts/pin_order.py --check $(TOP_DIR)/final.def doc/pins/$(TOP).csv || status=1; \
+	exit $$status
+
+# The bad case swaps the names of core_clk and axi_clk, two Metal2 pins on the top's north
+# edge, which the check must refuse as both out of order and moved.
+pin-order-check-bad: $(TOP_DIR)/final.def scripts/pin_order.py
+	sed -e '/^PINS /,/^END PINS/{s/^    - core_clk + NET core_clk /    - SWAP + NET SWAP /;' \
+	  -e 's/^    - axi_clk + NET axi_clk /    - core_clk + NET core_clk /;' \
+	  -e 's/^    - SWAP + NET SWAP /    - axi_clk + NET axi_clk /}' $< > $(TOP_DIR)/swapped_pins.def
+	[ $$(diff $< $(TOP_DIR)/swapped_pins.def | grep -c '^> *- \(core_clk\|axi_clk\) + NET') -eq 2 ]
+	if python3 scripts/pin_order.py --check $(TOP_DIR)/swapped_pins.def doc/pins/$(TOP).csv \
+	    > $(TOP_DIR)/swapped_pins.log 2>&1; then \
+	  echo "the check passed a DEF with core_clk and axi_clk swapped"; exit 1; \
+	fi
+	cat $(TOP_DIR)/swapped_pins.log
+	grep -q '^FAIL order: core_clk ' $(TOP_DIR)/swapped_pins.log
+	grep -q '^FAIL order: axi_clk ' $(TOP_DIR)/swapped_pins.log
