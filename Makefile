@@ -153,3 +153,4 @@ include tb/bench.mk
 
 # OWN CHECKS
 include scripts/checks.mk
+include scripts/budgets.mk

@@ -9,40 +9,76 @@ provide around the block.
 Views
 -----
 
-Every view is rebuilt from the repository by make. Nothing below is committed except the
-pin order, which is generated from the routed layouts.
+Every view is rebuilt from the repository by make, and ``make handoff`` gathers them for
+both levels under ``build/handoff/asrc_port/`` and ``build/handoff/asrc_top/``, each with a
+``MANIFEST.txt`` that gives every file's size and sha256. The files are copies, so a later
+rebuild of a level leaves the package as its manifest lists it. Nothing below is committed
+except the pin order, which is generated from the routed layouts.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Partition ``asrc_port``
-     - Top ``asrc_top``
-   * - GDS
-     - ``make gds-port``, ``build/asrc_port/final.gds``
-     - ``make gds-top``, ``build/asrc_top/final.gds``
-   * - LEF abstract, Liberty per corner, port stub
-     - ``make views-port``, ``build/asrc_port/views/``
-     - ``make views-top``, ``build/asrc_top/views/``
-   * - netlist
-     - ``build/asrc_port/final.v``
-     - ``build/asrc_top/final.v``
-   * - SPEF
-     - ``build/asrc_port/views/asrc_port.spef``
-     - ``build/asrc_top/views/asrc_top.spef``
-   * - constraints
-     - ``constraints/asrc_port.sdc``
-     - ``constraints/asrc_top.sdc``
-   * - pin order
-     - ``doc/pins/asrc_port.csv``
-     - ``doc/pins/asrc_top.csv``
+     - Make target
+     - File under ``build/handoff/``
+     - Produced by
+   * - GDS, filled and merged
+     - ``gds-port``, ``gds-top``
+     - ``asrc_port/asrc_port.gds``, ``asrc_top/asrc_top.gds``
+     - The layout tool's routed layout with its fill cells, merged in KLayout with the kit's
+       cell layouts and the memories' (partition) or with the partition's merged GDS (top)
+   * - LEF abstract
+     - ``views-port``, ``views-top``
+     - ``asrc_port/asrc_port.lef``, ``asrc_top/asrc_top.lef``
+     - The layout tool's abstract writer, from the final database
+   * - Liberty at the slow, typical and fast corners
+     - ``views-port``, ``views-top``
+     - ``asrc_port/asrc_port_<corner>.lib``, ``asrc_top/asrc_top_<corner>.lib``
+     - The layout tool's timing-model writer, on the final database and that corner's SPEF
+   * - Mean clock arrival at the partition's port registers, one file per corner
+     - ``views-port``
+     - ``asrc_port/asrc_port_<corner>.latency``
+     - The layout tool's timer, in the session that writes the corner's Liberty, which holds
+       only the earliest and latest internal arrival
+   * - Final netlist
+     - ``finish-port``, ``finish-top``
+     - ``asrc_port/asrc_port.v``, ``asrc_top/asrc_top.v``
+     - The layout tool's last stage, from the filled database without the fill cells; the
+       top instantiates the partition as ``asrc_port``
+   * - SPEF at the slow, typical and fast RC corners
+     - ``views-port``, ``views-top``
+     - ``asrc_port/asrc_port_<corner>.spef``, ``asrc_top/asrc_top_<corner>.spef``
+     - OpenROAD's extraction of the final DEF with the kit's rules, as sign-off extracts it
+   * - SDC of each sign-off mode (``func``, ``bist``, ``shift``)
+     - ``handoff``
+     - ``asrc_port/asrc_port_<mode>.sdc``, ``asrc_top/asrc_top_<mode>.sdc``
+     - The layout tool's SDC writer, after reading the committed constraints in that mode on
+       the final database, the slow libraries and the slow SPEF (``scripts/mode_sdc.tcl``);
+       read back in a fresh OpenSTA session by ``handoff-check``
+   * - Manifest
+     - ``handoff``
+     - ``asrc_port/MANIFEST.txt``, ``asrc_top/MANIFEST.txt``
+     - make, with each file's size and sha256
+   * - Pin order
+     - ``pin-order``, checked by ``pin-order-check``
+     - none; committed as ``doc/pins/asrc_port.csv`` and ``doc/pins/asrc_top.csv``
+     - ``scripts/pin_order.py``, from the routed DEF
 
-Each Liberty view is written in a session of its own, with only that corner loaded, from
-the constraints without the driving cells that name the slow library. With several corners
-loaded the fast view would take the slow clock-to-output and hide hold misses above the
-block. The SPEF written with the views holds the extraction rules' nominal values at every
-corner, so a flat run at the slow or fast corner should take the sign-off run's scaled
-parasitics instead (``build/signoff/<level>/parasitics/``).
+The SPEF files are the sign-off extraction at each RC corner: the capacitance is 1.12, 1 and
+0.88 times the kit's nominal rules at the slow, typical and fast corners, and the resistance
+is nominal at all three. The three files differ only in their ``*C_UNIT`` line, so a reader
+must honour that line's multiplier.
+
+Every Liberty view is written in a session with only its corner loaded, from the constraints
+in the layout flow's mode and without the driving cells that name the slow library. With
+several corners loaded the fast view would take the slow clock-to-output and hide hold misses
+above the block.
+
+Each SDC holds the constraints as the timer read them: every clock propagated, and every port
+budget counted from the register nearest the mean clock arrival at the slow corner, named as
+its reference pin. At the typical and fast corners that register was within 12 ps of the
+corner's own mean. A ``set_units`` line ahead of the constraints names the units of their
+numbers, ns and pF.
 
 The memories' views are the kit's. Figures that rest on them (the read time of the
 coefficient memories, hold at the memory pins, the memories' power) are estimates.
@@ -88,6 +124,123 @@ resets are asynchronous inputs bounded by 8.68 ns.
 Inside the block the partition's north interfaces take 45% of the period both ways, and its
 south interfaces 4.6 ns, as the floorplan note derives. These budgets hold in all four
 positions, because every facing register at the top sits directly above its partition.
+
+Clocks and resets at the boundary
+---------------------------------
+
+Each level has its own core clock tree, and the top's tree is balanced to the partition's
+insertion delay (Liffey-ASRC floorplan, clocking and power, section Clocking). The sign-off
+runs of the final layouts give these mean clock arrivals, in ns from each level's clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock, registers
+     - Slow
+     - Fast
+   * - ``asrc_port``
+     - ``core_clk``, every register
+     - 1.444
+     - 0.628
+   * - ``asrc_port``
+     - ``core_clk``, port registers, as the timing views carry it
+     - 1.374
+     - 0.600
+   * - ``asrc_port``
+     - ``stream_clk``, every register
+     - 0.974
+     - 0.402
+   * - ``asrc_top``
+     - ``core_clk``, the top's own registers
+     - 2.488
+     - 1.084
+   * - ``asrc_top``
+     - ``axi_clk``, AXI slave and register file
+     - 2.330
+     - 0.996
+
+The top's figures leave out the partitions' registers. Timed flat, ``core_clk`` reaches the
+partitions' pins at 1.10 to 1.12 ns (slow) and 0.46 to 0.51 ns (fast), and their port
+registers at 2.49 to 2.51 ns and 1.07 to 1.12 ns (Partition budgets in four positions,
+section Clocks and resets). Each stream clock gets one buffer at the top and reaches its
+partition at 0.13 ns (slow) and 0.05 ns (fast).
+
+``axi_clk`` must arrive at its pin as ``core_clk`` divided by 2, each rising edge aligned
+with a rising edge of ``core_clk`` at the ``core_clk`` pin. The constraints generate it from
+the ``core_clk`` pin with no offset, so the paths between the two domains are timed with the
+pins aligned, and skew between the two pins in the chip is taken from their slack. Inside
+the top, ``axi_clk`` passes the AXI clock mux. The tree builder balances the AXI registers
+from the mux's test input, which carries ``core_clk``, and the clock tree step then buffers
+the functional input until its arrival comes as close as it can to that of the test input.
+The buffers slow down more than the tree from fast to slow, so the two corners cannot both
+be matched. The AXI registers are clocked 0.158 ns (slow) and 0.088 ns (fast) ahead of the
+top's core registers. In shift mode the AXI domain runs on ``core_clk`` and ``axi_clk`` is
+unused.
+
+Each reset may be asserted alone while the other domains run. What it does is specified in
+the Liffey-ASRC specification, section Resets, and the Liffey-ASRC interface, section
+Conflicts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronized
+     - Cleared
+     - Seen at the ports
+   * - ``core_rst_n``
+     - asserted and released on ``core_clk``, in each level
+     - every core-domain register of both levels, the BIST controller and its flags, but
+       not the memories, the register file or each port's rate
+     - ``up_ready`` low from the second edge that samples the pin low until 2 cycles after
+       the release, every ``portN_valid`` low, no new AXI transfer accepted and one
+       already accepted completed
+   * - ``axi_rst_n``
+     - asserted and released on ``axi_clk``
+     - the AXI slave and the register file, so ``PORT_ENABLE`` is 0 and every port stops
+       after its filter pass in flight
+     - no AXI handshake or response, and a transfer in flight is lost
+   * - ``streamN_rst_n``
+     - asserted at once, released on ``streamN_clk``
+     - port N's stream domain, and its CTS fill count, remainder and value in the core
+       domain
+     - no new frame on port N until the first sample instant after the release, a frame
+       already waiting kept, and no false sample instant
+
+The test pins are held as follows in each mode that the constraints time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - func
+     - bist
+     - shift
+   * - ``test_mode``
+     - 0
+     - 0
+     - 1
+   * - ``scan_en``
+     - 0
+     - 0
+     - 1
+   * - ``core_rst_n``, ``axi_rst_n``, ``stream0_rst_n`` to ``stream3_rst_n``
+     - in use
+     - in use
+     - 1
+   * - ``stream0_clk`` to ``stream3_clk``
+     - running
+     - running
+     - 0
+   * - ``core_clk`` period
+     - 8.680 ns
+     - 8.680 ns
+     - 40 ns
+
+In bist mode the BIST enable comes from the controller's own register, which a run started
+from ``bist_start`` or ``BIST_CTRL`` sets, and no pin differs from func. With ``test_mode``
+at 1 every reset synchronizer passes its pin straight through.
 
 Power
 -----
