@@ -270,7 +270,7 @@ Register map
      - ``BIST_FAIL``
      - RO
      - 0
-     - [19:0] fail flag of macro i of port N in bit 5N+i
+     - [19:0] fail flag of each macro, bits as listed under Memory BIST
    * - 0x0100 + 0x100 N
      - ``RATE_INC``
      - RW
@@ -303,8 +303,64 @@ Register map
      - word c = (address - 0x1000) / 4; [15:0] and [31:16] as the specification's
        coefficient table gives
 
-``BIST_STATUS`` bit 3 is cleared when a start is accepted. ``BIST_FAIL`` and bit 2 of
-``BIST_STATUS`` are cleared when a start is accepted and hold their values after the run.
+Memory BIST
+-----------
+
+One run tests all 20 macros in parallel and gives one fail flag per macro. A run is started
+and read as follows:
+
+#. Clear ``PORT_ENABLE`` and wait until ``PORT_STATUS`` [3:0] reads 0xF, because a start
+   is accepted only while every port is disabled and idle.
+#. Start the run with a rising edge of ``bist_start`` or a write of 1 to ``BIST_CTRL`` bit 0.
+   An AXI start gets OKAY when it is accepted and SLVERR when it is refused. A pin start
+   that is refused sets ``BIST_STATUS`` bit 3 and leaves the last result in place.
+#. Wait until ``bist_done`` is high, or poll ``BIST_STATUS`` until bit 1 (done) is set.
+   Bit 0 (busy) is set in the cycle after the accepted start and falls in the cycle in
+   which done is set.
+#. Read the result: ``bist_fail`` and ``BIST_STATUS`` bit 2 are high if any macro failed,
+   and ``BIST_FAIL`` gives the flag of each macro.
+#. Load the coefficients again before a port is enabled, because the run leaves every
+   memory at 0.
+
+An accepted start clears ``bist_done``, ``bist_fail``, ``BIST_FAIL`` and ``BIST_STATUS``
+bits 1 to 3. The result then holds until the next accepted start. The run length is given
+in the Liffey-ASRC specification (section Memory BIST).
+
+The flags of partition ``u_portN`` are ``BIST_FAIL`` bits 5N to 5N+4, in the order of its
+collar: both history memories, both coefficient memories, then the time-stamp memory. A
+flag is set when any read of its macro returned a word other than the background written.
+
+.. table:: ``BIST_FAIL`` bits
+   :widths: auto
+
+   ===  ===========  =======================  ===================================
+   Bit  Partition    Instance                 Macro
+   ===  ===========  =======================  ===================================
+   0    ``u_port0``  ``u_port0.u_hist0``      ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+   1    ``u_port0``  ``u_port0.u_hist1``      ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+   2    ``u_port0``  ``u_port0.u_coef_even``  ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+   3    ``u_port0``  ``u_port0.u_coef_odd``   ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+   4    ``u_port0``  ``u_port0.u_stamp``      ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+   5    ``u_port1``  ``u_port1.u_hist0``      ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+   6    ``u_port1``  ``u_port1.u_hist1``      ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+   7    ``u_port1``  ``u_port1.u_coef_even``  ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+   8    ``u_port1``  ``u_port1.u_coef_odd``   ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+   9    ``u_port1``  ``u_port1.u_stamp``      ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+   10   ``u_port2``  ``u_port2.u_hist0``      ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+   11   ``u_port2``  ``u_port2.u_hist1``      ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+   12   ``u_port2``  ``u_port2.u_coef_even``  ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+   13   ``u_port2``  ``u_port2.u_coef_odd``   ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+   14   ``u_port2``  ``u_port2.u_stamp``      ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+   15   ``u_port3``  ``u_port3.u_hist0``      ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+   16   ``u_port3``  ``u_port3.u_hist1``      ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+   17   ``u_port3``  ``u_port3.u_coef_even``  ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+   18   ``u_port3``  ``u_port3.u_coef_odd``   ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+   19   ``u_port3``  ``u_port3.u_stamp``      ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+   ===  ===========  =======================  ===================================
+
+The netlists flatten the memory wrappers, and each macro cell keeps its RTL path as its
+name (``u_coef_odd.u_mem`` in the partition). The cell of bit 8 is therefore
+``u_coef_odd.u_mem`` in ``u_port1``.
 
 Coefficient load and readback
 -----------------------------

@@ -25,13 +25,20 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
   logic [31:0] read_data;
   logic [31:0] stuck_mask;
   string       target;
+  string       name;
   string       path;
 
   // Only the named instance is faulty, so that exactly one fail flag is set.
+  // A routed netlist keeps the macro as one escaped name (\u_coef_odd.u_mem ), which some
+  // simulators print with its backslash and closing space, so both are dropped before the match.
   initial begin
     target = "u_port1.u_coef_odd";
     void'($value$plusargs("stuck_macro=%s", target));
-    path = $sformatf("%m");
+    name = $sformatf("%m");
+    path = "";
+    for (int index = 0; index < name.len(); index++)
+      if (name[index] != "\\" && name[index] != " ")
+        path = {path, name.substr(index, index)};
     stuck_mask = '1;
     for (int start = 0; start + target.len() <= path.len(); start++)
       if (path.substr(start, start + target.len() - 1) == target)
