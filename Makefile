@@ -136,6 +136,7 @@ signoff:
 	$(MAKE) signoff-port || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	$(MAKE) sim-four-state test-bist-fault || status=1; \
 	exit $$status
 

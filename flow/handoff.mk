@@ -158,3 +158,6 @@ pin-order-check-bad: $(TOP_DIR)/final.def scripts/pin_order.py
 	cat $(TOP_DIR)/swapped_pins.log
 	grep -q '^FAIL order: core_clk ' $(TOP_DIR)/swapped_pins.log
 	grep -q '^FAIL order: axi_clk ' $(TOP_DIR)/swapped_pins.log
+
+own-checks: pin-order-check
+own-checks-bad: pin-order-check-bad handoff-check-bad

@@ -40,3 +40,6 @@ partition-budgets-bad:
 	  echo "the budget check passed a core period of 4 ns"; exit 1; \
 	fi
 	grep '^FAIL partition-budgets:.*setup -' $(BUDGET_DIR)_bad/summary.txt
+
+own-checks: partition-budgets
+own-checks-bad: partition-budgets-bad
