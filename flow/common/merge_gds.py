@@ -45,7 +45,10 @@ if empty:
     sys.exit("no layout for cells: " + " ".join(empty))
 
 # OUTPUT
+# Without time stamps the same layout gives the same file, which the top's sign-off relies on
+# when it matches the partition's GDS with the partition's own run.
 save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(out_file, save)
 print(f"wrote {out_file}: top cell {top.name}, {len(abstracts)} cells from {len(gds_files)} libraries")
