@@ -15,10 +15,7 @@ define budget_inputs
 endef
 
 # $(call budget_run,MODE,CORNER,SDC,INPUTS,RESULTS)
-budget_run = ( CORNER=$(2) SIGNOFF_CORNER=$(call corner_name,$(2)) SIGNOFF_MODE=$(1) SDC=$(3) RESULTS=$(5) \
-	PORT_NETLIST=$(4)/port.v PORT_SPEF=$(4)/port_$(call corner_name,$(2)).spef \
-	TOP_NETLIST=$(4)/top.v TOP_SPEF=$(4)/top_$(call corner_name,$(2)).spef \
-	$(call layout,scripts/partition_budgets.tcl,$(5).log) ) || true
+budget_run = $(call flat_run,$(1),$(2),$(3),$(4),$(5),scripts/partition_budgets.tcl)
 
 # The page goes to doc/ only when every slack is met.
 partition-budgets:

@@ -41,11 +41,11 @@ FLAT_DIR := $(CHECK_DIR)/flat_timing
 FLAT_RUNS := func:slow func:fast bist:slow bist:fast shift:slow shift:fast
 corner_name = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
 
-# $(call flat_run,MODE,CORNER,SDC,INPUTS,RESULTS)
+# $(call flat_run,MODE,CORNER,SDC,INPUTS,RESULTS[,SCRIPT])
 flat_run = ( CORNER=$(2) SIGNOFF_CORNER=$(call corner_name,$(2)) SIGNOFF_MODE=$(1) SDC=$(3) RESULTS=$(5) \
 	PORT_NETLIST=$(4)/port.v PORT_SPEF=$(4)/port_$(call corner_name,$(2)).spef \
 	TOP_NETLIST=$(4)/top.v TOP_SPEF=$(4)/top_$(call corner_name,$(2)).spef \
-	$(call layout,scripts/flat_timing.tcl,$(5).log) ) || true
+	$(call layout,$(or $(6),scripts/flat_timing.tcl),$(5).log) ) || true
 
 flat-timing:
 	rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
