@@ -144,7 +144,25 @@ Clocking
 
 Each level builds its own core clock tree. The partition's timing views carry its clock
 insertion delay, and the top's tree is balanced to it, so that each facing register at the
-top and the partition's port registers see the same mean clock arrival. The stream clocks
+top and the partition's port registers see the same mean clock arrival. Beside each
+Liberty view the partition writes the mean arrival of its 625 port registers behind its
+``core_clk`` pin (1.374 ns slow, 0.599 ns fast, on the sign-off extraction).
+
+The tree builder balances on placement estimates, and once routed the top's long tree
+comes out 0.2 to 0.3 ns later than the short branches to the partition pins. A chain of one
+or two buffers ahead of each partition's clock pin makes up the difference. It is sized at
+the tree on estimates, then twice on the routed layout's sign-off extraction, to the least
+offset over the slow and fast corners. The stage that drives the pin is always a
+``sg13g2_buf_16``, since the partition's latency is taken at a sharp edge. The chain's
+cells sit in the partition's facing region, just above its pin.
+
+The AXI root has a chain of ``sg13g2_buf_4`` ahead of the clock mux, sized in the same way
+against the mux's test input, which the tree builder balances with the core registers.
+Buffers gain more delay from fast to slow than the tree does, so the AXI registers come
+about 0.12 ns early at the fast corner when they match at the slow one. The transfers from
+the AXI registers into the core registers take a few hold buffers for it.
+
+The stream clocks
 enter each partition on its south edge and clock only that partition's stream domain. The
 AXI clock has its own pin and its own small tree at the top, in phase with the core clock.
 

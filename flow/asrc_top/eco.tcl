@@ -4,6 +4,7 @@ source flow/asrc_top/corners.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
 source flow/asrc_top/clock_balance.tcl
+source flow/asrc_top/route_repairs.tcl
 
 read_db $::env(ECO_INPUT)
 source flow/common/parasitics.tcl
@@ -47,23 +48,9 @@ global_connect
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 
-# ANTENNAS
-set antenna_round 0
-while {[set antenna_count [check_antennas]] && $antenna_round < 3} {
-  puts "ECO antenna round $antenna_round: $antenna_count nets"
-  repair_antennas $antenna_diode -ratio_margin $antenna_margin
-  detailed_placement
-  global_connect
-  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
-  incr antenna_round
-}
-
-# CHECKS
-check_antennas -report_file $reports/eco_antennas.rpt
-puts "ECO antenna violations: [check_antennas]"
-set drc [open $reports/eco_drc.rpt]
-puts "ECO router violations: [regexp -all -line {^violation type:} [read $drc]]"
-close $drc
+# ANTENNAS AND CHECKS
+repair_routed_antennas ECO $reports/eco_drc.rpt
+report_route_faults ECO $reports/eco_antennas.rpt $reports/eco_drc.rpt
 check_placement
 check_supplies $supply_nets
 

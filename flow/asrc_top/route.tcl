@@ -3,6 +3,7 @@ set lib_corners {slow fast}
 source flow/asrc_top/corners.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
+source flow/asrc_top/route_repairs.tcl
 
 read_db $::env(RESULTS)/4_cts.odb
 set ::clock_tree_built 1
@@ -72,18 +73,7 @@ global_connect
 global_route -end_incremental
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
-# ANTENNAS ON DETAILED ROUTES
-# Antenna violations that the check on global routes passed are mended where they stand,
-# and the route goes on from its wires.
-set antenna_round 0
-while {[set antenna_count [check_antennas]] && $antenna_round < 3} {
-  puts "ROUTE antenna round $antenna_round: $antenna_count nets"
-  repair_antennas $antenna_diode -ratio_margin $antenna_margin
-  detailed_placement
-  global_connect
-  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
-  incr antenna_round
-}
+repair_routed_antennas ROUTE $reports/route_drc.rpt
 
 # TIMING ON EXTRACTED WIRES
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -91,11 +81,7 @@ write_spef $::env(RESULTS)/route.spef
 read_spef $::env(RESULTS)/route.spef
 report_stage_timing $reports route
 
-check_antennas -report_file $reports/route_antennas.rpt
-puts "ROUTE antenna violations: [check_antennas]"
-set drc [open $reports/route_drc.rpt]
-puts "ROUTE router violations: [regexp -all -line {^violation type:} [read $drc]]"
-close $drc
+report_route_faults ROUTE $reports/route_antennas.rpt $reports/route_drc.rpt
 
 write_db $::env(RESULTS)/5_route.odb
 write_def $::env(RESULTS)/5_route.def

@@ -98,7 +98,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clo
 # ROUTING
 route-top: $(TOP_DIR)/5_route.odb
 
-$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def &: $(TOP_DIR)/4_cts.odb $(TOP_FLOW)/route.tcl
+$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def &: $(TOP_DIR)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/route_repairs.tcl
 	$(TOP_ENV) $(call layout,$(TOP_FLOW)/route.tcl,$(TOP_DIR)/route.log)
 	grep '^ROUTE\|^CLOCK DELAY\|^FACING\|^worst slack\|^tns\|^corner\|^core_clk\|^axi_clk' $(TOP_DIR)/route.log
 
@@ -118,7 +118,8 @@ eco_round = ECO_STEP=$(1) ECO_INPUT=$(TOP_DIR)/$(2).odb ECO_PARASITICS=$(TOP_DIR
 $(TOP_DIR)/%_slow.spef $(TOP_DIR)/%_typ.spef $(TOP_DIR)/%_fast.spef: $(TOP_DIR)/%.def $(EXTRACT_SCRIPTS)
 	$(call extract,$<,$(abspath $(TOP_PORT_LEF)),$(TOP_DIR)/$*)
 
-$(TOP_DIR)/5_eco1.odb $(TOP_DIR)/5_eco1.def &: $(TOP_DIR)/5_route_slow.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl
+$(TOP_DIR)/5_eco1.odb $(TOP_DIR)/5_eco1.def &: $(TOP_DIR)/5_route_slow.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl \
+		$(TOP_FLOW)/route_repairs.tcl
 	$(call eco_round,balance,5_route,5_eco1)
 
 $(TOP_DIR)/5_eco2.odb $(TOP_DIR)/5_eco2.def &: $(TOP_DIR)/5_eco1_slow.spef
