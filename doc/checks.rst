@@ -2,10 +2,12 @@ Liffey-ASRC checks beyond sign-off
 ==================================
 
 Sign-off judges ``asrc_port`` and ``asrc_top`` one level at a time, with the partition seen
-from the top through its timing views. Five checks of our own cover what that leaves out:
+from the top through its timing views. Our own checks cover what that leaves out:
 timing across both levels at once, the clock arrival on both sides of each partition's
-boundary, a scan shift through every chain, the latency of the time base into the
-partitions, and the static IR drop of each memory and of both levels together.
+boundary, the partition budgets in all four positions, a scan shift through every chain,
+the latency of the time base into the partitions, the static IR drop of each memory and of
+both levels together, the pin order, the hand-off constraints, and BIST on the final
+netlists.
 Each prints one ``PASS`` or ``FAIL`` line with its figure and exits non-zero on a failure. A
 check that cannot read an input, or whose tool stops, fails.
 
@@ -23,8 +25,8 @@ the build folders that a layout run may be rewriting:
 
 Every check first copies its inputs into its own folder under ``build/checks/`` and lists
 where they came from in ``sources.txt`` there, because a layout or sign-off run may replace
-them while the check works. ``make own-checks`` runs all five checks and
-``make own-checks-bad`` runs the five bad cases.
+them while the check works. ``make own-checks`` runs every check and
+``make own-checks-bad`` runs the bad cases.
 
 Flat timing
 -----------
@@ -165,6 +167,47 @@ Pass rule:
 
 Run it with ``make ir-per-macro``. ``make ir-per-macro-bad`` holds each level to 0.001% and
 succeeds only if the check fails.
+
+Partition budgets
+-----------------
+
+The flat sessions also give the worst slack through each group of partition pins at each
+of ``u_port0`` to ``u_port3``: north inputs, north outputs, south outputs, ``out_ready``,
+resets and test pins, setup and hold at slow and hold at fast, in every mode. The budgets
+come from the partition's constraints, so the table in the partition budget page shows each
+interface's budget beside the slack that the top leaves it. Every pin must fall in exactly
+one group.
+
+Pass rule: no negative slack in any group, position, mode and corner, and a timed path in
+every group but the clock pins.
+
+Run it with ``make partition-budgets`` after ``make flat-timing``. It writes the budget
+page only when it passes. ``make partition-budgets-bad`` cuts the core period to 4 ns and
+succeeds only if the check fails on setup.
+
+Pin order
+---------
+
+``make pin-order-check`` compares each level's routed DEF with its committed pin order
+(``doc/pins/``): every pin on the same edge and layer, in the same order along the edge and
+at the same place. ``make pin-order-check-bad`` swaps ``core_clk`` and ``axi_clk`` in a copy
+of the top's DEF and succeeds only if the check fails.
+
+Hand-off constraints
+--------------------
+
+``make handoff-check`` reads each level's SDC for func, bist and shift back in OpenSTA at
+each corner, against the hand-off netlist and Liberty, writes them out again and compares.
+A warning, an unmatched name or a dropped constraint fails. ``make handoff-check-bad``
+renames one port in the partition's func SDC and succeeds only if the check fails.
+
+BIST on the final netlists
+--------------------------
+
+``make test-bist-fault-netlist`` runs the testbench's BIST run on the final netlists of both
+levels with a stuck bit in ``u_port1.u_coef_odd`` and expects exactly the ``BIST_FAIL`` bit
+that the interface specification's fail bit table gives for that macro. The same
+expectation must fail with the kit's memory model, which is the check's bad case.
 
 Last results
 ------------

@@ -97,3 +97,25 @@ that figure.
      - -
      - -
      - :doc:`b1_bench_failures`
+   * - M1
+     - 482f8bd
+     - asrc_top
+     - testbench and mutation check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`m1_mutation_survivors`
+   * - T2
+     - cb631c8
+     - asrc_top
+     - routed, sign-off slack, clocks and antenna, own flat checks
+     - +0.297
+     - 0
+     - +0.017
+     - 0
+     - 0
+     - 381,880
+     - :doc:`t2_clock_balance`
