@@ -212,8 +212,9 @@ expectation must fail with the kit's memory model, which is the check's bad case
 Last results
 ------------
 
-The last run read both levels' whole sign-off runs S1 and S2 of the routed partition and
-the routed top (``make own-checks`` at commit f36bd9c).
+The last run read both levels' release sign-off runs of run R2 (``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit 84575c1), and ``make
+own-checks-bad`` ran on the same build afterwards.
 
 .. list-table::
    :header-rows: 1
@@ -223,8 +224,15 @@ the routed top (``make own-checks`` at commit f36bd9c).
      - Figures
    * - flat timing
      - PASS
-     - setup +0.296 ns (func and bist, slow), hold +0.012 ns (fast), R8 hold +0.194 ns
-       (``u_port0``, fast), R9 read +1.273 ns and compare +4.385 ns (func and bist, slow)
+     - worst setup +0.092 ns (``scan_out[14]``, func, slow), worst hold +0.012 ns (a history
+       memory's data pin, fast), R8 hold +0.091 ns, R9 read +1.273 ns and compare +4.385 ns
+   * - clock arrival
+     - PASS
+     - largest offset -0.021 ns (``u_port2``, fast)
+   * - partition budgets
+     - PASS
+     - setup +0.092 ns (test pins, ``u_port3``), hold +0.059 ns (south outputs, ``u_port3``,
+       shift, fast)
    * - scan shift
      - PASS
      - partition chains of 1,492 flops, top chains 0 to 3 of 983 flops and 4 to 15 of 1,492,
@@ -234,139 +242,127 @@ the routed top (``make own-checks`` at commit f36bd9c).
      - 2 stages into every bit of all four partitions, against at most 4
    * - IR drop
      - PASS
-     - both levels together 0.187% (VDD) and 0.221% (VSS), worst memory pin 0.001%
+     - both levels together 0.176% (VDD) and 0.228% (VSS), worst memory pin 0.001%
+   * - pin order
+     - PASS
+     - 880 partition pins and 1,369 top pins as committed
+   * - hand-off constraints
+     - PASS
+     - 18 read-backs
+   * - BIST on the final netlists
+     - PASS
+     - bit 8 for the stuck bit in ``u_port1.u_coef_odd``, 5,164 cycles
 
-Each bad case failed as it should: setup -8.608 ns with a 4 ns period, chain 1 broken with
-``scan_in[1]`` tied off, ``u_port3`` at 2 and 3 stages with the extra register, and every
-rail over a 0.001% limit.
+Each bad case failed as it should: setup -7.346 ns in flat timing and -4.588 ns in the
+budgets with a 4 ns period, ``u_port3`` 1.042 ns early when clocked from the ``core_clk``
+port, chain 1 broken with ``scan_in[1]`` tied off, ``u_port3`` at 2 and 3 stages with the
+extra register, every rail over a 0.001% limit, four differences with two top pins swapped,
+an unmatched port in a hand-off SDC, and the kit's memory model against the expected fail
+bit.
 
-The flat run's figures by mode and corner, in ns (the R8 figure is the worst partition):
+Flat timing by class, worst slack in ns:
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
      - Corner
-     - Setup
-     - Hold
-     - Setup all
-     - Hold all
-     - R8
-     - R9 read
-     - R9 compare
-   * - func
+     - Check
+     - Register to register
+     - Memory
+     - Input to register
+     - Register to output
+   * - func, bist
      - slow
-     - 0.296
-     - 0.164
-     - -0.181
-     - 0.164
-     - 0.693
+     - setup
+     - 0.305
      - 1.273
-     - 4.385
-   * - func
-     - fast
-     - 5.357
-     - 0.012
-     - 3.010
-     - 0.012
-     - 0.194
-     - 5.793
-     - 6.990
-   * - bist
+     - 0.401
+     - 0.092
+   * - func, bist
      - slow
-     - 0.296
+     - hold
+     - 0.168
      - 0.164
-     - -0.181
-     - 0.164
-     - 0.693
-     - 1.273
-     - 4.385
-   * - bist
+     - 0.165
+     - 0.268
+   * - func, bist
      - fast
-     - 5.264
+     - hold
+     - 0.020
      - 0.012
-     - 3.010
-     - 0.012
-     - 0.194
-     - 5.793
-     - 6.990
+     - 0.025
+     - 0.078
    * - shift
      - slow
-     - 23.392
-     - 0.164
-     - 23.392
-     - 0.164
-     - 0.693
+     - setup
+     - 24.654
      - 32.593
-     - 35.705
+     - 30.792
+     - 31.345
+   * - shift
+     - slow
+     - hold
+     - 0.277
+     - 0.164
+     - 0.160
+     - 0.212
    * - shift
      - fast
-     - 34.199
+     - hold
+     - 0.076
      - 0.012
-     - 32.096
-     - 0.012
-     - 0.194
-     - 37.113
-     - 38.310
+     - 0.025
+     - 0.059
 
-The negative "setup all" is at two scan outputs in func and bist mode, ``scan_out[3]``
-(-0.181 ns) and ``scan_out[14]`` (-0.16 ns), against the test pins' 3.0 ns output budget.
-The top's own sign-off gives +0.201 ns for ``scan_out[3]``, because it takes the mean clock
-arrival over the top's registers, while the flat session takes it over both levels'. This
-stays open in the pending list until the two ends of the chains are moved or the budget's
-reference is settled.
-
-Mean clock arrival in func mode, in ns:
+Mean clock arrival at each partition's port registers and at the top's facing registers,
+in ns:
 
 .. list-table::
    :header-rows: 1
 
    * - Partition
      - Corner
-     - Facing registers
-     - Port registers
-     - Skew over both
+     - Facing
+     - Port
+     - Offset
    * - ``u_port0``
      - slow
-     - 2.269
-     - 2.064
-     - 0.313
+     - 2.504
+     - 2.506
+     - +0.002
    * - ``u_port1``
      - slow
-     - 2.296
-     - 2.022
-     - 0.388
+     - 2.472
+     - 2.485
+     - +0.013
    * - ``u_port2``
      - slow
-     - 2.305
-     - 2.032
-     - 0.403
+     - 2.519
+     - 2.504
+     - -0.015
    * - ``u_port3``
      - slow
-     - 2.310
-     - 2.057
-     - 0.373
+     - 2.478
+     - 2.497
+     - +0.019
    * - ``u_port0``
      - fast
-     - 0.983
-     - 0.942
-     - 0.092
+     - 1.101
+     - 1.115
+     - +0.014
    * - ``u_port1``
      - fast
-     - 1.000
-     - 0.891
-     - 0.152
+     - 1.077
+     - 1.088
+     - +0.011
    * - ``u_port2``
      - fast
-     - 0.978
-     - 0.900
-     - 0.131
+     - 1.093
+     - 1.072
+     - -0.021
    * - ``u_port3``
      - fast
-     - 0.986
-     - 0.923
-     - 0.110
-
-The facing registers are clocked 0.21 to 0.27 ns after the partitions' port registers at
-the slow corner and 0.04 to 0.11 ns after at the fast corner, where the floorplan note asks
-for the same mean arrival. Every slack across the boundary is positive.
+     - 1.076
+     - 1.067
+     - -0.009

@@ -250,6 +250,39 @@ joined to VDD inside the partition. The static IR drop was measured with the blo
 all of its TopMetal2 straps, so the chip grid must reach every strap; the block uses half of
 the 3% per rail, and the other half belongs to the partition.
 
+The power of each level comes from sign-off's power check at the typical corner, with the
+activity of the testbench's ``workload`` run on the final netlist (four ports at 192 kHz,
+983 us), simulated without cell delays, so glitch power is left out. The memories' share
+rests on the kit's SRAM views and is an estimate, and so is every total that holds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Total
+     - Clock tree
+     - Registers
+     - Logic
+     - Memories or partitions
+     - Leakage
+   * - ``asrc_port``, each
+     - 18.07 mW
+     - 5.12 mW
+     - 11.15 mW
+     - 0.95 mW
+     - 0.86 mW (five memories)
+     - 0.007 mW
+   * - ``asrc_top`` with its partitions
+     - 94.84 mW
+     - 7.52 mW
+     - 14.85 mW
+     - 0.18 mW
+     - 72.29 mW (four partitions)
+     - 0.005 mW
+
+The workload runs the stream clocks at 20 to 54 ns, slower than the 13.333 ns at which the
+func mode signs them off, so the stream domains' share is low against a 75 MHz stream.
+
 Test
 ----
 
@@ -267,5 +300,7 @@ coefficients must be loaded again afterwards.
 What was run
 ------------
 
-The run records say what was run on which commit, and ``signoff/pending`` lists every check
-that is not passing with its figure.
+The Liffey-ASRC sign-off note says what was run for release 1.0, on which commit, with what
+result, and what was not run or not judged. The run records give every run, and
+``signoff/pending`` lists every check that is not passing with its figure (none at the
+release).

@@ -119,3 +119,14 @@ that figure.
      - 0
      - 381,880
      - :doc:`t2_clock_balance`
+   * - R2
+     - 84575c1
+     - both
+     - clean rebuild, release sign-off, own checks, hand-off
+     - +0.297
+     - 0
+     - +0.017
+     - 0
+     - 0
+     - 381,880 (top)
+     - :doc:`r2_release`
