@@ -14,55 +14,72 @@ edge. The picture comes from `make picture-final-top`, reduced to 1,200 pixels.
 
 ## Status
 
-Both levels give SIGNOFF PASS in their whole sign-off runs, S1 for the partition and S2 for
-the top, and the project's own checks pass on those layouts. One item of the flat timing
-across both levels stays open (below and in [signoff/pending](signoff/pending)). Figures
-come from the runs named in the table, which [runs/](runs/index.rst) records, on the layout
-of commit `3705256` with the RTL frozen at `fe3d216`; the own checks ran at `f36bd9c`.
+Release 1.0 is commit `84575c1`. Both levels give SIGNOFF PASS with `--release` in one
+`make signoff` from a clean checkout of that commit (run R2), the own checks pass on the
+same layouts, flat timing closes in every path class, mode and corner, and the hand-off
+package builds. Nothing is pending. The RTL is frozen at `fe3d216`. Figures come from run R2
+unless the table names another run; [runs/](runs/index.rst) records every run and
+[the sign-off note](doc/signoff.rst) says what each check judged and what was not run.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| core clock 8.680 ns, setup at 1.08 V, 125 C, 0.26 ns uncertainty, 5% OCV | partition +1.083 ns, top +0.201 ns | S1, S2 | closed |
-| hold at the fast corner with 0.05 ns uncertainty | partition +0.012 ns, top +0.094 ns | S1, S2 | closed |
-| flat timing across both levels, every mode, slow and fast, register and memory paths | setup +0.296 ns, hold +0.012 ns | own check on S1 and S2 | closed |
-| flat timing of the top's port paths | `scan_out[3]` -0.181 ns in func at the slow corner | own check on S1 and S2 | open |
-| request to output latency with 2 lanes, at most 300 cycles | 289 cycles | S1, S2 (testbench `workload`) | closed |
-| missed frames, four ports at 192 kHz | 0 | S1, S2 | closed |
-| complete BIST run over 20 macros, at most 12,000 cycles, on RTL and netlists | 5,164 cycles | S1, S2 (testbench `bist`, gate simulation) | closed |
-| time base into four partitions, equal, at most 4 cycles | 2 cycles into all four | own check | closed |
-| partition utilization 56%, 1.5 times as tall as wide | 56.2%, 1.5005 | S1 | closed |
-| channels between partitions at most 35 um | 30.24 um | S2, floorplan check | closed |
-| static IR drop within 3% per rail, 1.5% per level | partition 0.034%, top 0.19%, both 0.22% | S1, S2, own check | closed |
-| sixteen scan chains within 10% of their level's mean | 3 x 1,492 and 4 x 983 flops, all shifted in simulation | own check | closed |
-| partition about 18,000 cells, top about 12,500 of its own | 17,831 and 9,718 synthesized | S1, S2 | closed |
+| core clock 8.680 ns, setup at 1.08 V, 125 C, 0.26 ns uncertainty, 5% OCV | partition +1.083 ns, top +0.297 ns | R2 | closed |
+| hold at the fast corner with 0.05 ns uncertainty | partition +0.012 ns, top +0.017 ns | R2 | closed |
+| flat timing with extracted parasitics across both levels, every mode | every path class closes; setup +0.092 ns (`scan_out[14]`, func, slow), hold +0.012 ns (memory pin, fast) | own check on R2 | closed |
+| one mean clock arrival at the partitions' port registers and the top's facing registers (plan) | within 0.021 ns at slow and fast, all four partitions | own check on R2 | closed |
+| partition budgets that hold in all four positions | worst setup +0.092 ns, worst hold +0.059 ns (both at `u_port3`) | own check on R2 | closed |
+| request to output latency with 2 lanes, at most 300 cycles | 289 cycles | R2 (testbench `workload`) | closed |
+| missed frames, four ports at 192 kHz | 0 | R2 | closed |
+| complete BIST run over 20 macros, at most 12,000 cycles, on RTL and netlists | 5,164 cycles; a stuck bit sets its own fail bit on the final netlists | R2 (testbench `bist`, gate simulation, own check) | closed |
+| time base into four partitions, equal, at most 4 cycles | 2 cycles into all four | own check on R2 | closed |
+| partition utilization 56%, 1.5 times as tall as wide, fixed at RTL freeze | 56.2%, 1002.72 x 1500.66 um die | R2 | closed |
+| channels between partitions at most 35 um | 30.24 um | floorplan check in CI, on the floorplan that R2 builds | closed |
+| static IR drop within 3% per rail, 1.5% per level | partition 0.034%, top 0.195%, both levels 0.228% | R2, own check | closed |
+| sixteen scan chains within 10% of their level's mean | 3 x 1,492 and 4 x 983 flops, all shifted in simulation on the final netlists | own check on R2 | closed |
+| partition about 18,000 cells, top about 12,500 of its own | 17,831 and 9,718 synthesized | R2 | closed |
 
 The memories' timing, power and hold figures rest on the kit's SRAM views, so they are
 estimates.
-
-The flat check takes the port budgets' mean clock arrival over the registers of both
-levels, which puts two scan outputs 0.18 and 0.16 ns short in func mode, while the top's own
-sign-off, which takes it over the top's registers, gives +0.201 ns. The flat check reports
-port paths without judging them, and the item stays open.
 
 The specification's limits plan 36,000 cells for the partition and 25,000 for the top. These
 are the base of the size check's ceiling (1.5 times the plan), set at twice each level's
 estimate because synthesis settings alone move a count by about half. Against the estimates
 themselves, of about 18,000 per partition and 12,500 of the top's own, the project counts
-17,831 cells for the partition with two MAC lanes and 9,718 for the top. The top's estimate
-was high, so the specification now states its synthesized size, and no logic is added to
-reach the estimate.
+17,831 cells for the partition with two MAC lanes and 9,718 for the top. The top's
+estimate was high, so the specification now states its synthesized size, and no logic is
+added to reach the estimate.
 
 Known weaknesses, none failing a check:
 
-- The top's facing registers are clocked 0.21 to 0.27 ns later than the partitions' port
-  registers at the slow corner, where the plan asks for the same mean arrival. Every slack
-  across the boundary is positive.
-- Hold repair on the top added 3,649 buffers, and the cause is not yet examined.
-- The top carries 2,284 antenna diodes at the partitions' inputs, because the partition's
-  abstract gives no antenna values for its gates.
-- The top's mutation check leaves one survivor in its whole draw, a BIST write enable stuck
-  at 1 on a time-stamp memory, which no port can observe with the kit's memory models, and
-  three in its control draw. The bars are met in both.
+- The AXI clock root matches the core tree at the slow corner and comes 0.12 ns early at the
+  fast one, because its buffer chain gains more delay from fast to slow than the tree does.
+  39 hold buffers answer it on the transfers from AXI into core registers.
+- Mutation survivors within the bars: at the top 17 (a BIST write enable stuck at 1 on a
+  time-stamp memory) and 107 (port 3's accepted flag), argued in run record M1 to be
+  invisible at the ports but not proved by a tool, and 90 (the BIST drain timer), which only
+  shortens the run to 5,137 cycles. The partition's own draw leaves 12 and 17 in the whole
+  draw and 91, 104 and 108 in the control draw.
+- The kit's stricter antenna deck was not run on the top's GDS, and the release DRC leaves
+  out the kit's extra rules and density. There is no metal fill.
+- The hand-off SDC files count their port budgets from a reference register chosen at the
+  slow corner, 3 to 12 ps off the mean at the typical and fast corners.
+- The reference model was written from the specification before its author read any RTL,
+  but in parallel with the RTL, and committed after it.
+- Repeated code that stays: the three SRAM wrappers (one per kit macro), the similar
+  preambles of the two levels' scripts, the partition's antenna rounds beside the top's
+  shared ones (the partition's layout is frozen with its scripts), the hand-off copy rules
+  and the shift tasks of the scan shift testbench.
+
+## Release 1.0
+
+Commit `84575c1`, signed off in run R2. It contains the RTL of both levels, the testbench
+and reference model, constraints by mode, the flow from synthesis to GDS with its ECO
+stage, the own checks, the documents and the run records. `make handoff` builds the
+package for chip integration under `build/handoff/`: for each level the merged GDS, LEF
+abstract, Liberty and SPEF at the slow, typical and fast corners, the final netlist and SDC
+for func, bist and shift, with a manifest. The integration notes list each view and give
+the budgets, clocks, resets and test settings. Nothing is open. The weaknesses above stand
+with the release.
 
 ## Building
 
@@ -75,9 +92,10 @@ be a link to a cache.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: testbench, mutants and coverage through sign-off on both levels, both levels through placement with their floorplan checks, early sign-off and equivalence |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on both, then the own checks |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on both, the own checks and the hand-off package; `SIGNOFF_FLAGS=--release` for a release |
+| `make handoff` | the hand-off package of both levels under `build/handoff/`, and its constraints read back |
 | `make gds-port views-port`, `make gds-top views-top` | each level's GDS, LEF, Liberty per corner, SPEF and netlist |
-| `make own-checks`, `make own-checks-bad` | the checks that the sign-off command does not make, and each on a bad input |
+| `make own-checks`, `make own-checks-bad` | the checks that the sign-off command does not make (flat timing, clock arrival, partition budgets, scan shift, time base, IR per memory, pin order, BIST on the netlists), and each on a bad input |
 | `make sim-four-state`, `make test-bist-fault` | the testbench from X in the four-state simulator, and BIST against a memory with a stuck bit |
 
 ## Documents
@@ -88,4 +106,5 @@ be a link to a cache.
 - [Design review](doc/design_review.rst)
 - [Integration notes](doc/integration.rst) and the pin order of [the top](doc/pins/asrc_top.csv)
   and [the partition](doc/pins/asrc_port.csv)
-- [Own checks](doc/checks.rst) and [run records](runs/index.rst)
+- [Own checks](doc/checks.rst), [partition budgets](doc/budgets.rst), the
+  [sign-off note](doc/signoff.rst) and [run records](runs/index.rst)
