@@ -75,13 +75,11 @@ proc partition_names {} {
 # the router draws them again.
 proc balance_partition_clocks {estimate} {
   set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
   foreach partition [partition_names] {
     set chain {}
     for {set index 0} {[set inst [chain_stage $partition $index]] ne ""} {incr index} {
       lappend chain $inst
     }
-    eval $estimate
     set ::facing_means {}
     set worst [partition_worst_offset $partition $estimate]
     foreach name $chain {
