@@ -212,8 +212,8 @@ expectation must fail with the kit's memory model, which is the check's bad case
 Last results
 ------------
 
-The last run read both levels' release sign-off runs of run R2 (``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout of commit 84575c1), and ``make
+The last run read both levels' release sign-off runs of run R3 (``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit f6d4262), and ``make
 own-checks-bad`` ran on the same build afterwards.
 
 .. list-table::

@@ -9,8 +9,8 @@ positions, the scan chains, the time base, the IR drop of each memory, the pin o
 hand-off constraints and BIST on the final netlists.
 
 This note says what was run for release 1.0, on which commit, with what result, and what
-was not run or not judged. Every figure here comes from run R2 (``make signoff
-SIGNOFF_FLAGS=--release`` in a fresh clone of commit 84575c1 with an empty build folder)
+was not run or not judged. Every figure here comes from run R3 (``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of commit f6d4262 with an empty build folder)
 unless it names another run.
 
 Sign-off command
@@ -148,7 +148,7 @@ What the sign-off command did not judge, as its own notes say:
 Own checks
 ----------
 
-``make own-checks`` ran on the layouts and sign-off runs of R2. The note Liffey-ASRC checks
+``make own-checks`` ran on the layouts and sign-off runs of R3. The note Liffey-ASRC checks
 beyond sign-off gives each check's rule and bad case.
 
 .. list-table::
@@ -193,7 +193,7 @@ beyond sign-off gives each check's rule and bad case.
      - PASS
      - ``workload`` and ``reset_core`` from X, bit 8 set by the stuck bit
 
-``make own-checks-bad`` ran on the build of R2 after ``make signoff`` and every bad case
+``make own-checks-bad`` ran on the build of R3 after ``make signoff`` and every bad case
 failed as it should: setup -7.346 ns in flat timing and -4.588 ns in the budgets with a
 4 ns period, ``u_port3`` 1.042 ns early when clocked from the ``core_clk`` port, chain 1
 broken with ``scan_in[1]`` tied off, ``u_port3`` at 2 and 3 stages with an extra register,

@@ -130,3 +130,14 @@ that figure.
      - 0
      - 381,880 (top)
      - :doc:`r2_release`
+   * - R3
+     - f6d4262
+     - both
+     - clean rebuild, release sign-off, own checks, hand-off
+     - +0.297
+     - 0
+     - +0.017
+     - 0
+     - 0
+     - 381,880 (top)
+     - :doc:`r3_release`

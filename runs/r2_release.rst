@@ -1,5 +1,5 @@
-R2: release 1.0 from a clean checkout
-=====================================
+R2: release sign-off from a clean checkout
+=========================================
 
 ``make signoff SIGNOFF_FLAGS=--release`` ran in a fresh clone of commit 84575c1 with an empty
 build folder and exited 0 after 1,436 s (24 minutes at the default four threads). It rebuilt
@@ -7,6 +7,8 @@ both levels from the RTL to GDS, ran the sign-off command with ``--release`` on 
 own checks, the hand-off package with its constraint read-back, the four-state testbench and
 the BIST fault test on the RTL. ``make own-checks-bad`` ran on the same build afterwards and
 every bad case failed as it should.
+
+Run R3 repeated this on the next commit, which is release 1.0.
 
 Both levels were signed off by the release bars, which also compared their main figures with
 the committed record: the partition's with the row of run S1, the top's with the row that

@@ -14,29 +14,31 @@ edge. The picture comes from `make picture-final-top`, reduced to 1,200 pixels.
 
 ## Status
 
-Release 1.0 is commit `84575c1`. Both levels give SIGNOFF PASS with `--release` in one
-`make signoff` from a clean checkout of that commit (run R2), the own checks pass on the
+Release 1.0 is commit `f6d4262`. Both levels give SIGNOFF PASS with `--release` in one
+`make signoff` from a clean checkout of that commit (run R3), the own checks pass on the
 same layouts, flat timing closes in every path class, mode and corner, and the hand-off
-package builds. Nothing is pending. The RTL is frozen at `fe3d216`. Figures come from run R2
-unless the table names another run; [runs/](runs/index.rst) records every run and
-[the sign-off note](doc/signoff.rst) says what each check judged and what was not run.
+package builds. Nothing is pending. The RTL is frozen at `fe3d216`. Figures come from run R3
+unless the table names another run, and run R2 on commit `84575c1`, which differs only by a
+clean-up of the clock balance procedure, gave the same figures and the same layout.
+[runs/](runs/index.rst) records every run and [the sign-off note](doc/signoff.rst) says
+what each check judged and what was not run.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| core clock 8.680 ns, setup at 1.08 V, 125 C, 0.26 ns uncertainty, 5% OCV | partition +1.083 ns, top +0.297 ns | R2 | closed |
-| hold at the fast corner with 0.05 ns uncertainty | partition +0.012 ns, top +0.017 ns | R2 | closed |
-| flat timing with extracted parasitics across both levels, every mode | every path class closes; setup +0.092 ns (`scan_out[14]`, func, slow), hold +0.012 ns (memory pin, fast) | own check on R2 | closed |
-| one mean clock arrival at the partitions' port registers and the top's facing registers (plan) | within 0.021 ns at slow and fast, all four partitions | own check on R2 | closed |
-| partition budgets that hold in all four positions | worst setup +0.092 ns, worst hold +0.059 ns (both at `u_port3`) | own check on R2 | closed |
-| request to output latency with 2 lanes, at most 300 cycles | 289 cycles | R2 (testbench `workload`) | closed |
-| missed frames, four ports at 192 kHz | 0 | R2 | closed |
-| complete BIST run over 20 macros, at most 12,000 cycles, on RTL and netlists | 5,164 cycles; a stuck bit sets its own fail bit on the final netlists | R2 (testbench `bist`, gate simulation, own check) | closed |
-| time base into four partitions, equal, at most 4 cycles | 2 cycles into all four | own check on R2 | closed |
-| partition utilization 56%, 1.5 times as tall as wide, fixed at RTL freeze | 56.2%, 1002.72 x 1500.66 um die | R2 | closed |
-| channels between partitions at most 35 um | 30.24 um | floorplan check in CI, on the floorplan that R2 builds | closed |
-| static IR drop within 3% per rail, 1.5% per level | partition 0.034%, top 0.195%, both levels 0.228% | R2, own check | closed |
-| sixteen scan chains within 10% of their level's mean | 3 x 1,492 and 4 x 983 flops, all shifted in simulation on the final netlists | own check on R2 | closed |
-| partition about 18,000 cells, top about 12,500 of its own | 17,831 and 9,718 synthesized | R2 | closed |
+| core clock 8.680 ns, setup at 1.08 V, 125 C, 0.26 ns uncertainty, 5% OCV | partition +1.083 ns, top +0.297 ns | R3 | closed |
+| hold at the fast corner with 0.05 ns uncertainty | partition +0.012 ns, top +0.017 ns | R3 | closed |
+| flat timing with extracted parasitics across both levels, every mode | every path class closes; setup +0.092 ns (`scan_out[14]`, func, slow), hold +0.012 ns (memory pin, fast) | own check on R3 | closed |
+| one mean clock arrival at the partitions' port registers and the top's facing registers (plan) | within 0.021 ns at slow and fast, all four partitions | own check on R3 | closed |
+| partition budgets that hold in all four positions | worst setup +0.092 ns, worst hold +0.059 ns (both at `u_port3`) | own check on R3 | closed |
+| request to output latency with 2 lanes, at most 300 cycles | 289 cycles | R3 (testbench `workload`) | closed |
+| missed frames, four ports at 192 kHz | 0 | R3 | closed |
+| complete BIST run over 20 macros, at most 12,000 cycles, on RTL and netlists | 5,164 cycles; a stuck bit sets its own fail bit on the final netlists | R3 (testbench `bist`, gate simulation, own check) | closed |
+| time base into four partitions, equal, at most 4 cycles | 2 cycles into all four | own check on R3 | closed |
+| partition utilization 56%, 1.5 times as tall as wide, fixed at RTL freeze | 56.2%, 1002.72 x 1500.66 um die | R3 | closed |
+| channels between partitions at most 35 um | 30.24 um | floorplan check in CI, on the floorplan that R3 builds | closed |
+| static IR drop within 3% per rail, 1.5% per level | partition 0.034%, top 0.195%, both levels 0.228% | R3, own check | closed |
+| sixteen scan chains within 10% of their level's mean | 3 x 1,492 and 4 x 983 flops, all shifted in simulation on the final netlists | own check on R3 | closed |
+| partition about 18,000 cells, top about 12,500 of its own | 17,831 and 9,718 synthesized | R3 | closed |
 
 The memories' timing, power and hold figures rest on the kit's SRAM views, so they are
 estimates.
@@ -72,7 +74,7 @@ Known weaknesses, none failing a check:
 
 ## Release 1.0
 
-Commit `84575c1`, signed off in run R2. It contains the RTL of both levels, the testbench
+Commit `f6d4262`, signed off in run R3. It contains the RTL of both levels, the testbench
 and reference model, constraints by mode, the flow from synthesis to GDS with its ECO
 stage, the own checks, the documents and the run records. `make handoff` builds the
 package for chip integration under `build/handoff/`: for each level the merged GDS, LEF
