@@ -67,6 +67,8 @@ Known weaknesses, none failing a check:
   slow corner, 3 to 12 ps off the mean at the typical and fast corners.
 - The reference model was written from the specification before its author read any RTL,
   but in parallel with the RTL, and committed after it.
+- make decides what to redo by file dates, not content, so a fresh checkout rebuilds every
+  stage, and a changed comment in a flow script redoes the stages after it.
 - Repeated code that stays: the three SRAM wrappers (one per kit macro), the similar
   preambles of the two levels' scripts, the partition's antenna rounds beside the top's
   shared ones (the partition's layout is frozen with its scripts), the hand-off copy rules
