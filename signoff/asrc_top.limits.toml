@@ -81,3 +81,9 @@ max = 0
 [[goal]]
 figure = "bench_bist_cycles"      # core cycles of one complete march run over all 20 macros
 max = 12000
+
+# Release 1.1, area recovery: the north strip sized by the top's own logic, not by wires
+# crossing it once per partition. 4162.08 um wide, this leaves the strip about 223 um.
+[[goal]]
+figure = "die_area_um2"
+max = 7300000
