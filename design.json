@@ -16,6 +16,7 @@
     "rtl/asrc_ncts.sv",
     "rtl/asrc_bist_port.sv",
     "rtl/asrc_port.sv",
+    "rtl/asrc_cfg_slice.sv",
     "rtl/asrc_regs.sv",
     "rtl/asrc_timebase.sv",
     "rtl/asrc_capture.sv",

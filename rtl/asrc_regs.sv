@@ -1,4 +1,5 @@
-// AXI4-Lite slave and register file, with the core-domain registers that face the partitions.
+// AXI4-Lite slave and register file. Each partition's registers, and the core-domain registers
+// that face it, stand in a slice of their own on the register file's shared bus.
 module asrc_regs (
   // CLOCKS AND RESETS
   input  logic         axi_clk,
@@ -80,16 +81,6 @@ module asrc_regs (
     STATUS_CLEAR
   } command_t;
 
-  function automatic logic [31:0] merge_bytes(
-    input logic [31:0] old_value,
-    input logic [31:0] new_value,
-    input logic [3:0]  strobe
-  );
-    for (int b = 0; b < 4; b++) begin
-      merge_bytes[8*b +: 8] = strobe[b] ? new_value[8*b +: 8] : old_value[8*b +: 8];
-    end
-  endfunction
-
   // AXI SLAVE STATE
   axi_state_t  state;
   logic        core_live;         // core domain out of reset
@@ -105,10 +96,6 @@ module asrc_regs (
   // REGISTER FILE
   logic [3:0]  port_enable;
   logic [5:0]  coef_ctrl;
-  logic [31:0] rate_inc [4];
-  logic [19:0] n_value [4];
-  logic [23:0] latency [4];
-  logic [19:0] channel [4][8];      // [19:16] select, [15:0] gain
 
   // ADDRESS DECODE
   logic [15:0] byte_address;
@@ -123,11 +110,6 @@ module asrc_regs (
   logic        select_port;
   logic [1:0]  port;
   logic        select_rate;
-  logic        select_n;
-  logic        select_latency;
-  logic        select_cts;
-  logic        select_channel;
-  logic [2:0]  channel_index;
 
   // WRITE CHECKS
   logic [3:0]  enable_sets;
@@ -154,13 +136,20 @@ module asrc_regs (
   logic [3:0]  write_issue;
   logic [3:0]  read_issue;
 
+  // PORT SLICES
+  // Read data and coefficient read-back pass from slice to slice towards the centre: from
+  // port 0 through port 1 on the west side, from port 3 through port 2 on the east side.
+  logic [31:0] slice_read [4];
+  logic        slice_rvalid [4];
+  logic [31:0] slice_rdata [4];
+  logic [31:0] chain_read [4];
+  logic        chain_rvalid [4];
+  logic [31:0] chain_rdata [4];
+  logic [31:0] port_read;
+  logic        readback_valid;
+  logic [31:0] readback_data;
+
   // CORE-DOMAIN STATUS
-  logic        idle_seen [4];
-  logic        overrun_seen [4];
-  logic        missed_seen [4];
-  logic [19:0] cts_seen [4];
-  logic        rvalid_seen [4];
-  logic [31:0] rdata_seen [4];
   logic [3:0]  idle_bits;
   logic [3:0]  overrun_bits;
   logic [3:0]  missed_bits;
@@ -182,11 +171,6 @@ module asrc_regs (
   assign select_port        = address[15:12] == 4'h0 && address[11:8] >= 4'h1 && address[11:8] <= 4'h4;
   assign port               = 2'(address[11:8] - 4'h1);
   assign select_rate        = select_port && address[7:2] == 6'h00;
-  assign select_n           = select_port && address[7:2] == 6'h01;
-  assign select_latency     = select_port && address[7:2] == 6'h02;
-  assign select_cts         = select_port && address[7:2] == 6'h03;
-  assign select_channel     = select_port && address[7:5] == 3'b001;
-  assign channel_index      = address[4:2];
 
   // WRITE CHECKS
   assign enable_sets   = write_strobe[0] ? write_data[3:0] & ~port_enable : 4'b0000;
@@ -356,16 +340,8 @@ module asrc_regs (
       read_value = {28'h0, bist_refused, bist_fail, bist_done, bist_busy};
     else if (select_bist_fail)
       read_value = {12'h0, bist_flags};
-    else if (select_rate)
-      read_value = rate_inc[port];
-    else if (select_n)
-      read_value = {12'h0, n_value[port]};
-    else if (select_latency)
-      read_value = {8'h0, latency[port]};
-    else if (select_cts)
-      read_value = {12'h0, cts_seen[port]};
-    else if (select_channel)
-      read_value = {12'h0, channel[port][channel_index]};
+    else if (select_port)
+      read_value = port_read;
   end
 
   // GLOBAL REGISTERS
@@ -385,98 +361,67 @@ module asrc_regs (
 
   for (genvar p = 0; p < 4; p++) begin : g_port
 
-    // PORT REGISTERS
-    always_ff @(posedge axi_clk or negedge axi_rst_n) begin
-      if (!axi_rst_n) begin
-        rate_inc[p] <= 32'd0;
-        n_value[p]  <= 20'd6144;
-        latency[p]  <= 24'd24000;
-        for (int j = 0; j < 8; j++) begin
-          channel[p][j] <= {4'(j), 16'h4000};
-        end
-      end else if (write_commit && select_port && port == 2'(p)) begin
-        if (select_rate) begin
-          rate_inc[p] <= merge_bytes(rate_inc[p], write_data, write_strobe);
-        end
-        if (select_n) begin
-          n_value[p] <= 20'(merge_bytes({12'h0, n_value[p]}, write_data, write_strobe));
-        end
-        if (select_latency) begin
-          latency[p] <= 24'(merge_bytes({8'h0, latency[p]}, write_data, write_strobe));
-        end
-        for (int j = 0; j < 8; j++) begin
-          if (select_channel && channel_index == 3'(j)) begin
-            channel[p][j] <= 20'(merge_bytes({12'h0, channel[p][j]}, write_data, write_strobe));
-          end
-        end
-      end
-    end
-
-    // CONFIGURATION FACING REGISTERS
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        cfg_enable[p]   <= 1'b0;
-        cfg_n[p]        <= '0;
-        cfg_latency[p]  <= '0;
-        cfg_select[p]   <= '0;
-        cfg_gain[p]     <= '0;
-      end else begin
-        cfg_enable[p]   <= port_enable[p];
-        cfg_n[p]        <= n_value[p];
-        cfg_latency[p]  <= latency[p];
-        for (int j = 0; j < 8; j++) begin
-          cfg_select[p][4*j +: 4] <= channel[p][j][19:16];
-          cfg_gain[p][16*j +: 16] <= channel[p][j][15:0];
-        end
-      end
-    end
-
-    // The rate goes without a core reset because the stream domain keeps counting through
-    // one, and a cleared rate would stop its accumulator.
-    always_ff @(posedge core_clk) begin
-      cfg_rate_inc[p] <= rate_inc[p];
-    end
-
-    // COEFFICIENT FACING REGISTERS
-    // Address and data follow the slave's registers, which hold still until the response.
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        coef_write[p] <= 1'b0;
-        coef_read[p]  <= 1'b0;
-        coef_addr[p]  <= '0;
-        coef_wdata[p] <= '0;
-      end else begin
-        coef_write[p] <= write_issue[p];
-        coef_read[p]  <= read_issue[p];
-        coef_addr[p]  <= address[11:2];
-        coef_wdata[p] <= write_data;
-      end
-    end
-
-    // STATUS FACING REGISTERS
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        idle_seen[p]    <= 1'b0;
-        overrun_seen[p] <= 1'b0;
-        missed_seen[p]  <= 1'b0;
-        cts_seen[p]     <= '0;
-        rvalid_seen[p]  <= 1'b0;
-        rdata_seen[p]   <= '0;
-      end else begin
-        idle_seen[p]    <= sts_idle[p];
-        overrun_seen[p] <= sts_overrun[p];
-        missed_seen[p]  <= sts_missed[p];
-        cts_seen[p]     <= sts_cts[p];
-        rvalid_seen[p]  <= coef_rvalid[p];
-        rdata_seen[p]   <= coef_rdata[p];
-      end
-    end
-
-    assign idle_bits[p]    = idle_seen[p];
-    assign overrun_bits[p] = overrun_seen[p];
-    assign missed_bits[p]  = missed_seen[p];
+    asrc_cfg_slice #(
+      .PORT (2'(p))
+    ) u_slice (
+      .axi_clk          (axi_clk),
+      .axi_rst_n        (axi_rst_n),
+      .core_clk         (core_clk),
+      .core_rst_n       (core_rst_n),
+      .bus_address      (address),
+      .bus_write_data   (write_data),
+      .bus_write_strobe (write_strobe),
+      .bus_write        (write_commit),
+      .read_in          (chain_read[p]),
+      .read_out         (slice_read[p]),
+      .port_enable      (port_enable[p]),
+      .write_issue      (write_issue[p]),
+      .read_issue       (read_issue[p]),
+      .readback_port    (coef_ctrl[5:4]),
+      .coef_rvalid_in   (chain_rvalid[p]),
+      .coef_rdata_in    (chain_rdata[p]),
+      .coef_rvalid_out  (slice_rvalid[p]),
+      .coef_rdata_out   (slice_rdata[p]),
+      .idle             (idle_bits[p]),
+      .overrun          (overrun_bits[p]),
+      .missed           (missed_bits[p]),
+      .cfg_enable       (cfg_enable[p]),
+      .cfg_rate_inc     (cfg_rate_inc[p]),
+      .cfg_n            (cfg_n[p]),
+      .cfg_latency      (cfg_latency[p]),
+      .cfg_select       (cfg_select[p]),
+      .cfg_gain         (cfg_gain[p]),
+      .sts_idle         (sts_idle[p]),
+      .sts_overrun      (sts_overrun[p]),
+      .sts_missed       (sts_missed[p]),
+      .sts_cts          (sts_cts[p]),
+      .coef_write       (coef_write[p]),
+      .coef_read        (coef_read[p]),
+      .coef_addr        (coef_addr[p]),
+      .coef_wdata       (coef_wdata[p]),
+      .coef_rvalid      (coef_rvalid[p]),
+      .coef_rdata       (coef_rdata[p])
+    );
 
   end
+
+  // The outermost slices on each side start their chains from zero.
+  assign chain_read[0]   = 32'h0000_0000;
+  assign chain_read[1]   = slice_read[0];
+  assign chain_read[2]   = slice_read[3];
+  assign chain_read[3]   = 32'h0000_0000;
+  assign chain_rvalid[0] = 1'b0;
+  assign chain_rvalid[1] = slice_rvalid[0];
+  assign chain_rvalid[2] = slice_rvalid[3];
+  assign chain_rvalid[3] = 1'b0;
+  assign chain_rdata[0]  = 32'h0000_0000;
+  assign chain_rdata[1]  = slice_rdata[0];
+  assign chain_rdata[2]  = slice_rdata[3];
+  assign chain_rdata[3]  = 32'h0000_0000;
+
+  assign port_read      = slice_read[1] | slice_read[2];
+  assign readback_valid = slice_rvalid[1] | slice_rvalid[2];
+  assign readback_data  = slice_rdata[1] | slice_rdata[2];
 
   assign port_idle = idle_bits;
 
@@ -535,11 +480,11 @@ module asrc_regs (
         response_toggle <= !response_toggle;
         response_error  <= 1'b1;
         response_data   <= '0;
-      end else if (readback_wait && rvalid_seen[coef_ctrl[5:4]]) begin
+      end else if (readback_wait && readback_valid) begin
         readback_wait   <= 1'b0;
         response_toggle <= !response_toggle;
         response_error  <= 1'b0;
-        response_data   <= rdata_seen[coef_ctrl[5:4]];
+        response_data   <= readback_data;
       end
     end
   end

@@ -8,6 +8,7 @@ TOP_FLOW := flow/$(TOP)
 TOP_RTL := \
 	rtl/asrc_clock_mux.sv \
 	rtl/asrc_reset_sync.sv \
+	rtl/asrc_cfg_slice.sv \
 	rtl/asrc_regs.sv \
 	rtl/asrc_timebase.sv \
 	rtl/asrc_capture.sv \
