@@ -105,11 +105,28 @@ $(PORT_DIR)/placed.png: $(PORT_DIR)/placed.def scripts/picture.tcl
 CI_OUT := $(BUILD)/ci
 .PHONY: ci-function ci-port ci-top
 
-ci: ci-function ci-port ci-top
+ci: ci-function ci-port ci-top regs-equivalence regs-equivalence-bad
 
 ci-function:
 	signoff run signoff/asrc_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top
 	signoff run signoff/$(PORT).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/port
+
+# REGISTER FILE AGAINST RELEASE 1.0
+# The register file with its port slices is proved equal, register for register, to the one of
+# release 1.0. The bad case moves the reset value of one port's latency register.
+REGS_EQUIVALENCE := $(BUILD)/regs_equivalence
+.PHONY: regs-equivalence regs-equivalence-bad
+
+regs-equivalence:
+	WORK_DIR=$(REGS_EQUIVALENCE)/good tools/regs_equivalence.sh
+
+regs-equivalence-bad:
+	mkdir -p $(REGS_EQUIVALENCE)
+	sed 's/latency  <= 24.d24000;/latency  <= 24'"'"'d24001;/' rtl/asrc_cfg_slice.sv > $(REGS_EQUIVALENCE)/bad_slice.sv
+	! cmp -s rtl/asrc_cfg_slice.sv $(REGS_EQUIVALENCE)/bad_slice.sv
+	if WORK_DIR=$(REGS_EQUIVALENCE)/bad tools/regs_equivalence.sh $(REGS_EQUIVALENCE)/bad_slice.sv; then \
+	  echo "the register file passed with a changed reset value"; exit 1; \
+	fi
 
 ci-port: place-port check-floorplan-port check-floorplan-port-bad early-port equivalence-port
 
