@@ -1,7 +1,8 @@
-// One partition's slice of the register file: its configuration registers, the core-domain
-// registers that face it, and its share of the read-back. It is placed above its partition
-// and reached over the register file's shared bus, so that only that bus, and not each
-// partition's registers, runs along the north strip.
+// One partition's slice of the register file, placed above its partition on the shared bus.
+
+// Synthesis keeps the borders, because decoding shared between the slices would run a wire of
+// its own along the strip to each of them.
+(* keep_hierarchy *)
 module asrc_cfg_slice #(
   parameter logic [1:0] PORT = 2'd0
 ) (
