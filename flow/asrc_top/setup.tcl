@@ -52,6 +52,8 @@ set supply_pin_layer TopMetal2
 
 # SCAN
 set scan_chain_count 4
+# Chains run through columns of this width, so that they cross the strip's cuts only once.
+set scan_column_width 40.0
 set scan_flop_map {sg13g2_dfrbp_1 sg13g2_sdfrbp_1}
 set scan_enable_port scan_en
 set scan_in_port scan_in

@@ -33,9 +33,11 @@ proc swap_scan_flops {flop_map enable_port} {
 # CHAIN STITCHING
 # Order the scan flops by place in bands from west to east, each band running south on its
 # west half and back north on its east half, so that both ends of every chain lie near the
-# north edge. A synchronizer's first stage is always followed by the flop that it feeds, so
-# no chain ends on a first stage. Chains get equal lengths within one flop.
-proc stitch_scan_chains {scan_master chain_count in_port out_port first_stage} {
+# north edge. With a column width in um, a band instead runs south and north in turn through
+# columns of that width, from west to east, so that its stitches cross a vertical line in
+# the band only once. A synchronizer's first stage is always followed by the flop that it
+# feeds, so no chain ends on a first stage. Chains get equal lengths within one flop.
+proc stitch_scan_chains {scan_master chain_count in_port out_port first_stage {column_width 0}} {
   set block [ord::get_db_block]
   set flops [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] eq $scan_master ? $inst : [continue]}
@@ -85,11 +87,28 @@ proc stitch_scan_chains {scan_master chain_count in_port out_port first_stage} {
 
   set chain 0
   foreach band $bands {
-    set half [expr {[llength $band] / 2}]
-    set down [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
-    set up [lsort -integer -index 1 [lrange $band $half end]]
+    if {$column_width > 0} {
+      set west [lindex $band 0 0]
+      set width [expr {$column_width * [$block getDefUnits]}]
+      set columns {}
+      foreach unit $band {
+        dict lappend columns [expr {int(([lindex $unit 0] - $west) / $width)}] $unit
+      }
+      set sorted {}
+      set south 1
+      foreach column [lsort -integer [dict keys $columns]] {
+        set units [dict get $columns $column]
+        lappend sorted {*}[expr {$south ? [lsort -integer -decreasing -index 1 $units] : [lsort -integer -index 1 $units]}]
+        set south [expr {!$south}]
+      }
+    } else {
+      set half [expr {[llength $band] / 2}]
+      set down [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
+      set up [lsort -integer -index 1 [lrange $band $half end]]
+      set sorted [concat $down $up]
+    }
     set order {}
-    foreach unit [concat $down $up] { lappend order {*}[lindex $unit 2] }
+    foreach unit $sorted { lappend order {*}[lindex $unit 2] }
     connect_chain $block $order ${in_port}\[$chain\] ${out_port}\[$chain\]
     puts "SCAN chain $chain: [llength $order] flops"
     incr chain
