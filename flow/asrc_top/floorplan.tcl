@@ -94,37 +94,117 @@ set core [$block getCoreArea]
 odb::dbBlockage_create $block [$core xMin] $band_bottom [$core xMax] $band_top
 cut_rows -halo_width_x $channel
 
+# The south strip takes only the port buffers. The placer spread shared logic of the north
+# strip there, 1.5 mm from its loads, so a soft blockage keeps it out of global placement.
+set south_blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] $band_bottom]
+$south_blockage setSoft
+
 # PINS
 source flow/asrc_top/pins.tcl
 
 # SCAN FLOPS
 swap_scan_flops $scan_flop_map $scan_enable_port
 
-# FACING REGISTERS
-# The flops that feed a partition's inputs or take its outputs are kept in a region in the
-# lower part of the strip, directly above their partition, so that every partition sees the
-# same short wires to the top. The rest of the strip takes the shared logic.
-set region_top [expr {$band_top + round($row_height * round($facing_share * $strip_height / $row_height) * $dbu)}]
-foreach name $partitions {
+# PARTITION SLICES
+# Each partition's share of the top is kept directly above it in two regions: next to the
+# partition the flops that feed its inputs or take its outputs, and above them the gates that
+# feed only those flops and the partition's slice of the register file. Every partition then
+# sees the same short wires to the top, and the shared logic takes the rest of the strip. The
+# placer keeps other cells out of a region, so gates left outside pile up along its edge.
+set scan_master [lindex $scan_flop_map 1]
+set facing {}
+set slices {}
+foreach name $partitions port {0 1 2 3} {
   set inst [$block findInst $name]
-  set box [$inst getBBox]
-  set region [odb::dbRegion_create $block facing_$name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$box xMin] $band_top [$box xMax] $region_top
-  set facing {}
+  set flops {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
     foreach other [$net getITerms] {
       set flop [$other getInst]
-      if {$flop eq $inst || [[$flop getMaster] getName] ne [lindex $scan_flop_map 1]} continue
+      if {$flop eq $inst || [[$flop getMaster] getName] ne $scan_master} continue
       if {([$iterm isInputSignal] && [$other isOutputSignal]) || ([$iterm isOutputSignal] && [[$other getMTerm] getName] eq "D")} {
-        dict set facing [$flop getName] $flop
+        dict set flops [$flop getName] $flop
       }
     }
   }
-  dict for {flop_name flop} $facing { $region addInst $flop }
-  puts "FACING $name: [dict size $facing] flops in [format %.2f [microns [$box xMin]]]-[format %.2f [microns [$box xMax]]] x [format %.2f [microns $band_top]]-[format %.2f [microns $region_top]] um"
+
+  # gates whose every load is one of these flops
+  set cells {}
+  dict for {flop_name flop} $flops {
+    set net [[$flop findITerm D] getNet]
+    if {$net eq "NULL"} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set gate [$driver getInst]
+      if {[[$gate getMaster] getName] eq $scan_master || [[$gate getMaster] isBlock]} continue
+      set others [lmap load [$net getITerms] {
+        expr {[$load isInputSignal] && ![dict exists $flops [[$load getInst] getName]] ? $load : [continue]}
+      }]
+      if {![llength $others]} { dict set cells [$gate getName] $gate }
+    }
+  }
+  set gates [dict size $cells]
+
+  foreach cell [$block getInsts] {
+    if {[regexp $slice_pattern [$cell getName] -> index] && $index == $port && ![dict exists $flops [$cell getName]]} {
+      dict set cells [$cell getName] $cell
+    }
+  }
+  if {[dict size $cells] == $gates} { error "no register file slice found for $name" }
+  dict set facing $name $flops
+  dict set slices $name $cells
+  puts "SLICE $name: [dict size $flops] facing flops, $gates gates that feed only them, [expr {[dict size $cells] - $gates}] other cells of its register file slice"
+}
+
+# Each region is as tall as the largest share needs at slice_utilization, with the allowance
+# for the tree and repairs.
+proc region_height {shares width} {
+  set largest 0.0
+  dict for {name cells} $shares {
+    set area 0.0
+    dict for {cell_name cell} $cells {
+      set master [$cell getMaster]
+      set area [expr {$area + [$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
+    }
+    set largest [expr {max($largest, $area)}]
+  }
+  set height [expr {(1.0 + $::growth_allowance) * $largest / ($::slice_utilization * $width)}]
+  puts "OUTLINE region cells         [format %10.0f $largest] um2 at most, [format %.2f $height] um at [format %.0f [expr {100 * $::slice_utilization}]]%"
+  expr {$::row_height * ceil($height / $::row_height)}
+}
+# The regions span the partition's north pins and a margin, which leaves the strip over the
+# channels to the shared logic and to the wires that pass the partitions.
+set pin_west 1e9
+set pin_east -1e9
+set master_box [$block_lef getPlacementBoundary]
+foreach mterm [$block_lef getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} continue
+  foreach mpin [$mterm getMPins] {
+    set pin_box [$mpin getBBox]
+    if {[$pin_box yMax] < [$master_box yMax]} continue
+    set pin_west [expr {min($pin_west, [$pin_box xMin])}]
+    set pin_east [expr {max($pin_east, [$pin_box xMax])}]
+  }
+}
+set margin [expr {round($region_margin / $site_width) * round($site_width * $dbu)}]
+set pin_west [expr {max(0, $pin_west - $margin)}]
+set pin_east [expr {min([$block_lef getWidth], $pin_east + $margin)}]
+set region_width [expr {($pin_east - $pin_west) / double($dbu)}]
+set facing_top [expr {$band_top + round([region_height $facing $region_width] * $dbu)}]
+set slice_top [expr {$facing_top + round([region_height $slices $region_width] * $dbu)}]
+puts "OUTLINE regions              [format %.2f [microns $pin_west]] to [format %.2f [microns $pin_east]] um of each partition, over its north pins"
+foreach name $partitions {
+  set box [[$block findInst $name] getBBox]
+  foreach {kind bottom top cells} [list facing $band_top $facing_top $facing slice $facing_top $slice_top $slices] {
+    set region [odb::dbRegion_create $block ${kind}_$name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {[$box xMin] + $pin_west}] $bottom [expr {[$box xMin] + $pin_east}] $top
+    dict for {cell_name cell} [dict get $cells $name] { $region addInst $cell }
+    puts "[string toupper $kind] $name: [dict size [dict get $cells $name]] cells in\
+      [format %.2f [microns [expr {[$box xMin] + $pin_west}]]]-[format %.2f [microns [expr {[$box xMin] + $pin_east}]]] x\
+      [format %.2f [microns $bottom]]-[format %.2f [microns $top]] um"
+  }
 }
 
 # POWER GRID

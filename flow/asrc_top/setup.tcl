@@ -9,13 +9,17 @@ set block_corner slow
 # FLOORPLAN
 # Room for the clock tree and timing repair, as a share of the scan netlist's cell area.
 set growth_allowance 0.15
-# The north strip is sized for this cell density, low because the broadcast and the
-# configuration buses run along it. At 40% it was 223 um tall, and global routing overflowed
-# where some 2,550 nets pass east and west of the centre over about 1,700 tracks.
-set strip_utilization 0.22
-# Share of the strip's height, next to the partitions, that holds their facing registers,
-# which keeps each within about 100 um of its partition pin.
-set facing_share 0.25
+# The north strip is sized for this cell density, which makes it 219.24 um tall, the most that
+# the die-area goal leaves. Each partition's registers stand in its slice above it, so that
+# only the shared buses run along the strip, and about 620 nets cross its centre over some
+# 1,040 Metal3 and Metal5 tracks.
+set strip_utilization 0.41
+# Cell density of the region above each partition that holds its facing registers and its
+# slice of the register file.
+set slice_utilization 0.62
+# The regions reach this far beyond the partition's outermost north pins.
+set region_margin 40.0
+set slice_pattern {^u_regs\.g_port\\?\[([0-3])\\?\]\.u_slice\.}
 set channel_width 30.0
 set south_strip 30.0
 set side_margin 30.0

@@ -43,7 +43,7 @@ place-top: $(TOP_DIR)/placed.def
 $(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_PORT_LEF) $(COMMON_FLOW) \
 		$(TOP_FLOW)/setup.tcl $(TOP_FLOW)/read.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pdn.tcl
 	$(TOP_ENV) $(call layout,$(TOP_FLOW)/floorplan.tcl,$(TOP_DIR)/floorplan.log)
-	grep '^PARTITIONS\|^OUTLINE\|^PINS\|^FACING\|^PASS\|^SCAN' $(TOP_DIR)/floorplan.log
+	grep '^PARTITIONS\|^OUTLINE\|^PINS\|^FACING\|^SLICE\|^PASS\|^SCAN' $(TOP_DIR)/floorplan.log
 
 $(TOP_DIR)/2_scan.odb: $(TOP_DIR)/1_floorplan.odb $(TOP_FLOW)/scan.tcl
 	$(TOP_ENV) $(call layout,$(TOP_FLOW)/scan.tcl,$(TOP_DIR)/scan.log)
