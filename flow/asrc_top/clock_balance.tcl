@@ -112,6 +112,21 @@ proc balance_partition_clocks {estimate} {
       set worst $trial
       lappend chain $name
     }
+    # The tree's last buffer, where it drives the chain alone, is sized in the same way, which
+    # gives steps finer than a stage.
+    set head [expr {[llength $chain] ? [[$block findInst [lindex $chain end]] findITerm A] : [$block findITerm $partition/core_clk]}]
+    set leaf [[[$head getNet] getFirstOutput] getInst]
+    if {[string match sg13g2_buf_* [[$leaf getMaster] getName]] && [llength [[$head getNet] getITerms]] == 2} {
+      set master [[$leaf getMaster] getName]
+      set trial [best_delay_size $partition [$leaf getName] $estimate]
+      if {$trial < $worst} {
+        set worst $trial
+      } else {
+        replace_cell [$leaf getName] $master
+        eval $estimate
+      }
+    }
+
     set nets [list [[$block findITerm $partition/core_clk] getNet]]
     foreach name $chain {
       lappend nets [[[$block findInst $name] findITerm A] getNet]
@@ -140,7 +155,6 @@ proc add_stage {partition index master} {
     -buffer_name ${partition}_clock_delay_${index}_ -net_name ${partition}_clock_delayed_${index}_
   set name [chain_stage $partition $index]
   if {$name eq ""} { error "no clock delay stage $index at $partition" }
-  [$block findRegion facing_$partition] addInst [$block findInst $name]
   return $name
 }
 

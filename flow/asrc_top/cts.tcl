@@ -18,7 +18,7 @@ source flow/asrc_top/clock_balance.tcl
 # balance, so the top's registers come out as late as the partitions' own registers.
 estimate_parasitics -placement
 source $::env(LAYOUT_HOOKS)
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}[clock_tree_options $cts_max_skew]
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers {*}[clock_tree_options $cts_max_skew]
 
 # AXI CLOCK ROOT
 # The builder reaches the AXI registers through the test input of the AXI clock mux and

@@ -194,12 +194,21 @@ set region_width [expr {($pin_east - $pin_west) / double($dbu)}]
 set facing_top [expr {$band_top + round([region_height $facing $region_width] * $dbu)}]
 set slice_top [expr {$facing_top + round([region_height $slices $region_width] * $dbu)}]
 puts "OUTLINE regions              [format %.2f [microns $pin_west]] to [format %.2f [microns $pin_east]] um of each partition, over its north pins"
+# Both regions leave a gap over the partition's clock pin, so that the tree's last buffer and
+# the partition's clock delay stand right above the pin. Routed round a region from its side,
+# that wire ran 340 to 470 um, and it made the partition clock 0.05 to 0.07 ns later at the fast
+# corner for the same arrival at the slow one.
+set clock_box [[lindex [[$block_lef findMTerm core_clk] getMPins] 0] getBBox]
+set site_step [expr {round($site_width * $dbu)}]
+set gap_west [expr {$site_step * (([$clock_box xCenter] - $margin / 2) / $site_step)}]
+set gap_east [expr {$gap_west + $margin}]
 foreach name $partitions {
   set box [[$block findInst $name] getBBox]
   foreach {kind bottom top cells} [list facing $band_top $facing_top $facing slice $facing_top $slice_top $slices] {
     set region [odb::dbRegion_create $block ${kind}_$name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {[$box xMin] + $pin_west}] $bottom [expr {[$box xMin] + $pin_east}] $top
+    odb::dbBox_create $region [expr {[$box xMin] + $pin_west}] $bottom [expr {[$box xMin] + $gap_west}] $top
+    odb::dbBox_create $region [expr {[$box xMin] + $gap_east}] $bottom [expr {[$box xMin] + $pin_east}] $top
     dict for {cell_name cell} [dict get $cells $name] { $region addInst $cell }
     puts "[string toupper $kind] $name: [dict size [dict get $cells $name]] cells in\
       [format %.2f [microns [expr {[$box xMin] + $pin_west}]]]-[format %.2f [microns [expr {[$box xMin] + $pin_east}]]] x\

@@ -70,6 +70,10 @@ set place_density 0.55
 # CLOCK TREE
 set cts_cluster_size 8
 set cts_max_skew 0.150
+# The partitions' trees are built of buf_4 and buf_8. With the weaker buf_2 leaves that the
+# builder chose here, the facing registers' arrival grew 2.43 times from fast to slow, against
+# 2.29 for the partitions' port registers, so no partition clock delay met both corners.
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # Buffers that delay each partition's clock pin to its facing registers' arrival. The stage
 # at the pin is the strongest buffer: the views take the partition's latency at a sharp
