@@ -6,7 +6,10 @@ inside the strip (above the partitions' north edge) runs from one side of x to t
 Each crossing net is classed by the registers and ports that drive it and that it drives,
 traced through buffers, inverters, delay cells and up to a few levels of other logic.
 
-usage: cross_section.py DEF PARTITION_HEIGHT_UM [--cuts X,X,...] [--csv FILE]
+usage: cross_section.py DEF PARTITION_HEIGHT_UM [--cuts X,X,...] [--csv FILE] [--placed]
+
+With --placed, a placed DEF is read and a net counts at a cut when its pins lie on both
+sides of it and all of them in the strip, an estimate before routing.
 
 Without --cuts, the cuts are the die's centre line and the middle of every channel between
 neighbouring partitions. Exits 1 when the DEF has no routed nets, no partitions or a line
@@ -159,9 +162,19 @@ def main():
     ap.add_argument("--cuts", default="")
     ap.add_argument("--csv", default="")
     ap.add_argument("--list", default="", help="print the nets of this class")
+    ap.add_argument("--placed", action="store_true", help="estimate from pin places")
     args = ap.parse_args()
 
     d = Design(args.def_file)
+    if args.placed:
+        d.segments = {}
+        for net, pins in d.nets.items():
+            points = [d.pin_places.get(p) if i == "PIN" else d.places.get(i) for i, p in pins]
+            points = [pt for pt in points if pt]
+            if len(points) > 1:
+                xs = [pt[0] for pt in points]
+                y = min(pt[1] for pt in points)
+                d.segments[net] = [(min(xs), y, max(xs), y)]
     routed = sum(1 for s in d.segments.values() if s)
     parts = sorted((p for p in d.places if re.match(r"^u_port\d$", p)),
                    key=lambda p: d.places[p][0])
