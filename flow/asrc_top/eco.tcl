@@ -34,10 +34,16 @@ report_worst_slack -min
 # which left port registers up to 0.06 ns later than estimated. Two rounds set the chains, and
 # a third repairs setup and hold with no chain changing, so that every path it judges has
 # its extracted wires. Hold is repaired there alone, and only at the ends under its margin.
+# A last round reads the shift mode's constraints, in which the AXI registers take core_clk
+# through the clock mux's test input, later than axi_clk at the fast corner, and repairs hold
+# there with a small margin. Shift has 40 ns for setup.
 global_route -start_incremental
 if {$::env(ECO_STEP) eq "balance"} {
   balance_partition_clocks {}
   report_partition_clocks balanced
+} elseif {$::env(ECO_STEP) eq "shift"} {
+  source $::env(LAYOUT_HOOKS)
+  repair_timing -hold -hold_margin $shift_hold_margin {*}[hold_repair_options]
 } else {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
   source $::env(LAYOUT_HOOKS)

@@ -87,6 +87,8 @@ set setup_margin 0.050
 # Hold is repaired once, on the routed layout's sign-off extraction, and its margin only
 # covers the wires of the nets that the repair itself adds.
 set hold_margin 0.020
+# Hold margin of the last round, in the shift mode's constraints.
+set shift_hold_margin 0.005
 # Setup margin of the repair on extracted wires, for the slow corner's extra capacitance. The
 # scan paths that cross the 4 mm strip read 0.5 ns worse at sign-off than on nominal wires.
 set routed_setup_margin 0.600

@@ -105,8 +105,8 @@ $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def &: $(TOP_DIR)/4_cts.odb $(TOP_FLOW
 
 # ECO ON EXTRACTED WIRES
 # The routed DEF is extracted as sign-off extracts it. Two rounds set the partitions' clock
-# delay on those wires, and a third repairs the paths, each on the previous round's
-# extraction.
+# delay on those wires, a third repairs the paths and a fourth repairs hold in scan shift,
+# each on the previous round's extraction.
 eco-top: $(TOP_DIR)/5_eco.odb
 
 # $(call eco_round,STEP,INPUT,OUTPUT)
@@ -126,8 +126,11 @@ $(TOP_DIR)/5_eco1.odb $(TOP_DIR)/5_eco1.def &: $(TOP_DIR)/5_route_slow.spef $(TO
 $(TOP_DIR)/5_eco2.odb $(TOP_DIR)/5_eco2.def &: $(TOP_DIR)/5_eco1_slow.spef
 	$(call eco_round,balance,5_eco1,5_eco2)
 
-$(TOP_DIR)/5_eco.odb $(TOP_DIR)/5_eco.def &: $(TOP_DIR)/5_eco2_slow.spef
-	$(call eco_round,repair,5_eco2,5_eco)
+$(TOP_DIR)/5_eco3.odb $(TOP_DIR)/5_eco3.def &: $(TOP_DIR)/5_eco2_slow.spef
+	$(call eco_round,repair,5_eco2,5_eco3)
+
+$(TOP_DIR)/5_eco.odb $(TOP_DIR)/5_eco.def &: $(TOP_DIR)/5_eco3_slow.spef
+	SIGNOFF_MODE=shift $(call eco_round,shift,5_eco3,5_eco)
 
 # FILL AND OUTPUTS
 finish-top: $(TOP_DIR)/final.def
