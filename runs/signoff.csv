@@ -20,16 +20,16 @@ asrc_top,bench_bist_cycles,5164
 asrc_top,bench_cycles,113281
 asrc_top,bench_latency_cycles,289
 asrc_top,bench_missed_frames,0
-asrc_top,cell_area_um2,381880
-asrc_top,core_area_um2,8.04026e+06
-asrc_top,die_area_um2,8.08659e+06
+asrc_top,cell_area_um2,376751
+asrc_top,core_area_um2,7.25508e+06
+asrc_top,die_area_um2,7.29996e+06
 asrc_top,excepted_endpoints,48
 asrc_top,exceptions,11
-asrc_top,hold_slack_ns,0.016922
+asrc_top,hold_slack_ns,0.018768
 asrc_top,max_delays_ns,8.68
 asrc_top,period_ns,8.68
-asrc_top,power_mw,94.8354
-asrc_top,setup_slack_ns,0.296891
-asrc_top,synth_cells,9718
+asrc_top,power_mw,94.4253
+asrc_top,setup_slack_ns,0.428332
+asrc_top,synth_cells,10018
 asrc_top,timed_endpoints,41087
-asrc_top,wire_length_um,4.21516e+06
+asrc_top,wire_length_um,3.20382e+06
