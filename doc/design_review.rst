@@ -204,6 +204,9 @@ Changes made while specifying and laying out
      - With the north strip at the plan's 220 um, about 2,550 nets cross its centre over
        some 1,700 tracks, and global routing of the top overflowed.
      - medium
-     - The strip is sized for 22% density and is 408 um tall, making the die 4162.08 x
-       1942.92 um. The partitions' outline and the 30 um channels are unchanged.
+     - Release 1.0 sized the strip for 22% density, 408 um tall, making the die 4162.08 x
+       1942.92 um. Release 1.1 gives each port's registers a slice of the register file
+       above its partition on one shared bus, so that each class of wire crosses the strip
+       once (run record X1), and the strip is 219.24 um tall at 41% (die 4162.08 x
+       1753.92 um). The partitions' outline and the 30 um channels are unchanged.
      - top global route with no overflow, and the top's sign-off routing check

@@ -69,7 +69,9 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit fe3d216, after the first whole sign-off runs called for no
-further change. The partition outline that goes with it is a die of 1002.72 x 1500.66 um
+further change. For release 1.1 the top's register file was split into one slice per port
+on a shared bus (commit ddd7975), for the reason that run record X1 gives, and proved
+equal to the frozen register file register for register. The partition's RTL is unchanged. The partition outline that goes with it is a die of 1002.72 x 1500.66 um
 (1,504,738 um2) around the core of 995.04 x 1493.10 um given above. A later change to the
 RTL needs a reason from a report, a review or a failing test, and is made as an ECO.
 
@@ -118,26 +120,81 @@ Top level
 ---------
 
 The four partitions sit in a row with 30 um channels between them, above a 30 um strip that
-carries the port pins and below a north strip that holds all of the top's logic. The plan
-gave that strip about 220 um, at 40% density. At that height global routing failed: about
-2,550 nets cross the centre of the strip (the 232-bit broadcast four times over, the
-register file's configuration slices and the BIST bus) over some 1,700 tracks. The strip
-is therefore sized for 22% density and is 408 um tall, and Metal1 to Metal5 are blocked
-over the partitions so that no top wire passes through a gap in their obstructions. The channels, the south strip and the side margins are 30.24 um, 30 um rounded up to
-whole sites and rows. With 1002.72 um partitions the die is 4162.08 x 1942.92 um
-(8.09 mm2). In the north strip the
-capture register and the time base sit at the centre near the upstream pins, the register
-file and BIST controller west of centre, and each partition's facing registers and its
-slice of configuration registers directly above it. The 232-bit broadcast runs east and
-west along the strip. Port pins are on the south edge in port order, each group under its
-own partition, and the test pins are on the west edge.
+carries the port pins and below a north strip that holds all of the top's logic. The
+channels, the south strip and the side margins are 30.24 um, 30 um rounded up to whole sites
+and rows, so the partitions set the die's width at 4162.08 um. The north strip's height is
+the one size that the top chooses.
 
-The top routes signals up to TopMetal1 and uses TopMetal2 only for power, which joins each
-partition's TopMetal1 supply pins.
+North strip
+~~~~~~~~~~~
 
-The facing registers of each partition are held in a placement region in the lower quarter
-of the strip directly above it, so every register that drives a partition input or takes a
-partition output stands within about 100 um of the partition's north edge.
+The strip's height follows from the top's cell area and from the wires that run along it.
+Synthesis gives 259,319 um2 of cells, and the swap to scan flops adds 64,208 um2. With 15%
+for the tree and repairs that is 372,057 um2, which fills a strip 4154.40 um wide at 41%
+density when it is 219.24 um (58 rows) tall. The die is then 4162.08 x 1753.92 um
+(7,299,955 um2), inside the goal of 7,300,000 um2, which leaves no further row.
+
+The horizontal layers over the strip are Metal3 and Metal5, with 522 tracks each at a pitch
+of 0.42 um, 1,044 in all, and Metal1 where the cells leave it free. TopMetal1 runs north and
+south, and TopMetal2 carries only power. Metal1 to Metal5 are blocked over the partitions,
+so that no top wire passes through a gap in their obstructions, and every wire between the
+slices must stay in the strip.
+
+Release 1.0 had a strip of 408.24 um for 22% density, because each partition's registers
+crossed it (run record X1). The register file now gives each partition a slice of its own
+above it, reached over one shared bus, and the top's scan chains run through 40 um columns.
+The nets across the strip, counted on the routed layouts (run records X1 and T3), are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Release 1.0
+     - Release 1.1
+     - Share of the 1,044 tracks
+   * - channel 0|1
+     - 835
+     - 460
+     - 44%
+   * - centre, channel 1|2
+     - 1,030
+     - 613
+     - 59%
+   * - channel 2|3
+     - 854
+     - 437
+     - 42%
+
+About 420 of the nets at the centre are the shared buses, which cross once: the 232-bit
+broadcast and its valid, the time base, the register bus and its read-back chains, and the
+BIST bus. Most of the rest run from the upstream pins to the capture register. The busiest
+line lies in the east slice next to the centre (759 nets at x = 2600 um, 73%), where the
+slice's own wiring adds to the buses that pass it. Global routing found no overflow at 25%
+of the resources, and detailed routing closed without violations.
+
+Regions
+~~~~~~~
+
+Each partition's share of the top is held in two placement regions directly above it,
+over the span of its north pins and 40 um beyond (127.58 to 833.38 um of the partition):
+
+* next to the partition, its 625 facing registers, the flops that drive its inputs or take
+  its outputs (43,092 um2, 113.40 um tall);
+* above them, the 232 gates that feed only those flops and the partition's slice of the
+  register file (26,566 um2, 71.82 um tall).
+
+Both are sized for 62% density with the 15% allowance. Every facing register then stands
+within 114 um of the partition's north edge, and the strip over the channels, about 360 um
+wide, takes the shared logic and the wires that pass the slices. The capture register, the
+time base and the BIST controller sit at the centre under the upstream pins, and the
+register file's decoder west of it under the AXI pins. The placer keeps other cells out
+of a region, and without the second region the gates that feed the facing registers piled
+up along the first one's edge. A soft blockage over the south strip keeps global placement
+to the north strip, where the placer had spread shared logic into the south strip.
+
+Port pins are on the south edge in port order, each group under its own partition, and the
+test pins are on the west edge. The top routes signals up to TopMetal1 and uses TopMetal2
+only for power, which joins each partition's TopMetal1 supply pins.
 
 Clocking
 --------
@@ -149,12 +206,21 @@ Liberty view the partition writes the mean arrival of its 625 port registers beh
 ``core_clk`` pin (1.374 ns slow, 0.599 ns fast, on the sign-off extraction).
 
 The tree builder balances on placement estimates, and once routed the top's long tree
-comes out 0.2 to 0.3 ns later than the short branches to the partition pins. A chain of one
-or two buffers ahead of each partition's clock pin makes up the difference. It is sized at
-the tree on estimates, then twice on the routed layout's sign-off extraction, to the least
-offset over the slow and fast corners. The stage that drives the pin is always a
-``sg13g2_buf_16``, since the partition's latency is taken at a sharp edge. The chain's
-cells sit in the partition's facing region, just above its pin.
+comes out later than the short branches to the partition pins. A chain of one to three
+buffers ahead of each partition's clock pin makes up the difference. It is sized at the
+tree on estimates, then twice on the routed layout's sign-off extraction, to the least
+offset over the slow and fast corners, and the tree's last buffer, which drives the chain
+alone, is sized with it for steps finer than a stage. The stage that drives the pin is
+always a ``sg13g2_buf_16``, since the partition's latency is taken at a sharp edge. The
+chain and that last buffer stand in a 40 um gap that both regions leave over the
+partition's clock pin.
+
+The two corners can only be met together where the top's path grows from fast to slow as
+the partition's does (2.29 times). The top's tree is therefore built of the partition's own
+buffer sizes, ``sg13g2_buf_4`` to ``sg13g2_buf_16``. With the weaker ``sg13g2_buf_2``
+leaves that the builder chose by itself, the facing registers' arrival grew 2.43 times, and
+a chain reached round the side of a region over 340 to 470 um of wire added 0.05 to 0.07 ns
+more at the fast corner than at the slow one.
 
 The AXI root has a chain of ``sg13g2_buf_4`` ahead of the clock mux, sized in the same way
 against the mux's test input, which the tree builder balances with the core registers.

@@ -83,6 +83,36 @@ numbers, ns and pF.
 The memories' views are the kit's. Figures that rest on them (the read time of the
 coefficient memories, hold at the memory pins, the memories' power) are estimates.
 
+Outline and pins
+----------------
+
+Release 1.1 is 4162.08 x 1753.92 um (7,299,955 um2), where release 1.0 was 4162.08 x
+1942.92 um. The partitions, the south edge and the west edge stand where they stood, and
+the north edge lies 189.00 um further south. The pins are on Metal2 and Metal4 on the north
+and south edges and on Metal3 on the west edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Span (um)
+   * - clocks, resets and the upstream input (``up_*``)
+     - north, y = 1753.92
+     - x = 1768.88 to 2393.20
+   * - AXI4-Lite (``s_axi_*``)
+     - north, y = 1753.92
+     - x = 1144.57 to 1768.88
+   * - port N (``portN_*``, ``streamN_*``)
+     - south, under partition N
+     - x = 30.24 + 1032.96 N to 1032.96 + 1032.96 N
+   * - test (``scan_*``, ``test_mode``, ``bist_*``)
+     - west
+     - y = 1530.90 to 1753.92
+
+The north and west pins moved with the edge, the south pins did not. The committed pin
+order gives each pin's place and layer.
+
 Clocks and budgets
 ------------------
 

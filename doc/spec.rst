@@ -48,7 +48,9 @@ The partition contains these units:
 * ``asrc_ncts``, the N/CTS generator with the stream-clock domain.
 * ``asrc_bist_port``, the memory BIST collar.
 
-The top contains the AXI4-Lite register file (``asrc_regs``), the time base
+The top contains the AXI4-Lite register file (``asrc_regs``), which holds each port's
+registers and the core-domain registers that face its partition in a slice of their own
+(``asrc_cfg_slice``) on one shared register bus, the time base
 (``asrc_timebase``), input capture and broadcast (``asrc_capture``) and the memory BIST
 controller (``asrc_mbist``). SRAMs, clock gates, clock muxes, synchronizers and reset
 synchronizers are used only through the wrappers ``asrc_sram_256x48``,

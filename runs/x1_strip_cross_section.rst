@@ -59,7 +59,7 @@ The count was made with ``scripts/cross_section.py`` on the release 1.0 build of
    * - resets, test and upstream pins, not classed
      - 11
      - 18
-     - 16
+     - 15
    * - total
      - 835
      - 1030
