@@ -141,3 +141,47 @@ that figure.
      - 0
      - 381,880 (top)
      - :doc:`r3_release`
+   * - X1
+     - f6d4262
+     - asrc_top
+     - nets across the north strip, counted on the routed DEF of R3
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`x1_strip_cross_section`
+   * - T3
+     - 92d070a
+     - asrc_top
+     - routed with the 219.24 um strip, sign-off slack, clocks, antenna and routing, own flat checks
+     - +0.428
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 376,751
+     - :doc:`t3_strip_floorplan`
+   * - R4
+     - c7dbb65
+     - both
+     - clean rebuild, release sign-off, own checks, hand-off (release 1.1)
+     - +0.428
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 376,751 (top)
+     - :doc:`r4_release`
+   * - A1
+     - f6d4262, c7dbb65
+     - asrc_top
+     - release 1.0 against release 1.1, from R3 and R4
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`a1_release_comparison`
