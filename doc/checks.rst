@@ -212,8 +212,8 @@ expectation must fail with the kit's memory model, which is the check's bad case
 Last results
 ------------
 
-The last run read both levels' release sign-off runs of run R3 (``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout of commit f6d4262), and ``make
+The last run read both levels' release sign-off runs of run R4 (``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit c7dbb65), and ``make
 own-checks-bad`` ran on the same build afterwards.
 
 .. list-table::
@@ -224,15 +224,16 @@ own-checks-bad`` ran on the same build afterwards.
      - Figures
    * - flat timing
      - PASS
-     - worst setup +0.092 ns (``scan_out[14]``, func, slow), worst hold +0.012 ns (a history
-       memory's data pin, fast), R8 hold +0.091 ns, R9 read +1.273 ns and compare +4.385 ns
+     - worst setup +0.444 ns (the core reset's recovery at a slice's facing register, func,
+       slow), worst hold +0.012 ns (a history memory's data pin, fast), R8 hold +0.080 ns,
+       R9 read +1.273 ns and compare +4.385 ns
    * - clock arrival
      - PASS
-     - largest offset -0.021 ns (``u_port2``, fast)
+     - largest offset +0.037 ns (``u_port3``, fast)
    * - partition budgets
      - PASS
-     - setup +0.092 ns (test pins, ``u_port3``), hold +0.059 ns (south outputs, ``u_port3``,
-       shift, fast)
+     - setup +0.571 ns (test pins, ``u_port3``), hold +0.080 ns (north inputs, ``u_port3``,
+       func, fast)
    * - scan shift
      - PASS
      - partition chains of 1,492 flops, top chains 0 to 3 of 983 flops and 4 to 15 of 1,492,
@@ -242,7 +243,7 @@ own-checks-bad`` ran on the same build afterwards.
      - 2 stages into every bit of all four partitions, against at most 4
    * - IR drop
      - PASS
-     - both levels together 0.176% (VDD) and 0.228% (VSS), worst memory pin 0.001%
+     - both levels together 0.121% (VDD) and 0.151% (VSS), worst memory pin 0.001%
    * - pin order
      - PASS
      - 880 partition pins and 1,369 top pins as committed
@@ -253,10 +254,10 @@ own-checks-bad`` ran on the same build afterwards.
      - PASS
      - bit 8 for the stuck bit in ``u_port1.u_coef_odd``, 5,164 cycles
 
-Each bad case failed as it should: setup -7.346 ns in flat timing and -4.588 ns in the
-budgets with a 4 ns period, ``u_port3`` 1.042 ns early when clocked from the ``core_clk``
+Each bad case failed as it should: setup -8.659 ns in flat timing and -4.109 ns in the
+budgets with a 4 ns period, ``u_port3`` 0.792 ns early when clocked from the ``core_clk``
 port, chain 1 broken with ``scan_in[1]`` tied off, ``u_port3`` at 2 and 3 stages with the
-extra register, every rail over a 0.001% limit, four differences with two top pins swapped,
+extra register, every rail over a 0.001% limit, six differences with two top pins swapped,
 an unmatched port in a hand-off SDC, and the kit's memory model against the expected fail
 bit.
 
@@ -275,45 +276,45 @@ Flat timing by class, worst slack in ns:
    * - func, bist
      - slow
      - setup
-     - 0.305
+     - 0.444
      - 1.273
-     - 0.401
-     - 0.092
+     - 1.067
+     - 0.571
    * - func, bist
      - slow
      - hold
-     - 0.168
+     - 0.094
      - 0.164
-     - 0.165
-     - 0.268
+     - 0.121
+     - 0.318
    * - func, bist
      - fast
      - hold
-     - 0.020
-     - 0.012
      - 0.025
-     - 0.078
+     - 0.012
+     - 0.043
+     - 0.092
    * - shift
      - slow
      - setup
-     - 24.654
+     - 23.341
      - 32.593
-     - 30.792
-     - 31.345
+     - 29.226
+     - 30.956
    * - shift
      - slow
      - hold
-     - 0.277
+     - 0.189
      - 0.164
-     - 0.160
-     - 0.212
+     - 0.120
+     - 0.309
    * - shift
      - fast
      - hold
-     - 0.076
+     - 0.054
      - 0.012
-     - 0.025
-     - 0.059
+     - 0.045
+     - 0.096
 
 Mean clock arrival at each partition's port registers and at the top's facing registers,
 in ns:
@@ -328,41 +329,41 @@ in ns:
      - Offset
    * - ``u_port0``
      - slow
-     - 2.504
-     - 2.506
-     - +0.002
+     - 2.253
+     - 2.262
+     - +0.009
    * - ``u_port1``
      - slow
-     - 2.472
-     - 2.485
-     - +0.013
+     - 2.303
+     - 2.317
+     - +0.014
    * - ``u_port2``
      - slow
-     - 2.519
-     - 2.504
-     - -0.015
+     - 2.284
+     - 2.270
+     - -0.014
    * - ``u_port3``
      - slow
-     - 2.478
-     - 2.497
-     - +0.019
+     - 2.251
+     - 2.265
+     - +0.014
    * - ``u_port0``
      - fast
-     - 1.101
-     - 1.115
-     - +0.014
+     - 0.948
+     - 0.975
+     - +0.027
    * - ``u_port1``
      - fast
-     - 1.077
-     - 1.088
-     - +0.011
+     - 0.968
+     - 0.981
+     - +0.013
    * - ``u_port2``
      - fast
-     - 1.093
-     - 1.072
-     - -0.021
+     - 0.960
+     - 0.984
+     - +0.024
    * - ``u_port3``
      - fast
-     - 1.076
-     - 1.067
-     - -0.009
+     - 0.959
+     - 0.996
+     - +0.037

@@ -224,9 +224,12 @@ more at the fast corner than at the slow one.
 
 The AXI root has a chain of ``sg13g2_buf_4`` ahead of the clock mux, sized in the same way
 against the mux's test input, which the tree builder balances with the core registers.
-Buffers gain more delay from fast to slow than the tree does, so the AXI registers come
-about 0.12 ns early at the fast corner when they match at the slow one. The transfers from
-the AXI registers into the core registers take a few hold buffers for it.
+Buffers gain more delay from fast to slow than the tree does, so no chain matches both
+corners. With six buffers the AXI registers come 0.053 ns early at the slow corner and
+0.061 ns early at the fast one (release 1.0 matched at slow and was 0.12 ns early at fast),
+and one hold buffer answers it on a transfer from the AXI registers into the core
+registers. In scan shift the AXI registers take ``core_clk`` through the mux's test input,
+so a last ECO round repairs hold in the shift mode's constraints.
 
 The stream clocks
 enter each partition on its south edge and clock only that partition's stream domain. The

@@ -183,18 +183,18 @@ runs of the final layouts give these mean clock arrivals, in ns from each level'
      - 0.402
    * - ``asrc_top``
      - ``core_clk``, the top's own registers
-     - 2.488
-     - 1.084
+     - 2.273
+     - 0.957
    * - ``asrc_top``
      - ``axi_clk``, AXI slave and register file
-     - 2.330
-     - 0.996
+     - 2.209
+     - 0.931
 
 The top's figures leave out the partitions' registers. Timed flat, ``core_clk`` reaches the
-partitions' pins at 1.10 to 1.12 ns (slow) and 0.46 to 0.51 ns (fast), and their port
-registers at 2.49 to 2.51 ns and 1.07 to 1.12 ns (Partition budgets in four positions,
+partitions' pins at 0.87 to 0.93 ns (slow) and 0.37 to 0.39 ns (fast), and their port
+registers at 2.26 to 2.32 ns and 0.98 to 1.00 ns (Partition budgets in four positions,
 section Clocks and resets). Each stream clock gets one buffer at the top and reaches its
-partition at 0.13 ns (slow) and 0.05 ns (fast).
+partition at 0.16 to 0.17 ns (slow) and 0.07 ns (fast).
 
 ``axi_clk`` must arrive at its pin as ``core_clk`` divided by 2, each rising edge aligned
 with a rising edge of ``core_clk`` at the ``core_clk`` pin. The constraints generate it from
@@ -303,10 +303,10 @@ rests on the kit's SRAM views and is an estimate, and so is every total that hol
      - 0.86 mW (five memories)
      - 0.007 mW
    * - ``asrc_top`` with its partitions
-     - 94.84 mW
-     - 7.52 mW
-     - 14.85 mW
-     - 0.18 mW
+     - 94.43 mW
+     - 7.25 mW
+     - 14.74 mW
+     - 0.15 mW
      - 72.29 mW (four partitions)
      - 0.005 mW
 
@@ -330,7 +330,7 @@ coefficients must be loaded again afterwards.
 What was run
 ------------
 
-The Liffey-ASRC sign-off note says what was run for release 1.0, on which commit, with what
+The Liffey-ASRC sign-off note says what was run for release 1.1, on which commit, with what
 result, and what was not run or not judged. The run records give every run, and
 ``signoff/pending`` lists every check that is not passing with its figure (none at the
 release).

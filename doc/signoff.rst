@@ -8,10 +8,11 @@ out: timing and clock arrival across both levels, the partition budgets at all f
 positions, the scan chains, the time base, the IR drop of each memory, the pin order, the
 hand-off constraints and BIST on the final netlists.
 
-This note says what was run for release 1.0, on which commit, with what result, and what
-was not run or not judged. Every figure here comes from run R3 (``make signoff
-SIGNOFF_FLAGS=--release`` in a fresh clone of commit f6d4262 with an empty build folder)
-unless it names another run.
+This note says what was run for release 1.1, on which commit, with what result, and what
+was not run or not judged. Every figure here comes from run R4 (``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of commit c7dbb65 with an empty build folder)
+unless it names another run. Release 1.0 (commit f6d4262) was signed off in the same way in
+run R3.
 
 Sign-off command
 ----------------
@@ -26,8 +27,8 @@ the committed record (``runs/signoff.csv``) and allows no open item.
      - ``asrc_port``
      - ``asrc_top``
    * - ``lock``
-     - pass (2)
-     - pass (2)
+     - pass (3)
+     - pass (3)
    * - ``design``
      - pass (14)
      - pass (14)
@@ -120,7 +121,7 @@ the committed record (``runs/signoff.csv``) and allows no open item.
      - pass (1)
    * - ``goals``
      - pass (2)
-     - pass (3)
+     - pass (4)
    * - ``faults``
      - n/a
      - n/a
@@ -144,11 +145,13 @@ What the sign-off command did not judge, as its own notes say:
   workload runs the stream clocks slower than the func mode signs them off.
 * The IR drop is static, with ideal supplies on the level's own supply pins.
 * Mutants that survive within the bars are listed in the README and in run record M1.
+* The register file of release 1.1 is proved equal to release 1.0's register for register
+  (``make regs-equivalence``), without looking for glitches on its clocks and resets.
 
 Own checks
 ----------
 
-``make own-checks`` ran on the layouts and sign-off runs of R3. The note Liffey-ASRC checks
+``make own-checks`` ran on the layouts and sign-off runs of R4. The note Liffey-ASRC checks
 beyond sign-off gives each check's rule and bad case.
 
 .. list-table::
@@ -159,16 +162,16 @@ beyond sign-off gives each check's rule and bad case.
      - Figures
    * - flat timing (``flat-timing``)
      - PASS
-     - every class, mode and corner; worst setup +0.092 ns (``scan_out[14]``, func, slow),
-       worst hold +0.012 ns (a history memory's data pin, fast), R8 hold +0.091 ns, R9 read
-       +1.273 ns
+     - every class, mode and corner; worst setup +0.444 ns (the core reset's recovery at a
+       slice's facing register, func, slow), worst hold +0.012 ns (a history memory's data
+       pin, fast), R8 hold +0.080 ns, R9 read +1.273 ns
    * - clock arrival (``clock-arrival``)
      - PASS
-     - largest offset -0.021 ns (``u_port2``, fast), limit 0.050 ns
+     - largest offset +0.037 ns (``u_port3``, fast), limit 0.050 ns
    * - partition budgets (``partition-budgets``)
      - PASS
-     - worst setup +0.092 ns (test pins, ``u_port3``, func, slow), worst hold +0.059 ns
-       (south outputs, ``u_port3``, shift, fast)
+     - worst setup +0.571 ns (test pins, ``u_port3``, func, slow), worst hold +0.080 ns
+       (north inputs, ``u_port3``, func, fast)
    * - scan shift (``scan-shift``)
      - PASS
      - partition 3 x 1,492 flops, top 4 x 983 and 12 x 1,492, each shifted after exactly its
@@ -178,7 +181,7 @@ beyond sign-off gives each check's rule and bad case.
      - 2 stages into all four partitions, at most 4
    * - IR drop per memory and level (``ir-per-macro``)
      - PASS
-     - both levels 0.176% (VDD) and 0.228% (VSS), worst memory pin 0.001%
+     - both levels 0.121% (VDD) and 0.151% (VSS), worst memory pin 0.001%
    * - pin order (``pin-order-check``)
      - PASS
      - 880 partition pins and 1,369 top pins as committed
@@ -193,11 +196,11 @@ beyond sign-off gives each check's rule and bad case.
      - PASS
      - ``workload`` and ``reset_core`` from X, bit 8 set by the stuck bit
 
-``make own-checks-bad`` ran on the build of R3 after ``make signoff`` and every bad case
-failed as it should: setup -7.346 ns in flat timing and -4.588 ns in the budgets with a
-4 ns period, ``u_port3`` 1.042 ns early when clocked from the ``core_clk`` port, chain 1
+``make own-checks-bad`` ran on the build of R4 after ``make signoff`` and every bad case
+failed as it should: setup -8.659 ns in flat timing and -4.109 ns in the budgets with a
+4 ns period, ``u_port3`` 0.792 ns early when clocked from the ``core_clk`` port, chain 1
 broken with ``scan_in[1]`` tied off, ``u_port3`` at 2 and 3 stages with an extra register,
-every rail over a 0.001% limit, four differences with ``core_clk`` and ``axi_clk`` swapped,
+every rail over a 0.001% limit, six differences with ``core_clk`` and ``axi_clk`` swapped,
 and an unmatched port in a hand-off SDC.
 
 Estimates

@@ -8,37 +8,39 @@ hardened partition `asrc_port`, each with five SRAM macros, memory BIST and scan
 
 ![Routed top level asrc_top](doc/images/asrc_top_routed.png)
 
-The routed top (4162.08 x 1942.92 um): the four partitions in a row, the top's logic in the
+The routed top (4162.08 x 1753.92 um): the four partitions in a row, the top's logic in the
 north strip, port pins on the south edge under each partition and test pins on the west
 edge. The picture comes from `make picture-final-top`, reduced to 1,200 pixels.
 
 ## Status
 
-Release 1.0 is commit `f6d4262`. Both levels give SIGNOFF PASS with `--release` in one
-`make signoff` from a clean checkout of that commit (run R3), the own checks pass on the
-same layouts, flat timing closes in every path class, mode and corner, and the hand-off
-package builds. Nothing is pending. The RTL is frozen at `fe3d216`. Figures come from run R3
-unless the table names another run, and run R2 on commit `84575c1`, which differs only by a
-clean-up of the clock balance procedure, gave the same figures and the same layout.
-[runs/](runs/index.rst) records every run and [the sign-off note](doc/signoff.rst) says
-what each check judged and what was not run.
+Release 1.1 is commit `c7dbb65`. It shrinks the top's north strip from 408.24 to 219.24 um,
+so the die goes from 8.09 to 7.30 mm2, with the function, the register map, the partition
+and every target of release 1.0 kept. Both levels give SIGNOFF PASS with `--release` in one
+`make signoff` from a clean checkout of that commit (run R4), the own checks pass on the same
+layouts, flat timing closes in every path class, mode and corner, and the hand-off package
+builds. Nothing is pending. The partition is release 1.0's, rebuilt unchanged. Figures come
+from run R4 unless the table names another run. [runs/](runs/index.rst) records every run,
+run record A1 sets release 1.0 against release 1.1, and [the sign-off note](doc/signoff.rst)
+says what each check judged and what was not run.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| core clock 8.680 ns, setup at 1.08 V, 125 C, 0.26 ns uncertainty, 5% OCV | partition +1.083 ns, top +0.297 ns | R3 | closed |
-| hold at the fast corner with 0.05 ns uncertainty | partition +0.012 ns, top +0.017 ns | R3 | closed |
-| flat timing with extracted parasitics across both levels, every mode | every path class closes; setup +0.092 ns (`scan_out[14]`, func, slow), hold +0.012 ns (memory pin, fast) | own check on R3 | closed |
-| one mean clock arrival at the partitions' port registers and the top's facing registers (plan) | within 0.021 ns at slow and fast, all four partitions | own check on R3 | closed |
-| partition budgets that hold in all four positions | worst setup +0.092 ns, worst hold +0.059 ns (both at `u_port3`) | own check on R3 | closed |
-| request to output latency with 2 lanes, at most 300 cycles | 289 cycles | R3 (testbench `workload`) | closed |
-| missed frames, four ports at 192 kHz | 0 | R3 | closed |
-| complete BIST run over 20 macros, at most 12,000 cycles, on RTL and netlists | 5,164 cycles; a stuck bit sets its own fail bit on the final netlists | R3 (testbench `bist`, gate simulation, own check) | closed |
-| time base into four partitions, equal, at most 4 cycles | 2 cycles into all four | own check on R3 | closed |
-| partition utilization 56%, 1.5 times as tall as wide, fixed at RTL freeze | 56.2%, 1002.72 x 1500.66 um die | R3 | closed |
-| channels between partitions at most 35 um | 30.24 um | floorplan check in CI, on the floorplan that R3 builds | closed |
-| static IR drop within 3% per rail, 1.5% per level | partition 0.034%, top 0.195%, both levels 0.228% | R3, own check | closed |
-| sixteen scan chains within 10% of their level's mean | 3 x 1,492 and 4 x 983 flops, all shifted in simulation on the final netlists | own check on R3 | closed |
-| partition about 18,000 cells, top about 12,500 of its own | 17,831 and 9,718 synthesized | R3 | closed |
+| top die area at most 7,300,000 um2 (goal) | 7,299,955 um2, 4162.08 x 1753.92 um | R4 | closed |
+| core clock 8.680 ns, setup at 1.08 V, 125 C, 0.26 ns uncertainty, 5% OCV | partition +1.083 ns, top +0.428 ns | R4 | closed |
+| hold at the fast corner with 0.05 ns uncertainty | partition +0.012 ns, top +0.019 ns | R4 | closed |
+| flat timing with extracted parasitics across both levels, every mode | every path class closes; setup +0.444 ns (core reset recovery at a slice, func, slow), hold +0.012 ns (memory pin, fast) | own check on R4 | closed |
+| one mean clock arrival at the partitions' port registers and the top's facing registers (plan) | within 0.037 ns at slow and fast, all four partitions | own check on R4 | closed |
+| partition budgets that hold in all four positions | worst setup +0.571 ns, worst hold +0.080 ns (both at `u_port3`) | own check on R4 | closed |
+| request to output latency with 2 lanes, at most 300 cycles | 289 cycles | R4 (testbench `workload`) | closed |
+| missed frames, four ports at 192 kHz | 0 | R4 | closed |
+| complete BIST run over 20 macros, at most 12,000 cycles, on RTL and netlists | 5,164 cycles; a stuck bit sets its own fail bit on the final netlists | R4 (testbench `bist`, gate simulation, own check) | closed |
+| time base into four partitions, equal, at most 4 cycles | 2 cycles into all four | own check on R4 | closed |
+| partition utilization 56%, 1.5 times as tall as wide, fixed at RTL freeze | 56.2%, 1002.72 x 1500.66 um die | R4 | closed |
+| channels between partitions at most 35 um | 30.24 um | floorplan check in CI, on the floorplan that R4 builds | closed |
+| static IR drop within 3% per rail, 1.5% per level | partition 0.034%, top 0.117%, both levels 0.151% | R4, own check | closed |
+| sixteen scan chains within 10% of their level's mean | 3 x 1,492 and 4 x 983 flops, all shifted in simulation on the final netlists | own check on R4 | closed |
+| partition about 18,000 cells, top about 12,500 of its own | 17,831 and 10,018 synthesized | R4 | closed |
 
 The memories' timing, power and hold figures rest on the kit's SRAM views, so they are
 estimates.
@@ -47,20 +49,24 @@ The specification's limits plan 36,000 cells for the partition and 25,000 for th
 are the base of the size check's ceiling (1.5 times the plan), set at twice each level's
 estimate because synthesis settings alone move a count by about half. Against the estimates
 themselves, of about 18,000 per partition and 12,500 of the top's own, the project counts
-17,831 cells for the partition with two MAC lanes and 9,718 for the top. The top's
+17,831 cells for the partition with two MAC lanes and 10,018 for the top. The top's
 estimate was high, so the specification now states its synthesized size, and no logic is
 added to reach the estimate.
 
 Known weaknesses, none failing a check:
 
-- The AXI clock root matches the core tree at the slow corner and comes 0.12 ns early at the
-  fast one, because its buffer chain gains more delay from fast to slow than the tree does.
-  39 hold buffers answer it on the transfers from AXI into core registers.
-- Mutation survivors within the bars: at the top 17 (a BIST write enable stuck at 1 on a
-  time-stamp memory) and 107 (port 3's accepted flag), argued in run record M1 to be
-  invisible at the ports but not proved by a tool, and 90 (the BIST drain timer), which only
-  shortens the run to 5,137 cycles. The partition's own draw leaves 12 and 17 in the whole
-  draw and 91, 104 and 108 in the control draw.
+- The AXI clock root comes 0.053 ns early at the slow corner and 0.061 ns early at the fast
+  one against the core tree, because its buffer chain gains more delay from fast to slow
+  than the tree does. One hold buffer answers it on a transfer from an AXI register into a
+  core register.
+- Mutation survivors within the bars: at the top 18 (a BIST write enable stuck at 1 on a
+  time-stamp memory) and 108 (port 3's accepted flag), which run record M1 argues as 17 and
+  107 to be invisible at the ports, not proved by a tool (the new register file slice moved
+  the numbers), and 90 (the BIST drain timer), which only shortens the run to 5,137 cycles.
+  The partition's own draw leaves 12 and 17 in the whole draw and 91, 104 and 108 in the
+  control draw. The testbench is locked as in release 1.0.
+- The register file is proved equal to release 1.0's register for register, but without
+  looking for glitches on its clocks and resets.
 - The kit's stricter antenna deck was not run on the top's GDS, and the release DRC leaves
   out the kit's extra rules and density. There is no metal fill.
 - The hand-off SDC files count their port budgets from a reference register chosen at the
@@ -74,16 +80,22 @@ Known weaknesses, none failing a check:
   shared ones (the partition's layout is frozen with its scripts), the hand-off copy rules
   and the shift tasks of the scan shift testbench.
 
+## Release 1.1
+
+Commit `c7dbb65`, signed off in run R4. Each port's registers and the core-domain registers
+that face its partition now stand in a slice of the register file above that partition on
+one shared bus, the top's scan chains run through narrow columns, and the north strip is
+sized by the top's logic: 219.24 um at 41% cell density, where release 1.0 had 408.24 um at
+22% (run records X1, T3 and A1). The top's tree is built of the partitions' buffer sizes,
+and a fourth ECO round repairs hold in scan shift. `make handoff` builds the package for
+chip integration under `build/handoff/` as for release 1.0, and the integration notes give
+the new outline and pin spans. Nothing is open. The weaknesses above stand with the
+release.
+
 ## Release 1.0
 
-Commit `f6d4262`, signed off in run R3. It contains the RTL of both levels, the testbench
-and reference model, constraints by mode, the flow from synthesis to GDS with its ECO
-stage, the own checks, the documents and the run records. `make handoff` builds the
-package for chip integration under `build/handoff/`: for each level the merged GDS, LEF
-abstract, Liberty and SPEF at the slow, typical and fast corners, the final netlist and SDC
-for func, bist and shift, with a manifest. The integration notes list each view and give
-the budgets, clocks, resets and test settings. Nothing is open. The weaknesses above stand
-with the release.
+Commit `f6d4262`, signed off in run R3, with a top of 4162.08 x 1942.92 um. Its figures stay
+in run records R3 and A1.
 
 ## Building
 
