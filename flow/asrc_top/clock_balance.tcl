@@ -9,15 +9,20 @@ proc rise_arrival {pin corner} {
   expr {($early + $late) / 2.0}
 }
 
-# Mean clock arrival of the partition's port registers behind its core_clk pin, from its views.
+# Mean clock arrival of the partition's port registers behind its core_clk pin, from its views,
+# read once for each corner.
+set port_latencies {}
 proc port_register_latency {corner} {
-  set file [open $::block_views/${::block_master}_$corner.latency]
-  set line [read $file]
-  close $file
-  if {![regexp {mean_arrival_ns ([-0-9.]+)} $line -> latency]} {
-    error "no port register latency in the partition's $corner view"
+  if {![dict exists $::port_latencies $corner]} {
+    set file [open $::block_views/${::block_master}_$corner.latency]
+    set line [read $file]
+    close $file
+    if {![regexp {mean_arrival_ns ([-0-9.]+)} $line -> latency]} {
+      error "no port register latency in the partition's $corner view"
+    }
+    dict set ::port_latencies $corner $latency
   }
-  return $latency
+  dict get $::port_latencies $corner
 }
 
 # Facing registers of a partition, without the repair buffers and diodes that join its region.

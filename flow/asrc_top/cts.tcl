@@ -14,8 +14,9 @@ set block [ord::get_db_block]
 source flow/asrc_top/clock_balance.tcl
 
 # CLOCK TREE
-# The partitions' views carry their insertion delay, which the tree builder takes into the
-# balance, so the top's registers come out as late as the partitions' own registers.
+# The builder balances each partition's clock pin against its view's latest internal arrival
+# on placement estimates. The delay chains at the partitions' clock pins then match the
+# port registers' mean arrival to the facing registers'.
 estimate_parasitics -placement
 source $::env(LAYOUT_HOOKS)
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers {*}[clock_tree_options $cts_max_skew]
