@@ -185,3 +185,14 @@ that figure.
      - -
      - -
      - :doc:`a1_release_comparison`
+   * - R5
+     - 7f46f41
+     - both
+     - clean rebuild, release sign-off, own checks, hand-off (release 1.1, final code commit)
+     - +0.428
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 376,751 (top)
+     - :doc:`r5_release`
