@@ -1,5 +1,4 @@
-// AXI4-Lite slave and register file. Each partition's registers, and the core-domain registers
-// that face it, stand in a slice of their own on the register file's shared bus.
+// AXI4-Lite slave and register file, with one register slice per partition on a shared bus.
 module asrc_regs (
   // CLOCKS AND RESETS
   input  logic         axi_clk,
