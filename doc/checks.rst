@@ -212,8 +212,8 @@ expectation must fail with the kit's memory model, which is the check's bad case
 Last results
 ------------
 
-The last run read both levels' release sign-off runs of run R5 (``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout of commit 7f46f41), and ``make
+The last run read both levels' release sign-off runs of run R6 (``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit a93224e), and ``make
 own-checks-bad`` ran on the same build afterwards.
 
 .. list-table::

@@ -9,10 +9,10 @@ positions, the scan chains, the time base, the IR drop of each memory, the pin o
 hand-off constraints and BIST on the final netlists.
 
 This note says what was run for release 1.1, on which commit, with what result, and what
-was not run or not judged. Every figure here comes from run R5 (``make signoff
-SIGNOFF_FLAGS=--release`` in a fresh clone of commit 7f46f41 with an empty build folder)
-unless it names another run. Run R4 on commit c7dbb65 gave the same figures. Release 1.0
-(commit f6d4262) was signed off in the same way in run R3.
+was not run or not judged. Every figure here comes from run R6 (``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of commit a93224e with an empty build folder)
+unless it names another run. Runs R4 and R5 on commits c7dbb65 and 7f46f41 gave the same
+figures. Release 1.0 (commit f6d4262) was signed off in the same way in run R3.
 
 Sign-off command
 ----------------
@@ -151,7 +151,7 @@ What the sign-off command did not judge, as its own notes say:
 Own checks
 ----------
 
-``make own-checks`` ran on the layouts and sign-off runs of R5. The note Liffey-ASRC checks
+``make own-checks`` ran on the layouts and sign-off runs of R6. The note Liffey-ASRC checks
 beyond sign-off gives each check's rule and bad case.
 
 .. list-table::
@@ -196,7 +196,7 @@ beyond sign-off gives each check's rule and bad case.
      - PASS
      - ``workload`` and ``reset_core`` from X, bit 8 set by the stuck bit
 
-``make own-checks-bad`` ran on the build of R5 after ``make signoff`` and every bad case
+``make own-checks-bad`` ran on the build of R6 after ``make signoff`` and every bad case
 failed as it should: setup -8.659 ns in flat timing and -4.109 ns in the budgets with a
 4 ns period, ``u_port3`` 0.792 ns early when clocked from the ``core_clk`` port, chain 1
 broken with ``scan_in[1]`` tied off, ``u_port3`` at 2 and 3 stages with an extra register,

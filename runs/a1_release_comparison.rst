@@ -3,9 +3,9 @@ A1: release 1.0 against release 1.1
 
 Release 1.1 recovers the north strip of the top. The partition, the function, the register
 map and every target stay as in release 1.0. The figures of release 1.0 come from run R3
-(commit f6d4262) and those of release 1.1 from run R5 (commit 7f46f41, the same layouts
-and figures as run R4), both whole sign-off runs from a clean checkout. Nets per cut, cells
-by kind and the longest nets were counted on each run's routed top DEF with
+(commit f6d4262) and those of release 1.1 from run R6 (commit a93224e, the same layouts and
+figures as runs R4 and R5), both whole sign-off runs from a clean checkout. Nets per cut,
+cells by kind and the longest nets were counted on each run's routed top DEF with
 ``scripts/cross_section.py`` and ``scripts/layout_figures.py``.
 
 .. list-table::

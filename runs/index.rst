@@ -188,7 +188,7 @@ that figure.
    * - R5
      - 7f46f41
      - both
-     - clean rebuild, release sign-off, own checks, hand-off (release 1.1, final code commit)
+     - clean rebuild, release sign-off, own checks, hand-off
      - +0.428
      - 0
      - +0.019
@@ -196,3 +196,14 @@ that figure.
      - 0
      - 376,751 (top)
      - :doc:`r5_release`
+   * - R6
+     - a93224e
+     - both
+     - clean rebuild, release sign-off, own checks, hand-off (release 1.1, final code commit)
+     - +0.428
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 376,751 (top)
+     - :doc:`r6_release`

@@ -7,7 +7,8 @@ for its first 18 minutes. It rebuilt both levels from synthesis, signed off the 
 and then the top with ``--release``, ran the own checks, built the hand-off package and read
 its constraints back, and ran the four-state testbench and the BIST fault test. ``make
 own-checks-bad`` followed on the same build and exited 0, every bad case failing as it
-should. Release 1.1 is this commit.
+should. Runs R5 and R6 repeat it on the later code commits, which change a procedure and
+comments only.
 
 The partition came out as the same routed DEF as the build that this release started
 from, with the same sign-off figures as run R3 (setup +1.083 ns, hold +0.012 ns, 56.2%,

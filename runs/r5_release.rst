@@ -9,7 +9,8 @@ exited 0, every bad case failing as it should.
 
 Every sign-off result and figure, own check line and bad case result equals run R4's, but
 for the simulators' run times, and both levels' routed DEFs are those of R4 (the top's
-date line aside), so R4's figures stand for this commit. Release 1.1 is this commit.
+date line aside), so R4's figures stand for this commit. Run R6 repeats it on the final
+code commit, whose only change is a comment.
 
 .. code-block:: text
 

@@ -14,35 +14,35 @@ edge. The picture comes from `make picture-final-top`, reduced to 1,200 pixels.
 
 ## Status
 
-Release 1.1 is commit `7f46f41`. It shrinks the top's north strip from 408.24 to 219.24 um,
+Release 1.1 is commit `a93224e`. It shrinks the top's north strip from 408.24 to 219.24 um,
 so the die goes from 8.09 to 7.30 mm2, with the function, the register map, the partition
 and every target of release 1.0 kept. Both levels give SIGNOFF PASS with `--release` in one
-`make signoff` from a clean checkout of that commit (run R5), the own checks pass on the same
+`make signoff` from a clean checkout of that commit (run R6), the own checks pass on the same
 layouts, flat timing closes in every path class, mode and corner, and the hand-off package
 builds. Nothing is pending. The partition is release 1.0's, rebuilt unchanged. Figures come
-from run R5 unless the table names another run, and run R4 on commit `c7dbb65`, which
-differs only by a clean-up of the clock balance procedure and a comment, gave the same
-figures and the same layouts. [runs/](runs/index.rst) records every run,
+from run R6 unless the table names another run. Runs R4 and R5 on commits `c7dbb65` and
+`7f46f41`, which differ from it only by a clean-up of the clock balance procedure and by
+comments, gave the same figures and the same layouts. [runs/](runs/index.rst) records every run,
 run record A1 sets release 1.0 against release 1.1, and [the sign-off note](doc/signoff.rst)
 says what each check judged and what was not run.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| top die area at most 7,300,000 um2 (goal) | 7,299,955 um2, 4162.08 x 1753.92 um | R5 | closed |
-| core clock 8.680 ns, setup at 1.08 V, 125 C, 0.26 ns uncertainty, 5% OCV | partition +1.083 ns, top +0.428 ns | R5 | closed |
-| hold at the fast corner with 0.05 ns uncertainty | partition +0.012 ns, top +0.019 ns | R5 | closed |
-| flat timing with extracted parasitics across both levels, every mode | every path class closes; setup +0.444 ns (core reset recovery at a slice, func, slow), hold +0.012 ns (memory pin, fast) | own check on R5 | closed |
-| one mean clock arrival at the partitions' port registers and the top's facing registers (plan) | within 0.037 ns at slow and fast, all four partitions | own check on R5 | closed |
-| partition budgets that hold in all four positions | worst setup +0.571 ns, worst hold +0.080 ns (both at `u_port3`) | own check on R5 | closed |
-| request to output latency with 2 lanes, at most 300 cycles | 289 cycles | R5 (testbench `workload`) | closed |
-| missed frames, four ports at 192 kHz | 0 | R5 | closed |
-| complete BIST run over 20 macros, at most 12,000 cycles, on RTL and netlists | 5,164 cycles; a stuck bit sets its own fail bit on the final netlists | R5 (testbench `bist`, gate simulation, own check) | closed |
-| time base into four partitions, equal, at most 4 cycles | 2 cycles into all four | own check on R5 | closed |
-| partition utilization 56%, 1.5 times as tall as wide, fixed at RTL freeze | 56.2%, 1002.72 x 1500.66 um die | R5 | closed |
-| channels between partitions at most 35 um | 30.24 um | floorplan check in CI, on the floorplan that R5 builds | closed |
-| static IR drop within 3% per rail, 1.5% per level | partition 0.034%, top 0.117%, both levels 0.151% | R5, own check | closed |
-| sixteen scan chains within 10% of their level's mean | 3 x 1,492 and 4 x 983 flops, all shifted in simulation on the final netlists | own check on R5 | closed |
-| partition about 18,000 cells, top about 12,500 of its own | 17,831 and 10,018 synthesized | R5 | closed |
+| top die area at most 7,300,000 um2 (goal) | 7,299,955 um2, 4162.08 x 1753.92 um | R6 | closed |
+| core clock 8.680 ns, setup at 1.08 V, 125 C, 0.26 ns uncertainty, 5% OCV | partition +1.083 ns, top +0.428 ns | R6 | closed |
+| hold at the fast corner with 0.05 ns uncertainty | partition +0.012 ns, top +0.019 ns | R6 | closed |
+| flat timing with extracted parasitics across both levels, every mode | every path class closes; setup +0.444 ns (core reset recovery at a slice, func, slow), hold +0.012 ns (memory pin, fast) | own check on R6 | closed |
+| one mean clock arrival at the partitions' port registers and the top's facing registers (plan) | within 0.037 ns at slow and fast, all four partitions | own check on R6 | closed |
+| partition budgets that hold in all four positions | worst setup +0.571 ns, worst hold +0.080 ns (both at `u_port3`) | own check on R6 | closed |
+| request to output latency with 2 lanes, at most 300 cycles | 289 cycles | R6 (testbench `workload`) | closed |
+| missed frames, four ports at 192 kHz | 0 | R6 | closed |
+| complete BIST run over 20 macros, at most 12,000 cycles, on RTL and netlists | 5,164 cycles; a stuck bit sets its own fail bit on the final netlists | R6 (testbench `bist`, gate simulation, own check) | closed |
+| time base into four partitions, equal, at most 4 cycles | 2 cycles into all four | own check on R6 | closed |
+| partition utilization 56%, 1.5 times as tall as wide, fixed at RTL freeze | 56.2%, 1002.72 x 1500.66 um die | R6 | closed |
+| channels between partitions at most 35 um | 30.24 um | floorplan check in CI, on the floorplan that R6 builds | closed |
+| static IR drop within 3% per rail, 1.5% per level | partition 0.034%, top 0.117%, both levels 0.151% | R6, own check | closed |
+| sixteen scan chains within 10% of their level's mean | 3 x 1,492 and 4 x 983 flops, all shifted in simulation on the final netlists | own check on R6 | closed |
+| partition about 18,000 cells, top about 12,500 of its own | 17,831 and 10,018 synthesized | R6 | closed |
 
 The memories' timing, power and hold figures rest on the kit's SRAM views, so they are
 estimates.
@@ -84,7 +84,7 @@ Known weaknesses, none failing a check:
 
 ## Release 1.1
 
-Commit `7f46f41`, signed off in run R5. Each port's registers and the core-domain registers
+Commit `a93224e`, signed off in run R6. Each port's registers and the core-domain registers
 that face its partition now stand in a slice of the register file above that partition on
 one shared bus, the top's scan chains run through narrow columns, and the north strip is
 sized by the top's logic: 219.24 um at 41% cell density, where release 1.0 had 408.24 um at
