@@ -33,8 +33,9 @@ Levels and units
      - 18,000 each
      - 5 each, 20 in all
 
-Synthesis gives 17,831 cells for each partition, with two MAC lanes, and 9,718 for the top's
-own logic. The top's estimate was high. Its size is taken as synthesized, and no logic is
+Synthesis gives 17,831 cells for each partition, with two MAC lanes, and 10,018 for the
+top's own logic (9,718 in release 1.0, before the register file's slices kept their
+borders). The top's estimate was high. Its size is taken as synthesized, and no logic is
 added to reach the estimate.
 
 The partition contains these units:
