@@ -91,6 +91,9 @@ class Design:
         self.units = float(m.group(1))
         m = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text, re.M)
         self.die = [float(v) / self.units for v in m.groups()]
+        # rows as (y, width), in um
+        self.rows = [(int(y) / self.units, int(n) * int(step) / self.units) for y, n, step in
+                     re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) \d+", text, re.M)]
         self.pin_places = {}
         self.pin_dirs = {}
         m = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", text, re.M | re.S)
@@ -126,6 +129,15 @@ class Design:
                                              float(p.group(3)) / self.units)
                 else:
                     self.read_net(st)
+
+    def partitions(self):
+        """The partition instances, west to east."""
+        return sorted((p for p in self.places if re.match(r"^u_port\d$", p)),
+                      key=lambda p: self.places[p][0])
+
+    def strip_bottom(self, partition_height):
+        """The partitions' north edge, where the north strip begins."""
+        return max(self.places[p][1] for p in self.partitions()) + partition_height
 
     def read_net(self, st):
         head, _, rest = st.partition(" + ")
@@ -176,12 +188,11 @@ def main():
                 y = min(pt[1] for pt in points)
                 d.segments[net] = [(min(xs), y, max(xs), y)]
     routed = sum(1 for s in d.segments.values() if s)
-    parts = sorted((p for p in d.places if re.match(r"^u_port\d$", p)),
-                   key=lambda p: d.places[p][0])
+    parts = d.partitions()
     if d.die is None or not routed or len(parts) != 4:
         print(f"FAIL cross_section: die {d.die}, routed nets {routed}, partitions {parts}")
         return 1
-    strip_bottom = max(d.places[p][1] for p in parts) + args.partition_height
+    strip_bottom = d.strip_bottom(args.partition_height)
     die_x0, die_y0, die_x1, die_y1 = d.die
     if args.cuts:
         cuts = [("x=%s" % c, float(c)) for c in args.cuts.split(",")]
@@ -337,7 +348,7 @@ def main():
                 listing[(label, cls)].append(net)
 
     classes = sorted({c for t in table.values() for c in t},
-                     key=lambda c: -sum(t[c] for t in table.values()))
+                     key=lambda c: (-sum(t[c] for t in table.values()), c))
     labels = [label for label, _ in cuts]
     print(f"strip from y = {strip_bottom:.2f} um to the die's north edge at {die_y1:.2f} um")
     print("cuts: " + ", ".join(f"{label} at x = {x:.2f} um" for label, x in cuts))

@@ -57,13 +57,9 @@ def main():
                                                        "hold buffers", "clock tree buffers"))
     print(f"buffers, inverters and delay cells added by the layout: {added}")
 
-    parts = [xy for name, xy in design.places.items() if re.match(r"^u_port\d$", name)]
-    strip_bottom = max(y for x, y in parts) + float(sys.argv[4])
-    text = open(sys.argv[1]).read()
-    rows = re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) \d+", text, re.M)
-    strip_rows = [(int(n) * int(step)) / design.units for x, y, n, step in rows
-                  if int(y) / design.units >= strip_bottom]
-    strip_area = sum(strip_rows) * row_height
+    strip_bottom = design.strip_bottom(float(sys.argv[4]))
+    strip_rows = [(y, width) for y, width in design.rows if y >= strip_bottom]
+    strip_area = sum(width for y, width in strip_rows) * row_height
     cells = 0.0
     missing = set()
     for name, master in design.masters.items():
@@ -77,7 +73,7 @@ def main():
     if missing or not strip_rows:
         print(f"FAIL layout_figures: no size for {sorted(missing)} or no strip rows")
         return 1
-    height = len({y for x, y, n, step in rows if int(y) / design.units >= strip_bottom}) * row_height
+    height = len({y for y, width in strip_rows}) * row_height
     print(f"north strip: {height:.2f} um of rows, {strip_area:,.0f} um2, cells {cells:,.0f} um2, "
           f"density {100 * cells / strip_area:.1f}%")
 
