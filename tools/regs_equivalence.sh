@@ -63,10 +63,15 @@ write_job() {
     "fine_cells: both" \
     "golden_x: free" \
     "clock: ['axi_clk', 'core_clk']" \
-    "control_rule: off" \
+    "control_rule: ${CONTROL_RULE:-off}" \
     "threads: 4" \
     "budget_wall_s: 600" \
     "report_json: $1.json" > "$work/$1.yaml"
+  # The AXI clock is the core clock divided by two and every transfer between them is timed,
+  # so the glitch rule takes the pair as one timed group.
+  if [ "${CONTROL_RULE:-off}" = on ]; then
+    echo "clock_groups: ['axi_clk core_clk']" >> "$work/$1.yaml"
+  fi
 }
 write_job current current current.gates.v
 write_job release release current_renamed.gates.v
@@ -79,7 +84,7 @@ for job in current release; do
   eqcheck --config $job.yaml > $job.log 2>&1 || result=$?
   echo "$job: $(grep -m 1 'Verdict:' $job.log | sed 's/.*Verdict: //')"
   if [ $result -ne 0 ]; then
-    grep -E 'Found difference for PO|points that differ|suspect:' $job.log | head -n 4 | sed 's/.*\[eqcheck\] /  /'
+    grep -E 'Found difference for PO|points that differ|suspect:' $job.log | head -n 4 | sed 's/.*\[eqcheck\] /  /' || true
     status=$result
   fi
 done
