@@ -115,7 +115,7 @@ ci-function:
 # The register file with its port slices is proved equal, register for register, to the one of
 # release 1.0. The bad case moves the reset value of one port's latency register.
 REGS_EQUIVALENCE := $(BUILD)/regs_equivalence
-.PHONY: regs-equivalence regs-equivalence-bad
+.PHONY: regs-equivalence regs-equivalence-bad regs-equivalence-glitch
 
 regs-equivalence:
 	WORK_DIR=$(REGS_EQUIVALENCE)/good tools/regs_equivalence.sh
@@ -127,6 +127,15 @@ regs-equivalence-bad:
 	if WORK_DIR=$(REGS_EQUIVALENCE)/bad tools/regs_equivalence.sh $(REGS_EQUIVALENCE)/bad_slice.sv; then \
 	  echo "the register file passed with a changed reset value"; exit 1; \
 	fi
+
+# The same proof with the checker's rule against pulses on crossings, clocks and clears, and
+# its bad case. Not in CI: the rule leaves the AXI-to-core transfers undecided.
+regs-equivalence-glitch:
+	status=0; \
+	CONTROL_RULE=on WORK_DIR=$(REGS_EQUIVALENCE)/glitch tools/regs_equivalence.sh || status=1; \
+	CONTROL_RULE=on WORK_DIR=$(REGS_EQUIVALENCE)/glitch_bad tools/regs_equivalence.sh $(REGS_EQUIVALENCE)/bad_slice.sv \
+	  && { echo "the register file passed with a changed reset value"; status=1; }; \
+	exit $$status
 
 ci-port: place-port check-floorplan-port check-floorplan-port-bad early-port equivalence-port
 
