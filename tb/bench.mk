@@ -4,8 +4,8 @@ SIM_RTL_DIR ?= rtl
 SIM_SOURCES = $(SIM_DIR)/sources.f
 SIM_MEMORIES = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
-SIM_STUCK_MEMORIES = $(filter-out %/RM_IHPSG13_1P_512x32_c2_bm_bist.v,$(SIM_MEMORIES)) \
-	tests/cases/stuck_bit/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+SIM_STUCK_MEMORIES = tests/cases/stuck_bit/stuck_cell_memory.v \
+	$(foreach macro,$(SRAM_MACROS),tests/cases/stuck_bit/$(macro).v)
 SIM_PERIOD = +period_ns=8.68
 
 # Design and testbench sources in the order of design.json, the RTL taken from SIM_RTL_DIR.
@@ -16,7 +16,7 @@ write_sources = mkdir -p $(SIM_DIR) && python3 -c 'import json; design = json.lo
 bench_passed = tail -n 1 $(1) | grep -qx 'BENCH PASS'
 bench_summary = grep -h '^MISMATCH\|^FIGURE\|^BENCH' $(1) | head -n 12
 
-.PHONY: sim-four-state test-bist-fault test-bist-fault-netlist
+.PHONY: sim-four-state test-bist-fault test-bist-fault-netlist test-bist-fault-design
 
 # FOUR-STATE RUNS
 sim-four-state:
@@ -29,25 +29,40 @@ sim-four-state:
 	done
 
 # BIST FAULT
-# The stuck-bit model must set exactly the flag that the BIST_FAIL table of the interface
-# specification lists for STUCK_MACRO. The kit's model has no fault, so the same expectation
-# must fail there, and it must fail on the flag.
-STUCK_MACRO := u_port1.u_coef_odd
+# Each memory kind has a model with one stuck cell, which is faulty only in the instance named
+# by +stuck_macro. A run must then set exactly the flag that the BIST_FAIL table of the
+# interface specification lists for that instance. The kit's model has no fault, so the first
+# expectation must fail there, and it must fail on the flag.
+STUCK_MACROS := u_port0.u_stamp u_port1.u_coef_odd u_port3.u_hist1
+
+# Added to every run, such as +signoff_mutant=N for the mutant design of sign-off.
+FAULT_PLUSARGS ?=
+
+# $(call bist_flag,INSTANCE) prints the instance's BIST_FAIL bit, once for each table row.
+bist_flag = sed -e 's/`//g' doc/interface.rst | awk '$$1 ~ /^[0-9]+$$/ && $$3 == "'$(1)'" { print $$1 }'
 
 # $(call bist_fault,SOURCE_LIST,OUT_DIR)
 define bist_fault
-	sed -e 's/`//g' doc/interface.rst | awk '$$1 ~ /^[0-9]+$$/ && $$3 == "$(STUCK_MACRO)" { print $$1 }' > $(2)/bist_flag.txt
-	test "$$(wc -l < $(2)/bist_flag.txt)" -eq 1 \
-	  || { echo "the BIST_FAIL table lists $(STUCK_MACRO) $$(wc -l < $(2)/bist_flag.txt) times"; exit 1; }
-	@echo "$(STUCK_MACRO) is BIST_FAIL bit $$(cat $(2)/bist_flag.txt)"
-	flag=$$(cat $(2)/bist_flag.txt); start=$$(date +%s); \
-	  $(call simulate,$(1),$(SIM_STUCK_MEMORIES),+test=bist +expect_fail=$$flag +stuck_macro=$(STUCK_MACRO) $(SIM_PERIOD),$(2)/bist_stuck.log); \
-	  echo "stuck-bit model: $$(( $$(date +%s) - start )) s"; \
-	  $(call bench_summary,$(2)/bist_stuck.log); \
-	  $(call bench_passed,$(2)/bist_stuck.log)
-	flag=$$(cat $(2)/bist_flag.txt); start=$$(date +%s); \
-	  $(call simulate,$(1),$(SIM_MEMORIES),+test=bist +expect_fail=$$flag $(SIM_PERIOD),$(2)/bist_kit.log); \
-	  echo "kit model: $$(( $$(date +%s) - start )) s"; \
+	failed=""; \
+	for macro in $(STUCK_MACROS); do \
+	  flag=$$($(call bist_flag,$$macro)); \
+	  test "$$(echo $$flag | wc -w)" -eq 1 \
+	    || { echo "the BIST_FAIL table lists $$macro $$(echo $$flag | wc -w) times"; exit 1; }; \
+	  log=$(2)/bist_stuck_$$macro.log; start=$$(date +%s); \
+	  $(call simulate,$(1),$(SIM_STUCK_MEMORIES),+test=bist +expect_fail=$$flag +stuck_macro=$$macro $(FAULT_PLUSARGS) $(SIM_PERIOD),$$log); \
+	  echo "$$macro, BIST_FAIL bit $$flag, stuck-cell model: $$(( $$(date +%s) - start )) s"; \
+	  grep '^STUCK' $$log; \
+	  $(call bench_summary,$$log); \
+	  if [ "$$(grep -c '^STUCK' $$log)" -ne 1 ]; then \
+	    echo "the fault is not in exactly one memory"; failed="$$failed $$macro"; \
+	  elif ! $(call bench_passed,$$log); then \
+	    failed="$$failed $$macro"; \
+	  fi; \
+	done; \
+	test -z "$$failed" || { echo "failed:$$failed"; exit 1; }
+	flag=$$($(call bist_flag,$(firstword $(STUCK_MACROS)))); start=$$(date +%s); \
+	  $(call simulate,$(1),$(SIM_MEMORIES),+test=bist +expect_fail=$$flag $(FAULT_PLUSARGS) $(SIM_PERIOD),$(2)/bist_kit.log); \
+	  echo "kit model, BIST_FAIL bit $$flag expected: $$(( $$(date +%s) - start )) s"; \
 	  $(call bench_summary,$(2)/bist_kit.log); \
 	  if $(call bench_passed,$(2)/bist_kit.log); then \
 	    echo "the kit's memory model passed with a fail flag expected"; exit 1; \
@@ -74,3 +89,28 @@ test-bist-fault-netlist:
 	  > $(NETLIST_SIM_DIR)/sources.f
 	printf '%s\n' $(NETLIST_SIM_DIR)/top.v $(NETLIST_SIM_DIR)/port.v >> $(NETLIST_SIM_DIR)/sources.f
 	$(call bist_fault,$(NETLIST_SIM_DIR)/sources.f,$(NETLIST_SIM_DIR))
+
+# BIST FAULT ON A DESIGN FILE
+# FAULT_DESIGN is one Verilog file that holds the whole top, such as the flattened design of
+# the mutant check. It is copied first, like the netlists.
+FAULT_DESIGN ?=
+FAULT_SIM_DIR ?= $(SIM_DIR)/design
+
+test-bist-fault-design:
+	test -f "$(FAULT_DESIGN)" || { echo "FAULT_DESIGN must name the design file"; exit 1; }
+	rm -rf $(FAULT_SIM_DIR) && mkdir -p $(FAULT_SIM_DIR)
+	cp $(FAULT_DESIGN) $(FAULT_SIM_DIR)/design.v
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))' \
+	  > $(FAULT_SIM_DIR)/sources.f
+	echo $(FAULT_SIM_DIR)/design.v >> $(FAULT_SIM_DIR)/sources.f
+	$(call bist_fault,$(FAULT_SIM_DIR)/sources.f,$(FAULT_SIM_DIR))
+
+# TOGGLE COVERAGE
+# Every run of design.json, with the share of RTL bits that rose and fell under dut and under
+# the first partition.
+TOGGLE_DIR ?= $(BUILD)/toggle
+
+.PHONY: toggle-coverage
+
+toggle-coverage:
+	python3 scripts/toggle_coverage.py $(TOGGLE_DIR) --jobs $(THREADS)

@@ -1,0 +1,30 @@
+// History macro model with one cell stuck at 1 in the instance named by +stuck_macro.
+module RM_IHPSG13_1P_256x48_c2_bm_bist (
+  input         A_CLK,
+  input         A_MEN,
+  input         A_WEN,
+  input         A_REN,
+  input  [7:0]  A_ADDR,
+  input  [47:0] A_DIN,
+  input         A_DLY,
+  output [47:0] A_DOUT,
+  input  [47:0] A_BM,
+  input         A_BIST_CLK,
+  input         A_BIST_EN,
+  input         A_BIST_MEN,
+  input         A_BIST_WEN,
+  input         A_BIST_REN,
+  input  [7:0]  A_BIST_ADDR,
+  input  [47:0] A_BIST_DIN,
+  input  [47:0] A_BIST_BM
+);
+
+  stuck_cell_memory #(
+    .WORDS         (256),
+    .WIDTH         (48),
+    .STUCK_ADDRESS (150),
+    .STUCK_BIT     (41),
+    .STUCK_VALUE   (1'b1)
+  ) u_array (.*);
+
+endmodule
