@@ -466,8 +466,16 @@ partition's collar registers that bus, drives the BIST port of its five macros, 
 background to the word width, and compares read data in the capture register at the macro
 pins, two cycles after the read. It keeps one sticky fail flag per macro.
 
-A run is 10 operations on each of 512 addresses plus the turnaround between elements, at
-most 5,400 cycles from the accepted start to ``bist_done``, against the 12,000 allowed.
+A run takes exactly 5,161 core cycles, against the 12,000 allowed, counted from the core edge
+that accepts the start to the first edge at which ``bist_done`` is high. It is made of 16
+cycles of settling, 4 to hand the macros to their BIST port, 5,120 of march (10 operations on
+each of 512 addresses), 16 to drain the compare pipeline, 4 to hand the macros back and the
+cycle that sets ``bist_done``. Frames and coefficient readbacks accepted before the start
+complete within the settling cycles, so the length does not depend on them. A pin start is
+accepted at the first core edge that samples ``bist_start`` high after it was low. An AXI
+start is accepted 3 core cycles after the edge of the write handshake on ``BIST_CTRL``
+(``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_wvalid`` and ``s_axi_wready`` high), so
+``bist_done`` is first high 5,164 cycles after that edge.
 
 Start and interlock:
 

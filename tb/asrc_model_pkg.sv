@@ -25,8 +25,8 @@ package asrc_model_pkg;
   localparam logic [1:0]  RESP_SLVERR = 2'd2;
 
   // MEMORY BIST
-  localparam int MARCH_OPERATIONS  = 10 * 512;
-  localparam int BIST_BOUND_CYCLES = 5400;
+  localparam int BIST_RUN_CYCLES   = 5161;   // accepted start to bist_done
+  localparam int BIST_AXI_DELAY    = 3;      // BIST_CTRL write handshake to accepted start
   localparam int BIST_LIMIT_CYCLES = 12000;
 
   // LATENCY

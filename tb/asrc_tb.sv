@@ -186,8 +186,13 @@ module asrc_tb;
   end
 
   // STREAM CLOCKS
-  int  stream_period_ps [4];
-  int  stream_phase_ps [4];
+  // A stream reset is released on a falling edge of its clock, by the clock's own process.
+  // A task that waits on a clock picked by index adds a trigger for every place that it is
+  // inlined, and the simulator evaluates each of them in every delta cycle.
+  int   stream_period_ps [4];
+  int   stream_phase_ps [4];
+  bit   stream_release [4];
+  event stream_released;
 
   for (genvar i = 0; i < 4; i++) begin : g_stream_clock
     initial begin
@@ -203,6 +208,11 @@ module asrc_tb;
         stream_clk[i] = 1;
         #(real'(high_ps) / 1000.0);
         stream_clk[i] = 0;
+        if (stream_release[i]) begin
+          stream_rst_n[i] = 1;
+          stream_release[i] = 0;
+          -> stream_released;
+        end
         #(real'(period_ps - high_ps) / 1000.0);
       end
     end
@@ -486,6 +496,29 @@ module asrc_tb;
     end
   end
 
+  // BIST EVENTS
+  // Core edges of the last BIST_CTRL write handshake, of a rising edge of bist_start and of
+  // the rise of bist_done, as the design samples them.
+  longint bist_write_edge;
+  longint bist_pin_edge;
+  longint bist_done_edge;
+  logic   bist_start_last;
+  logic   bist_done_last;
+
+  always @(posedge axi_clk)
+    if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready &&
+        s_axi_awaddr[15:2] == ADDR_BIST_CTRL[15:2])
+      bist_write_edge = cyc;
+
+  always @(posedge core_clk) begin
+    if (bist_start && !bist_start_last)
+      bist_pin_edge = cyc;
+    if (bist_done === 1'b1 && bist_done_last !== 1'b1)
+      bist_done_edge = cyc;
+    bist_start_last = bist_start;
+    bist_done_last = bist_done;
+  end
+
   function automatic bit axi_domain_in_reset();
     if (!axi_rst_n)
       return axi_low_run >= 2;
@@ -651,7 +684,7 @@ module asrc_tb;
   longint      instant_gap [4];
 
   for (genvar i = 0; i < 4; i++) begin : g_stream_model
-    always @(posedge stream_clk[i]) begin
+    always @(posedge stream_clk[i] or negedge stream_rst_n[i]) begin
       logic [32:0] sum;
       instant_t    instant;
       if (!stream_rst_n[i]) begin
@@ -1088,6 +1121,46 @@ module asrc_tb;
   endfunction
 
   // PORT MONITORS
+  // New frames are checked in a process of their own, in the same time step. A block that
+  // calls frame_seen gets the locals of all that Verilator inlines into it and clears them on
+  // every entry, which is too slow for a block that runs on every cycle.
+  typedef struct {
+    int           port;
+    longint       edge_index;
+    logic [191:0] sample;
+    logic [7:0]   mask;
+    logic [19:0]  n;
+    logic [19:0]  cts;
+    logic         update;
+    logic         accepted;
+  } arrival_t;
+
+  arrival_t frames_arrived [$];
+  event     frame_arrival;
+
+  function automatic void frame_accepted(int i, longint edge_index, logic [39:0] pair);
+    before_since_clear[i] = accepted_since_clear[i];
+    before_pair[i] = accepted_pair[i];
+    accepted_since_clear[i] = 1;
+    accepted_pair[i] = pair;
+    accept_edge[i] = edge_index;
+    frames_accepted[i]++;
+  endfunction
+
+  initial begin
+    arrival_t frame;
+    forever begin
+      @(frame_arrival);
+      while (frames_arrived.size() > 0) begin
+        frame = frames_arrived.pop_front();
+        frame_seen(frame.port, frame.edge_index, frame.sample, frame.mask, frame.n, frame.cts, frame.update);
+        if (frame.accepted)
+          frame_accepted(frame.port, frame.edge_index, {frame.n, frame.cts});
+        age_instants(frame.port);
+      end
+    end
+  end
+
   for (genvar i = 0; i < 4; i++) begin : g_port_monitor
     logic         valid_q;
     logic         ready_q;
@@ -1119,17 +1192,15 @@ module asrc_tb;
               port_cts[i] != cts_q || port_update[i] != update_q)
             fail($sformatf("port %0d: waiting frame changed before it was accepted", i));
         end
-        if (port_valid[i] === 1'b1 && (!valid_q || ready_q))
-          frame_seen(i, cyc, port_sample[i], port_mask[i], port_n[i], port_cts[i], port_update[i]);
-        if (port_valid[i] === 1'b1 && port_ready[i]) begin
-          before_since_clear[i] = accepted_since_clear[i];
-          before_pair[i] = accepted_pair[i];
-          accepted_since_clear[i] = 1;
-          accepted_pair[i] = {port_n[i], port_cts[i]};
-          accept_edge[i] = cyc;
-          frames_accepted[i]++;
+        if (port_valid[i] === 1'b1 && (!valid_q || ready_q)) begin
+          frames_arrived.push_back('{i, cyc, port_sample[i], port_mask[i], port_n[i], port_cts[i], port_update[i],
+                                     port_ready[i]});
+          -> frame_arrival;
+        end else begin
+          if (port_valid[i] === 1'b1 && port_ready[i])
+            frame_accepted(i, cyc, {port_n[i], port_cts[i]});
+          age_instants(i);
         end
-        age_instants(i);
         valid_q <= port_valid[i];
         ready_q <= port_ready[i];
         sample_q <= port_sample[i];
@@ -1373,11 +1444,14 @@ module asrc_tb;
   endtask
 
   task automatic release_stream(int i);
-    if (stream_period_ps[i] > 0)
-      @(negedge stream_clk[i]);
-    else
+    if (stream_period_ps[i] > 0) begin
+      stream_release[i] = 1;
+      while (stream_release[i])
+        @(stream_released);
+    end else begin
       #7;
-    stream_rst_n[i] = 1;
+      stream_rst_n[i] = 1;
+    end
   endtask
 
   // Defaults that each run may change before bring_up.
@@ -1506,6 +1580,11 @@ module asrc_tb;
     scan_en = 0;
     test_mode = 0;
     bist_start = 0;
+    bist_start_last = 0;
+    bist_done_last = 0;
+    bist_write_edge = -1;
+    bist_pin_edge = -1;
+    bist_done_edge = -1;
     errors = 0;
     printed = 0;
     hypotheses = 6;
@@ -1528,6 +1607,7 @@ module asrc_tb;
     history = new();
     for (int i = 0; i < 4; i++) begin
       stream_rst_n[i] = 0;
+      stream_release[i] = 0;
       stream_period_ps[i] = 0;
       stream_phase_ps[i] = 317 * i;
       rate_inc[i] = 0;
@@ -1618,12 +1698,16 @@ module asrc_tb;
   endtask
 
   // MEMORY BIST
-  task automatic wait_bist_done(longint start_edge, output int cycles);
+  // Waits for bist_done and checks the length of the run from the edge given.
+  task automatic wait_bist_done(longint start_edge, int expected, string start, output int cycles);
     while (!bist_done && cyc - start_edge < 2 * BIST_LIMIT_CYCLES)
       @(posedge core_clk);
-    cycles = int'(cyc - start_edge);
+    @(negedge core_clk);
+    cycles = int'(bist_done_edge - start_edge);
     if (!bist_done)
       fail("bist_done never rose");
+    else if (cycles != expected)
+      fail($sformatf("bist_done rose %0d cycles after the %s, expected %0d", cycles, start, expected));
   endtask
 
   task automatic bist_expect_result(logic [19:0] expected_flags);
@@ -1661,8 +1745,9 @@ module asrc_tb;
     longint     start_edge;
     int         pin_cycles;
     int         ready_before;
+    int         accepted;
     axi_write(ADDR_BIST_CTRL, 32'h1, 4'hF, resp);
-    start_edge = axi_write_edge;
+    start_edge = bist_write_edge;
     if (resp !== RESP_OKAY)
       fail($sformatf("BIST start with idle ports: response %0d", resp));
     read_expect(ADDR_BIST_STATUS, 32'h9, 32'h1, RESP_OKAY);
@@ -1676,31 +1761,31 @@ module asrc_tb;
     write_expect(ADDR_COEF_WINDOW, 32'h1234_5678, RESP_SLVERR);
     read_expect(ADDR_COEF_WINDOW, 32'hFFFFFFFF, 32'h0, RESP_SLVERR);
     ready_before = ready_low_edges;
-    wait_bist_done(start_edge, axi_cycles);
+    wait_bist_done(start_edge, BIST_AXI_DELAY + BIST_RUN_CYCLES, "BIST_CTRL write", axi_cycles);
     if (ready_low_edges - ready_before < axi_cycles - 200)
       fail("up_ready was high during the BIST run");
     bist_clears();
     $display("BIST over AXI: %0d cycles from the accepted start to bist_done", axi_cycles);
-    if (axi_cycles > BIST_BOUND_CYCLES || axi_cycles < MARCH_OPERATIONS)
-      fail($sformatf("BIST run of %0d cycles is outside %0d to %0d", axi_cycles, MARCH_OPERATIONS,
-                     BIST_BOUND_CYCLES));
     bist_expect_result(expected_flags);
 
-    // pin start
-    @(negedge core_clk);
+    // pin start with the last frame of an upstream burst
+    source_hold = cyc + 5 * source_period;
+    wait_cycles(5 * source_period);
+    accepted = accepted_frames;
+    do
+      @(negedge core_clk);
+    while (accepted_frames < accepted + 3);
     bist_start = 1;
-    @(posedge core_clk);
-    start_edge = cyc;
-    wait_cycles(3);
+    wait_cycles(4);
     if (bist_done)
       fail("bist_done did not fall at the pin start");
+    if (last_accept_edge != bist_pin_edge)
+      fail("no upstream frame was accepted at the edge of the pin start");
     @(negedge core_clk);
     bist_start = 0;
-    wait_bist_done(start_edge, pin_cycles);
+    wait_bist_done(bist_pin_edge, BIST_RUN_CYCLES, "pin start", pin_cycles);
     bist_clears();
     $display("BIST from the pin: %0d cycles", pin_cycles);
-    if (pin_cycles > BIST_BOUND_CYCLES + 2)
-      fail($sformatf("pin-started BIST run took %0d cycles", pin_cycles));
     bist_expect_result(expected_flags);
   endtask
 
@@ -1789,10 +1874,16 @@ module asrc_tb;
     watchdog_us = 2000.0;
     bring_up(4'hF, 1);
     wait_valid_all(10);
+
+    // port 0 holds a frame in its output register through the reset
+    ready_mode[0] = 2;
+    wait_frames(0, 1);
     do
       @(posedge core_clk);
     while (!(toggle[0] && next_due() - cyc >= 14 && next_due() - cyc <= 24 && !instant_near(-1, 24)));
     note($sformatf("core reset with toggles %0b%0b%0b%0b", toggle[3], toggle[2], toggle[1], toggle[0]));
+    if (port_valid[0] !== 1'b1)
+      fail("port 0: no frame waiting before the core reset");
 
     // A read accepted just before the reset completes with its data.
     fork
@@ -1829,6 +1920,7 @@ module asrc_tb;
           @(posedge core_clk);
         release_core();
         release_edge = cyc;
+        ready_mode[0] = 0;
         history.clear();
         for (int i = 0; i < 4; i++) begin
           blank_to[i] = release_edge + 12;
@@ -1933,8 +2025,8 @@ module asrc_tb;
   endtask
 
   // Stream resets alone: port 2 with the toggle at 1 and its clock stopped,
-  // port 3 with a frame waiting in its output register. Port 0 is the
-  // slowest sink, at 32 kHz.
+  // port 3 with a frame waiting in its output register, and port 2 again with
+  // a short pulse. Port 0 is the slowest sink, at 32 kHz.
   task automatic test_reset_stream();
     watchdog_us = 1500.0;
     set_stream(0, 296296, increment(32000.0, 3.375e6));
@@ -1957,8 +2049,44 @@ module asrc_tb;
       fail("port 3: no frame waiting before the stream reset");
     stream_reset(3, 0);
 
+    // port 2, toggle 1, reset seen by the core domain for one cycle
+    short_stream_reset(2);
+
     wait_valid_all(4);
     check_latency(4'hF);
+  endtask
+
+  // A pulse of 0.5 ns on the stream reset, 1 ns before a stream edge, holds the stream
+  // domain's synchronized reset for one stream period. At 75 MHz that is less than two core
+  // cycles, and the stream edge is chosen 1.5 to 3.5 ns after a core edge, so that the core
+  // domain sees the reset in exactly one cycle, while the toggle falls from 1.
+  task automatic short_stream_reset(int i);
+    real period;
+    real next_edge;
+    real after_core;
+    int  seen;
+    period = real'(stream_period_ps[i]) / 1000.0;
+    do begin
+      @(posedge stream_clk[i]);
+      next_edge = $realtime + period;
+      after_core = next_edge - core_period / 2.0;
+      after_core = after_core - core_period * $floor(after_core / core_period);
+    end while (!(toggle[i] && after_core >= 1.5 && after_core <= 3.5 && cyc - last_instant_edge[i] >= 350 &&
+                 last_instant_edge[i] + instant_gap[i] - cyc >= 100));
+    note($sformatf("stream %0d reset for one core cycle with the toggle at %0d", i, toggle[i]));
+    #(period - 1.0);
+    stream_rst_n[i] = 0;
+    #0.5;
+    stream_rst_n[i] = 1;
+    while (pending[i].size() > 0)
+      no_frame(i, pending[i].pop_front());
+    fill_clear(i);
+
+    // no frame before the first real sample instant, some 600 cycles on
+    seen = frames_seen[i];
+    wait_cycles(400);
+    if (frames_seen[i] != seen)
+      fail($sformatf("port %0d: frame made before the first sample instant after the stream reset", i));
   endtask
 
   task automatic stream_reset(int i, bit stop_clock);
@@ -2000,30 +2128,33 @@ module asrc_tb;
 
   // RATES AND CTS
   // A 48 kHz source. Port 1 is reset alone with its toggle at 0 and port 2 is
-  // enabled late, both at 48 kHz from a 148.5 MHz TMDS clock. Port 3 runs
-  // 44.1 kHz from the same clock.
-  // Port 1 runs with N = 6864 and port 2 moves to it after its first CTS, because
-  // with d = 99000 an N of 6144 leaves no low bits in d * N for the remainder.
+  // enabled late, both at 192 kHz from a 148.5 MHz TMDS clock. Port 3 runs
+  // 176.4 kHz from the same clock. These are four times the HDMI rates of 48 and
+  // 44.1 kHz, with four times their N, so CTS takes the same values and the fill
+  // of 256 stamps takes a quarter of the time.
+  // Port 1 runs with N = 27456 and port 2 moves to it after its first CTS, because
+  // with d = 24750 an N of 24576 leaves no low bits in d * N for the remainder.
   // Port 1 then moves through two values of N that both saturate CTS, and back.
   task automatic test_rates();
     longint total;
     int     count;
     real    mean;
     int     expected_cts [3];
-    watchdog_us = 7500.0;
+    watchdog_us = 2500.0;
     source_period = 2400;
     latency[3] = LATENCY_RESET;
-    set_stream(1, 53872, increment(48000.0, 18.5625e6));
-    set_stream(2, 53872, increment(48000.0, 18.5625e6));
-    set_stream(3, 53872, increment(44100.0, 18.5625e6));
-    n_value[1] = 6864;
-    n_value[3] = 6272;
+    set_stream(1, 53872, increment(192000.0, 18.5625e6));
+    set_stream(2, 53872, increment(192000.0, 18.5625e6));
+    set_stream(3, 53872, increment(176400.0, 18.5625e6));
+    n_value[1] = 27456;
+    n_value[2] = 24576;
+    n_value[3] = 25088;
     bring_up(4'hB, 1);
     wait_frames(1, 4);
 
     // port 1, toggle 0
     do
-      wait_quiet(4'h2, 400, 600);
+      wait_quiet(4'h2, 300, 200);
     while (toggle[1]);
     stream_reset(1, 0);
 
@@ -2031,7 +2162,7 @@ module asrc_tb;
     wait_quiet(4'h4, 100, 200);
     set_enable(4'hF, RESP_OKAY);
 
-    // Port 0 stops once it has shown valid frames, which shortens the long fill below.
+    // Port 0 stops once it has shown valid frames, so that its fast clock is idle in the fill.
     wait_valid_frames(0, 30);
     set_enable(4'hE, RESP_OKAY);
     wait_cycles(1000);
@@ -2042,17 +2173,17 @@ module asrc_tb;
     wait_fill(2, 258);
     $display("port 1: first CTS after the stream reset is %0d on frame %0d", first_cts[1], first_cts_frame[1]);
     $display("port 2: first CTS after the enable is %0d on frame %0d", first_cts[2], first_cts_frame[2]);
-    expected_cts[1] = int'((64'd99000 * 64'(n_value[1])) >> 12);
+    expected_cts[1] = int'((64'd24750 * 64'(n_value[1])) >> 12);
     expected_cts[2] = 148500;
     for (int i = 1; i <= 2; i++) begin
       if (first_cts[i] != expected_cts[i] || first_cts_frame[i] != 257)
         fail($sformatf("port %0d: first CTS %0d on frame %0d, expected %0d on frame 257", i, first_cts[i],
                        first_cts_frame[i], expected_cts[i]));
     end
-    wait_quiet(4'h4, 100, 200);
-    set_n(2, 6864);
+    wait_quiet(4'h4, 300, 200);
+    set_n(2, 27456);
 
-    // mean CTS at 44.1 kHz
+    // mean CTS at 176.4 kHz
     while (cts_seen[3].size() < 16)
       @(frame_event);
     total = 0;
@@ -2060,24 +2191,24 @@ module asrc_tb;
     foreach (cts_seen[3][k])
       total += cts_seen[3][k];
     mean = real'(total) / real'(count);
-    $display("port 3: mean CTS %0.3f over %0d frames at 44.1 kHz with N 6272", mean, count);
+    $display("port 3: mean CTS %0.3f over %0d frames at 176.4 kHz with N 25088", mean, count);
     if (mean < 164999.0 || mean > 165001.0)
       fail($sformatf("port 3: mean CTS %0.3f is not 165000 within one count", mean));
 
-    // Port 1 keeps N = 6864 up to here, so that its remainder is checked over many frames.
-    // Any N above 43,383 saturates CTS at d = 99000, so the second change below leaves the
+    // Port 1 keeps N = 27456 up to here, so that its remainder is checked over many frames.
+    // Any N above 173,534 saturates CTS at d = 24750, so the second change below leaves the
     // frames' pairs differing in N alone. Each change waits until the last frame is out,
     // because the bench takes a frame's N from the time of the change.
-    wait_quiet(4'h2, 400, 200);
-    set_n(1, 50000);
+    wait_quiet(4'h2, 300, 200);
+    set_n(1, 200000);
     wait_frames(1, 2);
-    wait_quiet(4'h2, 400, 200);
-    set_n(1, 60000);
+    wait_quiet(4'h2, 300, 200);
+    set_n(1, 240000);
     wait_frames(1, 2);
     if (n_only_updates[1] == 0)
       fail("port 1: no frame carried an update for a change of N alone");
-    wait_quiet(4'h2, 400, 200);
-    set_n(1, 6864);
+    wait_quiet(4'h2, 300, 200);
+    set_n(1, 27456);
     wait_frames(1, 2);
 
     // CTS register once the ports stop
@@ -2393,7 +2524,7 @@ module asrc_tb;
     set_enable(4'h4, RESP_SLVERR);
     set_enable(4'h0, RESP_OKAY);
     read_expect(ADDR_BIST_STATUS, 32'h1, 32'h1, RESP_OKAY);
-    wait_bist_done(axi_write_edge, cycles);
+    wait_bist_done(bist_write_edge, BIST_AXI_DELAY + BIST_RUN_CYCLES, "BIST_CTRL write", cycles);
     bist_clears();
     read_expect(ADDR_BIST_STATUS, 32'h7, 32'h2, RESP_OKAY);
     set_enable(4'h4, RESP_OKAY);
