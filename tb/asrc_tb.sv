@@ -2140,7 +2140,7 @@ module asrc_tb;
     int     count;
     real    mean;
     int     expected_cts [3];
-    watchdog_us = 2500.0;
+    watchdog_us = 6000.0;
     source_period = 2400;
     latency[3] = LATENCY_RESET;
     set_stream(1, 53872, increment(192000.0, 18.5625e6));
@@ -2219,6 +2219,17 @@ module asrc_tb;
       age_now(i);
       read_expect(port_reg(i, OFFSET_CTS), 32'hFFFFF, cts_model[i].cts, RESP_OKAY);
     end
+
+    // time base past bit 19
+    // Upstream frames keep arriving with the ports off until T has carried into bit 19, and
+    // port 1 then runs again, so that arrival stamps are checked across the carries of bits
+    // 17 and 18.
+    while (cyc < 64'd540000)
+      wait_cycles(1000);
+    set_enable(4'h2, RESP_OKAY);
+    wait_valid_frames(1, 3);
+    set_enable(4'h0, RESP_OKAY);
+    wait_idle(4'hF);
     for (int i = 0; i < 4; i++)
       if (valid_frames[i] < 5)
         fail($sformatf("port %0d: only %0d valid frames", i, valid_frames[i]));
