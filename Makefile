@@ -177,6 +177,7 @@ doc/pins/%.csv: $(BUILD)/%/final.def scripts/pin_order.py
 
 # TESTBENCH TARGETS
 include tb/bench.mk
+include tb/delay.mk
 
 # OWN CHECKS
 include scripts/checks.mk

@@ -1,0 +1,637 @@
+// Short run of the routed netlists that traces every output of asrc_top before each core clock edge.
+`timescale 1ns/1ps
+module asrc_delay_tb;
+
+  import asrc_model_pkg::*;
+
+  localparam real CORE_PERIOD  = 8.680;
+  localparam real SHIFT_PERIOD = 40.000;   // scan shift at 25 MHz
+  localparam real STREAM_HIGH  = 6.666;
+  localparam real STREAM_LOW   = 6.667;    // 13.333 ns in all
+  localparam real SAMPLE_LEAD  = 0.500;    // outputs are traced this long before a rising core edge
+  localparam int  SOURCE_PERIOD = 40;      // core cycles between upstream frames
+  localparam int  SHIFT_CYCLES  = 8;
+
+  // Each port's rate increment is 2^32 / K, rounded, with K stream cycles between instants.
+  // For K of 291, 388 and 485 that span is within 0.1 ns of a whole number of core cycles, so
+  // every instant of a port reaches the core at nearly the same point of the core cycle.
+  localparam logic [31:0] RATE_INC [4] = '{32'd14759338, 32'd11069503, 32'd14759338, 32'd8855603};
+  localparam int          N_VALUE [4]  = '{6144, 6272, 6864, 5120};
+  localparam int          LATENCY [4]  = '{200, 240, 280, 320};
+
+  // CLOCKS AND RESETS
+  logic core_clk;
+  logic axi_clk;
+  logic core_rst_n;
+  logic axi_rst_n;
+  logic stream_clk [4];
+  logic stream_rst_n [4];
+
+  // UPSTREAM
+  logic         up_valid;
+  logic         up_ready;
+  logic [191:0] up_sample;
+  logic [7:0]   up_mask;
+  logic [31:0]  up_timestamp;
+
+  // AXI4-LITE
+  logic [15:0] s_axi_awaddr;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [15:0] s_axi_araddr;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+
+  // PORT OUTPUTS
+  logic         port_valid [4];
+  logic         port_ready [4];
+  logic [191:0] port_sample [4];
+  logic [7:0]   port_mask [4];
+  logic [19:0]  port_n [4];
+  logic [19:0]  port_cts [4];
+  logic         port_update [4];
+
+  // TEST PINS
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+  logic        scan_en;
+  logic        test_mode;
+  logic        bist_start;
+  logic        bist_done;
+  logic        bist_fail;
+
+  asrc_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .axi_clk       (axi_clk),
+    .axi_rst_n     (axi_rst_n),
+    .up_valid      (up_valid),
+    .up_ready      (up_ready),
+    .up_sample     (up_sample),
+    .up_mask       (up_mask),
+    .up_timestamp  (up_timestamp),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .port0_valid   (port_valid[0]),
+    .port0_ready   (port_ready[0]),
+    .port0_sample  (port_sample[0]),
+    .port0_mask    (port_mask[0]),
+    .port0_n       (port_n[0]),
+    .port0_cts     (port_cts[0]),
+    .port0_update  (port_update[0]),
+    .stream0_clk   (stream_clk[0]),
+    .stream0_rst_n (stream_rst_n[0]),
+    .port1_valid   (port_valid[1]),
+    .port1_ready   (port_ready[1]),
+    .port1_sample  (port_sample[1]),
+    .port1_mask    (port_mask[1]),
+    .port1_n       (port_n[1]),
+    .port1_cts     (port_cts[1]),
+    .port1_update  (port_update[1]),
+    .stream1_clk   (stream_clk[1]),
+    .stream1_rst_n (stream_rst_n[1]),
+    .port2_valid   (port_valid[2]),
+    .port2_ready   (port_ready[2]),
+    .port2_sample  (port_sample[2]),
+    .port2_mask    (port_mask[2]),
+    .port2_n       (port_n[2]),
+    .port2_cts     (port_cts[2]),
+    .port2_update  (port_update[2]),
+    .stream2_clk   (stream_clk[2]),
+    .stream2_rst_n (stream_rst_n[2]),
+    .port3_valid   (port_valid[3]),
+    .port3_ready   (port_ready[3]),
+    .port3_sample  (port_sample[3]),
+    .port3_mask    (port_mask[3]),
+    .port3_n       (port_n[3]),
+    .port3_cts     (port_cts[3]),
+    .port3_update  (port_update[3]),
+    .stream3_clk   (stream_clk[3]),
+    .stream3_rst_n (stream_rst_n[3]),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .bist_start    (bist_start),
+    .bist_done     (bist_done),
+    .bist_fail     (bist_fail)
+  );
+
+  // TRACE
+  int     trace;
+  longint cycle;
+  string  phase;
+  bit     axi_edge;              // the coming core edge is also a rising AXI edge
+  event   sample_point;
+
+  function automatic void trace_outputs();
+    $fwrite(trace, "O %0d %s %0d %b %b%b %b%h %b%h%h %b", cycle, test_mode === 1'b1 ? "shift" : "func", axi_edge,
+            up_ready, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_rvalid, s_axi_rresp, s_axi_rdata,
+            s_axi_arready);
+    for (int i = 0; i < 4; i++)
+      $fwrite(trace, " %b %h %h %h %h %b", port_valid[i], port_sample[i], port_mask[i], port_n[i], port_cts[i],
+              port_update[i]);
+    $fwrite(trace, " %h %b %b\n", scan_out, bist_done, bist_fail);
+  endfunction
+
+  task automatic enter(string name);
+    phase = name;
+    $fwrite(trace, "P %0d %0d %s\n", cycle, longint'($realtime * 1000.0), name);
+    $display("%0t: %s at core cycle %0d", $time, name, cycle);
+  endtask
+
+  // CORE AND AXI CLOCKS
+  // Both stop low between two cycles when asked, which is how the tester changes modes.
+  real     core_period;
+  bit      clock_stop;
+  bit      clock_stopped;
+  realtime last_core_edge;
+
+  initial begin
+    core_clk = 0;
+    axi_clk = 0;
+    cycle = 0;
+    core_period = CORE_PERIOD;
+    clock_stop = 0;
+    clock_stopped = 0;
+    last_core_edge = 0.0;
+    forever begin
+      if (clock_stop && !axi_clk) begin
+        clock_stopped = 1;
+        wait (!clock_stop);
+        clock_stopped = 0;
+      end
+      #(core_period / 2.0 - SAMPLE_LEAD);
+      axi_edge = test_mode !== 1'b1 && !axi_clk;
+      trace_outputs();
+      -> sample_point;
+      #(SAMPLE_LEAD);
+      core_clk = 1;
+      last_core_edge = $realtime;
+      cycle++;
+      if (test_mode !== 1'b1)
+        axi_clk = !axi_clk;
+      #(core_period / 2.0);
+      core_clk = 0;
+    end
+  end
+
+  task automatic stop_clocks();
+    clock_stop = 1;
+    wait (clock_stopped);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(sample_point);
+  endtask
+
+  // STREAM CLOCKS
+  // A stream clock starts at a fixed offset after a rising core edge, and its reset is released
+  // on the first falling edge, from the second on, that lies inside the guard window of a core
+  // cycle. Each port's sample instants then fall at the same stream edges of every start.
+  real     stream_phase [4];
+  bit      stream_run [4];
+  event    stream_start [4];
+  realtime stream_edge [4];
+  real     guard_early;
+  real     guard_late;
+
+  for (genvar i = 0; i < 4; i++) begin : g_stream
+    initial begin
+      int falls;
+      stream_clk[i] = 0;
+      forever begin
+        @(stream_start[i]);
+        @(posedge core_clk);
+        #(stream_phase[i]);
+        falls = 0;
+        while (stream_run[i]) begin
+          stream_clk[i] = 1;
+          stream_edge[i] = $realtime;
+          #(STREAM_HIGH);
+          stream_clk[i] = 0;
+          falls++;
+          if (!stream_rst_n[i] && falls >= 2 && inside_cycle()) begin
+            stream_rst_n[i] = 1;
+            $fwrite(trace, "R %0d %0d %0d\n", i, longint'($realtime * 1000.0), longint'(since_core_edge() * 1000.0));
+          end
+          #(STREAM_LOW);
+        end
+      end
+    end
+  end
+
+  function automatic real since_core_edge();
+    return $realtime - last_core_edge;
+  endfunction
+
+  function automatic bit inside_cycle();
+    return since_core_edge() >= guard_early && since_core_edge() <= guard_late;
+  endfunction
+
+  // Each toggle of a sample instant is traced with the stream edge that launched it and that
+  // edge's distance from the last rising core edge, which decides the core edge that sees it.
+  function automatic void crossing(int i);
+    if (test_mode !== 1'b0 || !stream_run[i] || stream_rst_n[i] !== 1'b1)
+      return;
+    $fwrite(trace, "C %0d %0d %0d\n", i, longint'(stream_edge[i] * 1000.0),
+            longint'((stream_edge[i] - core_edge_before(stream_edge[i])) * 1000.0));
+  endfunction
+
+  realtime core_edges [$];
+
+  always @(posedge core_clk) begin
+    core_edges.push_back($realtime);
+    if (core_edges.size() > 8)
+      void'(core_edges.pop_front());
+  end
+
+  function automatic realtime core_edge_before(realtime moment);
+    realtime found;
+    found = 0.0;
+    foreach (core_edges[k])
+      if (core_edges[k] <= moment)
+        found = core_edges[k];
+    return found;
+  endfunction
+
+  always @(dut.u_port0.\u_ncts.stream_toggle ) crossing(0);
+  always @(dut.u_port1.\u_ncts.stream_toggle ) crossing(1);
+  always @(dut.u_port2.\u_ncts.stream_toggle ) crossing(2);
+  always @(dut.u_port3.\u_ncts.stream_toggle ) crossing(3);
+
+  task automatic start_streams();
+    for (int i = 0; i < 4; i++) begin
+      stream_run[i] = 1;
+      -> stream_start[i];
+    end
+  endtask
+
+  task automatic stop_streams();
+    for (int i = 0; i < 4; i++)
+      stream_run[i] = 0;
+    wait_cycles(4);
+  endtask
+
+  // AXI MASTER
+  // Requests change on falling AXI edges and answers are read at the sample point before a
+  // rising one.
+  task automatic axi_write(logic [15:0] addr, logic [31:0] data);
+    @(negedge axi_clk);
+    s_axi_awaddr = addr;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1;
+    s_axi_wvalid = 1;
+    do
+      @(sample_point);
+    while (!(axi_edge && s_axi_awready === 1'b1 && s_axi_wready === 1'b1));
+    @(negedge axi_clk);
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_bready = 1;
+    do
+      @(sample_point);
+    while (!(axi_edge && s_axi_bvalid === 1'b1));
+    if (s_axi_bresp !== RESP_OKAY)
+      $display("%0t: write of 0x%08h to 0x%04h answered %b", $time, data, addr, s_axi_bresp);
+    @(negedge axi_clk);
+    s_axi_bready = 0;
+  endtask
+
+  task automatic axi_read(logic [15:0] addr, output logic [31:0] data);
+    @(negedge axi_clk);
+    s_axi_araddr = addr;
+    s_axi_arvalid = 1;
+    do
+      @(sample_point);
+    while (!(axi_edge && s_axi_arready === 1'b1));
+    @(negedge axi_clk);
+    s_axi_arvalid = 0;
+    s_axi_rready = 1;
+    do
+      @(sample_point);
+    while (!(axi_edge && s_axi_rvalid === 1'b1));
+    data = s_axi_rdata;
+    @(negedge axi_clk);
+    s_axi_rready = 0;
+  endtask
+
+  // COEFFICIENTS
+  // A Blackman-windowed sinc with its cut-off at 0.45 of the source rate.
+  int prototype [2048];
+
+  function automatic void make_prototype();
+    real pi;
+    real x;
+    real window;
+    real value;
+    pi = 3.14159265358979;
+    for (int j = 0; j < 2048; j++) begin
+      x = real'(j - 1024) / 32.0;
+      window = 0.42 - 0.5 * $cos(2.0 * pi * j / 2048.0) + 0.08 * $cos(4.0 * pi * j / 2048.0);
+      value = j == 1024 ? 0.9 : $sin(0.9 * pi * x) / (pi * x);
+      prototype[j] = int'($floor(value * window * 32767.0 + 0.5));
+    end
+  endfunction
+
+  // Words first to last of every phase, each word holding taps 2m and 2m + 1
+  task automatic load_coefficients(int first, int last);
+    int word;
+    for (int p = 0; p < 32; p++)
+      for (int m = first; m <= last; m++) begin
+        word = 32 * p + m;
+        axi_write(ADDR_COEF_WINDOW + 16'(4 * word),
+                  {16'(prototype[coef_index(word, 1)]), 16'(prototype[coef_index(word, 0)])});
+      end
+  endtask
+
+  // PORT SETTINGS
+  task automatic configure_ports();
+    for (int i = 0; i < 4; i++) begin
+      axi_write(port_reg(i, OFFSET_RATE_INC), RATE_INC[i]);
+      axi_write(port_reg(i, OFFSET_N_VALUE), N_VALUE[i]);
+      axi_write(port_reg(i, OFFSET_LATENCY), LATENCY[i]);
+      for (int j = 0; j < 8; j++)
+        axi_write(channel_reg(i, j), {12'd0, 4'(i == 1 ? 7 - j : j), 16'(16'h4000 - 16'(i * j * 16'h0300))});
+    end
+    axi_write(ADDR_COEF_CTRL, 32'h0F);
+  endtask
+
+  // UPSTREAM SOURCE
+  // One frame every SOURCE_PERIOD cycles, held until it is taken.
+  bit     source_on;
+  longint source_due;
+  int     source_frame;
+
+  function automatic logic [191:0] frame_samples(int k);
+    logic [191:0] bus;
+    real          pi;
+    pi = 3.14159265358979;
+    for (int ch = 0; ch < 8; ch++)
+      bus[24*ch +: 24] = 24'(int'($floor(6000000.0 * $sin(2.0 * pi * k / (29.0 + 6.0 * ch)))));
+    return bus;
+  endfunction
+
+  initial begin
+    up_valid = 0;
+    up_sample = '0;
+    up_mask = '0;
+    up_timestamp = '0;
+    source_on = 0;
+    source_frame = 0;
+    forever begin
+      @(sample_point);
+      if (up_valid && up_ready === 1'b1)
+        source_frame++;
+      @(negedge core_clk);
+      if (up_valid && !(source_on && cycle >= source_due + longint'(source_frame) * SOURCE_PERIOD))
+        up_valid = 0;
+      else if (source_on && cycle >= source_due + longint'(source_frame) * SOURCE_PERIOD) begin
+        up_valid = 1;
+        up_sample = frame_samples(source_frame);
+        up_mask = source_frame % 16 == 5 ? 8'hBF : 8'hFF;
+        up_timestamp = 32'h0010_0000 + 32'(source_frame * SOURCE_PERIOD);
+      end
+    end
+  end
+
+  task automatic start_source();
+    source_frame = 0;
+    source_due = cycle + 4;
+    source_on = 1;
+  endtask
+
+  // PORT SINKS
+  // Each sink refuses one cycle in 5 + N, so that frames also wait.
+  int frames [4];
+  int nonzero_frames [4];
+
+  initial begin
+    for (int i = 0; i < 4; i++) begin
+      port_ready[i] = 1;
+      frames[i] = 0;
+      nonzero_frames[i] = 0;
+    end
+    forever begin
+      @(sample_point);
+      for (int i = 0; i < 4; i++)
+        if (port_valid[i] === 1'b1 && port_ready[i]) begin
+          frames[i]++;
+          if (port_sample[i] != '0)
+            nonzero_frames[i]++;
+        end
+      @(negedge core_clk);
+      for (int i = 0; i < 4; i++)
+        port_ready[i] = cycle % (5 + i) != 0;
+    end
+  end
+
+  task automatic wait_frames(int count);
+    int target [4];
+    for (int i = 0; i < 4; i++)
+      target[i] = nonzero_frames[i] + count;
+    for (int i = 0; i < 4; i++)
+      while (nonzero_frames[i] < target[i])
+        @(sample_point);
+  endtask
+
+  // MODE CHANGES
+  task automatic release_resets();
+    @(negedge core_clk);
+    core_rst_n = 1;
+    axi_rst_n = 1;
+    $fwrite(trace, "R release %0d %0d\n", longint'($realtime * 1000.0), longint'(since_core_edge() * 1000.0));
+    wait_cycles(8);
+  endtask
+
+  // The functional clocks stop low, test_mode moves the AXI and stream domains onto core_clk,
+  // and scan_en follows one stopped clock later. On the way back every reset pin is driven low
+  // while test_mode still passes it straight through, and a few capture cycles load the low
+  // pin into the reset synchronizers. Leaving test mode with the pins high would hand each
+  // domain's reset to whatever the shift left in its synchronizer.
+  task automatic scan_shift();
+    stop_clocks();
+    #5;
+    test_mode = 1;
+    #5;
+    scan_en = 1;
+    #5;
+    core_period = SHIFT_PERIOD;
+    clock_stop = 0;
+    for (int k = 0; k < SHIFT_CYCLES; k++) begin
+      @(negedge core_clk);
+      scan_in = 16'($urandom);
+    end
+    @(sample_point);
+    stop_clocks();
+    #5;
+    scan_en = 0;
+    #5;
+    core_rst_n = 0;
+    axi_rst_n = 0;
+    for (int i = 0; i < 4; i++)
+      stream_rst_n[i] = 0;
+    $fwrite(trace, "R assert %0d %0d\n", longint'($realtime * 1000.0), longint'(since_core_edge() * 1000.0));
+    #5;
+    clock_stop = 0;
+    wait_cycles(3);
+    stop_clocks();
+    #5;
+    test_mode = 0;
+    #5;
+    core_period = CORE_PERIOD;
+    clock_stop = 0;
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] status;
+    do
+      axi_read(ADDR_PORT_STATUS, status);
+    while (status[3:0] !== 4'hF);
+  endtask
+
+  task automatic bist_run();
+    logic [31:0] status;
+    logic [31:0] flags;
+    axi_write(ADDR_BIST_CTRL, 32'h1);
+    while (bist_done !== 1'b1)
+      @(sample_point);
+    axi_read(ADDR_BIST_STATUS, status);
+    axi_read(ADDR_BIST_FAIL, flags);
+    $display("BIST status 0x%0h, fail flags 0x%05h, bist_fail %b", status[3:0], flags[19:0], bist_fail);
+  endtask
+
+  // WATCHDOG
+  real limit_us;
+
+  initial begin
+    limit_us = 600.0;
+    void'($value$plusargs("limit_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    $display("run stopped at %0.1f us in %s", limit_us, phase);
+    $fwrite(trace, "T %0d %s\n", cycle, phase);
+    $fclose(trace);
+    $finish;
+  end
+
+  // SEQUENCE
+  string trace_name;
+
+  initial begin
+    core_rst_n = 0;
+    axi_rst_n = 0;
+    scan_in = '0;
+    scan_en = 0;
+    test_mode = 0;
+    bist_start = 0;
+    s_axi_awaddr = '0;
+    s_axi_awvalid = 0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_wvalid = 0;
+    s_axi_bready = 0;
+    s_axi_araddr = '0;
+    s_axi_arvalid = 0;
+    s_axi_rready = 0;
+    // At the slow corner a toggle reaches the first synchronizer stage 1.5 ns after its stream
+    // edge and the core clock reaches that stage 2.3 ns after its own edge, so an instant in the
+    // first 0.8 ns after a core edge is seen one cycle later than without delays. The stream
+    // phases keep every instant and stream reset release inside the guard window.
+    guard_early = 2.5;
+    guard_late = 7.5;
+    stream_phase = '{4.2, 5.1, 3.3, 7.5};
+    for (int i = 0; i < 4; i++) begin
+      stream_rst_n[i] = 0;
+      stream_run[i] = 0;
+      void'($value$plusargs($sformatf("stream%0d_phase=%%f", i), stream_phase[i]));
+    end
+    if (!$value$plusargs("trace=%s", trace_name))
+      trace_name = "trace.txt";
+    trace = $fopen(trace_name, "w");
+    $fwrite(trace, "H cycle mode axi up_ready awready_wready bvalid_bresp rvalid_rresp_rdata arready");
+    for (int i = 0; i < 4; i++)
+      $fwrite(trace, " port%0d_valid port%0d_sample port%0d_mask port%0d_n port%0d_cts port%0d_update", i, i, i, i,
+              i, i);
+    $fwrite(trace, " scan_out bist_done bist_fail\n");
+    $fwrite(trace, "G %0d %0d\n", longint'(guard_early * 1000.0), longint'(guard_late * 1000.0));
+    $fwrite(trace, "R assert 0 0\n");
+    void'($urandom(7));
+    make_prototype();
+
+    enter("reset");
+    wait_cycles(6);
+    release_resets();
+
+    enter("configuration");
+    start_source();
+    configure_ports();
+    load_coefficients(0, 31);
+    start_streams();
+    wait_cycles(40);
+    axi_write(ADDR_PORT_ENABLE, 32'hF);
+
+    enter("frames");
+    wait_frames(4);
+    axi_write(ADDR_PORT_ENABLE, 32'h0);
+    wait_idle();
+    source_on = 0;
+    wait_cycles(100);
+
+    enter("bist");
+    bist_run();
+
+    enter("shift");
+    stop_streams();
+    scan_shift();
+
+    enter("reset_again");
+    wait_cycles(10);
+    release_resets();
+
+    enter("configuration_again");
+    start_source();
+    configure_ports();
+    load_coefficients(12, 19);
+    start_streams();
+    wait_cycles(40);
+    axi_write(ADDR_PORT_ENABLE, 32'hF);
+
+    enter("frames_again");
+    wait_frames(4);
+
+    enter("end");
+    for (int i = 0; i < 4; i++)
+      $display("port %0d: %0d frames, %0d with samples", i, frames[i], nonzero_frames[i]);
+    $fwrite(trace, "E %0d\n", cycle);
+    $fclose(trace);
+    $finish;
+  end
+
+endmodule

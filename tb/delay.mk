@@ -1,0 +1,103 @@
+# DELAY SIMULATION
+# The delay harness runs on the top's routed netlist with the partition's in all four places,
+# first without delays and then with delays written from the sign-off parasitics at the slow
+# and at the fast corner. Its output trace must be equal in every cycle. The netlists and
+# parasitics are copied first, because a later run may rewrite them.
+include tools/delay_sim.mk
+
+DELAY_DIR ?= $(BUILD)/delay_sim
+DELAY_INPUTS := $(DELAY_DIR)/inputs
+DELAY_SPEF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+
+.PHONY: delay-sim delay-sim-inputs delay-sim-zero delay-sim-slow delay-sim-fast delay-sim-bad \
+	delay-sim-bad-crossing
+
+delay-sim: delay-sim-slow delay-sim-fast
+
+delay-sim-inputs:
+	rm -rf $(DELAY_INPUTS) && mkdir -p $(DELAY_INPUTS)
+	cp $(TOP_DIR)/final.v $(DELAY_INPUTS)/top.v
+	cp $(PORT_DIR)/final.v $(DELAY_INPUTS)/port.v
+	for corner in $(DELAY_SPEF_CORNERS); do \
+	  cp $(BUILD)/signoff/$(TOP)/parasitics/$$corner.spef $(DELAY_INPUTS)/top_$$corner.spef || exit 1; \
+	  cp $(BUILD)/signoff/$(PORT)/parasitics/$$corner.spef $(DELAY_INPUTS)/port_$$corner.spef || exit 1; \
+	done
+	printf '%s\n' $(SIM_MEMORIES) $(DELAY_INPUTS)/top.v $(DELAY_INPUTS)/port.v tb/asrc_model_pkg.sv \
+	  tb/asrc_delay_tb.sv > $(DELAY_DIR)/sources.f
+
+# ZERO-DELAY RUN
+delay-sim-zero: delay-sim-inputs
+	rm -rf $(DELAY_DIR)/zero && mkdir -p $(DELAY_DIR)/zero
+	start=$$(date +%s); \
+	  $(call zero_delay_simulate,$(DELAY_DIR)/sources.f,+trace=$(DELAY_DIR)/zero/trace.txt,$(DELAY_DIR)/zero/sim.log); \
+	  echo "zero-delay run: $$(( $$(date +%s) - start )) s"
+	grep -v '^\[' $(DELAY_DIR)/zero/sim.log | tail -n 6
+	tail -n 1 $(DELAY_DIR)/zero/trace.txt | grep -q '^E '
+
+# DELAYED RUNS
+# One timing session a corner writes the SDF. The harness then runs once for the trace and
+# the timing check report, and once more with a probe that writes the pin changes of every
+# register in that report, which names the pin of each violation.
+# $(call delay_corner,CORNER,SPEF_CORNER)
+define delay_corner
+	rm -rf $(DELAY_DIR)/$(1) && mkdir -p $(DELAY_DIR)/$(1)
+	CORNER=$(1) PORT_NETLIST=$(DELAY_INPUTS)/port.v TOP_NETLIST=$(DELAY_INPUTS)/top.v \
+	  PORT_SPEF=$(DELAY_INPUTS)/port_$(2).spef TOP_SPEF=$(DELAY_INPUTS)/top_$(2).spef \
+	  SDF=$(DELAY_DIR)/$(1)/timer.sdf $(call layout,scripts/write_sdf.tcl,$(DELAY_DIR)/$(1)/sdf.log)
+	grep '^ANNOTATION\|^LATENCY' $(DELAY_DIR)/$(1)/sdf.log
+	grep -q '^ANNOTATION $(1) nets without parasitics 0$$' $(DELAY_DIR)/$(1)/sdf.log
+	python3 scripts/sdf_for_simulation.py $(DELAY_DIR)/$(1)/timer.sdf $(DELAY_DIR)/$(1)/$(1).sdf \
+	  --netlist $(DELAY_INPUTS)/top.v --netlist $(DELAY_INPUTS)/port.v
+	start=$$(date +%s); \
+	  $(call delay_simulate,$(DELAY_DIR)/sources.f,$(DELAY_DIR)/$(1)/$(1).sdf,$(DELAY_DIR)/$(1)/report.tsv,+trace=$(DELAY_DIR)/$(1)/trace.txt,$(DELAY_DIR)/$(1)/sim.log); \
+	  echo "$(1) run: $$(( $$(date +%s) - start )) s"
+	$(call sdf_annotation,$(DELAY_DIR)/$(1)/sim.log)
+	$(call violation_rows,$(DELAY_DIR)/$(1)/report.tsv,$(DELAY_DIR)/$(1)/violations.tsv,$(DELAY_DIR)/$(1)/sim.log)
+	python3 scripts/delay_compare.py --violations $(DELAY_DIR)/$(1)/violations.tsv \
+	  --write-probe $(DELAY_DIR)/$(1)/probe.sv $(DELAY_DIR)/$(1)/pin_changes.txt
+	start=$$(date +%s); \
+	  $(call delay_probe_simulate,$(DELAY_DIR)/sources.f,$(DELAY_DIR)/$(1)/$(1).sdf,$(DELAY_DIR)/$(1)/probe_report.tsv,+trace=$(DELAY_DIR)/$(1)/probe_trace.txt,$(DELAY_DIR)/$(1)/probe.log,$(DELAY_DIR)/$(1)/probe.sv); \
+	  echo "$(1) probe run: $$(( $$(date +%s) - start )) s"
+	cmp $(DELAY_DIR)/$(1)/report.tsv $(DELAY_DIR)/$(1)/probe_report.tsv
+	cmp $(DELAY_DIR)/$(1)/trace.txt $(DELAY_DIR)/$(1)/probe_trace.txt
+	python3 scripts/delay_compare.py --reference $(DELAY_DIR)/zero/trace.txt --trace $(DELAY_DIR)/$(1)/trace.txt \
+	  --violations $(DELAY_DIR)/$(1)/violations.tsv --probe $(DELAY_DIR)/$(1)/pin_changes.txt --corner $(1) \
+	  > $(DELAY_DIR)/$(1)/compare.txt; status=$$?; cat $(DELAY_DIR)/$(1)/compare.txt; exit $$status
+endef
+
+delay-sim-slow: delay-sim-zero
+	$(call delay_corner,slow,slow_1p08V_125C)
+
+delay-sim-fast: delay-sim-zero
+	$(call delay_corner,fast,fast_1p32V_m40C)
+
+# BAD TRACE
+# One sample bit of port 2's first frame is flipped in the slow run's trace, which the
+# comparison must refuse on exactly that cycle.
+delay-sim-bad:
+	awk '!done && $$1 == "O" && $$22 == "1" { \
+	  last = substr($$23, 48, 1); $$23 = substr($$23, 1, 47) (last == "0" ? "1" : "0"); done = 1 } { print }' \
+	  $(DELAY_DIR)/slow/trace.txt > $(DELAY_DIR)/slow/bad_trace.txt
+	test $$(cmp -l $(DELAY_DIR)/slow/trace.txt $(DELAY_DIR)/slow/bad_trace.txt | wc -l) -eq 1
+	if python3 scripts/delay_compare.py --reference $(DELAY_DIR)/zero/trace.txt \
+	    --trace $(DELAY_DIR)/slow/bad_trace.txt --violations $(DELAY_DIR)/slow/violations.tsv \
+	    --probe $(DELAY_DIR)/slow/pin_changes.txt --corner slow > $(DELAY_DIR)/slow/bad_compare.txt; then \
+	  echo "the comparison passed a trace with one sample bit flipped"; exit 1; \
+	fi
+	grep '^  cycle \|^FAIL slow: 1 traced cycles differ' $(DELAY_DIR)/slow/bad_compare.txt
+
+# BAD CROSSING
+# Port 1's stream clock starts 1.5 ns earlier, which moves its instants across the core edge.
+# The comparison must refuse the crossings that come near the edge.
+delay-sim-bad-crossing:
+	rm -rf $(DELAY_DIR)/near_edge && mkdir -p $(DELAY_DIR)/near_edge
+	$(call zero_delay_simulate,$(DELAY_DIR)/sources.f,+stream1_phase=3.6 +trace=$(DELAY_DIR)/near_edge/zero_trace.txt,$(DELAY_DIR)/near_edge/zero.log)
+	$(call delay_simulate,$(DELAY_DIR)/sources.f,$(DELAY_DIR)/slow/slow.sdf,$(DELAY_DIR)/near_edge/report.tsv,+stream1_phase=3.6 +trace=$(DELAY_DIR)/near_edge/trace.txt,$(DELAY_DIR)/near_edge/sim.log)
+	$(call violation_rows,$(DELAY_DIR)/near_edge/report.tsv,$(DELAY_DIR)/near_edge/violations.tsv,$(DELAY_DIR)/near_edge/sim.log)
+	if python3 scripts/delay_compare.py --reference $(DELAY_DIR)/near_edge/zero_trace.txt \
+	    --trace $(DELAY_DIR)/near_edge/trace.txt --violations $(DELAY_DIR)/near_edge/violations.tsv \
+	    --corner slow > $(DELAY_DIR)/near_edge/compare.txt; then \
+	  echo "the comparison passed instants at the core edge"; exit 1; \
+	fi
+	grep '^FAIL slow: crossing too near a core edge: port 1 ' $(DELAY_DIR)/near_edge/compare.txt | head -n 3
+	grep '^OUTPUTS\|^CROSSINGS\|^  synchronizer' $(DELAY_DIR)/near_edge/compare.txt
