@@ -319,12 +319,16 @@ Test
 There are sixteen scan chains, shifted at 25 MHz with ``test_mode`` and ``scan_en`` high.
 Chains 0 to 3 belong to the top and chains ``4 + 3N`` to ``6 + 3N`` to partition N.
 ``test_mode`` switches the AXI and stream domains onto ``core_clk`` and passes every reset
-pin straight to its domain, so the tester holds all resets inactive during shift.
+pin straight to its domain, so the tester holds all resets inactive during shift. Before
+``test_mode`` falls, every reset pin is held low for at least 2 core cycles with ``scan_en``
+low, so that the reset synchronizers hold their domains in reset, and the resets are then
+released as after power-up.
 
 Memory BIST starts on a rising edge of ``bist_start`` while every port is disabled and
 idle, and ends with ``bist_done`` high and ``bist_fail`` giving the result. The flag of each
 macro is in the ``BIST_FAIL`` register, described with the other registers in the interface
-specification. A run takes about 5,200 core cycles and leaves every memory at 0, so the
+specification. A run takes exactly 5,161 core cycles from the accepted start to ``bist_done``
+(5,164 from the handshake of an AXI start) and leaves every memory at 0, so the
 coefficients must be loaded again afterwards.
 
 What was run

@@ -504,6 +504,13 @@ own, and chains ``4 + 3N`` to ``6 + 3N`` are partition N's ``scan_in[2:0]`` to
 ``scan_out[2:0]``, wired straight to the top's scan pins. Each chain is within 10% of its
 level's mean length. No chain ends on the first stage of a synchronizer.
 
+Scan leaves the stages of every reset synchronizer at whatever the chains shifted in, and
+test mode passes the reset pins around them. To return to functional mode, every reset pin
+must therefore be held low for at least 2 core cycles with ``scan_en`` = 0 while
+``test_mode`` is still 1, so that each synchronizer holds its domain in reset once
+``test_mode`` falls. The resets are then released as after power-up. A release with stale
+stages can let a domain out of reset for a cycle.
+
 Memories
 --------
 
