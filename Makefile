@@ -105,7 +105,7 @@ $(PORT_DIR)/placed.png: $(PORT_DIR)/placed.def scripts/picture.tcl
 CI_OUT := $(BUILD)/ci
 .PHONY: ci-function ci-port ci-top
 
-ci: ci-function ci-port ci-top regs-equivalence regs-equivalence-bad
+ci: ci-function ci-port ci-top regs-equivalence regs-equivalence-bad proofs proofs-bad
 
 ci-function:
 	signoff run signoff/asrc_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top
@@ -182,3 +182,6 @@ include tb/delay.mk
 # OWN CHECKS
 include scripts/checks.mk
 include scripts/budgets.mk
+
+# FORMAL PROOFS OF MUTANTS
+include formal/formal.mk
