@@ -185,3 +185,4 @@ include scripts/budgets.mk
 
 # FORMAL PROOFS OF MUTANTS
 include formal/formal.mk
+include formal/pass_length.mk

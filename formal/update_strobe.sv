@@ -94,10 +94,8 @@ module update_strobe (
   // PASS CUT
   // The mixer's done is free but comes only while a pass is in flight, as the proof of the
   // mixer's done shows, and a pass sees at most PASS_INSTANTS instants raised while it is in
-  // flight.
-  // With at most 300 cycles from request to output (specification, section Request and
-  // output) and instants at least 11 core cycles apart after the synchronizer (8 stream
-  // cycles of 13.333 ns, section Clocks, resets and modes) there are at most 28.
+  // flight, as the proof of the pass length shows for instants at least 11 core cycles apart
+  // (specification, section Clocks, resets and modes).
   localparam int PASS_INSTANTS = 28;
 
   logic [8:0] pass_instants = '0;
