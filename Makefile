@@ -105,7 +105,7 @@ $(PORT_DIR)/placed.png: $(PORT_DIR)/placed.def scripts/picture.tcl
 CI_OUT := $(BUILD)/ci
 .PHONY: ci-function ci-port ci-top
 
-ci: ci-function ci-port ci-top regs-equivalence regs-equivalence-bad proofs proofs-bad
+ci: ci-function ci-port ci-top regs-equivalence regs-equivalence-bad proofs proofs-bad memory-proofs
 
 ci-function:
 	signoff run signoff/asrc_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top
@@ -186,3 +186,4 @@ include scripts/budgets.mk
 # FORMAL PROOFS OF MUTANTS
 include formal/formal.mk
 include formal/pass_length.mk
+include formal/memories.mk
