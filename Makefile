@@ -187,3 +187,4 @@ include scripts/budgets.mk
 include formal/formal.mk
 include formal/pass_length.mk
 include formal/memories.mk
+include formal/stamp_ring.mk
