@@ -205,9 +205,94 @@ BIST on the final netlists
 --------------------------
 
 ``make test-bist-fault-netlist`` runs the testbench's BIST run on the final netlists of both
-levels with a stuck bit in ``u_port1.u_coef_odd`` and expects exactly the ``BIST_FAIL`` bit
-that the interface specification's fail bit table gives for that macro. The same
-expectation must fail with the kit's memory model, which is the check's bad case.
+levels three times, each with one stuck cell in one memory kind: ``u_port0.u_stamp``
+(256 x 32), ``u_port1.u_coef_odd`` (512 x 32) and ``u_port3.u_hist1`` (256 x 48). Each run
+expects exactly the ``BIST_FAIL`` bit that the interface specification's fail bit table
+gives for that macro, and ``bist_fail`` high. The faulty model is our own, with the macros'
+pins, and like the kit's model it returns the written word on a read during a write, so a
+BIST read that also writes hides the stuck cell. The first expectation must fail with the
+kit's memory model, which is the check's bad case. ``make test-bist-fault`` runs the same
+cases on the RTL, and ``make test-bist-fault-design`` on any one file that holds the whole
+top, such as the mutation check's design with a mutant turned on.
+
+Delay simulation
+----------------
+
+``make delay-sim`` simulates the top's final netlist with the partition's in all four places
+and the kit's memory models, with delays from SDF that one timing session a corner writes
+from the sign-off parasitics, at the slow and at the fast corner. Its own testbench resets
+the design, configures the ports, loads the coefficients, runs frames on all four ports and
+a BIST run, shifts the scan chains at 25 MHz and returns to functional mode, loads the
+coefficients again and runs more frames. Every output is traced 0.5 ns before each core
+edge and must equal the zero-delay run of the same netlists in every cycle after the first
+reset. The stream clocks start at fixed phases with rates whose instants fall 2.5 to 7.5 ns
+after a core edge, because an instant right at the edge is taken one cycle apart with and
+without delays. The comparison fails a crossing outside that window. Timing checks report
+without notifiers: the kit's scan flop checks its scan data pin whatever the scan enable
+selects, and a notifier would make functional registers unknown. A probe run names the pin
+of every violation. ``make delay-sim-bad`` flips one sample bit in the slow trace, and
+``make delay-sim-bad-crossing`` moves port 1's stream clock so that instants fall at the
+core edge; both must fail.
+
+Register file proof with the glitch rule
+-----------------------------------------
+
+``make regs-equivalence-glitch`` runs the proof that the register file equals release 1.0's
+(``make regs-equivalence``, in CI) with the equivalence checker's rule against pulses on
+clocks, clears and crossings, and with its bad case. The AXI and core clocks are named as
+one timed group, because the AXI clock is the core clock divided by two and every transfer
+between them is timed.
+
+Toggle coverage
+---------------
+
+``make toggle-coverage`` builds the testbench with toggle coverage, runs every run of the
+design file, and counts the RTL bits that rose and fell, under ``dut`` for the top and
+under ``dut.u_port0`` for the partition. Each instance counts on its own.
+
+Mutant proofs
+-------------
+
+Some mutants that sign-off's mutation check leaves as survivors change no output. Each such
+mutant has a proof under ``formal/`` that the mutated partition and the design have equal
+outputs, or a proof of a property that makes the mutated logic unreachable. The make
+target writes the mutated copy from the RTL line, and fails unless exactly that line
+changed, so the proof follows the RTL. Each proof runs PDR from reset, and passes only when
+PDR proves it. Its bad case changes a nearby line so that an output does change, and passes
+only on a counterexample. An undecided run fails both. ``make proofs proofs-bad
+memory-proofs`` runs all of them, in CI. Run record M2 gives each proof's assumptions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Claim
+     - Bad case
+   * - ``proof-update-strobe``
+     - the partition with ``accepted_any`` set on a cycle without a take has the design's
+       outputs
+     - ``accepted_any`` never set
+   * - ``proof-mixer-done``
+     - the mixer's done comes only while a pass is in flight
+     - ``in_flight`` never set
+   * - ``proof-pass-length``
+     - a pass ends 285 cycles after its instant, and sees at most 28 instants
+     - ``in_flight`` held unless the frame is discarded
+   * - ``proof-capture-register``
+     - the partition with the first capture gate open in functional mode has the design's
+       outputs
+     - the gate's enable inverted
+   * - ``proof-coef-write``
+     - a coefficient load never meets a filter read, so the even write enable without its
+       read term equals the design's
+     - ``sts_idle`` ignores a pass in flight
+   * - ``proof-coef-regs``
+     - the register file loads a partition only three cycles after its idle status
+     - the load check without the idle bits
+   * - ``proof-stamp-ring``
+     - the N/CTS generator and BIST collar with the ring address stepping from ``a`` to
+       ``(a ^ 4) + 1`` have the design's outputs
+     - bit 0 inverted instead, found by bounded model checking
 
 Last results
 ------------
