@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
 plan. Each fault below was shown with a concrete failing case. The specification carries
 every fix. A second reading of the plan against the requirements found cases S1 to S6, and
 the specification settles them in the same way. Changes that we made to the plan while
-writing the specification and laying out the top are listed as C1 to C4, each with the
-case that called for it and the run that covers it.
+writing the specification, laying out the top and verifying the releases are listed as C1
+to C6, each with the case that called for it and the run that covers it.
 
 The testbench runs named below are the ``+test=`` values of the top-level testbench.
 
@@ -121,7 +121,8 @@ Second reading
      - high
      - The remainder of each division by 4,096 is carried into the next frame, so the mean
        CTS is exact.
-     - run ``rates`` (mean CTS over the observed frames against 165,000)
+     - run ``rates`` (mean CTS over the observed frames against 165,000, at 176.4 kHz with
+       N = 25,088, which gives the same CTS and remainders as 44.1 kHz with N = 6,272)
    * - S2
      - The source pauses for 5 ms. The read position passes the write index and the port
        repeats old history. A port enabled after power-up or BIST filters random data or the
@@ -210,3 +211,18 @@ Changes made while specifying and laying out
        once (run record X1), and the strip is 219.24 um tall at 41% (die 4162.08 x
        1753.92 um). The partitions' outline and the 30 um channels are unchanged.
      - top global route with no overflow, and the top's sign-off routing check
+   * - C5
+     - The specification bounded a BIST run at 5,400 cycles, so a run whose drain timer
+       skipped its waits ended early and passed every check (mutant 90 of release 1.1's
+       mutation check). A test program waits a fixed number of cycles for ``bist_done``.
+     - low
+     - The run takes exactly 5,161 cycles from the accepted start, and 5,164 from the
+       handshake of an AXI start.
+     - runs ``bist`` and ``axi_errors`` (run record M2)
+   * - C6
+     - After scan the reset synchronizers hold shifted values. Leaving test mode with the
+       reset pins high released each partition for one cycle in the delay simulation.
+     - low
+     - Every reset pin is held low for 2 core cycles with ``scan_en`` low before
+       ``test_mode`` falls, and the resets are then released as after power-up.
+     - ``make delay-sim`` (run record G1)
