@@ -7,7 +7,8 @@ timing across both levels at once, the clock arrival on both sides of each parti
 boundary, the partition budgets in all four positions, a scan shift through every chain,
 the latency of the time base into the partitions, the static IR drop of each memory and of
 both levels together, the pin order, the hand-off constraints, and BIST on the final
-netlists.
+netlists. The delay simulation, the register file proof with the glitch rule, toggle
+coverage and the mutant proofs are described below too, but run outside ``make own-checks``.
 Each prints one ``PASS`` or ``FAIL`` line with its figure and exits non-zero on a failure. A
 check that cannot read an input, or whose tool stops, fails.
 
@@ -297,8 +298,8 @@ memory-proofs`` runs all of them, in CI. Run record M2 gives each proof's assump
 Last results
 ------------
 
-The last run read both levels' release sign-off runs of run R6 (``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout of commit a93224e), and ``make
+The last run read both levels' release sign-off runs of run R7 (``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit 1290352), and ``make
 own-checks-bad`` ran on the same build afterwards.
 
 .. list-table::
@@ -337,7 +338,8 @@ own-checks-bad`` ran on the same build afterwards.
      - 18 read-backs
    * - BIST on the final netlists
      - PASS
-     - bit 8 for the stuck bit in ``u_port1.u_coef_odd``, 5,164 cycles
+     - bits 4, 8 and 16 for stuck cells in ``u_port0.u_stamp``, ``u_port1.u_coef_odd`` and
+       ``u_port3.u_hist1``, 5,164 cycles each
 
 Each bad case failed as it should: setup -8.659 ns in flat timing and -4.109 ns in the
 budgets with a 4 ns period, ``u_port3`` 0.792 ns early when clocked from the ``core_clk``

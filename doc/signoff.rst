@@ -8,11 +8,12 @@ out: timing and clock arrival across both levels, the partition budgets at all f
 positions, the scan chains, the time base, the IR drop of each memory, the pin order, the
 hand-off constraints and BIST on the final netlists.
 
-This note says what was run for release 1.1, on which commit, with what result, and what
-was not run or not judged. Every figure here comes from run R6 (``make signoff
-SIGNOFF_FLAGS=--release`` in a fresh clone of commit a93224e with an empty build folder)
-unless it names another run. Runs R4 and R5 on commits c7dbb65 and 7f46f41 gave the same
-figures. Release 1.0 (commit f6d4262) was signed off in the same way in run R3.
+This note says what was run for release 1.2, on which commit, with what result, and what
+was not run or not judged. Every figure here comes from run R7 (``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of commit 1290352 with an empty build folder)
+unless it names another run. Its layouts, netlists and SPEF are those of release 1.1
+(commit a93224e, run R6), the SPEF files but for their date line. Release 1.0 (commit f6d4262) was signed off in the
+same way in run R3.
 
 Sign-off command
 ----------------
@@ -27,8 +28,8 @@ the committed record (``runs/signoff.csv``) and allows no open item.
      - ``asrc_port``
      - ``asrc_top``
    * - ``lock``
-     - pass (3)
-     - pass (3)
+     - pass (2)
+     - pass (2)
    * - ``design``
      - pass (14)
      - pass (14)
@@ -144,15 +145,22 @@ What the sign-off command did not judge, as its own notes say:
 * Power comes from the workload run without cell delays, so glitch power is left out. The
   workload runs the stream clocks slower than the func mode signs them off.
 * The IR drop is static, with ideal supplies on the level's own supply pins.
-* Mutants that survive within the bars are listed in the README and in run record M1.
+* The mutation check's testbench runs the kit's fault-free memory model. Its report lists
+  top 18 and 108 and partition 12, 17 and 104 as survivors. Top 18 fails the BIST fault
+  test on the mutation check's own design, and the other four have proofs that they change
+  no output (run record M2). Other draws (``--seed 2`` and ``--seed 3``) leave more
+  survivors, and three of the four miss the whole draw's bar (run record M2).
 * The register file of release 1.1 is proved equal to release 1.0's register for register
-  (``make regs-equivalence``), without looking for glitches on its clocks and resets.
+  (``make regs-equivalence``). With the checker's glitch rule on, the proof ends undecided
+  on the handshake between the AXI and core domains (run record G1).
 
 Own checks
 ----------
 
-``make own-checks`` ran on the layouts and sign-off runs of R6. The note Liffey-ASRC checks
-beyond sign-off gives each check's rule and bad case.
+``make own-checks`` ran on the layouts and sign-off runs of R7. The note Liffey-ASRC checks
+beyond sign-off gives each check's rule and bad case. The mutant proofs run in CI, and the
+delay simulation and the register file proof with the glitch rule ran on release 1.1's
+netlists and RTL, which release 1.2 keeps (run records M2 and G1).
 
 .. list-table::
    :header-rows: 1
@@ -187,16 +195,17 @@ beyond sign-off gives each check's rule and bad case.
      - 880 partition pins and 1,369 top pins as committed
    * - BIST on the final netlists (``test-bist-fault-netlist``)
      - PASS
-     - stuck bit in ``u_port1.u_coef_odd`` sets exactly ``BIST_FAIL`` bit 8, 5,164 cycles; the
-       kit's model fails the same expectation
+     - a stuck cell in ``u_port0.u_stamp``, ``u_port1.u_coef_odd`` and ``u_port3.u_hist1``
+       sets exactly ``BIST_FAIL`` bit 4, 8 and 16, 5,164 cycles each; the kit's model fails
+       the first expectation
    * - hand-off constraints (``handoff-check``)
      - PASS
      - 18 SDC read-backs, three modes at three corners on both levels
    * - four-state testbench and BIST fault on the RTL (``sim-four-state``, ``test-bist-fault``)
      - PASS
-     - ``workload`` and ``reset_core`` from X, bit 8 set by the stuck bit
+     - ``workload`` and ``reset_core`` from X, bits 4, 8 and 16 set by the stuck cells
 
-``make own-checks-bad`` ran on the build of R6 after ``make signoff`` and every bad case
+``make own-checks-bad`` ran on the build of R7 after ``make signoff`` and every bad case
 failed as it should: setup -8.659 ns in flat timing and -4.109 ns in the budgets with a
 4 ns period, ``u_port3`` 0.792 ns early when clocked from the ``core_clk`` port, chain 1
 broken with ``scan_in[1]`` tied off, ``u_port3`` at 2 and 3 stages with an extra register,
@@ -211,12 +220,14 @@ abstract: every figure that rests on them is an estimate. These are the read tim
 coefficient memories (review case R9), hold at the memory data pins (the worst hold of
 both levels, +0.012 ns), the memories' share of the power, and the IR drop at the memory
 pins. The kit's memory model also has no fault, so the BIST fault tests use a memory model
-of our own with one stuck bit.
+of our own with one stuck cell.
 
 Not run
 -------
 
 * The kit's stricter antenna deck, which counts a diode only where it joins the gate's own
   layer, was not run on the top's GDS. Sign-off's antenna check and the router's own pass.
-* No gate-level simulation with delays. Timing rests on static timing alone.
+* The delay simulation (run record G1) ran on release 1.1's netlists, which release 1.2
+  keeps, at slow and fast only, without the OCV derate, and with fewer than 256 instants a
+  port, so CTS and the update flag were not simulated with delays.
 * No ATPG or fault coverage for scan. The scan shift simulation shows every chain shifts.

@@ -207,3 +207,36 @@ that figure.
      - 0
      - 376,751 (top)
      - :doc:`r6_release`
+   * - M2
+     - 04b7046
+     - both
+     - testbench, mutation check with three seeds, coverage, toggles, mutant proofs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`m2_survivor_tests`
+   * - G1
+     - 673e9e8
+     - both
+     - delay simulation of release 1.1's netlists, register file proof with glitch checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`g1_delay_simulation`
+   * - R7
+     - 1290352
+     - both
+     - clean rebuild, release sign-off, own checks, hand-off (release 1.2, final code commit)
+     - +0.428
+     - 0
+     - +0.019
+     - 0
+     - 0
+     - 376,751 (top)
+     - :doc:`r7_release`
