@@ -105,10 +105,11 @@ mutation check that a test at the ports can show: the BIST run length, now exact
 specification, a core reset with a frame waiting, and a stream reset that the core domain
 sees for one cycle. BIST fault cases put a stuck cell into each memory kind, and catch the
 time-stamp memory's BIST write enable stuck at 1. Proofs under `formal/` show that the
-other survivors change no output, and run in CI. The bench takes about 10 s for each level
-on this machine, against 18 s before. The routed netlists were simulated with delays at slow
-and fast, equal to the zero-delay run in every cycle, which led the specification to state
-how test mode is left. Layouts and hand-off views are release 1.1's. Nothing is open.
+other survivors change no output, and run in CI (run record M2). All runs of the bench take
+16.2 s for the top and 20.7 s for the partition in R7, against 34.6 s and 35.5 s in R6. The
+routed netlists were simulated with delays at slow and fast, equal to the zero-delay run in
+every cycle, which led the specification to state how test mode is left (run record G1). Layouts and hand-off views are release 1.1's. Nothing is pending, and
+the weaknesses above stand with the release.
 
 ## Release 1.1
 
@@ -119,8 +120,7 @@ sized by the top's logic: 219.24 um at 41% cell density, where release 1.0 had 4
 22% (run records X1, T3 and A1). The top's tree is built of the partitions' buffer sizes,
 and a fourth ECO round repairs hold in scan shift. `make handoff` builds the package for
 chip integration under `build/handoff/` as for release 1.0, and the integration notes give
-the new outline and pin spans. Nothing is open. The weaknesses above stand with the
-release.
+the new outline and pin spans. Nothing was pending.
 
 ## Release 1.0
 
