@@ -8,6 +8,10 @@ figures as in R6: setup -8.659 ns in flat timing and -4.109 ns in the budgets wi
 period, six differences with two top pins swapped, an unmatched port in a hand-off SDC, and
 the rest).
 
+Before it, ``signoff run CONFIG --record`` ran on both levels at commit 3347bbc, on a build
+whose layouts equal release 1.1's, and both gave SIGNOFF PASS. Each wrote its figures to
+``runs/signoff.csv``, which did not change.
+
 The commit keeps release 1.1's RTL, constraints and flow, so the layouts were built again
 from the same inputs. Every output of the two levels' hand-off packages equals run R6's,
 compared by SHA-256 (first 16 digits). The SPEF files differ from R6's only in their
