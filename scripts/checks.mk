@@ -1,6 +1,6 @@
 .PHONY: own-checks own-checks-bad flat-timing flat-timing-bad clock-arrival clock-arrival-bad \
 	scan-shift scan-shift-port scan-shift-top scan-shift-bad timebase-latency timebase-latency-bad \
-	ir-per-macro ir-per-macro-bad
+	ir-per-macro ir-per-macro-bad spare-cells spare-cells-bad
 
 # INPUTS
 # The checks read the netlists and parasitics of a sign-off run: the whole run's copy, or
@@ -29,9 +29,9 @@ define snapshot
 	  | tee $(1)/sources.txt
 endef
 
-own-checks: flat-timing clock-arrival scan-shift timebase-latency ir-per-macro
+own-checks: flat-timing clock-arrival scan-shift timebase-latency ir-per-macro spare-cells
 
-own-checks-bad: flat-timing-bad clock-arrival-bad scan-shift-bad timebase-latency-bad ir-per-macro-bad
+own-checks-bad: flat-timing-bad clock-arrival-bad scan-shift-bad timebase-latency-bad ir-per-macro-bad spare-cells-bad
 
 # FLAT TIMING
 # One session for each mode and corner, as sign-off times each level. A session that stops
@@ -167,3 +167,24 @@ ir-per-macro-bad:
 	  echo "the IR check passed a limit of 0.001%"; exit 1; \
 	fi
 	grep '^FAIL.*over 0.001%' $(CHECK_DIR)/ir_low_limit.txt
+
+# SPARE CELLS
+# Each level's spare cells in its final layout against its placed one, where they were fixed.
+SPARE_DIR := $(CHECK_DIR)/spares
+SPARE_LEFS := $(PORT_LEFS)
+spare_check = python3 scripts/check_spares.py $(1) $(2) $(3) $(SPARE_LEFS) $(4)
+
+spare-cells: $(PORT_DIR)/placed.def $(PORT_DIR)/final.def $(TOP_DIR)/placed.def $(TOP_DIR)/final.def scripts/check_spares.py
+	$(call spare_check,$(PORT),$(PORT_DIR)/placed.def,$(PORT_DIR)/final.def)
+	$(call spare_check,$(TOP),$(TOP_DIR)/placed.def,$(TOP_DIR)/final.def,$(TOP_PORT_LEF))
+
+# The bad case moves one spare inverter of the partition a site to the east.
+spare-cells-bad: $(PORT_DIR)/placed.def $(PORT_DIR)/final.def scripts/check_spares.py
+	mkdir -p $(SPARE_DIR)
+	awk '$$2 == "spare_grid_1_1_inv_0" { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 480; break } } { print }' \
+	  $(PORT_DIR)/final.def > $(SPARE_DIR)/moved_spare.def
+	! cmp -s $(PORT_DIR)/final.def $(SPARE_DIR)/moved_spare.def
+	if $(call spare_check,$(PORT),$(PORT_DIR)/placed.def,$(SPARE_DIR)/moved_spare.def) > $(SPARE_DIR)/moved_spare.txt; then \
+	  echo "the spare check passed a moved spare cell"; exit 1; \
+	fi
+	grep '^FAIL.*spare_grid_1_1_inv_0 moved' $(SPARE_DIR)/moved_spare.txt

@@ -23,6 +23,17 @@ insert_buffer -buffer_cell sg13g2_buf_2 -net test_mode -buffer_name test_mode_bu
 insert_buffer -buffer_cell sg13g2_buf_2 -net stream_rst_n -buffer_name stream_reset_buffer -net_name stream_reset_buffered
 repair_design
 detailed_placement
+
+# SPARE CELLS
+source flow/common/spares.tcl
+set core [[ord::get_db_block] getCoreArea]
+set spare_area [lmap edge [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
+  expr {$edge / double([[ord::get_db_block] getDefUnits])}
+}]
+puts "SPARES [place_spare_groups $spare_area {*}$spare_grid $spare_grid_clock $spare_sites] groups"
+detailed_placement
+fix_spare_cells
+report_spare_cells
 global_connect
 
 # CHECKS

@@ -65,6 +65,16 @@ set sync_first_stage {\.stage1($|\$)}
 # PLACEMENT
 set place_density 0.60
 
+# SPARE CELLS
+# A grid of groups over the core for datapath changes, and two groups at each reset
+# synchronizer for its test-mode exit, which needs two flip-flops there.
+set spare_grid {4 3}
+set spare_grid_clock core_clk
+set spare_sites {
+  core_reset {^u_core_reset\.} 2
+  stream_reset {^u_stream_reset\.} 2
+}
+
 # CLOCK TREE
 set cts_cluster_size 8
 set cts_max_skew 0.150

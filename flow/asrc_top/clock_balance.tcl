@@ -25,11 +25,12 @@ proc port_register_latency {corner} {
   dict get $::port_latencies $corner
 }
 
-# Facing registers of a partition, without the repair buffers and diodes that join its region.
+# Facing registers of a partition, without the repair buffers, diodes and spare cells that
+# join its region.
 proc facing_registers {partition} {
   set registers {}
   foreach inst [[[ord::get_db_block] findRegion facing_$partition] getRegionInsts] {
-    if {[$inst findITerm CLK] ne "NULL"} { lappend registers [$inst getName] }
+    if {[$inst findITerm CLK] ne "NULL" && ![string match spare_* [$inst getName]]} { lappend registers [$inst getName] }
   }
   return $registers
 }

@@ -34,6 +34,21 @@ repair_design -pre_placement
 # Pins are not swapped, because rebuilt cones left long wires on weak drivers here.
 repair_timing -setup -skip_pin_swap
 detailed_placement
+
+# SPARE CELLS
+# The grid covers the north strip, above the partitions.
+source flow/common/spares.tcl
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set strip_south [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] yMax] : [continue]}
+}]]
+set spare_area [lmap edge [list [$core xMin] $strip_south [$core xMax] [$core yMax]] { expr {$edge / double($dbu)} }]
+puts "SPARES [place_spare_groups $spare_area {*}$spare_grid $spare_grid_clock $spare_sites] groups"
+detailed_placement
+fix_spare_cells
+report_spare_cells
 global_connect
 
 # CHECKS

@@ -54,6 +54,20 @@ set supply_nets {VDD VSS}
 set rail_layer Metal1
 set supply_pin_layer TopMetal2
 
+# SPARE CELLS
+# A grid of groups over the north strip, two groups at each reset synchronizer for its
+# test-mode exit, and two at each partition's register file slice for a field change.
+set spare_grid {8 2}
+set spare_grid_clock core_clk
+set spare_sites {
+  core_reset {^u_core_reset_sync\.} 2
+  axi_reset {^u_axi_reset_sync\.} 2
+  slice0 {^u_regs\.g_port\\?\[0\\?\]\.u_slice\.} 2
+  slice1 {^u_regs\.g_port\\?\[1\\?\]\.u_slice\.} 2
+  slice2 {^u_regs\.g_port\\?\[2\\?\]\.u_slice\.} 2
+  slice3 {^u_regs\.g_port\\?\[3\\?\]\.u_slice\.} 2
+}
+
 # SCAN
 set scan_chain_count 4
 # Chains run through columns of this width, so that they cross the strip's cuts only once.
