@@ -107,11 +107,20 @@ takes the mean arrival of the rising core clock edge over the facing registers a
 port registers. A register's arrival is the mean of its early and late arrival at its clock
 pin, and a port register's arrival includes the partition's own clock tree.
 
-Pass rule: for every partition at both corners, the two means differ by at most 0.050 ns.
+The same sessions give the arrival at the two inputs of the AXI clock mux. The tree balances
+the AXI registers with the core registers from the mux's test input, which carries
+``core_clk``, while ``axi_clk`` reaches its functional input through buffers of its own
+(Liffey-ASRC floorplan, clocking and power, section Clocking). An arrival is the mean of the
+early and late arrival of the rising edge at the pin.
+
+Pass rule: for every partition at both corners, the two means differ by at most 0.050 ns, and
+so do the arrivals at the mux's two inputs.
 
 Run it with ``make clock-arrival``. ``make clock-arrival-bad`` connects ``u_port3``'s
-``core_clk`` pin to the net of the ``core_clk`` port, ahead of the top's tree, in a copy of
-the top's netlist and succeeds only if the check fails on ``u_port3``.
+``core_clk`` pin to the net of the ``core_clk`` port, ahead of the top's tree, and the mux's
+functional input to the ``axi_clk`` port, ahead of its buffers, in a copy of the top's
+netlist. It succeeds only if the check fails on ``u_port3`` and on the AXI root at both
+corners.
 
 Scan shift
 ----------
@@ -197,10 +206,11 @@ of the top's DEF and succeeds only if the check fails.
 Hand-off constraints
 --------------------
 
-``make handoff-check`` reads each level's SDC for func, bist and shift back in OpenSTA at
-each corner, against the hand-off netlist and Liberty, writes them out again and compares.
-A warning, an unmatched name or a dropped constraint fails. ``make handoff-check-bad``
-renames one port in the partition's func SDC and succeeds only if the check fails.
+``make handoff-check`` reads each level's SDC for func, bist and shift at each corner back in
+OpenSTA at its own corner, against the hand-off netlist and Liberty, writes them out again
+and compares. A warning, an unmatched name or a dropped constraint fails.
+``make handoff-check-bad`` renames one port in the partition's func SDC of the fast corner and
+succeeds only if the check fails.
 
 BIST on the final netlists
 --------------------------

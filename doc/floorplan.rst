@@ -222,14 +222,23 @@ leaves that the builder chose by itself, the facing registers' arrival grew 2.43
 a chain reached round the side of a region over 340 to 470 um of wire added 0.05 to 0.07 ns
 more at the fast corner than at the slow one.
 
-The AXI root has a chain of ``sg13g2_buf_4`` ahead of the clock mux, sized in the same way
-against the mux's test input, which the tree builder balances with the core registers.
-Buffers gain more delay from fast to slow than the tree does, so no chain matches both
-corners. With six buffers the AXI registers come 0.053 ns early at the slow corner and
-0.061 ns early at the fast one (release 1.0 matched at slow and was 0.12 ns early at fast),
-and one hold buffer answers it on a transfer from the AXI registers into the core
-registers. In scan shift the AXI registers take ``core_clk`` through the mux's test input,
-so a last ECO round repairs hold in the shift mode's constraints.
+The tree builder balances the AXI registers with the core registers from the AXI clock mux's
+test input, which the core tree drives. ``axi_clk`` reaches the mux's functional input
+through a copy of the tree's path from the ``core_clk`` pin to that test input: the same
+buffers in the same order (``sg13g2_buf_16``, ``sg13g2_buf_16``, ``sg13g2_buf_4``,
+``sg13g2_buf_8``, ``sg13g2_buf_8`` in run T4), each placed one row above its counterpart, so
+that each stage drives about as much wire as the tree's and comes close to it at both
+corners. On the sign-off extraction of run T4 the functional input comes 0.002 ns (slow) and
+0.015 ns (fast) before the test input.
+
+Up to release 1.2 the functional input had a chain of ``sg13g2_buf_4`` next to the mux,
+sized on placement estimates. Its delay was cell delay alone, which grew 2.40 times from fast
+to slow, where the tree's path with its long wires grew 2.33 times. The estimates give a
+wire the same RC at both corners and showed the chain 0.053 ns (slow) and 0.061 ns (fast)
+early, while the sign-off extraction put it 0.072 ns and 0.039 ns early.
+
+In scan shift the AXI registers take ``core_clk`` through the mux's test input, so a last ECO
+round repairs hold in the shift mode's constraints.
 
 The stream clocks
 enter each partition on its south edge and clock only that partition's stream domain. The

@@ -49,12 +49,14 @@ except the pin order, which is generated from the routed layouts.
      - ``views-port``, ``views-top``
      - ``asrc_port/asrc_port_<corner>.spef``, ``asrc_top/asrc_top_<corner>.spef``
      - OpenROAD's extraction of the final DEF with the kit's rules, as sign-off extracts it
-   * - SDC of each sign-off mode (``func``, ``bist``, ``shift``)
+   * - SDC of each sign-off mode (``func``, ``bist``, ``shift``) at the slow, typical and
+       fast corners
      - ``handoff``
-     - ``asrc_port/asrc_port_<mode>.sdc``, ``asrc_top/asrc_top_<mode>.sdc``
+     - ``asrc_port/asrc_port_<mode>_<corner>.sdc``, ``asrc_top/asrc_top_<mode>_<corner>.sdc``
      - The layout tool's SDC writer, after reading the committed constraints in that mode on
-       the final database, the slow libraries and the slow SPEF (``scripts/mode_sdc.tcl``);
-       read back in a fresh OpenSTA session by ``handoff-check``
+       the final database with the libraries and SPEF of that corner
+       (``scripts/mode_sdc.tcl``); read back at the same corner in a fresh OpenSTA session by
+       ``handoff-check``
    * - Manifest
      - ``handoff``
      - ``asrc_port/MANIFEST.txt``, ``asrc_top/MANIFEST.txt``
@@ -74,11 +76,34 @@ in the layout flow's mode and without the driving cells that name the slow libra
 several corners loaded the fast view would take the slow clock-to-output and hide hold misses
 above the block.
 
-Each SDC holds the constraints as the timer read them: every clock propagated, and every port
-budget counted from the register nearest the mean clock arrival at the slow corner, named as
-its reference pin. At the typical and fast corners that register was within 12 ps of the
-corner's own mean. A ``set_units`` line ahead of the constraints names the units of their
-numbers, ns and pF.
+Each SDC holds the constraints of one mode at one corner as the timer read them: every clock
+propagated, and every port budget counted from the register nearest that corner's mean clock
+arrival, named as its reference pin. A corner must be timed with its own SDC. A ``set_units``
+line ahead of the constraints names the units of their numbers, ns and pF.
+
+Up to release 1.2 there was one SDC a mode, whose reference register was chosen at the slow
+corner and lay off the mean at the other corners. The offsets of the reference registers from
+their corner's mean clock arrival, over both levels, every mode and every clock, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - One SDC a mode, release 1.2 layout
+     - One SDC a mode and corner, run T4
+   * - slow
+     - 0.0 to 0.2 ps
+     - 0.0 to 0.7 ps
+   * - typical
+     - 2.3 to 6.9 ps
+     - 0.0 to 1.5 ps
+   * - fast
+     - 1.8 to 14.0 ps
+     - 0.0 ps
+
+The largest offsets left are those of ``axi_clk`` at the top (+0.7 ps slow, -1.5 ps typical),
+where no register lies nearer the mean. The hand-off log prints each reference pin with its
+offset (``REFERENCE`` lines).
 
 The memories' views are the kit's. Figures that rest on them (the read time of the
 coefficient memories, hold at the memory pins, the memories' power) are estimates.
@@ -184,29 +209,30 @@ runs of the final layouts give these mean clock arrivals, in ns from each level'
    * - ``asrc_top``
      - ``core_clk``, the top's own registers
      - 2.273
-     - 0.957
+     - 0.959
    * - ``asrc_top``
      - ``axi_clk``, AXI slave and register file
-     - 2.209
-     - 0.931
+     - 2.270
+     - 0.954
 
-The top's figures leave out the partitions' registers. Timed flat, ``core_clk`` reaches the
-partitions' pins at 0.87 to 0.93 ns (slow) and 0.37 to 0.39 ns (fast), and their port
-registers at 2.26 to 2.32 ns and 0.98 to 1.00 ns (Partition budgets in four positions,
-section Clocks and resets). Each stream clock gets one buffer at the top and reaches its
-partition at 0.16 to 0.17 ns (slow) and 0.07 ns (fast).
+The top's figures are those of run T4, as its hand-off constraints took them, and leave out
+the partitions' registers. Timed flat, ``core_clk`` reaches the partitions' pins at 0.87 to
+0.93 ns (slow) and 0.37 to 0.39 ns (fast), and their port registers at 2.26 to 2.32 ns and
+0.98 to 1.00 ns (Partition budgets in four positions, section Clocks and resets). Each
+stream clock gets one buffer at the top and reaches its partition at 0.16 to 0.17 ns (slow)
+and 0.07 ns (fast).
 
 ``axi_clk`` must arrive at its pin as ``core_clk`` divided by 2, each rising edge aligned
 with a rising edge of ``core_clk`` at the ``core_clk`` pin. The constraints generate it from
 the ``core_clk`` pin with no offset, so the paths between the two domains are timed with the
 pins aligned, and skew between the two pins in the chip is taken from their slack. Inside
 the top, ``axi_clk`` passes the AXI clock mux. The tree builder balances the AXI registers
-from the mux's test input, which carries ``core_clk``, and the clock tree step then buffers
-the functional input until its arrival comes as close as it can to that of the test input.
-The buffers slow down more than the tree from fast to slow, so the two corners cannot both
-be matched. The AXI registers are clocked 0.158 ns (slow) and 0.088 ns (fast) ahead of the
-top's core registers. In shift mode the AXI domain runs on ``core_clk`` and ``axi_clk`` is
-unused.
+from the mux's test input, which carries ``core_clk``, and the functional input gets a copy
+of the tree's path to the test input, with the same buffers and about the same wires, so
+that both inputs stay close at both corners (Liffey-ASRC floorplan, clocking and power,
+section Clocking). In run T4 the AXI registers are clocked 0.003 ns (slow) and 0.005 ns
+(fast) ahead of the top's core registers, where the release 1.2 layout had them 0.074 ns and
+0.028 ns ahead. In shift mode the AXI domain runs on ``core_clk`` and ``axi_clk`` is unused.
 
 Each reset may be asserted alone while the other domains run. What it does is specified in
 the Liffey-ASRC specification, section Resets, and the Liffey-ASRC interface, section

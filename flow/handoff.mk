@@ -2,10 +2,10 @@
 # What chip integration receives for each level, gathered under build/handoff/LEVEL/ from the
 # flow's own outputs: the merged GDS with its fill cells, the LEF abstract, Liberty and SPEF
 # at the slow, typical and fast corners, the final netlist, and the constraints of each
-# sign-off mode. The partition also hands over its port registers' mean clock arrival beside
-# each Liberty view. Files are copied, so that a later rebuild of a level cannot change the
-# package under its MANIFEST.txt, which lists every file with its size and sha256. Nothing
-# here is committed.
+# sign-off mode at each corner. The partition also hands over its port registers' mean clock
+# arrival beside each Liberty view. Files are copied, so that a later rebuild of a level
+# cannot change the package under its MANIFEST.txt, which lists every file with its size and
+# sha256. Nothing here is committed.
 .PHONY: handoff handoff-check handoff-check-bad pin-order-check pin-order-check-bad
 
 HANDOFF_DIR := $(BUILD)/handoff
@@ -17,8 +17,8 @@ TOP_HANDOFF := $(HANDOFF_DIR)/$(TOP)
 
 # $(call handoff_views,DESIGN): the files that the views rules write
 handoff_views = $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef)
-# $(call handoff_sdcs,DESIGN)
-handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
+# $(call handoff_sdcs,DESIGN): one SDC a mode and corner, such as asrc_port_func_fast.sdc
+handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(mode)_$(corner).sdc))
 
 PORT_HANDOFF_VIEWS := $(call handoff_views,$(PORT)) $(foreach corner,$(HANDOFF_CORNERS),$(PORT)_$(corner).latency)
 PORT_HANDOFF_NAMES := $(PORT).gds $(PORT).v $(PORT_HANDOFF_VIEWS) $(call handoff_sdcs,$(PORT))
@@ -45,17 +45,21 @@ $(TOP_HANDOFF)/$(TOP).v: $(TOP_DIR)/final.v
 $(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_VIEWS)): $(TOP_HANDOFF)/%: $(TOP_VIEWS)/%
 	$(handoff_copy)
 
-# CONSTRAINTS BY MODE
-# One layout session a mode: the final database with the kit's slow libraries and the views'
-# slow extraction, the committed SDC read in that mode with the tree taken as built, and
-# write_sdc. The port budgets come out with the register nearest the mean clock arrival as
-# their reference pin, found by the helper that sign-off also sources.
+# CONSTRAINTS BY MODE AND CORNER
+# One layout session a mode and corner: the final database with the kit's libraries and the
+# views' extraction of that corner, the committed SDC read in that mode with the tree taken
+# as built, and write_sdc. The port budgets come out with the register nearest that corner's
+# mean clock arrival as their reference pin, found by the helper that sign-off also sources.
 HANDOFF_SDC_SCRIPTS := scripts/mode_sdc.tcl /opt/signoff/sdc.tcl flow/common/corners.tcl flow/common/parasitics.tcl
+# $(call sdc_mode,STEM) and $(call sdc_corner,STEM), for a stem such as func_fast
+sdc_mode = $(firstword $(subst _, ,$(1)))
+sdc_corner = $(lastword $(subst _, ,$(1)))
 
 $(addprefix $(PORT_HANDOFF)/,$(call handoff_sdcs,$(PORT))): $(PORT_HANDOFF)/$(PORT)_%.sdc: $(PORT_DIR)/6_final.odb \
 		$(PORT_VIEWS)/$(PORT)_slow.lib $(PORT_SDC) $(PORT_FLOW)/setup.tcl $(HANDOFF_SDC_SCRIPTS)
 	mkdir -p $(@D) $(HANDOFF_LOGS)
-	DESIGN=$(PORT) DB=$(PORT_DIR)/6_final.odb SPEF=$(PORT_VIEWS)/$(PORT)_slow.spef SDC=$(PORT_SDC) MODE=$* OUT=$@.part \
+	DESIGN=$(PORT) DB=$(PORT_DIR)/6_final.odb SPEF=$(PORT_VIEWS)/$(PORT)_$(call sdc_corner,$*).spef SDC=$(PORT_SDC) \
+	  MODE=$(call sdc_mode,$*) CORNER=$(call sdc_corner,$*) OUT=$@.part \
 	  $(call layout,scripts/mode_sdc.tcl,$(HANDOFF_LOGS)/$(PORT)_$*.log)
 	mv $@.part $@
 	grep '^REFERENCE\|^SDC' $(HANDOFF_LOGS)/$(PORT)_$*.log
@@ -64,7 +68,8 @@ $(addprefix $(TOP_HANDOFF)/,$(call handoff_sdcs,$(TOP))): $(TOP_HANDOFF)/$(TOP)_
 		$(TOP_VIEWS)/$(TOP)_slow.spef $(TOP_SDC) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/corners.tcl $(TOP_PORT_VIEW_FILES) \
 		$(HANDOFF_SDC_SCRIPTS)
 	mkdir -p $(@D) $(HANDOFF_LOGS)
-	DESIGN=$(TOP) DB=$(TOP_DIR)/6_final.odb SPEF=$(TOP_VIEWS)/$(TOP)_slow.spef SDC=$(TOP_SDC) MODE=$* OUT=$@.part \
+	DESIGN=$(TOP) DB=$(TOP_DIR)/6_final.odb SPEF=$(TOP_VIEWS)/$(TOP)_$(call sdc_corner,$*).spef SDC=$(TOP_SDC) \
+	  MODE=$(call sdc_mode,$*) CORNER=$(call sdc_corner,$*) OUT=$@.part \
 	  PORT_VIEWS=$(TOP_PORT_VIEWS) $(call layout,scripts/mode_sdc.tcl,$(HANDOFF_LOGS)/$(TOP)_$*.log)
 	mv $@.part $@
 	grep '^REFERENCE\|^SDC' $(HANDOFF_LOGS)/$(TOP)_$*.log
@@ -92,9 +97,10 @@ $(TOP_HANDOFF)/MANIFEST.txt: $(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_NAMES))
 	$(call manifest,$(TOP_HANDOFF),$(TOP_HANDOFF_NAMES))
 
 # READ-BACK OF THE CONSTRAINTS
-# Each mode's SDC is read in a fresh OpenSTA session on the level's hand-off netlist, with the
-# kit's Liberty at each corner and, at the top, the partition's hand-off Liberty. Any error or
-# warning fails, and so does a constraint that does not come out of the session as it went in.
+# Each SDC is read in a fresh OpenSTA session on the level's hand-off netlist, with the kit's
+# Liberty of its own corner and, at the top, the partition's hand-off Liberty of that corner.
+# Any error or warning fails, and so does a constraint that does not come out of the session
+# as it went in.
 HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
 # The kit's corners as flow/common/corners.tcl names them; the memories are characterized at
 # -55 C where the cells are at -40 C.
@@ -117,23 +123,23 @@ handoff-check: scripts/read_sdc_check.tcl \
 	rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
 	status=0; \
 	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
-	  $(call read_back,$(PORT),$(PORT_HANDOFF)/$(PORT).v,$(call port_check_libs,$(corner)),$(PORT_HANDOFF)/$(PORT)_$(mode).sdc,$(HANDOFF_CHECK_DIR)/$(corner)) || status=1; \
-	  $(call read_back,$(TOP),$(TOP_HANDOFF)/$(TOP).v,$(call top_check_libs,$(corner)),$(TOP_HANDOFF)/$(TOP)_$(mode).sdc,$(HANDOFF_CHECK_DIR)/$(corner)) || status=1;)) \
+	  $(call read_back,$(PORT),$(PORT_HANDOFF)/$(PORT).v,$(call port_check_libs,$(corner)),$(PORT_HANDOFF)/$(PORT)_$(mode)_$(corner).sdc,$(HANDOFF_CHECK_DIR)/$(corner)) || status=1; \
+	  $(call read_back,$(TOP),$(TOP_HANDOFF)/$(TOP).v,$(call top_check_libs,$(corner)),$(TOP_HANDOFF)/$(TOP)_$(mode)_$(corner).sdc,$(HANDOFF_CHECK_DIR)/$(corner)) || status=1;)) \
 	exit $$status
 
 # The bad case renames the port out_ready in the first constraint of the partition's func SDC
-# that names it, which the check must refuse as a name that matches nothing.
+# of the fast corner that names it, which the check must refuse as a name that matches nothing.
 HANDOFF_BAD_DIR := $(HANDOFF_DIR)/check_bad
 
-handoff-check-bad: scripts/read_sdc_check.tcl $(PORT_HANDOFF)/$(PORT).v $(PORT_HANDOFF)/$(PORT)_func.sdc
+handoff-check-bad: scripts/read_sdc_check.tcl $(PORT_HANDOFF)/$(PORT).v $(PORT_HANDOFF)/$(PORT)_func_fast.sdc
 	rm -rf $(HANDOFF_BAD_DIR) && mkdir -p $(HANDOFF_BAD_DIR)
-	sed -e '0,/\[get_ports {out_ready}\]/s//[get_ports {out_readx}]/' $(PORT_HANDOFF)/$(PORT)_func.sdc \
+	sed -e '0,/\[get_ports {out_ready}\]/s//[get_ports {out_readx}]/' $(PORT_HANDOFF)/$(PORT)_func_fast.sdc \
 	  > $(HANDOFF_BAD_DIR)/renamed_port.sdc
 	[ $$(grep -c 'get_ports {out_readx}' $(HANDOFF_BAD_DIR)/renamed_port.sdc) -eq 1 ]
-	if $(call read_back,$(PORT),$(PORT_HANDOFF)/$(PORT).v,$(call port_check_libs,slow),$(HANDOFF_BAD_DIR)/renamed_port.sdc,$(HANDOFF_BAD_DIR)/slow); then \
+	if $(call read_back,$(PORT),$(PORT_HANDOFF)/$(PORT).v,$(call port_check_libs,fast),$(HANDOFF_BAD_DIR)/renamed_port.sdc,$(HANDOFF_BAD_DIR)/fast); then \
 	  echo "the check passed an SDC that names a port out_readx"; exit 1; \
 	fi
-	grep -q "^FAIL.*'out_readx' not found" $(HANDOFF_BAD_DIR)/slow_renamed_port.log
+	grep -q "^FAIL.*'out_readx' not found" $(HANDOFF_BAD_DIR)/fast_renamed_port.log
 
 # PIN ORDER CHECK
 # Compares the routed DEF of each level with its committed pin order. Both levels are checked

@@ -240,3 +240,14 @@ that figure.
      - 0
      - 376,751 (top)
      - :doc:`r7_release`
+   * - T4
+     - 67010eb and this record's changes
+     - asrc_top
+     - routed with the AXI root copied from the core tree, sign-off slack and electrical, own flat checks, hand-off by corner
+     - +0.176
+     - 0
+     - +0.001 (shift)
+     - 0
+     - 0
+     - 377,671
+     - :doc:`t4_axi_root`

@@ -77,7 +77,8 @@ clock-arrival:
 	python3 scripts/clock_arrival.py $(ARRIVAL_DIR)
 
 # The bad case joins u_port3's core_clk pin to the net of the core_clk port, ahead of the
-# top's tree, so that partition's registers are clocked far too early.
+# top's tree, so that partition's registers are clocked far too early. It also joins the AXI
+# clock mux's functional input to the axi_clk port, ahead of its buffers.
 clock-arrival-bad:
 	rm -rf $(ARRIVAL_DIR)_bad && mkdir -p $(ARRIVAL_DIR)_bad
 	$(call snapshot,$(ARRIVAL_DIR)_bad/inputs,parasitics)
@@ -85,14 +86,19 @@ clock-arrival-bad:
 	  /asrc_port u_port3 \(/ { inside = 1 } \
 	  inside { sub(/\.core_clk\([^)]*\)/, ".core_clk(core_clk)") } \
 	  inside && /\);/ { inside = 0 } \
+	  /u_axi_clock_mux\.u_cell / { mux = 1 } \
+	  mux { sub(/\.A0\([^)]*\)/, ".A0(axi_clk)") } \
+	  mux && /\);/ { mux = 0 } \
 	  { print }' $(ARRIVAL_DIR)_bad/inputs/top.v > $(ARRIVAL_DIR)_bad/early_clock.v
 	awk '/asrc_port u_port3 \(/, /\);/' $(ARRIVAL_DIR)_bad/early_clock.v | grep -q '\.core_clk(core_clk)'
+	awk '/u_axi_clock_mux\.u_cell /, /\);/' $(ARRIVAL_DIR)_bad/early_clock.v | grep -q '\.A0(axi_clk)'
 	mv $(ARRIVAL_DIR)_bad/early_clock.v $(ARRIVAL_DIR)_bad/inputs/top.v
 	@$(foreach corner,slow fast,$(call flat_run,func,$(corner),$(TOP_SDC),$(ARRIVAL_DIR)_bad/inputs,$(ARRIVAL_DIR)_bad/func_$(corner));)
 	if python3 scripts/clock_arrival.py $(ARRIVAL_DIR)_bad > $(ARRIVAL_DIR)_bad/summary.txt; then \
-	  echo "the clock arrival check passed u_port3 clocked from the core_clk port"; exit 1; \
+	  echo "the clock arrival check passed u_port3 and the AXI root clocked from their ports"; exit 1; \
 	fi
 	grep '^FAIL clock-arrival.*u_port3' $(ARRIVAL_DIR)_bad/summary.txt
+	grep '^FAIL clock-arrival.*AXI root slow.*AXI root fast' $(ARRIVAL_DIR)_bad/summary.txt
 
 # SCAN SHIFT
 SCAN_DIR := $(CHECK_DIR)/scan_shift

@@ -159,14 +159,18 @@ proc worst {ends} {
   return $slack
 }
 
-# Mean of the early and late arrival of the rising clock edge at a register's clock pin.
-proc clock_arrival {cell} {
-  set pin [get_pins [get_full_name $cell]/CLK]
+# Mean of the early and late arrival of the rising clock edge at a pin, or at a register's
+# clock pin.
+proc pin_arrival {pin} {
   with_output_to_variable text { report_arrival -digits 4 $pin }
   if {![regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
     error "no rising clock arrival at [get_full_name $pin]: $text"
   }
   expr {($early + $late) / 2.0}
+}
+
+proc clock_arrival {cell} {
+  pin_arrival [get_pins [get_full_name $cell]/CLK]
 }
 
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
@@ -202,6 +206,15 @@ foreach partition $partitions {
   figure port_registers_$partition [llength $port_arrivals]
   figure facing_mean_$partition [format %.3f [mean $facing_arrivals]]
   figure port_mean_$partition [format %.3f [mean $port_arrivals]]
+}
+
+# AXI CLOCK ROOT
+# The tree balances the AXI registers from the AXI clock mux's test input, which carries
+# core_clk, and axi_clk reaches them through the functional input. The shift mode has no
+# axi_clk.
+if {[llength [get_clocks -quiet axi_clk]]} {
+  figure axi_functional_input [format %.3f [pin_arrival [get_pins u_axi_clock_mux.u_cell/A0]]]
+  figure axi_test_input [format %.3f [pin_arrival [get_pins u_axi_clock_mux.u_cell/A1]]]
 }
 
 # MEMORY READ TO BIST FAIL FLAGS

@@ -1,15 +1,15 @@
-# CONSTRAINTS OF ONE MODE FOR THE HAND-OFF
-# Reads a level's final database with the kit's slow libraries (the top with the partition's
-# abstract and slow view) and the sign-off extraction at the slow RC corner, then the
-# committed SDC in one mode with the tree taken as built, and writes the constraints as the
-# timer holds them. The port budgets then name the register nearest the mean clock arrival
-# as their reference pin, and every clock is propagated.
-# Environment: DESIGN (asrc_port or asrc_top), DB, SPEF, SDC, MODE and OUT; the top also
-# needs PORT_VIEWS.
+# CONSTRAINTS OF ONE MODE AND CORNER FOR THE HAND-OFF
+# Reads a level's final database with the kit's libraries of one corner (the top with the
+# partition's abstract and view of that corner) and the sign-off extraction at the same RC
+# corner, then the committed SDC in one mode with the tree taken as built, and writes the
+# constraints as the timer holds them. The port budgets then name the register nearest that
+# corner's mean clock arrival as their reference pin, and every clock is propagated.
+# Environment: DESIGN (asrc_port or asrc_top), DB, SPEF, SDC, MODE, CORNER (slow, typ or
+# fast) and OUT; the top also needs PORT_VIEWS.
 set level $::env(DESIGN)
 source flow/$level/setup.tcl
 if {$design ne $level} { error "flow/$level/setup.tcl names design $design" }
-set lib_corners slow
+set lib_corners [list $::env(CORNER)]
 if {$level eq "asrc_top"} {
   source flow/asrc_top/corners.tcl
 } else {
@@ -47,13 +47,22 @@ puts -nonewline $file [join $lines \n]
 close $file
 
 # SUMMARY
+# Each reference pin with its clock's mean arrival and its own offset from that mean, which
+# it takes as the mean of its early and late rising arrival, as the helper does.
 set references {}
 foreach line $lines {
   if {[regexp -- {-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
-    dict set references "$clock $pin" 1
+    dict set references [list $clock $pin] 1
   }
 }
 foreach reference [dict keys $references] {
-  puts "REFERENCE $::env(MODE) $reference"
+  lassign $reference clock pin
+  with_output_to_variable text { report_arrival -digits 6 [get_pins $pin] }
+  if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+    error "no rising arrival of $clock at $pin"
+  }
+  set mean [mean_clock_arrival $clock]
+  puts "REFERENCE $::env(MODE) $::env(CORNER) $clock $pin: mean arrival [format %.3f $mean] ns,\
+    reference [format %+.1f [expr {1000 * (($early + $late) / 2 - $mean)}]] ps"
 }
-puts "SDC $::env(MODE) [file size $::env(OUT)] bytes, clocks [lmap clock [all_clocks] {get_name $clock}]"
+puts "SDC $::env(MODE) $::env(CORNER) [file size $::env(OUT)] bytes, clocks [lmap clock [all_clocks] {get_name $clock}]"

@@ -9,6 +9,21 @@ proc rise_arrival {pin corner} {
   expr {($early + $late) / 2.0}
 }
 
+# AXI CLOCK ROOT
+# Arrival at the AXI clock mux's functional input, from axi_clk, less that at its test input,
+# from the core tree.
+set axi_clock_mux u_axi_clock_mux.u_cell
+proc report_axi_root {stage} {
+  # The shift mode's constraints create no axi_clk.
+  if {![llength [get_clocks -quiet axi_clk]]} return
+  foreach corner {slow fast} {
+    set functional [rise_arrival $::axi_clock_mux/A0 $corner]
+    set test [rise_arrival $::axi_clock_mux/A1 $corner]
+    puts "AXI ROOT $stage $corner: functional input [format %.3f $functional] ns,\
+      test input [format %.3f $test] ns, offset [format %+.3f [expr {$functional - $test}]] ns"
+  }
+}
+
 # Mean clock arrival of the partition's port registers behind its core_clk pin, from its views,
 # read once for each corner.
 set port_latencies {}

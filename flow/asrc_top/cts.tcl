@@ -23,39 +23,33 @@ clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_buff
 
 # AXI CLOCK ROOT
 # The builder reaches the AXI registers through the test input of the AXI clock mux and
-# balances them from there, while axi_clk enters the mux straight from its pin. Buffers go on
-# the functional input while they bring the worse of its slow and fast offsets from the test
-# input nearer zero, so that the timed paths between axi_clk and core_clk see little skew
-# from the two roots. The buffers gain more delay from fast to slow than the tree does, so
-# the two corners cannot both be met exactly.
-proc axi_root_offset {mux} {
-  tcl::mathfunc::max {*}[lmap corner {slow fast} {
-    expr {abs([rise_arrival $mux/A0 $corner] - [rise_arrival $mux/A1 $corner])}
-  }]
-}
-set axi_mux u_axi_clock_mux.u_cell
+# balances them from there, while axi_clk enters the mux straight from its pin. The
+# functional input gets a copy of the tree's path from the core_clk pin to the test input,
+# the same buffers in the same order, each placed one row above its counterpart so that it
+# drives about as much wire. A chain of buf_4 next to the mux, sized here on placement
+# estimates, which give a wire one RC at every corner, came out 0.07 ns early once routed.
 set dbu [$block getDefUnits]
-set mux_box [[$block findInst $axi_mux] getBBox]
-set mux_location [list [expr {[$mux_box xMin] / double($dbu)}] [expr {[$mux_box yMin] / double($dbu)}]]
-estimate_parasitics -placement
-set worst [axi_root_offset $axi_mux]
-set stages 0
-while {$stages < 16} {
-  insert_buffer -net [[[$block findITerm $axi_mux/A0] getNet] getName] -buffer_cell sg13g2_buf_4 \
-    -location $mux_location -buffer_name axi_clk_delay_${stages}_ -net_name axi_clk_delayed_${stages}_
-  estimate_parasitics -placement
-  set trial [axi_root_offset $axi_mux]
-  if {$trial >= $worst} {
-    remove_stage [[[[[$block findITerm $axi_mux/A0] getNet] getFirstOutput] getInst] getName]
-    break
-  }
-  set worst $trial
-  incr stages
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set tree_path {}
+set iterm [$block findITerm $axi_clock_mux/A1]
+while {[set driver [[$iterm getNet] getFirstOutput]] ne "NULL"} {
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_buf_* $master]} { error "the core tree reaches the AXI clock mux through $master" }
+  lassign [$inst getLocation] x y
+  set tree_path [linsert $tree_path 0 [list $master [expr {$x / double($dbu)}] [expr {($y + $row_height) / double($dbu)}]]]
+  set iterm [$inst findITerm A]
 }
-estimate_parasitics -placement
-foreach corner $lib_corners {
-  puts "AXI ROOT $corner: $stages buffers, functional input [format %.3f [rise_arrival $axi_mux/A0 $corner]] ns, test input [format %.3f [rise_arrival $axi_mux/A1 $corner]] ns"
+set stage 0
+foreach step $tree_path {
+  lassign $step master x y
+  insert_buffer -net [[[$block findITerm $axi_clock_mux/A0] getNet] getName] -buffer_cell $master \
+    -location [list $x $y] -buffer_name axi_clk_delay_${stage}_ -net_name axi_clk_delayed_${stage}_
+  incr stage
 }
+puts "AXI ROOT chain: [join [lmap step $tree_path { lindex $step 0 }] {, }]"
+estimate_parasitics -placement
+report_axi_root cts
 
 # STREAM CLOCK BUFFERS
 # Each stream clock reaches one partition pin and gets no tree, so it gets one buffer.

@@ -26,6 +26,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 read_parasitics
 report_partition_clocks routed
+report_axi_root routed
 report_worst_slack -max
 report_worst_slack -min
 
