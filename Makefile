@@ -148,6 +148,7 @@ clean-port:
 include flow/asrc_port/backend.mk
 include flow/asrc_top/top.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # SIGN-OFF OF EVERY LEVEL
 # The partition signs off first, since the top's levels check reads its run. The own checks

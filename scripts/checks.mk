@@ -176,13 +176,23 @@ ir-per-macro-bad:
 
 # SPARE CELLS
 # Each level's spare cells in its final layout against its placed one, where they were fixed.
+# The list of spare groups for the chip team is written from the final layout, and the one
+# committed under doc/spares must equal it; spare-list writes it anew.
 SPARE_DIR := $(CHECK_DIR)/spares
 SPARE_LEFS := $(PORT_LEFS)
-spare_check = python3 scripts/check_spares.py $(1) $(2) $(3) $(SPARE_LEFS) $(4)
+spare_check = python3 scripts/check_spares.py $(if $(5),--list $(5)) $(1) $(2) $(3) $(SPARE_LEFS) $(4)
+.PHONY: spare-list
 
 spare-cells: $(PORT_DIR)/placed.def $(PORT_DIR)/final.def $(TOP_DIR)/placed.def $(TOP_DIR)/final.def scripts/check_spares.py
-	$(call spare_check,$(PORT),$(PORT_DIR)/placed.def,$(PORT_DIR)/final.def)
-	$(call spare_check,$(TOP),$(TOP_DIR)/placed.def,$(TOP_DIR)/final.def,$(TOP_PORT_LEF))
+	mkdir -p $(SPARE_DIR)
+	$(call spare_check,$(PORT),$(PORT_DIR)/placed.def,$(PORT_DIR)/final.def,,$(SPARE_DIR)/$(PORT).csv)
+	$(call spare_check,$(TOP),$(TOP_DIR)/placed.def,$(TOP_DIR)/final.def,$(TOP_PORT_LEF),$(SPARE_DIR)/$(TOP).csv)
+	diff doc/spares/$(PORT).csv $(SPARE_DIR)/$(PORT).csv && diff doc/spares/$(TOP).csv $(SPARE_DIR)/$(TOP).csv
+
+spare-list: $(PORT_DIR)/placed.def $(PORT_DIR)/final.def $(TOP_DIR)/placed.def $(TOP_DIR)/final.def scripts/check_spares.py
+	mkdir -p doc/spares
+	$(call spare_check,$(PORT),$(PORT_DIR)/placed.def,$(PORT_DIR)/final.def,,doc/spares/$(PORT).csv)
+	$(call spare_check,$(TOP),$(TOP_DIR)/placed.def,$(TOP_DIR)/final.def,$(TOP_PORT_LEF),doc/spares/$(TOP).csv)
 
 # The bad case moves one spare inverter of the partition a site to the east.
 spare-cells-bad: $(PORT_DIR)/placed.def $(PORT_DIR)/final.def scripts/check_spares.py

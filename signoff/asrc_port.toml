@@ -1,14 +1,17 @@
 include = "signoff/asrc_port.limits.toml"
-design = "designs/asrc_port.json"
+design = "$design"
 
 # The layout defaults to the routed design; -D layout=build/asrc_port/placed.def judges the
-# placed one, for crossings before routing, and -D stream=... a copy of the GDS.
+# placed one, for crossings before routing, and -D stream=... a copy of the GDS. The ECO trial
+# gives its own sources, netlist and layout the same way.
 [vars]
+design = "designs/asrc_port.json"
+synthesis = "build/asrc_port/synth.v"
 layout = "build/asrc_port/final.def"
 stream = "build/asrc_port/final.gds"
 
 [files]
-synth = "build/asrc_port/synth.v"
+synth = "$synthesis"
 def = "$layout"
 gds = "$stream"
 

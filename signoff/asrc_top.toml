@@ -1,17 +1,21 @@
 include = "signoff/asrc_top.limits.toml"
-design = "design.json"
+design = "$design"
 # The decks run over some 8 mm2 of die.
 patience = 3
 
 # The layout defaults to the routed design; -D layout=build/asrc_top/placed.def judges the
-# placed one, for crossings before routing.
+# placed one, for crossings before routing. The ECO trial gives its own sources, netlist and
+# layout the same way.
 [vars]
+design = "design.json"
+synthesis = "build/asrc_top/synth.v"
 layout = "build/asrc_top/final.def"
+stream = "build/asrc_top/final.gds"
 
 [files]
-synth = "build/asrc_top/synth.v"
+synth = "$synthesis"
 def = "$layout"
-gds = "build/asrc_top/final.gds"
+gds = "$stream"
 
 # MODES
 [[mode]]
