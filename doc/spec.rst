@@ -511,6 +511,85 @@ must therefore be held low for at least 2 core cycles with ``scan_en`` = 0 while
 ``test_mode`` falls. The resets are then released as after power-up. A release with stale
 stages can let a domain out of reset for a cycle.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late fix changes metal and vias only. The spares
+are sized from gate-level sketches of the fixes that they must serve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Sketch
+     - Cells for one place
+     - Places
+   * - Test-mode exit in a reset synchronizer
+     - Two flip-flops in the domain's clock, cleared while ``test_mode`` is 1 and released
+       one after the other once it falls, and an AND of their output with the
+       synchronizer's second stage ahead of the test-mode mux. The domain's reset then
+       stays asserted for 2 cycles after ``test_mode`` falls, whatever scan left in the
+       stages.
+     - 2 ``sg13g2_dfrbp_1``, 2 ``sg13g2_inv_1`` (clear and AND), 1 ``sg13g2_nand2_1``
+     - ``asrc_port``: core and stream; ``asrc_top``: core and AXI
+   * - A register file field
+     - One bit more in a port's field: a flip-flop, a hold mux on its data, a write
+       enable from the slice's select and byte strobe, and an AND-OR into the slice's read
+       data.
+     - 1 ``sg13g2_dfrbp_1``, 1 ``sg13g2_mux2_1``, 1 ``sg13g2_nand2_1``, 1 ``sg13g2_inv_1``,
+       1 ``sg13g2_a21o_1``
+     - ``asrc_top``: each of the four slices
+   * - A control term of the datapath
+     - A changed enable or select term, with a pipeline flip-flop where its timing needs
+       one.
+     - 1 each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_a21o_1``,
+       ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_2``,
+       ``sg13g2_dfrbp_1``
+     - ``asrc_port``: anywhere in the core
+
+Every spare group holds the same cells: 2 ``sg13g2_nand2_1``, 2 ``sg13g2_nor2_1``, 2
+``sg13g2_inv_1``, 1 ``sg13g2_buf_2``, 1 ``sg13g2_a21o_1`` (AND-OR), 1 ``sg13g2_o21ai_1``
+(the kit's OR-AND, inverted), 1 ``sg13g2_mux2_1``, 1 ``sg13g2_xor2_1`` and 2
+``sg13g2_dfrbp_1``, with 3 ``sg13g2_tielo`` and 2 ``sg13g2_tiehi``. Two groups stand at each
+place that the sketches name, so that each fix finds twice its flip-flops and at least twice
+its gates within 20 um of the logic that it changes. A regular grid of groups covers the rest
+of each level's standard-cell area for fixes elsewhere: 4 by 3 over the partition's core and
+8 by 2 over the top's north strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Flip-flops
+     - Share of the level's standard-cell area
+   * - ``asrc_port``
+     - 12 on the grid, 2 at each of 2 reset synchronizers
+     - 288
+     - 32
+     - 0.8%
+   * - ``asrc_top``
+     - 16 on the grid, 2 at each of 2 reset synchronizers, 2 at each of 4 slices
+     - 504
+     - 56
+     - 1.8%
+
+The spares are placed after placement repair and fixed there, ahead of the clock tree. No
+later stage may resize, move or remove them. Their names begin with ``spare_``, then the
+group (``grid_C_R``, ``core_reset_N``, ``stream_reset_N``, ``axi_reset_N`` or ``sliceP_N``)
+and the cell (for example ``spare_core_reset_0_nand2_1``), and their tie nets end in
+``_net``. Each input is on a tie of its own group, with at most 6 inputs a tie, and every
+output is open. The flip-flops' data and reset inputs are tied low, and they are in no scan
+chain. Their clocks are connected to the clock of the logic beside their group (the core
+clock on the grid) and are on the clock tree, for two reasons. A metal-only fix can add no
+clock buffer, so a flip-flop that it connects must already be a load of the tree, whose
+skew was signed off with it. And the sign-off timing checks take every flip-flop as a
+register that must be clocked in some mode.
+
+The test-mode exit is the fix that the next release will make. With it, the rule of section
+Scan on the reset pins is no longer needed.
+
 Memories
 --------
 
