@@ -24,6 +24,88 @@ proc report_axi_root {stage} {
   }
 }
 
+# The worse of the AXI root's slow and fast offsets, in ns.
+proc axi_root_worst {estimate} {
+  eval $estimate
+  tcl::mathfunc::max {*}[lmap corner {slow fast} {
+    expr {abs([rise_arrival $::axi_clock_mux/A0 $corner] - [rise_arrival $::axi_clock_mux/A1 $corner])}
+  }]
+}
+
+# AXI ROOT TRIM
+# On extracted wires the copied path can still differ from the tree's by some 0.1 ns, since
+# the two roots start from different pins. In the first round the stage at the mux takes the
+# size that brings the worse of the slow and fast offsets nearest zero, and trim buffers go
+# in front of the mux while that improves it. A net that a stage adds has no extraction yet,
+# so later rounds only size the stages that stand, on the new extraction.
+set axi_trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+proc axi_root_last {} {
+  [[[[ord::get_db_block] findITerm $::axi_clock_mux/A0] getNet] getFirstOutput] getInst
+}
+
+proc best_axi_size {name estimate} {
+  set best ""
+  foreach cell $::axi_trim_cells {
+    replace_cell $name $cell
+    set worst [axi_root_worst $estimate]
+    if {$best eq "" || $worst < [lindex $best 1]} { set best [list $cell $worst] }
+  }
+  replace_cell $name [lindex $best 0]
+  eval $estimate
+  lindex $best 1
+}
+
+# The buffers from the axi_clk pin to the mux, first to last.
+proc axi_root_stages {} {
+  set stages {}
+  set net [[[ord::get_db_block] findITerm $::axi_clock_mux/A0] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+    set stages [linsert $stages 0 [$inst getName]]
+    set net [[$inst findITerm A] getNet]
+  }
+  return $stages
+}
+
+proc balance_axi_root {estimate} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set stages [axi_root_stages]
+  set worst [axi_root_worst $estimate]
+  if {[llength [lsearch -all -glob $stages axi_clk_trim_*]]} {
+    foreach name $stages {
+      set worst [best_axi_size $name $estimate]
+    }
+  } else {
+    set worst [best_axi_size [lindex $stages end] $estimate]
+    set mux_box [[$block findInst $::axi_clock_mux] getBBox]
+    set location [list [expr {[$mux_box xMin] / double($dbu)}] [expr {[$mux_box yMin] / double($dbu)}]]
+    for {set index 0} {$index < 4} {incr index} {
+      insert_buffer -net [[[$block findITerm $::axi_clock_mux/A0] getNet] getName] -buffer_cell sg13g2_buf_1 \
+        -location $location -buffer_name axi_clk_trim_${index}_ -net_name axi_clk_trimmed_${index}_
+      set name [[axi_root_last] getName]
+      set trial [best_axi_size $name $estimate]
+      if {$trial >= $worst} {
+        remove_stage $name
+        eval $estimate
+        break
+      }
+      set worst $trial
+    }
+  }
+
+  # the router draws every net from the pin to the mux again
+  set stages [axi_root_stages]
+  set nets [list [[$block findITerm $::axi_clock_mux/A0] getNet]]
+  foreach name $stages { lappend nets [[[$block findInst $name] findITerm A] getNet] }
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "AXI ROOT trimmed: [join [lmap name $stages { [[$block findInst $name] getMaster] getName }] {, }],\
+    worst offset [format %.3f $worst] ns"
+}
+
 # Mean clock arrival of the partition's port registers behind its core_clk pin, from its views,
 # read once for each corner.
 set port_latencies {}

@@ -42,6 +42,8 @@ global_route -start_incremental
 if {$::env(ECO_STEP) eq "balance"} {
   balance_partition_clocks {}
   report_partition_clocks balanced
+  balance_axi_root {}
+  report_axi_root balanced
 } elseif {$::env(ECO_STEP) eq "shift"} {
   source $::env(LAYOUT_HOOKS)
   repair_timing -hold -hold_margin $shift_hold_margin {*}[hold_repair_options]
