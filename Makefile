@@ -3,6 +3,7 @@ SRAM_MACROS := RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist R
 include tools/tools.mk
 
 BUILD := build
+include flow/content.mk
 
 # EXTRACTION
 # The routed DEF is extracted with the kit's rules as sign-off extracts it, and copied for each
@@ -36,6 +37,8 @@ PORT_RTL := \
 	rtl/asrc_bist_port.sv \
 	rtl/asrc_port.sv
 PORT_ENV = NETLIST=$(PORT_DIR)/synth.v SDC=$(PORT_SDC) RESULTS=$(PORT_DIR)
+# Read by every layout stage beside its own script
+PORT_STAGE_INPUTS = $(PORT_SDC) $(PORT_FLOW)/setup.tcl $(COMMON_FLOW)
 EARLY_OUT ?= $(BUILD)/flow/early
 
 .PHONY: synth-port floorplan-port scan-port place-port check-floorplan-port \
@@ -44,13 +47,13 @@ EARLY_OUT ?= $(BUILD)/flow/early
 # SYNTHESIS
 synth-port: $(PORT_DIR)/synth.v $(PORT_DIR)/cells_by_unit.txt
 
-$(PORT_DIR)/synth.v: $(PORT_RTL) $(PORT_SDC) tools/synth.tcl
+$(PORT_DIR)/synth.v: $(call by_content,$(PORT_RTL) $(PORT_SDC) tools/synth.tcl)
 	rm -rf $(PORT_DIR)/stages && mkdir -p $(PORT_DIR)
 	printf '%s\n' $(PORT_RTL) > $(PORT_DIR)/rtl_files.f
 	$(call synthesize,$(PORT),$(PORT_DIR)/rtl_files.f,$(PORT_SDC),$(PORT_DIR))
 
-$(PORT_DIR)/cells_by_unit.txt: $(PORT_DIR)/synth.v scripts/cells_by_unit.py
-	python3 scripts/cells_by_unit.py $< $(SLOW_LIB) > $@
+$(PORT_DIR)/cells_by_unit.txt: $(call by_content,$(PORT_DIR)/synth.v scripts/cells_by_unit.py)
+	python3 scripts/cells_by_unit.py $(first_input) $(SLOW_LIB) > $@
 	cat $@
 
 # FLOORPLAN, SCAN AND PLACEMENT
@@ -58,16 +61,17 @@ floorplan-port: $(PORT_DIR)/1_floorplan.odb
 scan-port: $(PORT_DIR)/2_scan.odb
 place-port: $(PORT_DIR)/placed.def
 
-$(PORT_DIR)/1_floorplan.odb: $(PORT_DIR)/synth.v $(PORT_SDC) $(COMMON_FLOW) \
-		$(PORT_FLOW)/setup.tcl $(PORT_FLOW)/floorplan.tcl $(PORT_FLOW)/pins.tcl $(PORT_FLOW)/pdn.tcl
+$(PORT_DIR)/1_floorplan.odb: $(call by_content,$(PORT_DIR)/synth.v $(PORT_SDC) $(COMMON_FLOW) \
+		$(PORT_FLOW)/setup.tcl $(PORT_FLOW)/floorplan.tcl $(PORT_FLOW)/pins.tcl $(PORT_FLOW)/pdn.tcl)
 	$(PORT_ENV) $(call layout,$(PORT_FLOW)/floorplan.tcl,$(PORT_DIR)/floorplan.log)
 	grep '^OUTLINE\|^PINS\|^MACROS\|^PASS\|^SCAN' $(PORT_DIR)/floorplan.log
 
-$(PORT_DIR)/2_scan.odb: $(PORT_DIR)/1_floorplan.odb $(PORT_FLOW)/scan.tcl
+$(PORT_DIR)/2_scan.odb: $(call by_content,$(PORT_DIR)/1_floorplan.odb $(PORT_FLOW)/scan.tcl $(PORT_STAGE_INPUTS))
 	$(PORT_ENV) $(call layout,$(PORT_FLOW)/scan.tcl,$(PORT_DIR)/scan.log)
 	grep '^SCAN' $(PORT_DIR)/scan.log
 
-$(PORT_DIR)/3_place.odb $(PORT_DIR)/placed.def $(PORT_DIR)/placed.v &: $(PORT_DIR)/2_scan.odb $(PORT_FLOW)/place.tcl
+$(PORT_DIR)/3_place.odb $(PORT_DIR)/placed.def $(PORT_DIR)/placed.v &: \
+		$(call by_content,$(PORT_DIR)/2_scan.odb $(PORT_FLOW)/place.tcl $(PORT_STAGE_INPUTS))
 	$(PORT_ENV) $(call layout,$(PORT_FLOW)/place.tcl,$(PORT_DIR)/place.log)
 	grep '^PASS\|^worst slack\|^tns\|^Design area' $(PORT_DIR)/place.log
 
@@ -95,8 +99,9 @@ equivalence-port: $(PORT_DIR)/placed.v
 # PICTURE
 picture-port: $(PORT_DIR)/placed.png
 
-$(PORT_DIR)/placed.png: $(PORT_DIR)/placed.def scripts/picture.tcl
-	DEF=$< SETUP=$(PORT_FLOW)/setup.tcl IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+$(PORT_DIR)/placed.png: $(call by_content,$(PORT_DIR)/placed.def scripts/picture.tcl $(PORT_FLOW)/setup.tcl \
+		flow/common/read.tcl)
+	DEF=$(first_input) SETUP=$(PORT_FLOW)/setup.tcl IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(PORT_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(PORT_DIR)/picture.log; exit 1; }
 
@@ -172,9 +177,9 @@ signoff:
 .PHONY: pin-order
 pin-order: doc/pins/$(PORT).csv doc/pins/$(TOP).csv
 
-doc/pins/%.csv: $(BUILD)/%/final.def scripts/pin_order.py
+doc/pins/%.csv: $(call by_content,$(BUILD)/%/final.def scripts/pin_order.py)
 	mkdir -p doc/pins
-	python3 scripts/pin_order.py $< $@
+	python3 scripts/pin_order.py $(first_input) $@
 
 # TESTBENCH TARGETS
 include tb/bench.mk

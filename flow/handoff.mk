@@ -29,20 +29,20 @@ handoff: $(PORT_HANDOFF)/MANIFEST.txt $(TOP_HANDOFF)/MANIFEST.txt handoff-check
 
 # COPIES
 # Written under a temporary name and renamed, so that a stopped copy leaves no whole-looking file.
-handoff_copy = mkdir -p $(@D) && cp $< $@.part && mv $@.part $@
+handoff_copy = mkdir -p $(@D) && cp $(first_input) $@.part && mv $@.part $@
 
-$(PORT_HANDOFF)/$(PORT).gds: $(PORT_DIR)/final.gds
+$(PORT_HANDOFF)/$(PORT).gds: $(call by_content,$(PORT_DIR)/final.gds)
 	$(handoff_copy)
-$(PORT_HANDOFF)/$(PORT).v: $(PORT_DIR)/final.v
+$(PORT_HANDOFF)/$(PORT).v: $(call by_content,$(PORT_DIR)/final.v)
 	$(handoff_copy)
-$(addprefix $(PORT_HANDOFF)/,$(PORT_HANDOFF_VIEWS)): $(PORT_HANDOFF)/%: $(PORT_VIEWS)/%
+$(addprefix $(PORT_HANDOFF)/,$(PORT_HANDOFF_VIEWS)): $(PORT_HANDOFF)/%: $(call by_content,$(PORT_VIEWS)/%)
 	$(handoff_copy)
 
-$(TOP_HANDOFF)/$(TOP).gds: $(TOP_DIR)/final.gds
+$(TOP_HANDOFF)/$(TOP).gds: $(call by_content,$(TOP_DIR)/final.gds)
 	$(handoff_copy)
-$(TOP_HANDOFF)/$(TOP).v: $(TOP_DIR)/final.v
+$(TOP_HANDOFF)/$(TOP).v: $(call by_content,$(TOP_DIR)/final.v)
 	$(handoff_copy)
-$(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_VIEWS)): $(TOP_HANDOFF)/%: $(TOP_VIEWS)/%
+$(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_VIEWS)): $(TOP_HANDOFF)/%: $(call by_content,$(TOP_VIEWS)/%)
 	$(handoff_copy)
 
 # CONSTRAINTS BY MODE AND CORNER
@@ -55,8 +55,9 @@ HANDOFF_SDC_SCRIPTS := scripts/mode_sdc.tcl /opt/signoff/sdc.tcl flow/common/cor
 sdc_mode = $(firstword $(subst _, ,$(1)))
 sdc_corner = $(lastword $(subst _, ,$(1)))
 
-$(addprefix $(PORT_HANDOFF)/,$(call handoff_sdcs,$(PORT))): $(PORT_HANDOFF)/$(PORT)_%.sdc: $(PORT_DIR)/6_final.odb \
-		$(PORT_VIEWS)/$(PORT)_slow.lib $(PORT_SDC) $(PORT_FLOW)/setup.tcl $(HANDOFF_SDC_SCRIPTS)
+$(addprefix $(PORT_HANDOFF)/,$(call handoff_sdcs,$(PORT))): $(PORT_HANDOFF)/$(PORT)_%.sdc: $(call by_content,$(PORT_DIR)/6_final.odb \
+		$(foreach corner,$(HANDOFF_CORNERS),$(PORT_VIEWS)/$(PORT)_$(corner).lib $(PORT_VIEWS)/$(PORT)_$(corner).spef) \
+		$(PORT_SDC) $(PORT_FLOW)/setup.tcl $(HANDOFF_SDC_SCRIPTS))
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	DESIGN=$(PORT) DB=$(PORT_DIR)/6_final.odb SPEF=$(PORT_VIEWS)/$(PORT)_$(call sdc_corner,$*).spef SDC=$(PORT_SDC) \
 	  MODE=$(call sdc_mode,$*) CORNER=$(call sdc_corner,$*) OUT=$@.part \
@@ -64,9 +65,9 @@ $(addprefix $(PORT_HANDOFF)/,$(call handoff_sdcs,$(PORT))): $(PORT_HANDOFF)/$(PO
 	mv $@.part $@
 	grep '^REFERENCE\|^SDC' $(HANDOFF_LOGS)/$(PORT)_$*.log
 
-$(addprefix $(TOP_HANDOFF)/,$(call handoff_sdcs,$(TOP))): $(TOP_HANDOFF)/$(TOP)_%.sdc: $(TOP_DIR)/6_final.odb \
-		$(TOP_VIEWS)/$(TOP)_slow.spef $(TOP_SDC) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/corners.tcl $(TOP_PORT_VIEW_FILES) \
-		$(HANDOFF_SDC_SCRIPTS)
+$(addprefix $(TOP_HANDOFF)/,$(call handoff_sdcs,$(TOP))): $(TOP_HANDOFF)/$(TOP)_%.sdc: $(call by_content,$(TOP_DIR)/6_final.odb \
+		$(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).spef) $(TOP_SDC) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/corners.tcl $(TOP_PORT_VIEW_FILES) \
+		$(HANDOFF_SDC_SCRIPTS))
 	mkdir -p $(@D) $(HANDOFF_LOGS)
 	DESIGN=$(TOP) DB=$(TOP_DIR)/6_final.odb SPEF=$(TOP_VIEWS)/$(TOP)_$(call sdc_corner,$*).spef SDC=$(TOP_SDC) \
 	  MODE=$(call sdc_mode,$*) CORNER=$(call sdc_corner,$*) OUT=$@.part \
@@ -90,10 +91,10 @@ define manifest
 	cat $(1)/MANIFEST.txt
 endef
 
-$(PORT_HANDOFF)/MANIFEST.txt: $(addprefix $(PORT_HANDOFF)/,$(PORT_HANDOFF_NAMES))
+$(PORT_HANDOFF)/MANIFEST.txt: $(call by_content,$(addprefix $(PORT_HANDOFF)/,$(PORT_HANDOFF_NAMES)))
 	$(call manifest,$(PORT_HANDOFF),$(PORT_HANDOFF_NAMES))
 
-$(TOP_HANDOFF)/MANIFEST.txt: $(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_NAMES))
+$(TOP_HANDOFF)/MANIFEST.txt: $(call by_content,$(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_NAMES)))
 	$(call manifest,$(TOP_HANDOFF),$(TOP_HANDOFF_NAMES))
 
 # READ-BACK OF THE CONSTRAINTS

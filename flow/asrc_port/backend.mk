@@ -11,21 +11,23 @@ PORT_SIGNOFF ?= $(BUILD)/signoff/$(PORT)
 # CLOCK TREE
 cts-port: $(PORT_DIR)/4_cts.odb
 
-$(PORT_DIR)/4_cts.odb: $(PORT_DIR)/3_place.odb $(PORT_FLOW)/cts.tcl flow/common/corners.tcl
+$(PORT_DIR)/4_cts.odb: $(call by_content,$(PORT_DIR)/3_place.odb $(PORT_FLOW)/cts.tcl flow/common/corners.tcl \
+		$(PORT_STAGE_INPUTS) tools/layout_hooks.tcl)
 	$(PORT_ENV) $(call layout,$(PORT_FLOW)/cts.tcl,$(PORT_DIR)/cts.log)
 	grep '^corner\|^core_clk\|^stream_clk\|^worst slack\|^tns\|^Design area' $(PORT_DIR)/cts.log
 
 # ROUTING
 route-port: $(PORT_DIR)/5_route.odb
 
-$(PORT_DIR)/5_route.odb: $(PORT_DIR)/4_cts.odb $(PORT_FLOW)/route.tcl
+$(PORT_DIR)/5_route.odb: $(call by_content,$(PORT_DIR)/4_cts.odb $(PORT_FLOW)/route.tcl $(PORT_STAGE_INPUTS))
 	$(PORT_ENV) $(call layout,$(PORT_FLOW)/route.tcl,$(PORT_DIR)/route.log)
 	grep '^ROUTE\|^worst slack\|^tns' $(PORT_DIR)/route.log
 
 # FILL AND OUTPUTS
 finish-port: $(PORT_DIR)/final.def
 
-$(PORT_DIR)/6_final.odb $(PORT_DIR)/final.def $(PORT_DIR)/final.v &: $(PORT_DIR)/5_route.odb $(PORT_FLOW)/finish.tcl
+$(PORT_DIR)/6_final.odb $(PORT_DIR)/final.def $(PORT_DIR)/final.v &: \
+		$(call by_content,$(PORT_DIR)/5_route.odb $(PORT_FLOW)/finish.tcl $(PORT_STAGE_INPUTS))
 	$(PORT_ENV) $(call layout,$(PORT_FLOW)/finish.tcl,$(PORT_DIR)/finish.log)
 
 # GDS
@@ -33,8 +35,8 @@ $(PORT_DIR)/6_final.odb $(PORT_DIR)/final.def $(PORT_DIR)/final.v &: $(PORT_DIR)
 # memories' own layouts.
 gds-port: $(PORT_DIR)/final.gds
 
-$(PORT_DIR)/final.gds: $(PORT_DIR)/final.def flow/common/merge_gds.py
-	$(PYTHON_EXE) flow/common/merge_gds.py $< $@ $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+$(PORT_DIR)/final.gds: $(call by_content,$(PORT_DIR)/final.def flow/common/merge_gds.py)
+	$(PYTHON_EXE) flow/common/merge_gds.py $(first_input) $@ $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	  $(PORT_LEFS) -- $(PORT_GDS_LIBS) > $(PORT_DIR)/gds.log 2>&1 || { tail -n 20 $(PORT_DIR)/gds.log; exit 1; }
 	cat $(PORT_DIR)/gds.log
 
@@ -42,8 +44,9 @@ $(PORT_DIR)/final.gds: $(PORT_DIR)/final.def flow/common/merge_gds.py
 # The rendered picture is cut to 32 colours, which keeps it to a few hundred KB for the README.
 picture-final-port: $(PORT_DIR)/final.png
 
-$(PORT_DIR)/final.png: $(PORT_DIR)/final.def scripts/picture.tcl
-	DEF=$< SETUP=$(PORT_FLOW)/setup.tcl IMAGE=$(PORT_DIR)/final_rendered.png QT_QPA_PLATFORM=offscreen \
+$(PORT_DIR)/final.png: $(call by_content,$(PORT_DIR)/final.def scripts/picture.tcl $(PORT_FLOW)/setup.tcl \
+		flow/common/read.tcl)
+	DEF=$(first_input) SETUP=$(PORT_FLOW)/setup.tcl IMAGE=$(PORT_DIR)/final_rendered.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/picture.tcl > $(PORT_DIR)/picture_final.log 2>&1 \
 	  || { tail -n 20 $(PORT_DIR)/picture_final.log; exit 1; }
 	convert $(PORT_DIR)/final_rendered.png -colors 32 $@
@@ -57,6 +60,9 @@ $(PORT_DIR)/final.png: $(PORT_DIR)/final.def scripts/picture.tcl
 PORT_VIEWS := $(PORT_DIR)/views
 PORT_VIEW_CORNERS := slow typ fast
 PORT_VIEW_DB ?= $(lastword $(PORT_DIR)/6_final.odb $(wildcard $(PORT_DIR)/3_place.odb $(PORT_DIR)/4_cts.odb $(PORT_DIR)/6_final.odb))
+# The choice is fixed when make reads this file, so that the recipe reads the database that the
+# rule depends on. The views also depend on the choice, so that a change of database remakes them.
+PORT_VIEW_DB := $(PORT_VIEW_DB)
 PORT_VIEW_ROUTED := $(filter %/6_final.odb,$(PORT_VIEW_DB))
 PORT_VIEW_FILES := $(PORT_VIEWS)/$(PORT).lef $(PORT_VIEWS)/$(PORT).v \
 	$(foreach corner,$(PORT_VIEW_CORNERS),$(PORT_VIEWS)/$(PORT)_$(corner).lib $(PORT_VIEWS)/$(PORT)_$(corner).latency) \
@@ -64,8 +70,9 @@ PORT_VIEW_FILES := $(PORT_VIEWS)/$(PORT).lef $(PORT_VIEWS)/$(PORT).v \
 
 views-port: $(PORT_VIEW_FILES)
 
-$(PORT_VIEW_FILES) &: $(PORT_VIEW_DB) $(PORT_SDC) $(PORT_FLOW)/views.tcl flow/common/corners.tcl \
-		$(if $(PORT_VIEW_ROUTED),$(PORT_DIR)/final.def $(EXTRACT_SCRIPTS))
+$(PORT_VIEW_FILES) &: $(call by_content,$(PORT_VIEW_DB) $(PORT_SDC) $(PORT_FLOW)/views.tcl flow/common/corners.tcl \
+		$(PORT_STAGE_INPUTS) $(if $(PORT_VIEW_ROUTED),$(PORT_DIR)/final.def $(EXTRACT_SCRIPTS))) \
+		$(call by_value,PORT_VIEW_DB)
 	mkdir -p $(PORT_VIEWS)
 	$(if $(PORT_VIEW_ROUTED),$(call extract,$(PORT_DIR)/final.def,$(SRAM_LEFS),$(PORT_VIEWS)/$(PORT)))
 	for corner in $(PORT_VIEW_CORNERS); do \

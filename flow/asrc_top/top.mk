@@ -19,6 +19,9 @@ TOP_PORT_VIEWS := $(PORT_DIR)/views
 TOP_PORT_LEF := $(TOP_PORT_VIEWS)/$(PORT).lef
 TOP_PORT_LIB := $(TOP_PORT_VIEWS)/$(PORT)_slow.lib
 TOP_ENV = NETLIST=$(TOP_DIR)/synth.v SDC=$(TOP_SDC) RESULTS=$(TOP_DIR) PORT_VIEWS=$(TOP_PORT_VIEWS)
+# Read by every layout stage beside its own script
+TOP_STAGE_INPUTS = $(TOP_SDC) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/read.tcl $(COMMON_FLOW) \
+	$(TOP_PORT_LEF) $(TOP_PORT_LIB)
 TOP_CHECK_ENV = SETUP=$(TOP_FLOW)/setup.tcl PORT_VIEWS=$(TOP_PORT_VIEWS)
 TOP_EARLY_OUT ?= $(BUILD)/top/early
 
@@ -29,7 +32,7 @@ TOP_EARLY_OUT ?= $(BUILD)/top/early
 # SYNTHESIS
 synth-top: $(TOP_DIR)/synth.v
 
-$(TOP_DIR)/synth.v: $(TOP_RTL) $(TOP_SDC) $(TOP_PORT_LIB) tools/synth.tcl
+$(TOP_DIR)/synth.v: $(call by_content,$(TOP_RTL) $(TOP_SDC) $(TOP_PORT_LIB) tools/synth.tcl)
 	rm -rf $(TOP_DIR)/stages && mkdir -p $(TOP_DIR)
 	printf '%s\n' $(TOP_RTL) > $(TOP_DIR)/rtl_files.f
 	$(call synthesize,$(TOP),$(TOP_DIR)/rtl_files.f,$(TOP_SDC),$(TOP_DIR),$(PORT),$(TOP_PORT_LIB))
@@ -40,16 +43,18 @@ floorplan-top: $(TOP_DIR)/1_floorplan.odb
 scan-top: $(TOP_DIR)/2_scan.odb
 place-top: $(TOP_DIR)/placed.def
 
-$(TOP_DIR)/1_floorplan.odb: $(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_PORT_LEF) $(COMMON_FLOW) \
-		$(TOP_FLOW)/setup.tcl $(TOP_FLOW)/read.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pdn.tcl
+$(TOP_DIR)/1_floorplan.odb: $(call by_content,$(TOP_DIR)/synth.v $(TOP_SDC) $(TOP_PORT_LEF) $(COMMON_FLOW) \
+		$(TOP_FLOW)/setup.tcl $(TOP_FLOW)/read.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pdn.tcl \
+		$(TOP_PORT_LIB))
 	$(TOP_ENV) $(call layout,$(TOP_FLOW)/floorplan.tcl,$(TOP_DIR)/floorplan.log)
 	grep '^PARTITIONS\|^OUTLINE\|^PINS\|^FACING\|^SLICE\|^PASS\|^SCAN' $(TOP_DIR)/floorplan.log
 
-$(TOP_DIR)/2_scan.odb: $(TOP_DIR)/1_floorplan.odb $(TOP_FLOW)/scan.tcl
+$(TOP_DIR)/2_scan.odb: $(call by_content,$(TOP_DIR)/1_floorplan.odb $(TOP_FLOW)/scan.tcl $(TOP_STAGE_INPUTS))
 	$(TOP_ENV) $(call layout,$(TOP_FLOW)/scan.tcl,$(TOP_DIR)/scan.log)
 	grep '^SCAN' $(TOP_DIR)/scan.log
 
-$(TOP_DIR)/3_place.odb $(TOP_DIR)/placed.def $(TOP_DIR)/placed.v &: $(TOP_DIR)/2_scan.odb $(TOP_FLOW)/place.tcl
+$(TOP_DIR)/3_place.odb $(TOP_DIR)/placed.def $(TOP_DIR)/placed.v &: \
+		$(call by_content,$(TOP_DIR)/2_scan.odb $(TOP_FLOW)/place.tcl $(TOP_STAGE_INPUTS))
 	$(TOP_ENV) $(call layout,$(TOP_FLOW)/place.tcl,$(TOP_DIR)/place.log)
 	grep '^PASS\|^worst slack\|^tns\|^Design area' $(TOP_DIR)/place.log
 
@@ -78,8 +83,8 @@ equivalence-top: $(TOP_DIR)/placed.v
 # PICTURE
 picture-top: $(TOP_DIR)/placed.png
 
-$(TOP_DIR)/placed.png: $(TOP_DIR)/placed.def scripts/picture_top.tcl
-	DEF=$< $(TOP_CHECK_ENV) IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+$(TOP_DIR)/placed.png: $(call by_content,$(TOP_DIR)/placed.def scripts/picture_top.tcl $(TOP_STAGE_INPUTS))
+	DEF=$(first_input) $(TOP_CHECK_ENV) IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/picture_top.tcl > $(TOP_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(TOP_DIR)/picture.log; exit 1; }
 
@@ -91,15 +96,16 @@ TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 
 cts-top: $(TOP_DIR)/4_cts.odb
 
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_BACKEND_SETUP) \
-		$(TOP_PORT_VIEW_FILES)
+$(TOP_DIR)/4_cts.odb: $(call by_content,$(TOP_DIR)/3_place.odb $(TOP_FLOW)/cts.tcl $(TOP_FLOW)/clock_balance.tcl \
+		$(TOP_BACKEND_SETUP) $(TOP_PORT_VIEW_FILES) $(TOP_STAGE_INPUTS) tools/layout_hooks.tcl)
 	$(TOP_ENV) $(call layout,$(TOP_FLOW)/cts.tcl,$(TOP_DIR)/cts.log)
 	grep '^AXI ROOT\|^CLOCK DELAY\|^FACING\|^corner\|^core_clk\|^axi_clk\|^worst slack\|^tns\|^Design area' $(TOP_DIR)/cts.log
 
 # ROUTING
 route-top: $(TOP_DIR)/5_route.odb
 
-$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def &: $(TOP_DIR)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_FLOW)/route_repairs.tcl
+$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def &: $(call by_content,$(TOP_DIR)/4_cts.odb $(TOP_FLOW)/route.tcl \
+		$(TOP_FLOW)/route_repairs.tcl $(TOP_BACKEND_SETUP) $(TOP_PORT_VIEW_FILES) $(TOP_STAGE_INPUTS))
 	$(TOP_ENV) $(call layout,$(TOP_FLOW)/route.tcl,$(TOP_DIR)/route.log)
 	grep '^ROUTE\|^CLOCK DELAY\|^FACING\|^worst slack\|^tns\|^corner\|^core_clk\|^axi_clk' $(TOP_DIR)/route.log
 
@@ -114,28 +120,37 @@ eco_round = ECO_STEP=$(1) ECO_INPUT=$(TOP_DIR)/$(2).odb ECO_PARASITICS=$(TOP_DIR
 	$(TOP_ENV) $(call layout,$(TOP_FLOW)/eco.tcl,$(TOP_DIR)/$(3).log) && \
 	grep '^ECO\|^CLOCK DELAY\|^FACING\|^worst slack' $(TOP_DIR)/$(3).log
 
+# Read by every round beside the round before it
+TOP_ECO_INPUTS = $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl $(TOP_FLOW)/route_repairs.tcl $(TOP_BACKEND_SETUP) \
+	$(TOP_PORT_VIEW_FILES) $(TOP_STAGE_INPUTS) tools/layout_hooks.tcl
+
 .PRECIOUS: $(TOP_DIR)/%_slow.spef $(TOP_DIR)/%_typ.spef $(TOP_DIR)/%_fast.spef
 
-$(TOP_DIR)/%_slow.spef $(TOP_DIR)/%_typ.spef $(TOP_DIR)/%_fast.spef: $(TOP_DIR)/%.def $(EXTRACT_SCRIPTS)
-	$(call extract,$<,$(abspath $(TOP_PORT_LEF)),$(TOP_DIR)/$*)
+$(TOP_DIR)/%_slow.spef $(TOP_DIR)/%_typ.spef $(TOP_DIR)/%_fast.spef: \
+		$(call by_content,$(TOP_DIR)/%.def $(EXTRACT_SCRIPTS) $(TOP_PORT_LEF))
+	$(call extract,$(first_input),$(abspath $(TOP_PORT_LEF)),$(TOP_DIR)/$*)
 
-$(TOP_DIR)/5_eco1.odb $(TOP_DIR)/5_eco1.def &: $(TOP_DIR)/5_route_slow.spef $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/clock_balance.tcl \
-		$(TOP_FLOW)/route_repairs.tcl
+$(TOP_DIR)/5_eco1.odb $(TOP_DIR)/5_eco1.def &: \
+		$(call by_content,$(TOP_DIR)/5_route_slow.spef $(TOP_DIR)/5_route.odb $(TOP_ECO_INPUTS))
 	$(call eco_round,balance,5_route,5_eco1)
 
-$(TOP_DIR)/5_eco2.odb $(TOP_DIR)/5_eco2.def &: $(TOP_DIR)/5_eco1_slow.spef
+$(TOP_DIR)/5_eco2.odb $(TOP_DIR)/5_eco2.def &: \
+		$(call by_content,$(TOP_DIR)/5_eco1_slow.spef $(TOP_DIR)/5_eco1.odb $(TOP_ECO_INPUTS))
 	$(call eco_round,balance,5_eco1,5_eco2)
 
-$(TOP_DIR)/5_eco3.odb $(TOP_DIR)/5_eco3.def &: $(TOP_DIR)/5_eco2_slow.spef
+$(TOP_DIR)/5_eco3.odb $(TOP_DIR)/5_eco3.def &: \
+		$(call by_content,$(TOP_DIR)/5_eco2_slow.spef $(TOP_DIR)/5_eco2.odb $(TOP_ECO_INPUTS))
 	$(call eco_round,repair,5_eco2,5_eco3)
 
-$(TOP_DIR)/5_eco.odb $(TOP_DIR)/5_eco.def &: $(TOP_DIR)/5_eco3_slow.spef
+$(TOP_DIR)/5_eco.odb $(TOP_DIR)/5_eco.def &: \
+		$(call by_content,$(TOP_DIR)/5_eco3_slow.spef $(TOP_DIR)/5_eco3.odb $(TOP_ECO_INPUTS))
 	SIGNOFF_MODE=shift $(call eco_round,shift,5_eco3,5_eco)
 
 # FILL AND OUTPUTS
 finish-top: $(TOP_DIR)/final.def
 
-$(TOP_DIR)/6_final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: $(TOP_DIR)/5_eco.odb $(TOP_FLOW)/finish.tcl
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/final.def $(TOP_DIR)/final.v &: \
+		$(call by_content,$(TOP_DIR)/5_eco.odb $(TOP_FLOW)/finish.tcl $(TOP_STAGE_INPUTS))
 	$(TOP_ENV) $(call layout,$(TOP_FLOW)/finish.tcl,$(TOP_DIR)/finish.log)
 
 # GDS
@@ -146,16 +161,17 @@ TOP_GDS_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(abspa
 
 gds-top: $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(PORT_DIR)/final.gds flow/common/merge_gds.py
-	$(PYTHON_EXE) flow/common/merge_gds.py $< $@ $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+$(TOP_DIR)/final.gds: $(call by_content,$(TOP_DIR)/final.def $(PORT_DIR)/final.gds flow/common/merge_gds.py \
+		$(TOP_PORT_LEF))
+	$(PYTHON_EXE) flow/common/merge_gds.py $(first_input) $@ $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
 	  $(TOP_LEFS) -- $(TOP_GDS_LIBS) > $(TOP_DIR)/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/gds.log; exit 1; }
 	cat $(TOP_DIR)/gds.log
 
 # PICTURE OF THE ROUTED TOP
 picture-final-top: $(TOP_DIR)/final.png
 
-$(TOP_DIR)/final.png: $(TOP_DIR)/final.def scripts/picture_top.tcl
-	DEF=$< $(TOP_CHECK_ENV) IMAGE=$(TOP_DIR)/final_rendered.png QT_QPA_PLATFORM=offscreen \
+$(TOP_DIR)/final.png: $(call by_content,$(TOP_DIR)/final.def scripts/picture_top.tcl $(TOP_STAGE_INPUTS))
+	DEF=$(first_input) $(TOP_CHECK_ENV) IMAGE=$(TOP_DIR)/final_rendered.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit scripts/picture_top.tcl > $(TOP_DIR)/picture_final.log 2>&1 \
 	  || { tail -n 20 $(TOP_DIR)/picture_final.log; exit 1; }
 	convert $(TOP_DIR)/final_rendered.png -colors 32 $@
@@ -182,8 +198,8 @@ TOP_VIEW_FILES := $(TOP_VIEWS)/$(TOP).lef \
 
 views-top: $(TOP_VIEW_FILES)
 
-$(TOP_VIEW_FILES) &: $(TOP_DIR)/6_final.odb $(TOP_DIR)/final.def $(TOP_SDC) $(TOP_FLOW)/views.tcl $(TOP_PORT_VIEW_FILES) \
-		$(EXTRACT_SCRIPTS)
+$(TOP_VIEW_FILES) &: $(call by_content,$(TOP_DIR)/6_final.odb $(TOP_DIR)/final.def $(TOP_SDC) $(TOP_FLOW)/views.tcl \
+		$(TOP_PORT_VIEW_FILES) $(EXTRACT_SCRIPTS) $(TOP_BACKEND_SETUP) $(TOP_STAGE_INPUTS))
 	mkdir -p $(TOP_VIEWS)
 	$(call extract,$(TOP_DIR)/final.def,$(abspath $(TOP_PORT_LEF)),$(TOP_VIEWS)/$(TOP))
 	for corner in slow typ fast; do \
