@@ -154,6 +154,7 @@ include flow/asrc_port/backend.mk
 include flow/asrc_top/top.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/antenna.mk
 
 # SIGN-OFF OF EVERY LEVEL
 # The partition signs off first, since the top's levels check reads its run. The own checks

@@ -251,3 +251,14 @@ that figure.
      - 0
      - 377,671
      - :doc:`t4_axi_root`
+   * - X2
+     - 67010eb
+     - both
+     - the kit's antenna deck in its strict form on release 1.2's GDS, ratios with halved limits
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`x2_strict_antenna`
