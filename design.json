@@ -92,6 +92,7 @@
     "top": "asrc_tb",
     "files": [
       "tb/asrc_model_pkg.sv",
+      "tb/asrc_fault_pkg.sv",
       "tb/asrc_tb.sv"
     ],
     "inc": [],
@@ -108,7 +109,8 @@
       "+test=backpressure",
       "+test=burst",
       "+test=axi_errors",
-      "+test=startup_underrun"
+      "+test=startup_underrun",
+      "+test=tester"
     ]
   },
   "spec": "doc/spec.rst",

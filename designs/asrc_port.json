@@ -35,13 +35,14 @@
       "rtl/asrc_mbist.sv",
       "rtl/asrc_top.sv",
       "tb/asrc_model_pkg.sv",
+      "tb/asrc_fault_pkg.sv",
       "tb/asrc_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_port0",
-    "plusargs": ["+test=workload", "+test=bist", "+test=reset_core", "+test=reset_axi", "+test=reset_stream", "+test=rates", "+test=coef", "+test=backpressure", "+test=burst", "+test=axi_errors", "+test=startup_underrun"]
+    "plusargs": ["+test=workload", "+test=bist", "+test=reset_core", "+test=reset_axi", "+test=reset_stream", "+test=rates", "+test=coef", "+test=backpressure", "+test=burst", "+test=axi_errors", "+test=startup_underrun", "+test=tester"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/asrc_model_pkg.sv",

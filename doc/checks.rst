@@ -8,7 +8,8 @@ boundary, the partition budgets in all four positions, a scan shift through ever
 the latency of the time base into the partitions, the static IR drop of each memory and of
 both levels together, the pin order, the hand-off constraints, and BIST on the final
 netlists. The delay simulation, the register file proof with the glitch rule, toggle
-coverage and the mutant proofs are described below too, but run outside ``make own-checks``.
+coverage, the mutant proofs and the testbench's memory fault and test-mode checks are
+described below too, but run outside ``make own-checks``.
 Each prints one ``PASS`` or ``FAIL`` line with its figure and exits non-zero on a failure. A
 check that cannot read an input, or whose tool stops, fails.
 
@@ -225,6 +226,61 @@ BIST read that also writes hides the stuck cell. The first expectation must fail
 kit's memory model, which is the check's bad case. ``make test-bist-fault`` runs the same
 cases on the RTL, and ``make test-bist-fault-design`` on any one file that holds the whole
 top, such as the mutation check's design with a mutant turned on.
+
+Memory faults and test mode in the testbench
+--------------------------------------------
+
+These checks stand in the testbench's ``tester`` run, so sign-off's bench, gate simulation
+and mutation check make them at both levels. Sign-off simulates the macros with the models
+that its configuration names: the kit's behavioural core (``SRAM_1P_behavioral_bm_bist``)
+behind our own copy of each macro's pins, under ``tb/memories/``. Beside the core, each model
+holds a fault module that flips one bit of one word in the core's array on the falling clock
+edge after a chosen BIST write to that word, which is before the read that follows it. The
+testbench chooses the words through a package of its own (``asrc_fault_pkg``) and never
+reaches into the design, which sign-off's design check forbids. A model finds its
+``BIST_FAIL`` bit from its instance path, which keeps the RTL names in the RTL, in the
+mutation check's flattened designs and in the netlists. A read that also writes is not
+counted as a write, because it returns the written word.
+
+The run first works in test mode with ``scan_en`` low. The ``axi_clk`` and stream clock pins
+are held low, so the AXI and stream domains can run only on the core clock through their
+clock muxes. Resets change 3 ns after a core edge, as the tester drives them. The run checks:
+
+* ``up_ready`` is high after the first core edge that samples ``core_rst_n`` high
+* after the first core edge that samples ``axi_rst_n`` low, ``rvalid`` of a waiting read,
+  ``arready`` and ``awready`` are low, and the registers read their reset values after the
+  release
+* frames of all four ports match the reference model, and each port's accumulator starts
+  exactly two stream edges earlier than after the same release in functional mode, with
+  the same time stamp offset
+* after the first core edge that samples ``core_rst_n`` low, every ``portN_valid`` that
+  held a frame and ``up_ready`` are low
+
+Test mode then ends as the Liffey-ASRC specification (Scan) gives it, and no domain may
+leave reset between the fall of ``test_mode`` and the release of the resets. The ports run
+again in functional mode, which gives the reference for the accumulator start.
+
+Ten BIST runs follow, started over AXI and from the pin in turn. Each corrupts one word in
+every macro of a set. The sets of runs 2k and 2k + 1 are the macros whose ``BIST_FAIL`` bit
+number has bit k set and clear, so each of the 20 bits is seen set and clear, and no two bits
+are set in the same runs. The first run corrupts the last word after its last write, which
+only the final read of the march finds. Other runs vary the word, the bit and the write
+(first to fifth). Pass rule for each run:
+
+* 4,400 cycles into the run, ``BIST_FAIL`` and ``bist_fail`` read 0 and ``BIST_STATUS``
+  reads busy alone
+* ``bist_done`` rises after exactly the specified run length
+* ``BIST_FAIL`` then equals the set, ``BIST_STATUS`` bit 2 and ``bist_fail`` are high, and
+  ``bist_done`` is high
+* every macro of the set was corrupted once in the run, and no other
+
+The checks were seen to fail in a scratch copy: with the reset synchronizers' test-mode
+bypass removed (every test-mode reset check and the accumulator start), with the AXI reset
+held off in test mode (the AXI outputs and the reset values), with the clock muxes
+held on the functional clocks (the AXI transfers time out), with the synchronizer stages
+forced high in test mode (a domain leaves reset as test mode ends), and with one more macro
+corrupted than the run expects (its ``BIST_FAIL`` bit and its corruption count). Run record
+M3 gives the messages and the mutants that these checks catch.
 
 Delay simulation
 ----------------

@@ -5,6 +5,7 @@ import os
 import shlex
 import subprocess
 import sys
+import tomllib
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -58,9 +59,14 @@ def main():
     (out_dir / "runs").mkdir(parents=True, exist_ok=True)
 
     # SOURCES
-    kit_dir = Path(os.environ["PDK_ROOT"]) / design["platform"] / "libs.ref" / "sg13g2_sram" / "verilog"
-    memories = [kit_dir / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-    memories += [kit_dir / f"{macro}.v" for macro in design["macros"] if (kit_dir / f"{macro}.v").exists()]
+    # The memories take the models that the top's sign-off configuration names for them.
+    config = tomllib.loads(Path("signoff/asrc_top.toml").read_text())
+    memories = []
+    for macro in config.get("macro", []):
+        for name in macro.get("model", []):
+            path = Path(os.path.expandvars(name))
+            if path not in memories:
+                memories.append(path)
     cells = out_dir / "cells.sv"
     cells.write_text(CELL_MODELS)
     rtl_files = {str(Path(name)) for name in design["files"]}

@@ -62,14 +62,19 @@ stage = "layout"
 reason = "the scan ports stand in the RTL with the outputs tied low; the layout swaps the flops for scan flops and stitches three chains"
 
 # MACROS
+# The kit's behavioural core behind our macro pins, so that the testbench can corrupt a word
+# between a BIST write and its read. Each list names every file that its model needs.
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/asrc_memory_fault.sv", "tb/memories/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/asrc_memory_fault.sv", "tb/memories/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/asrc_memory_fault.sv", "tb/memories/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
 
 # CROSSINGS
 [[crossing]]

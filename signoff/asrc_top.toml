@@ -52,14 +52,19 @@ lib = { slow = "build/asrc_port/views/asrc_port_slow.lib", typical = "build/asrc
 report = "build/signoff/asrc_port/report.json"
 
 # MACROS INSIDE THE PARTITION
+# The kit's behavioural core behind our macro pins, so that the testbench can corrupt a word
+# between a BIST write and its read. Each list names every file that its model needs.
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/asrc_memory_fault.sv", "tb/memories/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/asrc_memory_fault.sv", "tb/memories/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/asrc_memory_fault.sv", "tb/memories/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
 
 # CROSSINGS
 [[crossing]]

@@ -2,6 +2,7 @@
 module asrc_tb;
 
   import asrc_model_pkg::*;
+  import asrc_fault_pkg::*;
 
   // CLOCKS AND RESETS
   logic core_clk;
@@ -157,17 +158,36 @@ module asrc_tb;
     $display("NOTE %0t: %s", $time, message);
   endfunction
 
+  // The bench drives and samples the AXI bus on axi_bus_clk, and runs its stream models on
+  // model_clk. Both follow the core clock while test_clocks is set, as test mode asks of the
+  // design, and the axi_clk pin then stops.
+  logic axi_bus_clk;
+  logic model_clk [4];
+  bit   test_clocks;
+
   initial begin
     core_period = 8.68;
     void'($value$plusargs("period_ns=%f", core_period));
     core_clk = 0;
     axi_clk = 0;
+    axi_bus_clk = 0;
     forever begin
       #(core_period / 2.0);
       core_clk = 1;
-      axi_clk = ~axi_clk;
+      if (test_clocks) begin
+        axi_clk = 0;
+        axi_bus_clk = 1;
+        model_clk = '{1, 1, 1, 1};
+      end else begin
+        axi_clk = ~axi_clk;
+        axi_bus_clk = axi_clk;
+      end
       #(core_period / 2.0);
       core_clk = 0;
+      if (test_clocks) begin
+        axi_bus_clk = 0;
+        model_clk = '{0, 0, 0, 0};
+      end
     end
   end
 
@@ -199,6 +219,7 @@ module asrc_tb;
       int period_ps;
       int high_ps;
       stream_clk[i] = 0;
+      model_clk[i] = 0;
       #(real'(stream_phase_ps[i] + 1000 * (i + 1)) / 1000.0);
       forever begin
         while (stream_period_ps[i] == 0)
@@ -206,8 +227,12 @@ module asrc_tb;
         period_ps = stream_period_ps[i];
         high_ps = period_ps / 2;
         stream_clk[i] = 1;
+        if (!test_clocks)
+          model_clk[i] = 1;
         #(real'(high_ps) / 1000.0);
         stream_clk[i] = 0;
+        if (!test_clocks)
+          model_clk[i] = 0;
         if (stream_release[i]) begin
           stream_rst_n[i] = 1;
           stream_release[i] = 0;
@@ -321,7 +346,7 @@ module asrc_tb;
     int waited;
     forever begin
       @(write_start);
-      @(negedge axi_clk);
+      @(negedge axi_bus_clk);
       s_axi_awaddr = write_addr;
       s_axi_wdata = write_data;
       s_axi_wstrb = write_strobe;
@@ -329,10 +354,10 @@ module asrc_tb;
       s_axi_wvalid = 1;
       waited = 0;
       do begin
-        @(posedge axi_clk);
+        @(posedge axi_bus_clk);
         waited++;
       end while (!(s_axi_awready && s_axi_wready) && axi_rst_n && waited < 3000);
-      @(negedge axi_clk);
+      @(negedge axi_bus_clk);
       s_axi_awvalid = 0;
       s_axi_wvalid = 0;
       write_resp = 2'd3;
@@ -343,11 +368,11 @@ module asrc_tb;
         s_axi_bready = 1;
         waited = 0;
         do begin
-          @(posedge axi_clk);
+          @(posedge axi_bus_clk);
           waited++;
         end while (!s_axi_bvalid && axi_rst_n && waited < 3000);
         write_resp = s_axi_bresp;
-        @(negedge axi_clk);
+        @(negedge axi_bus_clk);
         s_axi_bready = 0;
         if (axi_rst_n && waited >= 3000)
           fail($sformatf("AXI write to 0x%04h got no response", write_addr));
@@ -364,15 +389,15 @@ module asrc_tb;
     int waited;
     forever begin
       @(read_start);
-      @(negedge axi_clk);
+      @(negedge axi_bus_clk);
       s_axi_araddr = read_addr;
       s_axi_arvalid = 1;
       waited = 0;
       do begin
-        @(posedge axi_clk);
+        @(posedge axi_bus_clk);
         waited++;
       end while (!s_axi_arready && axi_rst_n && waited < 3000);
-      @(negedge axi_clk);
+      @(negedge axi_bus_clk);
       s_axi_arvalid = 0;
       read_resp = 2'd3;
       read_data = '0;
@@ -380,16 +405,16 @@ module asrc_tb;
         fail($sformatf("AXI read of 0x%04h not accepted", read_addr));
       if (axi_rst_n && waited < 3000) begin
         axi_read_edge = cyc - 1;
-        repeat (read_hold) @(negedge axi_clk);
+        repeat (read_hold) @(negedge axi_bus_clk);
         s_axi_rready = 1;
         waited = 0;
         do begin
-          @(posedge axi_clk);
+          @(posedge axi_bus_clk);
           waited++;
         end while (!s_axi_rvalid && axi_rst_n && waited < 3000);
         read_data = s_axi_rdata;
         read_resp = s_axi_rresp;
-        @(negedge axi_clk);
+        @(negedge axi_bus_clk);
         s_axi_rready = 0;
         if (axi_rst_n && waited >= 3000)
           fail($sformatf("AXI read of 0x%04h got no data", read_addr));
@@ -451,7 +476,7 @@ module asrc_tb;
   int     axi_low_run;
   int     axi_high_run;
 
-  always @(posedge axi_clk) begin
+  always @(posedge axi_bus_clk) begin
     if (!axi_rst_n) begin
       axi_low_run <= axi_low_run + 1;
       axi_high_run <= 0;
@@ -476,7 +501,7 @@ module asrc_tb;
   bit read_open;
   bit write_open;
 
-  always @(posedge axi_clk) begin
+  always @(posedge axi_bus_clk) begin
     if (!axi_rst_n) begin
       read_open = 0;
       write_open = 0;
@@ -505,7 +530,7 @@ module asrc_tb;
   logic   bist_start_last;
   logic   bist_done_last;
 
-  always @(posedge axi_clk)
+  always @(posedge axi_bus_clk)
     if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready &&
         s_axi_awaddr[15:2] == ADDR_BIST_CTRL[15:2])
       bist_write_edge = cyc;
@@ -519,7 +544,10 @@ module asrc_tb;
     bist_done_last = bist_done;
   end
 
+  // In test mode the pin drives the domain's resets, so the state after one low edge is reset.
   function automatic bit axi_domain_in_reset();
+    if (test_mode)
+      return axi_low_run >= 1 && axi_high_run == 0;
     if (!axi_rst_n)
       return axi_low_run >= 2;
     return axi_low_run >= 2 && axi_high_run <= 1;
@@ -550,8 +578,11 @@ module asrc_tb;
     if (core_domain_in_reset())
       reset_applied = 1;
 
-  // Edges at which the synchronized core reset is certainly applied.
+  // Edges at which the synchronized core reset is certainly applied. In test mode the pin
+  // drives the resets, so the state after each edge that samples it low is reset.
   function automatic bit core_domain_in_reset();
+    if (test_mode)
+      return (cyc - core_last_low <= 1) && (cyc - core_low_start >= 1);
     return (cyc - core_last_low <= 2) && (cyc - core_low_start >= 2);
   endfunction
 
@@ -683,17 +714,21 @@ module asrc_tb;
   longint      last_instant_edge [4];
   longint      instant_gap [4];
 
+  // In test mode a stream edge falls on a core edge, and the core domain first samples it
+  // on the next one.
   for (genvar i = 0; i < 4; i++) begin : g_stream_model
-    always @(posedge stream_clk[i] or negedge stream_rst_n[i]) begin
+    always @(posedge model_clk[i] or negedge stream_rst_n[i]) begin
       logic [32:0] sum;
       instant_t    instant;
+      longint      edge_index;
       if (!stream_rst_n[i]) begin
         stream_q[i] = 0;
         stream_acc[i] = 0;
         toggle[i] = 0;
       end else begin
+        edge_index = test_clocks ? cyc + 1 : cyc;
         stream_q[i]++;
-        after_edge[i][stream_q[i] % 1024] = cyc;
+        after_edge[i][stream_q[i] % 1024] = edge_index;
         after_q[i][stream_q[i] % 1024] = stream_q[i];
         if (stream_q[i] >= 3) begin
           sum = {1'b0, stream_acc[i]} + {1'b0, rate_inc[i]};
@@ -701,12 +736,12 @@ module asrc_tb;
           if (sum[32]) begin
             toggle[i] = ~toggle[i];
             instant.edge_q = stream_q[i];
-            instant.core_edge = cyc;
+            instant.core_edge = edge_index;
             instant.number = instant_count[i];
             instant_count[i]++;
             if (last_instant_edge[i] > 0)
-              instant_gap[i] = cyc - last_instant_edge[i];
-            last_instant_edge[i] = cyc;
+              instant_gap[i] = edge_index - last_instant_edge[i];
+            last_instant_edge[i] = edge_index;
             pending[i].push_back(instant);
           end
         end
@@ -1223,8 +1258,10 @@ module asrc_tb;
   // UP_READY DURING A CORE RESET
   // Low from the synchronized assertion until the release has been seen for 2 cycles.
   always @(posedge core_clk) begin
-    if ((cyc - core_last_low <= 3) && (cyc - core_low_start >= 2) && core_low_start >= 0 && up_ready !== 1'b0)
-      fail("up_ready is high during the core reset or within 2 cycles of its release");
+    if (test_mode ? core_domain_in_reset() :
+                    (cyc - core_last_low <= 3) && (cyc - core_low_start >= 2) && core_low_start >= 0)
+      if (up_ready !== 1'b0)
+        fail("up_ready is high during the core reset or within 2 cycles of its release");
   end
 
   // UNKNOWN CONTROL OUTPUTS
@@ -1272,7 +1309,7 @@ module asrc_tb;
   bit axi_reset_applied;
 
   initial axi_reset_applied = 0;
-  always @(posedge axi_clk) begin
+  always @(posedge axi_bus_clk) begin
     if (axi_domain_in_reset())
       axi_reset_applied = 1;
     if (axi_reset_applied && $isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
@@ -1579,6 +1616,7 @@ module asrc_tb;
     scan_in = '0;
     scan_en = 0;
     test_mode = 0;
+    test_clocks = 0;
     bist_start = 0;
     bist_start_last = 0;
     bist_done_last = 0;
@@ -1604,6 +1642,7 @@ module asrc_tb;
     read_hold = 0;
     released_cycles = 0;
     coef_ctrl = 6'h0F;
+    plan_faults(20'd0, 0);
     history = new();
     for (int i = 0; i < 4; i++) begin
       stream_rst_n[i] = 0;
@@ -1671,6 +1710,7 @@ module asrc_tb;
       "burst":            test_burst();
       "axi_errors":       test_axi_errors();
       "startup_underrun": test_startup_underrun();
+      "tester":           test_tester();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -1846,6 +1886,262 @@ module asrc_tb;
     check_latency(4'hF);
   endtask
 
+  // MEMORY FAULTS
+  // Round 0 corrupts the last word after its last write, which only the final read of the
+  // march sees, so the flags must be taken after the last compare.
+  function automatic void plan_faults(logic [19:0] macros, int round);
+    for (int flag = 0; flag < 20; flag++) begin
+      int words;
+      int width;
+      words = (flag % 5 == 2 || flag % 5 == 3) ? 512 : 256;
+      width = (flag % 5 < 2) ? 48 : 32;
+      memory_fault[flag].armed = macros[flag];
+      if (round == 0) begin
+        memory_fault[flag].address = words - 1;
+        memory_fault[flag].write = 5;
+      end else begin
+        memory_fault[flag].address = (97 * flag + 181 * round + 13) % words;
+        memory_fault[flag].write = 1 + (flag + round) % 5;
+      end
+      memory_fault[flag].bit_index = (7 * flag + 11 * round) % width;
+      corrupted[flag] = 0;
+    end
+  endfunction
+
+  // Most words are read back long before the end of the march, but the result must still read
+  // as cleared until the run is over.
+  task automatic bist_fault_round(logic [19:0] macros, int round, bit pin);
+    logic [1:0] resp;
+    longint     start_edge;
+    int         cycles;
+    plan_faults(macros, round);
+    if (pin) begin
+      @(negedge core_clk);
+      bist_start = 1;
+      wait_cycles(4);
+      @(negedge core_clk);
+      bist_start = 0;
+      start_edge = bist_pin_edge;
+    end else begin
+      axi_write(ADDR_BIST_CTRL, 32'h1, 4'hF, resp);
+      if (resp !== RESP_OKAY)
+        fail($sformatf("BIST start with idle ports: response %0d", resp));
+      start_edge = bist_write_edge + BIST_AXI_DELAY;
+    end
+    if (bist_done)
+      fail("bist_done still high after an accepted start");
+    while (cyc < start_edge + 4400)
+      @(posedge core_clk);
+    read_expect(ADDR_BIST_FAIL, 32'hFFFFF, 32'h0, RESP_OKAY);
+    read_expect(ADDR_BIST_STATUS, 32'h7, 32'h1, RESP_OKAY);
+    if (bist_fail !== 1'b0)
+      fail("bist_fail high during the run");
+    if (pin)
+      wait_bist_done(bist_pin_edge, BIST_RUN_CYCLES, "pin start", cycles);
+    else
+      wait_bist_done(bist_write_edge, BIST_AXI_DELAY + BIST_RUN_CYCLES, "BIST_CTRL write", cycles);
+    bist_clears();
+    for (int flag = 0; flag < 20; flag++)
+      if (corrupted[flag] != int'(macros[flag]))
+        fail($sformatf("BIST_FAIL bit %0d: its memory was corrupted %0d times in the run, expected %0d", flag,
+                       corrupted[flag], macros[flag]));
+    bist_expect_result(macros);
+  endtask
+
+  // The sets of rounds 2k and 2k + 1 are the flags with bit k of their number set and clear,
+  // so every flag is seen set and clear, and no two flags are set in the same rounds.
+  task automatic memory_fault_rounds();
+    logic [19:0] macros;
+    for (int round = 0; round < 10; round++) begin
+      for (int flag = 0; flag < 20; flag++)
+        macros[flag] = ((flag >> (round / 2)) & 1) != (round % 2);
+      bist_fault_round(macros, round, round % 2);
+      $display("memory faults round %0d: BIST_FAIL 0x%05h", round, macros);
+    end
+    plan_faults(20'd0, 0);
+  endtask
+
+  // TESTER
+  // Test-mode resets change 3 ns after a core edge, as the tester drives them, so that a
+  // stream domain on the falling core edge would start half a cycle early and be seen.
+  task automatic tester_edge();
+    @(posedge core_clk);
+    #3.0;
+  endtask
+
+  // Time stamp offset and accumulator start of each port since its statistics were reset
+  task automatic port_timing(string mode, output int start [4], output int offset [4]);
+    int share;
+    int spread;
+    for (int i = 0; i < 4; i++) begin
+      offset_summary(i, start[i], offset[i], share, spread);
+      $display("port %0d in %s: time stamp offset %0d cycles at accumulator start %0d (%0d%%)", i, mode,
+               offset[i], start[i], share);
+      if (share < 95 || spread > 0)
+        fail($sformatf("port %0d: time stamp offset in %s is not constant (%0d%% at the mode)", i, mode,
+                       share));
+      reset_port_stats(i);
+    end
+  endtask
+
+  // Test mode with scan_en low, then the return to functional mode and BIST runs with faults.
+  // In test mode the axi_clk and stream clock pins stop, so the AXI and stream domains can only
+  // run on the core clock.
+  task automatic test_tester();
+    logic [31:0] data;
+    logic [1:0]  resp;
+    longint      release_edge;
+    int          functional_period [4];
+    logic [31:0] functional_inc [4];
+    real         test_rates [4] = '{192000.0, 176400.0, 144000.0, 96000.0};
+    int          test_start [4];
+    int          test_offset [4];
+    int          start [4];
+    int          offset [4];
+    int          held [4];
+    watchdog_us = 2500.0;
+    for (int i = 0; i < 4; i++) begin
+      functional_period[i] = stream_period_ps[i];
+      functional_inc[i] = rate_inc[i];
+      set_stream(i, 0, increment(test_rates[i], 1.0e9 / core_period));
+    end
+    test_mode = 1;
+    test_clocks = 1;
+
+    // core and AXI resets passed straight to the domains
+    wait_cycles(6);
+    tester_edge();
+    core_rst_n = 1;
+    axi_rst_n = 1;
+    @(posedge core_clk);
+    @(negedge core_clk);
+    if (up_ready !== 1'b1)
+      fail("test mode: up_ready not high after the first core edge that samples core_rst_n high");
+    read_expect(ADDR_ID, 32'hFFFFFFFF, ID_VALUE, RESP_OKAY);
+
+    // An AXI reset withdraws a waiting read response at the first edge that samples it.
+    write_expect(port_reg(0, OFFSET_N_VALUE), 32'd5000, RESP_OKAY);
+    read_hold = 12;
+    fork
+      axi_read(ADDR_ID, data, resp);
+      begin
+        while (s_axi_rvalid !== 1'b1)
+          @(posedge core_clk);
+        tester_edge();
+        axi_rst_n = 0;
+        @(posedge core_clk);
+        @(negedge core_clk);
+        if (s_axi_rvalid !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_awready !== 1'b0)
+          fail("test mode: AXI outputs not in reset after the first core edge that samples axi_rst_n low");
+        wait_cycles(20);
+        tester_edge();
+        axi_rst_n = 1;
+      end
+    join
+    read_hold = 0;
+    read_expect(port_reg(0, OFFSET_N_VALUE), 32'hFFFFF, N_RESET, RESP_OKAY);
+
+    // ports on the core clock
+    source_start = cyc + 40;
+    source_next = 0;
+    source_on = 1;
+    for (int i = 0; i < 4; i++)
+      program_port(i);
+    set_coef_ctrl(6'h0F);
+    load_filter(0);
+    tester_edge();
+    for (int i = 0; i < 4; i++)
+      stream_rst_n[i] = 1;
+    wait_cycles(20);
+    set_enable(4'hF, RESP_OKAY);
+    wait_valid_all(12);
+    check_latency(4'hF);
+    port_timing("test mode", test_start, test_offset);
+
+    // A core reset clears the waiting frames at the first edge that samples it.
+    for (int i = 0; i < 4; i++)
+      held[i] = frames_seen[i] + 1;
+    ready_mode = '{2, 2, 2, 2};
+    for (int i = 0; i < 4; i++)
+      while (frames_seen[i] < held[i])
+        @(frame_event);
+    wait_cycles(2);
+    tester_edge();
+    core_rst_n = 0;
+    axi_rst_n = 0;
+    for (int i = 0; i < 4; i++)
+      stream_rst_n[i] = 0;
+    for (int i = 0; i < 4; i++) begin
+      pending[i].delete();
+      blank_from[i] = cyc - 2;
+      blank_to[i] = cyc + 100000;
+    end
+    @(posedge core_clk);
+    @(negedge core_clk);
+    for (int i = 0; i < 4; i++)
+      if (port_valid[i] !== 1'b0)
+        fail($sformatf("test mode: port %0d valid after the first core edge that samples core_rst_n low", i));
+    if (up_ready !== 1'b0)
+      fail("test mode: up_ready high after the first core edge that samples core_rst_n low");
+
+    // RETURN TO FUNCTIONAL MODE
+    // Every reset is held low for 2 cycles with scan_en low before test mode ends, and the
+    // synchronizers then hold each domain in reset.
+    wait_cycles(2);
+    @(negedge core_clk);
+    test_mode = 0;
+    test_clocks = 0;
+    ready_mode = '{0, 0, 0, 0};
+    for (int i = 0; i < 4; i++) begin
+      set_stream(i, functional_period[i], functional_inc[i]);
+      enabled_before[i] = enabled[i];
+      enabled[i] = 0;
+      enable_edge[i] = cyc;
+      n_value[i] = N_RESET;
+      n_before[i] = N_RESET;
+    end
+    coef_ctrl = 6'h0F;
+    repeat (20) begin
+      @(negedge core_clk);
+      if (up_ready !== 1'b0 || s_axi_arready !== 1'b0 || s_axi_awready !== 1'b0)
+        fail("a domain left reset when test mode ended");
+    end
+
+    // As after power-up, with the coefficients kept in the memories
+    @(negedge core_clk);
+    axi_rst_n = 1;
+    core_rst_n = 1;
+    release_edge = cyc;
+    history.clear();
+    for (int i = 0; i < 4; i++) begin
+      blank_to[i] = release_edge + 12;
+      tracker[i].reset();
+      fill_clear(i);
+    end
+    wait_cycles(8);
+    for (int i = 0; i < 4; i++)
+      program_port(i);
+    for (int i = 0; i < 4; i++)
+      release_stream(i);
+    wait_cycles(20);
+    set_enable(4'hF, RESP_OKAY);
+    wait_valid_all(12);
+    check_latency(4'hF);
+    port_timing("functional mode", start, offset);
+
+    // Test mode takes the reset synchronizer's two stream edges out of the release and
+    // leaves the toggle synchronizer as it is.
+    for (int i = 0; i < 4; i++)
+      if (test_start[i] != start[i] - 2 || test_offset[i] != offset[i])
+        fail($sformatf("port %0d: accumulator start %0d and offset %0d in test mode, expected %0d and %0d", i,
+                       test_start[i], test_offset[i], start[i] - 2, offset[i]));
+
+    // MEMORY FAULTS
+    set_enable(4'h0, RESP_OKAY);
+    wait_idle(4'hF);
+    memory_fault_rounds();
+  endtask
+
   // RESETS
   function automatic longint next_due();
     if (presenting)
@@ -1894,7 +2190,7 @@ module asrc_tb;
       end
       begin
         do
-          @(posedge axi_clk);
+          @(posedge axi_bus_clk);
         while (!(s_axi_arvalid && s_axi_arready));
         @(negedge core_clk);
         core_rst_n = 0;
@@ -1959,7 +2255,7 @@ module asrc_tb;
       end
       begin
         do
-          @(posedge axi_clk);
+          @(posedge axi_bus_clk);
         while (!(s_axi_arvalid && s_axi_arready));
         #1;
         axi_rst_n = 0;
@@ -1971,10 +2267,10 @@ module asrc_tb;
       enabled[i] = 0;
       enable_edge[i] = reset_edge;
     end
-    repeat (10) @(posedge axi_clk);
+    repeat (10) @(posedge axi_bus_clk);
 
     // first cycle after the release
-    @(negedge axi_clk);
+    @(negedge axi_bus_clk);
     axi_rst_n = 1;
     axi_read(ADDR_ID, data, resp);
     if (resp !== RESP_OKAY || data !== ID_VALUE)
@@ -2461,7 +2757,7 @@ module asrc_tb;
       end
       begin
         do
-          @(posedge axi_clk);
+          @(posedge axi_bus_clk);
         while (!(s_axi_arvalid && s_axi_arready));
         axi_write(port_reg(1, OFFSET_LATENCY), 32'h3456, 4'hF, held_resp);
         write_done = axi_write_edge;

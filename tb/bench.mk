@@ -6,6 +6,9 @@ SIM_MEMORIES = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
 SIM_STUCK_MEMORIES = tests/cases/stuck_bit/stuck_cell_memory.v \
 	$(foreach macro,$(SRAM_MACROS),tests/cases/stuck_bit/$(macro).v)
+# Sign-off's macro models, the kit's core behind our pins with the testbench's word faults
+SIM_FAULT_MEMORIES = $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v tb/asrc_memory_fault.sv \
+	$(foreach macro,$(SRAM_MACROS),tb/memories/$(macro).sv)
 SIM_PERIOD = +period_ns=8.68
 
 # Design and testbench sources in the order of design.json, the RTL taken from SIM_RTL_DIR.
@@ -21,9 +24,9 @@ bench_summary = grep -h '^MISMATCH\|^FIGURE\|^BENCH' $(1) | head -n 12
 # FOUR-STATE RUNS
 sim-four-state:
 	$(write_sources)
-	for test in workload reset_core; do \
+	for test in workload reset_core tester; do \
 	  log=$(SIM_DIR)/four_state_$$test.log; \
-	  $(call simulate,$(SIM_SOURCES),$(SIM_MEMORIES),+test=$$test $(SIM_PERIOD),$$log); \
+	  $(call simulate,$(SIM_SOURCES),$(SIM_FAULT_MEMORIES),+test=$$test $(SIM_PERIOD),$$log); \
 	  echo "$$test:"; $(call bench_summary,$$log); \
 	  $(call bench_passed,$$log) || exit 1; \
 	done
