@@ -227,11 +227,14 @@ if {[llength $lengths]} {
 }
 result [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the chains"
 set plain [regsub {_[0-9]+$} [lindex $scan_flop_map 0] {_*}]
+# Spare flip-flops stay off the chains by plan.
 set left 0
+set spares 0
 foreach inst [$block getInsts] {
-  if {[string match $plain [[$inst getMaster] getName]]} { incr left }
+  if {![string match $plain [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} { incr spares } else { incr left }
 }
-result [expr {$left == 0}] "$left flops left without scan"
+result [expr {$left == 0}] "$left flops left without scan, besides $spares spare flip-flops"
 
 if {$faults} {
   puts "FLOORPLAN CHECK FAILED: $faults faults"
