@@ -20,8 +20,9 @@ done
 
 # LAYOUT TARGETS
 # Every file that the layout and hand-off rules write, without the hand-off's read-back, which
-# is a check and runs on every call.
-targets="gds-top views-top picture-final-port picture-final-top pin-order
+# is a check and runs on every call. The pin lists are left out: pin-order writes committed
+# files, which no sign-off run makes, so a build folder of such a run has no stamp for them.
+targets="gds-top views-top picture-final-port picture-final-top
   build/handoff/asrc_port/MANIFEST.txt build/handoff/asrc_top/MANIFEST.txt"
 content=build/.content
 
