@@ -213,6 +213,48 @@ and compares. A warning, an unmatched name or a dropped constraint fails.
 ``make handoff-check-bad`` renames one port in the partition's func SDC of the fast corner and
 succeeds only if the check fails.
 
+Spare cells
+-----------
+
+``make spare-cells`` reads each level's placed and final DEF. Every spare cell (name
+beginning with ``spare_``) of the placed layout must stand in the final one with the same
+master, place and orientation, with FIXED status, and no spare may be added later. Every
+connected pin of a spare must be on a tie net of its own group, with at most six inputs a
+tie, except the flip-flops' clocks, which must be on a clock net. The check prints each
+level's spare count, area, share of the standard-cell area and utilization with and without
+the spares, and writes the list of groups, which must equal the one committed under
+``doc/spares`` (``make spare-list`` writes it anew). ``make spare-cells-bad`` moves one
+spare inverter of the partition by a site in a copy of the final DEF and succeeds only if
+the check fails.
+
+Strict antenna deck
+-------------------
+
+``make antenna-strict`` runs the kit's antenna deck in a strict form on each level's final
+GDS. The copy is made in the build folder from the installed deck at every run, with three
+edits: every gate is held to the ratios for a gate without a diode, each metal's and via's
+ratio is read with the diffusion of its net, and a ratio counts as 0 only once a diode
+larger than 0.16 um2 is joined by the layers up to it. Each edit is counted, so a changed
+kit deck fails the target instead of running unchanged. Every marker must be listed in
+``flow/antenna_standing.txt`` with its reason, every listed row must match a marker, and a
+missing or cut report fails. ``make antenna-strict-bad`` runs the copy on a generated
+two-gate layout whose second gate reaches its diode only through Metal3, which the kit's
+deck passes. It succeeds only if the check fails there, passes with the six markers
+listed, and fails again with one row removed. The target is not in CI or ``make signoff``,
+because the top takes over 20 minutes.
+
+Rebuilds by content
+-------------------
+
+``scripts/rebuild_check.sh --from BUILD`` clones the checked-out commit, copies a build
+folder of an earlier run of that commit into the clone with its dates, and runs the layout
+targets with ``make --trace``. A fresh clone must remake no target, and so must a second
+call after every tracked file is touched. Then a comment line and a changed database
+property are added to one stage's script (``--script``, by default the partition's clock
+tree), and that stage must be remade, no stage before it, and every target for a stamp that
+the run rewrote. ``--date-rule`` makes the routing rule depend on its script's date in the
+clone, and the check must fail.
+
 BIST on the final netlists
 --------------------------
 
@@ -364,8 +406,8 @@ memory-proofs`` runs all of them, in CI. Run record M2 gives each proof's assump
 Last results
 ------------
 
-The last run read both levels' release sign-off runs of run R7 (``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout of commit 1290352), and ``make
+The last run read both levels' release sign-off runs of run R8 (``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit d775794), and ``make
 own-checks-bad`` ran on the same build afterwards.
 
 .. list-table::
@@ -376,15 +418,16 @@ own-checks-bad`` ran on the same build afterwards.
      - Figures
    * - flat timing
      - PASS
-     - worst setup +0.444 ns (the core reset's recovery at a slice's facing register, func,
-       slow), worst hold +0.012 ns (a history memory's data pin, fast), R8 hold +0.080 ns,
-       R9 read +1.273 ns and compare +4.385 ns
+     - worst setup +0.123 ns (an AXI to core transfer into the register file's response
+       register, func, slow), worst hold +0.024 ns (a slice register, fast), R8 hold
+       +0.042 ns, R9 read +1.348 ns
    * - clock arrival
      - PASS
-     - largest offset +0.037 ns (``u_port3``, fast)
+     - largest offset +0.046 ns (``u_port1``, fast), AXI root +0.012 ns (slow) and
+       +0.015 ns (fast)
    * - partition budgets
      - PASS
-     - setup +0.571 ns (test pins, ``u_port3``), hold +0.080 ns (north inputs, ``u_port3``,
+     - setup +0.361 ns (test pins, ``u_port3``), hold +0.042 ns (north inputs, ``u_port2``,
        func, fast)
    * - scan shift
      - PASS
@@ -395,24 +438,28 @@ own-checks-bad`` ran on the same build afterwards.
      - 2 stages into every bit of all four partitions, against at most 4
    * - IR drop
      - PASS
-     - both levels together 0.121% (VDD) and 0.151% (VSS), worst memory pin 0.001%
+     - both levels together 0.124% (VDD) and 0.158% (VSS), worst memory pin 0.001%
+   * - spare cells
+     - PASS
+     - partition 288 cells in 16 groups, top 504 in 28, as placed and fixed, lists as
+       committed
    * - pin order
      - PASS
      - 880 partition pins and 1,369 top pins as committed
    * - hand-off constraints
      - PASS
-     - 18 read-backs
+     - 18 read-backs, each SDC at its own corner
    * - BIST on the final netlists
      - PASS
      - bits 4, 8 and 16 for stuck cells in ``u_port0.u_stamp``, ``u_port1.u_coef_odd`` and
        ``u_port3.u_hist1``, 5,164 cycles each
 
-Each bad case failed as it should: setup -8.659 ns in flat timing and -4.109 ns in the
-budgets with a 4 ns period, ``u_port3`` 0.792 ns early when clocked from the ``core_clk``
-port, chain 1 broken with ``scan_in[1]`` tied off, ``u_port3`` at 2 and 3 stages with the
-extra register, every rail over a 0.001% limit, six differences with two top pins swapped,
-an unmatched port in a hand-off SDC, and the kit's memory model against the expected fail
-bit.
+Each bad case failed as it should: setup -6.903 ns in flat timing and -4.319 ns in the
+budgets with a 4 ns period, ``u_port3`` 0.990 ns and the AXI root 0.852 ns early when
+clocked from the pins, chain 1 broken with ``scan_in[1]`` tied off, ``u_port3`` at 2 and 3
+stages with the extra register, every rail over a 0.001% limit, a spare inverter moved by a
+site, six differences with two top pins swapped, an unmatched port in a hand-off SDC, and the
+kit's memory model against the expected fail bit.
 
 Flat timing by class, worst slack in ns:
 
@@ -429,45 +476,45 @@ Flat timing by class, worst slack in ns:
    * - func, bist
      - slow
      - setup
-     - 0.444
-     - 1.273
-     - 1.067
-     - 0.571
+     - 0.123
+     - 1.348
+     - 1.123
+     - 0.361
    * - func, bist
      - slow
      - hold
-     - 0.094
-     - 0.164
-     - 0.121
-     - 0.318
+     - 0.179
+     - 0.193
+     - 0.057
+     - 0.288
    * - func, bist
      - fast
      - hold
-     - 0.025
-     - 0.012
-     - 0.043
-     - 0.092
+     - 0.024
+     - 0.040
+     - 0.040
+     - 0.098
    * - shift
      - slow
      - setup
-     - 23.341
-     - 32.593
-     - 29.226
-     - 30.956
+     - 25.097
+     - 32.668
+     - 29.196
+     - 30.961
    * - shift
      - slow
      - hold
-     - 0.189
-     - 0.164
-     - 0.120
-     - 0.309
+     - 0.229
+     - 0.193
+     - 0.059
+     - 0.286
    * - shift
      - fast
      - hold
-     - 0.054
-     - 0.012
-     - 0.045
-     - 0.096
+     - 0.042
+     - 0.040
+     - 0.050
+     - 0.048
 
 Mean clock arrival at each partition's port registers and at the top's facing registers,
 in ns:
@@ -482,41 +529,41 @@ in ns:
      - Offset
    * - ``u_port0``
      - slow
-     - 2.253
-     - 2.262
-     - +0.009
+     - 2.385
+     - 2.365
+     - -0.020
    * - ``u_port1``
      - slow
-     - 2.303
-     - 2.317
-     - +0.014
+     - 2.425
+     - 2.449
+     - +0.024
    * - ``u_port2``
      - slow
-     - 2.284
-     - 2.270
-     - -0.014
+     - 2.450
+     - 2.433
+     - -0.017
    * - ``u_port3``
      - slow
-     - 2.251
-     - 2.265
-     - +0.014
+     - 2.399
+     - 2.392
+     - -0.007
    * - ``u_port0``
      - fast
-     - 0.948
-     - 0.975
-     - +0.027
+     - 0.992
+     - 1.031
+     - +0.039
    * - ``u_port1``
      - fast
-     - 0.968
-     - 0.981
-     - +0.013
+     - 1.007
+     - 1.053
+     - +0.046
    * - ``u_port2``
      - fast
-     - 0.960
-     - 0.984
-     - +0.024
+     - 1.003
+     - 1.049
+     - +0.046
    * - ``u_port3``
      - fast
-     - 0.959
-     - 0.996
-     - +0.037
+     - 1.006
+     - 1.048
+     - +0.042

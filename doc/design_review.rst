@@ -226,3 +226,40 @@ Changes made while specifying and laying out
      - Every reset pin is held low for 2 core cycles with ``scan_en`` low before
        ``test_mode`` falls, and the resets are then released as after power-up.
      - ``make delay-sim`` (run record G1)
+   * - C7
+     - A late fix would need new cells, and so new base layers, because neither level had
+       spare cells. The next release must make leaving test mode safe without the rule of
+       C6.
+     - medium
+     - Both levels carry groups of spare cells sized from sketches of the fixes they serve
+       (specification, section Spare cells), placed and fixed before the clock tree. A
+       scripted ECO stage rewires them on a released database, and was tried on both
+       levels with a throwaway change.
+     - ``make spare-cells``, ``make eco-trial-port`` and ``make eco-trial-top`` with
+       sign-off's frozen check (run record R8)
+   * - C8
+     - The AXI clock root reached its registers 53 ps early at the slow corner and 61 ps at
+       the fast one against the core tree, over the plan's 50 ps, because its buffer chain
+       was sized on placement estimates and gained more delay from fast to slow than the
+       tree's path.
+     - low
+     - The functional input takes a copy of the tree's buffers from the ``core_clk`` pin to
+       the mux's test input, and the clock balance rounds trim it on extracted wires. The
+       hold buffer that the early root called for is gone; hold repair still buffers AXI to
+       core transfers inside the slices for the skew between their leaves.
+     - the clock-arrival check, which judges the AXI root too (run records T4 and R8)
+   * - C9
+     - Each mode's hand-off SDC counted its port budgets from a reference chosen at the slow
+       corner, up to 14 ps off the mean at the fast corner.
+     - low
+     - One SDC per mode and corner, each with its reference measured at its corner.
+     - ``make handoff-check`` (run record T4)
+   * - C10
+     - Sign-off's antenna check and the router take a diode from anywhere on the net, so a
+       gate joined to its diode only through a higher metal passes, as at a partition's
+       edge.
+     - low
+     - The kit's deck in its strict form runs on both levels' final GDS. It finds nothing,
+       so no diode was added. On release 1.2's layout the edge nets stood at up to 199.5
+       against 200.
+     - ``make antenna-strict``, outside CI (run records X2 and R8)

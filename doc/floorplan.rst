@@ -225,11 +225,16 @@ more at the fast corner than at the slow one.
 The tree builder balances the AXI registers with the core registers from the AXI clock mux's
 test input, which the core tree drives. ``axi_clk`` reaches the mux's functional input
 through a copy of the tree's path from the ``core_clk`` pin to that test input: the same
-buffers in the same order (``sg13g2_buf_16``, ``sg13g2_buf_16``, ``sg13g2_buf_4``,
-``sg13g2_buf_8``, ``sg13g2_buf_8`` in run T4), each placed one row above its counterpart, so
-that each stage drives about as much wire as the tree's and comes close to it at both
-corners. On the sign-off extraction of run T4 the functional input comes 0.002 ns (slow) and
-0.015 ns (fast) before the test input.
+buffers in the same order, each placed one row above its counterpart, so that each stage
+drives about as much wire as the tree's. The two roots start from different pins, so the
+copy can still be off once routed: with the spare cells placed, the tree's path became
+``sg13g2_buf_8``, ``sg13g2_buf_16``, ``sg13g2_buf_4``, ``sg13g2_buf_4``, and its copy came
+0.111 ns (slow) and 0.043 ns (fast) early on the first extraction. The first clock balance
+round therefore sizes the copy's last stage and adds buffers in front of the mux while the
+worse corner improves, and the second, on the new extraction, only sizes the stages that
+stand. On the sign-off extraction of run R8 the functional input comes 0.012 ns (slow) and
+0.015 ns (fast) after the test input (run T4 had 0.002 and 0.015 ns before it, without
+spares or trim).
 
 Up to release 1.2 the functional input had a chain of ``sg13g2_buf_4`` next to the mux,
 sized on placement estimates. Its delay was cell delay alone, which grew 2.40 times from fast

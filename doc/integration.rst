@@ -90,19 +90,19 @@ their corner's mean clock arrival, over both levels, every mode and every clock,
 
    * - Corner
      - One SDC a mode, release 1.2 layout
-     - One SDC a mode and corner, run T4
+     - One SDC a mode and corner, run R8
    * - slow
      - 0.0 to 0.2 ps
-     - 0.0 to 0.7 ps
+     - 0.0 to 0.1 ps
    * - typical
      - 2.3 to 6.9 ps
-     - 0.0 to 1.5 ps
+     - 0.0 to 0.1 ps
    * - fast
      - 1.8 to 14.0 ps
      - 0.0 ps
 
-The largest offsets left are those of ``axi_clk`` at the top (+0.7 ps slow, -1.5 ps typical),
-where no register lies nearer the mean. The hand-off log prints each reference pin with its
+The largest offsets left, 0.1 ps, are those of ``axi_clk`` at the top, where no register lies
+nearer the mean. The hand-off log prints each reference pin with its
 offset (``REFERENCE`` lines).
 
 The memories' views are the kit's. Figures that rest on them (the read time of the
@@ -196,29 +196,28 @@ runs of the final layouts give these mean clock arrivals, in ns from each level'
      - Fast
    * - ``asrc_port``
      - ``core_clk``, every register
-     - 1.444
-     - 0.628
+     - 1.368
+     - 0.595
    * - ``asrc_port``
      - ``core_clk``, port registers, as the timing views carry it
-     - 1.374
-     - 0.600
+     - 1.278
+     - 0.574
    * - ``asrc_port``
      - ``stream_clk``, every register
-     - 0.974
-     - 0.402
+     - 0.873
+     - 0.363
    * - ``asrc_top``
      - ``core_clk``, the top's own registers
-     - 2.273
-     - 0.959
+     - 2.416
+     - 1.000
    * - ``asrc_top``
      - ``axi_clk``, AXI slave and register file
-     - 2.270
-     - 0.954
+     - 2.437
+     - 0.987
 
-The top's figures are those of run T4, as its hand-off constraints took them, and leave out
-the partitions' registers. Timed flat, ``core_clk`` reaches the partitions' pins at 0.87 to
-0.93 ns (slow) and 0.37 to 0.39 ns (fast), and their port registers at 2.26 to 2.32 ns and
-0.98 to 1.00 ns (Partition budgets in four positions, section Clocks and resets). Each
+The figures are those of run R8, and the top's leave out the partitions' registers. Timed flat, ``core_clk`` reaches the partitions' port registers at 2.37 to 2.45 ns (slow)
+and 1.03 to 1.05 ns (fast), against 2.39 to 2.45 ns and 0.99 to 1.01 ns at the top's facing
+registers (Partition budgets in four positions, section North inputs). Each
 stream clock gets one buffer at the top and reaches its partition at 0.16 to 0.17 ns (slow)
 and 0.07 ns (fast).
 
@@ -230,9 +229,10 @@ the top, ``axi_clk`` passes the AXI clock mux. The tree builder balances the AXI
 from the mux's test input, which carries ``core_clk``, and the functional input gets a copy
 of the tree's path to the test input, with the same buffers and about the same wires, so
 that both inputs stay close at both corners (Liffey-ASRC floorplan, clocking and power,
-section Clocking). In run T4 the AXI registers are clocked 0.003 ns (slow) and 0.005 ns
-(fast) ahead of the top's core registers, where the release 1.2 layout had them 0.074 ns and
-0.028 ns ahead. In shift mode the AXI domain runs on ``core_clk`` and ``axi_clk`` is unused.
+section Clocking). The clock balance rounds then trim that copy on extracted wires. In run
+R8 the AXI registers are clocked 0.021 ns (slow) later and 0.013 ns (fast) earlier than the
+top's core registers, and the mux's two inputs lie within 0.015 ns, where the release 1.2
+layout had the AXI registers 0.064 ns and 0.026 ns ahead. In shift mode the AXI domain runs on ``core_clk`` and ``axi_clk`` is unused.
 
 Each reset may be asserted alone while the other domains run. What it does is specified in
 the Liffey-ASRC specification, section Resets, and the Liffey-ASRC interface, section
@@ -357,10 +357,41 @@ specification. A run takes exactly 5,161 core cycles from the accepted start to 
 (5,164 from the handshake of an AXI start) and leaves every memory at 0, so the
 coefficients must be loaded again afterwards.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry groups of spare cells for a fix that changes metal and vias only. Every
+group holds the same cells, and the Liffey-ASRC specification, section Spare cells, gives
+their kinds and numbers and the fixes that they were sized for. ``doc/spares/asrc_port.csv``
+and ``doc/spares/asrc_top.csv`` list each group with its box in um from the level's origin,
+its cells by kind and its flip-flops' clock net. Both files are generated from the final
+layouts by ``make spare-list``, and the ``spare-cells`` check fails when the layout and the
+committed lists differ.
+
+* Names begin with ``spare_`` and the group, then the cell: ``spare_grid_C_R_*`` on the
+  regular grid, ``spare_core_reset_N_*``, ``spare_stream_reset_N_*`` (partition) and
+  ``spare_axi_reset_N_*`` (top) beside the reset synchronizers, and ``spare_sliceP_N_*``
+  above the register file slice of port P (top). A group's tie nets are named
+  ``spare_<group>_tie_lo_N_net`` and ``spare_<group>_tie_hi_N_net``.
+* Every input is on one of its group's ties and every output is open. The flip-flops
+  (``sg13g2_dfrbp_1``) have data and reset tied low and are clocked by the clock tree of the
+  logic beside them, so a fix that uses one adds no clock branch. They are in no scan chain.
+* The cells are placed with FIXED status and dont-touch, and they stand where the lists
+  give them in every later stage.
+
+A change goes through the scripted ECO stage of the flow (``flow/eco.mk``,
+``flow/common/spare_eco.tcl``). It reads the level's released final database and a change
+list, moves pins onto spare cells and off their ties, removes the wires of every net that
+lost or gained a pin, and routes those nets again. It writes the database, DEF, netlist,
+GDS, extraction at each corner and the level's views under ``build/eco/NAME``, and leaves
+the released outputs alone. Sign-off's ``frozen`` check, with the released DEF as its start,
+then confirms that the base layers, the outline, the pins and their order are unchanged.
+The stage was tried on both levels with a throwaway change, as the sign-off note records.
+
 What was run
 ------------
 
-The Liffey-ASRC sign-off note says what was run for release 1.1, on which commit, with what
+The Liffey-ASRC sign-off note says what was run for release 1.3, on which commit, with what
 result, and what was not run or not judged. The run records give every run, and
 ``signoff/pending`` lists every check that is not passing with its figure (none at the
 release).

@@ -8,12 +8,11 @@ out: timing and clock arrival across both levels, the partition budgets at all f
 positions, the scan chains, the time base, the IR drop of each memory, the pin order, the
 hand-off constraints and BIST on the final netlists.
 
-This note says what was run for release 1.2, on which commit, with what result, and what
-was not run or not judged. Every figure here comes from run R7 (``make signoff
-SIGNOFF_FLAGS=--release`` in a fresh clone of commit 1290352 with an empty build folder)
-unless it names another run. Its layouts, netlists and SPEF are those of release 1.1
-(commit a93224e, run R6), the SPEF files but for their date line. Release 1.0 (commit f6d4262) was signed off in the
-same way in run R3.
+This note says what was run for release 1.3, on which commit, with what result, and what
+was not run or not judged. Every figure here comes from run R8 (``make signoff
+SIGNOFF_FLAGS=--release`` in a fresh clone of commit d775794 with an empty build folder)
+unless it names another run. Releases 1.2 (commit 1290352, run R7), 1.1 (commit a93224e, run
+R6) and 1.0 (commit f6d4262, run R3) were signed off in the same way.
 
 Sign-off command
 ----------------
@@ -34,8 +33,8 @@ the committed record (``runs/signoff.csv``) and allows no open item.
      - pass (14)
      - pass (14)
    * - ``bench``
-     - pass (15)
-     - pass (19)
+     - pass (16)
+     - pass (20)
    * - ``coverage``
      - pass (3)
      - pass (3)
@@ -43,8 +42,8 @@ the committed record (``runs/signoff.csv``) and allows no open item.
      - pass (2)
      - pass (2)
    * - ``gatesim``
-     - pass (22)
-     - pass (22)
+     - pass (24)
+     - pass (24)
    * - ``size``
      - pass (2)
      - pass (2)
@@ -136,7 +135,9 @@ What the sign-off command did not judge, as its own notes say:
 
 * The SRAM macros are black boxes in DRC and LVS. They are the kit's cells.
 * DRC ran the kit's main deck. Its extra rules are left out for a release of over 10,000
-  cells, and metal density was not checked. Fill is cells only (no metal fill).
+  cells, and metal density was not checked. The record run before the release (commit
+  343e16b, the same layouts) and the ECO trials ran the extra rules too, and passed. Fill is
+  cells only (no metal fill).
 * Equivalence and the RTL comparison hold ``scan_en`` at 0 and leave the scan outputs out.
   The RTL comparison of the partition rests 148 of its 14,634 compare points on 20,000
   random cycles rather than a proof (the MAC lanes' lower products).
@@ -145,11 +146,13 @@ What the sign-off command did not judge, as its own notes say:
 * Power comes from the workload run without cell delays, so glitch power is left out. The
   workload runs the stream clocks slower than the func mode signs them off.
 * The IR drop is static, with ideal supplies on the level's own supply pins.
-* The mutation check's testbench runs the kit's fault-free memory model. Its report lists
-  top 18 and 108 and partition 12, 17 and 104 as survivors. Top 18 fails the BIST fault
-  test on the mutation check's own design, and the other four have proofs that they change
-  no output (run record M2). Other draws (``--seed 2`` and ``--seed 3``) leave more
-  survivors, and three of the four miss the whole draw's bar (run record M2).
+* The testbench, mutation check, coverage and gate simulation run each memory macro as the
+  kit's behavioural core inside the project's module of the macro's pins, with a fault
+  module that corrupts chosen words only in the ``tester`` run (run record M3). The
+  mutation check's report lists top 108 and partition 12, 17 and 104 as survivors, which
+  have proofs that they change no output (run record M2). Other draws (``--seed 2`` to
+  ``--seed 5``) leave more survivors, and four of the eight miss the whole draw's bar (run
+  record M3).
 * The register file of release 1.1 is proved equal to release 1.0's register for register
   (``make regs-equivalence``). With the checker's glitch rule on, the proof ends undecided
   on the handshake between the AXI and core domains (run record G1).
@@ -157,10 +160,10 @@ What the sign-off command did not judge, as its own notes say:
 Own checks
 ----------
 
-``make own-checks`` ran on the layouts and sign-off runs of R7. The note Liffey-ASRC checks
-beyond sign-off gives each check's rule and bad case. The mutant proofs run in CI, and the
-delay simulation and the register file proof with the glitch rule ran on release 1.1's
-netlists and RTL, which release 1.2 keeps (run records M2 and G1).
+``make own-checks`` ran on the layouts and sign-off runs of R8. The note Liffey-ASRC checks
+beyond sign-off gives each check's rule and bad case. The mutant proofs run in CI. The delay
+simulation and the register file proof with the glitch rule ran on release 1.1's netlists
+and RTL (run record G1) and were not run again.
 
 .. list-table::
    :header-rows: 1
@@ -170,16 +173,17 @@ netlists and RTL, which release 1.2 keeps (run records M2 and G1).
      - Figures
    * - flat timing (``flat-timing``)
      - PASS
-     - every class, mode and corner; worst setup +0.444 ns (the core reset's recovery at a
-       slice's facing register, func, slow), worst hold +0.012 ns (a history memory's data
-       pin, fast), R8 hold +0.080 ns, R9 read +1.273 ns
+     - every class, mode and corner; worst setup +0.123 ns (an AXI to core transfer into the
+       register file's response register, func, slow), worst hold +0.024 ns (a slice
+       register, fast), R8 hold +0.042 ns, R9 read +1.348 ns
    * - clock arrival (``clock-arrival``)
      - PASS
-     - largest offset +0.037 ns (``u_port3``, fast), limit 0.050 ns
+     - largest offset +0.046 ns (``u_port1``, fast), AXI root +0.012 ns (slow) and
+       +0.015 ns (fast), limit 0.050 ns
    * - partition budgets (``partition-budgets``)
      - PASS
-     - worst setup +0.571 ns (test pins, ``u_port3``, func, slow), worst hold +0.080 ns
-       (north inputs, ``u_port3``, func, fast)
+     - worst setup +0.361 ns (test pins, ``u_port3``, func, slow), worst hold +0.042 ns
+       (north inputs, ``u_port2``, func, fast)
    * - scan shift (``scan-shift``)
      - PASS
      - partition 3 x 1,492 flops, top 4 x 983 and 12 x 1,492, each shifted after exactly its
@@ -189,7 +193,11 @@ netlists and RTL, which release 1.2 keeps (run records M2 and G1).
      - 2 stages into all four partitions, at most 4
    * - IR drop per memory and level (``ir-per-macro``)
      - PASS
-     - both levels 0.121% (VDD) and 0.151% (VSS), worst memory pin 0.001%
+     - both levels 0.124% (VDD) and 0.158% (VSS), worst memory pin 0.001%
+   * - spare cells (``spare-cells``)
+     - PASS
+     - partition 288 cells in 16 groups, top 504 in 28, each as placed and fixed, inputs
+       tied, outputs open, the lists as committed
    * - pin order (``pin-order-check``)
      - PASS
      - 880 partition pins and 1,369 top pins as committed
@@ -200,17 +208,27 @@ netlists and RTL, which release 1.2 keeps (run records M2 and G1).
        the first expectation
    * - hand-off constraints (``handoff-check``)
      - PASS
-     - 18 SDC read-backs, three modes at three corners on both levels
+     - 18 SDC read-backs, each mode's SDC of each corner at its own corner on both levels
    * - four-state testbench and BIST fault on the RTL (``sim-four-state``, ``test-bist-fault``)
      - PASS
-     - ``workload`` and ``reset_core`` from X, bits 4, 8 and 16 set by the stuck cells
+     - ``workload``, ``reset_core`` and ``tester`` from X, bits 4, 8 and 16 set by the stuck
+       cells
+   * - strict antenna deck (``antenna-strict``)
+     - PASS
+     - no marker on either level's final GDS
+   * - ECO trial (``eco-trial``)
+     - PASS
+     - an inverted status bit on each level through the spare cells: sign-off's frozen,
+       equiv, rtl, routing, antenna, drc and lvs checks and slack pass on both variants,
+       with 0 cells added, removed, resized or moved and 3 nets rerouted each (on the build
+       of the record run, whose layouts equal R8's)
 
-``make own-checks-bad`` ran on the build of R7 after ``make signoff`` and every bad case
-failed as it should: setup -8.659 ns in flat timing and -4.109 ns in the budgets with a
-4 ns period, ``u_port3`` 0.792 ns early when clocked from the ``core_clk`` port, chain 1
-broken with ``scan_in[1]`` tied off, ``u_port3`` at 2 and 3 stages with an extra register,
-every rail over a 0.001% limit, six differences with ``core_clk`` and ``axi_clk`` swapped,
-and an unmatched port in a hand-off SDC.
+``make own-checks-bad`` ran on the build of R8 after ``make signoff`` and every bad case
+failed as it should: setup -6.903 ns in flat timing and -4.319 ns in the budgets with a
+4 ns period, ``u_port3`` 0.990 ns and the AXI root 0.852 ns early when clocked from the pins,
+chain 1 broken with ``scan_in[1]`` tied off, ``u_port3`` at 2 and 3 stages with an extra
+register, every rail over a 0.001% limit, a spare inverter moved by a site, six differences
+with ``core_clk`` and ``axi_clk`` swapped, and an unmatched port in a hand-off SDC.
 
 Estimates
 ---------
@@ -225,9 +243,9 @@ of our own with one stuck cell.
 Not run
 -------
 
-* The kit's stricter antenna deck, which counts a diode only where it joins the gate's own
-  layer, was not run on the top's GDS. Sign-off's antenna check and the router's own pass.
-* The delay simulation (run record G1) ran on release 1.1's netlists, which release 1.2
-  keeps, at slow and fast only, without the OCV derate, and with fewer than 256 instants a
-  port, so CTS and the update flag were not simulated with delays.
+* The delay simulation (run record G1) ran on release 1.1's netlists at slow and fast only,
+  without the OCV derate, and with fewer than 256 instants a port, so CTS and the update
+  flag were not simulated with delays. It was not run on release 1.3's netlists.
+* The test-mode exit that the spare cells were sized for was not made by the ECO stage; only
+  the throwaway status-bit change was.
 * No ATPG or fault coverage for scan. The scan shift simulation shows every chain shifts.

@@ -552,7 +552,10 @@ Every spare group holds the same cells: 2 ``sg13g2_nand2_1``, 2 ``sg13g2_nor2_1`
 (the kit's OR-AND, inverted), 1 ``sg13g2_mux2_1``, 1 ``sg13g2_xor2_1`` and 2
 ``sg13g2_dfrbp_1``, with 3 ``sg13g2_tielo`` and 2 ``sg13g2_tiehi``. Two groups stand at each
 place that the sketches name, so that each fix finds twice its flip-flops and at least twice
-its gates within 20 um of the logic that it changes. A regular grid of groups covers the rest
+its gates at hand. A synchronizer's groups stand within 60 um of wire of its flip-flops,
+which adds a few ps at the slow corner, so that the test-mode exit costs the reset path
+little more than its two gates. A slice's groups stand at the mean place of its logic.
+A regular grid of groups covers the rest
 of each level's standard-cell area for fixes elsewhere: 4 by 3 over the partition's core and
 8 by 2 over the top's north strip.
 

@@ -123,6 +123,45 @@ second call of the placement targets remade nothing. A dry run with
 ``PORT_VIEW_DB=build/asrc_port/2_scan.odb`` would remake the partition's views for the
 ``PORT_VIEW_DB.value`` stamp alone.
 
+On the release
+--------------
+
+The script ran again in a clone of the release commit d775794 with ``--from`` the build
+folder of run R8, a ``make signoff SIGNOFF_FLAGS=--release`` from empty in another clone of
+that commit. Its first try failed the first case on the two pin lists (``doc/pins``), which
+the script listed among the layout targets: ``make pin-order`` writes committed files and no
+sign-off run makes them, so R8's build folder had no stamp for their script, and the clone
+remade both, with equal content. The pin lists were taken out of the script's targets, and
+the script ran again in 118 s, all 11 passing:
+
+.. code-block:: text
+
+   PASS fresh clone: nothing remade
+   PASS fresh clone, make -n signoff: nothing remade
+   PASS every tracked file touched: nothing remade
+   PASS comment: port stage 4_cts.odb remade for flow/asrc_port/cts.tcl
+   PASS comment: no stage before 4_cts.odb remade
+   PASS comment: every target remade for a content change of this run
+   PASS database: port stage 4_cts.odb remade for flow/asrc_port/cts.tcl
+   PASS database: no stage before 4_cts.odb remade
+   PASS database: every target remade for a content change of this run
+   PASS database: 3 stages after it remade
+   PASS second run after the changes: nothing remade
+
+With the comment line only ``4_cts.odb`` was remade, and it came out the same. With the
+block property, ``4_cts.odb``, ``5_route.odb``, ``6_final.odb``, the partition's views and
+its hand-off SPEF copies, SDCs and manifest were remade, and no top stage, because the
+partition's views came out the same. With ``--date-rule`` on the same folder the script
+failed the first two cases on ``5_route.odb`` (for the date of
+``flow/asrc_port/route.tcl``) and exited 1.
+
+A real ``make --trace signoff SIGNOFF_FLAGS=--release`` then ran in a further fresh clone of
+d775794, with R8's build folder copied in by ``cp -a``. It exited 0 after 1,305 s, both
+levels SIGNOFF PASS with ``--release``, and its trace names no file target remade but the
+content stamps, whose recipes run on every call and left every hash as it was: no
+synthesis, layout, extraction, GDS, view or hand-off file was made again. The time is the
+two sign-off runs, the own checks and the hand-off read-back, which run on every call.
+
 Findings
 --------
 

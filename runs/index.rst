@@ -241,7 +241,7 @@ that figure.
      - 376,751 (top)
      - :doc:`r7_release`
    * - T4
-     - 67010eb and this record's changes
+     - 9c37244
      - asrc_top
      - routed with the AXI root copied from the core tree, sign-off slack and electrical, own flat checks, hand-off by corner
      - +0.176
@@ -262,3 +262,36 @@ that figure.
      - -
      - -
      - :doc:`x2_strict_antenna`
+   * - M3
+     - 343e16b
+     - both
+     - testbench with memory faults and test mode, mutation check with seeds 1 to 5, coverage, toggles
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`m3_memory_faults`
+   * - C1
+     - 3466f01, and the release commit
+     - both
+     - rebuilds by content: a fresh clone with an earlier build folder, every file touched, one script changed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`c1_rebuild_by_content`
+   * - R8
+     - d775794
+     - both
+     - clean rebuild, release sign-off, own checks, hand-off, ECO trials, strict antenna deck (release 1.3)
+     - +0.107
+     - 0
+     - +0.016
+     - 0
+     - 0
+     - 385,916 (top)
+     - :doc:`r8_release`

@@ -24,7 +24,7 @@ testbench that reaches into the design:
            fail bench/inside: 1 places where the bench reaches inside the design: tb/asrc_tb.sv:133 bind SRAM_1P_behavioral_bm_bist
 
 Sign-off now simulates each macro with the model that its configuration names, at both
-levels: the kit's behavioural core behind our own copy of the macro's pins
+levels: the kit's behavioural core inside a module of our own with the macro's pins
 (``tb/memories/``), with a fault module beside the core. The testbench chooses the words in
 a package of its own (``asrc_fault_pkg``), which is the way sign-off gives a macro model its
 inputs, and the fault module flips one bit of the word in the core's array on the falling

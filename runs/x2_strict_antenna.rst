@@ -147,6 +147,21 @@ on that marker alone. On the partition's real report, ``make antenna-strict-port
 with a standing row that no marker matches, and with the report cut short ("cannot read
 report"). The deck itself exits 1 on a GDS that does not exist, and leaves no report.
 
+Release 1.3 layouts
+-------------------
+
+``make antenna-strict`` ran again with 2 threads on a build of commit c629019, whose final
+GDS of both levels carry the same SHA-256 as release 1.3's (run R8), with the spare cells
+and the new AXI root. It took 41 minutes, 15 for the partition and 26 for the top, and
+found no marker on either level, so no ratio stands:
+
+.. code-block:: text
+
+   PASS strict antenna asrc_port: no marker
+   PASS strict antenna asrc_top: no marker
+
+The run with halved limits was not repeated on these layouts.
+
 Not checked
 -----------
 

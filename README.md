@@ -14,36 +14,39 @@ edge. The picture comes from `make picture-final-top`, reduced to 1,200 pixels.
 
 ## Status
 
-Release 1.2 is commit `1290352`. It adds a test or a tool proof for every mutant that survived
-release 1.1's default mutation draws, gives the BIST run length exactly, speeds the
-testbench up, and simulates the routed netlists with delays. The RTL, constraints, flow,
-layouts and hand-off views are release 1.1's: the GDS, netlists, LEF and Liberty of both
-levels have release 1.1's checksums, and the SPEF files differ only in their date line (run
-record R7). Both levels give SIGNOFF PASS with
-`--release` in one `make signoff` from a clean checkout of that commit (run R7), the own
-checks pass on the same layouts, flat timing closes in every path class, mode and corner,
-and the hand-off package builds. Nothing is pending. Figures come from run R7 unless the
-table names another run. [runs/](runs/index.rst) records every run, run record M2 gives
-each survivor's test or proof, G1 the delay simulation, and [the sign-off note](doc/signoff.rst)
-says what each check judged and what was not run.
+Release 1.3 is commit `d775794`. It lays out both levels with spare cells for a
+metal-only fix, adds the scripted ECO stage that makes such a fix and tries it on each level,
+rebuilds a stage only when the content of one of its inputs changes, writes the hand-off
+constraints per corner, brings the AXI clock root within the plan's 50 ps, runs the kit's
+antenna deck in its strict form, and gives the testbench runs with faulty memories and test
+mode at the ports. The function of the design is release 1.2's. Both levels give SIGNOFF
+PASS with `--release` in one `make signoff` from a clean checkout of that commit (run R8),
+the own checks pass on the same layouts, flat timing closes in every path class, mode and
+corner, and the hand-off package builds. Nothing is pending. Figures come from run R8 unless
+the table names another run. [runs/](runs/index.rst) records every run, run record M3 gives
+the memory-fault and test-mode runs and the mutation draws, C1 the rebuilds by content, T4
+the AXI root, X2 the strict antenna deck, and [the sign-off note](doc/signoff.rst) says what
+each check judged and what was not run.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| top die area at most 7,300,000 um2 (goal) | 7,299,955 um2, 4162.08 x 1753.92 um | R7 | closed |
-| core clock 8.680 ns, setup at 1.08 V, 125 C, 0.26 ns uncertainty, 5% OCV | partition +1.083 ns, top +0.428 ns | R7 | closed |
-| hold at the fast corner with 0.05 ns uncertainty | partition +0.012 ns, top +0.019 ns | R7 | closed |
-| flat timing with extracted parasitics across both levels, every mode | every path class closes; setup +0.444 ns (core reset recovery at a slice, func, slow), hold +0.012 ns (memory pin, fast) | own check on R7 | closed |
-| one mean clock arrival at the partitions' port registers and the top's facing registers (plan) | within 0.037 ns at slow and fast, all four partitions | own check on R7 | closed |
-| partition budgets that hold in all four positions | worst setup +0.571 ns, worst hold +0.080 ns (both at `u_port3`) | own check on R7 | closed |
-| request to output latency with 2 lanes, at most 300 cycles | 289 cycles | R7 (testbench `workload`) | closed |
-| missed frames, four ports at 192 kHz | 0 | R7 | closed |
-| complete BIST run over 20 macros, at most 12,000 cycles, on RTL and netlists | exactly 5,161 cycles from the accepted start (5,164 from an AXI write); a stuck cell in each memory kind sets its own fail bit on the final netlists | R7 (testbench `bist`, gate simulation, own check) | closed |
-| time base into four partitions, equal, at most 4 cycles | 2 cycles into all four | own check on R7 | closed |
-| partition utilization 56%, 1.5 times as tall as wide, fixed at RTL freeze | 56.2%, 1002.72 x 1500.66 um die | R7 | closed |
-| channels between partitions at most 35 um | 30.24 um | floorplan check in CI, on the floorplan that R7 builds | closed |
-| static IR drop within 3% per rail, 1.5% per level | partition 0.034%, top 0.117%, both levels 0.151% | R7, own check | closed |
-| sixteen scan chains within 10% of their level's mean | 3 x 1,492 and 4 x 983 flops, all shifted in simulation on the final netlists | own check on R7 | closed |
-| partition about 18,000 cells, top about 12,500 of its own | 17,831 and 10,018 synthesized | R7 | closed |
+| top die area at most 7,300,000 um2 (goal) | 7,299,955 um2, 4162.08 x 1753.92 um | R8 | closed |
+| core clock 8.680 ns, setup at 1.08 V, 125 C, 0.26 ns uncertainty, 5% OCV | partition +1.207 ns, top +0.107 ns | R8 | closed |
+| hold at the fast corner with 0.05 ns uncertainty | partition +0.040 ns, top +0.016 ns | R8 | closed |
+| flat timing with extracted parasitics across both levels, every mode | every path class closes; setup +0.123 ns (an AXI to core transfer into the response register, func, slow), hold +0.024 ns (a slice register, fast) | own check on R8 | closed |
+| one mean clock arrival at the partitions' port registers and the top's facing registers (plan) | within 0.046 ns at slow and fast, all four partitions | own check on R8 | closed |
+| AXI clock root within 50 ps of the core tree (plan) | +0.012 ns slow, +0.015 ns fast on sign-off's extraction | own check on R8 | closed |
+| partition budgets that hold in all four positions | worst setup +0.361 ns (`u_port3`), worst hold +0.042 ns (`u_port2`) | own check on R8 | closed |
+| request to output latency with 2 lanes, at most 300 cycles | 289 cycles | R8 (testbench `workload`) | closed |
+| missed frames, four ports at 192 kHz | 0 | R8 | closed |
+| complete BIST run over 20 macros, at most 12,000 cycles, on RTL and netlists | exactly 5,161 cycles from the accepted start (5,164 from an AXI write); words corrupted in chosen macros set exactly their fail bits, each of the 20 seen set and clear | R8 (testbench `bist`, `tester`, gate simulation, own check) | closed |
+| time base into four partitions, equal, at most 4 cycles | 2 cycles into all four | own check on R8 | closed |
+| partition utilization 56%, 1.5 times as tall as wide, fixed at RTL freeze | 56.48% with spare cells (56.21% without), 1002.72 x 1500.66 um die | R8 | closed |
+| spare cells in both levels for a metal-only fix (plan) | partition 288 cells in 16 groups (0.80% of its cell area), top 504 in 28 groups (1.78%), fixed from placement to the end; ECO trial on each level passes sign-off's frozen check | own check and ECO trials on R8 | closed |
+| channels between partitions at most 35 um | 30.24 um | floorplan check in CI, on the floorplan that R8 builds | closed |
+| static IR drop within 3% per rail, 1.5% per level | partition 0.026%, top 0.132%, both levels 0.158% | R8, own check | closed |
+| sixteen scan chains within 10% of their level's mean | 3 x 1,492 and 4 x 983 flops, all shifted in simulation on the final netlists | own check on R8 | closed |
+| partition about 18,000 cells, top about 12,500 of its own | 17,831 and 10,018 synthesized | R8 | closed |
 
 The memories' timing, power and hold figures rest on the kit's SRAM views, so they are
 estimates.
@@ -58,45 +61,83 @@ added to reach the estimate.
 
 Known weaknesses, none failing a check:
 
-- The AXI clock root comes 0.053 ns early at the slow corner and 0.061 ns early at the fast
-  one against the core tree, because its buffer chain gains more delay from fast to slow
-  than the tree does. One hold buffer answers it on a transfer from an AXI register into a
-  core register.
-- Every survivor of the default mutation draws has a test or a proof (run record M2), but
-  sign-off's own report still lists those answered outside its testbench: at the top 18 (a
-  BIST write enable stuck at 1 on a time-stamp memory, which only a memory fault shows, so
-  `make test-bist-fault-design` catches it and the sign-off bench, on the kit's fault-free
-  model, cannot) and 108 (port 3's accepted flag, `proof-update-strobe`), in the partition
-  12 (`proof-capture-register`), 17 (`proof-coef-write`, `proof-coef-regs`) and 104
-  (`proof-stamp-ring`). The proofs read the RTL, and the stamp ring's harness holds the
-  partition's memory glue written by hand.
-- Two other draws of each level (`--seed 2` and `--seed 3`, run record M2) leave 13, 13, 9
-  and 4 survivors, and three of the four miss the whole draw's bar of 26 of 30: the bench
-  is weaker than the default draws show. They sit mostly in BIST and scan logic, long
-  counters, and outputs that the bench does not judge while their valid is low. No test was
-  added for them, and they stay open.
+- The top's setup margin fell from +0.428 ns in release 1.2 to +0.107 ns. The AXI root now
+  lies on the core tree's arrival, where release 1.2 had it 0.05 to 0.07 ns early, which
+  takes that much from the AXI to core transfers, and the rebuilt layout lengthened those
+  paths; the worst ends at the register file's response register. The worst partition clock
+  offset is +0.046 ns against 0.050 ns.
+- The AXI root's copy of the tree's path came out 0.111 ns early once routed, with the spare
+  cells placed, and is trimmed on extracted wires in the clock balance rounds. Its place
+  depends on the layout, and a later layout change needs the own clock-arrival check.
+- The hold buffer that release 1.2 had on an AXI to core transfer for the early AXI root is
+  gone, but hold repair now puts 41 hold cells on transfers from register file flip-flops,
+  38 of them on AXI to core transfers inside the slices, where a facing register's core
+  leaf can come up to 0.19 ns after its source's AXI leaf at the fast corner. The top has
+  125 hold cells in all, against 75 in release 1.2 (run R8).
+- The ECO stage was tried on one throwaway change a level, an inverted status bit, which
+  used one spare inverter and rerouted 3 nets. The test-mode exit that the spares were
+  sized for has not been made yet, and a change list's vocabulary has one operation
+  (an inverter between a register and its readers). The stage prints the antenna and router
+  violations of its rerouted nets but does not stop on them; sign-off's routing and antenna
+  checks judge the variant.
+- The strict antenna deck finds nothing, but the partitions' edge nets stand at up to 199.5
+  against 200 (run record X2, release 1.2 layout), and the deck is in neither CI nor
+  `make signoff`.
+- Sign-off simulates each memory macro as the kit's behavioural core inside the project's
+  own module of the macro's pins with a fault module beside it (run record M3), because its
+  design check refuses a testbench that reaches into the design. With no fault chosen the
+  model behaves as the kit's, and every earlier run prints what it printed before.
+- The default mutation draws leave the top's 108 (`proof-update-strobe`) and the
+  partition's 12 (`proof-capture-register`), 17 (`proof-coef-write`, `proof-coef-regs`) and
+  104 (`proof-stamp-ring`) in sign-off's report, answered by proofs outside its testbench.
+  The proofs read the RTL, and the stamp ring's harness holds the partition's memory glue
+  written by hand.
+- Other draws, untuned (run record M3): the top's seeds 2 to 5 catch 25, 24, 20 and 27 of
+  30, the partition's 25, 29, 24 and 29, so four of the eight miss the whole draw's bar of 26.
+  The survivors sit mostly in BIST control (the pin's edge detection, a start while busy,
+  the address order, the collar guard), scan and clock-gate test enables that no port
+  shows, long counters, and outputs that the bench does not judge while their valid is low.
 - The register file is proved equal to release 1.0's register for register, but the
   equivalence checker's glitch rule leaves the proof undecided on the handshake between the
   AXI and core domains, which the specification makes synchronous and fully timed (run
   record G1).
-- The delay simulation (run record G1) covers slow and fast but not the typical corner,
-  the OCV derate, CTS (fewer than 256 instants) or stream rates other than three
-  phase-aligned ones, and 20 negative timing-check pairs that the simulator could not meet
-  were not traced.
-- The kit's stricter antenna deck was not run on the top's GDS, and the release DRC leaves
-  out the kit's extra rules and density. There is no metal fill, and no ATPG.
-- The hand-off SDC files count their port budgets from a reference register chosen at the
-  slow corner, 3 to 12 ps off the mean at the typical and fast corners.
+- The delay simulation (run record G1, release 1.2 layouts) covers slow and fast but not the
+  typical corner, the OCV derate, CTS (fewer than 256 instants) or stream rates other than
+  three phase-aligned ones, and 20 negative timing-check pairs that the simulator could not
+  meet were not traced. It was not run again on release 1.3's layouts.
+- The release DRC leaves out the kit's extra rules and density; the record run before it
+  ran the extra rules on the same layouts and passed, and density was not checked. There is
+  no metal fill, and no ATPG.
+- Rebuilds by content track no recipe text, make variable, tool version or kit file, so a
+  change of those needs the level's build cleaned. Every extraction counts as a change of
+  its SPEF (the date line), which redoes the hand-off copies but no layout stage.
 - The reference model was written from the specification before its author read any RTL,
   but in parallel with the RTL, and committed after it.
-- make decides what to redo by file dates, not content, so a fresh checkout rebuilds every
-  stage, and a changed comment in a flow script redoes the stages after it.
-- Repeated code that stays: the three SRAM wrappers (one per kit macro), the similar
-  preambles of the two levels' scripts, the partition's antenna rounds beside the top's
-  shared ones (the partition's layout is frozen with its scripts), the hand-off copy rules,
-  the shift tasks of the scan shift testbench, the port declarations and partition instance
-  that each proof harness under `formal/` writes out again, the delay testbench's copy of
-  the testbench's signals and design instance, and the three thin fault-model wrappers.
+- Repeated code that stays: the three SRAM wrappers (one per kit macro), the three memory
+  models of the testbench and the three stuck-cell wrappers (each a module of a macro's name
+  and pin widths), the similar preambles of the two levels' scripts, the partition's antenna
+  rounds beside the top's shared ones, the hand-off copy rules, the shift tasks of the scan
+  shift testbench, the port declarations and partition instance that each proof harness
+  under `formal/` writes out again, the delay testbench's copy of the testbench's signals
+  and design instance, and the two port starts of the `tester` run (test mode, then
+  functional mode), which one task could serve.
+
+## Release 1.3
+
+Commit `d775794`, signed off in run R8. Both levels carry fixed spare cell groups for a
+metal-only fix, planned in the specification (section Spare cells) from sketches of the
+test-mode exit in every reset synchronizer, a register file field and a datapath control
+term. The ECO stage (`flow/eco.mk`) rewires spare cells on a released database and routes
+only the nets it touched; its trial on an inverted status bit of each level passed
+sign-off's frozen, equiv, rtl, routing, antenna, drc, lvs and slack checks with no cell
+added or moved (run R8). make now redoes a stage only when an input's content changes (run
+record C1). The hand-off has one SDC per mode and corner, and the AXI root follows the
+core tree (run record T4). The testbench corrupts memory words during BIST and checks test
+mode at the ports (run record M3). Against release 1.2: the partition gains 288 spare cells
+and 4,774 um2 of cell area (488,464 um2), the top 504 and 9,165 um2 (385,916 um2);
+power rose from 18.07 to 18.75 mW and from 94.43 to 97.40 mW; setup fell at the top from
++0.428 to +0.107 ns and rose in the partition from +1.083 to +1.207 ns; hold is +0.040 and
++0.016 ns. Nothing is pending.
 
 ## Release 1.2
 
@@ -108,8 +149,7 @@ time-stamp memory's BIST write enable stuck at 1. Proofs under `formal/` show th
 other survivors change no output, and run in CI (run record M2). All runs of the bench take
 16.2 s for the top and 20.7 s for the partition in R7, against 34.6 s and 35.5 s in R6. The
 routed netlists were simulated with delays at slow and fast, equal to the zero-delay run in
-every cycle, which led the specification to state how test mode is left (run record G1). Layouts and hand-off views are release 1.1's. Nothing is pending, and
-the weaknesses above stand with the release.
+every cycle, which led the specification to state how test mode is left (run record G1). Layouts and hand-off views are release 1.1's. Nothing was pending.
 
 ## Release 1.1
 
@@ -133,7 +173,10 @@ The flow runs on the installed tools: the sign-off command `signoff` (required; 
 project's sign-off), the synthesis, layout, simulation and equivalence tools listed in
 [tools/](tools/README.rst) with their versions and steps, OpenROAD, Yosys, Verilator and
 KLayout, and the IHP SG13G2 PDK under `$PDK_ROOT`. Build products go to `build/`, which may
-be a link to a cache.
+be a link to a cache. make redoes a stage only when the content of one of its inputs changes,
+not its date (run record C1), so a build folder copied from an earlier run of the same commit
+is used as it stands; a change of a tool, the kit or a make variable needs the level's build
+cleaned (`make clean-port clean-top`).
 
 | Command | What it does |
 |---|---|
@@ -141,10 +184,14 @@ be a link to a cache.
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on both, the own checks and the hand-off package; `SIGNOFF_FLAGS=--release` for a release |
 | `make handoff` | the hand-off package of both levels under `build/handoff/`, and its constraints read back |
 | `make gds-port views-port`, `make gds-top views-top` | each level's GDS, LEF, Liberty per corner, SPEF and netlist |
-| `make own-checks`, `make own-checks-bad` | the checks that the sign-off command does not make (flat timing, clock arrival, partition budgets, scan shift, time base, IR per memory, pin order, BIST on the netlists), and each on a bad input |
+| `make own-checks`, `make own-checks-bad` | the checks that the sign-off command does not make (flat timing, clock arrival with the AXI root, partition budgets, scan shift, time base, IR per memory, spare cells, pin order, BIST on the netlists), and each on a bad input |
 | `make sim-four-state`, `make test-bist-fault` | the testbench from X in the four-state simulator, and BIST against a stuck cell in each memory kind |
 | `make delay-sim` | the routed netlists of both levels simulated with delays at slow and fast against the zero-delay run |
 | `make proofs proofs-bad memory-proofs` | the proofs that the survivors of the mutation check change no output, each with its bad case |
+| `make eco-trial` | the ECO stage on each level's released database with the throwaway change of `tests/cases/eco_trial`, and sign-off's frozen, equiv, rtl, routing, antenna, drc, lvs and slack checks on the result |
+| `make spare-cells`, `make spare-list` | the spare cells of both levels against their placement, and their lists under `doc/spares` written anew |
+| `make antenna-strict` | the kit's antenna deck in its strict form on both levels' GDS (over 20 minutes at the top; not in CI) |
+| `scripts/rebuild_check.sh` | the three cases of rebuilds by content on a copy of a build folder |
 | `make toggle-coverage`, `make regs-equivalence-glitch` | toggle coverage of the testbench for each level, and the register file proof with glitch checks |
 
 ## Documents
