@@ -23,7 +23,8 @@ mode at the ports. The function of the design is release 1.2's. Both levels give
 PASS with `--release` in one `make signoff` from a clean checkout of that commit (run R8),
 the own checks pass on the same layouts, flat timing closes in every path class, mode and
 corner, and the hand-off package builds. Nothing is pending. Figures come from run R8 unless
-the table names another run. [runs/](runs/index.rst) records every run, run record M3 gives
+the table names another run. Later commits change documents and the rebuild check's list
+of targets, and nothing that the flow builds. [runs/](runs/index.rst) records every run, run record M3 gives
 the memory-fault and test-mode runs and the mutation draws, C1 the rebuilds by content, T4
 the AXI root, X2 the strict antenna deck, and [the sign-off note](doc/signoff.rst) says what
 each check judged and what was not run.
