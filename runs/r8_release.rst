@@ -356,6 +356,28 @@ SIGNOFF_FLAGS=--release`` in another fresh clone of d775794, given a copy of R8'
 folder, remade no file but the content stamps and passed both levels again in 1,305 s (run
 record C1).
 
+Failed on the way
+-----------------
+
+* A first ECO trial on the partition inverted the ``sts_idle`` port with its register renamed
+  in the RTL. Sign-off's frozen, equiv, routing, antenna, lvs and slack checks passed, but
+  rtl failed (``sts_idle`` among the registers' next states and resets), since the routed
+  register kept its released name. The trial now inverts a port behind a register whose
+  name the change keeps (``u_bist.mbist_fail[0]``).
+* With the spare flip-flops' clocks tied low, sign-off's constrained check failed in every
+  mode (16 register clock pins without a clock in the partition), and structure listed them
+  as undriven. They were put on the clock beside their group.
+* With the spare cells placed, the AXI root's copy of the tree's path was 0.111 ns (slow)
+  early once routed, which the trim in the clock balance rounds answered (floorplan note,
+  section Clocking).
+* A whole sign-off run of both levels at commit c629019 passed every check but record, whose
+  figures the spare cells had moved (cell area, power, the top's setup slack), and the top's
+  levels check, which read the partition's failed record. The record run at 343e16b set the
+  new figures.
+* CI at commit 343e16b failed the partition's floorplan check on its 32 spare flip-flops as
+  flops left without scan. Both floorplan checkers count the spares apart since d8d527b, and
+  CI passed there in 564 s.
+
 Not run
 -------
 
