@@ -360,7 +360,7 @@ Failed on the way
 -----------------
 
 * A first ECO trial on the partition inverted the ``sts_idle`` port with its register renamed
-  in the RTL. Sign-off's frozen, equiv, routing, antenna, lvs and slack checks passed, but
+  in the RTL. Sign-off's frozen, equiv, antenna and slack checks passed, but
   rtl failed (``sts_idle`` among the registers' next states and resets), since the routed
   register kept its released name. The trial now inverts a port behind a register whose
   name the change keeps (``u_bist.mbist_fail[0]``).
