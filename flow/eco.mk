@@ -11,8 +11,7 @@ spare_eco = mkdir -p $(6) && $(1) SETUP=$(2) CORNERS=$(3) ECO_BASE=$(4) ECO_CHAN
 	$(call layout,flow/common/spare_eco.tcl,$(6)/eco.log) && grep '^ECO' $(6)/eco.log
 
 # $(call eco_gds,OUT,LEFS,GDS_LIBS)
-eco_gds = $(PYTHON_EXE) flow/common/merge_gds.py $(1)/final.def $(1)/final.gds $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
-	$(2) -- $(3) > $(1)/gds.log 2>&1 || { tail -n 20 $(1)/gds.log; exit 1; }
+eco_gds = $(call merge_gds,$(1)/final.def,$(1)/final.gds,$(2),$(3),$(1)/gds.log)
 
 # TRIAL ON BOTH LEVELS
 # A throwaway change on each level, an inverted read-only status bit, is made in a copy of the

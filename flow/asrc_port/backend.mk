@@ -35,9 +35,12 @@ $(PORT_DIR)/6_final.odb $(PORT_DIR)/final.def $(PORT_DIR)/final.v &: \
 # memories' own layouts.
 gds-port: $(PORT_DIR)/final.gds
 
+# $(call merge_gds,DEF,GDS,LEFS,GDS_LIBS,LOG), for either level and for an ECO variant
+merge_gds = $(PYTHON_EXE) flow/common/merge_gds.py $(1) $(2) $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	$(3) -- $(4) > $(5) 2>&1 || { tail -n 20 $(5); exit 1; }
+
 $(PORT_DIR)/final.gds: $(call by_content,$(PORT_DIR)/final.def flow/common/merge_gds.py)
-	$(PYTHON_EXE) flow/common/merge_gds.py $(first_input) $@ $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
-	  $(PORT_LEFS) -- $(PORT_GDS_LIBS) > $(PORT_DIR)/gds.log 2>&1 || { tail -n 20 $(PORT_DIR)/gds.log; exit 1; }
+	$(call merge_gds,$(first_input),$@,$(PORT_LEFS),$(PORT_GDS_LIBS),$(PORT_DIR)/gds.log)
 	cat $(PORT_DIR)/gds.log
 
 # PICTURE OF THE ROUTED PARTITION

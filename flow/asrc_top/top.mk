@@ -163,8 +163,7 @@ gds-top: $(TOP_DIR)/final.gds
 
 $(TOP_DIR)/final.gds: $(call by_content,$(TOP_DIR)/final.def $(PORT_DIR)/final.gds flow/common/merge_gds.py \
 		$(TOP_PORT_LEF))
-	$(PYTHON_EXE) flow/common/merge_gds.py $(first_input) $@ $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
-	  $(TOP_LEFS) -- $(TOP_GDS_LIBS) > $(TOP_DIR)/gds.log 2>&1 || { tail -n 20 $(TOP_DIR)/gds.log; exit 1; }
+	$(call merge_gds,$(first_input),$@,$(TOP_LEFS),$(TOP_GDS_LIBS),$(TOP_DIR)/gds.log)
 	cat $(TOP_DIR)/gds.log
 
 # PICTURE OF THE ROUTED TOP
