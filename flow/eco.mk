@@ -13,6 +13,27 @@ spare_eco = mkdir -p $(6) && $(1) SETUP=$(2) CORNERS=$(3) ECO_BASE=$(4) ECO_CHAN
 # $(call eco_gds,OUT,LEFS,GDS_LIBS)
 eco_gds = $(call merge_gds,$(1)/final.def,$(1)/final.gds,$(2),$(3),$(1)/gds.log)
 
+# PATCHED SOURCES
+# The release's RTL and testbench stay as they are, so that make rebuilds its layouts. The
+# ECO's changes are patches in eco/, applied here to a copy, with design descriptions that
+# point at it.
+ECO_SOURCES := $(ECO_DIR)/sources
+ECO_RTL_PATCH := eco/test_mode_exit.patch
+ECO_TB_PATCH := $(wildcard eco/test_mode_exit_tb.patch)
+ECO_DESIGNS := $(ECO_SOURCES)/design.json $(ECO_SOURCES)/$(PORT).json
+.PHONY: eco-sources
+
+eco-sources: $(ECO_DESIGNS)
+
+$(ECO_DESIGNS) &: $(call by_content,$(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(wildcard rtl/*.sv tb/*.sv) \
+		design.json designs/$(PORT).json scripts/eco_design.py)
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	patch -s -d $(ECO_SOURCES)/rtl -p1 < $(ECO_RTL_PATCH)
+	$(if $(ECO_TB_PATCH),patch -s -d $(ECO_SOURCES)/tb -p1 < $(ECO_TB_PATCH))
+	python3 scripts/eco_design.py design.json $(ECO_SOURCES) $(ECO_SOURCES)/design.json
+	python3 scripts/eco_design.py designs/$(PORT).json $(ECO_SOURCES) $(ECO_SOURCES)/$(PORT).json
+
 # TRIAL ON BOTH LEVELS
 # A throwaway change on each level, an inverted read-only status bit, is made in a copy of the
 # RTL and synthesized, and the layout follows it by the ECO stage alone. Sign-off's frozen
