@@ -153,7 +153,7 @@ clean-port:
 include flow/asrc_port/backend.mk
 include flow/asrc_top/top.mk
 include flow/handoff.mk
-include flow/eco.mk
+include flow/eco/eco.mk
 include flow/antenna.mk
 
 # SIGN-OFF OF EVERY LEVEL

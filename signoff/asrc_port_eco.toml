@@ -1,11 +1,23 @@
-include = "signoff/asrc_port.toml"
+include = "signoff/asrc_port.common.toml"
 name = "asrc_port-eco"
 
-# The ECO trial runs with -D released=..., the released layout that the variant starts from.
+# Release 1.4: release 1.3's routed layout with the test-mode exit made in metal by the ECO
+# stage, against the patched RTL and its synthesis.
 [vars]
-released = "build/asrc_port/final.def"
+design = "build/eco/sources/asrc_port.json"
+synthesis = "build/eco/asrc_port/synth.v"
+layout = "build/eco/asrc_port/final.def"
+stream = "build/eco/asrc_port/final.gds"
 
 [frozen]
-start = "$released"
+start = "build/asrc_port/final.def"
 keep = ["base_layers", "outline", "pins", "pin_order"]
-reason = "a metal-only ECO rewires spare cells and leaves every cell, the die and the pins as released"
+layers = ["Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+reason = "a metal-only ECO rewires spare cells on Metal1 to Metal4 and the vias between them, and leaves every cell, the die, the pins and the upper masks as released"
+
+# TEST-MODE EXIT
+# The exit flip-flops of each synchronizer are spare cells, named as placed.
+[[crossing]]
+scheme = "reset"
+from = ["spare_stream_reset_0_dff_1"]
+reason = "the stream domain's exit flip-flop releases the synchronized stream reset, which enters the core domain through the same two-flop asrc_sync as the synchronizer's second stage"

@@ -1,0 +1,128 @@
+# METAL-ONLY ECO ON SPARE CELLS
+# Release 1.4 is release 1.3's routed layout of each level, changed by a change list that
+# rewires spare cells. The stage starts from the released final database, which make
+# rebuilds from the frozen RTL and scripts, and writes its variant under build/eco/NAME/ with
+# the same outputs: database, DEF, netlist, GDS, extraction at every corner and the views.
+ECO_DIR := $(BUILD)/eco
+ECO_PORT := $(ECO_DIR)/$(PORT)
+ECO_TOP := $(ECO_DIR)/$(TOP)
+ECO_HELD_LAYERS := Metal5 TopMetal1 TopMetal2
+ECO_STAGE := flow/eco/connect.tcl flow/eco/route.tcl flow/eco/wires.tcl \
+	flow/eco/compare.py flow/common/checks.tcl
+
+# PATCHED SOURCES
+# The release's RTL and testbench stay as they are, so that make rebuilds its layouts. The
+# ECO's changes are patches in eco/, applied here to a copy, with design descriptions that
+# point at it.
+ECO_SOURCES := $(ECO_DIR)/sources
+ECO_RTL_PATCH := eco/test_mode_exit.patch
+ECO_TB_PATCH := $(wildcard eco/test_mode_exit_tb.patch)
+ECO_DESIGNS := $(ECO_SOURCES)/design.json $(ECO_SOURCES)/$(PORT).json $(ECO_SOURCES)/manifest.txt
+.PHONY: eco-sources
+
+eco-sources: $(ECO_DESIGNS)
+
+$(ECO_DESIGNS) &: $(call by_content,$(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(wildcard rtl/*.sv tb/*.sv) \
+		design.json designs/$(PORT).json scripts/eco_design.py)
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb $(ECO_SOURCES)/
+	patch -s -d $(ECO_SOURCES)/rtl -p1 < $(ECO_RTL_PATCH)
+	$(if $(ECO_TB_PATCH),patch -s -d $(ECO_SOURCES)/tb -p1 < $(ECO_TB_PATCH))
+	python3 scripts/eco_design.py design.json $(ECO_SOURCES) $(ECO_SOURCES)/design.json
+	python3 scripts/eco_design.py designs/$(PORT).json $(ECO_SOURCES) $(ECO_SOURCES)/$(PORT).json
+	cd $(ECO_SOURCES) && sha256sum rtl/*.sv tb/*.sv tb/memories/*.sv > manifest.txt
+
+# RESYNTHESIS
+# The patched RTL is synthesized as the release's was. Equivalence then proves the ECO's
+# netlist against it, and its new cells are what the change lists map onto spares.
+ECO_PORT_RTL := $(addprefix $(ECO_SOURCES)/,$(PORT_RTL))
+ECO_TOP_RTL := $(addprefix $(ECO_SOURCES)/,$(TOP_RTL))
+ECO_PORT_VIEWS := $(ECO_PORT)/views
+ECO_PORT_LIB := $(ECO_PORT_VIEWS)/$(PORT)_slow.lib
+ECO_PORT_LEF := $(ECO_PORT_VIEWS)/$(PORT).lef
+.PHONY: eco eco-port eco-top
+
+$(ECO_PORT)/synth.v: $(call by_content,$(ECO_SOURCES)/manifest.txt $(PORT_SDC) tools/synth.tcl)
+	mkdir -p $(ECO_PORT)
+	printf '%s\n' $(ECO_PORT_RTL) > $(ECO_PORT)/rtl_files.f
+	$(call synthesize,$(PORT),$(ECO_PORT)/rtl_files.f,$(PORT_SDC),$(ECO_PORT))
+
+$(ECO_TOP)/synth.v: $(call by_content,$(ECO_SOURCES)/manifest.txt $(TOP_SDC) tools/synth.tcl $(ECO_PORT_LIB))
+	mkdir -p $(ECO_TOP)
+	printf '%s\n' $(ECO_TOP_RTL) > $(ECO_TOP)/rtl_files.f
+	$(call synthesize,$(TOP),$(ECO_TOP)/rtl_files.f,$(TOP_SDC),$(ECO_TOP),$(PORT),$(ECO_PORT_LIB))
+
+# STAGE
+# Connection on the released database, routing on a copy read from its DEF, and a comparison
+# with the released DEF. Any of the three stops the stage.
+# $(call eco_stage,ENVIRONMENT,SETUP,CORNERS,RELEASED_DIR,CHANGES,OUT)
+define eco_stage
+	rm -rf $(6)/stage && mkdir -p $(6)/stage
+	$(1) SETUP=$(2) CORNERS=$(3) ECO_BASE=$(4)/6_final.odb ECO_CHANGES=$(5) ECO_OUT=$(6)/stage \
+	  ECO_HELD_LAYERS="$(ECO_HELD_LAYERS)" $(call layout,flow/eco/connect.tcl,$(6)/stage/connect.log)
+	$(1) SETUP=$(2) CORNERS=$(3) ECO_OUT=$(6)/stage ECO_HELD_LAYERS="$(ECO_HELD_LAYERS)" \
+	  $(call layout,flow/eco/route.tcl,$(6)/stage/route.log)
+	grep -h '^ECO' $(6)/stage/connect.log $(6)/stage/route.log
+	python3 flow/eco/compare.py $(4)/final.def $(6)/stage/connected.def $(6)/stage/routed.def \
+	  $(6)/stage/route_list.txt --held $(ECO_HELD_LAYERS) > $(6)/stage/compare.log || { cat $(6)/stage/compare.log; exit 1; }
+	cat $(6)/stage/compare.log
+	cp $(6)/stage/routed.odb $(6)/6_final.odb
+	cp $(6)/stage/routed.def $(6)/final.def
+	cp $(6)/stage/routed.v $(6)/final.v
+endef
+
+# PARTITION
+# The change is made once and serves all four placements.
+eco: eco-port eco-top
+eco-port: $(ECO_PORT)/final.gds $(ECO_PORT_VIEWS)/$(PORT).lef $(ECO_PORT)/synth.v
+
+$(ECO_PORT)/6_final.odb $(ECO_PORT)/final.def $(ECO_PORT)/final.v &: $(call by_content,$(PORT_DIR)/6_final.odb \
+		$(PORT_DIR)/final.def eco/$(PORT).changes.tcl $(ECO_STAGE) $(PORT_FLOW)/setup.tcl flow/common/corners.tcl)
+	$(call eco_stage,$(PORT_ENV),$(PORT_FLOW)/setup.tcl,flow/common/corners.tcl,$(PORT_DIR),eco/$(PORT).changes.tcl,$(ECO_PORT))
+
+$(ECO_PORT)/final.gds: $(call by_content,$(ECO_PORT)/final.def flow/common/merge_gds.py)
+	$(call merge_gds,$(first_input),$@,$(PORT_LEFS),$(PORT_GDS_LIBS),$(ECO_PORT)/gds.log)
+	cat $(ECO_PORT)/gds.log
+
+ECO_PORT_VIEW_FILES := $(ECO_PORT_VIEWS)/$(PORT).lef $(ECO_PORT_VIEWS)/$(PORT).v \
+	$(foreach corner,$(PORT_VIEW_CORNERS),$(ECO_PORT_VIEWS)/$(PORT)_$(corner).lib \
+	  $(ECO_PORT_VIEWS)/$(PORT)_$(corner).latency $(ECO_PORT_VIEWS)/$(PORT)_$(corner).spef)
+
+$(ECO_PORT_VIEW_FILES) &: $(call by_content,$(ECO_PORT)/6_final.odb $(ECO_PORT)/final.def $(PORT_SDC) \
+		$(PORT_FLOW)/views.tcl flow/common/corners.tcl $(PORT_STAGE_INPUTS) $(EXTRACT_SCRIPTS))
+	mkdir -p $(ECO_PORT_VIEWS)
+	$(call extract,$(ECO_PORT)/final.def,$(SRAM_LEFS),$(ECO_PORT_VIEWS)/$(PORT))
+	for corner in $(PORT_VIEW_CORNERS); do \
+	  $(PORT_ENV) VIEW_DB=$(ECO_PORT)/6_final.odb VIEWS=$(ECO_PORT_VIEWS) CORNER=$$corner \
+	    VIEW_SPEF=$(ECO_PORT_VIEWS)/$(PORT)_$$corner.spef \
+	    $(call layout,$(PORT_FLOW)/views.tcl,$(ECO_PORT_VIEWS)/views_$$corner.log) || exit 1; \
+	done
+
+# TOP
+# The top's ECO holds the partition's ECO views and GDS.
+ECO_TOP_ENV = $(TOP_ENV) PORT_VIEWS=$(ECO_PORT_VIEWS)
+ECO_TOP_LEFS := $(filter-out $(abspath $(TOP_PORT_LEF)),$(TOP_LEFS)) $(abspath $(ECO_PORT_LEF))
+ECO_TOP_GDS_LIBS := $(filter-out $(abspath $(PORT_DIR)/final.gds),$(TOP_GDS_LIBS)) $(abspath $(ECO_PORT)/final.gds)
+eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/views/$(TOP).lef $(ECO_TOP)/synth.v
+
+$(ECO_TOP)/6_final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v &: $(call by_content,$(TOP_DIR)/6_final.odb \
+		$(TOP_DIR)/final.def eco/$(TOP).changes.tcl $(ECO_STAGE) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/corners.tcl \
+		$(ECO_PORT_LEF) $(ECO_PORT_LIB))
+	$(call eco_stage,$(ECO_TOP_ENV),$(TOP_FLOW)/setup.tcl,$(TOP_FLOW)/corners.tcl,$(TOP_DIR),eco/$(TOP).changes.tcl,$(ECO_TOP))
+
+$(ECO_TOP)/final.gds: $(call by_content,$(ECO_TOP)/final.def $(ECO_PORT)/final.gds flow/common/merge_gds.py $(ECO_PORT_LEF))
+	$(call merge_gds,$(first_input),$@,$(ECO_TOP_LEFS),$(ECO_TOP_GDS_LIBS),$(ECO_TOP)/gds.log)
+	cat $(ECO_TOP)/gds.log
+
+ECO_TOP_VIEW_FILES := $(ECO_TOP)/views/$(TOP).lef \
+	$(foreach corner,slow typ fast,$(ECO_TOP)/views/$(TOP)_$(corner).lib $(ECO_TOP)/views/$(TOP)_$(corner).spef)
+
+$(ECO_TOP_VIEW_FILES) &: $(call by_content,$(ECO_TOP)/6_final.odb $(ECO_TOP)/final.def $(TOP_SDC) \
+		$(TOP_FLOW)/views.tcl $(ECO_PORT_VIEW_FILES) $(EXTRACT_SCRIPTS) $(TOP_STAGE_INPUTS))
+	mkdir -p $(ECO_TOP)/views
+	$(call extract,$(ECO_TOP)/final.def,$(abspath $(ECO_PORT_LEF)),$(ECO_TOP)/views/$(TOP))
+	for corner in slow typ fast; do \
+	  $(ECO_TOP_ENV) RESULTS=$(ECO_TOP) VIEWS=$(ECO_TOP)/views CORNER=$$corner \
+	    VIEW_SPEF=$(ECO_TOP)/views/$(TOP)_$$corner.spef \
+	    $(call layout,$(TOP_FLOW)/views.tcl,$(ECO_TOP)/views/views_$$corner.log) || exit 1; \
+	done
