@@ -7,6 +7,8 @@ ECO_DIR := $(BUILD)/eco
 ECO_PORT := $(ECO_DIR)/$(PORT)
 ECO_TOP := $(ECO_DIR)/$(TOP)
 ECO_HELD_LAYERS := Metal5 TopMetal1 TopMetal2
+ECO_PORT_CHANGES := eco/$(PORT).changes.tcl
+ECO_TOP_CHANGES := eco/$(TOP).changes.tcl
 ECO_STAGE := flow/eco/connect.tcl flow/eco/route.tcl flow/eco/wires.tcl \
 	flow/eco/compare.py flow/common/checks.tcl
 
@@ -55,17 +57,18 @@ $(ECO_TOP)/synth.v: $(call by_content,$(ECO_SOURCES)/manifest.txt $(TOP_SDC) too
 # STAGE
 # Connection on the released database, routing on a copy read from its DEF, and a comparison
 # with the released DEF. Any of the three stops the stage.
+# $(call eco_steps,ENVIRONMENT,SETUP,CORNERS,RELEASED_DIR,CHANGES,STAGE_DIR,HELD_LAYERS), one command
+eco_steps = rm -rf $(6) && mkdir -p $(6) && \
+	$(1) SETUP=$(2) CORNERS=$(3) ECO_BASE=$(4)/6_final.odb ECO_CHANGES=$(5) ECO_OUT=$(6) ECO_HELD_LAYERS="$(7)" \
+	  $(call layout,flow/eco/connect.tcl,$(6)/connect.log) && \
+	$(1) SETUP=$(2) CORNERS=$(3) ECO_OUT=$(6) ECO_HELD_LAYERS="$(7)" $(call layout,flow/eco/route.tcl,$(6)/route.log) && \
+	grep -h '^ECO' $(6)/connect.log $(6)/route.log && \
+	python3 flow/eco/compare.py $(4)/final.def $(6)/connected.def $(6)/routed.def $(6)/route_list.txt --held $(7) \
+	  > $(6)/compare.log; status=$$?; cat $(6)/compare.log; exit $$status
+
 # $(call eco_stage,ENVIRONMENT,SETUP,CORNERS,RELEASED_DIR,CHANGES,OUT)
 define eco_stage
-	rm -rf $(6)/stage && mkdir -p $(6)/stage
-	$(1) SETUP=$(2) CORNERS=$(3) ECO_BASE=$(4)/6_final.odb ECO_CHANGES=$(5) ECO_OUT=$(6)/stage \
-	  ECO_HELD_LAYERS="$(ECO_HELD_LAYERS)" $(call layout,flow/eco/connect.tcl,$(6)/stage/connect.log)
-	$(1) SETUP=$(2) CORNERS=$(3) ECO_OUT=$(6)/stage ECO_HELD_LAYERS="$(ECO_HELD_LAYERS)" \
-	  $(call layout,flow/eco/route.tcl,$(6)/stage/route.log)
-	grep -h '^ECO' $(6)/stage/connect.log $(6)/stage/route.log
-	python3 flow/eco/compare.py $(4)/final.def $(6)/stage/connected.def $(6)/stage/routed.def \
-	  $(6)/stage/route_list.txt --held $(ECO_HELD_LAYERS) > $(6)/stage/compare.log || { cat $(6)/stage/compare.log; exit 1; }
-	cat $(6)/stage/compare.log
+	( $(call eco_steps,$(1),$(2),$(3),$(4),$(5),$(6)/stage,$(ECO_HELD_LAYERS)) )
 	cp $(6)/stage/routed.odb $(6)/6_final.odb
 	cp $(6)/stage/routed.def $(6)/final.def
 	cp $(6)/stage/routed.v $(6)/final.v
@@ -77,8 +80,8 @@ eco: eco-port eco-top
 eco-port: $(ECO_PORT)/final.gds $(ECO_PORT_VIEWS)/$(PORT).lef $(ECO_PORT)/synth.v
 
 $(ECO_PORT)/6_final.odb $(ECO_PORT)/final.def $(ECO_PORT)/final.v &: $(call by_content,$(PORT_DIR)/6_final.odb \
-		$(PORT_DIR)/final.def eco/$(PORT).changes.tcl $(ECO_STAGE) $(PORT_FLOW)/setup.tcl flow/common/corners.tcl)
-	$(call eco_stage,$(PORT_ENV),$(PORT_FLOW)/setup.tcl,flow/common/corners.tcl,$(PORT_DIR),eco/$(PORT).changes.tcl,$(ECO_PORT))
+		$(PORT_DIR)/final.def $(ECO_PORT_CHANGES) $(ECO_STAGE) $(PORT_FLOW)/setup.tcl flow/common/corners.tcl)
+	$(call eco_stage,$(PORT_ENV),$(PORT_FLOW)/setup.tcl,flow/common/corners.tcl,$(PORT_DIR),$(ECO_PORT_CHANGES),$(ECO_PORT))
 
 $(ECO_PORT)/final.gds: $(call by_content,$(ECO_PORT)/final.def flow/common/merge_gds.py)
 	$(call merge_gds,$(first_input),$@,$(PORT_LEFS),$(PORT_GDS_LIBS),$(ECO_PORT)/gds.log)
@@ -106,9 +109,9 @@ ECO_TOP_GDS_LIBS := $(filter-out $(abspath $(PORT_DIR)/final.gds),$(TOP_GDS_LIBS
 eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/views/$(TOP).lef $(ECO_TOP)/synth.v
 
 $(ECO_TOP)/6_final.odb $(ECO_TOP)/final.def $(ECO_TOP)/final.v &: $(call by_content,$(TOP_DIR)/6_final.odb \
-		$(TOP_DIR)/final.def eco/$(TOP).changes.tcl $(ECO_STAGE) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/corners.tcl \
+		$(TOP_DIR)/final.def $(ECO_TOP_CHANGES) $(ECO_STAGE) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/corners.tcl \
 		$(ECO_PORT_LEF) $(ECO_PORT_LIB))
-	$(call eco_stage,$(ECO_TOP_ENV),$(TOP_FLOW)/setup.tcl,$(TOP_FLOW)/corners.tcl,$(TOP_DIR),eco/$(TOP).changes.tcl,$(ECO_TOP))
+	$(call eco_stage,$(ECO_TOP_ENV),$(TOP_FLOW)/setup.tcl,$(TOP_FLOW)/corners.tcl,$(TOP_DIR),$(ECO_TOP_CHANGES),$(ECO_TOP))
 
 $(ECO_TOP)/final.gds: $(call by_content,$(ECO_TOP)/final.def $(ECO_PORT)/final.gds flow/common/merge_gds.py $(ECO_PORT_LEF))
 	$(call merge_gds,$(first_input),$@,$(ECO_TOP_LEFS),$(ECO_TOP_GDS_LIBS),$(ECO_TOP)/gds.log)
@@ -126,3 +129,47 @@ $(ECO_TOP_VIEW_FILES) &: $(call by_content,$(ECO_TOP)/6_final.odb $(ECO_TOP)/fin
 	    VIEW_SPEF=$(ECO_TOP)/views/$(TOP)_$$corner.spef \
 	    $(call layout,$(TOP_FLOW)/views.tcl,$(ECO_TOP)/views/views_$$corner.log) || exit 1; \
 	done
+
+# STOPS OF THE STAGE
+# Each bad input must stop the stage with its own message: change lists that name a missing
+# spare or pin, take a spare in use (a change on release 1.4's own result), add, move or
+# remove a cell, cut a net with wiring on a held layer, join two gates with no driver (an
+# antenna, which the router mends with a diode), join two far outputs (a route over Metal5),
+# or block a pin (router violations); and a routed DEF that lost a piece of a branch net's
+# released wiring.
+ECO_STOP_CASES := tests/cases/eco_stops
+ECO_STOP_DIR := $(ECO_DIR)/stops
+.PHONY: eco-stops
+
+# $(call eco_stop,NAME,RELEASED_DIR,CHANGES,HELD_LAYERS,EXPECTED)
+define eco_stop
+	if ( $(call eco_steps,$(PORT_ENV),$(PORT_FLOW)/setup.tcl,flow/common/corners.tcl,$(2),$(3),$(ECO_STOP_DIR)/$(1),$(4)) ) \
+	    > $(ECO_STOP_DIR)/$(1).log 2>&1; then \
+	  echo "the ECO stage passed the bad input $(1)"; exit 1; \
+	fi
+	cat $(ECO_STOP_DIR)/$(1)/*.log | grep -m 1 'ECO STOP: $(5)'
+endef
+
+eco-stops: $(PORT_DIR)/6_final.odb $(PORT_DIR)/final.def $(ECO_PORT)/6_final.odb $(ECO_PORT)/final.def
+	mkdir -p $(ECO_STOP_DIR)
+	$(call eco_stop,missing_spare,$(PORT_DIR),$(ECO_STOP_CASES)/missing_spare.tcl,$(ECO_HELD_LAYERS),no instance)
+	$(call eco_stop,missing_pin,$(PORT_DIR),$(ECO_STOP_CASES)/missing_pin.tcl,$(ECO_HELD_LAYERS),.* has no pin)
+	$(call eco_stop,used_spare,$(ECO_PORT),$(ECO_STOP_CASES)/used_spare.tcl,$(ECO_HELD_LAYERS),spare .* is in use)
+	$(call eco_stop,added_cell,$(PORT_DIR),$(ECO_STOP_CASES)/added_cell.tcl,$(ECO_HELD_LAYERS),the change added cell)
+	$(call eco_stop,moved_cell,$(PORT_DIR),$(ECO_STOP_CASES)/moved_cell.tcl,$(ECO_HELD_LAYERS),the change moved or resized cell)
+	$(call eco_stop,removed_cell,$(PORT_DIR),$(ECO_STOP_CASES)/removed_cell.tcl,$(ECO_HELD_LAYERS),the change removed cell)
+	$(call eco_stop,held_wiring,$(PORT_DIR),$(ECO_STOP_CASES)/held_wiring.tcl,$(ECO_HELD_LAYERS),.* would lose wiring on held layers)
+	$(call eco_stop,antenna,$(PORT_DIR),$(ECO_STOP_CASES)/antenna.tcl,Metal4 $(ECO_HELD_LAYERS),the router added cells against antennas)
+	$(call eco_stop,held_route,$(PORT_DIR),$(ECO_STOP_CASES)/held_route.tcl,$(ECO_HELD_LAYERS),net eco_probe changes on a held layer)
+	$(call eco_stop,router,$(PORT_DIR),$(ECO_STOP_CASES)/router.tcl,$(ECO_HELD_LAYERS),the router left)
+	mkdir -p $(ECO_STOP_DIR)/lost_wiring
+	awk '/^    - test_mode_buffered4956 / { net = 1 } net && /NEW Metal5 .* 1480500 \)/ && !done { done = 1; next } \
+	  /;$$/ { net = 0 } { print }' $(ECO_PORT)/stage/routed.def > $(ECO_STOP_DIR)/lost_wiring/routed.def
+	[ $$(diff $(ECO_PORT)/stage/routed.def $(ECO_STOP_DIR)/lost_wiring/routed.def | grep -c '^<') -eq 1 ]
+	if python3 flow/eco/compare.py $(PORT_DIR)/final.def $(ECO_PORT)/stage/connected.def \
+	    $(ECO_STOP_DIR)/lost_wiring/routed.def $(ECO_PORT)/stage/route_list.txt --held $(ECO_HELD_LAYERS) \
+	    > $(ECO_STOP_DIR)/lost_wiring.log 2>&1; then \
+	  echo "the comparison passed a branch net that lost released wiring"; exit 1; \
+	fi
+	grep 'ECO STOP: net test_mode_buffered4956 lost' $(ECO_STOP_DIR)/lost_wiring.log
+	grep 'ECO STOP: net test_mode_buffered4956 changes on a held layer' $(ECO_STOP_DIR)/lost_wiring.log

@@ -29,8 +29,9 @@ foreach layer [$tech getLayers] {
 }
 set_routing_layers -signal $bottom_layer-$eco_top_layer
 set_global_routing_layer_adjustment $bottom_layer-$eco_top_layer $route_adjustment
-global_route
+if {[catch { global_route } message]} { eco_stop "the global router failed: $message" }
 set_routing_layers -signal $signal_layers
+set cells_before [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]
 detailed_route -output_drc $out/route_drc.rpt -verbose 0
 set report [open $out/route_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $report]]
@@ -38,6 +39,14 @@ close $report
 
 if {$violations} { eco_stop "the router left $violations violations" }
 puts "ECO router violations 0"
+
+# The router mends an antenna with a diode in place of fill, which a metal-only change can't
+# have.
+set added {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getName] ni $cells_before} { lappend added "[$inst getName] ([[$inst getMaster] getName])" }
+}
+if {[llength $added]} { eco_stop "the router added cells against antennas: [join $added {, }]" }
 
 # CHECKS AND OUTPUTS
 check_placement
