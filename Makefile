@@ -110,7 +110,7 @@ $(PORT_DIR)/placed.png: $(call by_content,$(PORT_DIR)/placed.def scripts/picture
 CI_OUT := $(BUILD)/ci
 .PHONY: ci-function ci-port ci-top
 
-ci: ci-function ci-port ci-top regs-equivalence regs-equivalence-bad proofs proofs-bad memory-proofs
+ci: ci-function ci-eco ci-port ci-top regs-equivalence regs-equivalence-bad proofs proofs-bad memory-proofs
 
 ci-function:
 	signoff run signoff/asrc_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top
@@ -152,13 +152,15 @@ clean-port:
 # PARTITION BACK END AND TOP LEVEL
 include flow/asrc_port/backend.mk
 include flow/asrc_top/top.mk
-include flow/handoff.mk
 include flow/eco/eco.mk
+include flow/handoff.mk
 include flow/antenna.mk
 
 # SIGN-OFF OF EVERY LEVEL
-# The partition signs off first, since the top's levels check reads its run. The own checks
-# then run on both levels' routed netlists and sign-off parasitics. Every step runs even if
+# Release 1.4 signs off the ECO variants of both levels; release 1.3's layouts, which they
+# start from, are rebuilt but not judged again. The partition signs off first, since the top's
+# levels check reads its run. The own checks then run on both levels' routed netlists and
+# sign-off parasitics. Every step runs even if
 # an earlier one fails, and the target fails if any did.
 .PHONY: signoff
 # SIGNOFF_FLAGS passes options to both sign-off runs, --release --record for a release.
@@ -166,8 +168,8 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	status=0; \
-	$(MAKE) signoff-port || status=1; \
-	$(MAKE) signoff-top || status=1; \
+	$(MAKE) signoff-eco-port || status=1; \
+	$(MAKE) signoff-eco-top || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) sim-four-state test-bist-fault || status=1; \

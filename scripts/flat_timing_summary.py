@@ -26,7 +26,8 @@ for mode, corner in runs:
 
 # CHECKS BY CORNER
 # Setup at the slow corner, hold at both. Hold into the partitions (R8) at the fast corner,
-# and the BIST read and compare (R9) in func and bist at the slow corner.
+# the BIST read and compare (R9) in func and bist at the slow corner, and the release by the
+# second test-mode exit flip-flops (E5) in func and bist, setup at slow and hold at both.
 checks = {"slow": ["setup", "hold"], "fast": ["hold"]}
 worst = {}
 for (mode, corner), values in figures.items():
@@ -59,6 +60,9 @@ for (mode, corner), values in figures.items():
         review += [("R8 hold", f"inward_hold_{partition}") for partition in partitions]
     if corner == "slow" and mode in ("func", "bist"):
         review += [("R9 setup", "bist_read_setup"), ("R9 setup", "bist_compare_setup")]
+        review += [("E5 setup", "exit_release_setup")]
+    if mode in ("func", "bist"):
+        review += [("E5 hold", "exit_release_hold")]
     for kind, name in review:
         if name not in values:
             faults.append(f"{where} gave no {name}")
@@ -78,7 +82,8 @@ for (mode, corner), values in figures.items():
 
 # REVIEW CASES
 columns = {f"inward_hold_{partition}": f"R8 {partition[-5:]}" for partition in partitions}
-columns.update({"bist_read_setup": "R9 read", "bist_compare_setup": "R9 compare"})
+columns.update({"bist_read_setup": "R9 read", "bist_compare_setup": "R9 compare",
+                "exit_release_setup": "E5 setup", "exit_release_hold": "E5 hold"})
 print(f"\n{'mode':<6} {'corner':<6} " + " ".join(f"{title:>10}" for title in columns.values()))
 for (mode, corner), values in figures.items():
     cells = [f"{values[name]:>10.3f}" if name in values else f"{'-':>10}" for name in columns]

@@ -16,8 +16,8 @@ delay-sim: delay-sim-slow delay-sim-fast
 
 delay-sim-inputs:
 	rm -rf $(DELAY_INPUTS) && mkdir -p $(DELAY_INPUTS)
-	cp $(TOP_DIR)/final.v $(DELAY_INPUTS)/top.v
-	cp $(PORT_DIR)/final.v $(DELAY_INPUTS)/port.v
+	cp $(RELEASE_TOP_DIR)/final.v $(DELAY_INPUTS)/top.v
+	cp $(RELEASE_PORT_DIR)/final.v $(DELAY_INPUTS)/port.v
 	for corner in $(DELAY_SPEF_CORNERS); do \
 	  cp $(BUILD)/signoff/$(TOP)/parasitics/$$corner.spef $(DELAY_INPUTS)/top_$$corner.spef || exit 1; \
 	  cp $(BUILD)/signoff/$(PORT)/parasitics/$$corner.spef $(DELAY_INPUTS)/port_$$corner.spef || exit 1; \

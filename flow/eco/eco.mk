@@ -130,6 +130,34 @@ $(ECO_TOP_VIEW_FILES) &: $(call by_content,$(ECO_TOP)/6_final.odb $(ECO_TOP)/fin
 	    $(call layout,$(TOP_FLOW)/views.tcl,$(ECO_TOP)/views/views_$$corner.log) || exit 1; \
 	done
 
+# WHAT SHIPS
+# Release 1.4 ships the ECO variants of both levels. The hand-off, the pin order check, the
+# strict antenna deck and the delay simulation read them from here.
+RELEASE_PORT_DIR := $(ECO_PORT)
+RELEASE_PORT_VIEWS := $(ECO_PORT_VIEWS)
+RELEASE_PORT_VIEW_FILES := $(ECO_PORT_VIEW_FILES)
+RELEASE_TOP_DIR := $(ECO_TOP)
+RELEASE_TOP_VIEWS := $(ECO_TOP)/views
+
+# SIGN-OFF OF THE ECO VARIANTS
+# Each configuration holds its variant against release 1.3's layout, which make rebuilds by
+# content. The partition's run comes first, since the top's levels check reads it.
+.PHONY: signoff-eco-port signoff-eco-top
+
+signoff-eco-port: $(ECO_PORT)/final.gds $(ECO_PORT)/synth.v $(ECO_DESIGNS) $(PORT_DIR)/final.def
+	signoff run signoff/$(PORT)_eco.toml $(SIGNOFF_FLAGS) --out $(PORT_SIGNOFF)
+
+signoff-eco-top: $(ECO_TOP)/final.gds $(ECO_TOP)/synth.v $(ECO_DESIGNS) $(TOP_DIR)/final.def $(ECO_PORT_VIEW_FILES)
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF)
+
+# CONTINUOUS INTEGRATION
+# The patched copy's lock, design, bench and mutants, for each ECO configuration.
+.PHONY: ci-eco
+
+ci-eco: $(ECO_DESIGNS)
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_eco
+	signoff run signoff/$(PORT)_eco.toml --only lock,design,bench,mutants --out $(CI_OUT)/port_eco
+
 # STOPS OF THE STAGE
 # Each bad input must stop the stage with its own message: change lists that name a missing
 # spare or pin, take a spare in use (a change on release 1.4's own result), add, move or
