@@ -172,7 +172,7 @@ signoff:
 	$(MAKE) signoff-eco-top || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
-	$(MAKE) sim-four-state test-bist-fault || status=1; \
+	$(MAKE) eco-four-state eco-bist-fault || status=1; \
 	exit $$status
 
 # PIN ORDER

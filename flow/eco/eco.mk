@@ -19,7 +19,8 @@ ECO_STAGE := flow/eco/connect.tcl flow/eco/route.tcl flow/eco/wires.tcl \
 ECO_SOURCES := $(ECO_DIR)/sources
 ECO_RTL_PATCH := eco/test_mode_exit.patch
 ECO_TB_PATCH := $(wildcard eco/test_mode_exit_tb.patch)
-ECO_DESIGNS := $(ECO_SOURCES)/design.json $(ECO_SOURCES)/$(PORT).json $(ECO_SOURCES)/manifest.txt
+ECO_DESIGNS := $(ECO_SOURCES)/design.json $(ECO_SOURCES)/$(PORT).json $(ECO_SOURCES)/rtl.sha256 \
+	$(ECO_SOURCES)/tb.sha256
 .PHONY: eco-sources
 
 eco-sources: $(ECO_DESIGNS)
@@ -32,7 +33,31 @@ $(ECO_DESIGNS) &: $(call by_content,$(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(wildcard 
 	$(if $(ECO_TB_PATCH),patch -s -d $(ECO_SOURCES)/tb -p1 < $(ECO_TB_PATCH))
 	python3 scripts/eco_design.py design.json $(ECO_SOURCES) $(ECO_SOURCES)/design.json
 	python3 scripts/eco_design.py designs/$(PORT).json $(ECO_SOURCES) $(ECO_SOURCES)/$(PORT).json
-	cd $(ECO_SOURCES) && sha256sum rtl/*.sv tb/*.sv tb/memories/*.sv > manifest.txt
+	cd $(ECO_SOURCES) && sha256sum rtl/*.sv > rtl.sha256 && sha256sum tb/*.sv tb/memories/*.sv > tb.sha256
+
+# TESTBENCH ON THE PATCHED COPY
+# The four-state runs and the BIST fault runs of tb/bench.mk, with the RTL and the testbench
+# taken from the patched copy, and the BIST fault runs on the ECO netlists of both levels.
+ECO_SIM_DIR := $(ECO_DIR)/bench
+eco_bench_files = python3 -c 'import json; design = json.load(open("$(ECO_SOURCES)/design.json")); \
+	print("\n".join($(1)))'
+.PHONY: eco-four-state eco-bist-fault eco-bist-fault-netlist
+
+eco-four-state eco-bist-fault: SIM_DIR = $(ECO_SIM_DIR)
+eco-four-state eco-bist-fault: write_sources = mkdir -p $(SIM_DIR) && \
+	$(call eco_bench_files,design["files"] + design["bench"]["files"]) > $(SIM_SOURCES)
+eco-four-state: $(ECO_DESIGNS) sim-four-state
+eco-bist-fault: $(ECO_DESIGNS) test-bist-fault
+
+own-checks: eco-bist-fault-netlist
+
+eco-bist-fault-netlist: $(ECO_DESIGNS)
+	rm -rf $(ECO_SIM_DIR)/netlist && mkdir -p $(ECO_SIM_DIR)/netlist
+	cp $(ECO_TOP)/final.v $(ECO_SIM_DIR)/netlist/top.v
+	cp $(ECO_PORT)/final.v $(ECO_SIM_DIR)/netlist/port.v
+	$(call eco_bench_files,design["bench"]["files"]) > $(ECO_SIM_DIR)/netlist/sources.f
+	printf '%s\n' $(ECO_SIM_DIR)/netlist/top.v $(ECO_SIM_DIR)/netlist/port.v >> $(ECO_SIM_DIR)/netlist/sources.f
+	$(call bist_fault,$(ECO_SIM_DIR)/netlist/sources.f,$(ECO_SIM_DIR)/netlist)
 
 # RESYNTHESIS
 # The patched RTL is synthesized as the release's was. Equivalence then proves the ECO's
@@ -44,12 +69,12 @@ ECO_PORT_LIB := $(ECO_PORT_VIEWS)/$(PORT)_slow.lib
 ECO_PORT_LEF := $(ECO_PORT_VIEWS)/$(PORT).lef
 .PHONY: eco eco-port eco-top
 
-$(ECO_PORT)/synth.v: $(call by_content,$(ECO_SOURCES)/manifest.txt $(PORT_SDC) tools/synth.tcl)
+$(ECO_PORT)/synth.v: $(call by_content,$(ECO_SOURCES)/rtl.sha256 $(PORT_SDC) tools/synth.tcl)
 	mkdir -p $(ECO_PORT)
 	printf '%s\n' $(ECO_PORT_RTL) > $(ECO_PORT)/rtl_files.f
 	$(call synthesize,$(PORT),$(ECO_PORT)/rtl_files.f,$(PORT_SDC),$(ECO_PORT))
 
-$(ECO_TOP)/synth.v: $(call by_content,$(ECO_SOURCES)/manifest.txt $(TOP_SDC) tools/synth.tcl $(ECO_PORT_LIB))
+$(ECO_TOP)/synth.v: $(call by_content,$(ECO_SOURCES)/rtl.sha256 $(TOP_SDC) tools/synth.tcl $(ECO_PORT_LIB))
 	mkdir -p $(ECO_TOP)
 	printf '%s\n' $(ECO_TOP_RTL) > $(ECO_TOP)/rtl_files.f
 	$(call synthesize,$(TOP),$(ECO_TOP)/rtl_files.f,$(TOP_SDC),$(ECO_TOP),$(PORT),$(ECO_PORT_LIB))
