@@ -88,6 +88,10 @@ Pass rule:
 * at least one timed path of every class but ``in2out`` in each session and check
 * no negative R8 hold at the fast corner
 * no negative R9 setup in func and bist at the slow corner
+* in func and bist, exactly ten second exit flip-flops of the test-mode exit (two in each
+  partition, two at the top: a spare flip-flop whose output feeds a gate), with timed paths
+  from them, no negative setup at the slow corner and no negative hold at either (review
+  case E5)
 * every net with a load annotated from a SPEF file
 * every session ends with all its figures
 
@@ -216,16 +220,24 @@ succeeds only if the check fails.
 Spare cells
 -----------
 
-``make spare-cells`` reads each level's placed and final DEF. Every spare cell (name
-beginning with ``spare_``) of the placed layout must stand in the final one with the same
-master, place and orientation, with FIXED status, and no spare may be added later. Every
-connected pin of a spare must be on a tie net of its own group, with at most six inputs a
-tie, except the flip-flops' clocks, which must be on a clock net. The check prints each
-level's spare count, area, share of the standard-cell area and utilization with and without
-the spares, and writes the list of groups, which must equal the one committed under
-``doc/spares`` (``make spare-list`` writes it anew). ``make spare-cells-bad`` moves one
-spare inverter of the partition by a site in a copy of the final DEF and succeeds only if
-the check fails.
+``make spare-cells`` checks the layouts that release 1.4 ships, the ECO layouts of both
+levels, against each level's placed DEF and its change list in ``eco/``. Every spare cell
+(name beginning with ``spare_``) of the placed layout must stand in the ECO layout with the
+same master, place and orientation, with FIXED status, and no spare may be added later.
+Every pin that a ``connect`` line names must be on the net that the line gives, and every
+net of a ``new_net`` line must exist. Every other spare pin stays as it was placed. An
+input is on a tie net of its own group, with at most six inputs a tie, and an output is
+open. The flip-flops' clocks are the exception, because they are clocked by the clock
+beside their group from placement on, so they must be on a clock net. The pin directions
+come from the LEF, so an input left open fails as well. The check prints each level's spare
+count, area, share of the standard-cell area, utilization with and without the spares and
+number of cells in use, and writes the list of groups, which must equal the one committed
+under ``doc/spares`` (``make spare-list`` writes it anew).
+
+``make spare-cells-bad`` runs the partition's check twice, and each run must fail. The
+first moves one spare inverter by a site in a copy of the ECO layout. The second drops the
+line that moves ``spare_core_reset_1_ao21_0/A1`` from a copy of the change list, so the
+layout has a spare pin off its tie that no line names.
 
 Strict antenna deck
 -------------------
@@ -323,6 +335,63 @@ held on the functional clocks (the AXI transfers time out), with the synchronize
 forced high in test mode (a domain leaves reset as test mode ends), and with one more macro
 corrupted than the run expects (its ``BIST_FAIL`` bit and its corruption count). Run record
 M3 gives the messages and the mutants that these checks catch.
+
+Test-mode exit in the testbench
+-------------------------------
+
+Release 1.4's testbench is release 1.3's with the patch ``eco/test_mode_exit_tb.patch``,
+which make applies to a copy. Sign-off's design check allows 12 runs, and the bench has 12,
+so the two exits are the last phases of the ``tester`` run. After the memory faults, the
+ports are enabled again, port 3 is left holding a frame and the source stops. Each exit
+then enters test mode, shifts 1,500 cycles at 40 ns (the longest chain has 1,492 flops) with
+every ``scan_in`` at 1, or at 0, and drops ``test_mode`` with every reset pin high. On the
+netlists the chains load the synchronizer stages. In the RTL, which has no chains, the
+stages take the pins: high through the shift for stages at 1, and low for 3 cycles and then
+high in the same clock phase just before the fall for stages at 0. The exit with stages at 1
+drops ``test_mode`` while ``core_clk`` is high. The exit with stages at 0 drops it while
+``core_clk`` is low and ``axi_clk`` and stream 0's clock are high, so both clock muxes make
+the short edge, and the bench checks those levels at the fall. Pass rule:
+
+* the top's core domain stays in reset for 2 to 3 of its clock edges after the fall:
+  ``up_ready`` rises on the first edge out of reset
+* the top's AXI domain likewise, counted on the bench's copy of the AXI clock mux: ``arready``
+  answers a waiting read
+* every port output clears at the fall and stays low
+* then, as after power-up, every register reads its reset value (``BIST_FAIL`` was left at
+  0x0ffff before), and after ``RATE_INC``, the coefficients and the enables are written,
+  four frames a port match the reference model within the latency limit. The bench starts
+  its accumulators from 0 at the ``RATE_INC`` write, so a stream domain that kept its phase
+  fails the match.
+
+On release 1.3's RTL the exit with stages at 1 fails: the core and AXI domains leave reset
+at once, ``up_ready`` is high after the fall and the registers keep their values. Faults made
+by hand in a scratch copy were caught (no exit in a partition's core or stream domain, or at
+the top's AXI domain; an exit one edge short or of 4 edges at the top) except an exit one
+edge short in a partition's core or stream domain, which nothing at the ports can see before
+the top's domains are out of reset. The delay simulation's probes cover those.
+
+ECO stage
+---------
+
+The ECO stage (``flow/eco/``) stops on its own, so that no variant leaves it that a
+metal-only change can't be. The connection step stops on a change list that names a missing
+instance, pin or net, a spare in use (a spare is free while every input but a flip-flop's
+clock is on a tie of its group and every output is open), a pin moved twice, a cell added,
+removed, moved or resized, or a net routed in full whose released wiring lies on a held
+layer. The routing step stops on a failed global route, on router violations, on a cell that
+the router adds (it mends an antenna with a diode in place of fill) and on antenna
+violations. The comparison with the released DEF stops on any change to the components, the
+pins, the supply wiring or the die, on a shape of a held layer (Metal5, TopMetal1, TopMetal2
+and Via4, TopVia1, TopVia2) that appears or goes, and on a net that was to keep its wiring
+and lost a piece of it. A segment that the router splits at a new branch counts as kept.
+
+``make eco-stops`` runs the partition's stage on twelve bad inputs, each of which must stop
+it with its own message: a missing spare, a missing pin, the exit's first flip-flop taken
+again on release 1.4's own result, an added, a moved and a removed cell, the test-mode mux
+taken off ``test_mode`` (whose wiring runs on Metal5), two gates 610 um apart with no
+driver and Metal4 held (the router adds a diode), two outputs 250 um apart (a route over
+Metal5), a pin under routing blockages (13 router violations), and a routed DEF without one
+Metal5 segment of ``test_mode`` (a lost piece, and a change on a held layer).
 
 Delay simulation
 ----------------

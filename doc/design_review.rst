@@ -263,3 +263,85 @@ Changes made while specifying and laying out
        so no diode was added. On release 1.2's layout the edge nets stood at up to 199.5
        against 200.
      - ``make antenna-strict``, outside CI (run records X2 and R8)
+
+Review of the metal-only change for release 1.4
+-----------------------------------------------
+
+The plan for release 1.4, the test-mode exit made in metal on release 1.3's layouts, was
+reviewed with the requirements, the specification, the reset synchronizers' RTL, the ECO
+stage and the spare lists. Five faults were shown. Each fix is in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan changed the RTL and the testbench in place and rebuilt the base layout from
+       an older commit, which a shallow or exported checkout lacks. CI would then place an
+       RTL that never ships, and scan insertion would put the new flip-flops into the
+       chains.
+     - high
+     - The RTL, testbench, constraints and layout scripts stay as release 1.3 has them, so
+       make rebuilds its layouts by content. The RTL and testbench changes are patches in
+       ``eco/`` applied to a copy. Each level has an ECO configuration with the locked
+       limits, a ``[frozen]`` table and the ECO's own targets, and CI runs lock, design,
+       bench and mutants of both on the patched copy.
+     - ``make signoff`` from a fresh clone, which rebuilt release 1.3's GDS with R8's
+       SHA-256 and signed off the ECO variants with ``--release`` (run R9); ``make ci-eco``
+   * - E2
+     - Each exit's clear inverter needs ``test_mode``, and the stage destroyed and rerouted
+       every net that gained a pin. ``test_mode`` runs about 4 mm across the top and
+       1.26 mm in the partition, so its reroute would reach Metal5 or TopMetal1, break the
+       upper masks and touch edge nets whose antenna ratios stand at up to 199.5 of 200.
+     - high
+     - A net that only gains pins keeps its wiring, and the router adds each branch from the
+       nearest point of the net, with guides below Metal5. The stage stops on any shape of
+       Metal5, TopMetal1, TopMetal2 or their vias that differs from the release, and the
+       kit's strict antenna deck runs on the ECO GDS. At the top one inverter clears both
+       synchronizers' exit flip-flops, because a second one beside the AXI synchronizer
+       took a new Via4 to ``test_mode``'s Metal5 wire.
+     - sign-off's frozen check with those six layers held (no change on either level), the
+       stage's comparison and its stops on bad inputs (``make eco-stops``), and the strict
+       antenna deck on both ECO GDS, no marker (run record E1)
+   * - E3
+     - The stage's free-spare test counted a flip-flop's clock pin as an input off its
+       ties, so every spare flip-flop looked used and the change list was refused. The own
+       spare check would also fail every used spare.
+     - medium
+     - The free-spare test leaves out the clock pin. The spare check reads the change list
+       and accepts exactly the pins it names, and ``doc/spares`` is written from the ECO
+       layouts with the used cells and the free ones of each group.
+     - the ECO stage on both levels (8 and 7 spares taken), ``make spare-cells`` and
+       ``make spare-cells-bad`` with a change list that lacks one of its lines (run record E1)
+   * - E4
+     - In the partition the stream domain's exit flip-flop reaches the core domain's
+       synchronizer of the stream reset through the new gates, and the crossing entry
+       named only the old second stage, so the crossing check would fail on the ECO netlist.
+     - medium
+     - The partition's ECO configuration names the exit flip-flop by its netlist name,
+       ``spare_stream_reset_0_dff_1``, with its reason.
+     - the crossings check of the partition's ECO configuration, one crossing on that entry
+       (runs E1 and R9)
+   * - E5
+     - ``test_mode`` is held by case analysis in every mode, so its fall into the exit
+       flip-flops is timed nowhere, and it reaches the synchronizers at different times.
+       The stream and AXI clocks pass a plain mux, so a fall while a functional clock is
+       high makes a short pulse. An exact exit cycle would differ between the zero-delay
+       and the delay simulation.
+     - medium
+     - The exit flip-flops are a two-stage synchronizer of the fall in each domain, and the
+       specification gives the exit as a bound of 2 to 3 edges of the domain's clock
+       (section Scan). The release from the second exit flip-flop is a timed path in func
+       and bist. The testbench and the delay simulation drop ``test_mode`` once while a
+       functional clock is high. An entry that names ``test_mode`` as a crossing matches
+       nothing under that case analysis and fails, so the crossing entries name the exit
+       flip-flops only where they feed another domain (E4).
+     - the testbench's exits in the ``tester`` run on the patched RTL and, in sign-off's
+       gate simulation, on the ECO netlists; flat timing of the release by the second exit
+       flip-flops, setup +0.609 ns and hold +0.351 ns (run E1); the delay simulation of the
+       exit at slow and fast (run record G2)

@@ -11,7 +11,10 @@ Views
 
 Every view is rebuilt from the repository by make, and ``make handoff`` gathers them for
 both levels under ``build/handoff/asrc_port/`` and ``build/handoff/asrc_top/``, each with a
-``MANIFEST.txt`` that gives every file's size and sha256. The files are copies, so a later
+``MANIFEST.txt`` that gives every file's size and sha256. Release 1.4 hands over the ECO
+variants of both levels: the ECO stage makes them under ``build/eco/asrc_port/`` and
+``build/eco/asrc_top/`` from release 1.3's layouts, with the same views as the targets below
+make for release 1.3 (``make eco`` for both levels). The files are copies, so a later
 rebuild of a level leaves the package as its manifest lists it. Nothing below is committed
 except the pin order, which is generated from the routed layouts.
 
@@ -345,10 +348,16 @@ Test
 There are sixteen scan chains, shifted at 25 MHz with ``test_mode`` and ``scan_en`` high.
 Chains 0 to 3 belong to the top and chains ``4 + 3N`` to ``6 + 3N`` to partition N.
 ``test_mode`` switches the AXI and stream domains onto ``core_clk`` and passes every reset
-pin straight to its domain, so the tester holds all resets inactive during shift. Before
-``test_mode`` falls, every reset pin is held low for at least 2 core cycles with ``scan_en``
-low, so that the reset synchronizers hold their domains in reset, and the resets are then
-released as after power-up.
+pin straight to its domain, so the tester holds all resets inactive during shift.
+
+In release 1.4 the chip's test controller may drop ``test_mode`` with the reset pins high,
+straight after a shift. Each reset synchronizer holds its domain in reset for at least 2 and
+at most 3 edges of the domain's clock after the fall, whatever scan left in its stages, and
+the domain then starts as after power-up (Liffey-ASRC specification, section Scan). The fall
+needs no timing against any clock, and it may reach the four partitions and the top at
+different times. Release 1.3 needs the old rule instead: every reset pin held low for at
+least 2 core cycles with ``scan_en`` low before ``test_mode`` falls. A test program written
+for release 1.3 still works on release 1.4.
 
 Memory BIST starts on a rising edge of ``bist_start`` while every port is disabled and
 idle, and ends with ``bist_done`` high and ``bist_fail`` giving the result. The flag of each
@@ -364,29 +373,68 @@ Both levels carry groups of spare cells for a fix that changes metal and vias on
 group holds the same cells, and the Liffey-ASRC specification, section Spare cells, gives
 their kinds and numbers and the fixes that they were sized for. ``doc/spares/asrc_port.csv``
 and ``doc/spares/asrc_top.csv`` list each group with its box in um from the level's origin,
-its cells by kind and its flip-flops' clock net. Both files are generated from the final
-layouts by ``make spare-list``, and the ``spare-cells`` check fails when the layout and the
-committed lists differ.
+its cells by kind, its flip-flops' clock net, and its cells in use and free, by their names
+within the group (``inv_0`` is ``spare_core_reset_1_inv_0`` in group
+``spare_core_reset_1``). A cell is free while every input but its clock is on a tie of its
+group and every output is open, and the tie cells are in neither column. Both files are
+generated from the ECO layouts of release 1.4 by ``make spare-list``, and the
+``spare-cells`` check fails when the layout and the committed lists differ.
 
 * Names begin with ``spare_`` and the group, then the cell: ``spare_grid_C_R_*`` on the
   regular grid, ``spare_core_reset_N_*``, ``spare_stream_reset_N_*`` (partition) and
   ``spare_axi_reset_N_*`` (top) beside the reset synchronizers, and ``spare_sliceP_N_*``
   above the register file slice of port P (top). A group's tie nets are named
   ``spare_<group>_tie_lo_N_net`` and ``spare_<group>_tie_hi_N_net``.
-* Every input is on one of its group's ties and every output is open. The flip-flops
-  (``sg13g2_dfrbp_1``) have data and reset tied low and are clocked by the clock tree of the
-  logic beside them, so a fix that uses one adds no clock branch. They are in no scan chain.
+* Until a change list uses a cell, every input is on one of its group's ties and every
+  output is open. The flip-flops (``sg13g2_dfrbp_1``) have data and reset tied low and are
+  clocked by the clock tree of the logic beside them, so a fix that uses one adds no clock
+  branch. They are in no scan chain.
 * The cells are placed with FIXED status and dont-touch, and they stand where the lists
   give them in every later stage.
 
-A change goes through the scripted ECO stage of the flow (``flow/eco.mk``,
-``flow/common/spare_eco.tcl``). It reads the level's released final database and a change
-list, moves pins onto spare cells and off their ties, removes the wires of every net that
-lost or gained a pin, and routes those nets again. It writes the database, DEF, netlist,
-GDS, extraction at each corner and the level's views under ``build/eco/NAME``, and leaves
-the released outputs alone. Sign-off's ``frozen`` check, with the released DEF as its start,
-then confirms that the base layers, the outline, the pins and their order are unchanged.
-The stage was tried on both levels with a throwaway change, as the sign-off note records.
+Release 1.4 is such a change. The ECO stage (``flow/eco/``) starts from each level's
+released final database, which make rebuilds by content from release 1.3's RTL and scripts,
+and a change list under ``eco/`` that names spare cells, the pins that move and the nets they
+move to. A pin that leaves a tie cuts it. The stage keeps the wiring of every net that only
+gains pins and routes a branch from the nearest point of that net, routes in full the nets
+that lose a pin and the new ones, and stops on a missing or used spare or pin, on an added,
+moved or removed cell, on router or antenna violations, on a diode that the router would add,
+and on any shape on Metal5, TopMetal1 or TopMetal2 or their vias that differs from the
+release. It writes the database, DEF, netlist, GDS, extraction at each corner and the
+level's views under ``build/eco/NAME``. The partition's change is made once and serves all
+four placements, and the top's change holds the partition's ECO views and GDS.
+
+The masks that change in release 1.4 are Metal1, Via1, Metal2, Via2, Metal3, Via3 and
+Metal4 in both levels. Activ, GatPoly, Cont and every layer below them are as released,
+and so are Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. The die, the pins and
+their order and the power grid are unchanged, so the chip's floorplan and its wiring to the
+block stay as they were. The top's LEF abstract has the same statements as release 1.3's,
+with the supply pins written first. The partition's has one Metal3 obstruction inside its
+outline where release 1.3's had two. The Liberty views and SPEF are new, since the reset
+paths changed.
+
+Each level's change list uses the spare groups beside its reset synchronizers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synchronizer
+     - Spare cells used
+   * - ``asrc_port``
+     - ``u_core_reset``
+     - ``spare_core_reset_1``: ``inv_0`` (clear), ``dff_0`` and ``dff_1`` (exit stages),
+       ``ao21_0`` (AND)
+   * - ``asrc_port``
+     - ``u_stream_reset``
+     - ``spare_stream_reset_0``: ``inv_0``, ``dff_0``, ``dff_1``, ``ao21_0``
+   * - ``asrc_top``
+     - ``u_core_reset_sync``
+     - ``spare_core_reset_1``: ``inv_0`` (clear of both top synchronizers), ``dff_0``,
+       ``dff_1``, ``ao21_0``
+   * - ``asrc_top``
+     - ``u_axi_reset_sync``
+     - ``spare_axi_reset_0``: ``dff_0``, ``dff_1``, ``ao21_0``
 
 What was run
 ------------

@@ -418,6 +418,15 @@ Conflicts
      - No run. A start needs a rising edge seen after the reset.
    * - ``PORT_STATUS`` flag set and cleared in one cycle
      - The flag stays set.
+   * - ``test_mode`` falls with the reset pins high, after a shift
+     - Every domain stays in reset for 2 to 3 edges of its own clock and then starts as
+       after power-up, whatever the shift left in its reset synchronizer (Liffey-ASRC
+       specification, section Scan). The ports accept nothing meanwhile, no port output is
+       valid, and the registers read their reset values once the AXI domain is out of reset.
+       Release 1.3 needs every reset pin held low for 2 core cycles before the fall instead.
+   * - ``test_mode`` falls while a stream clock or ``axi_clk`` is high
+     - The clock mux gives that domain a short rising edge, which counts as one of its 2 to 3
+       edges in reset.
 
 Partition ports
 ---------------

@@ -125,7 +125,8 @@ All resets are active low. Each domain of each level has its own reset synchroni
   released through a two-flop synchronizer, because the stream clock may be stopped while a
   sink is unplugged.
 * In test mode (``test_mode`` = 1) each reset synchronizer passes its pin straight through,
-  so that the tester controls every reset.
+  so that the tester controls every reset. Two exit flip-flops in each synchronizer, cleared
+  while ``test_mode`` is 1, hold the domain in reset after ``test_mode`` falls (section Scan).
 
 The outcome of a reset of one domain alone, in the middle of traffic, is as follows. The
 other domains keep running.
@@ -505,11 +506,26 @@ own, and chains ``4 + 3N`` to ``6 + 3N`` are partition N's ``scan_in[2:0]`` to
 level's mean length. No chain ends on the first stage of a synchronizer.
 
 Scan leaves the stages of every reset synchronizer at whatever the chains shifted in, and
-test mode passes the reset pins around them. To return to functional mode, every reset pin
-must therefore be held low for at least 2 core cycles with ``scan_en`` = 0 while
-``test_mode`` is still 1, so that each synchronizer holds its domain in reset once
-``test_mode`` falls. The resets are then released as after power-up. A release with stale
-stages can let a domain out of reset for a cycle.
+test mode passes the reset pins around them. Each synchronizer therefore has two exit
+flip-flops in its domain's clock, cleared while ``test_mode`` is 1, which are a two-stage
+synchronizer of the fall of ``test_mode``. The second one is ANDed with the synchronizer's
+second stage ahead of the test-mode mux, so the domain stays in reset until two of its
+clock edges have seen ``test_mode`` low, whatever the stages hold and whatever the reset pin
+does. ``test_mode`` falls at no fixed time in any domain and reaches the synchronizers at
+different times, so the exit is a bound and not a cycle:
+
+* after ``test_mode`` falls, each domain's reset stays asserted for at least 2 and at most 3
+  rising edges of the domain's clock as its registers see it. A fall while a stream or the
+  AXI clock is high makes a short extra edge at the output of the plain clock mux, which
+  counts as one of them.
+* with the domain's reset pin high, the domain leaves reset at the end of that bound, as after
+  power-up, whether the stages held 1 or 0. With the pin low, it stays in reset until the
+  synchronizer releases it after the pin rises.
+
+The exit flip-flops are in no scan chain. Release 1.3 has no exit flip-flops. With it, every
+reset pin must be held low for at least 2 core cycles with ``scan_en`` = 0 while
+``test_mode`` is still 1, or a release with stale stages can let a domain out of reset for
+a cycle.
 
 Spare cells
 -----------
@@ -528,8 +544,8 @@ are sized from gate-level sketches of the fixes that they must serve:
      - Two flip-flops in the domain's clock, cleared while ``test_mode`` is 1 and released
        one after the other once it falls, and an AND of their output with the
        synchronizer's second stage ahead of the test-mode mux. The domain's reset then
-       stays asserted for 2 cycles after ``test_mode`` falls, whatever scan left in the
-       stages.
+       stays asserted for 2 to 3 of its clock edges after ``test_mode`` falls, whatever
+       scan left in the stages (section Scan). Release 1.4 makes it.
      - 2 ``sg13g2_dfrbp_1``, 2 ``sg13g2_inv_1`` (clear and AND), 1 ``sg13g2_nand2_1``
      - ``asrc_port``: core and stream; ``asrc_top``: core and AXI
    * - A register file field

@@ -295,3 +295,25 @@ that figure.
      - 0
      - 385,916 (top)
      - :doc:`r8_release`
+   * - E1
+     - 427c71f
+     - both
+     - ECO stage of the test-mode exit on R8's layouts, whole sign-off of both ECO variants, own checks, strict antenna deck
+     - +0.106
+     - 0
+     - +0.016
+     - 0
+     - 0
+     - 385,916 (top)
+     - :doc:`e1_test_mode_exit_eco`
+   * - B2
+     - 7af01ec
+     - both
+     - testbench exits from test mode on the patched RTL and on release 1.3's, mutation check of both ECO configurations
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`b2_test_mode_exit_bench`

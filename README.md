@@ -14,20 +14,20 @@ edge. The picture comes from `make picture-final-top`, reduced to 1,200 pixels.
 
 ## Status
 
-Release 1.3 is commit `d775794`. It lays out both levels with spare cells for a
-metal-only fix, adds the scripted ECO stage that makes such a fix and tries it on each level,
-rebuilds a stage only when the content of one of its inputs changes, writes the hand-off
-constraints per corner, brings the AXI clock root within the plan's 50 ps, runs the kit's
-antenna deck in its strict form, and gives the testbench runs with faulty memories and test
-mode at the ports. The function of the design is release 1.2's. Both levels give SIGNOFF
-PASS with `--release` in one `make signoff` from a clean checkout of that commit (run R8),
-the own checks pass on the same layouts, flat timing closes in every path class, mode and
-corner, and the hand-off package builds. Nothing is pending. Figures come from run R8 unless
-the table names another run. Later commits change documents and the rebuild check's list
-of targets, and nothing that the flow builds. [runs/](runs/index.rst) records every run, run record M3 gives
-the memory-fault and test-mode runs and the mutation draws, C1 the rebuilds by content, T4
-the AXI root, X2 the strict antenna deck, and [the sign-off note](doc/signoff.rst) says what
-each check judged and what was not run.
+Release 1.4 is commit `RELEASE_COMMIT`. It makes the test-mode exit of every reset
+synchronizer as a metal-only ECO on release 1.3's layouts: after `test_mode` falls each
+domain stays in reset for 2 to 3 edges of its clock, whatever scan left in its
+synchronizer, so the chip's test controller no longer needs to hold the reset pins low
+before it leaves test mode. Every cell and its place, the die, the pins and Metal5 and above
+stay as released in both levels; Metal1 to Metal4 and the vias between them change. make
+rebuilds release 1.3's layouts from their frozen RTL and scripts, with R8's SHA-256, and the
+ECO stage makes the variants from them. Both ECO configurations give SIGNOFF PASS with
+`--release` in one `make signoff` from a clean checkout of that commit (run R9), the own
+checks pass on the ECO variants, flat timing closes in every path class, mode and corner,
+and the hand-off package builds from the variants. Nothing is pending. Figures come from run
+R9 unless the table names another run. [runs/](runs/index.rst) records every run, run
+record E1 gives the ECO stage, G2 the delay simulation of the exit, and
+[the sign-off note](doc/signoff.rst) says what each check judged and what was not run.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
@@ -75,15 +75,26 @@ Known weaknesses, none failing a check:
   38 of them on AXI to core transfers inside the slices, where a facing register's core
   leaf can come up to 0.19 ns after its source's AXI leaf at the fast corner. The top has
   125 hold cells in all, against 75 in release 1.2 (run R8).
-- The ECO stage was tried on one throwaway change a level, an inverted status bit, which
-  used one spare inverter and rerouted 3 nets. The test-mode exit that the spares were
-  sized for has not been made yet, and a change list's vocabulary has one operation
-  (an inverter between a register and its readers). The stage prints the antenna and router
-  violations of its rerouted nets but does not stop on them; sign-off's routing and antenna
-  checks judge the variant.
-- The strict antenna deck finds nothing, but the partitions' edge nets stand at up to 199.5
-  against 200 (run record X2, release 1.2 layout), and the deck is in neither CI nor
-  `make signoff`.
+- The exit check of sign-off's testbench sees the top's core and AXI domains at the ports.
+  A partition's domains are not reached before the top's are out of reset, so a partition
+  exit one edge short passes that bench (a hand-made fault); the delay simulation's probes
+  count every domain's edges (run record G2). The bench's stream restart after the exit
+  rests on about 34 ns from a RATE_INC write to the stream domain.
+- The sign-off bench allows 12 runs, so the exits are the last phases of its `tester` run
+  and not runs of their own. In zero delay every domain measured 2 edges, the lower bound.
+- The ECO's router moved three neighbouring nets of the partition on Metal2 to Metal4 to
+  make room, and it leaves the guides' layers for short jogs, which the stage's comparison
+  catches; at the top a second clear inverter beside the AXI synchronizer would have needed
+  a new Via4, so one inverter clears both top synchronizers (run record E1).
+- The nets that lose a pin (each synchronizer's second-stage net and the spare groups' tie
+  nets) are routed again in full, since their wiring ends on the pin that left; they lie on
+  Metal1 to Metal4 within one group.
+- At the fall of `test_mode` every domain's reset asserts at once through the AND, also in
+  the core and AXI domains, whose resets otherwise assert on a clock edge; every domain is
+  then in reset together.
+- The strict antenna deck finds nothing on either ECO GDS, but the partitions' edge nets
+  stand at up to 199.5 against 200 (run record X2, release 1.2 layout), and the deck is in
+  neither CI nor `make signoff`.
 - Sign-off simulates each memory macro as the kit's behavioural core inside the project's
   own module of the macro's pins with a fault module beside it (run record M3), because its
   design check refuses a testbench that reaches into the design. With no fault chosen the
@@ -182,16 +193,19 @@ cleaned (`make clean-port clean-top`).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: testbench, mutants and coverage through sign-off on both levels, both levels through placement with their floorplan checks, early sign-off and equivalence, the register file proof and the mutant proofs with their bad cases |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on both, the own checks and the hand-off package; `SIGNOFF_FLAGS=--release` for a release |
+| `make signoff` | release 1.3's layouts of both levels from a clean checkout, the ECO stage on both, the sign-off command on both ECO configurations, the own checks and the hand-off package from the ECO variants; `SIGNOFF_FLAGS=--release` for a release |
 | `make handoff` | the hand-off package of both levels under `build/handoff/`, and its constraints read back |
 | `make gds-port views-port`, `make gds-top views-top` | each level's GDS, LEF, Liberty per corner, SPEF and netlist |
 | `make own-checks`, `make own-checks-bad` | the checks that the sign-off command does not make (flat timing, clock arrival with the AXI root, partition budgets, scan shift, time base, IR per memory, spare cells, pin order, BIST on the netlists), and each on a bad input |
 | `make sim-four-state`, `make test-bist-fault` | the testbench from X in the four-state simulator, and BIST against a stuck cell in each memory kind |
 | `make delay-sim` | the routed netlists of both levels simulated with delays at slow and fast against the zero-delay run |
 | `make proofs proofs-bad memory-proofs` | the proofs that the survivors of the mutation check change no output, each with its bad case |
-| `make eco-trial` | the ECO stage on each level's released database with the throwaway change of `tests/cases/eco_trial`, and sign-off's frozen, equiv, rtl, routing, antenna, drc, lvs and slack checks on the result |
-| `make spare-cells`, `make spare-list` | the spare cells of both levels against their placement, and their lists under `doc/spares` written anew |
-| `make antenna-strict` | the kit's antenna deck in its strict form on both levels' GDS (over 20 minutes at the top; not in CI) |
+| `make eco`, `make eco-port`, `make eco-top` | the ECO stage of release 1.4 on each level's released database, with the change list under `eco/`, resynthesis of the patched RTL, GDS, extraction and views under `build/eco/` |
+| `make eco-stops` | each stop of the ECO stage on a bad input of `tests/cases/eco_stops` |
+| `make eco-four-state eco-bist-fault` | the four-state and BIST fault runs on the patched copy of the RTL and testbench |
+| `make ci-eco` | lock, design, bench and mutants of both ECO configurations, on the patched copy (part of `make ci`) |
+| `make spare-cells`, `make spare-list` | the spare cells of both ECO layouts against their placement and the change lists, and their lists under `doc/spares` written anew |
+| `make antenna-strict` | the kit's antenna deck in its strict form on both levels' ECO GDS (over 20 minutes at the top; not in CI) |
 | `scripts/rebuild_check.sh` | the three cases of rebuilds by content on a copy of a build folder |
 | `make toggle-coverage`, `make regs-equivalence-glitch` | toggle coverage of the testbench for each level, and the register file proof with glitch checks |
 
