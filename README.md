@@ -14,7 +14,7 @@ edge. The picture comes from `make picture-final-top`, reduced to 1,200 pixels.
 
 ## Status
 
-Release 1.4 is commit `RELEASE_COMMIT`. It makes the test-mode exit of every reset
+This is release 1.4. It makes the test-mode exit of every reset
 synchronizer as a metal-only ECO on release 1.3's layouts: after `test_mode` falls each
 domain stays in reset for 2 to 3 edges of its clock, whatever scan left in its
 synchronizer, so the chip's test controller no longer needs to hold the reset pins low
@@ -43,7 +43,10 @@ record E1 gives the ECO stage, G2 the delay simulation of the exit, and
 | complete BIST run over 20 macros, at most 12,000 cycles, on RTL and netlists | exactly 5,161 cycles from the accepted start (5,164 from an AXI write); words corrupted in chosen macros set exactly their fail bits, each of the 20 seen set and clear | R8 (testbench `bist`, `tester`, gate simulation, own check) | closed |
 | time base into four partitions, equal, at most 4 cycles | 2 cycles into all four | own check on R8 | closed |
 | partition utilization 56%, 1.5 times as tall as wide, fixed at RTL freeze | 56.48% with spare cells (56.21% without), 1002.72 x 1500.66 um die | R8 | closed |
-| spare cells in both levels for a metal-only fix (plan) | partition 288 cells in 16 groups (0.80% of its cell area), top 504 in 28 groups (1.78%), fixed from placement to the end; ECO trial on each level passes sign-off's frozen check | own check and ECO trials on R8 | closed |
+| spare cells in both levels for a metal-only fix (plan) | partition 288 cells in 16 groups (0.80% of its cell area), top 504 in 28 groups (1.78%), fixed from placement to the end; release 1.4 takes 8 and 7 of them | own check on R9 | closed |
+| test-mode exit: each domain in reset for 2 to 3 of its clock edges after `test_mode` falls, whatever scan left (specification, section Scan) | 2 edges in the top's core and AXI domains on the patched RTL and the ECO netlists, with the stages at 1 and at 0 and a fall during a high AXI and stream clock; fails on release 1.3's RTL | R9 (testbench `tester`, gate simulation), run record B2; every domain in run record G2 | closed |
+| release 1.4 in metal only: every cell, its place, the die, the pins and their order, Metal5 and above as in release 1.3 | 0 cells added, removed, resized or moved; 0 changes on Metal5, Via4, TopMetal1, TopVia1, TopMetal2, TopVia2; 22 and 18 nets rerouted; release 1.3's GDS rebuilt with R8's SHA-256 | R9 (frozen check) | closed |
+| release by the second exit flip-flops, a timed path in func and bist (design review E5) | setup +0.609 ns (slow), hold +0.351 ns (fast) | own check on R9 | closed |
 | channels between partitions at most 35 um | 30.24 um | floorplan check in CI, on the floorplan that R8 builds | closed |
 | static IR drop within 3% per rail, 1.5% per level | partition 0.026%, top 0.132%, both levels 0.158% | R8, own check | closed |
 | sixteen scan chains within 10% of their level's mean | 3 x 1,492 and 4 x 983 flops, all shifted in simulation on the final netlists | own check on R8 | closed |
