@@ -412,6 +412,16 @@ of every violation. ``make delay-sim-bad`` flips one sample bit in the slow trac
 ``make delay-sim-bad-crossing`` moves port 1's stream clock so that instants fall at the
 core edge; both must fail.
 
+``make eco-delay-sim`` runs the same simulation on release 1.4's netlists and sign-off
+parasitics with the exits from test mode added to the testbench. Each exit shifts ones or
+zeros through every chain and drops ``test_mode`` with every reset pin high, the second with
+``axi_clk`` and stream 0's clock high. The testbench counts the rising edges of each
+domain's clock at its synchronizer's tree leaf while the domain's reset is asserted, in both
+partitions' domains and the top's, and fails outside 2 to 3 edges. It then reads every
+register's reset value and configures the ports again. ``make eco-delay-sim-rtl`` runs the
+exits on the patched RTL without delays, and ``make eco-delay-sim-bad`` on release 1.3's
+netlists, where the exit with stages at 1 must fail.
+
 Register file proof with the glitch rule
 -----------------------------------------
 

@@ -317,3 +317,14 @@ that figure.
      - -
      - -
      - :doc:`b2_test_mode_exit_bench`
+   * - G2
+     - d91b1d7
+     - both
+     - delay simulation of the test-mode exits on release 1.4's ECO netlists, patched RTL and release 1.3's netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`g2_exit_delay_simulation`

@@ -164,7 +164,9 @@ def main():
     header = reference["header"]
 
     # SOMETHING TO COMPARE
-    # Every port must show frames with samples, the run must shift and BIST must finish.
+    # Every port must show frames with samples, the run must shift and BIST must finish. The
+    # BIST pins are judged in functional cycles only, because in shift cycles they show the
+    # chains' contents.
     index = {name: position for position, name in enumerate(header)}
     samples = [0] * 4
     shift_lines = 0
@@ -178,8 +180,9 @@ def main():
             if words[index[f"port{port}_valid"]] == "1" and set(words[index[f"port{port}_sample"]]) != {"0"}:
                 samples[port] += 1
         shift_lines += words[index["mode"]] == "shift"
-        bist_done += words[index["bist_done"]] == "1"
-        bist_failed += words[index["bist_done"]] == "1" and words[index["bist_fail"]] != "0"
+        functional = words[index["mode"]] == "func"
+        bist_done += functional and words[index["bist_done"]] == "1"
+        bist_failed += functional and words[index["bist_done"]] == "1" and words[index["bist_fail"]] != "0"
         if not configured and words[index["up_ready"]] == "1":
             configured = True
         if configured and any(set(words[index[name]]) - set("0123456789abcdef") for name in CONTROL_FIELDS):

@@ -19,18 +19,20 @@ ECO_STAGE := flow/eco/connect.tcl flow/eco/route.tcl flow/eco/wires.tcl \
 ECO_SOURCES := $(ECO_DIR)/sources
 ECO_RTL_PATCH := eco/test_mode_exit.patch
 ECO_TB_PATCH := $(wildcard eco/test_mode_exit_tb.patch)
+ECO_DELAY_TB_PATCH := eco/test_mode_exit_delay_tb.patch
 ECO_DESIGNS := $(ECO_SOURCES)/design.json $(ECO_SOURCES)/$(PORT).json $(ECO_SOURCES)/rtl.sha256 \
 	$(ECO_SOURCES)/tb.sha256
 .PHONY: eco-sources
 
 eco-sources: $(ECO_DESIGNS)
 
-$(ECO_DESIGNS) &: $(call by_content,$(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(wildcard rtl/*.sv tb/*.sv) \
-		design.json designs/$(PORT).json scripts/eco_design.py)
+$(ECO_DESIGNS) &: $(call by_content,$(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(ECO_DELAY_TB_PATCH) \
+		$(wildcard rtl/*.sv tb/*.sv) design.json designs/$(PORT).json scripts/eco_design.py)
 	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
 	cp -r rtl tb $(ECO_SOURCES)/
 	patch -s -d $(ECO_SOURCES)/rtl -p1 < $(ECO_RTL_PATCH)
 	$(if $(ECO_TB_PATCH),patch -s -d $(ECO_SOURCES)/tb -p1 < $(ECO_TB_PATCH))
+	patch -s -d $(ECO_SOURCES)/tb -p1 < $(ECO_DELAY_TB_PATCH)
 	python3 scripts/eco_design.py design.json $(ECO_SOURCES) $(ECO_SOURCES)/design.json
 	python3 scripts/eco_design.py designs/$(PORT).json $(ECO_SOURCES) $(ECO_SOURCES)/$(PORT).json
 	cd $(ECO_SOURCES) && sha256sum rtl/*.sv > rtl.sha256 && sha256sum tb/*.sv tb/memories/*.sv > tb.sha256
@@ -163,6 +165,87 @@ RELEASE_PORT_VIEWS := $(ECO_PORT_VIEWS)
 RELEASE_PORT_VIEW_FILES := $(ECO_PORT_VIEW_FILES)
 RELEASE_TOP_DIR := $(ECO_TOP)
 RELEASE_TOP_VIEWS := $(ECO_TOP)/views
+
+# DELAY SIMULATION OF THE TEST-MODE EXIT
+# The delay harness of the patched copy adds two exits from test mode after a scan shift and
+# counts the edges that each domain's reset holds. It runs on the ECO netlists and the ECO
+# sign-off parasitics by the delay simulation's macros, and every run's log must give the
+# bound of both exits in all ten domains beside the trace comparison.
+ECO_DELAY_DIR := $(ECO_DIR)/delay_sim
+ECO_DELAY_HARNESS := $(ECO_SOURCES)/tb/asrc_model_pkg.sv $(ECO_SOURCES)/tb/asrc_delay_tb.sv
+ECO_EXIT_RESULTS := 20
+.PHONY: eco-delay-sim eco-delay-sim-inputs eco-delay-sim-zero eco-delay-sim-slow eco-delay-sim-fast \
+	eco-delay-sim-rtl eco-delay-sim-bad
+
+# $(call exit_bound,LOG)
+exit_bound = grep '^EXIT' $(1) && test $$(grep -c '^EXIT stages' $(1)) -eq $(ECO_EXIT_RESULTS) && \
+	! grep -q '^EXIT FAIL' $(1)
+
+# $(call exit_zero_delay,SOURCE_LIST,OUT,OPTIONS)
+define exit_zero_delay
+	rm -rf $(2) && mkdir -p $(2)
+	start=$$(date +%s); \
+	  $(call zero_delay_simulate,$(1),$(3) +trace=$(2)/trace.txt,$(2)/sim.log); \
+	  echo "zero-delay run: $$(( $$(date +%s) - start )) s"
+endef
+
+eco-delay-sim eco-delay-sim-inputs eco-delay-sim-zero eco-delay-sim-slow eco-delay-sim-fast: \
+	DELAY_DIR = $(ECO_DELAY_DIR)
+eco-delay-sim eco-delay-sim-inputs eco-delay-sim-zero eco-delay-sim-slow eco-delay-sim-fast: \
+	DELAY_INPUTS = $(ECO_DELAY_DIR)/inputs
+
+eco-delay-sim: eco-delay-sim-slow eco-delay-sim-fast
+
+eco-delay-sim-inputs: $(ECO_DESIGNS)
+	rm -rf $(DELAY_INPUTS) && mkdir -p $(DELAY_INPUTS)
+	cp $(ECO_TOP)/final.v $(DELAY_INPUTS)/top.v
+	cp $(ECO_PORT)/final.v $(DELAY_INPUTS)/port.v
+	for corner in $(DELAY_SPEF_CORNERS); do \
+	  cp $(BUILD)/signoff/$(TOP)/parasitics/$$corner.spef $(DELAY_INPUTS)/top_$$corner.spef || exit 1; \
+	  cp $(BUILD)/signoff/$(PORT)/parasitics/$$corner.spef $(DELAY_INPUTS)/port_$$corner.spef || exit 1; \
+	done
+	printf '%s\n' $(SIM_MEMORIES) $(DELAY_INPUTS)/top.v $(DELAY_INPUTS)/port.v $(ECO_DELAY_HARNESS) \
+	  > $(DELAY_DIR)/sources.f
+
+eco-delay-sim-zero: eco-delay-sim-inputs
+	$(call exit_zero_delay,$(DELAY_DIR)/sources.f,$(DELAY_DIR)/zero)
+	grep -v '^\[' $(DELAY_DIR)/zero/sim.log | grep -v '^EXIT' | tail -n 6
+	tail -n 1 $(DELAY_DIR)/zero/trace.txt | grep -q '^E '
+	$(call exit_bound,$(DELAY_DIR)/zero/sim.log)
+
+eco-delay-sim-slow: eco-delay-sim-zero
+	$(call delay_corner,slow,slow_1p08V_125C)
+	$(call exit_bound,$(DELAY_DIR)/slow/sim.log)
+
+eco-delay-sim-fast: eco-delay-sim-zero
+	$(call delay_corner,fast,fast_1p32V_m40C)
+	$(call exit_bound,$(DELAY_DIR)/fast/sim.log)
+
+# PATCHED RTL
+# The same harness on the patched RTL without delays, with the synchronizers probed by their
+# RTL names. It shows the bound in the partitions' domains, which the testbench sees only at
+# the ports.
+eco-delay-sim-rtl: $(ECO_DESIGNS)
+	mkdir -p $(ECO_DELAY_DIR)/rtl
+	{ printf '%s\n' $(SIM_MEMORIES); $(call eco_bench_files,design["files"]); printf '%s\n' $(ECO_DELAY_HARNESS); } \
+	  > $(ECO_DELAY_DIR)/rtl/sources.f
+	$(call exit_zero_delay,$(ECO_DELAY_DIR)/rtl/sources.f,$(ECO_DELAY_DIR)/rtl/run,+define+ON_RTL)
+	tail -n 1 $(ECO_DELAY_DIR)/rtl/run/trace.txt | grep -q '^E '
+	$(call exit_bound,$(ECO_DELAY_DIR)/rtl/run/sim.log)
+
+# RELEASE 1.3
+# Release 1.3's routed netlists have no exit flip-flops, so the exit with stages at 1 lets
+# every domain out of reset at once, and the check must refuse it.
+eco-delay-sim-bad: $(ECO_DESIGNS)
+	mkdir -p $(ECO_DELAY_DIR)/release_1.3
+	printf '%s\n' $(SIM_MEMORIES) $(TOP_DIR)/final.v $(PORT_DIR)/final.v $(ECO_DELAY_HARNESS) \
+	  > $(ECO_DELAY_DIR)/release_1.3/sources.f
+	$(call exit_zero_delay,$(ECO_DELAY_DIR)/release_1.3/sources.f,$(ECO_DELAY_DIR)/release_1.3/run)
+	if ( $(call exit_bound,$(ECO_DELAY_DIR)/release_1.3/run/sim.log) ) > /dev/null; then \
+	  echo "the exit check passed release 1.3's netlists"; exit 1; \
+	fi
+	grep '^EXIT' $(ECO_DELAY_DIR)/release_1.3/run/sim.log
+	grep -q '^EXIT FAIL stages 1, u_port0 core: reset for 0 edges' $(ECO_DELAY_DIR)/release_1.3/run/sim.log
 
 # SIGN-OFF OF THE ECO VARIANTS
 # Each configuration holds its variant against release 1.3's layout, which make rebuilds by
