@@ -158,7 +158,7 @@ include flow/antenna.mk
 
 # SIGN-OFF OF EVERY LEVEL
 # Release 1.4 signs off the ECO variants of both levels; release 1.3's layouts, which they
-# start from, are rebuilt but not judged again. The partition signs off first, since the top's
+# start from, are rebuilt to GDS but not judged again. The partition signs off first, since the top's
 # levels check reads its run. The own checks then run on both levels' routed netlists and
 # sign-off parasitics. Every step runs even if
 # an earlier one fails, and the target fails if any did.
@@ -168,12 +168,21 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	status=0; \
+	$(MAKE) release-base || status=1; \
 	$(MAKE) signoff-eco-port || status=1; \
 	$(MAKE) signoff-eco-top || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) eco-four-state eco-bist-fault || status=1; \
 	exit $$status
+
+# RELEASE 1.3 AS REBUILT
+# The layouts that the ECO starts from, with the SHA-256 of what make rebuilt.
+.PHONY: release-base
+
+release-base: $(PORT_DIR)/final.gds $(TOP_DIR)/final.gds
+	sha256sum $(PORT_DIR)/final.gds $(PORT_DIR)/final.def $(PORT_DIR)/final.v \
+	  $(TOP_DIR)/final.gds $(TOP_DIR)/final.def $(TOP_DIR)/final.v
 
 # PIN ORDER
 # The hand-off's pin lists are generated from the routed layouts and committed.
