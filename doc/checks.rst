@@ -485,8 +485,8 @@ memory-proofs`` runs all of them, in CI. Run record M2 gives each proof's assump
 Last results
 ------------
 
-The last run read both levels' release sign-off runs of run R8 (``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout of commit d775794), and ``make
+The last run read both ECO configurations' release sign-off runs of run R9 (``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit 3a5add9), and ``make
 own-checks-bad`` ran on the same build afterwards.
 
 .. list-table::
@@ -499,7 +499,7 @@ own-checks-bad`` ran on the same build afterwards.
      - PASS
      - worst setup +0.123 ns (an AXI to core transfer into the register file's response
        register, func, slow), worst hold +0.024 ns (a slice register, fast), R8 hold
-       +0.042 ns, R9 read +1.348 ns
+       +0.042 ns, R9 read +1.348 ns, E5 release +0.609 ns setup and +0.351 ns hold
    * - clock arrival
      - PASS
      - largest offset +0.046 ns (``u_port1``, fast), AXI root +0.012 ns (slow) and
@@ -520,15 +520,15 @@ own-checks-bad`` ran on the same build afterwards.
      - both levels together 0.124% (VDD) and 0.158% (VSS), worst memory pin 0.001%
    * - spare cells
      - PASS
-     - partition 288 cells in 16 groups, top 504 in 28, as placed and fixed, lists as
-       committed
+     - partition 288 cells in 16 groups, top 504 in 28, as placed and fixed, 8 and 7 in use
+       with exactly the pins that the change lists move, lists as committed
    * - pin order
      - PASS
      - 880 partition pins and 1,369 top pins as committed
    * - hand-off constraints
      - PASS
      - 18 read-backs, each SDC at its own corner
-   * - BIST on the final netlists
+   * - BIST on the ECO netlists
      - PASS
      - bits 4, 8 and 16 for stuck cells in ``u_port0.u_stamp``, ``u_port1.u_coef_odd`` and
        ``u_port3.u_hist1``, 5,164 cycles each
@@ -537,7 +537,7 @@ Each bad case failed as it should: setup -6.903 ns in flat timing and -4.319 ns 
 budgets with a 4 ns period, ``u_port3`` 0.990 ns and the AXI root 0.852 ns early when
 clocked from the pins, chain 1 broken with ``scan_in[1]`` tied off, ``u_port3`` at 2 and 3
 stages with the extra register, every rail over a 0.001% limit, a spare inverter moved by a
-site, six differences with two top pins swapped, an unmatched port in a hand-off SDC, and the
+site, a spare pin that the change list does not move, six differences with two top pins swapped, an unmatched port in a hand-off SDC, and the
 kit's memory model against the expected fail bit.
 
 Flat timing by class, worst slack in ns:

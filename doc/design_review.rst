@@ -235,8 +235,9 @@ Changes made while specifying and laying out
        (specification, section Spare cells), placed and fixed before the clock tree. A
        scripted ECO stage rewires them on a released database, and was tried on both
        levels with a throwaway change.
-     - ``make spare-cells``, ``make eco-trial-port`` and ``make eco-trial-top`` with
-       sign-off's frozen check (run record R8)
+     - ``make spare-cells``, and in release 1.3 ``make eco-trial-port`` and ``make
+       eco-trial-top`` with sign-off's frozen check (run record R8); release 1.4 makes the
+       fix (E1 to E5 below)
    * - C8
      - The AXI clock root reached its registers 53 ps early at the slow corner and 61 ps at
        the fast one against the core tree, over the plan's 50 ps, because its buffer chain

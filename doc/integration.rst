@@ -359,6 +359,12 @@ different times. Release 1.3 needs the old rule instead: every reset pin held lo
 least 2 core cycles with ``scan_en`` low before ``test_mode`` falls. A test program written
 for release 1.3 still works on release 1.4.
 
+The exit flip-flops are in no scan chain and are cleared in test mode, so scan patterns
+test neither them, nor their clear inverter, nor the AND behind the test-mode mux. A stuck
+exit flip-flop, clear or AND input either shortens the hold, which only a functional check
+right after leaving test mode can see, or keeps a domain in reset, which every functional
+test sees. The Liffey-ASRC sign-off note lists them (section Not run).
+
 Memory BIST starts on a rising edge of ``bist_start`` while every port is disabled and
 idle, and ends with ``bist_done`` high and ``bist_fail`` giving the result. The flag of each
 macro is in the ``BIST_FAIL`` register, described with the other registers in the interface

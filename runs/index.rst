@@ -318,7 +318,7 @@ that figure.
      - -
      - :doc:`b2_test_mode_exit_bench`
    * - G2
-     - d91b1d7
+     - a09e7b8
      - both
      - delay simulation of the test-mode exits on release 1.4's ECO netlists, patched RTL and release 1.3's netlists
      - -
@@ -328,3 +328,14 @@ that figure.
      - -
      - -
      - :doc:`g2_exit_delay_simulation`
+   * - R9
+     - 3a5add9
+     - both
+     - clean rebuild of release 1.3 to GDS, ECO stage, release sign-off of both ECO configurations, own checks, hand-off (release 1.4)
+     - +0.106
+     - 0
+     - +0.016
+     - 0
+     - 0
+     - 385,916 (top)
+     - :doc:`r9_release`

@@ -14,7 +14,7 @@ edge. The picture comes from `make picture-final-top`, reduced to 1,200 pixels.
 
 ## Status
 
-This is release 1.4. It makes the test-mode exit of every reset
+Release 1.4 is commit `3a5add9`. It makes the test-mode exit of every reset
 synchronizer as a metal-only ECO on release 1.3's layouts: after `test_mode` falls each
 domain stays in reset for 2 to 3 edges of its clock, whatever scan left in its
 synchronizer, so the chip's test controller no longer needs to hold the reset pins low
@@ -25,32 +25,33 @@ ECO stage makes the variants from them. Both ECO configurations give SIGNOFF PAS
 `--release` in one `make signoff` from a clean checkout of that commit (run R9), the own
 checks pass on the ECO variants, flat timing closes in every path class, mode and corner,
 and the hand-off package builds from the variants. Nothing is pending. Figures come from run
-R9 unless the table names another run. [runs/](runs/index.rst) records every run, run
-record E1 gives the ECO stage, G2 the delay simulation of the exit, and
+R9 unless the table names another run. Later commits change documents and the tools'
+list of steps only. [runs/](runs/index.rst) records every run, run record E1 gives the ECO
+stage, B2 the testbench's exits, G2 the delay simulation of the exit, and
 [the sign-off note](doc/signoff.rst) says what each check judged and what was not run.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| top die area at most 7,300,000 um2 (goal) | 7,299,955 um2, 4162.08 x 1753.92 um | R8 | closed |
-| core clock 8.680 ns, setup at 1.08 V, 125 C, 0.26 ns uncertainty, 5% OCV | partition +1.207 ns, top +0.107 ns | R8 | closed |
-| hold at the fast corner with 0.05 ns uncertainty | partition +0.040 ns, top +0.016 ns | R8 | closed |
-| flat timing with extracted parasitics across both levels, every mode | every path class closes; setup +0.123 ns (an AXI to core transfer into the response register, func, slow), hold +0.024 ns (a slice register, fast) | own check on R8 | closed |
-| one mean clock arrival at the partitions' port registers and the top's facing registers (plan) | within 0.046 ns at slow and fast, all four partitions | own check on R8 | closed |
-| AXI clock root within 50 ps of the core tree (plan) | +0.012 ns slow, +0.015 ns fast on sign-off's extraction | own check on R8 | closed |
-| partition budgets that hold in all four positions | worst setup +0.361 ns (`u_port3`), worst hold +0.042 ns (`u_port2`) | own check on R8 | closed |
-| request to output latency with 2 lanes, at most 300 cycles | 289 cycles | R8 (testbench `workload`) | closed |
-| missed frames, four ports at 192 kHz | 0 | R8 | closed |
-| complete BIST run over 20 macros, at most 12,000 cycles, on RTL and netlists | exactly 5,161 cycles from the accepted start (5,164 from an AXI write); words corrupted in chosen macros set exactly their fail bits, each of the 20 seen set and clear | R8 (testbench `bist`, `tester`, gate simulation, own check) | closed |
-| time base into four partitions, equal, at most 4 cycles | 2 cycles into all four | own check on R8 | closed |
-| partition utilization 56%, 1.5 times as tall as wide, fixed at RTL freeze | 56.48% with spare cells (56.21% without), 1002.72 x 1500.66 um die | R8 | closed |
+| top die area at most 7,300,000 um2 (goal) | 7,299,955 um2, 4162.08 x 1753.92 um | R9 | closed |
+| core clock 8.680 ns, setup at 1.08 V, 125 C, 0.26 ns uncertainty, 5% OCV | partition +1.207 ns, top +0.106 ns | R9 | closed |
+| hold at the fast corner with 0.05 ns uncertainty | partition +0.040 ns, top +0.016 ns | R9 | closed |
+| flat timing with extracted parasitics across both levels, every mode | every path class closes; setup +0.123 ns (an AXI to core transfer into the response register, func, slow), hold +0.024 ns (a slice register, fast) | own check on R9 | closed |
+| one mean clock arrival at the partitions' port registers and the top's facing registers (plan) | within 0.046 ns at slow and fast, all four partitions | own check on R9 | closed |
+| AXI clock root within 50 ps of the core tree (plan) | +0.012 ns slow, +0.015 ns fast on sign-off's extraction | own check on R9 | closed |
+| partition budgets that hold in all four positions | worst setup +0.361 ns (`u_port3`), worst hold +0.042 ns (`u_port2`) | own check on R9 | closed |
+| request to output latency with 2 lanes, at most 300 cycles | 289 cycles | R9 (testbench `workload`) | closed |
+| missed frames, four ports at 192 kHz | 0 | R9 | closed |
+| complete BIST run over 20 macros, at most 12,000 cycles, on RTL and netlists | exactly 5,161 cycles from the accepted start (5,164 from an AXI write); words corrupted in chosen macros set exactly their fail bits, each of the 20 seen set and clear | R9 (testbench `bist`, `tester`, gate simulation, own check) | closed |
+| time base into four partitions, equal, at most 4 cycles | 2 cycles into all four | own check on R9 | closed |
+| partition utilization 56%, 1.5 times as tall as wide, fixed at RTL freeze | 56.48% with spare cells (56.21% without), 1002.72 x 1500.66 um die | R9 | closed |
 | spare cells in both levels for a metal-only fix (plan) | partition 288 cells in 16 groups (0.80% of its cell area), top 504 in 28 groups (1.78%), fixed from placement to the end; release 1.4 takes 8 and 7 of them | own check on R9 | closed |
 | test-mode exit: each domain in reset for 2 to 3 of its clock edges after `test_mode` falls, whatever scan left (specification, section Scan) | 2 edges in the top's core and AXI domains on the patched RTL and the ECO netlists, with the stages at 1 and at 0 and a fall during a high AXI and stream clock; fails on release 1.3's RTL | R9 (testbench `tester`, gate simulation), run record B2; every domain in run record G2 | closed |
 | release 1.4 in metal only: every cell, its place, the die, the pins and their order, Metal5 and above as in release 1.3 | 0 cells added, removed, resized or moved; 0 changes on Metal5, Via4, TopMetal1, TopVia1, TopMetal2, TopVia2; 22 and 18 nets rerouted; release 1.3's GDS rebuilt with R8's SHA-256 | R9 (frozen check) | closed |
 | release by the second exit flip-flops, a timed path in func and bist (design review E5) | setup +0.609 ns (slow), hold +0.351 ns (fast) | own check on R9 | closed |
-| channels between partitions at most 35 um | 30.24 um | floorplan check in CI, on the floorplan that R8 builds | closed |
-| static IR drop within 3% per rail, 1.5% per level | partition 0.026%, top 0.132%, both levels 0.158% | R8, own check | closed |
-| sixteen scan chains within 10% of their level's mean | 3 x 1,492 and 4 x 983 flops, all shifted in simulation on the final netlists | own check on R8 | closed |
-| partition about 18,000 cells, top about 12,500 of its own | 17,831 and 10,018 synthesized | R8 | closed |
+| channels between partitions at most 35 um | 30.24 um | floorplan check in CI, on the floorplan that R9 rebuilds | closed |
+| static IR drop within 3% per rail, 1.5% per level | partition 0.026%, top 0.133%, both levels 0.158% | R9, own check | closed |
+| sixteen scan chains within 10% of their level's mean | 3 x 1,492 and 4 x 983 flops, all shifted in simulation on the final netlists | own check on R9 | closed |
+| partition about 18,000 cells, top about 12,500 of its own | 17,831 and 10,018 synthesized (release 1.3); the patched RTL gives 17,799 and 10,005 | R9 | closed |
 
 The memories' timing, power and hold figures rest on the kit's SRAM views, so they are
 estimates.
@@ -65,7 +66,8 @@ added to reach the estimate.
 
 Known weaknesses, none failing a check:
 
-- The top's setup margin fell from +0.428 ns in release 1.2 to +0.107 ns. The AXI root now
+- The top's setup margin fell from +0.428 ns in release 1.2 to +0.107 ns in release 1.3
+  (+0.106 ns in release 1.4). The AXI root now
   lies on the core tree's arrival, where release 1.2 had it 0.05 to 0.07 ns early, which
   takes that much from the AXI to core transfers, and the rebuilt layout lengthened those
   paths; the worst ends at the register file's response register. The worst partition clock
@@ -137,13 +139,39 @@ Known weaknesses, none failing a check:
   and design instance, and the two port starts of the `tester` run (test mode, then
   functional mode), which one task could serve.
 
+## Release 1.4
+
+Commit `3a5add9`, signed off in run R9. Every reset synchronizer of both levels gains two exit flip-flops and
+an AND from the spare groups beside it, so that a domain stays in reset for 2 to 3 edges of
+its clock after `test_mode` falls, whatever scan left in its stages (specification, section
+Scan; run records B2 and G2). The change is a patch to a copy of the RTL, synthesized and
+mapped by hand onto spare cells in one change list a level under `eco/`, and the ECO stage
+(`flow/eco/`) makes it on release 1.3's routed databases, which make rebuilds by content
+from their frozen RTL and scripts. Against release 1.3 (run record E1):
+
+- spares used: 8 in the partition (clear inverter, two flip-flops and an AND-OR at each of
+  its two synchronizers) and 7 at the top (one clear inverter for both synchronizers);
+  the other 280 and 497 spare cells, tie cells among them, stay as placed
+- nets rerouted: 22 in the partition and 18 at the top (sign-off's frozen figure): the new
+  nets, the second-stage and tie nets that lost a pin, the nets that gained one, which keep
+  their wiring and get a branch of 3 to 12 um, and three neighbours in the partition
+- masks changed: Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 in both levels; every
+  cell, the die, the pins, Via4, Metal5 and the top metals as released
+- timing: partition setup +1.207 ns and hold +0.040 ns, top +0.106 ns and +0.016 ns; the
+  release by the second exit flip-flops is a timed path with +0.609 ns setup and +0.351 ns
+  hold in flat timing
+- power: 18.75 mW and 97.41 mW, as in release 1.3
+
+The chip's test controller no longer needs to hold the reset pins low before `test_mode`
+falls; the integration notes say so for release 1.3 and 1.4. Nothing is pending.
+
 ## Release 1.3
 
 Commit `d775794`, signed off in run R8. Both levels carry fixed spare cell groups for a
 metal-only fix, planned in the specification (section Spare cells) from sketches of the
 test-mode exit in every reset synchronizer, a register file field and a datapath control
-term. The ECO stage (`flow/eco.mk`) rewires spare cells on a released database and routes
-only the nets it touched; its trial on an inverted status bit of each level passed
+term. The ECO stage of that release (`flow/eco.mk` there) rewires spare cells on a released
+database and routes only the nets it touched; its trial on an inverted status bit of each level passed
 sign-off's frozen, equiv, rtl, routing, antenna, drc, lvs and slack checks with no cell
 added or moved (run R8). make now redoes a stage only when an input's content changes (run
 record C1). The hand-off has one SDC per mode and corner, and the AXI root follows the
