@@ -118,10 +118,16 @@ Known weaknesses, none failing a check:
   equivalence checker's glitch rule leaves the proof undecided on the handshake between the
   AXI and core domains, which the specification makes synchronous and fully timed (run
   record G1).
-- The delay simulation (run record G1, release 1.2 layouts) covers slow and fast but not the
-  typical corner, the OCV derate, CTS (fewer than 256 instants) or stream rates other than
-  three phase-aligned ones, and 20 negative timing-check pairs that the simulator could not
-  meet were not traced. It was not run again on release 1.3's layouts.
+- The delay simulation (run record G1's sequence with the two exits, run record G2, release
+  1.4's netlists) covers slow and fast but not the typical corner, the OCV derate, CTS
+  (fewer than 256 instants) or stream rates other than three phase-aligned ones, and 20
+  negative timing-check pairs that the simulator could not meet were not traced. Every fall
+  of `test_mode` lies at least 15 ns before a core edge, so no domain reached the exit's
+  upper bound of 3 edges, and only stream 0 and the AXI clock get the short edge. Its probes
+  name synthesized nets (`_0816_`), which a new synthesis would rename.
+- The exit flip-flops, their clear inverter and the AND are outside scan, so no scan
+  pattern tests them; the sign-off note (section Not run) lists the faults that only leaving
+  test mode shows.
 - The release DRC leaves out the kit's extra rules and density; the record run before it
   ran the extra rules on the same layouts and passed, and density was not checked. There is
   no metal fill, and no ATPG.
@@ -136,8 +142,10 @@ Known weaknesses, none failing a check:
   rounds beside the top's shared ones, the hand-off copy rules, the shift tasks of the scan
   shift testbench, the port declarations and partition instance that each proof harness
   under `formal/` writes out again, the delay testbench's copy of the testbench's signals
-  and design instance, and the two port starts of the `tester` run (test mode, then
-  functional mode), which one task could serve.
+  and design instance, the two port starts of the `tester` run (test mode, then
+  functional mode), which one task could serve, and the ECO's delay-simulation inputs rule,
+  which repeats the release 1.3 rule of the delay simulation because that rule names the
+  unpatched harness and stays as released.
 
 ## Release 1.4
 
