@@ -18,7 +18,7 @@ ECO_STAGE := flow/eco/connect.tcl flow/eco/route.tcl flow/eco/wires.tcl \
 # point at it.
 ECO_SOURCES := $(ECO_DIR)/sources
 ECO_RTL_PATCH := eco/test_mode_exit.patch
-ECO_TB_PATCH := $(wildcard eco/test_mode_exit_tb.patch)
+ECO_TB_PATCH := eco/test_mode_exit_tb.patch
 ECO_DELAY_TB_PATCH := eco/test_mode_exit_delay_tb.patch
 ECO_DESIGNS := $(ECO_SOURCES)/design.json $(ECO_SOURCES)/$(PORT).json $(ECO_SOURCES)/rtl.sha256 \
 	$(ECO_SOURCES)/tb.sha256
@@ -31,7 +31,7 @@ $(ECO_DESIGNS) &: $(call by_content,$(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(ECO_DELAY
 	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
 	cp -r rtl tb $(ECO_SOURCES)/
 	patch -s -d $(ECO_SOURCES)/rtl -p1 < $(ECO_RTL_PATCH)
-	$(if $(ECO_TB_PATCH),patch -s -d $(ECO_SOURCES)/tb -p1 < $(ECO_TB_PATCH))
+	patch -s -d $(ECO_SOURCES)/tb -p1 < $(ECO_TB_PATCH)
 	patch -s -d $(ECO_SOURCES)/tb -p1 < $(ECO_DELAY_TB_PATCH)
 	python3 scripts/eco_design.py design.json $(ECO_SOURCES) $(ECO_SOURCES)/design.json
 	python3 scripts/eco_design.py designs/$(PORT).json $(ECO_SOURCES) $(ECO_SOURCES)/$(PORT).json
