@@ -22,6 +22,8 @@ buffer_ports
 insert_buffer -buffer_cell sg13g2_buf_2 -net test_mode -buffer_name test_mode_buffer -net_name test_mode_buffered
 insert_buffer -buffer_cell sg13g2_buf_2 -net stream_rst_n -buffer_name stream_reset_buffer -net_name stream_reset_buffered
 repair_design
+source flow/common/clock_gates.tcl
+place_clock_gates sg13g2_slgcp_1
 detailed_placement
 
 # SPARE CELLS

@@ -33,6 +33,8 @@ repair_design -pre_placement
 # TIMING REPAIR
 # Pins are not swapped, because rebuilt cones left long wires on weak drivers here.
 repair_timing -setup -skip_pin_swap
+source flow/common/clock_gates.tcl
+place_clock_gates sg13g2_slgcp_1
 detailed_placement
 
 # SPARE CELLS
