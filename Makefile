@@ -110,7 +110,8 @@ $(PORT_DIR)/placed.png: $(call by_content,$(PORT_DIR)/placed.def scripts/picture
 CI_OUT := $(BUILD)/ci
 .PHONY: ci-function ci-port ci-top
 
-ci: ci-function ci-eco ci-port ci-top regs-equivalence regs-equivalence-bad proofs proofs-bad memory-proofs
+ci: ci-function ci-eco ci-port ci-top regs-equivalence regs-equivalence-bad proofs proofs-bad memory-proofs \
+	exit-probes exit-probes-bad gate-edges gate-edges-bad reset-alone-bad bist-idle bist-idle-bad
 
 ci-function:
 	signoff run signoff/asrc_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top
@@ -199,6 +200,7 @@ include tb/delay.mk
 
 # OWN CHECKS
 include scripts/checks.mk
+include scripts/tests.mk
 include scripts/budgets.mk
 
 # FORMAL PROOFS OF MUTANTS

@@ -8,7 +8,8 @@ boundary, the partition budgets in all four positions, a scan shift through ever
 the latency of the time base into the partitions, the static IR drop of each memory and of
 both levels together, the pin order, the hand-off constraints, and BIST on the final
 netlists. The delay simulation, the register file proof with the glitch rule, toggle
-coverage, the mutant proofs and the testbench's memory fault and test-mode checks are
+coverage, the mutant proofs, the testbench's memory fault and test-mode checks and the
+simulations of the test-mode exit, the clock gates and the review cases P3 and P4 are
 described below too, but run outside ``make own-checks``.
 Each prints one ``PASS`` or ``FAIL`` line with its figure and exits non-zero on a failure. A
 check that cannot read an input, or whose tool stops, fails.
@@ -368,7 +369,8 @@ at once, ``up_ready`` is high after the fall and the registers keep their values
 by hand in a scratch copy were caught (no exit in a partition's core or stream domain, or at
 the top's AXI domain; an exit one edge short or of 4 edges at the top) except an exit one
 edge short in a partition's core or stream domain, which nothing at the ports can see before
-the top's domains are out of reset. The delay simulation's probes cover those.
+the top's domains are out of reset. The delay harness's probes cover those, on the netlists in
+``make eco-delay-sim`` and on the RTL in CI with ``make exit-probes``.
 
 ECO stage
 ---------
@@ -481,6 +483,262 @@ memory-proofs`` runs all of them, in CI. Run record M2 gives each proof's assump
      - the N/CTS generator and BIST collar with the ring address stepping from ``a`` to
        ``(a ^ 4) + 1`` have the design's outputs
      - bit 0 inverted instead, found by bounded model checking
+
+Test-mode exit in every domain
+------------------------------
+
+The testbench sees the exit bound of the Liffey-ASRC specification (section Scan) only at the
+ports of the top's core and AXI domains. ``make exit-probes`` runs the delay harness on the
+RTL without delays, with the kit's memory models in their functional form and ``ON_RTL``
+defined, which puts the harness's probes on the reset synchronizers by their RTL names. The
+run is the whole sequence of the delay simulation with both exits. For each of the ten
+domains and each exit the harness counts the rising edges of the domain's clock while the
+domain's reset is asserted after ``test_mode`` falls, and a script reads the counts back from
+the log.
+
+In the RTL the chains are not stitched, so the stages take their ones and zeros from the
+reset pins, which the harness drives for that when ``ON_RTL`` is defined. The run needed no
+other change.
+
+Pass rule:
+
+* a count for each of the ten domains in both exits, each 2 or 3
+* no failure reported by the harness, and a run that reaches the end of its sequence
+
+``make exit-probes-bad`` runs the same on two copies of the RTL in which the partition's
+synchronizers are a copy of ``asrc_reset_sync`` under another name with one exit flip-flop:
+both of them, and the stream domain's alone. Each copy must fail with its partition domains
+at 1 edge and the top's core and AXI domains at 2. With both synchronizers short the harness
+stops after the core domains, so the second copy is needed to see a stream domain fail.
+
+Clock gate edges
+----------------
+
+Every clock gate takes a register group, and its enable must be the group's exact load
+condition. ``make gate-edges`` runs the top-level testbench unchanged in its runs
+``workload``, ``reset_core``, ``reset_axi``, ``reset_stream``, ``bist`` and ``coef``, with
+sign-off's memory models and two more files: a checker (``tb/asrc_gate_edges.sv``) and the
+rows of the gate table, which a script writes as bind statements. The run ``coef`` is the
+only one that disables a port in the middle of a pass, whose frame must still be loaded.
+
+A probe bound into every ``asrc_clock_gate`` counts the rising edges of ``gated_clk`` while
+``test_enable`` is 0 (E). A rise to X before the enable is known is not counted. Each row of
+the gate table is bound into the module that holds its gate, so it applies to every
+instance of that module. At each rising edge of the gate's clock the row takes its
+condition, delayed by the row's cycles, and counts the edge in R if the condition held and
+the group was out of reset. At the falling edge it counts the gated edge in C if a register
+of the group changed.
+
+The gate table (``tests/cases/clock_gates.tsv``) is tab-separated, one row a gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``module``
+     - the module that holds the gate
+   * - ``gate``
+     - the gate's instance below that module
+   * - ``reset``
+     - an expression that is 1 while the group is out of reset
+   * - ``delay``
+     - cycles from the load condition to the gated edge, 0 to 15
+   * - ``condition``
+     - the group's load condition as the specification gives it, in the names of the module
+   * - ``registers``
+     - the group's registers, separated by spaces
+
+The conditions are written from the specification, not copied from the enables: a history
+slot loads when the broadcast input register holds a frame and the fill pointer is at the
+slot, the ratio ring when a frame is written, the output register when the mixer finishes a
+frame that is neither discarded nor blocked by a waiting one, and a capture register in the
+cycle after its macro was read on either port, at the memory wrapper's pins.
+
+Pass rule, in every run:
+
+* every gate instance of the design is named by exactly one row, and every row names a
+  gate in every instance of its module
+* E equals R for every gate instance (E above R is an enable held open, E below R one cut
+  short), and no gated edge falls in a cycle without the condition
+* the testbench passes
+
+``make gate-edges-bad`` takes the faults of ``tests/cases/clock_gate_faults.tsv``, one a row
+with a name, an RTL file, a sed expression, the runs and a pattern of the expected failure.
+Each is planted in a copy of the RTL and must fail with a matching message:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - Failure
+   * - output register's enable tied to 1
+     - ``workload``
+     - ``u_port0.u_out_gate enable held open, E 113282 > R 167``, in all four partitions
+   * - output register's enable also needing the port enable, so the frame of the pass in
+       flight at a disable is lost
+     - ``coef``
+     - ``u_port2.u_out_gate enable cut short, E 61 < R 62``
+
+The testbench itself passes both. The target then runs ``workload`` with a copy of the
+gate table that lacks its first row, gives the first capture register a delay of 0 and has a
+row for a gate that does not exist, and all three must be reported. The delay of 0 keeps E
+equal to R (15,488) but leaves 121 edges without the condition and as many cycles of it
+without an edge, one of each for every pass that reads the memory.
+
+A new gate needs one row in the gate table, and a fault for it one row in the fault table.
+For the interpolator's lane gates (design review case P1) that is a sed expression that
+takes one lane stage's enable from the stepping state, with the run ``workload`` and a
+pattern such as ``u_port[0-3]\.u_interp\..* enable cut short``.
+
+Figures of ``u_port0``, as E/C, with R equal to E throughout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - ``workload``
+     - ``reset_core``
+     - ``reset_axi``
+     - ``reset_stream``
+     - ``bist``
+     - ``coef``
+   * - ``u_history.g_slot[0]`` to ``[3]``
+     - 48, 47, 47, 47 (all changed)
+     - 40, 40, 39, 38
+     - 28, 27, 27, 27
+     - 25 each
+     - 62, 62, 61, 61
+     - 66, 66, 65, 65
+   * - ``u_ratio.u_ring_gate``
+     - 189/189
+     - 157/157
+     - 109/109
+     - 100/100
+     - 246/246
+     - 262/262
+   * - ``u_out_gate``
+     - 167/122
+     - 135/23
+     - 84/13
+     - 13/7
+     - 274/205
+     - 83/38
+   * - ``g_capture_gate[0]``, ``[1]`` (history)
+     - 15,488/15,488
+     - 2,688/2,688
+     - 1,408/1,408
+     - 768/768
+     - 28,672/26,120
+     - 4,736/4,736
+   * - ``g_capture_gate[2]`` (even coefficients)
+     - 30,976/15,487
+     - 5,376/2,686
+     - 2,816/1,407
+     - 1,536/768
+     - 57,346/25,721
+     - 9,984/5,246
+   * - ``g_capture_gate[3]`` (odd coefficients)
+     - 30,976/15,004
+     - 5,376/2,604
+     - 2,816/1,364
+     - 1,536/768
+     - 57,346/25,774
+     - 9,984/5,114
+   * - ``g_capture_gate[4]`` (time stamps)
+     - 167/1
+     - 135/59
+     - 84/34
+     - 13/1
+     - 2,834/16
+     - 83/5
+
+The other partitions give the same figures where their stream rates are the same. Each
+history slot's edges all changed its registers, so C equals E there. The time stamps'
+capture register changes in few of its loads, because until the fill count reaches 256 it
+reads words that hold no stamp yet, and in ``bist`` most of its loads are march reads of a
+solid background.
+
+Configuration copies after one reset alone
+------------------------------------------
+
+Design review case P3 asks that an AXI reset alone stops every port, since ``PORT_ENABLE``
+returns to 0 without a write, and that a core reset alone lets the ports resume with the
+register values that the AXI domain kept, again without a write. Both are shown by the
+testbench's runs, mid-traffic and with no write between the reset and the frames that are
+checked (line numbers of ``tb/asrc_tb.sv``):
+
+* ``reset_axi`` (2440 to 2523) asserts the AXI reset with all four ports running after 5
+  valid frames each (2448 to 2463), and from then on takes every port as disabled
+  (2467 to 2471), so that any frame whose instant lies more than 40 cycles after the reset
+  fails as an instant that must not be used (``instant_use``, 833 to 841, and
+  ``frame_seen``, 1075 to 1078). Until the next write, the RATE_INC writes at 2512 to 2513,
+  the testbench makes only reads: the first read after the release (2476 to 2480), 800 cycles
+  and every register read against its reset value (2483 to 2491), and no frame in 10 more
+  cycles on each port (2492 to 2497).
+* ``reset_core`` (2367 to 2438) asserts the core reset with all ports running after 10 valid
+  frames each and port 0 holding a frame (2373 to 2400). The only transfers until the end
+  of the run are two reads (2389 and 2411). After the release (2419) every port must give
+  10 more frames that match the reference model (2436) with the settings written before the
+  reset, whose latency and port 1 to 3 channel settings differ from both the reset values
+  and the cleared copies.
+
+``make reset-alone-bad`` makes the core-side copies in each slice load only in the cycle
+after a write commit, in a copy of the RTL (``tests/cases/reset_alone/``), and runs both.
+``reset_axi`` must fail with frames for instants that must not be used, and ``reset_core``
+on its watchdog, because the ports never resume. On the gated RTL the same fault is the
+copies' gate enable without its term for the cycles after either reset ends.
+
+BIST pin start after long idle
+------------------------------
+
+Design review case P4 asks for a pin start after thousands of cycles with no activity, and
+for the macros' return to the functional port after a run. The testbench's runs do not show
+the first (line numbers of ``tb/asrc_tb.sv``). The refused pin start of ``bist`` comes
+during traffic (1872 to 1883), its accepted pin start at the edge that takes the third frame
+of an upstream burst (1830 to 1844), and the pin starts of ``tester`` right after the AXI
+reads of the round before (1937 to 1943). ``BIST_STATUS`` bit 3 is read after the refused
+start alone, and after a run under the mask 0x7 (1774). ``bist`` shows traffic after a run,
+with the coefficients loaded again (1896 to 1905), but coefficient read-back only as the
+zeros that the march leaves (1792 to 1800, called at 1894), which a collar that never hands
+the macros back also gives.
+
+``make bist-idle`` runs a separate testbench (``tb/asrc_bist_idle_tb.sv``) on the RTL with the
+kit's memory models:
+
+#. ports configured, every coefficient loaded as 512 and a constant source, then traffic
+   until every port has given 6 frames of a valid window
+#. ports disabled and idle, the source stopped, 8,000 cycles with no transfer, then a pin
+   start, with the pin held high until the run has ended and a result has been read, and
+   falling only then
+#. 8,000 more idle cycles and a second pin start, with a pin pulse of 4 cycles
+#. four words of every port read back as 0, a pattern loaded into each port alone and all
+   1,024 words of every port read back, the flat coefficients loaded again
+#. traffic with another constant source until every port has given 6 more frames of a valid
+   window
+
+With every coefficient at 512 the 64 interpolated taps add up to 2^17, so a valid window
+passes a constant source unchanged, and phase 31 loses at most 8 f of the sum, which moves
+no sample within +-31 (the source's values) by half an LSB. Each frame must then be either
+all zero with a zero mask (an invalid window) or the source through the port's select and
+gain, with the port's N.
+
+Pass rule:
+
+* each pin start accepted, ``bist_done`` high exactly 5,161 cycles after the accepting edge,
+  then ``BIST_STATUS`` 0x2 (done alone, the refused flag clear), ``BIST_FAIL`` 0 and
+  ``bist_fail`` low
+* every word read back as loaded, and every frame as above, with none while every port is
+  disabled and idle
+
+``make bist-idle-bad`` plants a clock gate in two copies of the RTL. One puts the
+controller's start detector behind a gate that is open only while a run is pending or
+running, a port is enabled or a credit is out. The refused flag is then set in the first
+run and the second pin start is never seen, and the top-level testbench passes its ``bist``
+and ``tester`` runs on this copy. The other puts the collar's enable register and change
+guard behind a gate without the BIST-select term, so that the macros stay on their BIST port
+after the first run. The read-back then fails on all 1,024 words of every port.
 
 Last results
 ------------

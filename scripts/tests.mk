@@ -1,0 +1,209 @@
+.PHONY: exit-probes exit-probes-bad gate-edges gate-edges-bad reset-alone-bad bist-idle bist-idle-bad
+
+TEST_DIR := $(BUILD)/tests
+
+# $(call design_sources,RTL_DIR) prints the design's files in the order of design.json.
+design_sources = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' \
+	| sed 's|^rtl/|$(1)/|'
+
+# TEST-MODE EXIT IN EVERY DOMAIN
+# The delay harness runs on the RTL without delays. Its probes take each of the ten domains'
+# reset and clock at the reset synchronizer by their RTL names (ON_RTL), and every domain
+# must hold its reset for 2 to 3 of its own edges in both exits. The bad cases give the
+# partition's synchronizers a single exit flip-flop, as a module of another name, and leave
+# the top's as they are: both of them, where the harness stops after the core domains, and
+# the stream domain's alone, which it reaches after the core domains have passed.
+EXIT_DIR := $(TEST_DIR)/exit_probes
+EXIT_HARNESS := tb/asrc_model_pkg.sv tb/asrc_delay_tb.sv
+
+# $(call exit_run,RTL_DIR,OUT_DIR[,MORE_SOURCES])
+define exit_run
+	rm -rf $(2) && mkdir -p $(2)
+	{ printf '%s\n' $(SIM_MEMORIES) $(3); $(call design_sources,$(1)); printf '%s\n' $(EXIT_HARNESS); } \
+	  > $(2)/sources.f
+	start=$$(date +%s); \
+	  $(call simulate_netlist,asrc_delay_tb,$(2)/sources.f,+define+ON_RTL +trace=$(2)/trace.txt,$(2)/sim.log) \
+	  || echo "simulator exit $$?"; \
+	  echo "exit run: $$(( $$(date +%s) - start )) s"
+endef
+
+exit-probes:
+	$(call exit_run,rtl,$(EXIT_DIR)/rtl)
+	python3 scripts/exit_probes.py $(EXIT_DIR)/rtl/sim.log
+
+# $(call short_exit,NAME,INSTANCES,COUNT,DOMAIN), with the synchronizers' instance names as a pattern
+define short_exit
+	rm -rf $(EXIT_DIR)/$(1)_rtl && mkdir -p $(EXIT_DIR)
+	cp -r rtl $(EXIT_DIR)/$(1)_rtl
+	sed -e 's/^module asrc_reset_sync #(/module asrc_reset_sync_short #(/' \
+	    -e 's/(stage2 & exit_stage2);$$/(stage2 \& exit_stage1);/' \
+	    rtl/asrc_reset_sync.sv > $(EXIT_DIR)/$(1)_rtl/asrc_reset_sync_short.sv
+	test $$(grep -c '^module asrc_reset_sync_short #(\|(stage2 & exit_stage1);' \
+	  $(EXIT_DIR)/$(1)_rtl/asrc_reset_sync_short.sv) -eq 2
+	sed -e '/^  asrc_reset_sync $(2) ($$/s/^  asrc_reset_sync /  asrc_reset_sync_short /' \
+	    -e '/^  asrc_reset_sync #($$/{N;N;/) $(2) ($$/s/^  asrc_reset_sync #(/  asrc_reset_sync_short #(/}' \
+	    rtl/asrc_port.sv > $(EXIT_DIR)/$(1)_rtl/asrc_port.sv
+	test $$(grep -c '^  asrc_reset_sync_short' $(EXIT_DIR)/$(1)_rtl/asrc_port.sv) -eq $(3)
+	$(call exit_run,$(EXIT_DIR)/$(1)_rtl,$(EXIT_DIR)/$(1),$(EXIT_DIR)/$(1)_rtl/asrc_reset_sync_short.sv)
+	if python3 scripts/exit_probes.py $(EXIT_DIR)/$(1)/sim.log > $(EXIT_DIR)/$(1)/result.txt; then \
+	  cat $(EXIT_DIR)/$(1)/result.txt; echo "the exit check passed a partition exit one edge short"; exit 1; \
+	fi
+	cat $(EXIT_DIR)/$(1)/result.txt
+	grep -q '^FAIL stages 1, $(4): 1 edges, expected 2 to 3$$' $(EXIT_DIR)/$(1)/result.txt
+	grep -q '^top core  *2 edges' $(EXIT_DIR)/$(1)/result.txt
+	grep -q '^top AXI  *2 edges' $(EXIT_DIR)/$(1)/result.txt
+endef
+
+exit-probes-bad:
+	$(call short_exit,short,u_\(core\|stream\)_reset,2,u_port0 core)
+	$(call short_exit,short_stream,u_stream_reset,1,u_port0 stream)
+
+# CLOCK GATE EDGES
+# The top-level testbench runs unchanged with a probe bound into every clock gate, which counts
+# its gated edges (E), and with the rows of the gate table bound into the modules that hold
+# the gates. A row counts the cycles of its load condition (R) and the edges after which a
+# register of its group changed (C). The run coef is added to the workload, reset and BIST
+# runs, because it alone disables a port in the middle of a pass, whose frame must still be
+# loaded. Each row of the fault table plants one fault in a copy of the RTL with its sed
+# expression, and the check must fail on its runs with the expected message. A copy of the
+# gate table without a gate's row, with a capture register's delay moved and with a row for
+# a missing gate must fail as well.
+GATE_DIR := $(TEST_DIR)/gate_edges
+GATE_TABLE := tests/cases/clock_gates.tsv
+GATE_FAULTS := tests/cases/clock_gate_faults.tsv
+GATE_RUNS := workload reset_core reset_axi reset_stream bist coef
+GATE_CHECKER := tb/asrc_gate_edges.sv
+
+# $(call gate_runs,SOURCE_LIST,OUT_DIR,RUNS[,TABLE]), one shell line, so that a loop can hold it
+define gate_runs
+	python3 scripts/gate_edges.py rows $(or $(4),$(GATE_TABLE)) $(1) $(2)/gate_rows.sv && \
+	{ cat $(1); printf '%s\n' $(GATE_CHECKER) $(2)/gate_rows.sv; } > $(2)/gate_sources.f && \
+	for run in $(3); do \
+	  start=$$(date +%s); \
+	  $(call simulate,$(2)/gate_sources.f,$(SIM_FAULT_MEMORIES),+test=$$run $(SIM_PERIOD),$(2)/$$run.log) \
+	    || echo "$$run: simulator exit $$?"; \
+	  echo "$$run: $$(( $$(date +%s) - start )) s"; \
+	done
+endef
+
+gate-edges: SIM_DIR = $(GATE_DIR)/rtl
+
+gate-edges:
+	rm -rf $(SIM_DIR)
+	$(write_sources)
+	$(call gate_runs,$(SIM_SOURCES),$(SIM_DIR),$(GATE_RUNS))
+	python3 scripts/gate_edges.py summary --bench $(foreach run,$(GATE_RUNS),$(SIM_DIR)/$(run).log) \
+	  > $(SIM_DIR)/summary.txt; status=$$?; cat $(SIM_DIR)/summary.txt; exit $$status
+
+gate-edges-bad: SIM_DIR = $(GATE_DIR)/faults
+
+gate-edges-bad:
+	rm -rf $(SIM_DIR)
+	$(write_sources)
+	tail -n +2 $(GATE_FAULTS) | while IFS="$$(printf '\t')" read -r name file expression runs expected; do \
+	  dir=$(GATE_DIR)/faults/$$name; \
+	  mkdir -p $$dir && cp -r rtl $$dir/rtl || exit 1; \
+	  sed -e "$$expression" rtl/$$file > $$dir/rtl/$$file; \
+	  if cmp -s rtl/$$file $$dir/rtl/$$file; then echo "$$name: the expression changes nothing in $$file"; exit 1; fi; \
+	  sed "s|^rtl/|$$dir/rtl/|" $(SIM_SOURCES) > $$dir/sources.f; \
+	  $(call gate_runs,$$dir/sources.f,$$dir,$$runs) || exit 1; \
+	  if python3 scripts/gate_edges.py summary $$(for run in $$runs; do echo $$dir/$$run.log; done) \
+	      > $$dir/summary.txt; then \
+	    echo "$$name: the gate check passed"; exit 1; \
+	  fi; \
+	  echo "$$name:"; grep -E "^FAIL .*$$expected" $$dir/summary.txt \
+	    || { cat $$dir/summary.txt; echo "$$name: no failure matches $$expected"; exit 1; }; \
+	done
+	mkdir -p $(GATE_DIR)/faults/table
+	sed -e '2d' -e '/^asrc_port\tg_capture_gate\[0\]/s/\t1\t/\t0\t/' $(GATE_TABLE) > $(GATE_DIR)/faults/table/clock_gates.tsv
+	test "$$(awk -F '\t' '$$2 == "g_capture_gate[0].u_gate" { print $$4 }' $(GATE_DIR)/faults/table/clock_gates.tsv)" = 0
+	printf '%s\t' asrc_port u_spare_gate core_reset_n 0 "1'b0" >> $(GATE_DIR)/faults/table/clock_gates.tsv
+	echo out_valid >> $(GATE_DIR)/faults/table/clock_gates.tsv
+	$(call gate_runs,$(SIM_SOURCES),$(GATE_DIR)/faults/table,workload,$(GATE_DIR)/faults/table/clock_gates.tsv)
+	if python3 scripts/gate_edges.py summary $(GATE_DIR)/faults/table/workload.log > $(GATE_DIR)/faults/table/summary.txt; then \
+	  echo "the gate check passed a table without a gate's row"; exit 1; \
+	fi
+	echo "table without its first row, with a capture register's delay of 0 and a row for a missing gate:"
+	grep '^FAIL workload: u_port0.u_history.g_slot\[0\].u_gate no table row$$' $(GATE_DIR)/faults/table/summary.txt
+	grep '^FAIL workload: u_port0.g_capture_gate\[0\].u_gate edges out of step' $(GATE_DIR)/faults/table/summary.txt
+	grep '^FAIL workload: the row names no gate: row 11, asrc_port u_spare_gate' $(GATE_DIR)/faults/table/summary.txt
+
+# CONFIGURATION COPIES AFTER ONE RESET ALONE
+# The testbench's runs reset_axi and reset_core show design review case P3, with no write
+# between the reset and the frames that are checked. The bad case loads the core-side
+# copies of the port registers only in the cycle after a write commit, in a copy of the RTL.
+# Both runs must fail: the ports run on after an AXI reset alone, and stay stopped after a
+# core reset alone until the watchdog ends the run.
+RESET_DIR := $(TEST_DIR)/reset_alone
+
+reset-alone-bad: SIM_DIR = $(RESET_DIR)
+reset-alone-bad: SIM_RTL_DIR = $(RESET_DIR)/rtl
+
+reset-alone-bad:
+	rm -rf $(RESET_DIR) && mkdir -p $(RESET_DIR)
+	cp -r rtl $(SIM_RTL_DIR)
+	sed -e '/^  \/\/ CONFIGURATION FACING REGISTERS$$/r tests/cases/reset_alone/commit_seen.sv' \
+	    -e '/^      cfg_enable  <= 1.b0;$$/,/^    end else begin$$/s/end else begin/end else if (commit_seen) begin/' \
+	    -e 's/^    cfg_rate_inc <= rate_inc;$$/    if (commit_seen) cfg_rate_inc <= rate_inc;/' \
+	    rtl/asrc_cfg_slice.sv > $(SIM_RTL_DIR)/asrc_cfg_slice.sv
+	test $$(grep -c 'commit_seen' $(SIM_RTL_DIR)/asrc_cfg_slice.sv) -eq 4
+	$(write_sources)
+	for run in reset_axi reset_core; do \
+	  start=$$(date +%s); \
+	  $(call simulate,$(SIM_SOURCES),$(SIM_FAULT_MEMORIES),+test=$$run $(SIM_PERIOD),$(RESET_DIR)/$$run.log) \
+	    || echo "$$run: simulator exit $$?"; \
+	  echo "$$run: $$(( $$(date +%s) - start )) s"; $(call bench_summary,$(RESET_DIR)/$$run.log); \
+	  if $(call bench_passed,$(RESET_DIR)/$$run.log); then \
+	    echo "$$run passed with copies that load only on a write"; exit 1; \
+	  fi; \
+	done
+	grep -q '^MISMATCH .*port [0-3]: frame at edge [0-9]* for an instant at edge [0-9]* that must not be used' \
+	  $(RESET_DIR)/reset_axi.log
+	grep -q '^MISMATCH .*watchdog expired' $(RESET_DIR)/reset_core.log
+
+# BIST PIN START AFTER LONG IDLE AND RETURN TO FUNCTION
+# The BIST idle testbench starts two BIST runs from the pin, each after 8,000 cycles with no
+# transfer, no frame and every port disabled. The first pin stays high through its run and
+# falls while the block is idle. Then every coefficient word of every port is read back after
+# a load, and traffic must pass the source through each port's select and gain again. The
+# bad cases plant a gate in a copy of the RTL: one on the start detector, open only while a
+# run, a port or a frame is active, and one on the collar's enable register without its
+# BIST-select term, which leaves the macros on their BIST port.
+BIST_IDLE_DIR := $(TEST_DIR)/bist_idle
+BIST_IDLE_BENCH := tb/asrc_model_pkg.sv tb/asrc_bist_idle_tb.sv
+
+# $(call bist_idle_run,RTL_DIR,OUT_DIR)
+define bist_idle_run
+	mkdir -p $(2)
+	{ printf '%s\n' $(SIM_MEMORIES); $(call design_sources,$(1)); printf '%s\n' $(BIST_IDLE_BENCH); } \
+	  > $(2)/sources.f
+	start=$$(date +%s); \
+	  $(call simulate_netlist,asrc_bist_idle_tb,$(2)/sources.f,,$(2)/sim.log) || echo "simulator exit $$?"; \
+	  echo "BIST idle run: $$(( $$(date +%s) - start )) s"
+	grep -h '^MISMATCH\|^BIST run\|^traffic\|^BENCH' $(2)/sim.log | head -n 24
+endef
+
+bist-idle:
+	rm -rf $(BIST_IDLE_DIR)/rtl
+	$(call bist_idle_run,rtl,$(BIST_IDLE_DIR)/rtl)
+	$(call bench_passed,$(BIST_IDLE_DIR)/rtl/sim.log)
+
+bist-idle-bad:
+	rm -rf $(BIST_IDLE_DIR)/detector $(BIST_IDLE_DIR)/collar
+	mkdir -p $(BIST_IDLE_DIR)/detector $(BIST_IDLE_DIR)/collar
+	cp -r rtl $(BIST_IDLE_DIR)/detector/rtl
+	sed -e '/^      start_seen <= /d' \
+	    -e '/^  assign hold    = busy || accept;$$/r tests/cases/bist_idle/detector_gate.sv' \
+	    rtl/asrc_mbist.sv > $(BIST_IDLE_DIR)/detector/rtl/asrc_mbist.sv
+	test $$(grep -c 'start_seen <= \|u_detector_gate' $(BIST_IDLE_DIR)/detector/rtl/asrc_mbist.sv) -eq 3
+	$(call bist_idle_run,$(BIST_IDLE_DIR)/detector/rtl,$(BIST_IDLE_DIR)/detector)
+	! $(call bench_passed,$(BIST_IDLE_DIR)/detector/sim.log)
+	grep -q '^MISMATCH .*BIST run 2: pin start after [0-9]* idle cycles not accepted' $(BIST_IDLE_DIR)/detector/sim.log
+	cp -r rtl $(BIST_IDLE_DIR)/collar/rtl
+	sed -e '/^  assign guard = /r tests/cases/bist_idle/collar_gate.sv' \
+	    -e '/^  assign guard = /,/^  end$$/s/posedge clk or/posedge select_clk or/' \
+	    rtl/asrc_bist_port.sv > $(BIST_IDLE_DIR)/collar/rtl/asrc_bist_port.sv
+	test $$(grep -c 'select_clk' $(BIST_IDLE_DIR)/collar/rtl/asrc_bist_port.sv) -eq 3
+	$(call bist_idle_run,$(BIST_IDLE_DIR)/collar/rtl,$(BIST_IDLE_DIR)/collar)
+	! $(call bench_passed,$(BIST_IDLE_DIR)/collar/sim.log)
+	grep -q '^MISMATCH .*port [0-3]: 1024 coefficient words read back wrong' $(BIST_IDLE_DIR)/collar/sim.log
