@@ -110,7 +110,7 @@ $(PORT_DIR)/placed.png: $(call by_content,$(PORT_DIR)/placed.def scripts/picture
 CI_OUT := $(BUILD)/ci
 .PHONY: ci-function ci-port ci-top
 
-ci: ci-function ci-eco ci-port ci-top regs-equivalence regs-equivalence-bad proofs proofs-bad memory-proofs \
+ci: ci-function ci-port ci-top regs-equivalence regs-equivalence-bad proofs proofs-bad memory-proofs \
 	exit-probes exit-probes-bad gate-edges gate-edges-bad reset-alone-bad bist-idle bist-idle-bad
 
 ci-function:
@@ -158,10 +158,8 @@ include flow/handoff.mk
 include flow/antenna.mk
 
 # SIGN-OFF OF EVERY LEVEL
-# Release 1.4 signs off the ECO variants of both levels; release 1.3's layouts, which they
-# start from, are rebuilt to GDS but not judged again. The partition signs off first, since the top's
-# levels check reads its run. The own checks then run on both levels' routed netlists and
-# sign-off parasitics. Every step runs even if
+# The partition signs off first, since the top's levels check reads its run. The own checks
+# then run on both levels' routed netlists and sign-off parasitics. Every step runs even if
 # an earlier one fails, and the target fails if any did.
 .PHONY: signoff
 # SIGNOFF_FLAGS passes options to both sign-off runs, --release --record for a release.
@@ -169,21 +167,12 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	status=0; \
-	$(MAKE) release-base || status=1; \
-	$(MAKE) signoff-eco-port || status=1; \
-	$(MAKE) signoff-eco-top || status=1; \
+	$(MAKE) signoff-port || status=1; \
+	$(MAKE) signoff-top || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) handoff || status=1; \
-	$(MAKE) eco-four-state eco-bist-fault || status=1; \
+	$(MAKE) sim-four-state test-bist-fault || status=1; \
 	exit $$status
-
-# RELEASE 1.3 AS REBUILT
-# The layouts that the ECO starts from, with the SHA-256 of what make rebuilt.
-.PHONY: release-base
-
-release-base: $(PORT_DIR)/final.gds $(TOP_DIR)/final.gds
-	sha256sum $(PORT_DIR)/final.gds $(PORT_DIR)/final.def $(PORT_DIR)/final.v \
-	  $(TOP_DIR)/final.gds $(TOP_DIR)/final.def $(TOP_DIR)/final.v
 
 # PIN ORDER
 # The hand-off's pin lists are generated from the routed layouts and committed.

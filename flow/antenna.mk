@@ -9,7 +9,7 @@ ANTENNA_DIR := $(BUILD)/antenna
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DECK := $(ANTENNA_DIR)/strict.drc
 ANTENNA_STANDING := flow/antenna_standing.txt
-ANTENNA_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEFS) $(ECO_PORT_LEF)
+ANTENNA_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_LEFS) $(TOP_PORT_LEF)
 ANTENNA_CASE := tests/cases/antenna_jump
 
 $(ANTENNA_DECK): $(call by_content,$(ANTENNA_DECKS)/antenna.drc)
@@ -39,18 +39,18 @@ antenna-strict:
 	$(MAKE) antenna-strict-top || status=1; \
 	exit $$status
 
-$(ANTENNA_DIR)/$(PORT).lyrdb: $(call by_content,$(RELEASE_PORT_DIR)/final.gds $(ANTENNA_DECK))
+$(ANTENNA_DIR)/$(PORT).lyrdb: $(call by_content,$(PORT_DIR)/final.gds $(ANTENNA_DECK))
 	$(call antenna_deck,$(first_input),$(PORT),$@)
 
-$(ANTENNA_DIR)/$(TOP).lyrdb: $(call by_content,$(RELEASE_TOP_DIR)/final.gds $(RELEASE_PORT_DIR)/final.gds $(ANTENNA_DECK))
+$(ANTENNA_DIR)/$(TOP).lyrdb: $(call by_content,$(TOP_DIR)/final.gds $(PORT_DIR)/final.gds $(ANTENNA_DECK))
 	$(call antenna_deck,$(first_input),$(TOP),$@)
 
 antenna-strict-port: $(ANTENNA_DIR)/$(PORT).lyrdb
-	$(call antenna_summary,$<,$(PORT),$(ANTENNA_STANDING),--def $(RELEASE_PORT_DIR)/final.def $(addprefix --lef ,$(ANTENNA_LEFS)))
+	$(call antenna_summary,$<,$(PORT),$(ANTENNA_STANDING),--def $(PORT_DIR)/final.def $(addprefix --lef ,$(ANTENNA_LEFS)))
 
 antenna-strict-top: $(ANTENNA_DIR)/$(TOP).lyrdb
-	$(call antenna_summary,$<,$(TOP),$(ANTENNA_STANDING),--def $(RELEASE_TOP_DIR)/final.def $(addprefix --lef ,$(ANTENNA_LEFS)) \
-	  --block $(PORT)=$(RELEASE_PORT_DIR)/final.def)
+	$(call antenna_summary,$<,$(TOP),$(ANTENNA_STANDING),--def $(TOP_DIR)/final.def $(addprefix --lef ,$(ANTENNA_LEFS)) \
+	  --block $(PORT)=$(PORT_DIR)/final.def)
 
 # BAD CASES
 # Two gates carry 24 um2 of Metal2 each. One reaches its diode on Metal1, the other only

@@ -31,18 +31,18 @@ handoff: $(PORT_HANDOFF)/MANIFEST.txt $(TOP_HANDOFF)/MANIFEST.txt handoff-check
 # Written under a temporary name and renamed, so that a stopped copy leaves no whole-looking file.
 handoff_copy = mkdir -p $(@D) && cp $(first_input) $@.part && mv $@.part $@
 
-$(PORT_HANDOFF)/$(PORT).gds: $(call by_content,$(RELEASE_PORT_DIR)/final.gds)
+$(PORT_HANDOFF)/$(PORT).gds: $(call by_content,$(PORT_DIR)/final.gds)
 	$(handoff_copy)
-$(PORT_HANDOFF)/$(PORT).v: $(call by_content,$(RELEASE_PORT_DIR)/final.v)
+$(PORT_HANDOFF)/$(PORT).v: $(call by_content,$(PORT_DIR)/final.v)
 	$(handoff_copy)
-$(addprefix $(PORT_HANDOFF)/,$(PORT_HANDOFF_VIEWS)): $(PORT_HANDOFF)/%: $(call by_content,$(RELEASE_PORT_VIEWS)/%)
+$(addprefix $(PORT_HANDOFF)/,$(PORT_HANDOFF_VIEWS)): $(PORT_HANDOFF)/%: $(call by_content,$(PORT_VIEWS)/%)
 	$(handoff_copy)
 
-$(TOP_HANDOFF)/$(TOP).gds: $(call by_content,$(RELEASE_TOP_DIR)/final.gds)
+$(TOP_HANDOFF)/$(TOP).gds: $(call by_content,$(TOP_DIR)/final.gds)
 	$(handoff_copy)
-$(TOP_HANDOFF)/$(TOP).v: $(call by_content,$(RELEASE_TOP_DIR)/final.v)
+$(TOP_HANDOFF)/$(TOP).v: $(call by_content,$(TOP_DIR)/final.v)
 	$(handoff_copy)
-$(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_VIEWS)): $(TOP_HANDOFF)/%: $(call by_content,$(RELEASE_TOP_VIEWS)/%)
+$(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_VIEWS)): $(TOP_HANDOFF)/%: $(call by_content,$(TOP_VIEWS)/%)
 	$(handoff_copy)
 
 # CONSTRAINTS BY MODE AND CORNER
@@ -55,23 +55,23 @@ HANDOFF_SDC_SCRIPTS := scripts/mode_sdc.tcl /opt/signoff/sdc.tcl flow/common/cor
 sdc_mode = $(firstword $(subst _, ,$(1)))
 sdc_corner = $(lastword $(subst _, ,$(1)))
 
-$(addprefix $(PORT_HANDOFF)/,$(call handoff_sdcs,$(PORT))): $(PORT_HANDOFF)/$(PORT)_%.sdc: $(call by_content,$(RELEASE_PORT_DIR)/6_final.odb \
-		$(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_PORT_VIEWS)/$(PORT)_$(corner).lib $(RELEASE_PORT_VIEWS)/$(PORT)_$(corner).spef) \
+$(addprefix $(PORT_HANDOFF)/,$(call handoff_sdcs,$(PORT))): $(PORT_HANDOFF)/$(PORT)_%.sdc: $(call by_content,$(PORT_DIR)/6_final.odb \
+		$(foreach corner,$(HANDOFF_CORNERS),$(PORT_VIEWS)/$(PORT)_$(corner).lib $(PORT_VIEWS)/$(PORT)_$(corner).spef) \
 		$(PORT_SDC) $(PORT_FLOW)/setup.tcl $(HANDOFF_SDC_SCRIPTS))
 	mkdir -p $(@D) $(HANDOFF_LOGS)
-	DESIGN=$(PORT) DB=$(RELEASE_PORT_DIR)/6_final.odb SPEF=$(RELEASE_PORT_VIEWS)/$(PORT)_$(call sdc_corner,$*).spef SDC=$(PORT_SDC) \
+	DESIGN=$(PORT) DB=$(PORT_DIR)/6_final.odb SPEF=$(PORT_VIEWS)/$(PORT)_$(call sdc_corner,$*).spef SDC=$(PORT_SDC) \
 	  MODE=$(call sdc_mode,$*) CORNER=$(call sdc_corner,$*) OUT=$@.part \
 	  $(call layout,scripts/mode_sdc.tcl,$(HANDOFF_LOGS)/$(PORT)_$*.log)
 	mv $@.part $@
 	grep '^REFERENCE\|^SDC' $(HANDOFF_LOGS)/$(PORT)_$*.log
 
-$(addprefix $(TOP_HANDOFF)/,$(call handoff_sdcs,$(TOP))): $(TOP_HANDOFF)/$(TOP)_%.sdc: $(call by_content,$(RELEASE_TOP_DIR)/6_final.odb \
-		$(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_TOP_VIEWS)/$(TOP)_$(corner).spef) $(TOP_SDC) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/corners.tcl $(RELEASE_PORT_VIEW_FILES) \
+$(addprefix $(TOP_HANDOFF)/,$(call handoff_sdcs,$(TOP))): $(TOP_HANDOFF)/$(TOP)_%.sdc: $(call by_content,$(TOP_DIR)/6_final.odb \
+		$(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).spef) $(TOP_SDC) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/corners.tcl $(TOP_PORT_VIEW_FILES) \
 		$(HANDOFF_SDC_SCRIPTS))
 	mkdir -p $(@D) $(HANDOFF_LOGS)
-	DESIGN=$(TOP) DB=$(RELEASE_TOP_DIR)/6_final.odb SPEF=$(RELEASE_TOP_VIEWS)/$(TOP)_$(call sdc_corner,$*).spef SDC=$(TOP_SDC) \
+	DESIGN=$(TOP) DB=$(TOP_DIR)/6_final.odb SPEF=$(TOP_VIEWS)/$(TOP)_$(call sdc_corner,$*).spef SDC=$(TOP_SDC) \
 	  MODE=$(call sdc_mode,$*) CORNER=$(call sdc_corner,$*) OUT=$@.part \
-	  PORT_VIEWS=$(RELEASE_PORT_VIEWS) $(call layout,scripts/mode_sdc.tcl,$(HANDOFF_LOGS)/$(TOP)_$*.log)
+	  PORT_VIEWS=$(TOP_PORT_VIEWS) $(call layout,scripts/mode_sdc.tcl,$(HANDOFF_LOGS)/$(TOP)_$*.log)
 	mv $@.part $@
 	grep '^REFERENCE\|^SDC' $(HANDOFF_LOGS)/$(TOP)_$*.log
 
@@ -145,26 +145,26 @@ handoff-check-bad: scripts/read_sdc_check.tcl $(PORT_HANDOFF)/$(PORT).v $(PORT_H
 # PIN ORDER CHECK
 # Compares the routed DEF of each level with its committed pin order. Both levels are checked
 # even if the first fails.
-pin-order-check: $(RELEASE_PORT_DIR)/final.def $(RELEASE_TOP_DIR)/final.def scripts/pin_order.py
+pin-order-check: $(PORT_DIR)/final.def $(TOP_DIR)/final.def scripts/pin_order.py
 	status=0; \
-	python3 scripts/pin_order.py --check $(RELEASE_PORT_DIR)/final.def doc/pins/$(PORT).csv || status=1; \
-	python3 scripts/pin_order.py --check $(RELEASE_TOP_DIR)/final.def doc/pins/$(TOP).csv || status=1; \
+	python3 scripts/pin_order.py --check $(PORT_DIR)/final.def doc/pins/$(PORT).csv || status=1; \
+	python3 scripts/pin_order.py --check $(TOP_DIR)/final.def doc/pins/$(TOP).csv || status=1; \
 	exit $$status
 
 # The bad case swaps the names of core_clk and axi_clk, two Metal2 pins on the top's north
 # edge, which the check must refuse as both out of order and moved.
-pin-order-check-bad: $(RELEASE_TOP_DIR)/final.def scripts/pin_order.py
+pin-order-check-bad: $(TOP_DIR)/final.def scripts/pin_order.py
 	sed -e '/^PINS /,/^END PINS/{s/^    - core_clk + NET core_clk /    - SWAP + NET SWAP /;' \
 	  -e 's/^    - axi_clk + NET axi_clk /    - core_clk + NET core_clk /;' \
-	  -e 's/^    - SWAP + NET SWAP /    - axi_clk + NET axi_clk /}' $< > $(RELEASE_TOP_DIR)/swapped_pins.def
-	[ $$(diff $< $(RELEASE_TOP_DIR)/swapped_pins.def | grep -c '^> *- \(core_clk\|axi_clk\) + NET') -eq 2 ]
-	if python3 scripts/pin_order.py --check $(RELEASE_TOP_DIR)/swapped_pins.def doc/pins/$(TOP).csv \
-	    > $(RELEASE_TOP_DIR)/swapped_pins.log 2>&1; then \
+	  -e 's/^    - SWAP + NET SWAP /    - axi_clk + NET axi_clk /}' $< > $(TOP_DIR)/swapped_pins.def
+	[ $$(diff $< $(TOP_DIR)/swapped_pins.def | grep -c '^> *- \(core_clk\|axi_clk\) + NET') -eq 2 ]
+	if python3 scripts/pin_order.py --check $(TOP_DIR)/swapped_pins.def doc/pins/$(TOP).csv \
+	    > $(TOP_DIR)/swapped_pins.log 2>&1; then \
 	  echo "the check passed a DEF with core_clk and axi_clk swapped"; exit 1; \
 	fi
-	cat $(RELEASE_TOP_DIR)/swapped_pins.log
-	grep -q '^FAIL order: core_clk ' $(RELEASE_TOP_DIR)/swapped_pins.log
-	grep -q '^FAIL order: axi_clk ' $(RELEASE_TOP_DIR)/swapped_pins.log
+	cat $(TOP_DIR)/swapped_pins.log
+	grep -q '^FAIL order: core_clk ' $(TOP_DIR)/swapped_pins.log
+	grep -q '^FAIL order: axi_clk ' $(TOP_DIR)/swapped_pins.log
 
 own-checks: pin-order-check
 own-checks-bad: pin-order-check-bad handoff-check-bad

@@ -318,13 +318,18 @@ def main():
           f"{core:.0f} um2 of core")
     for master, count in sorted(counts.items()):
         print(f"SPARES {level}: {master} {count}")
-    print(f"SPARES {level}: {len(used)} cells in use in {len({group_of(name) for name in used})} groups, "
-          f"{len(moves)} pins moved by the change list")
+    in_use = f"{len(used)} cells in use in {len({group_of(name) for name in used})} groups"
     if listing:
         write_listing(listing, spares, pins, sizes, directions, units, changes is not None)
-    print(f"PASS spares {level}: every spare cell as placed and fixed, every pin that the change list "
-          "moves on its net, every other input on its group's ties but the flip-flops' clocks, every "
-          "other output open")
+    if changes:
+        print(f"SPARES {level}: {in_use}, {len(moves)} pins moved by the change list")
+        print(f"PASS spares {level}: every spare cell as placed and fixed, every pin that the change list "
+              "moves on its net, every other input on its group's ties but the flip-flops' clocks, every "
+              "other output open")
+    else:
+        print(f"SPARES {level}: {in_use}, no change list")
+        print(f"PASS spares {level}: every spare cell as placed, fixed and free, with every input on its "
+              "group's ties but the flip-flops' clocks and every output open")
 
 
 if __name__ == "__main__":

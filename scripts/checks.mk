@@ -175,48 +175,47 @@ ir-per-macro-bad:
 	grep '^FAIL.*over 0.001%' $(CHECK_DIR)/ir_low_limit.txt
 
 # SPARE CELLS
-# Release 1.4 ships the ECO layouts. Each level's spare cells in its ECO layout are checked
-# against its placed layout, where they were fixed, and against its change list, whose pins
-# alone may have left their ties. The list of spare groups for the chip team is written from
-# the ECO layout, and the one committed under doc/spares must equal it; spare-list writes it
-# anew.
+# Each level's spare cells in its final layout are checked against its placed layout, where
+# they were fixed, and every one must be free. The list of spare groups for the chip team is
+# written from the final layout, and the one committed under doc/spares must equal it;
+# spare-list writes it anew.
 SPARE_DIR := $(CHECK_DIR)/spares
 SPARE_LEFS := $(PORT_LEFS)
-SPARE_INPUTS := $(PORT_DIR)/placed.def $(ECO_PORT)/final.def $(ECO_PORT_CHANGES) \
-	$(TOP_DIR)/placed.def $(ECO_TOP)/final.def $(ECO_TOP_CHANGES) $(ECO_PORT_LEF) scripts/check_spares.py
+SPARE_INPUTS := $(PORT_DIR)/placed.def $(PORT_DIR)/final.def $(TOP_DIR)/placed.def $(TOP_DIR)/final.def \
+	$(TOP_PORT_LEF) scripts/check_spares.py
 
-# $(call spare_check,LEVEL,PLACED_DEF,FINAL_DEF,CHANGES,EXTRA_LEF[,CSV])
-spare_check = python3 scripts/check_spares.py --changes $(4) $(if $(6),--list $(6)) $(1) $(2) $(3) $(SPARE_LEFS) $(5)
+# $(call spare_check,LEVEL,PLACED_DEF,FINAL_DEF,EXTRA_LEF[,CSV])
+spare_check = python3 scripts/check_spares.py $(if $(5),--list $(5)) $(1) $(2) $(3) $(SPARE_LEFS) $(4)
 .PHONY: spare-list
 
 spare-cells: $(SPARE_INPUTS)
 	mkdir -p $(SPARE_DIR)
-	$(call spare_check,$(PORT),$(PORT_DIR)/placed.def,$(ECO_PORT)/final.def,$(ECO_PORT_CHANGES),,$(SPARE_DIR)/$(PORT).csv)
-	$(call spare_check,$(TOP),$(TOP_DIR)/placed.def,$(ECO_TOP)/final.def,$(ECO_TOP_CHANGES),$(ECO_PORT_LEF),$(SPARE_DIR)/$(TOP).csv)
+	$(call spare_check,$(PORT),$(PORT_DIR)/placed.def,$(PORT_DIR)/final.def,,$(SPARE_DIR)/$(PORT).csv)
+	$(call spare_check,$(TOP),$(TOP_DIR)/placed.def,$(TOP_DIR)/final.def,$(TOP_PORT_LEF),$(SPARE_DIR)/$(TOP).csv)
 	diff doc/spares/$(PORT).csv $(SPARE_DIR)/$(PORT).csv && diff doc/spares/$(TOP).csv $(SPARE_DIR)/$(TOP).csv
 
 spare-list: $(SPARE_INPUTS)
 	mkdir -p doc/spares
-	$(call spare_check,$(PORT),$(PORT_DIR)/placed.def,$(ECO_PORT)/final.def,$(ECO_PORT_CHANGES),,doc/spares/$(PORT).csv)
-	$(call spare_check,$(TOP),$(TOP_DIR)/placed.def,$(ECO_TOP)/final.def,$(ECO_TOP_CHANGES),$(ECO_PORT_LEF),doc/spares/$(TOP).csv)
+	$(call spare_check,$(PORT),$(PORT_DIR)/placed.def,$(PORT_DIR)/final.def,,doc/spares/$(PORT).csv)
+	$(call spare_check,$(TOP),$(TOP_DIR)/placed.def,$(TOP_DIR)/final.def,$(TOP_PORT_LEF),doc/spares/$(TOP).csv)
 
 # The first bad case moves one spare inverter of the partition a site to the east. The
-# second checks the partition's ECO layout against its change list without the line that
-# moves spare_core_reset_1_ao21_0/A1, so that pin is off its tie with no line to name it.
-spare-cells-bad: $(PORT_DIR)/placed.def $(ECO_PORT)/final.def $(ECO_PORT_CHANGES) scripts/check_spares.py
+# second moves that inverter's input from its tie onto core_rst_n, which no change list names.
+spare-cells-bad: $(PORT_DIR)/placed.def $(PORT_DIR)/final.def scripts/check_spares.py
 	mkdir -p $(SPARE_DIR)
 	awk '$$2 == "spare_grid_1_1_inv_0" { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 480; break } } { print }' \
-	  $(ECO_PORT)/final.def > $(SPARE_DIR)/moved_spare.def
-	! cmp -s $(ECO_PORT)/final.def $(SPARE_DIR)/moved_spare.def
-	if $(call spare_check,$(PORT),$(PORT_DIR)/placed.def,$(SPARE_DIR)/moved_spare.def,$(ECO_PORT_CHANGES)) \
-	    > $(SPARE_DIR)/moved_spare.txt; then \
+	  $(PORT_DIR)/final.def > $(SPARE_DIR)/moved_spare.def
+	! cmp -s $(PORT_DIR)/final.def $(SPARE_DIR)/moved_spare.def
+	if $(call spare_check,$(PORT),$(PORT_DIR)/placed.def,$(SPARE_DIR)/moved_spare.def) > $(SPARE_DIR)/moved_spare.txt; then \
 	  echo "the spare check passed a moved spare cell"; exit 1; \
 	fi
 	grep '^FAIL.*spare_grid_1_1_inv_0 moved' $(SPARE_DIR)/moved_spare.txt
-	sed -e '/^connect spare_core_reset_1_ao21_0 A1 /d' $(ECO_PORT_CHANGES) > $(SPARE_DIR)/short_changes.tcl
-	! cmp -s $(ECO_PORT_CHANGES) $(SPARE_DIR)/short_changes.tcl
-	if $(call spare_check,$(PORT),$(PORT_DIR)/placed.def,$(ECO_PORT)/final.def,$(SPARE_DIR)/short_changes.tcl) \
-	    > $(SPARE_DIR)/short_changes.txt; then \
-	  echo "the spare check passed a spare pin that the change list does not move"; exit 1; \
+	awk '/^NETS / { nets = 1 } /^END NETS/ { nets = 0 } nets { gsub(/ \( spare_grid_1_1_inv_0 A \)/, "") } \
+	  nets && $$1 == "-" && $$2 == "core_rst_n" { sub(/ core_rst_n /, " core_rst_n ( spare_grid_1_1_inv_0 A ) ") } { print }' \
+	  $(PORT_DIR)/final.def > $(SPARE_DIR)/rewired_spare.def
+	[ $$(grep -c '( spare_grid_1_1_inv_0 A )' $(SPARE_DIR)/rewired_spare.def) -eq 1 ]
+	grep -q '^ *- core_rst_n ( spare_grid_1_1_inv_0 A )' $(SPARE_DIR)/rewired_spare.def
+	if $(call spare_check,$(PORT),$(PORT_DIR)/placed.def,$(SPARE_DIR)/rewired_spare.def) > $(SPARE_DIR)/rewired_spare.txt; then \
+	  echo "the spare check passed a spare input taken off its tie"; exit 1; \
 	fi
-	grep '^FAIL.*spare_core_reset_1_ao21_0/A1 is on .*not on a tie of its group' $(SPARE_DIR)/short_changes.txt
+	grep '^FAIL.*spare_grid_1_1_inv_0/A is on core_rst_n, not on a tie of its group' $(SPARE_DIR)/rewired_spare.txt

@@ -244,19 +244,11 @@ report_checks -path_delay max -from $coefficient_clocks -format full_clock_expan
 report_checks -path_delay max -from [get_cells $captures] -to $flags -format full_clock_expanded -digits 3 > $results/bist_compare.rpt
 
 # TEST-MODE EXIT
-# Review case E5. The second exit flip-flop of each reset synchronizer, a spare flip-flop
-# whose output feeds a gate, releases its domain: recovery and removal at every register that
-# the domain's reset clears. In shift, test_mode holds both exit flip-flops clear.
+# Review case E5. The second exit flip-flop of each reset synchronizer releases its domain:
+# recovery and removal at every register that the domain's reset clears. In shift, test_mode
+# holds both exit flip-flops clear.
 if {$mode ne "shift"} {
-  set exit_flops {}
-  foreach cell [get_cells -hierarchical -quiet *spare_*_dff_*] {
-    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins [get_full_name $cell]/Q]] -filter "direction == input"] {
-      if {![string match sg13g2_*df* [get_property [get_property $load instance] ref_name]]} {
-        lappend exit_flops $cell
-        break
-      }
-    }
-  }
+  set exit_flops [get_cells -hierarchical -quiet *.exit_stage2*]
   set releases [find_timing_paths -path_delay max -from $exit_flops -group_path_count 1000000 -endpoint_path_count 1]
   set holds [find_timing_paths -path_delay min -from $exit_flops -group_path_count 1000000 -endpoint_path_count 1]
   if {[llength $exit_flops] != 10 || ![llength $releases] || ![llength $holds]} {

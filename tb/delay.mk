@@ -8,31 +8,46 @@ include tools/delay_sim.mk
 DELAY_DIR ?= $(BUILD)/delay_sim
 DELAY_INPUTS := $(DELAY_DIR)/inputs
 DELAY_SPEF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+DELAY_HARNESS := tb/asrc_model_pkg.sv tb/asrc_delay_tb.sv
 
 .PHONY: delay-sim delay-sim-inputs delay-sim-zero delay-sim-slow delay-sim-fast delay-sim-bad \
 	delay-sim-bad-crossing
+
+# TEST-MODE EXIT
+# The harness ends with two exits from test mode after a scan shift, and counts the rising
+# edges for which each of the ten domains holds its reset. Every run must give the count of
+# both exits in all ten domains, and no exit may fail its bound of 2 to 3 edges.
+EXIT_RESULTS := 20
+# $(call exit_bound,LOG)
+exit_bound = grep '^EXIT' $(1) && test $$(grep -c '^EXIT stages' $(1)) -eq $(EXIT_RESULTS) && \
+	! grep -q '^EXIT FAIL' $(1)
 
 delay-sim: delay-sim-slow delay-sim-fast
 
 delay-sim-inputs:
 	rm -rf $(DELAY_INPUTS) && mkdir -p $(DELAY_INPUTS)
-	cp $(RELEASE_TOP_DIR)/final.v $(DELAY_INPUTS)/top.v
-	cp $(RELEASE_PORT_DIR)/final.v $(DELAY_INPUTS)/port.v
+	cp $(TOP_DIR)/final.v $(DELAY_INPUTS)/top.v
+	cp $(PORT_DIR)/final.v $(DELAY_INPUTS)/port.v
 	for corner in $(DELAY_SPEF_CORNERS); do \
 	  cp $(BUILD)/signoff/$(TOP)/parasitics/$$corner.spef $(DELAY_INPUTS)/top_$$corner.spef || exit 1; \
 	  cp $(BUILD)/signoff/$(PORT)/parasitics/$$corner.spef $(DELAY_INPUTS)/port_$$corner.spef || exit 1; \
 	done
-	printf '%s\n' $(SIM_MEMORIES) $(DELAY_INPUTS)/top.v $(DELAY_INPUTS)/port.v tb/asrc_model_pkg.sv \
-	  tb/asrc_delay_tb.sv > $(DELAY_DIR)/sources.f
+	printf '%s\n' $(SIM_MEMORIES) $(DELAY_INPUTS)/top.v $(DELAY_INPUTS)/port.v $(DELAY_HARNESS) > $(DELAY_DIR)/sources.f
 
 # ZERO-DELAY RUN
-delay-sim-zero: delay-sim-inputs
-	rm -rf $(DELAY_DIR)/zero && mkdir -p $(DELAY_DIR)/zero
+# $(call zero_delay_run,SOURCE_LIST,OUT[,OPTIONS])
+define zero_delay_run
+	rm -rf $(2) && mkdir -p $(2)
 	start=$$(date +%s); \
-	  $(call zero_delay_simulate,$(DELAY_DIR)/sources.f,+trace=$(DELAY_DIR)/zero/trace.txt,$(DELAY_DIR)/zero/sim.log); \
+	  $(call zero_delay_simulate,$(1),$(3) +trace=$(2)/trace.txt,$(2)/sim.log); \
 	  echo "zero-delay run: $$(( $$(date +%s) - start )) s"
-	grep -v '^\[' $(DELAY_DIR)/zero/sim.log | tail -n 6
+endef
+
+delay-sim-zero: delay-sim-inputs
+	$(call zero_delay_run,$(DELAY_DIR)/sources.f,$(DELAY_DIR)/zero)
+	grep -v '^\[' $(DELAY_DIR)/zero/sim.log | grep -v '^EXIT' | tail -n 6
 	tail -n 1 $(DELAY_DIR)/zero/trace.txt | grep -q '^E '
+	$(call exit_bound,$(DELAY_DIR)/zero/sim.log)
 
 # DELAYED RUNS
 # One timing session a corner writes the SDF. The harness then runs once for the trace and
@@ -67,9 +82,11 @@ endef
 
 delay-sim-slow: delay-sim-zero
 	$(call delay_corner,slow,slow_1p08V_125C)
+	$(call exit_bound,$(DELAY_DIR)/slow/sim.log)
 
 delay-sim-fast: delay-sim-zero
 	$(call delay_corner,fast,fast_1p32V_m40C)
+	$(call exit_bound,$(DELAY_DIR)/fast/sim.log)
 
 # BAD TRACE
 # One sample bit of port 2's first frame is flipped in the slow run's trace, which the
@@ -101,3 +118,4 @@ delay-sim-bad-crossing:
 	fi
 	grep '^FAIL slow: crossing too near a core edge: port 1 ' $(DELAY_DIR)/near_edge/compare.txt | head -n 3
 	grep '^OUTPUTS\|^CROSSINGS\|^  synchronizer' $(DELAY_DIR)/near_edge/compare.txt
+

@@ -5,8 +5,6 @@ import re
 import sys
 from collections import defaultdict
 
-HELD_VIA_PREFIXES = {"Metal5": ("Via4",), "TopMetal1": ("TopVia1",), "TopMetal2": ("TopVia2",)}
-
 
 def section(text, name):
     start = text.index(f"\n{name} ")
@@ -19,6 +17,33 @@ def entries(text, name):
     for entry in re.split(r"(?<=;)\n", section(text, name)):
         if entry.strip():
             found[entry.split()[1]] = entry.strip()
+    return found
+
+
+def technology(lef_path, units):
+    """Width of every routing layer in DEF units, and the routing layers of every via."""
+    text = open(lef_path).read()
+    widths = {}
+    for match in re.finditer(r"^\s*LAYER\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S):
+        body = match.group(2)
+        width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body, re.M)
+        if re.search(r"^\s*TYPE\s+ROUTING\s*;", body, re.M) and width:
+            widths[match.group(1)] = round(float(width.group(1)) * units)
+    via_layers = {}
+    for match in re.finditer(r"^\s*VIA\s+(\S+).*?$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S | re.I):
+        via_layers[match.group(1)] = set(re.findall(r"^\s*LAYER\s+(\S+)\s*;", match.group(2), re.M)) & set(widths)
+    return widths, via_layers
+
+
+def block_vias(text, routing_layers):
+    """Routing layers of the vias that the DEF defines itself."""
+    found = {}
+    if "\nVIAS " not in text:
+        return found
+    for entry in re.split(r"(?<=;)\n", section(text, "VIAS")):
+        words = entry.split()
+        if len(words) > 1:
+            found[words[1]] = {word for word in words[2:] if word in routing_layers}
     return found
 
 
@@ -66,8 +91,28 @@ def segment_key(element):
     return (layer, "y", start[1]), tuple(sorted((start[0], end[0])))
 
 
-def uncovered(old, new):
-    """Elements of old that new does not cover; segments may be split at new junctions."""
+def covered_by_lines(rect, layer, lines, width):
+    """Whether wires of a layer, with their width and end extensions, cover a patch."""
+    west, south, east, north = rect
+    half = width // 2
+    for (line_layer, axis, position), intervals in lines.items():
+        if line_layer != layer:
+            continue
+        across, along = ((south, north), (west, east)) if axis == "y" else ((west, east), (south, north))
+        if across[0] < position - half or across[1] > position + half:
+            continue
+        reach = along[0]
+        for start, end in sorted(intervals):
+            if start - half <= reach:
+                reach = max(reach, end + half)
+        if reach >= along[1]:
+            return True
+    return False
+
+
+def uncovered(old, new, widths):
+    """Elements of old that new does not cover. Segments may be split at new junctions, and a
+    patch may be taken into a wire that runs over it."""
     lines = defaultdict(list)
     others = set()
     for element in new:
@@ -78,6 +123,10 @@ def uncovered(old, new):
             others.add(element)
     missing = []
     for element in old:
+        if element[0] == "rect":
+            if element not in others and not covered_by_lines(element[2], element[1], lines, widths[element[1]]):
+                missing.append(element)
+            continue
         if element[0] != "segment":
             if element not in others:
                 missing.append(element)
@@ -92,11 +141,13 @@ def uncovered(old, new):
     return missing
 
 
-def on_held_layer(element, held):
-    name = element[1]
-    if name in held:
-        return True
-    return any(name.startswith(prefix) for layer in held for prefix in HELD_VIA_PREFIXES.get(layer, ()))
+def on_held_layer(element, held, via_layers):
+    """A via counts on both its routing layers."""
+    if element[0] != "via":
+        return element[1] in held
+    if element[1] not in via_layers:
+        raise SystemExit(f"ECO STOP: via {element[1]} is neither in the technology nor in the DEF")
+    return bool(via_layers[element[1]] & held)
 
 
 def main():
@@ -105,8 +156,10 @@ def main():
     parser.add_argument("connected")
     parser.add_argument("routed")
     parser.add_argument("route_list")
+    parser.add_argument("--lef", required=True)
     parser.add_argument("--held", nargs="+", required=True)
     args = parser.parse_args()
+    held = set(args.held)
 
     listing = [line.split() for line in open(args.route_list) if line.strip()]
     full_nets = {words[1] for words in listing if words[0] == "full"}
@@ -115,6 +168,10 @@ def main():
     released_text = open(args.released).read()
     connected_text = open(args.connected).read()
     routed_text = open(args.routed).read()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", routed_text, re.M).group(1))
+    widths, via_layers = technology(args.lef, units)
+    for text in (released_text, routed_text):
+        via_layers.update(block_vias(text, widths))
     failures = []
 
     # Cells, pins, supplies and die as released
@@ -138,13 +195,13 @@ def main():
             continue
         old = routing_elements(released.get(name, ""))
         new = routing_elements(entry)
-        held_old = [element for element in old if on_held_layer(element, args.held)]
-        held_new = [element for element in new if on_held_layer(element, args.held)]
-        if uncovered(held_old, held_new) or uncovered(held_new, held_old):
+        held_old = [element for element in old if on_held_layer(element, held, via_layers)]
+        held_new = [element for element in new if on_held_layer(element, held, via_layers)]
+        if uncovered(held_old, held_new, widths) or uncovered(held_new, held_old, widths):
             failures.append(f"net {name} changes on a held layer")
         if name in branch_nets:
             kept = routing_elements(connected[name])
-            lost = uncovered(kept, new)
+            lost = uncovered(kept, new, widths)
             if lost:
                 failures.append(f"net {name} lost {len(lost)} pieces of its released wiring, first {lost[0]}")
         if name not in full_nets and name not in branch_nets:

@@ -90,9 +90,9 @@ dict for {name place} $placement_after {
 }
 
 # NETS TO ROUTE
-# A net that only gains pins keeps its released wiring, and only a branch from its nearest
-# pin to each new pin is routed. A net that loses a pin is routed again in full, because its
-# wiring still ends on that pin. New nets are routed in full.
+# A net that only gains pins keeps its released wiring, and only a branch from the nearest
+# point of that wiring to each new pin is routed. A net that loses a pin is routed again in
+# full, because its wiring still ends on that pin. New nets are routed in full.
 set gained {}
 set lost {}
 dict for {pin move} $moves {

@@ -3,7 +3,8 @@ set lib_corners {slow}
 source $::env(CORNERS)
 source flow/common/checks.tcl
 
-# The router runs on the connected DEF, since it stops on the released database.
+# The router starts from the connected DEF, which is also what the comparison takes as the
+# router's input, so a net that differs between the two was changed by the router.
 set out $::env(ECO_OUT)
 read_def $out/connected.def
 

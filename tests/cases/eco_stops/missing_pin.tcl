@@ -1,2 +1,2 @@
 # An inverter has no pin Z
-connect spare_core_reset_1_inv_0 Z test_mode_buffered4956
+connect spare_grid_1_1_inv_0 Z spare_grid_1_1_tie_hi_0_net

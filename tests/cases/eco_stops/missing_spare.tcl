@@ -1,2 +1,2 @@
 # A spare group that does not exist
-connect spare_core_reset_9_inv_0 A test_mode_buffered4956
+connect spare_grid_9_9_inv_0 A spare_grid_1_1_tie_hi_0_net

@@ -1,2 +1,2 @@
-# The first exit flip-flop of the core synchronizer, already taken by release 1.4
-connect spare_core_reset_1_dff_0 D spare_core_reset_1_tie_lo_0_net
+# The NAND gate of the test change, taken again on the test change's own result
+connect spare_grid_1_1_nand2_0 B eco_test_inverted

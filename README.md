@@ -232,19 +232,16 @@ cleaned (`make clean-port clean-top`).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: testbench, mutants and coverage through sign-off on both levels, both levels through placement with their floorplan checks, early sign-off and equivalence, the register file proof and the mutant proofs with their bad cases |
-| `make signoff` | release 1.3's layouts of both levels from a clean checkout, the ECO stage on both, the sign-off command on both ECO configurations, the own checks and the hand-off package from the ECO variants; `SIGNOFF_FLAGS=--release` for a release |
+| `make signoff` | every level from a clean checkout to GDS, the sign-off command on both, the own checks, the hand-off package, and the four-state and BIST fault runs; `SIGNOFF_FLAGS=--release` for a release |
 | `make handoff` | the hand-off package of both levels under `build/handoff/`, and its constraints read back |
 | `make gds-port views-port`, `make gds-top views-top` | each level's GDS, LEF, Liberty per corner, SPEF and netlist |
 | `make own-checks`, `make own-checks-bad` | the checks that the sign-off command does not make (flat timing, clock arrival with the AXI root, partition budgets, scan shift, time base, IR per memory, spare cells, pin order, BIST on the netlists), and each on a bad input |
 | `make sim-four-state`, `make test-bist-fault` | the testbench from X in the four-state simulator, and BIST against a stuck cell in each memory kind |
-| `make delay-sim` | the routed netlists of both levels simulated with delays at slow and fast against the zero-delay run |
+| `make delay-sim` | the routed netlists of both levels simulated with delays at slow and fast against the zero-delay run, with the test-mode exits counted in every domain |
 | `make proofs proofs-bad memory-proofs` | the proofs that the survivors of the mutation check change no output, each with its bad case |
-| `make eco`, `make eco-port`, `make eco-top` | the ECO stage of release 1.4 on each level's released database, with the change list under `eco/`, resynthesis of the patched RTL, GDS, extraction and views under `build/eco/` |
-| `make eco-stops` | each stop of the ECO stage on a bad input of `tests/cases/eco_stops` |
-| `make eco-four-state eco-bist-fault` | the four-state and BIST fault runs on the patched copy of the RTL and testbench |
-| `make ci-eco` | lock, design, bench and mutants of both ECO configurations, on the patched copy (part of `make ci`) |
-| `make spare-cells`, `make spare-list` | the spare cells of both ECO layouts against their placement and the change lists, and their lists under `doc/spares` written anew |
-| `make antenna-strict` | the kit's antenna deck in its strict form on both levels' ECO GDS (over 20 minutes at the top; not in CI) |
+| `make eco-stops` | the metal-only ECO stage on the partition's final layout with a test change list, and each of its stops on a bad input of `tests/cases/eco_stops` |
+| `make spare-cells`, `make spare-list` | the spare cells of both final layouts against their placement, every one free, and their lists under `doc/spares` written anew |
+| `make antenna-strict` | the kit's antenna deck in its strict form on both levels' GDS (over 20 minutes at the top; not in CI) |
 | `scripts/rebuild_check.sh` | the three cases of rebuilds by content on a copy of a build folder |
 | `make toggle-coverage`, `make regs-equivalence-glitch` | toggle coverage of the testbench for each level, and the register file proof with glitch checks |
 
