@@ -140,7 +140,7 @@ cut_rows
 source flow/asrc_port/pins.tcl
 
 # SCAN FLOPS
-swap_scan_flops $scan_flop_map $scan_enable_port
+swap_scan_flops $scan_flop_map $scan_enable_port $scan_unswapped
 
 # POWER GRID
 source flow/asrc_port/pdn.tcl

@@ -61,6 +61,9 @@ set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
 set sync_first_stage {\.stage1($|\$)}
+# The test-mode exit flip-flops are cleared while test_mode is 1, so they would cut a chain in
+# shift. They stay plain flip-flops, off the chains.
+set scan_unswapped {*.exit_stage1* *.exit_stage2*}
 
 # PLACEMENT
 set place_density 0.60

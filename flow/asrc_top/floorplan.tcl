@@ -103,7 +103,7 @@ $south_blockage setSoft
 source flow/asrc_top/pins.tcl
 
 # SCAN FLOPS
-swap_scan_flops $scan_flop_map $scan_enable_port
+swap_scan_flops $scan_flop_map $scan_enable_port $scan_unswapped
 
 # PARTITION SLICES
 # Each partition's share of the top is kept directly above it in two regions: next to the

@@ -1,17 +1,23 @@
 # FLOP SWAP
 # The layout tool has no scan commands, so scan is inserted by database edits. Every plain
 # flop is replaced by its scan twin under the same name and on the same nets, and its scan
-# enable is tied to the enable port. The scan data pins stay open until stitching.
-proc swap_scan_flops {flop_map enable_port} {
+# enable is tied to the enable port. The scan data pins stay open until stitching. Flops whose
+# names match a pattern of unswapped stay as they are.
+proc swap_scan_flops {flop_map enable_port {unswapped {}}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set enable_net [[$block findBTerm $enable_port] getNet]
   set swapped 0
+  set kept 0
   foreach {plain scan} $flop_map {
     set scan_master [$db findMaster $scan]
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] ne $plain} continue
       set name [$inst getName]
+      if {[llength [lmap pattern $unswapped { expr {[string match $pattern $name] ? 1 : [continue]} }]]} {
+        incr kept
+        continue
+      }
       set pins {}
       foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && ![$iterm isSpecial]} {
@@ -27,7 +33,8 @@ proc swap_scan_flops {flop_map enable_port} {
       incr swapped
     }
   }
-  puts "SCAN swapped $swapped flops"
+  puts "SCAN swapped $swapped flops, kept $kept unswapped"
+  if {[llength $unswapped] && !$kept} { error "no flop matches the unswapped patterns $unswapped" }
 }
 
 # CHAIN STITCHING
