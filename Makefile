@@ -62,7 +62,7 @@ scan-port: $(PORT_DIR)/2_scan.odb
 place-port: $(PORT_DIR)/placed.def
 
 $(PORT_DIR)/1_floorplan.odb: $(call by_content,$(PORT_DIR)/synth.v $(PORT_SDC) $(COMMON_FLOW) \
-		$(PORT_FLOW)/setup.tcl $(PORT_FLOW)/floorplan.tcl $(PORT_FLOW)/pins.tcl $(PORT_FLOW)/pdn.tcl)
+		$(PORT_FLOW)/setup.tcl $(PORT_FLOW)/floorplan.tcl $(PORT_FLOW)/pins.tcl $(PORT_FLOW)/pdn.tcl doc/pins/$(PORT).csv)
 	$(PORT_ENV) $(call layout,$(PORT_FLOW)/floorplan.tcl,$(PORT_DIR)/floorplan.log)
 	grep '^OUTLINE\|^PINS\|^MACROS\|^PASS\|^SCAN' $(PORT_DIR)/floorplan.log
 
@@ -175,13 +175,14 @@ signoff:
 	exit $$status
 
 # PIN ORDER
-# The hand-off's pin lists are generated from the routed layouts and committed.
+# The hand-off's pin lists are generated from the routed layouts and committed. Since
+# release 1.5 the floorplan of each level places its pins as its list has them, so the lists
+# are only rewritten by hand, when a release moves a pin.
 .PHONY: pin-order
-pin-order: doc/pins/$(PORT).csv doc/pins/$(TOP).csv
-
-doc/pins/%.csv: $(call by_content,$(BUILD)/%/final.def scripts/pin_order.py)
+pin-order: $(PORT_DIR)/final.def $(TOP_DIR)/final.def
 	mkdir -p doc/pins
-	python3 scripts/pin_order.py $(first_input) $@
+	python3 scripts/pin_order.py $(PORT_DIR)/final.def doc/pins/$(PORT).csv
+	python3 scripts/pin_order.py $(TOP_DIR)/final.def doc/pins/$(TOP).csv
 
 # TESTBENCH TARGETS
 include tb/bench.mk

@@ -32,3 +32,7 @@ foreach interface {{bc_* tb_count*} {cfg_* sts_*} {coef_*} {mbist_*} {scan_* tes
 }
 
 place_pins -hor_layers Metal3 -ver_layers $pin_layers -exclude left:* -exclude right:*
+
+# PIN ORDER AS RELEASED
+source flow/common/released_pins.tcl
+place_released_pins doc/pins/$design.csv

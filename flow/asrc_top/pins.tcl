@@ -35,3 +35,7 @@ set_io_pin_constraint -pin_names [ports_matching $block $west_pins] -region left
 puts "PINS west from [format %.2f $strip_from] to [format %.2f $strip_to] um"
 
 place_pins -hor_layers $west_pin_layer -ver_layers $pin_layers -exclude right:*
+
+# PIN ORDER AS RELEASED
+source flow/common/released_pins.tcl
+place_released_pins doc/pins/$design.csv
