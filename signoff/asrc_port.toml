@@ -117,3 +117,10 @@ reason = "the synchronized stream reset enters the core domain through a two-flo
 scheme = "reset"
 from = ["u_stream_reset.exit_stage2"]
 reason = "the stream domain's second exit flip-flop releases the synchronized stream reset, which enters the core domain through the same two-flop asrc_sync as the synchronizer's second stage"
+
+# POWER
+# Release 1.5's own goal, from 18.75 mW in release 1.4, measured as that release was: sign-off's
+# default power run on the whole workload at the typical corner.
+[[goal]]
+figure = "power_mw"
+max = 10.0

@@ -92,3 +92,15 @@ scheme = "other"
 from = ["stream*_rst_n"]
 to = ["u_port*.stream_rst_n"]
 reason = "each stream reset goes only to its own partition, which asserts it asynchronously and releases it through the stream domain's reset synchronizer"
+
+# POWER
+# Release 1.5's own goals, from 97.41 mW in release 1.4 and 22.41 mW of the top's own, with each
+# partition at its own run's figure.
+[[goal]]
+figure = "power_mw"
+max = 50.0
+
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 10.0
