@@ -370,7 +370,7 @@ by hand in a scratch copy were caught (no exit in a partition's core or stream d
 the top's AXI domain; an exit one edge short or of 4 edges at the top) except an exit one
 edge short in a partition's core or stream domain, which nothing at the ports can see before
 the top's domains are out of reset. The delay harness's probes cover those, on the netlists in
-``make eco-delay-sim`` and on the RTL in CI with ``make exit-probes``.
+``make delay-sim`` and on the RTL in CI with ``make exit-probes``.
 
 ECO stage
 ---------
@@ -410,19 +410,32 @@ after a core edge, because an instant right at the edge is taken one cycle apart
 without delays. The comparison fails a crossing outside that window. Timing checks report
 without notifiers: the kit's scan flop checks its scan data pin whatever the scan enable
 selects, and a notifier would make functional registers unknown. A probe run names the pin
-of every violation. ``make delay-sim-bad`` flips one sample bit in the slow trace, and
-``make delay-sim-bad-crossing`` moves port 1's stream clock so that instants fall at the
-core edge; both must fail.
+of every violation, on a register or on a clock gate. ``make delay-sim-bad`` flips one
+sample bit in the slow trace, and ``make delay-sim-bad-crossing`` moves port 1's stream
+clock so that instants fall at the core edge; both must fail.
 
-``make eco-delay-sim`` runs the same simulation on release 1.4's netlists and sign-off
-parasitics with the exits from test mode added to the testbench. Each exit shifts ones or
-zeros through every chain and drops ``test_mode`` with every reset pin high, the second with
-``axi_clk`` and stream 0's clock high. The testbench counts the rising edges of each
-domain's clock at its synchronizer's tree leaf while the domain's reset is asserted, in both
-partitions' domains and the top's, and fails outside 2 to 3 edges. It then reads every
-register's reset value and configures the ports again. ``make eco-delay-sim-rtl`` runs the
-exits on the patched RTL without delays, and ``make eco-delay-sim-bad`` on release 1.3's
-netlists, where the exit with stages at 1 must fail.
+The testbench ends with two exits from test mode. Each shifts ones or zeros through every
+chain and drops ``test_mode`` with every reset pin high, the second with ``axi_clk`` and
+stream 0's clock high. In each of the ten domains (the core and stream domains of every
+partition, the top's core and AXI domains) the testbench counts the rising edges at the clock
+pin of the synchronizer's second stage while the domain's reset is asserted, and fails
+outside 2 to 3 edges. It then reads every register's reset value and configures the ports
+again. Every run must report both exits in all ten domains.
+
+The nets that the testbench probes are named anew by every synthesis, so
+``delay-sim-inputs`` finds them in the copied netlists with ``scripts/exit_probe_paths.py``
+and writes them into an include file in the build folder, which the make variable
+``DELAY_EXIT_PROBES`` names. Each synchronizer is found by the instance names of its four
+flip-flops (``stage1``, ``stage2``, ``exit_stage1`` and ``exit_stage2`` under
+``u_core_reset``, ``u_stream_reset``, ``u_core_reset_sync`` and ``u_axi_reset_sync``). The
+stages are taken at their Q pins and the clock at the second stage's clock pin. The reset is
+the first net after the second stage and the second exit flip-flop whose buffer tree reaches
+the reset pin of a register on their clock root, which is the output of the test-mode mux. The script writes nothing
+and fails when a flip-flop is missing, when the four are not on one clock root, or when no
+such net is found. ``make delay-sim-probes-bad`` runs it on a partition netlist without the
+stream synchronizer's second exit flip-flop and on one without reset pins, and both must
+fail. With ``ON_RTL`` defined (``make exit-probes`` in CI) the testbench takes the RTL names
+instead.
 
 Register file proof with the glitch rule
 -----------------------------------------

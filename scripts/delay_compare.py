@@ -64,10 +64,23 @@ def read_violations(path):
 
 
 # PROBE
-# The probe run writes every change of the checked pins of each register named in the first
-# run's report. A pin that changes exactly at a violation's data event is the pin that the
-# check saw.
-CHECKED_PINS = ("D", "SCD", "SCE", "RESET_B")
+# The probe run writes every change of the checked pins of each register or clock gate named
+# in the first run's report. A pin that changes exactly at a violation's data event is the
+# pin that the check saw.
+CHECKED_PINS = {
+    "sg13g2_sdfrbp_": ("D", "SCD", "SCE", "RESET_B"),
+    "sg13g2_dfrbp_": ("D", "RESET_B"),
+    "sg13g2_slgcp_": ("GATE", "SCE"),
+    "sg13g2_lgcp_": ("GATE",),
+}
+EVERY_CHECKED_PIN = ("D", "SCD", "SCE", "RESET_B", "GATE")
+
+
+def checked_pins(cell):
+    for prefix, pins in CHECKED_PINS.items():
+        if cell.startswith(prefix):
+            return pins
+    raise SystemExit(f"no checked pins known for cell {cell}")
 
 
 # Cells of a partition are named within u_portN, and the flat netlists keep dots in names.
@@ -79,18 +92,18 @@ def split_instance(instance):
 
 
 def write_probe(violations, path, changes_path):
-    instances = sorted({instance for _, instance, _, _, _ in violations})
+    cells = {instance: cell for _, instance, cell, _, _ in violations}
     with open(path, "w") as file:
         file.write("`timescale 1ns/1ps\nmodule asrc_delay_probe;\n\n")
         file.write(f'  integer changes = $fopen("{changes_path}", "w");\n\n')
-        for instance in instances:
+        for instance in sorted(cells):
             scope, name = split_instance(instance)
-            for pin in CHECKED_PINS:
+            for pin in checked_pins(cells[instance]):
                 net = f"{scope}.\\{name} .{pin}"
                 file.write(f'  always @({net})\n    $fwrite(changes, "%0d {instance} {pin} %b\\n", '
                            f"longint'($realtime * 1000.0), {net});\n")
         file.write("\nendmodule\n")
-    print(f"PROBE {len(instances)} registers")
+    print(f"PROBE {len(cells)} registers")
 
 
 def read_probe(path):
@@ -112,7 +125,7 @@ def value_at(changes, key, time_ps):
 
 
 def pins_at(changes, instance, time_ps):
-    return [pin for pin in CHECKED_PINS if any(at == time_ps for at, _ in changes.get((instance, pin), []))]
+    return [pin for pin in EVERY_CHECKED_PIN if any(at == time_ps for at, _ in changes.get((instance, pin), []))]
 
 
 def phase_at(trace, time_ps):

@@ -537,9 +537,10 @@ module asrc_delay_tb;
   endtask
 
   // TEST-MODE EXIT PROBES
-  // Each domain's reset is taken at the test-mode mux that drives its resets, and its clock at
-  // the tree leaf of its synchronizer, where the domain's registers see it. The routed
-  // netlists of both releases keep these nets under the names below.
+  // Each domain's reset is taken where it leaves its synchronizer for the domain's reset
+  // tree, its clock at the clock pin of the synchronizer's second stage, and the stages at
+  // their outputs. On a netlist these names change with every synthesis, so they are found
+  // in the netlists and read from a generated file that DELAY_EXIT_PROBES names.
   localparam int  EXIT_DOMAINS      = 10;
   localparam int  EXIT_EDGES_MIN    = 2;
   localparam int  EXIT_EDGES_MAX    = 3;
@@ -568,15 +569,7 @@ module asrc_delay_tb;
   `EXIT_SYNC(8, dut.u_core_reset_sync)
   `EXIT_SYNC(9, dut.u_axi_reset_sync)
 `else
-`define EXIT_PORT(index, port) \
-  `EXIT_DOMAIN(index, port._0816_, port.clknet_leaf_107_core_clk, port.\u_core_reset.stage1 , port._0511_) \
-  `EXIT_DOMAIN(index + 1, port.\u_ncts._1600_ , port.clknet_leaf_11__0727_, port.\u_stream_reset.stage1 , port._0523_)
-  `EXIT_PORT(0, dut.u_port0)
-  `EXIT_PORT(2, dut.u_port1)
-  `EXIT_PORT(4, dut.u_port2)
-  `EXIT_PORT(6, dut.u_port3)
-  `EXIT_DOMAIN(8, dut._2550_, dut.clknet_leaf_243_core_clk, dut.\u_core_reset_sync.stage1 , dut._2254_)
-  `EXIT_DOMAIN(9, dut.\u_regs._0072_ , dut.clknet_leaf_83__2549_, dut.\u_axi_reset_sync.stage1 , dut._2291_)
+`include `DELAY_EXIT_PROBES
 `endif
 
   function automatic string exit_domain_name(int domain);

@@ -9,9 +9,10 @@ DELAY_DIR ?= $(BUILD)/delay_sim
 DELAY_INPUTS := $(DELAY_DIR)/inputs
 DELAY_SPEF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 DELAY_HARNESS := tb/asrc_model_pkg.sv tb/asrc_delay_tb.sv
+DELAY_EXIT_PROBES := $(DELAY_INPUTS)/exit_probes.svh
 
 .PHONY: delay-sim delay-sim-inputs delay-sim-zero delay-sim-slow delay-sim-fast delay-sim-bad \
-	delay-sim-bad-crossing
+	delay-sim-bad-crossing delay-sim-probes-bad
 
 # TEST-MODE EXIT
 # The harness ends with two exits from test mode after a scan shift, and counts the rising
@@ -24,6 +25,9 @@ exit_bound = grep '^EXIT' $(1) && test $$(grep -c '^EXIT stages' $(1)) -eq $(EXI
 
 delay-sim: delay-sim-slow delay-sim-fast
 
+# INPUTS
+# The harness's exit probes are found in the copied netlists. The source list gives the
+# include's name with escaped quotes, because the simulator drops bare quotes from a list.
 delay-sim-inputs:
 	rm -rf $(DELAY_INPUTS) && mkdir -p $(DELAY_INPUTS)
 	cp $(TOP_DIR)/final.v $(DELAY_INPUTS)/top.v
@@ -32,7 +36,43 @@ delay-sim-inputs:
 	  cp $(BUILD)/signoff/$(TOP)/parasitics/$$corner.spef $(DELAY_INPUTS)/top_$$corner.spef || exit 1; \
 	  cp $(BUILD)/signoff/$(PORT)/parasitics/$$corner.spef $(DELAY_INPUTS)/port_$$corner.spef || exit 1; \
 	done
-	printf '%s\n' $(SIM_MEMORIES) $(DELAY_INPUTS)/top.v $(DELAY_INPUTS)/port.v $(DELAY_HARNESS) > $(DELAY_DIR)/sources.f
+	python3 scripts/exit_probe_paths.py --port-netlist $(DELAY_INPUTS)/port.v --top-netlist $(DELAY_INPUTS)/top.v \
+	  $(DELAY_EXIT_PROBES)
+	printf '%s\n' '+define+DELAY_EXIT_PROBES=\"$(abspath $(DELAY_EXIT_PROBES))\"' $(SIM_MEMORIES) \
+	  $(DELAY_INPUTS)/top.v $(DELAY_INPUTS)/port.v $(DELAY_HARNESS) > $(DELAY_DIR)/sources.f
+
+# BAD PROBE NETLISTS
+# The probe paths must not be found in a partition netlist whose stream synchronizer has lost
+# its second exit flip-flop, nor in one without reset pins.
+DELAY_BAD_PROBES := $(DELAY_DIR)/bad_probes
+
+# $(call bad_probes,NAME,SED_SCRIPT,FAULT_PATTERN,FAIL_PATTERN)
+define bad_probes
+	sed '$(2)' $(DELAY_INPUTS)/port.v > $(DELAY_BAD_PROBES)/$(1).v
+	test $$(grep -c '$(3)' $(DELAY_BAD_PROBES)/$(1).v) -gt 0
+	if python3 scripts/exit_probe_paths.py --port-netlist $(DELAY_BAD_PROBES)/$(1).v \
+	    --top-netlist $(DELAY_INPUTS)/top.v $(DELAY_BAD_PROBES)/$(1).svh > $(DELAY_BAD_PROBES)/$(1).txt; then \
+	  echo "the probe paths were found in $(1).v"; exit 1; \
+	fi
+	grep '^FAIL' $(DELAY_BAD_PROBES)/$(1).txt
+	grep -q '$(4)' $(DELAY_BAD_PROBES)/$(1).txt
+	test ! -e $(DELAY_BAD_PROBES)/$(1).svh
+endef
+
+# Without the exit flip-flop
+NO_EXIT_SED := s/u_stream_reset\.exit_stage2\$$/u_stream_reset.held_stage2$$/
+NO_EXIT_FAULT := u_stream_reset\.held_stage2\$$
+NO_EXIT_FAIL := ^FAIL asrc_port: 0 flip-flops named u_stream_reset\.exit_stage2$$
+
+# Without reset pins
+NO_RESET_SED := s/\.RESET_B(/.SET_B(/g
+NO_RESET_FAULT := \.SET_B(
+NO_RESET_FAIL := ^FAIL asrc_port: no net after u_core_reset\.stage2.* reaches a reset pin clocked from core_clk$$
+
+delay-sim-probes-bad:
+	rm -rf $(DELAY_BAD_PROBES) && mkdir -p $(DELAY_BAD_PROBES)
+	$(call bad_probes,without_exit_stage,$(NO_EXIT_SED),$(NO_EXIT_FAULT),$(NO_EXIT_FAIL))
+	$(call bad_probes,without_reset_pins,$(NO_RESET_SED),$(NO_RESET_FAULT),$(NO_RESET_FAIL))
 
 # ZERO-DELAY RUN
 # $(call zero_delay_run,SOURCE_LIST,OUT[,OPTIONS])

@@ -237,7 +237,7 @@ cleaned (`make clean-port clean-top`).
 | `make gds-port views-port`, `make gds-top views-top` | each level's GDS, LEF, Liberty per corner, SPEF and netlist |
 | `make own-checks`, `make own-checks-bad` | the checks that the sign-off command does not make (flat timing, clock arrival with the AXI root, partition budgets, scan shift, time base, IR per memory, spare cells, pin order, BIST on the netlists), and each on a bad input |
 | `make sim-four-state`, `make test-bist-fault` | the testbench from X in the four-state simulator, and BIST against a stuck cell in each memory kind |
-| `make delay-sim` | the routed netlists of both levels simulated with delays at slow and fast against the zero-delay run, with the test-mode exits counted in every domain |
+| `make delay-sim`, `make delay-sim-probes-bad` | the routed netlists of both levels simulated with delays at slow and fast against the zero-delay run, with the test-mode exits counted in every domain at probes found in the netlists, and the probe search on two bad netlists |
 | `make proofs proofs-bad memory-proofs` | the proofs that the survivors of the mutation check change no output, each with its bad case |
 | `make eco-stops` | the metal-only ECO stage on the partition's final layout with a test change list, and each of its stops on a bad input of `tests/cases/eco_stops` |
 | `make spare-cells`, `make spare-list` | the spare cells of both final layouts against their placement, every one free, and their lists under `doc/spares` written anew |
