@@ -33,7 +33,8 @@ Levels and units
      - 18,000 each
      - 5 each, 20 in all
 
-Synthesis gives 17,831 cells for each partition, with two MAC lanes, and 10,018 for the
+Synthesis gives 16,079 cells for each partition, with two MAC lanes and its clock gates
+(17,804 in release 1.4, with the hold muxes that the gates replace), and 10,018 for the
 top's own logic (9,718 in release 1.0, before the register file's slices kept their
 borders). The top's estimate was high. Its size is taken as synthesized, and no logic is
 added to reach the estimate.
@@ -495,6 +496,277 @@ Start and interlock:
 At the end ``bist_done`` is high until the next accepted start, ``bist_fail`` is the OR of
 the 20 flags, and ``BIST_FAIL`` holds flag ``5 N + i`` for port ``N`` and macro ``i`` (0
 ``u_hist0``, 1 ``u_hist1``, 2 ``u_coef_even``, 3 ``u_coef_odd``, 4 ``u_stamp``).
+
+Clock gating
+------------
+
+Samples arrive once in 600 core cycles, so most registers hold their value for hundreds of
+cycles. We put each group of 10 or more flip-flops that holds its value in some cycles
+behind an ``asrc_clock_gate``, with ``scan_en`` on the test enable so that shift clocks every
+register. Gated registers keep their asynchronous reset and their place in the scan chains,
+and all but ``estimate`` are written without a hold mux. The enable drives the gate's ``GATE`` pin, which sees
+the clock 0.4 to 0.5 ns ahead of the flip-flops, so each enable is a register, a pin, or a
+short function or compare of them.
+
+The enable is the group's load condition. Some registers of release 1.4 loaded in every
+cycle but were read only in a few (the frame registers, the written frame's stamps and the
+interpolator's stages). Their gate opens only in the cycles whose value is read, so they
+hold other values in cycles in which nothing reads them. The partition's outputs are
+unchanged, cycle for cycle.
+
+Partition gates
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+     - Registers
+     - Flip-flops
+     - Reason
+   * - ``u_frame_gate``
+     - ``bc_valid``
+     - ``frame_sample``, ``frame_mask``, ``frame_timestamp``
+     - 232
+     - The history writer reads the frame only with ``frame_valid``.
+   * - ``g_channel[0..7].u_channel_gate``
+     - ``cfg_select`` or ``cfg_gain`` of the channel differs from the register
+     - ``select`` and ``gain`` of one channel
+     - 8 x 20
+     - Configuration changes only on a register write.
+   * - ``u_rate_gate``, ``u_n_gate``, ``u_latency_gate``
+     - the pins differ from the register
+     - ``rate_inc``, ``n_value``, ``latency``
+     - 32, 20, 24
+     - As above. ``rate_inc`` has no reset, so its first load follows a compare with its
+       power-up value.
+   * - ``u_coef_word_gate``
+     - ``coef_write`` or ``coef_read``
+     - ``coef_word``, ``coef_value``
+     - 42
+     - Both are used only with ``coef_load`` or ``coef_fetch``.
+   * - ``u_readback_gate``
+     - ``fetch_delay[1]``
+     - ``coef_rdata``
+     - 32
+     - Loads once for each readback.
+   * - ``u_out_gate``
+     - ``out_load``
+     - output register
+     - 241
+     - Kept from release 1.4.
+   * - ``g_capture_gate[0..4].u_gate``
+     - ``capture_load``
+     - the five capture registers
+     - 192
+     - Kept from release 1.4. Each loads in the cycle after a read of its macro.
+   * - ``u_bist.u_collar_gate``
+     - ``mbist_en``, ``run``, ``bist_en`` or ``changed``
+     - every register of the collar
+     - 30
+     - Open from the cycle that ``mbist_en`` is seen until the change guard has fallen. The
+       controller holds the rest of the BIST bus low while ``mbist_en`` is low.
+   * - ``u_history.g_slot[0..3].u_gate``
+     - ``frame_valid`` for the slot
+     - frame slot
+     - 4 x 264
+     - Kept from release 1.4.
+   * - ``u_history.g_memory[0..1].u_request_gate``
+     - ``request_load``
+     - ``queue_pointer``, ``queue_word``, ``request_address``, ``request_data``,
+       ``request_last``
+     - 2 x 61
+     - Two loads a frame for each memory.
+   * - ``u_history.u_retire_gate``
+     - ``retire``
+     - ``retire_pointer``, ``written_timestamp``, ``written_arrival``, ``newest_mask``
+     - 75
+     - The stamps loaded in every cycle before, and are read only while ``written`` is
+       high.
+   * - ``u_ratio.u_ring_gate``
+     - ``written``
+     - ``period_ring``, ``estimate``, ``corrected``, ``period``
+     - 608
+     - The ring's gate is kept from release 1.4. ``estimate`` keeps its hold on ``take_offset``, a 32-bit
+       compare too long for an enable.
+   * - ``u_ratio.u_operand_gate``
+     - ``instant``
+     - ``divisor``, ``pass_count``, ``pass_frames``
+     - 49
+     - Once a pass.
+   * - ``u_ratio.u_remainder_gate``
+     - ``instant`` or a divide step
+     - ``remainder``
+     - 34
+     - 11 cycles a pass.
+   * - ``u_ratio.u_quotient_gate``
+     - a divide step without ``instant``
+     - ``quotient``
+     - 20
+     - 10 cycles a pass.
+   * - ``u_ratio.u_window_gate``
+     - step 11
+     - ``window_valid``, ``base_index``, ``phase``, ``frac``, ``pass_mask``
+     - 29
+     - Once a pass.
+   * - ``u_ncts.u_stream_stamp_gate``
+     - ``phase_sum[32]``
+     - ``stream_stamp``, ``stream_toggle``
+     - 33
+     - Stream domain, after the clock mux. The carry is a 32-bit add, short against the
+       stream period.
+   * - ``u_ncts.u_stamp_data_gate``
+     - ``instant``
+     - ``stamp_data``
+     - 32
+     - The qualified crossing's enable, now on the gate.
+   * - ``u_ncts.u_fill_gate``
+     - ``fill_clear`` or ``stamp_write``
+     - ``stamp_address``, ``fill``
+     - 17
+     - ``fill`` saturates at 256 by adding 0 there.
+   * - ``u_ncts.u_work_gate``
+     - ``instant`` or steps 4 to 8
+     - ``n_work``
+     - 20
+     - 6 cycles an instant.
+   * - ``u_ncts.u_difference_gate``
+     - step 3
+     - ``difference``
+     - 32
+     - Once an instant.
+   * - ``u_ncts.u_high_gate``, ``u_ncts.u_low_gate``
+     - steps 3 to 8, steps 4 to 8
+     - ``product_high``, ``product_low``
+     - 33, 20
+     - 6 and 5 cycles an instant.
+   * - ``u_ncts.u_cts_gate``
+     - ``fill_clear``, or step 9 with ``full_work``
+     - ``remainder``, ``cts``
+     - 32
+     - Once an instant.
+   * - ``u_ncts.u_frame_cts_gate``
+     - ``fill_clear``, or step 9 with ``accept_work``
+     - ``frame_cts``, ``frame_full``
+     - 21
+     - Once an instant.
+   * - ``u_ncts.u_frame_n_gate``
+     - step 9 with ``accept_work`` and no ``fill_clear``
+     - ``frame_n``
+     - 20
+     - A fill clear leaves ``frame_n``.
+   * - ``u_interp.u_pass_gate``
+     - ``start``
+     - ``pass_base``, ``pass_phase``, ``pass_frac``
+     - 20
+     - Once a pass.
+   * - ``u_interp.u_step_gate``
+     - ``stepping``
+     - ``step``, ``coef_even_addr``, ``coef_odd_addr``
+     - 26
+     - 256 cycles a pass.
+   * - ``u_interp.u_read_gate``
+     - ``capture_valid``
+     - ``hist_addr``, ``lo_upper_half``, ``hi_upper_half``, ``hi_is_zero``
+     - 11
+     - 256 cycles a pass.
+   * - ``u_interp.u_booth_gate``
+     - ``active_pipe[0]``
+     - ``lo_held``, ``partial``
+     - 102
+     - 256 cycles a pass.
+   * - ``u_interp.u_coefficient_gate``
+     - ``active_pipe[1]`` or ``mix_issue``
+     - ``coefficient``
+     - 36
+     - Filter taps and gain products.
+   * - ``u_interp.u_mix_gate``
+     - ``mix_issue``
+     - ``mix_operand``
+     - 48
+     - 4 cycles a pass.
+   * - ``u_interp.g_lane[0..1].u_lane.u_partial_gate``, ``u_product_gate``, ``u_sum_gate``
+     - ``lane_valid[0]``, ``lane_valid[1]``, ``lane_valid[2]``
+     - ``upper_product`` and ``lower_product``, ``product``, ``sum``
+     - 2 x (66 + 42 + 48)
+     - 260 cycles a pass (below).
+   * - ``u_interp.g_result[0..3].u_result_gate``
+     - ``window_skipped``, or ``finish_pipe[5]`` for the group
+     - ``result`` of two channels
+     - 4 x 48
+     - Once a pass.
+   * - ``u_mixer.g_round[0..3].u_round_gate``
+     - ``product_valid`` for the round
+     - ``result`` of two channels
+     - 4 x 48
+     - Once a pass.
+
+The 11 gates of release 1.4 hold 2,097 flip-flops with the ratio tracker's source timing,
+and the 52 new gates hold 2,100 more. The free clocks keep 183 flip-flops of the core domain
+and 100 of the stream domain. Counts are those of the synthesized netlist with two lanes.
+
+Each lane stage has its own valid bit, for filter taps and gain products alike:
+``lane_valid[k]`` is ``active_pipe[k + 2] || mix_pipe[k]``, an OR of two bits of the
+free-running tap and gain pipes. A gate that followed ``stepping`` would close before the
+last 8 taps of channels 6 and 7 reach the lanes, and one that followed the interpolator's
+busy state would miss the gain products, which follow the filter pass.
+
+Partition registers on the free clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate costs about as much as one or two free flip-flops, so we leave groups of fewer than
+10 flip-flops on the free clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Flip-flops
+     - Reason
+   * - ``time_count``
+     - 32
+     - Loads every cycle and is the ratio tracker's instant time.
+   * - reset synchronizers ``u_core_reset``, ``u_stream_reset``, and the ``asrc_sync``
+       stages in ``u_ncts``
+     - 12
+     - Must see every clock edge.
+   * - ``u_ncts.phase_accumulator``, ``stream_count``
+     - 64
+     - Load in every stream cycle.
+   * - ``u_ncts.stream_rate_inc``
+     - 32
+     - Its only enable would compare it with the core domain's ``rate_inc``, which would
+       put a crossing on a gate's enable.
+   * - ``u_interp.macro_step``, ``capture_step``, ``group_pipe``
+     - 28
+     - Small per stage, and zero between passes.
+   * - valid and tag pipes of the interpolator and mixer (``macro_valid``,
+       ``capture_valid``, ``first_pipe``, ``active_pipe``, ``finish_pipe``, ``mix_pipe``,
+       ``result_valid``, ``done``)
+     - 24
+     - They open the gates, so they must run free.
+   * - ``u_mixer.mask``
+     - 8
+     - Fewer than 10.
+   * - ``u_ratio.valid_count``, ``frame_count``, ``step``, ``in_range``, ``start``
+     - 21
+     - Fewer than 10 each.
+   * - ``u_history.fill_pointer``, ``write_index``, ``request_valid``, ``done_count``,
+       ``written``
+     - 19
+     - Fewer than 10 each.
+   * - ``u_ncts`` control (``toggle_last``, ``toggle_edge``, ``settle``, ``enable_last``,
+       ``stamp_read``, ``stamp_write``, ``step``, ``full_work``, ``accept_work``)
+     - 13
+     - Fewer than 10 each.
+   * - other control bits of the partition and the interpolator (``frame_valid``,
+       ``enable``, ``coef_load``, ``coef_fetch``, ``fetch_delay``, ``fetch_odd``,
+       ``coef_rvalid``, ``capture_load``, pass and output control, ``stepping``,
+       ``coef_read``, ``hist0_read``, ``hist1_read``, ``issuing``, ``issue_round``,
+       ``product_round``)
+     - 30
+     - Single bits, or fewer than 10.
 
 Scan
 ----

@@ -7,6 +7,8 @@ hierarchy -top $top
 yosys proc
 flatten
 opt_clean
+source [file join [file dirname [info script]] gate_enables.tcl]
+gate_enables $top
 
 # CUT POINTS
 # Each net in shared is cut in both copies and driven from one free value: the mutant's

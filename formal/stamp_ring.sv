@@ -59,7 +59,7 @@ module stamp_ring #(
   logic [31:0] bist_wdata [2];
 
   asrc_bist_port collar_original (
-    .clk (core_clk), .rst_n (core_rst_n),
+    .clk (core_clk), .rst_n (core_rst_n), .scan_en (1'b0),
     .mbist_en, .mbist_men, .mbist_wen, .mbist_ren, .mbist_hi, .mbist_addr, .mbist_data,
     .mbist_cmp, .mbist_clear, .mbist_fail (mbist_fail[0]),
     .run (bist_run[0]), .bist_en (bist_en[0]), .guard (guard[0]), .long_men (),
@@ -70,7 +70,7 @@ module stamp_ring #(
   );
 
   asrc_bist_port collar_mutant (
-    .clk (core_clk), .rst_n (core_rst_n),
+    .clk (core_clk), .rst_n (core_rst_n), .scan_en (1'b0),
     .mbist_en, .mbist_men, .mbist_wen, .mbist_ren, .mbist_hi, .mbist_addr, .mbist_data,
     .mbist_cmp, .mbist_clear, .mbist_fail (mbist_fail[1]),
     .run (bist_run[1]), .bist_en (bist_en[1]), .guard (guard[1]), .long_men (),
@@ -82,7 +82,8 @@ module stamp_ring #(
 
   // N/CTS GENERATORS
   asrc_ncts original (
-    .core_clk, .core_rst_n, .stream_clk, .stream_rst_n, .enable, .clear (bist_run[0]),
+    .core_clk, .core_rst_n, .stream_clk, .stream_rst_n, .scan_en (1'b0), .enable,
+    .clear (bist_run[0]),
     .rate_inc, .n_value, .instant (instant[0]), .accept, .stream_running (stream_running[0]),
     .stamp_read (stamp_read[0]), .stamp_write (stamp_write[0]),
     .stamp_address (stamp_address[0]), .stamp_data (stamp_data[0]),
@@ -92,7 +93,8 @@ module stamp_ring #(
   );
 
   asrc_ncts_mutant mutant (
-    .core_clk, .core_rst_n, .stream_clk, .stream_rst_n, .enable, .clear (bist_run[1]),
+    .core_clk, .core_rst_n, .stream_clk, .stream_rst_n, .scan_en (1'b0), .enable,
+    .clear (bist_run[1]),
     .rate_inc, .n_value, .instant (instant[1]), .accept, .stream_running (stream_running[1]),
     .stamp_read (stamp_read[1]), .stamp_write (stamp_write[1]),
     .stamp_address (stamp_address[1]), .stamp_data (stamp_data[1]),

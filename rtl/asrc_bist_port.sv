@@ -2,6 +2,7 @@
 module asrc_bist_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // BIST BUS
   input  logic        mbist_en,
@@ -35,6 +36,23 @@ module asrc_bist_port (
   input  logic [31:0] stamp_capture
 );
 
+  // COLLAR CLOCK
+  // Every register of the collar sits behind one gate, open from the cycle that mbist_en is
+  // seen until the change guard has fallen after it. The controller holds the rest of the
+  // BIST bus low while mbist_en is low, so nothing is lost while the gate is closed.
+  logic changed;
+  logic collar_load;
+  logic collar_clk;
+
+  assign collar_load = mbist_en || run || bist_en || changed;
+
+  asrc_clock_gate u_collar_gate (
+    .clk         (clk),
+    .enable      (collar_load),
+    .test_enable (scan_en),
+    .gated_clk   (collar_clk)
+  );
+
   // INPUT REGISTERS
   logic men;
   logic hi;
@@ -42,7 +60,7 @@ module asrc_bist_port (
   logic compare;
   logic fail_clear;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
       men <= 1'b0;
@@ -69,11 +87,9 @@ module asrc_bist_port (
   // ENABLE CHANGE GUARD
   // A_BIST_EN follows the input register one cycle later, so a change is seen one cycle
   // ahead and both enables are held low in the cycle before and the cycle after it.
-  logic changed;
-
   assign guard = (run != bist_en) || changed;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_en <= 1'b0;
       changed <= 1'b0;
@@ -98,7 +114,7 @@ module asrc_bist_port (
   logic       short_compare;
   logic [4:0] mismatch;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_delay <= '0;
       data_delay <= '0;
@@ -119,7 +135,7 @@ module asrc_bist_port (
   assign mismatch[4] = short_compare && stamp_capture != {32{data_delay[1]}};
 
   // FAIL FLAGS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       mbist_fail <= '0;
     end else if (fail_clear) begin

@@ -95,7 +95,8 @@ module asrc_history (
     logic [1:0]  queue_mask;
     logic        queue_ready;
     logic        grant;
-    logic        load;
+    logic        request_load;
+    logic        request_clk;
     logic        request_valid;
     logic [7:0]  request_address;
     logic [47:0] request_data;
@@ -108,28 +109,38 @@ module asrc_history (
     assign queue_mask = slot_mask[queue_pointer[1:0]][4*memory + 2*queue_word +: 2];
     assign queue_ready = queue_pointer != fill_pointer;
     assign grant = request_valid && memory_free[memory];
-    assign load = queue_ready && (!request_valid || grant);
+    assign request_load = queue_ready && (!request_valid || grant);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    asrc_clock_gate u_request_gate (
+      .clk         (clk),
+      .enable      (request_load),
+      .test_enable (scan_en),
+      .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk or negedge rst_n) begin
       if (!rst_n) begin
         queue_pointer <= '0;
         queue_word <= 1'b0;
-        request_valid <= 1'b0;
         request_address <= '0;
         request_data <= '0;
         request_last <= 1'b0;
+      end else begin
+        queue_word <= !queue_word;
+        queue_pointer <= queue_pointer + 3'(queue_word);
+        request_address <= {queue_index, queue_word};
+        request_data <= {queue_data[47:24] & {24{queue_mask[1]}},
+                         queue_data[23:0] & {24{queue_mask[0]}}};
+        request_last <= queue_word;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        request_valid <= 1'b0;
         done_count <= '0;
       end else begin
-        if (load) begin
-          queue_word <= !queue_word;
-          queue_pointer <= queue_pointer + 3'(queue_word);
-          request_address <= {queue_index, queue_word};
-          request_data <= {queue_data[47:24] & {24{queue_mask[1]}},
-                           queue_data[23:0] & {24{queue_mask[0]}}};
-          request_last <= queue_word;
-        end
-
-        if (load) begin
+        if (request_load) begin
           request_valid <= 1'b1;
         end else if (grant) begin
           request_valid <= 1'b0;
@@ -148,28 +159,40 @@ module asrc_history (
   end
 
   // RETIRE
-  // A frame is written once both memories hold its two words.
+  // A frame is written once both memories hold its two words. The written frame's stamps are
+  // read only while written is high, so they load with the retire and not in every cycle.
   logic retire;
+  logic retire_clk;
 
   assign retire = memory_done[0] != retire_pointer && memory_done[1] != retire_pointer;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  asrc_clock_gate u_retire_gate (
+    .clk         (clk),
+    .enable      (retire),
+    .test_enable (scan_en),
+    .gated_clk   (retire_clk)
+  );
+
+  always_ff @(posedge retire_clk or negedge rst_n) begin
     if (!rst_n) begin
       retire_pointer <= '0;
-      write_index <= '0;
-      written <= 1'b0;
       written_timestamp <= '0;
       written_arrival <= '0;
       newest_mask <= '0;
     end else begin
-      written <= retire;
+      retire_pointer <= retire_pointer + 1'b1;
       written_timestamp <= slot_timestamp[retire_pointer[1:0]];
       written_arrival <= slot_arrival[retire_pointer[1:0]];
+      newest_mask <= slot_mask[retire_pointer[1:0]];
+    end
+  end
 
-      if (retire) begin
-        retire_pointer <= retire_pointer + 1'b1;
-        newest_mask <= slot_mask[retire_pointer[1:0]];
-      end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      written <= 1'b0;
+    end else begin
+      written <= retire;
 
       if (clear) begin
         write_index <= '0;

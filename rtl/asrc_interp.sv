@@ -4,6 +4,7 @@ module asrc_interp #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // PASS REQUEST
   input  logic         start,
@@ -73,30 +74,39 @@ module asrc_interp #(
   logic [7:0]           pass_frac;
   logic                 stepping;
   logic [STEP_BITS-1:0] step;          // {group, tap}
+  logic                 pass_load;
+  logic                 pass_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign pass_load = start;
+
+  asrc_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (pass_load),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_base <= '0;
       pass_phase <= '0;
       pass_frac <= '0;
+    end else begin
+      pass_base <= base_index;
+      pass_phase <= phase;
+      pass_frac <= frac;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       stepping <= 1'b0;
-      step <= '0;
       busy <= 1'b0;
     end else begin
-      if (start) begin
-        pass_base <= base_index;
-        pass_phase <= phase;
-        pass_frac <= frac;
-      end
-
       if (start) begin
         stepping <= window_valid;
       end else if (&step) begin
         stepping <= 1'b0;
-      end
-
-      if (stepping) begin
-        step <= step + 1'b1;
       end
 
       if (start) begin
@@ -119,21 +129,40 @@ module asrc_interp #(
   assign next_word = tap[5:1] + {4'd0, tap[0]};
   assign even_row = pass_phase[4:1] + {3'd0, pass_phase[0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The step and both coefficient addresses load in every stepping cycle.
+  logic step_load;
+  logic step_clk;
+
+  assign step_load = stepping;
+
+  asrc_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (step_load),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
-      coef_read <= 1'b0;
+      step <= '0;
       coef_even_addr <= '0;
       coef_odd_addr <= '0;
     end else begin
-      coef_read <= stepping;
-      if (stepping) begin
-        coef_odd_addr <= {pass_phase[4:1], tap[5:1]};
-        if (wrap_phase) begin
-          coef_even_addr <= {4'd0, next_word};
-        end else begin
-          coef_even_addr <= {even_row, tap[5:1]};
-        end
+      step <= step + 1'b1;
+      coef_odd_addr <= {pass_phase[4:1], tap[5:1]};
+      if (wrap_phase) begin
+        coef_even_addr <= {4'd0, next_word};
+      end else begin
+        coef_even_addr <= {even_row, tap[5:1]};
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_read <= 1'b0;
+    end else begin
+      coef_read <= stepping;
     end
   end
 
@@ -179,13 +208,30 @@ module asrc_interp #(
     if (!rst_n) begin
       hist0_read <= 1'b0;
       hist1_read <= 1'b0;
-      hist_addr <= '0;
     end else begin
       hist0_read <= capture_valid && (LANES == 4 || !capture_memory);
       hist1_read <= capture_valid && (LANES == 4 || capture_memory);
-      if (capture_valid) begin
-        hist_addr <= {capture_frame, capture_word};
-      end
+    end
+  end
+
+  // The history address and the tap tags below load from the capture step.
+  logic read_load;
+  logic read_clk;
+
+  assign read_load = capture_valid;
+
+  asrc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hist_addr <= '0;
+    end else begin
+      hist_addr <= {capture_frame, capture_word};
     end
   end
 
@@ -201,11 +247,20 @@ module asrc_interp #(
   logic [5:0]            finish_pipe;    // last tap, up to the rounding cycle
   logic [GROUP_BITS-1:0] group_pipe [6];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       lo_upper_half <= 1'b0;
       hi_upper_half <= 1'b0;
       hi_is_zero <= 1'b0;
+    end else begin
+      lo_upper_half <= capture_step[0];
+      hi_upper_half <= capture_step[0] ^ wrap_phase;
+      hi_is_zero <= wrap_phase && (&capture_step[5:0]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       first_pipe <= '0;
       active_pipe <= '0;
       finish_pipe <= '0;
@@ -213,9 +268,6 @@ module asrc_interp #(
         group_pipe[stage] <= '0;
       end
     end else begin
-      lo_upper_half <= capture_step[0];
-      hi_upper_half <= capture_step[0] ^ wrap_phase;
-      hi_is_zero <= wrap_phase && (&capture_step[5:0]);
       first_pipe <= {first_pipe[3:0], capture_valid && capture_step[5:0] == 6'd0};
       active_pipe <= {active_pipe[3:0], capture_valid};
       finish_pipe <= {finish_pipe[4:0], capture_valid && (&capture_step[5:0])};
@@ -258,7 +310,19 @@ module asrc_interp #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic booth_load;
+  logic booth_clk;
+
+  assign booth_load = active_pipe[0];
+
+  asrc_clock_gate u_booth_gate (
+    .clk         (clk),
+    .enable      (booth_load),
+    .test_enable (scan_en),
+    .gated_clk   (booth_clk)
+  );
+
+  always_ff @(posedge booth_clk or negedge rst_n) begin
     if (!rst_n) begin
       lo_held <= '0;
       for (int digit = 0; digit < 5; digit++) begin
@@ -282,33 +346,79 @@ module asrc_interp #(
     end
   end
 
-  // MIXER OPERANDS
+  // LANE OPERANDS
   // After the pass the mixer's products use the lanes. Each lane has its own coefficient
-  // register, which takes the lane's gain in an issue cycle, and a sample register that loads
-  // every cycle and is read only in the cycle after an issue.
+  // register, which takes the lane's gain in an issue cycle, and a sample register that is
+  // read only in the cycle after an issue.
   logic signed [17:0] coefficient [LANES];
   logic signed [23:0] mix_operand [LANES];
   logic [3:0]         mix_pipe;        // operands, partial products, product, sum
+  logic               coefficient_load;
+  logic               coefficient_clk;
+  logic               mix_load;
+  logic               mix_clk;
+
+  assign coefficient_load = active_pipe[1] || mix_issue;
+  assign mix_load = mix_issue;
+
+  asrc_clock_gate u_coefficient_gate (
+    .clk         (clk),
+    .enable      (coefficient_load),
+    .test_enable (scan_en),
+    .gated_clk   (coefficient_clk)
+  );
+
+  asrc_clock_gate u_mix_gate (
+    .clk         (clk),
+    .enable      (mix_load),
+    .test_enable (scan_en),
+    .gated_clk   (mix_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mix_pipe <= '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        coefficient[lane] <= '0;
-        mix_operand[lane] <= '0;
-      end
     end else begin
       mix_pipe <= {mix_pipe[2:0], mix_issue};
+    end
+  end
+
+  always_ff @(posedge coefficient_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        coefficient[lane] <= '0;
+      end
+    end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (mix_issue) begin
           coefficient[lane] <= 18'(signed'(mix_gain[lane]));
         end else begin
           coefficient[lane] <= weighted[23:6];
         end
+      end
+    end
+  end
+
+  always_ff @(posedge mix_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        mix_operand[lane] <= '0;
+      end
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
         mix_operand[lane] <= mix_sample[lane];
       end
     end
   end
+
+  // LANE STAGE VALIDS
+  // Each lane stage has its own valid bit, a filter tap or a gain product in that stage, so
+  // that its gate opens in every cycle that the stage carries a product and in no other.
+  logic [2:0] lane_valid;              // partial products, final add, accumulate
+
+  assign lane_valid[0] = active_pipe[2] || mix_pipe[0];
+  assign lane_valid[1] = active_pipe[3] || mix_pipe[1];
+  assign lane_valid[2] = active_pipe[4] || mix_pipe[2];
 
   // LANES
   logic signed [47:0] lane_sum [LANES];
@@ -325,14 +435,17 @@ module asrc_interp #(
     assign sample = mix_pipe[0] ? mix_operand[lane] : history_sample;
 
     asrc_mac_lane u_lane (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .sample      (sample),
-      .coefficient (coefficient[lane]),
-      .first       (first_pipe[4] || mix_pipe[2]),
-      .active      (active_pipe[4]),
-      .gain_round  (mix_pipe[2]),
-      .sum         (lane_sum[lane])
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .sample       (sample),
+      .coefficient  (coefficient[lane]),
+      .partial_load (lane_valid[0]),
+      .product_load (lane_valid[1]),
+      .accumulate   (lane_valid[2]),
+      .first        (first_pipe[4] || mix_pipe[2]),
+      .gain_round   (mix_pipe[2]),
+      .sum          (lane_sum[lane])
     );
   end
 
@@ -378,7 +491,8 @@ module asrc_interp #(
   end
 
   // RESULT
-  // An invalid window reads nothing and returns zeros in the cycle after the request.
+  // An invalid window reads nothing and returns zeros in the cycle after the request. Each
+  // group of channels has its own register and gate.
   logic window_skipped;
   logic pass_finished;
 
@@ -387,21 +501,41 @@ module asrc_interp #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result <= '0;
       result_valid <= 1'b0;
     end else begin
       result_valid <= window_skipped || pass_finished;
-      if (window_skipped) begin
-        result <= '0;
-      end else if (finish_pipe[5]) begin
-        for (int group = 0; group < GROUPS; group++) begin
-          for (int lane = 0; lane < LANES; lane++) begin
-            if (group_pipe[5] == GROUP_BITS'(group)) begin
-              result[24*channel_of(3'(group), 2'(lane)) +: 24] <= rounded[lane];
-            end
-          end
+    end
+  end
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_result
+    logic                   result_load;
+    logic                   result_clk;
+    logic [LANES-1:0][23:0] channel;
+
+    assign result_load = window_skipped
+                         || (finish_pipe[5] && group_pipe[5] == GROUP_BITS'(group));
+
+    asrc_clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (result_load),
+      .test_enable (scan_en),
+      .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        channel <= '0;
+      end else if (window_skipped) begin
+        channel <= '0;
+      end else begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          channel[lane] <= rounded[lane];
         end
       end
+    end
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_channel
+      assign result[24*channel_of(3'(group), 2'(lane)) +: 24] = channel[lane];
     end
   end
 

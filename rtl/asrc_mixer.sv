@@ -4,6 +4,7 @@ module asrc_mixer #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   start,
   input  logic [191:0]           channel_in,     // held from start until done
   input  logic                   window_valid,   // held from start until done
@@ -76,9 +77,9 @@ module asrc_mixer #(
   end
 
   // OUTPUT SAMPLES
-  // Products return in issue order, one round per cycle.
+  // Products return in issue order, one round per cycle, and each round's channels have their
+  // own gate.
   logic [ROUND_BITS-1:0] product_round;
-  logic [23:0]           result [8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -93,16 +94,29 @@ module asrc_mixer #(
     end
   end
 
-  for (genvar channel = 0; channel < 8; channel++) begin : g_sample
-    always_ff @(posedge clk or negedge rst_n) begin
+  for (genvar round = 0; round < ROUNDS; round++) begin : g_round
+    logic                   round_load;
+    logic                   round_clk;
+    logic [LANES-1:0][23:0] result;
+
+    assign round_load = product_valid && product_round == ROUND_BITS'(round);
+
+    asrc_clock_gate u_round_gate (
+      .clk         (clk),
+      .enable      (round_load),
+      .test_enable (scan_en),
+      .gated_clk   (round_clk)
+    );
+
+    always_ff @(posedge round_clk or negedge rst_n) begin
       if (!rst_n) begin
-        result[channel] <= '0;
-      end else if (product_valid && product_round == ROUND_BITS'(channel / LANES)) begin
-        result[channel] <= product[channel % LANES];
+        result <= '0;
+      end else begin
+        result <= product;
       end
     end
 
-    assign sample[24*channel +: 24] = result[channel];
+    assign sample[24*LANES*round +: 24*LANES] = result;
   end
 
 endmodule

@@ -4,6 +4,7 @@ module asrc_ncts (
   input  logic        core_rst_n,
   input  logic        stream_clk,
   input  logic        stream_rst_n,         // synchronized in the stream domain
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        clear,                // BIST run
   input  logic [31:0] rate_inc,             // static while the port is enabled
@@ -47,17 +48,35 @@ module asrc_ncts (
     if (!stream_rst_n) begin
       phase_accumulator <= '0;
       stream_count <= '0;
-      stream_stamp <= '0;
-      stream_toggle <= 1'b0;
       stream_rate_inc <= '0;
     end else begin
       stream_rate_inc <= rate_inc;
       phase_accumulator <= phase_sum[31:0];
       stream_count <= stream_count + 1'b1;
-      if (phase_sum[32]) begin
-        stream_stamp <= stream_count;
-        stream_toggle <= !stream_toggle;
-      end
+    end
+  end
+
+  // The stamp and the toggle load on the carry, behind a gate of the stream clock. The carry
+  // is a 32-bit add, which is short against the stream period.
+  logic stream_stamp_load;
+  logic stream_stamp_clk;
+
+  assign stream_stamp_load = phase_sum[32];
+
+  asrc_clock_gate u_stream_stamp_gate (
+    .clk         (stream_clk),
+    .enable      (stream_stamp_load),
+    .test_enable (scan_en),
+    .gated_clk   (stream_stamp_clk)
+  );
+
+  always_ff @(posedge stream_stamp_clk or negedge stream_rst_n) begin
+    if (!stream_rst_n) begin
+      stream_stamp <= '0;
+      stream_toggle <= 1'b0;
+    end else begin
+      stream_stamp <= stream_count;
+      stream_toggle <= !stream_toggle;
     end
   end
 
@@ -125,31 +144,62 @@ module asrc_ncts (
   // u_stamp is read for s(k-256) one cycle and written with s(k) at the same address the next,
   // because a single port cannot do both in one cycle.
   logic [8:0] fill;                         // fc
+  logic       stamp_data_load;
+  logic       stamp_data_clk;
+  logic       fill_load;
+  logic       fill_clk;
+
+  assign stamp_data_load = instant;
+  assign fill_load = fill_clear || stamp_write;
+
+  asrc_clock_gate u_stamp_data_gate (
+    .clk         (core_clk),
+    .enable      (stamp_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (stamp_data_clk)
+  );
+
+  asrc_clock_gate u_fill_gate (
+    .clk         (core_clk),
+    .enable      (fill_load),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       stamp_read <= 1'b0;
       stamp_write <= 1'b0;
-      stamp_address <= '0;
-      stamp_data <= '0;
-      fill <= '0;
     end else begin
       stamp_read <= instant;
       stamp_write <= stamp_read && !fill_clear;
-      if (instant) begin
-        stamp_data <= stream_stamp;
-      end
+    end
+  end
 
+  always_ff @(posedge stamp_data_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      stamp_data <= '0;
+    end else begin
+      stamp_data <= stream_stamp;
+    end
+  end
+
+  // The fill count saturates at 256 by adding 0 there.
+  always_ff @(posedge fill_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      stamp_address <= '0;
+      fill <= '0;
+    end else begin
       if (fill_clear) begin
         stamp_address <= '0;
-      end else if (stamp_write) begin
+      end else begin
         stamp_address <= stamp_address + 1'b1;
       end
 
       if (fill_clear) begin
         fill <= '0;
-      end else if (stamp_write && !fill[8]) begin
-        fill <= fill + 1'b1;
+      end else begin
+        fill <= fill + 9'(!fill[8]);
       end
     end
   end
@@ -168,9 +218,11 @@ module asrc_ncts (
   logic [36:0] partial_sum;
   logic [19:0] cts_next;
   logic        multiply;
+  logic        subtract;
 
   assign busy = step != 4'd0;
   assign multiply = step >= 4'd4 && step <= 4'd8;
+  assign subtract = step == 4'd3;
   assign partial_sum = 37'(product_high) + difference * n_work[3:0];
   assign cts_next = product_high[32:12] != 21'd0 ? 20'hfffff
                                                    : {product_high[11:0], product_low[19:12]};
@@ -180,10 +232,6 @@ module asrc_ncts (
       step <= '0;
       full_work <= 1'b0;
       accept_work <= 1'b0;
-      n_work <= '0;
-      difference <= '0;
-      product_high <= '0;
-      product_low <= '0;
     end else begin
       if (instant) begin
         step <= 4'd1;
@@ -194,46 +242,156 @@ module asrc_ncts (
       end else if (step != 4'd0) begin
         step <= step + 1'b1;
       end
+    end
+  end
 
-      if (instant) begin
-        n_work <= n_value;
-      end else if (multiply) begin
-        n_work <= {n_work[3:0], n_work[19:4]};
-      end
+  // ARITHMETIC REGISTERS
+  logic work_load;
+  logic work_clk;
+  logic difference_load;
+  logic difference_clk;
+  logic high_load;
+  logic high_clk;
+  logic low_load;
+  logic low_clk;
 
-      if (step == 4'd3) begin
-        difference <= stamp_data - stamp_capture;
-        product_high <= 33'(remainder);
-      end else if (multiply) begin
-        product_high <= partial_sum[36:4];
-        product_low <= {partial_sum[3:0], product_low[19:4]};
-      end
+  assign work_load = instant || multiply;
+  assign difference_load = subtract;
+  assign high_load = subtract || multiply;
+  assign low_load = multiply;
+
+  asrc_clock_gate u_work_gate (
+    .clk         (core_clk),
+    .enable      (work_load),
+    .test_enable (scan_en),
+    .gated_clk   (work_clk)
+  );
+
+  asrc_clock_gate u_difference_gate (
+    .clk         (core_clk),
+    .enable      (difference_load),
+    .test_enable (scan_en),
+    .gated_clk   (difference_clk)
+  );
+
+  asrc_clock_gate u_high_gate (
+    .clk         (core_clk),
+    .enable      (high_load),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  asrc_clock_gate u_low_gate (
+    .clk         (core_clk),
+    .enable      (low_load),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  always_ff @(posedge work_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      n_work <= '0;
+    end else if (instant) begin
+      n_work <= n_value;
+    end else begin
+      n_work <= {n_work[3:0], n_work[19:4]};
+    end
+  end
+
+  always_ff @(posedge difference_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      difference <= '0;
+    end else begin
+      difference <= stamp_data - stamp_capture;
+    end
+  end
+
+  always_ff @(posedge high_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      product_high <= '0;
+    end else if (subtract) begin
+      product_high <= 33'(remainder);
+    end else begin
+      product_high <= partial_sum[36:4];
+    end
+  end
+
+  always_ff @(posedge low_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      product_low <= '0;
+    end else begin
+      product_low <= {partial_sum[3:0], product_low[19:4]};
     end
   end
 
   // CTS AND FRAME VALUES
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // The CTS, the frame's pair and the frame's N each load on their own condition of the
+  // result step. A fill clear empties the first two and leaves frame_n.
+  logic result_step;
+  logic cts_load;
+  logic cts_clk;
+  logic frame_cts_load;
+  logic frame_cts_clk;
+  logic frame_n_load;
+  logic frame_n_clk;
+
+  assign result_step = step == 4'd9;
+  assign cts_load = fill_clear || (result_step && full_work);
+  assign frame_cts_load = fill_clear || (result_step && accept_work);
+  assign frame_n_load = !fill_clear && result_step && accept_work;
+
+  asrc_clock_gate u_cts_gate (
+    .clk         (core_clk),
+    .enable      (cts_load),
+    .test_enable (scan_en),
+    .gated_clk   (cts_clk)
+  );
+
+  asrc_clock_gate u_frame_cts_gate (
+    .clk         (core_clk),
+    .enable      (frame_cts_load),
+    .test_enable (scan_en),
+    .gated_clk   (frame_cts_clk)
+  );
+
+  asrc_clock_gate u_frame_n_gate (
+    .clk         (core_clk),
+    .enable      (frame_n_load),
+    .test_enable (scan_en),
+    .gated_clk   (frame_n_clk)
+  );
+
+  always_ff @(posedge cts_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       remainder <= '0;
       cts <= '0;
-      frame_n <= '0;
-      frame_cts <= '0;
-      frame_full <= 1'b0;
     end else if (fill_clear) begin
       remainder <= '0;
       cts <= '0;
+    end else begin
+      remainder <= product_low[11:0];
+      cts <= cts_next;
+    end
+  end
+
+  always_ff @(posedge frame_cts_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       frame_cts <= '0;
       frame_full <= 1'b0;
-    end else if (step == 4'd9) begin
-      if (full_work) begin
-        remainder <= product_low[11:0];
-        cts <= cts_next;
-      end
-      if (accept_work) begin
-        frame_n <= n_work;
-        frame_cts <= full_work ? cts_next : cts;
-        frame_full <= full_work;
-      end
+    end else if (fill_clear) begin
+      frame_cts <= '0;
+      frame_full <= 1'b0;
+    end else begin
+      frame_cts <= full_work ? cts_next : cts;
+      frame_full <= full_work;
+    end
+  end
+
+  always_ff @(posedge frame_n_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      frame_n <= '0;
+    end else begin
+      frame_n <= n_work;
     end
   end
 

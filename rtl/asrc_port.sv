@@ -109,41 +109,155 @@ module asrc_port #(
   logic [9:0]   coef_word;
   logic [31:0]  coef_value;
 
-  // The rate keeps its value through a core reset, since the stream domain reads it and goes
-  // on counting.
-  always_ff @(posedge core_clk) begin
-    rate_inc <= cfg_rate_inc;
-  end
-
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       frame_valid <= 1'b0;
+      time_count <= '0;
+      enable <= 1'b0;
+      coef_load <= 1'b0;
+      coef_fetch <= 1'b0;
+    end else begin
+      frame_valid <= bc_valid;
+      time_count <= tb_count;
+      enable <= cfg_enable;
+      coef_load <= coef_write;
+      coef_fetch <= coef_read;
+    end
+  end
+
+  // FRAME REGISTERS
+  // The history writer reads the frame only while frame_valid is high.
+  logic frame_load;
+  logic frame_clk;
+
+  assign frame_load = bc_valid;
+
+  asrc_clock_gate u_frame_gate (
+    .clk         (core_clk),
+    .enable      (frame_load),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
       frame_sample <= '0;
       frame_mask <= '0;
       frame_timestamp <= '0;
-      time_count <= '0;
-      enable <= 1'b0;
-      n_value <= '0;
-      latency <= '0;
-      select <= '0;
-      gain <= '0;
-      coef_load <= 1'b0;
-      coef_fetch <= 1'b0;
-      coef_word <= '0;
-      coef_value <= '0;
     end else begin
-      frame_valid <= bc_valid;
       frame_sample <= bc_sample;
       frame_mask <= bc_mask;
       frame_timestamp <= bc_timestamp;
-      time_count <= tb_count;
-      enable <= cfg_enable;
+    end
+  end
+
+  // CONFIGURATION REGISTERS
+  // Each register loads when its pins differ from it, so it holds what a register loaded in
+  // every cycle would hold.
+  logic rate_load;
+  logic rate_clk;
+  logic n_load;
+  logic n_clk;
+  logic latency_load;
+  logic latency_clk;
+
+  assign rate_load = cfg_rate_inc != rate_inc;
+  assign n_load = cfg_n != n_value;
+  assign latency_load = cfg_latency != latency;
+
+  asrc_clock_gate u_rate_gate (
+    .clk         (core_clk),
+    .enable      (rate_load),
+    .test_enable (scan_en),
+    .gated_clk   (rate_clk)
+  );
+
+  asrc_clock_gate u_n_gate (
+    .clk         (core_clk),
+    .enable      (n_load),
+    .test_enable (scan_en),
+    .gated_clk   (n_clk)
+  );
+
+  asrc_clock_gate u_latency_gate (
+    .clk         (core_clk),
+    .enable      (latency_load),
+    .test_enable (scan_en),
+    .gated_clk   (latency_clk)
+  );
+
+  // The rate keeps its value through a core reset, since the stream domain reads it and goes
+  // on counting.
+  always_ff @(posedge rate_clk) begin
+    rate_inc <= cfg_rate_inc;
+  end
+
+  always_ff @(posedge n_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      n_value <= '0;
+    end else begin
       n_value <= cfg_n;
+    end
+  end
+
+  always_ff @(posedge latency_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      latency <= '0;
+    end else begin
       latency <= cfg_latency;
-      select <= cfg_select;
-      gain <= cfg_gain;
-      coef_load <= coef_write;
-      coef_fetch <= coef_read;
+    end
+  end
+
+  // Select and gain of one output channel share a gate.
+  for (genvar channel = 0; channel < 8; channel++) begin : g_channel
+    logic        channel_load;
+    logic        channel_clk;
+    logic [3:0]  channel_select;
+    logic [15:0] channel_gain;
+
+    assign channel_load = cfg_select[4*channel +: 4] != channel_select
+                          || cfg_gain[16*channel +: 16] != channel_gain;
+
+    asrc_clock_gate u_channel_gate (
+      .clk         (core_clk),
+      .enable      (channel_load),
+      .test_enable (scan_en),
+      .gated_clk   (channel_clk)
+    );
+
+    always_ff @(posedge channel_clk or negedge core_reset_n) begin
+      if (!core_reset_n) begin
+        channel_select <= '0;
+        channel_gain <= '0;
+      end else begin
+        channel_select <= cfg_select[4*channel +: 4];
+        channel_gain <= cfg_gain[16*channel +: 16];
+      end
+    end
+
+    assign select[4*channel +: 4] = channel_select;
+    assign gain[16*channel +: 16] = channel_gain;
+  end
+
+  // COEFFICIENT WORD
+  // Word and data are used only with coef_load or coef_fetch, so they load with the strobes.
+  logic coef_word_load;
+  logic coef_word_clk;
+
+  assign coef_word_load = coef_write || coef_read;
+
+  asrc_clock_gate u_coef_word_gate (
+    .clk         (core_clk),
+    .enable      (coef_word_load),
+    .test_enable (scan_en),
+    .gated_clk   (coef_word_clk)
+  );
+
+  always_ff @(posedge coef_word_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      coef_word <= '0;
+      coef_value <= '0;
+    end else begin
       coef_word <= coef_addr;
       coef_value <= coef_wdata;
     end
@@ -169,6 +283,7 @@ module asrc_port #(
   asrc_bist_port u_bist (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .mbist_en          (mbist_en),
     .mbist_men         (mbist_men),
     .mbist_wen         (mbist_wen),
@@ -251,6 +366,7 @@ module asrc_port #(
     .core_rst_n     (core_reset_n),
     .stream_clk     (stream_clock),
     .stream_rst_n   (stream_reset_n),
+    .scan_en        (scan_en),
     .enable         (enable),
     .clear          (bist_run),
     .rate_inc       (rate_inc),
@@ -316,6 +432,7 @@ module asrc_port #(
   ) u_interp (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .scan_en        (scan_en),
     .start          (pass_start),
     .window_valid   (window_valid),
     .base_index     (base_index),
@@ -353,6 +470,7 @@ module asrc_port #(
   ) u_mixer (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .start         (result_valid),
     .channel_in    (result),
     .window_valid  (window_valid),
@@ -663,19 +781,35 @@ module asrc_port #(
   logic [1:0] fetch_delay;
   logic [1:0] fetch_odd;
 
+  logic readback_load;
+  logic readback_clk;
+
+  assign readback_load = fetch_delay[1];
+
+  asrc_clock_gate u_readback_gate (
+    .clk         (core_clk),
+    .enable      (readback_load),
+    .test_enable (scan_en),
+    .gated_clk   (readback_clk)
+  );
+
   always_ff @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       fetch_delay <= '0;
       fetch_odd <= '0;
       coef_rvalid <= 1'b0;
-      coef_rdata <= '0;
     end else begin
       fetch_delay <= {fetch_delay[0], coef_fetch};
       fetch_odd <= {fetch_odd[0], coef_odd};
       coef_rvalid <= fetch_delay[1];
-      if (fetch_delay[1]) begin
-        coef_rdata <= fetch_odd[1] ? coef_odd_capture : coef_even_capture;
-      end
+    end
+  end
+
+  always_ff @(posedge readback_clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      coef_rdata <= '0;
+    end else begin
+      coef_rdata <= fetch_odd[1] ? coef_odd_capture : coef_even_capture;
     end
   end
 

@@ -50,6 +50,8 @@ module asrc_ratio (
   end
 
   // SOURCE TIMING
+  // The estimate, corrected time and period load with the ring, on its clock. The estimate
+  // keeps its hold on take_offset, a 32-bit compare too long for the gate's enable.
   logic [31:0] offset;
   logic [31:0] offset_change;
   logic        take_offset;
@@ -64,25 +66,28 @@ module asrc_ratio (
   assign offset_change = offset - estimate;
   assign take_offset = valid_count == 8'd0 || offset_change[31] || offset_change >= 32'd65536;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge ring_clk or negedge rst_n) begin
     if (!rst_n) begin
       estimate <= '0;
       corrected <= '0;
       period <= '0;
-      valid_count <= '0;
-      frame_count <= '0;
     end else begin
-      if (written && take_offset) begin
+      if (take_offset) begin
         estimate <= offset;
         corrected <= written_arrival;
-      end else if (written) begin
+      end else begin
         corrected <= written_timestamp + estimate;
       end
 
-      if (written) begin
-        period <= written_timestamp - period_ring[15];
-      end
+      period <= written_timestamp - period_ring[15];
+    end
+  end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_count <= '0;
+      frame_count <= '0;
+    end else begin
       if (clear || underrun) begin
         valid_count <= '0;
       end else if (written && valid_count != 8'd255) begin
@@ -133,11 +138,6 @@ module asrc_ratio (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
-      remainder <= '0;
-      divisor <= '0;
-      quotient <= '0;
-      pass_count <= '0;
-      pass_frames <= '0;
       in_range <= 1'b0;
     end else begin
       if (instant) begin
@@ -148,19 +148,74 @@ module asrc_ratio (
         step <= step + 1'b1;
       end
 
-      if (instant) begin
-        remainder <= {2'b00, corrected + 32'(latency) - instant_time};
-        divisor <= {period, 2'b00};
-        pass_count <= valid_count;
-        pass_frames <= frame_count;
-      end else if (step != 4'd0 && step != 4'd11) begin
-        remainder <= reduced_second;
-        quotient <= {quotient[17:0], !trial_first[34], !trial_second[34]};
-      end
-
       if (step == 4'd1) begin
         in_range <= !too_few && !remainder[31] && !too_far;
       end
+    end
+  end
+
+  // DIVIDER REGISTERS
+  logic dividing;
+  logic operand_load;
+  logic operand_clk;
+  logic remainder_load;
+  logic remainder_clk;
+  logic quotient_load;
+  logic quotient_clk;
+
+  assign dividing = step != 4'd0 && step != 4'd11;
+  assign operand_load = instant;
+  assign remainder_load = instant || dividing;
+  assign quotient_load = !instant && dividing;
+
+  asrc_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_load),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  asrc_clock_gate u_remainder_gate (
+    .clk         (clk),
+    .enable      (remainder_load),
+    .test_enable (scan_en),
+    .gated_clk   (remainder_clk)
+  );
+
+  asrc_clock_gate u_quotient_gate (
+    .clk         (clk),
+    .enable      (quotient_load),
+    .test_enable (scan_en),
+    .gated_clk   (quotient_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divisor <= '0;
+      pass_count <= '0;
+      pass_frames <= '0;
+    end else begin
+      divisor <= {period, 2'b00};
+      pass_count <= valid_count;
+      pass_frames <= frame_count;
+    end
+  end
+
+  always_ff @(posedge remainder_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remainder <= '0;
+    end else if (instant) begin
+      remainder <= {2'b00, corrected + 32'(latency) - instant_time};
+    end else begin
+      remainder <= reduced_second;
+    end
+  end
+
+  always_ff @(posedge quotient_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quotient <= '0;
+    end else begin
+      quotient <= {quotient[17:0], !trial_first[34], !trial_second[34]};
     end
   end
 
@@ -175,23 +230,39 @@ module asrc_ratio (
   assign back = {1'b0, ratio[18:13]} + 7'(has_fraction);
   assign position = 13'd0 - ratio[12:0];
 
+  logic window_load;
+  logic window_clk;
+
+  assign window_load = step == 4'd11;
+
+  asrc_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_load),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start <= 1'b0;
+    end else begin
+      start <= step == 4'd11;
+    end
+  end
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
       window_valid <= 1'b0;
       base_index <= '0;
       phase <= '0;
       frac <= '0;
       pass_mask <= '0;
     end else begin
-      start <= step == 4'd11;
-      if (step == 4'd11) begin
-        window_valid <= in_range && pass_count >= 8'(back) + 8'd64;
-        base_index <= pass_frames + ~back;
-        phase <= position[12:8];
-        frac <= position[7:0];
-        pass_mask <= newest_mask;
-      end
+      window_valid <= in_range && pass_count >= 8'(back) + 8'd64;
+      base_index <= pass_frames + ~back;
+      phase <= position[12:8];
+      frac <= position[7:0];
+      pass_mask <= newest_mask;
     end
   end
 
