@@ -134,6 +134,12 @@ for the tree and repairs that is 372,057 um2, which fills a strip 4154.40 um wid
 density when it is 219.24 um (58 rows) tall. The die is then 4162.08 x 1753.92 um
 (7,299,955 um2), inside the goal of 7,300,000 um2, which leaves no further row.
 
+Release 1.5's clock gates take some 2,100 enable muxes out of the strip. Its cells then come
+to 357,179 um2 with the scan flops and the allowance, which would fit two rows fewer. The
+height is frozen at 219.24 um instead (``frozen_strip_height`` in the top's setup), so that
+the outline and the pins that the integration notes hand off stay as they are, and the strip
+is 39% full.
+
 The horizontal layers over the strip are Metal3 and Metal5, with 522 tracks each at a pitch
 of 0.42 um, 1,044 in all, and Metal1 where the cells leave it free. TopMetal1 runs north and
 south, and TopMetal2 carries only power. Metal1 to Metal5 are blocked over the partitions,

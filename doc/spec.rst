@@ -905,3 +905,196 @@ Memories
      - east column below the coefficients, R270
 
 ``A_DLY`` is tied to 1 on every macro, and the bit masks are tied to all ones.
+
+Clock gating at the top
+-----------------------
+
+This section covers the top's own logic, ``asrc_regs`` with its slices, ``asrc_capture``
+and ``asrc_mbist``. The partition's gates are described apart.
+
+In synthesis the top's own logic holds 3,942 flip-flops. We clock 3,591 of them through 69
+gates and leave 351 on the free core or AXI clock. Each gate is one ``asrc_clock_gate``
+named ``u_<group>_gate``, and its test enable is ``scan_en``, so shift clocks every
+register. A gate serves the registers of one clock. Its enable is the group's load
+condition, so the group has no hold mux. The port registers keep their byte strobes in the
+data. Gated registers keep their asynchronous resets and stay in the top's scan chains.
+
+Every gate is also open while its registers' reset is asserted. The simulator applies an
+asynchronous reset only on an edge of the reset or of the clock, and a reset that is low
+from time zero has no edge, so a closed gate would leave ``N_VALUE`` at 0 instead of 6144.
+The AXI-side gates take the AXI reset for this. The core-side gates take a register that is
+0 in the reset and for the first edge after it (``live``, or ``settle`` in the register
+file), because the core reset reaches the slices late, up to 6.9 ns after its edge at
+placement. In the chip the term changes nothing, since the registers are held in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Enable
+     - Registers
+     - Flip-flops
+   * - ``u_regs.g_port[N].u_slice.u_config_gate``
+     - core
+     - ``config_load``: ``commit_seen``, or ``settle`` not yet full
+     - ``cfg_enable``, ``cfg_rate_inc``, ``cfg_n``, ``cfg_latency``, ``cfg_select``,
+       ``cfg_gain``
+     - 237 each, 948
+   * - ``u_regs.g_port[N].u_slice.u_coef_bus_gate``
+     - core
+     - ``coef_bus_load``: ``accept_seen``, or ``settle`` not yet full
+     - ``coef_addr``, ``coef_wdata``
+     - 42 each, 168
+   * - ``u_regs.g_port[N].u_slice.u_status_gate``
+     - core
+     - ``status_load``: ``sts_cts`` differs from ``cts_seen`` or ``coef_rdata`` from
+       ``rdata_seen``
+     - ``cts_seen``, ``rdata_seen``
+     - 52 each, 208
+   * - ``u_regs.g_port[N].u_slice.u_rate_gate``, ``u_n_gate``, ``u_latency_gate``
+     - AXI
+     - ``rate_load``, ``n_load``, ``latency_load``: a write commit that selects the
+       register
+     - ``rate_inc``, ``n_value``, ``latency``
+     - 76 each, 304
+   * - ``u_regs.g_port[N].u_slice.g_channel[j].u_channel_gate``
+     - AXI
+     - ``channel_load[j]``: a write commit that selects ``CHANNEL`` j
+     - ``channel[j]``
+     - 20 each, 640
+   * - ``u_regs.u_address_gate``
+     - AXI
+     - ``address_load``: a write or a read accepted
+     - ``address``
+     - 14
+   * - ``u_regs.u_write_gate``
+     - AXI
+     - ``write_load``: a write accepted
+     - ``write_data``, ``write_strobe``
+     - 36
+   * - ``u_regs.u_rdata_gate``
+     - AXI
+     - ``rdata_load``: ``READ_EXECUTE`` outside the coefficient window, or ``READ_WAIT``
+       with a new response
+     - ``s_axi_rdata``
+     - 32
+   * - ``u_capture.u_capture_gate``
+     - core
+     - ``capture_load``: a frame taken (``up_valid`` and ``up_ready``)
+     - ``capture_sample``, ``capture_mask``, ``capture_timestamp``
+     - 232
+   * - ``u_capture.g_port[N].u_facing_gate``
+     - core
+     - ``facing_load``: ``capture_valid``
+     - ``bc_sample``, ``bc_mask``, ``bc_timestamp`` of partition N
+     - 232 each, 928
+   * - ``u_mbist.u_march_gate``
+     - core
+     - ``march_load``: ``MARCH``, or the last ``ENABLE`` cycle
+     - ``element``, ``second``, ``address``
+     - 13
+   * - ``u_mbist.g_port[N].u_bus_gate``
+     - core
+     - ``bus_load``: ``busy``
+     - ``mbist_en`` to ``mbist_clear`` of partition N
+     - 17 each, 68
+
+The groups are gated for these reasons:
+
+* The configuration copies change only with a register write or a reset, which is rare
+  against 600 cycles a frame. They carry 4.66 mW of release 1.4's 22.4 mW.
+* The port registers and the slave's address, data and read data change only on a
+  transfer. The port registers' gates take the write commit without its ``PORT_ENABLE``
+  and BIST terms, which no port address meets, so their enables are timed in the AXI domain
+  alone.
+* The coefficient address and data copies follow the slave's registers, which change only
+  when a transfer is accepted.
+* ``sts_cts`` changes at most once a frame and ``coef_rdata`` once a readback. The copies
+  load only on a difference, which leaves them as they would be if they loaded on every
+  edge.
+* The capture register and the facing registers load once a frame. ``up_valid`` reaches
+  only the capture gate's enable pin, with 2.89 ns of slack at sign-off's slow corner.
+  Each partition has a facing gate of its own, so that the gate stands by its registers.
+* The BIST registers hold in functional operation. In an idle controller the march
+  position and every strobe term stand still, so the facing registers need not load.
+
+Configuration copies
+~~~~~~~~~~~~~~~~~~~~
+
+The core-side copies in each slice load from the slice's AXI registers and from
+``PORT_ENABLE`` through ``u_config_gate``. ``commit_seen`` is a core register of the write
+commit. It is high in the core cycle after the AXI edge that commits a write, so a copy
+takes a written value on the first core edge after its AXI register changes, as in release
+1.4. ``settle`` is a two-stage register in the core clock, cleared while either reset is
+asserted, which keeps the gate open during the reset and for the first two core edges after
+both resets have ended. ``accept_seen`` and ``settle`` open ``u_coef_bus_gate`` in the same
+way.
+
+* An AXI reset alone returns every AXI register to its reset value and clears ``settle``
+  at once. The copies then load on every core edge of the reset, and the first of them takes
+  ``PORT_ENABLE`` = 0, so each ``cfg_enable`` falls one core cycle after the AXI registers
+  clear and every port stops after its filter pass in flight, without a write.
+* A core reset alone clears the copies but ``cfg_rate_inc``, which has no reset and loads
+  throughout. The first core edge after the reset takes the held ``PORT_ENABLE``,
+  ``N_VALUE``, ``LATENCY``, ``CHANNEL`` and ``RATE_INC`` values back, without a write.
+* In both cases a port sees every value in the same cycle as in release 1.4.
+
+Groups left free
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Flip-flops
+     - Reason
+   * - ``u_timebase.count``, ``tb_count``
+     - 160
+     - load on every cycle
+   * - ``u_regs.response_data``, ``response_toggle``, ``response_error``,
+       ``readback_wait``
+     - 35
+     - The response register. Its enable (a new command, or the readback valid chained
+       across the strip) was the top's worst setup path at release 1.4's sign-off
+       (+0.106 ns), and a gate sees its clock 0.4 to 0.5 ns early.
+   * - ``u_mbist.fail_seen``
+     - 20
+     - follows the partitions' flags, which change without a controller signal, and a
+       compare for 5 flip-flops a partition costs about what it saves
+   * - ``u_capture.credit``
+     - 12
+     - 3 a partition, and they change with every frame taken and written
+   * - ``u_mbist.start_seen``, ``refused``
+     - 2
+     - The start detector and the refused flag see the pin in every state.
+   * - ``u_mbist.done``, ``fail``, ``flags``
+     - 22
+     - They load on an accepted start, which comes from the ``bist_start`` pin. On a gate's
+       enable that path was the top's worst setup path at sign-off (+0.56 ns).
+   * - ``u_mbist.state``, ``timer``
+     - 8
+     - the timer counts in nearly every busy state, and the group is small
+   * - ``u_regs.port_enable``, ``coef_ctrl``
+     - 10
+     - groups of 4 and 6 flip-flops at the AXI clock, against a gate that costs about
+       what 1 to 2 free flip-flops cost
+   * - AXI slave control: ``state``, ``write_ready``, ``read_ready``, ``command``,
+       ``command_toggle``, ``response_seen``, ``s_axi_bvalid``, ``s_axi_bresp``,
+       ``s_axi_rvalid``, ``s_axi_rresp``
+     - 16
+     - 1 to 4 flip-flops a group, changing in most cycles of a transfer
+   * - Core-side strobes, flags and pipeline bits of ``u_regs``, the slices,
+       ``u_capture`` and ``u_mbist``, with ``commit_seen``, ``accept_seen``, ``settle``
+       and ``live``
+     - 58
+     - 1 to 4 flip-flops a group, most of them loading on every cycle
+   * - ``u_core_reset_sync``, ``u_axi_reset_sync``
+     - 8
+     - synchronizer and exit stages
+
+The 56 spare flip-flops of the layout stay on the free clock (section Spare cells).
+
+With the gates, synthesis gives 7,889 cells for the top's own logic, against 10,048 before,
+because the enable muxes of the gated groups go. The layout keeps release 1.4's outline, so
+the north strip is now 39% full at 219.24 um.

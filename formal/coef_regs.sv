@@ -32,7 +32,7 @@ module coef_regs (
   logic coef_write [4];
 
   asrc_regs register_file (
-    .axi_clk, .axi_rst_n, .core_clk, .core_rst_n,
+    .axi_clk, .axi_rst_n, .core_clk, .core_rst_n, .scan_en (1'b0),
     .s_axi_awaddr, .s_axi_awvalid, .s_axi_awready (), .s_axi_wdata, .s_axi_wstrb,
     .s_axi_wvalid, .s_axi_wready (), .s_axi_bresp (), .s_axi_bvalid (), .s_axi_bready,
     .s_axi_araddr, .s_axi_arvalid, .s_axi_arready (), .s_axi_rdata (), .s_axi_rresp (),

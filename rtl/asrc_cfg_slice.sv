@@ -11,6 +11,7 @@ module asrc_cfg_slice #(
   input  logic         axi_rst_n,
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
 
   // SHARED REGISTER BUS
   // The slave's address, data and strobe registers, which hold still from the execute cycle
@@ -21,6 +22,10 @@ module asrc_cfg_slice #(
   input  logic         bus_write,
   input  logic [31:0]  read_in,          // read data of the slices further out
   output logic [31:0]  read_out,
+
+  // CORE-SIDE COPY LOADS
+  input  logic         config_load,      // the copies' AXI registers may have changed
+  input  logic         coef_bus_load,    // the slave's address or data may have changed
 
   // PORT ENABLE AND COEFFICIENT COMMANDS
   input  logic         port_enable,
@@ -74,6 +79,20 @@ module asrc_cfg_slice #(
   logic [23:0] latency;
   logic [19:0] channel [8];         // [19:16] select, [15:0] gain
 
+  // CLOCK GATES
+  logic        rate_load;
+  logic        n_load;
+  logic        latency_load;
+  logic [7:0]  channel_load;
+  logic        status_load;
+  logic        rate_clk;
+  logic        n_clk;
+  logic        latency_clk;
+  logic [7:0]  channel_clk;
+  logic        config_clk;
+  logic        coef_bus_clk;
+  logic        status_clk;
+
   // ADDRESS DECODE
   logic        select_port;
   logic        select_rate;
@@ -122,34 +141,89 @@ module asrc_cfg_slice #(
   assign read_out = read_in | read_value;
 
   // PORT REGISTERS
-  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
+  // Each register has a gate of its own on its write decode, and byte strobes stay in the
+  // data. The gates are also open during the AXI reset: the simulator applies an asynchronous
+  // reset only on an edge of the reset or of the clock, and a reset held low from time zero has
+  // no edge of its own.
+  assign rate_load    = (bus_write && select_rate) || !axi_rst_n;
+  assign n_load       = (bus_write && select_n) || !axi_rst_n;
+  assign latency_load = (bus_write && select_latency) || !axi_rst_n;
+
+  asrc_clock_gate u_rate_gate (
+    .clk         (axi_clk),
+    .enable      (rate_load),
+    .test_enable (scan_en),
+    .gated_clk   (rate_clk)
+  );
+
+  asrc_clock_gate u_n_gate (
+    .clk         (axi_clk),
+    .enable      (n_load),
+    .test_enable (scan_en),
+    .gated_clk   (n_clk)
+  );
+
+  asrc_clock_gate u_latency_gate (
+    .clk         (axi_clk),
+    .enable      (latency_load),
+    .test_enable (scan_en),
+    .gated_clk   (latency_clk)
+  );
+
+  always_ff @(posedge rate_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       rate_inc <= 32'd0;
-      n_value  <= 20'd6144;
-      latency  <= 24'd24000;
-      for (int j = 0; j < 8; j++) begin
-        channel[j] <= {4'(j), 16'h4000};
-      end
-    end else if (bus_write && select_port) begin
-      if (select_rate) begin
-        rate_inc <= merge_bytes(rate_inc, bus_write_data, bus_write_strobe);
-      end
-      if (select_n) begin
-        n_value <= 20'(merge_bytes({12'h0, n_value}, bus_write_data, bus_write_strobe));
-      end
-      if (select_latency) begin
-        latency <= 24'(merge_bytes({8'h0, latency}, bus_write_data, bus_write_strobe));
-      end
-      for (int j = 0; j < 8; j++) begin
-        if (select_channel && channel_index == 3'(j)) begin
-          channel[j] <= 20'(merge_bytes({12'h0, channel[j]}, bus_write_data, bus_write_strobe));
-        end
-      end
+    end else begin
+      rate_inc <= merge_bytes(rate_inc, bus_write_data, bus_write_strobe);
     end
   end
 
+  always_ff @(posedge n_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      n_value <= 20'd6144;
+    end else begin
+      n_value <= 20'(merge_bytes({12'h0, n_value}, bus_write_data, bus_write_strobe));
+    end
+  end
+
+  always_ff @(posedge latency_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      latency <= 24'd24000;
+    end else begin
+      latency <= 24'(merge_bytes({8'h0, latency}, bus_write_data, bus_write_strobe));
+    end
+  end
+
+  for (genvar j = 0; j < 8; j++) begin : g_channel
+
+    assign channel_load[j] = (bus_write && select_channel && channel_index == 3'(j)) || !axi_rst_n;
+
+    asrc_clock_gate u_channel_gate (
+      .clk         (axi_clk),
+      .enable      (channel_load[j]),
+      .test_enable (scan_en),
+      .gated_clk   (channel_clk[j])
+    );
+
+    always_ff @(posedge channel_clk[j] or negedge axi_rst_n) begin
+      if (!axi_rst_n) begin
+        channel[j] <= {4'(j), 16'h4000};
+      end else begin
+        channel[j] <= 20'(merge_bytes({12'h0, channel[j]}, bus_write_data, bus_write_strobe));
+      end
+    end
+
+  end
+
   // CONFIGURATION FACING REGISTERS
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  asrc_clock_gate u_config_gate (
+    .clk         (core_clk),
+    .enable      (config_load),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cfg_enable  <= 1'b0;
       cfg_n       <= '0;
@@ -169,42 +243,72 @@ module asrc_cfg_slice #(
 
   // The rate goes without a core reset because the stream domain keeps counting through
   // one, and a cleared rate would stop its accumulator.
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge config_clk) begin
     cfg_rate_inc <= rate_inc;
   end
 
   // COEFFICIENT FACING REGISTERS
   // Address and data follow the slave's registers, which hold still until the response.
+  asrc_clock_gate u_coef_bus_gate (
+    .clk         (core_clk),
+    .enable      (coef_bus_load),
+    .test_enable (scan_en),
+    .gated_clk   (coef_bus_clk)
+  );
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       coef_write <= 1'b0;
       coef_read  <= 1'b0;
-      coef_addr  <= '0;
-      coef_wdata <= '0;
     end else begin
       coef_write <= write_issue;
       coef_read  <= read_issue;
+    end
+  end
+
+  always_ff @(posedge coef_bus_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      coef_addr  <= '0;
+      coef_wdata <= '0;
+    end else begin
       coef_addr  <= bus_address[11:2];
       coef_wdata <= bus_write_data;
     end
   end
 
   // STATUS FACING REGISTERS
+  // CTS and read-back data load only when the partition's value differs from the copy,
+  // which leaves the copy as it would be if it loaded on every edge.
+  assign status_load = sts_cts != cts_seen || coef_rdata != rdata_seen;
+
+  asrc_clock_gate u_status_gate (
+    .clk         (core_clk),
+    .enable      (status_load),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       idle_seen    <= 1'b0;
       overrun_seen <= 1'b0;
       missed_seen  <= 1'b0;
-      cts_seen     <= '0;
       rvalid_seen  <= 1'b0;
-      rdata_seen   <= '0;
     end else begin
       idle_seen    <= sts_idle;
       overrun_seen <= sts_overrun;
       missed_seen  <= sts_missed;
-      cts_seen     <= sts_cts;
       rvalid_seen  <= coef_rvalid;
-      rdata_seen   <= coef_rdata;
+    end
+  end
+
+  always_ff @(posedge status_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cts_seen   <= '0;
+      rdata_seen <= '0;
+    end else begin
+      cts_seen   <= sts_cts;
+      rdata_seen <= coef_rdata;
     end
   end
 

@@ -2,6 +2,7 @@
 module asrc_mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // START AND INTERLOCK
   input  logic        bist_start,          // pin, started on a rising edge
@@ -66,6 +67,16 @@ module asrc_mbist (
   logic        timer_done;
   logic [4:0]  fail_seen [4];
 
+  // CLOCK GATES
+  // Each gate is also open during the reset and the cycle after it, so that the simulator
+  // applies a reset that is held low from time zero. A register gives that term, since the
+  // reset net reaches the gates late.
+  logic        live;              // out of reset since the last edge
+  logic        march_load;
+  logic        bus_load;
+  logic        march_clk;
+  logic [3:0]  bus_clk;
+
   // START
   assign request = (bist_start && !start_seen) || axi_request;
   assign accept  = request && !busy && port_enable == 4'b0000 && &port_idle;
@@ -90,14 +101,20 @@ module asrc_mbist (
   assign next_down    = element == 3'd2 || element == 3'd3;
   assign timer_done   = timer == 5'd0;
 
+  // OUT OF RESET
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live <= 1'b0;
+    end else begin
+      live <= 1'b1;
+    end
+  end
+
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state   <= IDLE;
-      timer   <= '0;
-      element <= '0;
-      second  <= 1'b0;
-      address <= '0;
+      state <= IDLE;
+      timer <= '0;
     end else begin
       unique case (state)
         IDLE: begin
@@ -117,26 +134,13 @@ module asrc_mbist (
         ENABLE: begin
           timer <= timer - 5'd1;
           if (timer_done) begin
-            state   <= MARCH;
-            element <= 3'd0;
-            second  <= 1'b0;
-            address <= 9'd0;
+            state <= MARCH;
           end
         end
         MARCH: begin
-          if (!last_op) begin
-            second <= 1'b1;
-          end else begin
-            second <= 1'b0;
-            if (!last_address) begin
-              address <= (element == 3'd3 || element == 3'd4) ? address - 9'd1 : address + 9'd1;
-            end else if (element == 3'd5) begin
-              state <= DRAIN;
-              timer <= DRAIN_CYCLES - 5'd1;
-            end else begin
-              element <= element + 3'd1;
-              address <= next_down ? 9'd511 : 9'd0;
-            end
+          if (last_op && last_address && element == 3'd5) begin
+            state <= DRAIN;
+            timer <= DRAIN_CYCLES - 5'd1;
           end
         end
         DRAIN: begin
@@ -156,8 +160,45 @@ module asrc_mbist (
     end
   end
 
+  // MARCH POSITION
+  // Element, operation and address move only in the march and on the edge that starts it.
+  assign march_load = state == MARCH || (state == ENABLE && timer_done) || !live;
+
+  asrc_clock_gate u_march_gate (
+    .clk         (clk),
+    .enable      (march_load),
+    .test_enable (scan_en),
+    .gated_clk   (march_clk)
+  );
+
+  always_ff @(posedge march_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      element <= '0;
+      second  <= 1'b0;
+      address <= '0;
+    end else if (state == ENABLE && timer_done) begin
+      element <= 3'd0;
+      second  <= 1'b0;
+      address <= 9'd0;
+    end else if (state == MARCH) begin
+      if (!last_op) begin
+        second <= 1'b1;
+      end else begin
+        second <= 1'b0;
+        if (!last_address) begin
+          address <= (element == 3'd3 || element == 3'd4) ? address - 9'd1 : address + 9'd1;
+        end else if (element != 3'd5) begin
+          element <= element + 3'd1;
+          address <= next_down ? 9'd511 : 9'd0;
+        end
+      end
+    end
+  end
+
   // RESULTS
-  // Flags are taken once the drain has passed the last compare back to the top.
+  // Flags are taken once the drain has passed the last compare back to the top. The results
+  // stay on the free clock with the start detector, because accept comes from the bist_start
+  // pin and on a gate's enable it was the top's worst setup path.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_seen <= 1'b1;    // a pin held high through reset starts nothing
@@ -187,10 +228,29 @@ module asrc_mbist (
     end
   end
 
+  // The facing registers hold while the controller is idle, since the march position and
+  // every strobe term then stand still.
+  assign bus_load = busy || !live;
+
   for (genvar port = 0; port < 4; port++) begin : g_port
 
     // FACING REGISTERS
+    asrc_clock_gate u_bus_gate (
+      .clk         (clk),
+      .enable      (bus_load),
+      .test_enable (scan_en),
+      .gated_clk   (bus_clk[port])
+    );
+
     always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fail_seen[port] <= '0;
+      end else begin
+        fail_seen[port] <= mbist_fail[port];
+      end
+    end
+
+    always_ff @(posedge bus_clk[port] or negedge rst_n) begin
       if (!rst_n) begin
         mbist_en[port]    <= 1'b0;
         mbist_men[port]   <= 1'b0;
@@ -201,7 +261,6 @@ module asrc_mbist (
         mbist_data[port]  <= 1'b0;
         mbist_cmp[port]   <= 1'b0;
         mbist_clear[port] <= 1'b0;
-        fail_seen[port]   <= '0;
       end else begin
         mbist_en[port]    <= state == ENABLE || state == MARCH || state == DRAIN;
         mbist_men[port]   <= state == MARCH;
@@ -212,7 +271,6 @@ module asrc_mbist (
         mbist_data[port]  <= data_bit;
         mbist_cmp[port]   <= state == MARCH && read_op;
         mbist_clear[port] <= state == ENABLE && timer == ENABLE_CYCLES - 5'd1;
-        fail_seen[port]   <= mbist_fail[port];
       end
     end
 

@@ -5,6 +5,7 @@ module asrc_regs (
   input  logic         axi_rst_n,
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
 
   // AXI4-LITE
   input  logic [15:0]  s_axi_awaddr,
@@ -91,6 +92,12 @@ module asrc_regs (
   logic [15:2] address;
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
+  logic        address_load;
+  logic        write_load;
+  logic        rdata_load;
+  logic        address_clk;
+  logic        write_clk;
+  logic        rdata_clk;
 
   // REGISTER FILE
   logic [3:0]  port_enable;
@@ -115,6 +122,7 @@ module asrc_regs (
   logic        write_refused;
   logic        write_command;
   logic        write_commit;
+  logic        slice_write;
   logic [31:0] read_value;
 
   // COMMANDS TO THE CORE DOMAIN
@@ -134,6 +142,13 @@ module asrc_regs (
   logic        status_clear;
   logic [3:0]  write_issue;
   logic [3:0]  read_issue;
+
+  // CORE-SIDE COPY LOADS
+  logic        commit_seen;
+  logic        accept_seen;
+  logic [1:0]  settle;            // core cycles since both resets ended, up to two
+  logic        config_load;
+  logic        coef_bus_load;
 
   // PORT SLICES
   // Read data and coefficient read-back pass from slice to slice towards the centre: from
@@ -179,6 +194,12 @@ module asrc_regs (
   assign write_command = select_coef || select_status || (select_bist_ctrl && write_strobe[0] && write_data[0]);
   assign write_commit  = state == WRITE_EXECUTE && !write_refused && !write_command;
 
+  // A port register is refused only by the RATE_INC rule, so the slices take the commit
+  // without the other terms, which no port address meets. The BIST busy term arrives from
+  // the core domain half an AXI cycle late, and on the slices' clock gates it set the top's
+  // worst setup path.
+  assign slice_write = state == WRITE_EXECUTE && !(select_rate && port_enable[port]);
+
   // The BIST controller treats an enable bit being written now as already set. A pin start
   // on the edge that commits the write is then refused, and the write never meets a start.
   assign port_enable_view = port_enable | (state == WRITE_EXECUTE && select_enable ? enable_sets : 4'b0000);
@@ -218,9 +239,6 @@ module asrc_regs (
   always_ff @(posedge axi_clk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
       state          <= IDLE;
-      address        <= '0;
-      write_data     <= '0;
-      write_strobe   <= '0;
       command_toggle <= 1'b0;
       command        <= COEF_WRITE;
       response_seen  <= 1'b0;
@@ -228,7 +246,6 @@ module asrc_regs (
       s_axi_bresp    <= OKAY;
       s_axi_rvalid   <= 1'b0;
       s_axi_rresp    <= OKAY;
-      s_axi_rdata    <= '0;
     end else begin
       unique case (state)
         IDLE: begin
@@ -241,10 +258,7 @@ module asrc_regs (
 
         WRITE_ACCEPT: begin
           if (write_ready) begin
-            state        <= WRITE_EXECUTE;
-            address      <= s_axi_awaddr[15:2];
-            write_data   <= s_axi_wdata;
-            write_strobe <= s_axi_wstrb;
+            state <= WRITE_EXECUTE;
           end else begin
             state <= IDLE;
           end
@@ -284,8 +298,7 @@ module asrc_regs (
 
         READ_ACCEPT: begin
           if (read_ready) begin
-            state   <= READ_EXECUTE;
-            address <= s_axi_araddr[15:2];
+            state <= READ_EXECUTE;
           end else begin
             state <= IDLE;
           end
@@ -300,7 +313,6 @@ module asrc_regs (
             state        <= READ_RESPONSE;
             s_axi_rvalid <= 1'b1;
             s_axi_rresp  <= OKAY;
-            s_axi_rdata  <= read_value;
           end
         end
 
@@ -310,7 +322,6 @@ module asrc_regs (
             response_seen <= response_toggle;
             s_axi_rvalid  <= 1'b1;
             s_axi_rresp   <= response_error ? SLVERR : OKAY;
-            s_axi_rdata   <= response_data;
           end
         end
 
@@ -321,6 +332,68 @@ module asrc_regs (
           end
         end
       endcase
+    end
+  end
+
+  // TRANSFER REGISTERS
+  // Each gate is also open during the AXI reset, so that the simulator applies a reset that
+  // is held low from time zero.
+  assign address_load = (state == WRITE_ACCEPT && write_ready)
+                     || (state == READ_ACCEPT && read_ready)
+                     || !axi_rst_n;
+  assign write_load   = (state == WRITE_ACCEPT && write_ready) || !axi_rst_n;
+  assign rdata_load   = (state == READ_EXECUTE && !select_coef)
+                     || (state == READ_WAIT && response_new)
+                     || !axi_rst_n;
+
+  asrc_clock_gate u_address_gate (
+    .clk         (axi_clk),
+    .enable      (address_load),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  asrc_clock_gate u_write_gate (
+    .clk         (axi_clk),
+    .enable      (write_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  asrc_clock_gate u_rdata_gate (
+    .clk         (axi_clk),
+    .enable      (rdata_load),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      address <= '0;
+    end else if (state == WRITE_ACCEPT) begin
+      address <= s_axi_awaddr[15:2];
+    end else begin
+      address <= s_axi_araddr[15:2];
+    end
+  end
+
+  always_ff @(posedge write_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      write_data   <= '0;
+      write_strobe <= '0;
+    end else begin
+      write_data   <= s_axi_wdata;
+      write_strobe <= s_axi_wstrb;
+    end
+  end
+
+  always_ff @(posedge rdata_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      s_axi_rdata <= '0;
+    end else if (state == READ_WAIT) begin
+      s_axi_rdata <= response_data;
+    end else begin
+      s_axi_rdata <= read_value;
     end
   end
 
@@ -358,6 +431,27 @@ module asrc_regs (
     end
   end
 
+  // CORE-SIDE COPY LOADS
+  // The slices' core-side copies of the AXI registers load in the core cycle after an AXI
+  // edge that can change them: a write commit for the configuration, an accepted transfer for
+  // the coefficient address and data. They also load while either reset is asserted and for
+  // two cycles after both have ended, so that an AXI reset clears the copies and a core reset
+  // gets the held values back, each without a write.
+  always_ff @(posedge core_clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
+      commit_seen <= 1'b0;
+      accept_seen <= 1'b0;
+      settle      <= 2'b00;
+    end else begin
+      commit_seen <= write_commit;
+      accept_seen <= address_load;
+      settle      <= {settle[0], 1'b1};
+    end
+  end
+
+  assign config_load   = commit_seen || !settle[1];
+  assign coef_bus_load = accept_seen || !settle[1];
+
   for (genvar p = 0; p < 4; p++) begin : g_port
 
     asrc_cfg_slice #(
@@ -367,12 +461,15 @@ module asrc_regs (
       .axi_rst_n        (axi_rst_n),
       .core_clk         (core_clk),
       .core_rst_n       (core_rst_n),
+      .scan_en          (scan_en),
       .bus_address      (address),
       .bus_write_data   (write_data),
       .bus_write_strobe (write_strobe),
-      .bus_write        (write_commit),
+      .bus_write        (slice_write),
       .read_in          (chain_read[p]),
       .read_out         (slice_read[p]),
+      .config_load      (config_load),
+      .coef_bus_load    (coef_bus_load),
       .port_enable      (port_enable[p]),
       .write_issue      (write_issue[p]),
       .read_issue       (read_issue[p]),

@@ -174,6 +174,7 @@ module asrc_top (
     .axi_rst_n        (axi_reset_n),
     .core_clk         (core_clk),
     .core_rst_n       (core_reset_n),
+    .scan_en          (scan_en),
     .s_axi_awaddr     (s_axi_awaddr),
     .s_axi_awvalid    (s_axi_awvalid),
     .s_axi_awready    (s_axi_awready),
@@ -230,6 +231,7 @@ module asrc_top (
   asrc_capture u_capture (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .up_valid     (up_valid),
     .up_ready     (up_ready),
     .up_sample    (up_sample),
@@ -248,6 +250,7 @@ module asrc_top (
   asrc_mbist u_mbist (
     .clk           (core_clk),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .bist_start    (bist_start),
     .axi_request   (bist_request),
     .port_enable   (port_enable_view),

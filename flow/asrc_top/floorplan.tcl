@@ -59,13 +59,17 @@ set south [expr {$row_height * ceil($south_strip / $row_height)}]
 set die_width [expr {2 * $side + 4 * $block_width + 3 * $channel}]
 set strip_width [expr {$die_width - 2 * $margin_x}]
 set strip_height [expr {$row_height * ceil($grown_area / ($strip_utilization * $strip_width) / $row_height)}]
+if {$frozen_strip_height ne ""} {
+  puts "OUTLINE strip by cell area   [format %.2f $strip_height] um at [format %.0f [expr {100 * $strip_utilization}]]%"
+  set strip_height $frozen_strip_height
+}
 set die_height [expr {$south + $block_height + $strip_height + $margin_y}]
 
 puts "OUTLINE partition            [format %.2f $block_width] x [format %.2f $block_height] um"
 puts "OUTLINE synthesized cells    [format %10.0f $cell_area] um2"
 puts "OUTLINE scan flops           [format %10.0f $scan_growth] um2 ($flop_count flops)"
 puts "OUTLINE cells with allowance [format %10.0f $grown_area] um2 (x [expr {1.0 + $growth_allowance}])"
-puts "OUTLINE north strip          [format %.2f $strip_width] x [format %.2f $strip_height] um at [format %.0f [expr {100 * $strip_utilization}]]%"
+puts "OUTLINE north strip          [format %.2f $strip_width] x [format %.2f $strip_height] um at [format %.0f [expr {100 * $grown_area / ($strip_width * $strip_height)}]]%"
 puts "OUTLINE channels             [format %.2f $channel] um, side margins [format %.2f $side] um, south strip [format %.2f $south] um"
 puts "OUTLINE die                  [format %.2f $die_width] x [format %.2f $die_height] um"
 

@@ -48,7 +48,16 @@ set strip_south [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
 }]]
 set spare_area [lmap edge [list [$core xMin] $strip_south [$core xMax] [$core yMax]] { expr {$edge / double($dbu)} }]
 puts "SPARES [place_spare_groups $spare_area {*}$spare_grid $spare_grid_clock $spare_sites] groups"
+
+# The south strip's port buffers are held while the spares are legalized. With spare groups
+# in both the facing and the slice regions, the legalizer moved 340 of them 1.6 mm north into
+# the facing regions, far from their pins.
+set held [lmap inst [$block getInsts] {
+  expr {[$inst getPlacementStatus] eq "PLACED" && [[$inst getBBox] yMax] <= $strip_south ? $inst : [continue]}
+}]
+foreach inst $held { $inst setPlacementStatus FIRM }
 detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
 fix_spare_cells
 report_spare_cells
 global_connect

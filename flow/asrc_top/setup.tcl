@@ -14,6 +14,10 @@ set growth_allowance 0.15
 # only the shared buses run along the strip, and about 620 nets cross its centre over some
 # 1,040 Metal3 and Metal5 tracks.
 set strip_utilization 0.41
+# The north strip's height in um, frozen with the outline of release 1.4 that the integration
+# notes hand off. Clock gating took some 2,100 enable muxes out of the strip, which would
+# otherwise shrink it by two rows.
+set frozen_strip_height 219.24
 # Cell density of the region above each partition that holds its facing registers and its
 # slice of the register file.
 set slice_utilization 0.62

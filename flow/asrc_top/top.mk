@@ -6,6 +6,7 @@ TOP_DIR := $(BUILD)/$(TOP)
 TOP_SDC := constraints/$(TOP).sdc
 TOP_FLOW := flow/$(TOP)
 TOP_RTL := \
+	rtl/asrc_clock_gate.sv \
 	rtl/asrc_clock_mux.sv \
 	rtl/asrc_reset_sync.sv \
 	rtl/asrc_cfg_slice.sv \
