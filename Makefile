@@ -128,7 +128,7 @@ regs-equivalence:
 
 regs-equivalence-bad:
 	mkdir -p $(REGS_EQUIVALENCE)
-	sed 's/latency  <= 24.d24000;/latency  <= 24'"'"'d24001;/' rtl/asrc_cfg_slice.sv > $(REGS_EQUIVALENCE)/bad_slice.sv
+	sed 's/latency <= 24.d24000;/latency <= 24'"'"'d24001;/' rtl/asrc_cfg_slice.sv > $(REGS_EQUIVALENCE)/bad_slice.sv
 	! cmp -s rtl/asrc_cfg_slice.sv $(REGS_EQUIVALENCE)/bad_slice.sv
 	if WORK_DIR=$(REGS_EQUIVALENCE)/bad tools/regs_equivalence.sh $(REGS_EQUIVALENCE)/bad_slice.sv; then \
 	  echo "the register file passed with a changed reset value"; exit 1; \
