@@ -12,13 +12,13 @@ rm -rf "$work"
 mkdir -p "$work/in"
 work=$(realpath "$work")
 git show $release:rtl/asrc_regs.sv > "$work/release_regs.sv"
-cp rtl/asrc_regs.sv "$slice" "$work/"
-current="$work/asrc_regs.sv $work/$(basename "$slice")"
+cp rtl/asrc_clock_gate.sv rtl/asrc_regs.sv "$slice" "$work/"
+current="$work/asrc_clock_gate.sv $work/asrc_regs.sv $work/$(basename "$slice")"
 
 # REFERENCES
 gatesyn ref --top asrc_regs -o "$work/in/release.v" --findings "$work/release_findings.txt" \
   "$work/release_regs.sv" > "$work/ref_release.log" 2>&1 || { tail -n 20 "$work/ref_release.log"; exit 1; }
-gatesyn ref --top asrc_regs -o "$work/in/current.v" --findings "$work/current_findings.txt" \
+gatesyn ref --top asrc_regs --lib "$library" -o "$work/in/current.v" --findings "$work/current_findings.txt" \
   $current > "$work/ref_current.log" 2>&1 || { tail -n 20 "$work/ref_current.log"; exit 1; }
 
 # BIT-LEVEL DESIGN
@@ -33,8 +33,11 @@ gatesyn -e "read_liberty $library" \
 # REGISTER NAMES OF THE RELEASE
 # A slice register g_port[p].u_slice.name takes the name of its array element in the release.
 # Registers that drive an output array are named by their bit in the flattened port, where port 0
-# holds the highest bits.
+# holds the highest bits. The release has no scan_en, which only the clock gates' test pins
+# read, so the input is tied low as in functional mode.
 perl -pe '
+  s{^(module asrc_regs\(.*?)\bscan_en, }{$1};
+  s{^  input scan_en;}{  wire scan_en = 1\x27b0;};
   BEGIN {
     %width = (cfg_enable => 1, cfg_rate_inc => 32, cfg_n => 20, cfg_latency => 24, cfg_select => 32,
               cfg_gain => 128, coef_write => 1, coef_read => 1, coef_addr => 10, coef_wdata => 32);
@@ -47,6 +50,7 @@ perl -pe '
       ? "\\$name\[" . ($width{$name} * (3 - $port) + $bit) . "]$cell"
       : "\\$name\[$port]$index$cell";
   }e' "$work/in/current.gates.v" > "$work/in/current_renamed.gates.v"
+grep -q "^  wire scan_en = 1'b0;" "$work/in/current_renamed.gates.v"
 
 # JOBS
 # Registers are paired by name, so each job proves every next state and output equal for equal
@@ -58,6 +62,7 @@ write_job() {
     "  - ['in/$3', 'in/$2.v.boxes']" \
     "verilog_design1_top: 'asrc_regs'" \
     "verilog_design2_top: 'asrc_regs'" \
+    "liberty_files: ['$library']" \
     "registers: paired" \
     "coarse_cells: true" \
     "fine_cells: both" \
