@@ -108,13 +108,19 @@ $(PORT_DIR)/placed.png: $(call by_content,$(PORT_DIR)/placed.def scripts/picture
 # CONTINUOUS INTEGRATION
 # The top is placed against views of the placed partition, so CI needs no routing.
 CI_OUT := $(BUILD)/ci
-.PHONY: ci-function ci-port ci-top
+.PHONY: ci-function ci-function-top ci-function-port ci-port ci-top
 
 ci: ci-function ci-port ci-top regs-equivalence regs-equivalence-bad proofs proofs-bad memory-proofs \
 	exit-probes exit-probes-bad gate-edges gate-edges-bad reset-alone-bad bist-idle bist-idle-bad
 
-ci-function:
+# The two levels' runs go side by side, since each spends most of its time in the mutant
+# benches.
+ci-function: ci-function-top ci-function-port
+
+ci-function-top:
 	signoff run signoff/asrc_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/top
+
+ci-function-port:
 	signoff run signoff/$(PORT).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/port
 
 # REGISTER FILE AGAINST RELEASE 1.0
