@@ -91,12 +91,14 @@ def load(top, power_dir, netlist, report):
             unit = "partitions"
         elif kind == "clock" and not master.startswith(GATES) and "." not in name:
             unit = "clock tree"
-        elif "." in name:
+        elif "." in name and not re.match(r"g_|u_\w+_gate$", name.split(".")[0]):
             unit = re.sub(r"\[\d+\]", "", name.split(".")[0])
         elif name.startswith("spare_"):
             unit = "spare cells"
+        elif name in flops or "." in name:
+            unit = f"{top} registers"
         else:
-            unit = f"{top} registers" if name in flops else f"{top} other"
+            unit = f"{top} other"
         rows[unit][kind] += watts
         totals[kind] += watts
         rows[unit]["cells"] += 0 if master.startswith(("sg13g2_fill", "sg13g2_decap")) else 1
@@ -106,7 +108,7 @@ def load(top, power_dir, netlist, report):
 
     # A hardened partition's power is its own run's, which sign-off adds to the report's figure
     # and leaves out of the table.
-    if rows["partitions"]["cells"]:
+    if "partitions" in rows:
         missing = figures["macro_power_mw"] - totals["macros"]
         rows["partitions"]["macros"] += missing
         totals["macros"] += missing
