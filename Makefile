@@ -111,7 +111,8 @@ CI_OUT := $(BUILD)/ci
 .PHONY: ci-function ci-function-top ci-function-port ci-port ci-top
 
 ci: ci-function ci-port ci-top regs-equivalence regs-equivalence-bad proofs proofs-bad memory-proofs \
-	exit-probes exit-probes-bad gate-edges gate-edges-bad reset-alone-bad bist-idle bist-idle-bad
+	exit-probes exit-probes-bad gate-edges gate-edges-bad reset-alone-bad bist-idle bist-idle-bad \
+	config-follow config-follow-bad
 
 # The two levels' runs go side by side, since each spends most of its time in the mutant
 # benches.

@@ -9,8 +9,8 @@ the latency of the time base into the partitions, the static IR drop of each mem
 both levels together, the pin order, the hand-off constraints, and BIST on the final
 netlists. The delay simulation, the register file proof with the glitch rule, toggle
 coverage, the mutant proofs, the testbench's memory fault and test-mode checks and the
-simulations of the test-mode exit, the clock gates and the review cases P3 and P4 are
-described below too, but run outside ``make own-checks``.
+simulations of the test-mode exit, the clock gates, the configuration pins and the review
+cases P3 and P4 are described below too, but run outside ``make own-checks``.
 Each prints one ``PASS`` or ``FAIL`` line with its figure and exits non-zero on a failure. A
 check that cannot read an input, or whose tool stops, fails.
 
@@ -533,11 +533,14 @@ condition. ``make gate-edges`` runs the top-level testbench unchanged in its run
 sign-off's memory models and two more files: a checker (``tb/asrc_gate_edges.sv``) and the
 rows of the gate table, which a script writes as bind statements. The run ``coef`` is the
 only one that disables a port in the middle of a pass, whose frame must still be loaded.
+The configuration testbench (section Configuration at the partition pins) runs with the
+same two files as a seventh run, because it alone changes a select without its gain and
+writes every bit of every port register.
 
 A probe bound into every ``asrc_clock_gate`` counts the rising edges of ``gated_clk`` while
 ``test_enable`` is 0 (E). A rise to X before the enable is known is not counted. Each row of
-the gate table is bound into the module that holds its gate, so it applies to every
-instance of that module. At each rising edge of the gate's clock the row takes its
+the gate table is bound into the module that it names, so it applies to every instance of
+that module. At each rising edge of the gate's clock the row takes its
 condition, delayed by the row's cycles, and counts the edge in R if the condition held and
 the group was out of reset. At the falling edge it counts the gated edge in C if a register
 of the group changed.
@@ -550,11 +553,12 @@ The gate table (``tests/cases/clock_gates.tsv``) is tab-separated, one row a gat
    * - Column
      - Contents
    * - ``module``
-     - the module that holds the gate
+     - the module that the row is bound into, which holds the gate
    * - ``gate``
-     - the gate's instance below that module
+     - the gate's instance path below that module
    * - ``reset``
-     - an expression that is 1 while the group is out of reset
+     - an expression that is 1 while the group is out of reset, or ``1'b1`` where the
+       condition holds in the reset as well
    * - ``delay``
      - cycles from the load condition to the gated edge, 0 to 15
    * - ``condition``
@@ -562,11 +566,38 @@ The gate table (``tests/cases/clock_gates.tsv``) is tab-separated, one row a gat
    * - ``registers``
      - the group's registers, separated by spaces
 
-The conditions are written from the specification, not copied from the enables: a history
-slot loads when the broadcast input register holds a frame and the fill pointer is at the
-slot, the ratio ring when a frame is written, the output register when the mixer finishes a
-frame that is neither discarded nor blocked by a waiting one, and a capture register in the
-cycle after its macro was read on either port, at the memory wrapper's pins.
+It has 129 rows for the 321 gates of both levels. A row of a partition unit applies to all
+four partitions, and a row of ``asrc_mac_lane``'s gates is bound into the interpolator, once
+for each lane. The register file's rows name the gates of each slice, because their
+conditions take the slave's write commit and address.
+
+The conditions are written from the two specifications, not copied from the enables:
+
+* a history slot loads when the broadcast input register holds a frame and the fill pointer
+  is at the slot, a history memory's request register when a buffered word waits and the
+  register is empty or its word is written to the memory, and the retire registers once both
+  memories hold the frame
+* the ratio ring, estimate, corrected time and period when a frame is written
+* the output register when the mixer finishes a frame that is neither discarded nor blocked
+  by a waiting one
+* a capture register in the cycle after its macro was read on either port, at the memory
+  wrapper's pins, and the read-back register 3 cycles after ``coef_read``
+* each stage of a MAC lane on its own valid bit, bit k + 2 of the tap pipe or bit k of the
+  gain pipe (design review case P1), and each result and round register on the end of its
+  group
+* each configuration register of the partition when its pins differ from it, with select
+  and gain of a channel together, and the frame registers on ``bc_valid``
+* a port register of a slice on a write commit whose address is the register's in the
+  interface specification's register map, and the slave's address and data registers on the
+  AXI handshakes
+* the slices' copies on ``commit_seen`` or ``settle`` not yet full, the capture register on a
+  frame taken, the facing registers on ``capture_valid`` and the BIST controller's registers
+  in the march and while busy, each with the term that holds its gate open in a reset
+  (``live``, ``settle`` or the AXI reset)
+
+The ratio tracker's divider, the N/CTS steps, the collar and the interpolator's pass,
+step, read, Booth and coefficient registers take the steps and state bits that the
+specification's gate tables name.
 
 Pass rule, in every run:
 
@@ -584,7 +615,7 @@ Each is planted in a copy of the RTL and must fail with a matching message:
    :header-rows: 1
 
    * - Fault
-     - Run
+     - Runs
      - Failure
    * - output register's enable tied to 1
      - ``workload``
@@ -593,85 +624,108 @@ Each is planted in a copy of the RTL and must fail with a matching message:
        flight at a disable is lost
      - ``coef``
      - ``u_port2.u_out_gate enable cut short, E 61 < R 62``
-
-The testbench itself passes both. The target then runs ``workload`` with a copy of the
-gate table that lacks its first row, gives the first capture register a delay of 0 and has a
-row for a gate that does not exist, and all three must be reported. The delay of 0 keeps E
-equal to R (15,488) but leaves 121 edges without the condition and as many cycles of it
-without an edge, one of each for every pass that reads the memory.
-
-A new gate needs one row in the gate table, and a fault for it one row in the fault table.
-For the interpolator's lane gates (design review case P1) that is a sed expression that
-takes one lane stage's enable from the stepping state, with the run ``workload`` and a
-pattern such as ``u_port[0-3]\.u_interp\..* enable cut short``.
-
-Figures of ``u_port0``, as E/C, with R equal to E throughout:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Gate
+   * - the first stage of each MAC lane enabled by the stepping state instead of its valid
+       bit (P1)
      - ``workload``
-     - ``reset_core``
-     - ``reset_axi``
-     - ``reset_stream``
+     - ``u_port0.u_interp.g_lane[0].u_lane.u_partial_gate enable cut short, E 12800 < R
+       13184``, in both lanes of all four partitions
+   * - the slices' copy gate on ``commit_seen`` alone, without the reset and the two cycles
+       after it (P3)
+     - ``reset_axi``, ``reset_core``
+     - ``u_regs.g_port[0].u_slice.u_config_gate enable cut short``, E 102 < R 133 in
+       ``reset_axi`` and E 92 < R 132 in ``reset_core``, in all four slices
+   * - the collar's gate without its BIST-select term (P4)
      - ``bist``
-     - ``coef``
-   * - ``u_history.g_slot[0]`` to ``[3]``
-     - 48, 47, 47, 47 (all changed)
-     - 40, 40, 39, 38
-     - 28, 27, 27, 27
-     - 25 each
-     - 62, 62, 61, 61
-     - 66, 66, 65, 65
-   * - ``u_ratio.u_ring_gate``
-     - 189/189
-     - 157/157
-     - 109/109
-     - 100/100
-     - 246/246
-     - 262/262
-   * - ``u_out_gate``
-     - 167/122
-     - 135/23
-     - 84/13
-     - 13/7
-     - 274/205
-     - 83/38
-   * - ``g_capture_gate[0]``, ``[1]`` (history)
-     - 15,488/15,488
-     - 2,688/2,688
-     - 1,408/1,408
-     - 768/768
-     - 28,672/26,120
-     - 4,736/4,736
-   * - ``g_capture_gate[2]`` (even coefficients)
-     - 30,976/15,487
-     - 5,376/2,686
-     - 2,816/1,407
-     - 1,536/768
-     - 57,346/25,721
-     - 9,984/5,246
-   * - ``g_capture_gate[3]`` (odd coefficients)
-     - 30,976/15,004
-     - 5,376/2,604
-     - 2,816/1,364
-     - 1,536/768
-     - 57,346/25,774
-     - 9,984/5,114
-   * - ``g_capture_gate[4]`` (time stamps)
-     - 167/1
-     - 135/59
-     - 84/34
-     - 13/1
-     - 2,834/16
-     - 83/5
+     - ``u_port0.u_bist.u_collar_gate enable cut short, E 5141 < R 270073``, in all four
+       partitions
 
-The other partitions give the same figures where their stream rates are the same. Each
-history slot's edges all changed its registers, so C equals E there. The time stamps'
-capture register changes in few of its loads, because until the fill count reaches 256 it
-reads words that hold no stamp yet, and in ``bist`` most of its loads are march reads of a
-solid background.
+The testbench itself passes the first two and fails the other three. With the collar's
+fault ``bist_en`` stays set after the run, so its condition holds to the end of the run.
+The target then runs ``workload`` with a copy of the gate table that lacks its first row,
+gives the first capture register a delay of 0 and has a row for a gate that does not exist,
+and all three must be reported. The delay of 0 keeps E equal to R (15,488) but leaves 121
+edges without the condition and as many cycles of it without an edge, one of each for every
+pass that reads the memory. A new gate needs one row in the gate table, and a fault for it
+one row in the fault table.
+
+The last run passed in 64 s for the seven runs, and the bad cases took 70 s. The figures
+below are taken over the seven runs and every instance of a gate. R equals E throughout.
+Idle is the share of edges after which no register of the group changed, (E - C) / E over
+all runs. Gates without a prefix stand in each partition.
+
+==============================================================  =====  ===============  ===============  =======
+Gate                                                            Gates  E                C                Idle
+==============================================================  =====  ===============  ===============  =======
+``g_capture_gate[0..1].u_gate``                                 8      768 to 28,672    58 to 26,120     12.6 %
+``g_capture_gate[2..3].u_gate``                                 8      1,536 to 57,346  1 to 25,774      56.3 %
+``g_capture_gate[4].u_gate``                                    4      13 to 2,834      1 to 59          96.1 %
+``g_channel[0..7].u_channel_gate``                              32     1 to 8           1 to 8           0.0 %
+``u_bist.u_collar_gate``                                        4      0 to 10,286      0 to 10,258      0.3 %
+``u_coef_word_gate``                                            4      1,024 to 3,074   1,023 to 3,072   0.1 %
+``u_frame_gate``                                                4      100 to 262       100 to 262       0.0 %
+``u_history.g_memory[0..1].u_request_gate``                     8      200 to 524       200 to 524       0.0 %
+``u_history.g_slot[0..3].u_gate``                               16     25 to 66         25 to 66         0.0 %
+``u_history.u_retire_gate``                                     4      100 to 262       100 to 262       0.0 %
+``u_interp.g_lane[0..1].u_lane.u_partial_gate``                 8      1,588 to 53,320  214 to 51,323    12.2 %
+``u_interp.g_lane[0..1].u_lane.u_product_gate``                 8      1,588 to 53,320  214 to 51,323    12.2 %
+``u_interp.g_lane[0..1].u_lane.u_sum_gate``                     8      1,588 to 53,320  1,537 to 50,973  6.6 %
+``u_interp.g_result[0..3].u_result_gate``                       16     13 to 274        3 to 204         56.1 %
+``u_interp.u_booth_gate``                                       4      1,536 to 52,224  1 to 50,328      11.2 %
+``u_interp.u_coefficient_gate``                                 4      1,588 to 53,320  144 to 50,673    11.5 %
+``u_interp.u_mix_gate``                                         4      52 to 1,096      24 to 816        55.1 %
+``u_interp.u_pass_gate``                                        4      13 to 274        13 to 274        0.1 %
+``u_interp.u_read_gate``                                        4      1,536 to 52,224  1,536 to 52,224  0.0 %
+``u_interp.u_step_gate``                                        4      1,536 to 52,224  1,536 to 52,224  0.0 %
+``u_latency_gate``                                              4      2 to 7           2 to 7           0.0 %
+``u_mixer.g_round[0..3].u_round_gate``                          16     13 to 274        0 to 204         58.5 %
+``u_n_gate``                                                    4      1 to 6           1 to 6           0.0 %
+``u_ncts.u_cts_gate``                                           4      12 to 23,049     0 to 1           100.0 %
+``u_ncts.u_difference_gate``                                    4      13 to 274        1 to 258         70.2 %
+``u_ncts.u_fill_gate``                                          4      115 to 23,310    13 to 275        99.1 %
+``u_ncts.u_frame_cts_gate``                                     4      115 to 23,310    0 to 1           100.0 %
+``u_ncts.u_frame_n_gate``                                       4      13 to 274        1 to 2           98.9 %
+``u_ncts.u_high_gate``                                          4      78 to 1,644      25 to 1,071      57.5 %
+``u_ncts.u_low_gate``                                           4      65 to 1,370      5 to 865         69.9 %
+``u_ncts.u_stamp_data_gate``                                    4      13 to 274        13 to 274        0.0 %
+``u_ncts.u_stream_stamp_gate``                                  4      13 to 1,227      13 to 1,227      0.0 %
+``u_ncts.u_work_gate``                                          4      78 to 1,644      66 to 1,371      17.0 %
+``u_out_gate``                                                  4      13 to 274        7 to 205         54.6 %
+``u_rate_gate``                                                 4      1 to 5           1 to 5           0.0 %
+``u_ratio.u_operand_gate``                                      4      13 to 274        13 to 181        2.8 %
+``u_ratio.u_quotient_gate``                                     4      130 to 2,740     129 to 2,739     2.6 %
+``u_ratio.u_remainder_gate``                                    4      143 to 3,014     137 to 2,953     2.0 %
+``u_ratio.u_ring_gate``                                         4      100 to 262       100 to 262       0.0 %
+``u_ratio.u_window_gate``                                       4      13 to 274        13 to 274        0.0 %
+``u_readback_gate``                                             4      0 to 1,025       0 to 1,024       1.0 %
+``u_regs.g_port[0..3].u_slice.g_channel[0..7].u_channel_gate``  32     4 to 14          0 to 7           74.9 %
+``u_regs.g_port[0..3].u_slice.u_coef_bus_gate``                 4      2,149 to 14,517  1,070 to 7,235   51.4 %
+``u_regs.g_port[0..3].u_slice.u_config_gate``                   4      101 to 603       5 to 80          88.5 %
+``u_regs.g_port[0..3].u_slice.u_latency_gate``                  4      4 to 14          1 to 6           72.1 %
+``u_regs.g_port[0..3].u_slice.u_n_gate``                        4      4 to 14          0 to 5           88.7 %
+``u_regs.g_port[0..3].u_slice.u_rate_gate``                     4      4 to 15          1 to 5           72.1 %
+``u_regs.g_port[0..3].u_slice.u_status_gate``                   4      0 to 1,024       0 to 1,024       0.0 %
+``u_regs.u_address_gate``                                       1      1,073 to 7,257   1,070 to 7,233   2.7 %
+``u_regs.u_rdata_gate``                                         1      3 to 4,104       0 to 4,077       3.0 %
+``u_regs.u_write_gate``                                         1      1,073 to 3,156   292 to 3,115     11.0 %
+``u_capture.g_port[0..3].u_facing_gate``                        4      107 to 269       100 to 262       6.3 %
+``u_capture.u_capture_gate``                                    1      107 to 269       100 to 262       6.3 %
+``u_mbist.g_port[0..3].u_bus_gate``                             4      7 to 10,327      0 to 10,248      1.5 %
+``u_mbist.u_march_gate``                                        1      7 to 10,249      0 to 10,239      0.8 %
+==============================================================  =====  ===============  ===============  =======
+
+Three groups load far more often than their registers change:
+
+* the N/CTS generator's fill, CTS and frame CTS registers take ``fill_clear``, which is a
+  level for the whole stream reset and the whole BIST run, so their gates are open in every
+  cycle of both (up to 23,310 edges a run, with at most 275 changes)
+* the slices' copies open for every write commit of a port register, ``PORT_ENABLE`` or
+  ``COEF_CTRL``, in all four slices. ``commit_seen`` takes the write commit at the core edge
+  in the middle of the execute cycle and at the commit edge, so the gate opens on the commit
+  edge too, where a copy reloads the value that it holds. With the condition taken as the
+  core cycle after the commit edge alone, the check fails with E 101 > R 55 in
+  ``workload``
+* the slices' port registers count mostly the edges of the AXI reset, in which their gates
+  stay open
 
 Configuration copies after one reset alone
 ------------------------------------------
@@ -697,11 +751,74 @@ checked (line numbers of ``tb/asrc_tb.sv``):
   reset, whose latency and port 1 to 3 channel settings differ from both the reset values
   and the cleared copies.
 
-``make reset-alone-bad`` makes the core-side copies in each slice load only in the cycle
-after a write commit, in a copy of the RTL (``tests/cases/reset_alone/``), and runs both.
-``reset_axi`` must fail with frames for instants that must not be used, and ``reset_core``
-on its watchdog, because the ports never resume. On the gated RTL the same fault is the
-copies' gate enable without its term for the cycles after either reset ends.
+``make reset-alone-bad`` takes ``settle`` off the copies' gate enable in a copy of the RTL,
+so that the copies load only after a write commit and neither in a reset nor in the two
+cycles after it, and runs both. ``reset_axi`` must fail with frames for instants that must
+not be used, and ``reset_core`` on its watchdog, because the ports never resume. In the last
+run ``reset_axi`` failed on 8 such frames, two a port, and on a ``PORT_STATUS`` read whose
+idle bits were not all set, and ``reset_core`` at 2,000 us.
+
+Configuration at the partition pins
+-----------------------------------
+
+The register file holds each port's registers in the AXI domain and a core-side copy of
+them in the port's slice, which drives the partition's ``cfg_*`` pins. The partition
+registers its pins once more, each channel's select and gain behind a gate that opens when
+either pin differs from its register. The top-level testbench never changes a channel's
+select without its gain and never sets port 3's select bit 17 (bit 1 of channel 4), so two
+mutants of sign-off's mutation check survive on this path: channel 5's select compare
+inverted in ``asrc_port`` and port 3's ``cfg_select[17]`` stuck at 0 in its slice.
+
+``make config-follow`` runs a testbench of its own (``tb/asrc_config_tb.sv``) on the RTL with
+the kit's memory models:
+
+#. ``PORT_ENABLE`` written 0x5, 0xA, once under a strobe without byte 0 and then 0, while
+   every ``RATE_INC`` is 0, so that no instant is used
+#. every port register of every port (``RATE_INC``, ``N_VALUE``, ``LATENCY`` and ``CHANNEL``
+   0 to 7) written three times, with a pattern, with its complement and with random values
+   under random byte strobes, and read back after each write
+#. each port's rate for 192 kHz, its N, ``LATENCY`` 3000 and its channel settings, every
+   coefficient at 512, a constant source with channels 0 and 6 masked, and every port enabled
+#. every select changed with no gain, then every gain with no select, then both, with mutes
+   and a new ``N_VALUE`` (0xFFFFF on port 0), each while the ports run
+#. ``LATENCY`` 40,000 on every port, beyond 60 source periods, and then 3000 again
+#. every port disabled and idle for 2,000 cycles, ``RATE_INC`` for 96, 144, 48 and 176.4 kHz
+   written, and the ports enabled again
+
+Each change is followed by 4 frames a port past its window. As in the BIST idle testbench, a
+valid window passes the constant source unchanged.
+
+Pass rule:
+
+* after every core edge, each partition's ``cfg_enable``, ``cfg_rate_inc``, ``cfg_n``,
+  ``cfg_latency``, ``cfg_select`` and ``cfg_gain`` equal the registers as written. A written
+  value is due from the third core edge after the write handshake, and the old value must
+  stay until then, because the slave commits a write on the AXI edge after the handshake and
+  a copy loads on the first core edge after that (Liffey-ASRC specification, section
+  Configuration copies)
+* every write gets OKAY, and every port register reads back as written
+* every frame is of an invalid window or is the source through the port's selects and
+  gains, with the mask bit of the selected channel, and carries the port's N. Within 300
+  cycles of a change, the specification's latency limit, a channel or N may still carry the
+  value from before it
+* with ``LATENCY`` 3000 no invalid window once the first frames were valid, and with 40,000
+  no valid window more than 300 cycles after the change
+* frames of one kind follow each other at 2^32 / ``RATE_INC`` stream cycles, within one
+  stream cycle and 20 core cycles, and no frame comes while every port is disabled and idle
+
+Frames of an invalid window come about 260 cycles earlier in the pass, because such a pass
+reads nothing, so the rate is not checked across a change of kind.
+
+``make config-follow-bad`` plants each mutant by sed in a copy of the RTL, and each run must
+fail. With channel 5's compare inverted the gate loads in every cycle in which the select
+pins equal the register, and a change of the select alone is never taken, so the frames of
+channel 5 fail on every port from the phase of step 4 on. With the stuck bit, port 3's
+``cfg_select`` fails at every write that sets the bit, from the first pattern round on.
+
+The last run passed with 296 writes and the pins compared after 84,227 core edges. The
+inverted compare failed on 20 frames, channel 5 of all four ports. The stuck bit failed with
+80 errors, on port 3's ``cfg_select`` after every write that sets the bit and on the frames
+of its channel 4, whose select 7 became 5. Each run takes 2 to 3 s.
 
 BIST pin start after long idle
 ------------------------------
@@ -745,13 +862,15 @@ Pass rule:
 * every word read back as loaded, and every frame as above, with none while every port is
   disabled and idle
 
-``make bist-idle-bad`` plants a clock gate in two copies of the RTL. One puts the
-controller's start detector behind a gate that is open only while a run is pending or
-running, a port is enabled or a credit is out. The refused flag is then set in the first
-run and the second pin start is never seen, and the top-level testbench passes its ``bist``
-and ``tester`` runs on this copy. The other puts the collar's enable register and change
-guard behind a gate without the BIST-select term, so that the macros stay on their BIST port
-after the first run. The read-back then fails on all 1,024 words of every port.
+``make bist-idle-bad`` plants a gate fault in two copies of the RTL. One puts the
+controller's start detector, which stays on the free clock, behind a gate that is open only
+while a run is pending or running, a port is enabled or a credit is out
+(``tests/cases/bist_idle/``). The refused flag is then set in the first run and the second
+pin start is never seen, and the top-level testbench passes its ``bist`` and ``tester`` runs
+on this copy. The other takes the BIST-select term (``bist_en``) off the collar's gate
+enable. The gate then closes once the run and the change guard have fallen, with
+``bist_en`` still set, so the macros stay on their BIST port after the first run and the
+read-back fails on all 1,024 words of every port.
 
 Last results
 ------------

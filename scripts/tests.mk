@@ -1,4 +1,5 @@
-.PHONY: exit-probes exit-probes-bad gate-edges gate-edges-bad reset-alone-bad bist-idle bist-idle-bad
+.PHONY: exit-probes exit-probes-bad gate-edges gate-edges-bad reset-alone-bad bist-idle bist-idle-bad \
+	config-follow config-follow-bad
 
 TEST_DIR := $(BUILD)/tests
 
@@ -88,11 +89,19 @@ endef
 
 gate-edges: SIM_DIR = $(GATE_DIR)/rtl
 
+# The configuration testbench runs with the same rows, because it alone changes a select
+# without its gain and writes every port register.
 gate-edges:
 	rm -rf $(SIM_DIR)
 	$(write_sources)
 	$(call gate_runs,$(SIM_SOURCES),$(SIM_DIR),$(GATE_RUNS))
-	python3 scripts/gate_edges.py summary --bench $(foreach run,$(GATE_RUNS),$(SIM_DIR)/$(run).log) \
+	{ printf '%s\n' $(SIM_MEMORIES); $(call design_sources,rtl); \
+	  printf '%s\n' $(CONFIG_BENCH) $(GATE_CHECKER) $(SIM_DIR)/gate_rows.sv; } > $(SIM_DIR)/config_sources.f
+	start=$$(date +%s); \
+	  $(call simulate_netlist,asrc_config_tb,$(SIM_DIR)/config_sources.f,,$(SIM_DIR)/config.log) \
+	  || echo "config: simulator exit $$?"; \
+	  echo "config: $$(( $$(date +%s) - start )) s"
+	python3 scripts/gate_edges.py summary --bench $(foreach run,$(GATE_RUNS) config,$(SIM_DIR)/$(run).log) \
 	  > $(SIM_DIR)/summary.txt; status=$$?; cat $(SIM_DIR)/summary.txt; exit $$status
 
 gate-edges-bad: SIM_DIR = $(GATE_DIR)/faults
@@ -126,14 +135,16 @@ gate-edges-bad:
 	echo "table without its first row, with a capture register's delay of 0 and a row for a missing gate:"
 	grep '^FAIL workload: u_port0.u_history.g_slot\[0\].u_gate no table row$$' $(GATE_DIR)/faults/table/summary.txt
 	grep '^FAIL workload: u_port0.g_capture_gate\[0\].u_gate edges out of step' $(GATE_DIR)/faults/table/summary.txt
-	grep '^FAIL workload: the row names no gate: row 11, asrc_port u_spare_gate' $(GATE_DIR)/faults/table/summary.txt
+	grep "^FAIL workload: the row names no gate: row $$(tail -n +2 $(GATE_TABLE) | grep -c .), asrc_port u_spare_gate" \
+	  $(GATE_DIR)/faults/table/summary.txt
 
 # CONFIGURATION COPIES AFTER ONE RESET ALONE
 # The testbench's runs reset_axi and reset_core show design review case P3, with no write
-# between the reset and the frames that are checked. The bad case loads the core-side
-# copies of the port registers only in the cycle after a write commit, in a copy of the RTL.
-# Both runs must fail: the ports run on after an AXI reset alone, and stay stopped after a
-# core reset alone until the watchdog ends the run.
+# between the reset and the frames that are checked. The bad case takes settle off the
+# copies' gate enable in a copy of the RTL, so that the copies load only after a write
+# commit and neither in a reset nor in the two cycles after it. Both runs must fail: the
+# ports run on after an AXI reset alone, and stay stopped after a core reset alone until the
+# watchdog ends the run.
 RESET_DIR := $(TEST_DIR)/reset_alone
 
 reset-alone-bad: SIM_DIR = $(RESET_DIR)
@@ -142,11 +153,9 @@ reset-alone-bad: SIM_RTL_DIR = $(RESET_DIR)/rtl
 reset-alone-bad:
 	rm -rf $(RESET_DIR) && mkdir -p $(RESET_DIR)
 	cp -r rtl $(SIM_RTL_DIR)
-	sed -e '/^  \/\/ CONFIGURATION FACING REGISTERS$$/r tests/cases/reset_alone/commit_seen.sv' \
-	    -e '/^      cfg_enable  <= 1.b0;$$/,/^    end else begin$$/s/end else begin/end else if (commit_seen) begin/' \
-	    -e 's/^    cfg_rate_inc <= rate_inc;$$/    if (commit_seen) cfg_rate_inc <= rate_inc;/' \
-	    rtl/asrc_cfg_slice.sv > $(SIM_RTL_DIR)/asrc_cfg_slice.sv
-	test $$(grep -c 'commit_seen' $(SIM_RTL_DIR)/asrc_cfg_slice.sv) -eq 4
+	sed -e 's/^  assign config_load   = commit_seen || !settle\[1\];$$/  assign config_load   = commit_seen;/' \
+	    rtl/asrc_regs.sv > $(SIM_RTL_DIR)/asrc_regs.sv
+	test $$(grep -c '^  assign config_load   = commit_seen;$$' $(SIM_RTL_DIR)/asrc_regs.sv) -eq 1
 	$(write_sources)
 	for run in reset_axi reset_core; do \
 	  start=$$(date +%s); \
@@ -166,9 +175,9 @@ reset-alone-bad:
 # transfer, no frame and every port disabled. The first pin stays high through its run and
 # falls while the block is idle. Then every coefficient word of every port is read back after
 # a load, and traffic must pass the source through each port's select and gain again. The
-# bad cases plant a gate in a copy of the RTL: one on the start detector, open only while a
-# run, a port or a frame is active, and one on the collar's enable register without its
-# BIST-select term, which leaves the macros on their BIST port.
+# bad cases plant a gate fault in a copy of the RTL: a gate on the start detector, open only
+# while a run, a port or a frame is active, and the collar's gate without its BIST-select
+# term, which leaves the macros on their BIST port.
 BIST_IDLE_DIR := $(TEST_DIR)/bist_idle
 BIST_IDLE_BENCH := tb/asrc_model_pkg.sv tb/asrc_bist_idle_tb.sv
 
@@ -200,10 +209,53 @@ bist-idle-bad:
 	! $(call bench_passed,$(BIST_IDLE_DIR)/detector/sim.log)
 	grep -q '^MISMATCH .*BIST run 2: pin start after [0-9]* idle cycles not accepted' $(BIST_IDLE_DIR)/detector/sim.log
 	cp -r rtl $(BIST_IDLE_DIR)/collar/rtl
-	sed -e '/^  assign guard = /r tests/cases/bist_idle/collar_gate.sv' \
-	    -e '/^  assign guard = /,/^  end$$/s/posedge clk or/posedge select_clk or/' \
+	sed -e 's/^  assign collar_load = mbist_en || run || bist_en || changed;$$/  assign collar_load = mbist_en || run || changed;/' \
 	    rtl/asrc_bist_port.sv > $(BIST_IDLE_DIR)/collar/rtl/asrc_bist_port.sv
-	test $$(grep -c 'select_clk' $(BIST_IDLE_DIR)/collar/rtl/asrc_bist_port.sv) -eq 3
+	test $$(grep -c '^  assign collar_load = mbist_en || run || changed;$$' $(BIST_IDLE_DIR)/collar/rtl/asrc_bist_port.sv) -eq 1
 	$(call bist_idle_run,$(BIST_IDLE_DIR)/collar/rtl,$(BIST_IDLE_DIR)/collar)
 	! $(call bench_passed,$(BIST_IDLE_DIR)/collar/sim.log)
 	grep -q '^MISMATCH .*port [0-3]: 1024 coefficient words read back wrong' $(BIST_IDLE_DIR)/collar/sim.log
+
+# CONFIGURATION AT THE PARTITION PINS
+# The configuration testbench writes every port register of every port, and checks after
+# every core edge that each partition's configuration pins show the copies as the register
+# file's writes give them, and that the frames follow their selects, gains, N, latency and
+# rate. The bad cases are two mutants that sign-off's mutation check leaves: channel 5's
+# select compare at the partition's configuration gate inverted, and bit 17 of port 3's
+# select copy stuck at 0. Each is planted in a copy of the RTL and must fail.
+CONFIG_DIR := $(TEST_DIR)/config_follow
+CONFIG_BENCH := tb/asrc_model_pkg.sv tb/asrc_config_tb.sv
+
+# $(call config_run,RTL_DIR,OUT_DIR)
+define config_run
+	mkdir -p $(2)
+	{ printf '%s\n' $(SIM_MEMORIES); $(call design_sources,$(1)); printf '%s\n' $(CONFIG_BENCH); } \
+	  > $(2)/sources.f
+	start=$$(date +%s); \
+	  $(call simulate_netlist,asrc_config_tb,$(2)/sources.f,,$(2)/sim.log) || echo "simulator exit $$?"; \
+	  echo "configuration run: $$(( $$(date +%s) - start )) s"
+	grep -h '^MISMATCH\|^phase\|^pins\|^BENCH' $(2)/sim.log | head -n 40
+endef
+
+config-follow:
+	rm -rf $(CONFIG_DIR)/rtl
+	$(call config_run,rtl,$(CONFIG_DIR)/rtl)
+	$(call bench_passed,$(CONFIG_DIR)/rtl/sim.log)
+
+config-follow-bad:
+	rm -rf $(CONFIG_DIR)/select_compare $(CONFIG_DIR)/select_bit
+	mkdir -p $(CONFIG_DIR)/select_compare $(CONFIG_DIR)/select_bit
+	cp -r rtl $(CONFIG_DIR)/select_compare/rtl
+	sed -e 's/^    assign channel_load = cfg_select\[4\*channel +: 4\] != channel_select$$/    assign channel_load = (cfg_select[4*channel +: 4] != channel_select) ^ (channel == 5)/' \
+	    rtl/asrc_port.sv > $(CONFIG_DIR)/select_compare/rtl/asrc_port.sv
+	test $$(grep -c '(channel == 5)' $(CONFIG_DIR)/select_compare/rtl/asrc_port.sv) -eq 1
+	$(call config_run,$(CONFIG_DIR)/select_compare/rtl,$(CONFIG_DIR)/select_compare)
+	! $(call bench_passed,$(CONFIG_DIR)/select_compare/sim.log)
+	grep -q '^MISMATCH .*port [0-3]: frame at edge [0-9]*, channel 5 ' $(CONFIG_DIR)/select_compare/sim.log
+	cp -r rtl $(CONFIG_DIR)/select_bit/rtl
+	sed -e 's/^        cfg_select\[4\*j +: 4\]  <= channel\[j\]\[19:16\];$$/        cfg_select[4*j +: 4]  <= channel[j][19:16] \& ~((PORT == 3 \&\& j == 4) ? 2 : 0);/' \
+	    rtl/asrc_cfg_slice.sv > $(CONFIG_DIR)/select_bit/rtl/asrc_cfg_slice.sv
+	test $$(grep -c 'PORT == 3 && j == 4' $(CONFIG_DIR)/select_bit/rtl/asrc_cfg_slice.sv) -eq 1
+	$(call config_run,$(CONFIG_DIR)/select_bit/rtl,$(CONFIG_DIR)/select_bit)
+	! $(call bench_passed,$(CONFIG_DIR)/select_bit/sim.log)
+	grep -q '^MISMATCH .*port 3: cfg_select is ' $(CONFIG_DIR)/select_bit/sim.log

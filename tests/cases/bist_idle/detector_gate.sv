@@ -4,7 +4,7 @@
   asrc_clock_gate u_detector_gate (
     .clk         (clk),
     .enable      (busy || !credits_full || port_enable != 4'b0000),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (detector_clk)
   );
 
