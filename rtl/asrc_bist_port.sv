@@ -48,7 +48,7 @@ module asrc_bist_port (
 
   asrc_clock_gate u_collar_gate (
     .clk         (clk),
-    .enable      (collar_load),
+    .enable      (collar_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (collar_clk)
   );

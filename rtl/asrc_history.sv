@@ -48,7 +48,7 @@ module asrc_history (
 
     asrc_clock_gate u_gate (
       .clk         (clk),
-      .enable      (slot_load),
+      .enable      (slot_load || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
@@ -113,7 +113,7 @@ module asrc_history (
 
     asrc_clock_gate u_request_gate (
       .clk         (clk),
-      .enable      (request_load),
+      .enable      (request_load || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (request_clk)
     );
@@ -168,7 +168,7 @@ module asrc_history (
 
   asrc_clock_gate u_retire_gate (
     .clk         (clk),
-    .enable      (retire),
+    .enable      (retire || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (retire_clk)
   );

@@ -81,7 +81,7 @@ module asrc_interp #(
 
   asrc_clock_gate u_pass_gate (
     .clk         (clk),
-    .enable      (pass_load),
+    .enable      (pass_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (pass_clk)
   );
@@ -137,7 +137,7 @@ module asrc_interp #(
 
   asrc_clock_gate u_step_gate (
     .clk         (clk),
-    .enable      (step_load),
+    .enable      (step_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (step_clk)
   );
@@ -222,7 +222,7 @@ module asrc_interp #(
 
   asrc_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (read_load),
+    .enable      (read_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
@@ -317,7 +317,7 @@ module asrc_interp #(
 
   asrc_clock_gate u_booth_gate (
     .clk         (clk),
-    .enable      (booth_load),
+    .enable      (booth_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (booth_clk)
   );
@@ -363,14 +363,14 @@ module asrc_interp #(
 
   asrc_clock_gate u_coefficient_gate (
     .clk         (clk),
-    .enable      (coefficient_load),
+    .enable      (coefficient_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (coefficient_clk)
   );
 
   asrc_clock_gate u_mix_gate (
     .clk         (clk),
-    .enable      (mix_load),
+    .enable      (mix_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (mix_clk)
   );
@@ -517,7 +517,7 @@ module asrc_interp #(
 
     asrc_clock_gate u_result_gate (
       .clk         (clk),
-      .enable      (result_load),
+      .enable      (result_load || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (result_clk)
     );

@@ -24,21 +24,21 @@ module asrc_mac_lane (
 
   asrc_clock_gate u_partial_gate (
     .clk         (clk),
-    .enable      (partial_load),
+    .enable      (partial_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (partial_clk)
   );
 
   asrc_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (product_load),
+    .enable      (product_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
 
   asrc_clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (accumulate),
+    .enable      (accumulate || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );

@@ -103,7 +103,7 @@ module asrc_mixer #(
 
     asrc_clock_gate u_round_gate (
       .clk         (clk),
-      .enable      (round_load),
+      .enable      (round_load || !rst_n),
       .test_enable (scan_en),
       .gated_clk   (round_clk)
     );

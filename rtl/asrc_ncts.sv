@@ -65,7 +65,7 @@ module asrc_ncts (
 
   asrc_clock_gate u_stream_stamp_gate (
     .clk         (stream_clk),
-    .enable      (stream_stamp_load),
+    .enable      (stream_stamp_load || !stream_rst_n),
     .test_enable (scan_en),
     .gated_clk   (stream_stamp_clk)
   );
@@ -154,14 +154,14 @@ module asrc_ncts (
 
   asrc_clock_gate u_stamp_data_gate (
     .clk         (core_clk),
-    .enable      (stamp_data_load),
+    .enable      (stamp_data_load || !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (stamp_data_clk)
   );
 
   asrc_clock_gate u_fill_gate (
     .clk         (core_clk),
-    .enable      (fill_load),
+    .enable      (fill_load || !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (fill_clk)
   );
@@ -262,28 +262,28 @@ module asrc_ncts (
 
   asrc_clock_gate u_work_gate (
     .clk         (core_clk),
-    .enable      (work_load),
+    .enable      (work_load || !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (work_clk)
   );
 
   asrc_clock_gate u_difference_gate (
     .clk         (core_clk),
-    .enable      (difference_load),
+    .enable      (difference_load || !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (difference_clk)
   );
 
   asrc_clock_gate u_high_gate (
     .clk         (core_clk),
-    .enable      (high_load),
+    .enable      (high_load || !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (high_clk)
   );
 
   asrc_clock_gate u_low_gate (
     .clk         (core_clk),
-    .enable      (low_load),
+    .enable      (low_load || !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (low_clk)
   );
@@ -342,21 +342,21 @@ module asrc_ncts (
 
   asrc_clock_gate u_cts_gate (
     .clk         (core_clk),
-    .enable      (cts_load),
+    .enable      (cts_load || !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (cts_clk)
   );
 
   asrc_clock_gate u_frame_cts_gate (
     .clk         (core_clk),
-    .enable      (frame_cts_load),
+    .enable      (frame_cts_load || !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (frame_cts_clk)
   );
 
   asrc_clock_gate u_frame_n_gate (
     .clk         (core_clk),
-    .enable      (frame_n_load),
+    .enable      (frame_n_load || !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (frame_n_clk)
   );

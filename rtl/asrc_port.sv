@@ -126,7 +126,9 @@ module asrc_port #(
   end
 
   // FRAME REGISTERS
-  // The history writer reads the frame only while frame_valid is high.
+  // The history writer reads the frame only while frame_valid is high. Here and in every
+  // unit a gate is also open while its domain's reset is asserted, so that the reset reaches
+  // its registers on a clock edge even where the reset has no falling edge of its own.
   logic frame_load;
   logic frame_clk;
 
@@ -134,7 +136,7 @@ module asrc_port #(
 
   asrc_clock_gate u_frame_gate (
     .clk         (core_clk),
-    .enable      (frame_load),
+    .enable      (frame_load || !core_reset_n),
     .test_enable (scan_en),
     .gated_clk   (frame_clk)
   );
@@ -174,14 +176,14 @@ module asrc_port #(
 
   asrc_clock_gate u_n_gate (
     .clk         (core_clk),
-    .enable      (n_load),
+    .enable      (n_load || !core_reset_n),
     .test_enable (scan_en),
     .gated_clk   (n_clk)
   );
 
   asrc_clock_gate u_latency_gate (
     .clk         (core_clk),
-    .enable      (latency_load),
+    .enable      (latency_load || !core_reset_n),
     .test_enable (scan_en),
     .gated_clk   (latency_clk)
   );
@@ -220,7 +222,7 @@ module asrc_port #(
 
     asrc_clock_gate u_channel_gate (
       .clk         (core_clk),
-      .enable      (channel_load),
+      .enable      (channel_load || !core_reset_n),
       .test_enable (scan_en),
       .gated_clk   (channel_clk)
     );
@@ -248,7 +250,7 @@ module asrc_port #(
 
   asrc_clock_gate u_coef_word_gate (
     .clk         (core_clk),
-    .enable      (coef_word_load),
+    .enable      (coef_word_load || !core_reset_n),
     .test_enable (scan_en),
     .gated_clk   (coef_word_clk)
   );
@@ -537,7 +539,7 @@ module asrc_port #(
 
   asrc_clock_gate u_out_gate (
     .clk         (core_clk),
-    .enable      (out_load),
+    .enable      (out_load || !core_reset_n),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
@@ -731,7 +733,7 @@ module asrc_port #(
   for (genvar memory = 0; memory < 5; memory++) begin : g_capture_gate
     asrc_clock_gate u_gate (
       .clk         (core_clk),
-      .enable      (capture_load[memory]),
+      .enable      (capture_load[memory] || !core_reset_n),
       .test_enable (scan_en),
       .gated_clk   (capture_clk[memory])
     );
@@ -788,7 +790,7 @@ module asrc_port #(
 
   asrc_clock_gate u_readback_gate (
     .clk         (core_clk),
-    .enable      (readback_load),
+    .enable      (readback_load || !core_reset_n),
     .test_enable (scan_en),
     .gated_clk   (readback_clk)
   );

@@ -31,7 +31,7 @@ module asrc_ratio (
 
   asrc_clock_gate u_ring_gate (
     .clk         (clk),
-    .enable      (written),
+    .enable      (written || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (ring_clk)
   );
@@ -170,21 +170,21 @@ module asrc_ratio (
 
   asrc_clock_gate u_operand_gate (
     .clk         (clk),
-    .enable      (operand_load),
+    .enable      (operand_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (operand_clk)
   );
 
   asrc_clock_gate u_remainder_gate (
     .clk         (clk),
-    .enable      (remainder_load),
+    .enable      (remainder_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (remainder_clk)
   );
 
   asrc_clock_gate u_quotient_gate (
     .clk         (clk),
-    .enable      (quotient_load),
+    .enable      (quotient_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (quotient_clk)
   );
@@ -237,7 +237,7 @@ module asrc_ratio (
 
   asrc_clock_gate u_window_gate (
     .clk         (clk),
-    .enable      (window_load),
+    .enable      (window_load || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (window_clk)
   );

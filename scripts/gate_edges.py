@@ -64,7 +64,7 @@ def write_rows(args):
     print(f"{len(rows)} rows of {args.table} bound into {len(set(row['module'] for row in rows))} modules")
 
 
-GATE_LINE = re.compile(r"^GATE (\S+) E (\d+) R (\d+) C (\d+) open (\d+) missed (\d+) (.*)$")
+GATE_LINE = re.compile(r"^GATE (\S+) E (\d+) R (\d+) C (\d+) open (\d+) missed (\d+) reset (\d+) (.*)$")
 ROW_LINE = re.compile(r"^GATE ROW FAIL (.*)$")
 TOTAL_LINE = re.compile(r"^GATES (\d+) gates, (\d+) failures$")
 
@@ -89,7 +89,7 @@ def summarize(args):
                 path = gate.group(1)
                 edges, loads, changes, open_edges, missed = (int(gate.group(k)) for k in range(2, 7))
                 counts.setdefault(path, {})[run] = (edges, loads, changes)
-                verdict = gate.group(7)
+                verdict = gate.group(8)
                 if verdict != "PASS":
                     reason = verdict.removeprefix("FAIL ")
                     if "held open" in reason:

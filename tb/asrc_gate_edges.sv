@@ -5,7 +5,8 @@ package asrc_gate_edges_pkg;
   class gate_record;
     string path;
     string row;                   // the table row that names the gate, or empty
-    int    edges;                 // E
+    int    edges;                 // every gated edge; E leaves out those in a reset
+    int    reset_edges;           // gated edges while the group is in reset
     int    loads;                 // R
     int    changes;               // C
     int    open_edges;            // edges in a cycle without the load condition
@@ -91,6 +92,7 @@ module asrc_gate_row #(
   string            path;
   logic [15:0]      recent;
   logic             load;
+  logic             in_reset;
   logic [WIDTH-1:0] held;
 
   initial begin
@@ -109,15 +111,20 @@ module asrc_gate_row #(
       forever begin
         @(record.rising);
         recent = {recent[14:0], condition === 1'b1};
-        load = recent[DELAY] && active === 1'b1 && !record.testing;
+        in_reset = active !== 1'b1;
+        load = recent[DELAY] && !in_reset && !record.testing;
         if (load)
           record.loads++;
         held = registers;
 
+        // A gate may stay open through its group's reset, which loads the reset values, so
+        // edges in a reset count in neither E nor C.
         @(record.falling);
-        if (record.edge_seen && registers !== held)
+        if (record.edge_seen && in_reset)
+          record.reset_edges++;
+        if (record.edge_seen && !in_reset && registers !== held)
           record.changes++;
-        if (record.edge_seen && !load)
+        if (record.edge_seen && !in_reset && !load)
           record.open_edges++;
         if (!record.edge_seen && load)
           record.missed_loads++;
@@ -148,14 +155,16 @@ module asrc_gate_report;
     int         failures;
     string      verdict;
     gate_record record;
+    int         counted;
     failures = 0;
     foreach (gates[path]) begin
       record = gates[path];
+      counted = record.edges - record.reset_edges;
       if (record.row == "")
         verdict = "FAIL no table row";
-      else if (record.edges > record.loads)
+      else if (counted > record.loads)
         verdict = "FAIL E > R, enable held open";
-      else if (record.edges < record.loads)
+      else if (counted < record.loads)
         verdict = "FAIL E < R, enable cut short";
       else if (record.open_edges > 0)
         verdict = "FAIL edges out of step with the load condition";
@@ -163,8 +172,8 @@ module asrc_gate_report;
         verdict = "PASS";
       if (verdict != "PASS")
         failures++;
-      $display("GATE %s E %0d R %0d C %0d open %0d missed %0d %s", below_design(path), record.edges,
-               record.loads, record.changes, record.open_edges, record.missed_loads, verdict);
+      $display("GATE %s E %0d R %0d C %0d open %0d missed %0d reset %0d %s", below_design(path), counted,
+               record.loads, record.changes, record.open_edges, record.missed_loads, record.reset_edges, verdict);
     end
     foreach (rows_without_gate[k]) begin
       $display("GATE ROW FAIL the row names no gate: %s", rows_without_gate[k]);
