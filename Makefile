@@ -111,8 +111,8 @@ CI_OUT := $(BUILD)/ci
 .PHONY: ci-function ci-function-top ci-function-port ci-port ci-top
 
 ci: ci-function ci-port ci-top regs-equivalence regs-equivalence-bad proofs proofs-bad memory-proofs \
-	exit-probes exit-probes-bad gate-edges gate-edges-bad reset-alone-bad bist-idle bist-idle-bad \
-	config-follow config-follow-bad
+	proof-release-top proof-release-top-bad exit-probes exit-probes-bad gate-edges gate-edges-bad \
+	reset-alone-bad bist-idle bist-idle-bad config-follow config-follow-bad
 
 # The two levels' runs go side by side, since each spends most of its time in the mutant
 # benches.
@@ -124,9 +124,13 @@ ci-function-top:
 ci-function-port:
 	signoff run signoff/$(PORT).toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/port
 
-# REGISTER FILE AGAINST RELEASE 1.0
-# The register file with its port slices is proved equal, register for register, to the one of
-# release 1.0. The bad case moves the reset value of one port's latency register.
+# REGISTER FILE AGAINST ITS RTL
+# Synthesis's bit-level design of the register file with its port slices is proved equal to
+# the RTL, register for register. The bad case moves the reset value of one port's latency
+# register in the bit-level design's slice. The proof against release 1.0 ended with the
+# clock gates of release 1.5, whose core-side copies load on a write commit instead of on
+# every core edge, so that their registers no longer match release 1.0's one for one.
+# proof-release-regs compares the outputs with release 1.4's instead.
 REGS_EQUIVALENCE := $(BUILD)/regs_equivalence
 .PHONY: regs-equivalence regs-equivalence-bad regs-equivalence-glitch
 
@@ -205,3 +209,4 @@ include formal/formal.mk
 include formal/pass_length.mk
 include formal/memories.mk
 include formal/stamp_ring.mk
+include formal/release_top.mk

@@ -6,13 +6,14 @@ from the top through its timing views. Our own checks cover what that leaves out
 timing across both levels at once, the clock arrival on both sides of each partition's
 boundary, the partition budgets in all four positions, a scan shift through every chain,
 the latency of the time base into the partitions, the static IR drop of each memory and of
-both levels together, the pin order, the hand-off constraints, and BIST on the final
-netlists. The delay simulation, the register file proof with the glitch rule, toggle
-coverage, the mutant proofs, the testbench's memory fault and test-mode checks and the
-simulations of the test-mode exit, the clock gates, the configuration pins and the review
-cases P3 and P4 are described below too, but run outside ``make own-checks``.
-Each prints one ``PASS`` or ``FAIL`` line with its figure and exits non-zero on a failure. A
-check that cannot read an input, or whose tool stops, fails.
+both levels together, the pin order, the hand-off constraints, BIST on the final
+netlists, and the proofs that the top's gated register file, capture and BIST controller
+equal release 1.4's at their ports. The delay simulation, the register file proofs against
+the RTL, toggle coverage, the mutant proofs, the testbench's memory fault and test-mode
+checks and the simulations of the test-mode exit, the clock gates, the configuration pins
+and the review cases P3 and P4 are described below too, but run outside ``make own-checks``.
+Each prints one ``PASS`` or ``FAIL`` line with its figure, or a proof its result, and exits
+non-zero on a failure. A check that cannot read an input, or whose tool stops, fails.
 
 Inputs
 ------
@@ -437,14 +438,108 @@ stream synchronizer's second exit flip-flop and on one without reset pins, and b
 fail. With ``ON_RTL`` defined (``make exit-probes`` in CI) the testbench takes the RTL names
 instead.
 
-Register file proof with the glitch rule
------------------------------------------
+Register file proofs
+--------------------
 
-``make regs-equivalence-glitch`` runs the proof that the register file equals release 1.0's
-(``make regs-equivalence``, in CI) with the equivalence checker's rule against pulses on
-clocks, clears and crossings, and with its bad case. The AXI and core clocks are named as
-one timed group, because the AXI clock is the core clock divided by two and every transfer
-between them is timed.
+``make regs-equivalence`` (in CI) proves synthesis's bit-level design of the register file
+and its four port slices, stopped before cell mapping with every register kept, equal to the
+equivalence checker's reference of the RTL. Registers are paired by name, and every next
+state and output must be equal for equal register states from the first frame. The proof
+takes a few seconds, long before the layout, and shows that synthesis reads the gated RTL
+and the kit's clock gate as written. ``make regs-equivalence-bad`` gives the bit-level
+design a slice whose latency register resets to 24,001 instead of 24,000, and succeeds only
+if the proof fails.
+
+Up to release 1.4 the same target also proved the register file equal to release 1.0's,
+register for register. We dropped that job in release 1.5, because it cannot hold with the
+gated core-side copies. Each copy now keeps its value outside a load, and loads in the core
+cycle after a write commit or an accepted transfer and while a reset lasts, where release
+1.0's copy took its AXI register on every core edge. A paired proof compares next states
+for every pair of equal states, reachable or not, and the two differ in any state where a
+copy and its AXI register disagree outside a load. No such state is reached, since a copy
+loads after every edge that can change its AXI register, but the paired proof cannot see
+that, and the job failed with the copies among 2,248 points that differ. The proof against
+release 1.4 in the next section compares outputs from reset instead, which holds however
+the registers differ.
+
+``make regs-equivalence-glitch`` runs the same proof with the equivalence checker's rule
+against pulses on clocks, clears and crossings, and with its bad case. The AXI and core
+clocks are named as one timed group, because the AXI clock is the core clock divided by two
+and every transfer between them is timed. The proof ends undecided on the handshake
+between the two domains (run record G1), so the target is not in CI.
+
+Top blocks against release 1.4
+------------------------------
+
+Release 1.5 gates the clocks of the register file with its slices (``asrc_regs``,
+``asrc_cfg_slice``), the capture (``asrc_capture``) and the BIST controller
+(``asrc_mbist``). ``make proof-release-top`` proves that each of them gives every output of
+release 1.4's RTL (commit 3a5add9) in every cycle from a reset on, with ``scan_en`` held at 0.
+It runs in ``make own-checks`` and in CI. make writes release 1.4's files from git into each
+proof's build folder, with ``_release`` added to their module names, so the proof always
+compares with the release and nothing of it is committed.
+
+Each harness (``formal/release_regs.sv``, ``release_capture.sv``, ``release_mbist.sv``)
+holds both copies on the same free inputs and asserts that every output is equal. The
+flow of the mutant proofs builds the model with Yosys and proves it with ABC:
+
+* each kit clock gate becomes an enable on the registers behind it, sampled at the rising
+  edge of its clock, which is what the latch gives while its clock is low
+* the AXI registers, gated or not, move onto the core clock with ``axi_edge`` as enable, a
+  harness register that toggles on every core edge, so that the AXI clock rises with every
+  other core edge as the synchronous half
+* every register starts at zero, and outputs are compared from the first core edge that sees
+  the reset asserted (both resets for the register file). After that, either reset may be
+  asserted and released in any cycle, alone or together, which also gives both phases of
+  the AXI clock against each reset
+* the resets act at once and are released between two core edges
+* no input is constrained, so AXI transfers need not follow the protocol
+
+Signal correspondence proves all three before PDR starts. The bad cases plant one fault in a
+copy of the gated RTL and must give a counterexample on an output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Result
+     - Time
+     - Bad case
+     - Counterexample
+   * - ``proof-release-regs``
+     - proved
+     - 33 s
+     - configuration copies loaded on a write commit alone, without the cycles after a
+       reset (design review case P3)
+     - ``cfg_n`` of port 2, step 2 after the first reset
+   * - ``proof-release-capture``
+     - proved
+     - 1 s
+     - capture gate closed while ``bist_hold`` is high, which loses the sample of a frame
+       taken in the cycle that raises the hold
+     - ``bc_mask`` of port 3, step 10
+   * - ``proof-release-mbist``
+     - proved
+     - 1 s
+     - bus register gate open only in the march state
+     - ``mbist_clear`` of port 2, step 19
+
+Times are for the whole target on one thread, Yosys included. The three proofs together take
+35 s and the bad cases 39 s.
+
+What the proofs leave out:
+
+* Clock gate timing, and a pulse on an enable while its clock is high. Both are for
+  static timing, and the enable is taken as sampled at the edge.
+* Any clock relation but the AXI clock at exactly half the core rate, rising with a core
+  edge, and any skew between them.
+* The gates' reset terms (``!axi_rst_n``, ``!live``). They only let the simulator apply a
+  reset held from time zero. The proofs apply every reset at once, so a gate without its
+  reset term still passes.
+* Power-up values. Both copies start at zero, so a register without a reset starts equal in
+  both. The only one here, ``cfg_rate_inc``, loads during the reset in both versions.
+* Test mode, scan shift and the other blocks of the top, whose wiring to these three blocks
+  changed only by ``scan_en``.
 
 Toggle coverage
 ---------------

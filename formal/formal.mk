@@ -1,12 +1,13 @@
 # FORMAL PROOFS
 # Each proof builds its model with Yosys and runs PDR from ABC in its own build folder. A
-# proof target passes only when PDR proves the property, and its bad case only when PDR
-# finds a counterexample; an undecided run or an error fails both.
+# proof target passes only when PDR, or the signal correspondence ahead of it, proves the
+# property, and its bad case only when PDR finds a counterexample; an undecided run or an
+# error fails both.
 FORMAL := $(BUILD)/formal
 FORMAL_SECONDS := 600
 FORMAL_RTL = $(addprefix $(CURDIR)/,$(PORT_RTL))
 FORMAL_CELLS := $(CURDIR)/formal/cells.sv
-FORMAL_CHECK := read_aiger model.aig; fold; strash; scorr; dc2; scorr; pdr -T $(FORMAL_SECONDS)
+FORMAL_CHECK := read_aiger model.aig; fold; strash; scorr; dc2; scorr; print_stats; pdr -T $(FORMAL_SECONDS)
 
 .PHONY: proofs proofs-bad proof-update-strobe proof-update-strobe-bad proof-mixer-done \
 	proof-mixer-done-bad

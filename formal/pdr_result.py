@@ -13,6 +13,14 @@ if proved:
     print(f"PROVED in {float(proved.group(1)):.0f} s")
     sys.exit(0)
 
+# Signal correspondence can prove every output before PDR starts. The network left has
+# no register and no gate, so each output is a constant or an input, and PDR finds a
+# counterexample for every one that is not constant 0.
+reduced = re.findall(r"lat =\s*(\d+)\s+and =\s*(\d+)", log)
+if not failed and reduced and reduced[-1] == ("0", "0") and re.search(r"^All outputs solved", log, re.M):
+    print("PROVED by signal correspondence, no register left for PDR")
+    sys.exit(0)
+
 if failed:
     output, frame, seconds = int(failed.group(1)), int(failed.group(2)), float(failed.group(3))
     name = asserts[output][-1].lstrip("\\") if output < len(asserts) else f"output {output}"

@@ -114,10 +114,13 @@ Known weaknesses, none failing a check:
   The survivors sit mostly in BIST control (the pin's edge detection, a start while busy,
   the address order, the collar guard), scan and clock-gate test enables that no port
   shows, long counters, and outputs that the bench does not judge while their valid is low.
-- The register file is proved equal to release 1.0's register for register, but the
-  equivalence checker's glitch rule leaves the proof undecided on the handshake between the
-  AXI and core domains, which the specification makes synchronous and fully timed (run
-  record G1).
+- The gated register file, capture and BIST controller are proved equal to release 1.4's at
+  their ports, cycle for cycle from reset, with `scan_en` low and the AXI clock as the core
+  clock's ideal synchronous half (`make proof-release-top`). The register-for-register proof
+  against release 1.0 ended with the gated core-side copies. The register file's own
+  register-for-register proof against its RTL remains, and the equivalence checker's glitch
+  rule leaves it undecided on the handshake between the AXI and core domains, which the
+  specification makes synchronous and fully timed (run record G1).
 - The delay simulation (run record G1's sequence with the two exits, run record G2, release
   1.4's netlists) covers slow and fast but not the typical corner, the OCV derate, CTS
   (fewer than 256 instants) or stream rates other than three phase-aligned ones, and 20
@@ -231,14 +234,15 @@ cleaned (`make clean-port clean-top`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, mutants and coverage through sign-off on both levels, both levels through placement with their floorplan checks, early sign-off and equivalence, the register file proof and the mutant proofs with their bad cases |
+| `make ci` | the test command: testbench, mutants and coverage through sign-off on both levels, both levels through placement with their floorplan checks, early sign-off and equivalence, the register file proof, the top's gated blocks against release 1.4 and the mutant proofs, each with its bad case |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on both, the own checks, the hand-off package, and the four-state and BIST fault runs; `SIGNOFF_FLAGS=--release` for a release |
 | `make handoff` | the hand-off package of both levels under `build/handoff/`, and its constraints read back |
 | `make gds-port views-port`, `make gds-top views-top` | each level's GDS, LEF, Liberty per corner, SPEF and netlist |
-| `make own-checks`, `make own-checks-bad` | the checks that the sign-off command does not make (flat timing, clock arrival with the AXI root, partition budgets, scan shift, time base, IR per memory, spare cells, pin order, BIST on the netlists), and each on a bad input |
+| `make own-checks`, `make own-checks-bad` | the checks that the sign-off command does not make (flat timing, clock arrival with the AXI root, partition budgets, scan shift, time base, IR per memory, spare cells, pin order, BIST on the netlists, the top's gated blocks against release 1.4), and each on a bad input |
 | `make sim-four-state`, `make test-bist-fault` | the testbench from X in the four-state simulator, and BIST against a stuck cell in each memory kind |
 | `make delay-sim`, `make delay-sim-probes-bad` | the routed netlists of both levels simulated with delays at slow and fast against the zero-delay run, with the test-mode exits counted in every domain at probes found in the netlists, and the probe search on two bad netlists |
 | `make proofs proofs-bad memory-proofs` | the proofs that the survivors of the mutation check change no output, each with its bad case |
+| `make proof-release-top`, `make proof-release-top-bad` | the top's gated register file, capture and BIST controller proved equal to release 1.4's at their ports from reset, and a planted gating fault in each found |
 | `make eco-stops` | the metal-only ECO stage on the partition's final layout with a test change list, and each of its stops on a bad input of `tests/cases/eco_stops` |
 | `make spare-cells`, `make spare-list` | the spare cells of both final layouts against their placement, every one free, and their lists under `doc/spares` written anew |
 | `make antenna-strict` | the kit's antenna deck in its strict form on both levels' GDS (over 20 minutes at the top; not in CI) |
