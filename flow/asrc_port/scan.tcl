@@ -12,6 +12,7 @@ source flow/common/parasitics.tcl
 global_placement -density $place_density
 
 # CHAINS
-stitch_scan_chains [lindex $scan_flop_map 1] $scan_chain_count $scan_in_port $scan_out_port $sync_first_stage
+stitch_scan_chains [lindex $scan_flop_map 1] $scan_chain_count $scan_in_port $scan_out_port $sync_first_stage \
+  $scan_end_clock
 
 write_db $::env(RESULTS)/2_scan.odb

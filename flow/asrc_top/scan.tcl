@@ -15,6 +15,6 @@ global_placement -density $place_density
 # Only the top's own flops are chained here. The partitions' chains reach the scan pins
 # through the RTL.
 stitch_scan_chains [lindex $scan_flop_map 1] $scan_chain_count $scan_in_port $scan_out_port $sync_first_stage \
-  $scan_column_width
+  $scan_end_clock $scan_column_width
 
 write_db $::env(RESULTS)/2_scan.odb

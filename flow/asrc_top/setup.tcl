@@ -80,6 +80,7 @@ set scan_flop_map {sg13g2_dfrbp_1 sg13g2_sdfrbp_1}
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
+set scan_end_clock core_clk
 set sync_first_stage {\.stage1($|\$)}
 # The test-mode exit flip-flops are cleared while test_mode is 1, so they would cut a chain in
 # shift. They stay plain flip-flops, off the chains.

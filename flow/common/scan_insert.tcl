@@ -43,8 +43,10 @@ proc swap_scan_flops {flop_map enable_port {unswapped {}}} {
 # north edge. With a column width in um, a band instead runs south and north in turn through
 # columns of that width, from west to east, so that its stitches cross a vertical line in
 # the band only once. A synchronizer's first stage is always followed by the flop that it
-# feeds, so no chain ends on a first stage. Chains get equal lengths within one flop.
-proc stitch_scan_chains {scan_master chain_count in_port out_port first_stage {column_width 0}} {
+# feeds, so no chain ends on a first stage. Chains get equal lengths within one flop. Each
+# chain ends on a flop of the clock that times the output port in the functional modes, so
+# that the port is no crossing there.
+proc stitch_scan_chains {scan_master chain_count in_port out_port first_stage end_clock {column_width 0}} {
   set block [ord::get_db_block]
   set flops [lmap inst [$block getInsts] {
     expr {[[$inst getMaster] getName] eq $scan_master ? $inst : [continue]}
@@ -116,10 +118,48 @@ proc stitch_scan_chains {scan_master chain_count in_port out_port first_stage {c
     }
     set order {}
     foreach unit $sorted { lappend order {*}[lindex $unit 2] }
+    set order [end_on_clock $order $end_clock [concat [dict keys $partner] $followers]]
     connect_chain $block $order ${in_port}\[$chain\] ${out_port}\[$chain\]
     puts "SCAN chain $chain: [llength $order] flops"
     incr chain
   }
+}
+
+# The clock port that a flop's clock comes from, through buffers, inverters and clock gates.
+# A clock mux or any other cell ends the search with no port.
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
+# Moves the chain's last flop of the end clock, other than a synchronizer stage, to its end.
+proc end_on_clock {order end_clock stages} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $order $index]
+    if {[$inst getName] in $stages} continue
+    if {[clock_root $inst] eq $end_clock} {
+      if {$index < [llength $order] - 1} {
+        puts "SCAN chain end moved past [expr {[llength $order] - 1 - $index}] flops to [$inst getName] on $end_clock"
+      }
+      return [concat [lreplace $order $index $index] [list $inst]]
+    }
+  }
+  error "scan: no flop of $end_clock can end the chain"
 }
 
 # Wires one chain: the input port to the first scan data pin, each Q to the next scan data
