@@ -156,23 +156,13 @@ module asrc_port #(
   // CONFIGURATION REGISTERS
   // Each register loads when its pins differ from it, so it holds what a register loaded in
   // every cycle would hold.
-  logic rate_load;
-  logic rate_clk;
   logic n_load;
   logic n_clk;
   logic latency_load;
   logic latency_clk;
 
-  assign rate_load = cfg_rate_inc != rate_inc;
   assign n_load = cfg_n != n_value;
   assign latency_load = cfg_latency != latency;
-
-  asrc_clock_gate u_rate_gate (
-    .clk         (core_clk),
-    .enable      (rate_load),
-    .test_enable (scan_en),
-    .gated_clk   (rate_clk)
-  );
 
   asrc_clock_gate u_n_gate (
     .clk         (core_clk),
@@ -189,8 +179,9 @@ module asrc_port #(
   );
 
   // The rate keeps its value through a core reset, since the stream domain reads it and goes
-  // on counting.
-  always_ff @(posedge rate_clk) begin
+  // on counting. Having no reset, it stays on the free clock: a gate on its compare would
+  // start unknown in a four-state simulation and never open.
+  always_ff @(posedge core_clk) begin
     rate_inc <= cfg_rate_inc;
   end
 
