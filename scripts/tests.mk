@@ -181,40 +181,51 @@ reset-alone-bad:
 BIST_IDLE_DIR := $(TEST_DIR)/bist_idle
 BIST_IDLE_BENCH := tb/asrc_model_pkg.sv tb/asrc_bist_idle_tb.sv
 
-# $(call bist_idle_run,RTL_DIR,OUT_DIR)
-define bist_idle_run
-	mkdir -p $(2)
-	{ printf '%s\n' $(SIM_MEMORIES); $(call design_sources,$(1)); printf '%s\n' $(BIST_IDLE_BENCH); } \
-	  > $(2)/sources.f
+# $(call bench_run,TOP,BENCH,NAME,RESULT_PATTERN,RESULT_LINES,RTL_DIR,OUT_DIR)
+define bench_run
+	mkdir -p $(7)
+	{ printf '%s\n' $(SIM_MEMORIES); $(call design_sources,$(6)); printf '%s\n' $(2); } \
+	  > $(7)/sources.f
 	start=$$(date +%s); \
-	  $(call simulate_netlist,asrc_bist_idle_tb,$(2)/sources.f,,$(2)/sim.log) || echo "simulator exit $$?"; \
-	  echo "BIST idle run: $$(( $$(date +%s) - start )) s"
-	grep -h '^MISMATCH\|^BIST run\|^traffic\|^BENCH' $(2)/sim.log | head -n 24
+	  $(call simulate_netlist,$(1),$(7)/sources.f,,$(7)/sim.log) || echo "simulator exit $$?"; \
+	  echo "$(3) run: $$(( $$(date +%s) - start )) s"
+	grep -h '$(4)' $(7)/sim.log | head -n $(5)
 endef
+
+# $(call bench_fault,RUN,OUT_DIR,FILE,SED_OPTIONS,FAULT_PATTERN,FAULT_COUNT,FAIL_PATTERN)
+define bench_fault
+	cp -r rtl $(2)/rtl
+	sed $(4) rtl/$(3) > $(2)/rtl/$(3)
+	test $$(grep -c '$(5)' $(2)/rtl/$(3)) -eq $(6)
+	$(call $(1),$(2)/rtl,$(2))
+	! $(call bench_passed,$(2)/sim.log)
+	grep -q '$(7)' $(2)/sim.log
+endef
+
+# $(call bist_idle_run,RTL_DIR,OUT_DIR)
+bist_idle_run = $(call bench_run,asrc_bist_idle_tb,$(BIST_IDLE_BENCH),BIST idle,^MISMATCH\|^BIST run\|^traffic\|^BENCH,24,$(1),$(2))
 
 bist-idle:
 	rm -rf $(BIST_IDLE_DIR)/rtl
 	$(call bist_idle_run,rtl,$(BIST_IDLE_DIR)/rtl)
 	$(call bench_passed,$(BIST_IDLE_DIR)/rtl/sim.log)
 
+# Start detector behind a gate
+DETECTOR_SED := -e '/^      start_seen <= /d' \
+	-e '/^  assign hold    = busy || accept;$$/r tests/cases/bist_idle/detector_gate.sv'
+DETECTOR_FAULT := start_seen <= \|u_detector_gate
+DETECTOR_FAIL := ^MISMATCH .*BIST run 2: pin start after [0-9]* idle cycles not accepted
+
+# Collar gate without its BIST-select term
+COLLAR_SED := -e 's/^  assign collar_load = mbist_en || run || bist_en || changed;$$/  assign collar_load = mbist_en || run || changed;/'
+COLLAR_FAULT := ^  assign collar_load = mbist_en || run || changed;$$
+COLLAR_FAIL := ^MISMATCH .*port [0-3]: 1024 coefficient words read back wrong
+
 bist-idle-bad:
 	rm -rf $(BIST_IDLE_DIR)/detector $(BIST_IDLE_DIR)/collar
 	mkdir -p $(BIST_IDLE_DIR)/detector $(BIST_IDLE_DIR)/collar
-	cp -r rtl $(BIST_IDLE_DIR)/detector/rtl
-	sed -e '/^      start_seen <= /d' \
-	    -e '/^  assign hold    = busy || accept;$$/r tests/cases/bist_idle/detector_gate.sv' \
-	    rtl/asrc_mbist.sv > $(BIST_IDLE_DIR)/detector/rtl/asrc_mbist.sv
-	test $$(grep -c 'start_seen <= \|u_detector_gate' $(BIST_IDLE_DIR)/detector/rtl/asrc_mbist.sv) -eq 3
-	$(call bist_idle_run,$(BIST_IDLE_DIR)/detector/rtl,$(BIST_IDLE_DIR)/detector)
-	! $(call bench_passed,$(BIST_IDLE_DIR)/detector/sim.log)
-	grep -q '^MISMATCH .*BIST run 2: pin start after [0-9]* idle cycles not accepted' $(BIST_IDLE_DIR)/detector/sim.log
-	cp -r rtl $(BIST_IDLE_DIR)/collar/rtl
-	sed -e 's/^  assign collar_load = mbist_en || run || bist_en || changed;$$/  assign collar_load = mbist_en || run || changed;/' \
-	    rtl/asrc_bist_port.sv > $(BIST_IDLE_DIR)/collar/rtl/asrc_bist_port.sv
-	test $$(grep -c '^  assign collar_load = mbist_en || run || changed;$$' $(BIST_IDLE_DIR)/collar/rtl/asrc_bist_port.sv) -eq 1
-	$(call bist_idle_run,$(BIST_IDLE_DIR)/collar/rtl,$(BIST_IDLE_DIR)/collar)
-	! $(call bench_passed,$(BIST_IDLE_DIR)/collar/sim.log)
-	grep -q '^MISMATCH .*port [0-3]: 1024 coefficient words read back wrong' $(BIST_IDLE_DIR)/collar/sim.log
+	$(call bench_fault,bist_idle_run,$(BIST_IDLE_DIR)/detector,asrc_mbist.sv,$(DETECTOR_SED),$(DETECTOR_FAULT),3,$(DETECTOR_FAIL))
+	$(call bench_fault,bist_idle_run,$(BIST_IDLE_DIR)/collar,asrc_bist_port.sv,$(COLLAR_SED),$(COLLAR_FAULT),1,$(COLLAR_FAIL))
 
 # CONFIGURATION AT THE PARTITION PINS
 # The configuration testbench writes every port register of every port, and checks after
@@ -227,35 +238,25 @@ CONFIG_DIR := $(TEST_DIR)/config_follow
 CONFIG_BENCH := tb/asrc_model_pkg.sv tb/asrc_config_tb.sv
 
 # $(call config_run,RTL_DIR,OUT_DIR)
-define config_run
-	mkdir -p $(2)
-	{ printf '%s\n' $(SIM_MEMORIES); $(call design_sources,$(1)); printf '%s\n' $(CONFIG_BENCH); } \
-	  > $(2)/sources.f
-	start=$$(date +%s); \
-	  $(call simulate_netlist,asrc_config_tb,$(2)/sources.f,,$(2)/sim.log) || echo "simulator exit $$?"; \
-	  echo "configuration run: $$(( $$(date +%s) - start )) s"
-	grep -h '^MISMATCH\|^phase\|^pins\|^BENCH' $(2)/sim.log | head -n 40
-endef
+config_run = $(call bench_run,asrc_config_tb,$(CONFIG_BENCH),configuration,^MISMATCH\|^phase\|^pins\|^BENCH,40,$(1),$(2))
 
 config-follow:
 	rm -rf $(CONFIG_DIR)/rtl
 	$(call config_run,rtl,$(CONFIG_DIR)/rtl)
 	$(call bench_passed,$(CONFIG_DIR)/rtl/sim.log)
 
+# Channel 5's select compare inverted
+SELECT_COMPARE_SED := -e 's/^    assign channel_load = cfg_select\[4\*channel +: 4\] != channel_select$$/    assign channel_load = (cfg_select[4*channel +: 4] != channel_select) ^ (channel == 5)/'
+SELECT_COMPARE_FAULT := (channel == 5)
+SELECT_COMPARE_FAIL := ^MISMATCH .*port [0-3]: frame at edge [0-9]*, channel 5[ ]
+
+# Bit 17 of port 3's select copy stuck at 0
+SELECT_BIT_SED := -e 's/^        cfg_select\[4\*j +: 4\]  <= channel\[j\]\[19:16\];$$/        cfg_select[4*j +: 4]  <= channel[j][19:16] \& ~((PORT == 3 \&\& j == 4) ? 2 : 0);/'
+SELECT_BIT_FAULT := PORT == 3 && j == 4
+SELECT_BIT_FAIL := ^MISMATCH .*port 3: cfg_select is[ ]
+
 config-follow-bad:
 	rm -rf $(CONFIG_DIR)/select_compare $(CONFIG_DIR)/select_bit
 	mkdir -p $(CONFIG_DIR)/select_compare $(CONFIG_DIR)/select_bit
-	cp -r rtl $(CONFIG_DIR)/select_compare/rtl
-	sed -e 's/^    assign channel_load = cfg_select\[4\*channel +: 4\] != channel_select$$/    assign channel_load = (cfg_select[4*channel +: 4] != channel_select) ^ (channel == 5)/' \
-	    rtl/asrc_port.sv > $(CONFIG_DIR)/select_compare/rtl/asrc_port.sv
-	test $$(grep -c '(channel == 5)' $(CONFIG_DIR)/select_compare/rtl/asrc_port.sv) -eq 1
-	$(call config_run,$(CONFIG_DIR)/select_compare/rtl,$(CONFIG_DIR)/select_compare)
-	! $(call bench_passed,$(CONFIG_DIR)/select_compare/sim.log)
-	grep -q '^MISMATCH .*port [0-3]: frame at edge [0-9]*, channel 5 ' $(CONFIG_DIR)/select_compare/sim.log
-	cp -r rtl $(CONFIG_DIR)/select_bit/rtl
-	sed -e 's/^        cfg_select\[4\*j +: 4\]  <= channel\[j\]\[19:16\];$$/        cfg_select[4*j +: 4]  <= channel[j][19:16] \& ~((PORT == 3 \&\& j == 4) ? 2 : 0);/' \
-	    rtl/asrc_cfg_slice.sv > $(CONFIG_DIR)/select_bit/rtl/asrc_cfg_slice.sv
-	test $$(grep -c 'PORT == 3 && j == 4' $(CONFIG_DIR)/select_bit/rtl/asrc_cfg_slice.sv) -eq 1
-	$(call config_run,$(CONFIG_DIR)/select_bit/rtl,$(CONFIG_DIR)/select_bit)
-	! $(call bench_passed,$(CONFIG_DIR)/select_bit/sim.log)
-	grep -q '^MISMATCH .*port 3: cfg_select is ' $(CONFIG_DIR)/select_bit/sim.log
+	$(call bench_fault,config_run,$(CONFIG_DIR)/select_compare,asrc_port.sv,$(SELECT_COMPARE_SED),$(SELECT_COMPARE_FAULT),1,$(SELECT_COMPARE_FAIL))
+	$(call bench_fault,config_run,$(CONFIG_DIR)/select_bit,asrc_cfg_slice.sv,$(SELECT_BIT_SED),$(SELECT_BIT_FAULT),1,$(SELECT_BIT_FAIL))

@@ -1,0 +1,52 @@
+  // RESULTS
+  int errors;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("MISMATCH %0t: %s", $time, message);
+  endfunction
+
+  function automatic void finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  endfunction
+
+  // CLOCKS
+  // The AXI clock is the core clock divided by 2, with rising edges aligned.
+  longint cycle;
+
+  initial begin
+    core_clk = 0;
+    axi_clk = 0;
+    forever begin
+      #(CORE_PERIOD / 2.0);
+      core_clk = 1;
+      axi_clk = !axi_clk;
+      #(CORE_PERIOD / 2.0);
+      core_clk = 0;
+    end
+  end
+
+  initial cycle = 0;
+  always @(posedge core_clk)
+    cycle <= cycle + 1;
+
+  for (genvar i = 0; i < 4; i++) begin : g_stream_clock
+    initial begin
+      stream_clk[i] = 0;
+      #(1.7 * (i + 1));
+      forever begin
+        #(STREAM_PERIOD[i] / 2.0);
+        stream_clk[i] = !stream_clk[i];
+      end
+    end
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
