@@ -198,7 +198,10 @@ def main():
         bist_failed += functional and words[index["bist_done"]] == "1" and words[index["bist_fail"]] != "0"
         if not configured and words[index["up_ready"]] == "1":
             configured = True
-        if configured and any(set(words[index[name]]) - set("0123456789abcdef") for name in CONTROL_FIELDS):
+        # In shift cycles the output registers show the chains' contents, which may hold a
+        # register's unknown value, such as a gated stage loaded from an unwritten memory word.
+        if configured and functional and any(set(words[index[name]]) - set("0123456789abcdef")
+                                             for name in CONTROL_FIELDS):
             unknown += 1
     print(f"TRACE {corner}: {len(reference['outputs'])} cycles, frames with samples by port {samples}, "
           f"{shift_lines} shift cycles, bist_done high for {bist_done} cycles")
@@ -260,8 +263,8 @@ def main():
     # TIMING CHECKS
     # Every violation is listed with the pin that changed. Expected are those of a register
     # held in reset inside a reset window, those at a synchronizer's first stage and those on
-    # a scan input while scan enable is low, which the cell's multiplexer does not pass. Any
-    # other fails the run.
+    # a scan input while scan enable is low, which the cell's multiplexer does not pass, and
+    # those at a clock gate's enable in an exit from test mode. Any other fails the run.
     windows = reset_windows(delayed)
     changes = read_probe(arguments.probe) if arguments.probe else {}
     groups = {}
@@ -275,6 +278,11 @@ def main():
             cause = "synchronizer"
         elif pins == ["SCD"] and value_at(changes, (instance, "SCE"), event_ps) == "0":
             cause = "scan-input"
+        elif cell.startswith(("sg13g2_slgcp_", "sg13g2_lgcp_")) and pins == ["GATE"] \
+                and phase_at(delayed, time_ps).startswith("exit"):
+            # At the fall of test_mode every domain's reset asserts at once, and a gate that
+            # opens in its group's reset opens with it, at no fixed time in its clock.
+            cause = "exit"
         else:
             cause = "other"
         name = instance.removeprefix("asrc_delay_tb.dut.")
