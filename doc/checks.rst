@@ -2,11 +2,11 @@ Liffey-ASRC checks beyond sign-off
 ==================================
 
 Sign-off judges ``asrc_port`` and ``asrc_top`` one level at a time, with the partition seen
-from the top through its timing views. Our own checks cover what that leaves out:
-timing across both levels at once, the clock arrival on both sides of each partition's
-boundary, the partition budgets in all four positions, a scan shift through every chain,
-the latency of the time base into the partitions, the static IR drop of each memory and of
-both levels together, the pin order, the hand-off constraints, BIST on the final
+from the top through its timing views. Our own checks cover what that leaves out: timing
+across both levels at once, the clock arrival on both sides of each partition's boundary,
+the partition budgets in all four positions, a scan shift through every chain, the latency
+of the time base into the partitions, the static IR drop of each memory and of both levels
+together, the spare cells, the pin order, the hand-off constraints, BIST on the final
 netlists, and the proofs that the top's gated register file, capture and BIST controller
 equal release 1.4's at their ports. The delay simulation, the register file proofs against
 the RTL, toggle coverage, the mutant proofs, the testbench's memory fault and test-mode
@@ -90,10 +90,10 @@ Pass rule:
 * at least one timed path of every class but ``in2out`` in each session and check
 * no negative R8 hold at the fast corner
 * no negative R9 setup in func and bist at the slow corner
-* in func and bist, exactly ten second exit flip-flops of the test-mode exit (two in each
-  partition, two at the top: a spare flip-flop whose output feeds a gate), with timed paths
-  from them, no negative setup at the slow corner and no negative hold at either (review
-  case E5)
+* in func and bist, exactly ten second exit flip-flops of the test-mode exit
+  (``exit_stage2`` of each reset synchronizer, two in each partition and two at the top),
+  with timed paths from them, no negative setup at the slow corner and no negative hold at
+  either (review case E5)
 * every net with a load annotated from a SPEF file
 * every session ends with all its figures
 
@@ -222,24 +222,24 @@ succeeds only if the check fails.
 Spare cells
 -----------
 
-``make spare-cells`` checks the layouts that release 1.4 ships, the ECO layouts of both
-levels, against each level's placed DEF and its change list in ``eco/``. Every spare cell
-(name beginning with ``spare_``) of the placed layout must stand in the ECO layout with the
-same master, place and orientation, with FIXED status, and no spare may be added later.
-Every pin that a ``connect`` line names must be on the net that the line gives, and every
-net of a ``new_net`` line must exist. Every other spare pin stays as it was placed. An
-input is on a tie net of its own group, with at most six inputs a tie, and an output is
-open. The flip-flops' clocks are the exception, because they are clocked by the clock
-beside their group from placement on, so they must be on a clock net. The pin directions
-come from the LEF, so an input left open fails as well. The check prints each level's spare
-count, area, share of the standard-cell area, utilization with and without the spares and
-number of cells in use, and writes the list of groups, which must equal the one committed
-under ``doc/spares`` (``make spare-list`` writes it anew).
+``make spare-cells`` checks each level's final layout against its placed DEF. Every spare
+cell (name beginning with ``spare_``) of the placed layout must stand in the final layout
+with the same master, place and orientation, with FIXED status, and no spare may be added
+later. Every spare cell must be free: each input on a tie net of its own group, with at most
+six inputs a tie, and each output open. The flip-flops' clocks are the exception, because
+they are clocked by the clock beside their group from placement on, so they must be on a
+clock net. The pin directions come from the LEF, so an input left open fails as well. The
+check prints each level's spare count, area, share of the standard-cell area, utilization
+with and without the spares and number of cells in use, and writes the list of groups,
+which must equal the one committed under ``doc/spares`` (``make spare-list`` writes it
+anew). A metal-only fix gives the script its change list (``--changes``), as release 1.4
+did. Every pin that a ``connect`` line names must then be on the net that the line gives,
+every net of a ``new_net`` line must exist, and every other spare pin stays as it was
+placed.
 
 ``make spare-cells-bad`` runs the partition's check twice, and each run must fail. The
-first moves one spare inverter by a site in a copy of the ECO layout. The second drops the
-line that moves ``spare_core_reset_1_ao21_0/A1`` from a copy of the change list, so the
-layout has a spare pin off its tie that no line names.
+first moves one spare inverter by a site in a copy of the final layout. The second moves
+that inverter's input from its tie onto ``core_rst_n``, which no change list names.
 
 Strict antenna deck
 -------------------
@@ -341,9 +341,10 @@ M3 gives the messages and the mutants that these checks catch.
 Test-mode exit in the testbench
 -------------------------------
 
-Release 1.4's testbench is release 1.3's with the patch ``eco/test_mode_exit_tb.patch``,
-which make applies to a copy. Sign-off's design check allows 12 runs, and the bench has 12,
-so the two exits are the last phases of the ``tester`` run. After the memory faults, the
+The testbench holds two exits from test mode, which release 1.4 added as a patch to a copy
+of release 1.3's testbench and release 1.5 keeps in the testbench itself. Sign-off's design
+check allows 12 runs, and the bench has 12, so the two exits are the last phases of the
+``tester`` run. After the memory faults, the
 ports are enabled again, port 3 is left holding a frame and the source stops. Each exit
 then enters test mode, shifts 1,500 cycles at 40 ns (the longest chain has 1,492 flops) with
 every ``scan_in`` at 1, or at 0, and drops ``test_mode`` with every reset pin high. On the
@@ -376,25 +377,30 @@ the top's domains are out of reset. The delay harness's probes cover those, on t
 ECO stage
 ---------
 
-The ECO stage (``flow/eco/``) stops on its own, so that no variant leaves it that a
-metal-only change can't be. The connection step stops on a change list that names a missing
-instance, pin or net, a spare in use (a spare is free while every input but a flip-flop's
-clock is on a tie of its group and every output is open), a pin moved twice, a cell added,
-removed, moved or resized, or a net routed in full whose released wiring lies on a held
-layer. The routing step stops on a failed global route, on router violations, on a cell that
-the router adds (it mends an antenna with a diode in place of fill) and on antenna
+The ECO stage (``flow/eco/``) stops on its own, so that no layout leaves it that a
+metal-only change can't make. The connection step stops on a change list that names a
+missing instance, pin or net, a spare in use (a spare is free while every input but a
+flip-flop's clock is on a tie of its group and every output is open), a pin moved twice, a
+cell added, removed, moved or resized, or a net routed in full whose released wiring lies on
+a held layer. The routing step stops on a failed global route, on router violations, on a
+cell that the router adds (it mends an antenna with a diode in place of fill) and on antenna
 violations. The comparison with the released DEF stops on any change to the components, the
 pins, the supply wiring or the die, on a shape of a held layer (Metal5, TopMetal1, TopMetal2
 and Via4, TopVia1, TopVia2) that appears or goes, and on a net that was to keep its wiring
 and lost a piece of it. A segment that the router splits at a new branch counts as kept.
 
-``make eco-stops`` runs the partition's stage on twelve bad inputs, each of which must stop
-it with its own message: a missing spare, a missing pin, the exit's first flip-flop taken
-again on release 1.4's own result, an added, a moved and a removed cell, the test-mode mux
-taken off ``test_mode`` (whose wiring runs on Metal5), two gates 610 um apart with no
-driver and Metal4 held (the router adds a diode), two outputs 250 um apart (a route over
-Metal5), a pin under routing blockages (13 router violations), and a routed DEF without one
-Metal5 segment of ``test_mode`` (a lost piece, and a change on a held layer).
+Release 1.5 has no change list of its own, so ``make eco-stops`` first runs the stage on
+the partition's final layout with a test change, which must pass: the first inverter of
+group ``spare_grid_1_1`` reads the nearest signal net whose wiring runs on a held layer (found
+by query, since it moves with every layout) and drives the group's first NAND gate on a new
+net. Twelve bad inputs must then each stop the stage with its own message: a missing spare,
+a missing pin, the NAND gate's input moved twice, the NAND gate taken again on the test
+change's own result, an added, a moved and a removed cell, the test change with one of the
+read net's own loads moved onto the new net (so that the net with held wiring is routed in
+full), two gates about 620 um apart with no driver and Metal4 held (the router adds a
+diode), two outputs about 390 um apart (a route over Metal5), a pin under routing blockages
+(router violations), and a routed DEF of the test change without one Metal5 segment of its
+read net (a lost piece, and a change on a held layer).
 
 Delay simulation
 ----------------
@@ -661,7 +667,7 @@ The gate table (``tests/cases/clock_gates.tsv``) is tab-separated, one row a gat
    * - ``registers``
      - the group's registers, separated by spaces
 
-It has 129 rows for the 321 gates of both levels. A row of a partition unit applies to all
+It has 128 rows for the 317 gates of both levels. A row of a partition unit applies to all
 four partitions, and a row of ``asrc_mac_lane``'s gates is bound into the interpolator, once
 for each lane. The register file's rows name the gates of each slice, because their
 conditions take the slave's write commit and address.
@@ -785,7 +791,6 @@ Gate                                                            Gates  E        
 ``u_ncts.u_stream_stamp_gate``                                  4      13 to 1,227      13 to 1,227      0.0 %
 ``u_ncts.u_work_gate``                                          4      78 to 1,644      66 to 1,371      17.0 %
 ``u_out_gate``                                                  4      13 to 274        7 to 205         54.6 %
-``u_rate_gate``                                                 4      1 to 5           1 to 5           0.0 %
 ``u_ratio.u_operand_gate``                                      4      13 to 274        13 to 181        2.8 %
 ``u_ratio.u_quotient_gate``                                     4      130 to 2,740     129 to 2,739     2.6 %
 ``u_ratio.u_remainder_gate``                                    4      143 to 3,014     137 to 2,953     2.0 %
@@ -970,9 +975,11 @@ read-back fails on all 1,024 words of every port.
 Last results
 ------------
 
-The last run read both ECO configurations' release sign-off runs of run R9 (``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout of commit 3a5add9), and ``make
-own-checks-bad`` ran on the same build afterwards.
+The last run of ``make own-checks`` read the record runs of release 1.5 (run R10) and the
+layouts that they judged. The partition's record run gave SIGNOFF PASS, and the top's failed
+its antenna check alone. ``make own-checks-bad`` and ``make handoff-check`` were not run on
+that build. Their last runs are those of release 1.4 (run R9), in which every bad case failed
+as it should.
 
 .. list-table::
    :header-rows: 1
@@ -982,48 +989,43 @@ own-checks-bad`` ran on the same build afterwards.
      - Figures
    * - flat timing
      - PASS
-     - worst setup +0.123 ns (an AXI to core transfer into the register file's response
-       register, func, slow), worst hold +0.024 ns (a slice register, fast), R8 hold
-       +0.042 ns, R9 read +1.348 ns, E5 release +0.609 ns setup and +0.351 ns hold
+     - worst setup +0.269 ns (``u_port3``'s last scan flop to ``scan_out[15]``, func, slow),
+       worst register to register setup +0.644 ns (the top's core reset into the capture
+       registers), worst hold +0.026 ns (a slice's scan path, fast), R8 hold +0.050 ns, R9
+       read +1.462 ns, E5 release +0.715 ns setup and +0.299 ns hold
    * - clock arrival
      - PASS
-     - largest offset +0.046 ns (``u_port1``, fast), AXI root +0.012 ns (slow) and
-       +0.015 ns (fast)
+     - largest offset +0.047 ns (``u_port0``, fast), AXI root +0.002 ns (slow) and
+       +0.004 ns (fast)
    * - partition budgets
      - PASS
-     - setup +0.361 ns (test pins, ``u_port3``), hold +0.042 ns (north inputs, ``u_port2``,
-       func, fast)
+     - setup +0.269 ns (test pins, ``u_port3``, func, slow), hold +0.050 ns (north inputs,
+       ``u_port1``, func, fast)
    * - scan shift
      - PASS
-     - partition chains of 1,492 flops, top chains 0 to 3 of 983 flops and 4 to 15 of 1,492,
-       each seen after exactly its length
+     - partition chains of 1,492 flops, top chains 0 to 3 of 985, 984, 985 and 984 flops and
+       4 to 15 of 1,492, each seen after exactly its length
    * - time-base latency
      - PASS
      - 2 stages into every bit of all four partitions, against at most 4
    * - IR drop
      - PASS
-     - both levels together 0.124% (VDD) and 0.158% (VSS), worst memory pin 0.001%
+     - both levels together 0.070% (VDD) and 0.062% (VSS), worst memory pin 0.001%
    * - spare cells
      - PASS
-     - partition 288 cells in 16 groups, top 504 in 28, as placed and fixed, 8 and 7 in use
-       with exactly the pins that the change lists move, lists as committed
+     - partition 288 cells in 16 groups, top 504 in 28, as placed and fixed, all free, lists
+       as written from these layouts
    * - pin order
      - PASS
      - 880 partition pins and 1,369 top pins as committed
-   * - hand-off constraints
-     - PASS
-     - 18 read-backs, each SDC at its own corner
-   * - BIST on the ECO netlists
+   * - BIST on the final netlists
      - PASS
      - bits 4, 8 and 16 for stuck cells in ``u_port0.u_stamp``, ``u_port1.u_coef_odd`` and
-       ``u_port3.u_hist1``, 5,164 cycles each
-
-Each bad case failed as it should: setup -6.903 ns in flat timing and -4.319 ns in the
-budgets with a 4 ns period, ``u_port3`` 0.990 ns and the AXI root 0.852 ns early when
-clocked from the pins, chain 1 broken with ``scan_in[1]`` tied off, ``u_port3`` at 2 and 3
-stages with the extra register, every rail over a 0.001% limit, a spare inverter moved by a
-site, a spare pin that the change list does not move, six differences with two top pins swapped, an unmatched port in a hand-off SDC, and the
-kit's memory model against the expected fail bit.
+       ``u_port3.u_hist1``, 5,164 cycles each, and the kit's model fails the first
+       expectation
+   * - top blocks against release 1.4
+     - PASS
+     - register file, capture and BIST controller proved by signal correspondence
 
 Flat timing by class, worst slack in ns:
 
@@ -1040,45 +1042,45 @@ Flat timing by class, worst slack in ns:
    * - func, bist
      - slow
      - setup
-     - 0.123
-     - 1.348
-     - 1.123
-     - 0.361
+     - 0.644
+     - 1.462
+     - 1.064
+     - 0.269
    * - func, bist
      - slow
      - hold
-     - 0.179
-     - 0.193
-     - 0.057
-     - 0.288
+     - 0.078
+     - 0.141
+     - 0.139
+     - 0.295
    * - func, bist
      - fast
      - hold
-     - 0.024
-     - 0.040
-     - 0.040
-     - 0.098
+     - 0.026
+     - 0.034
+     - 0.046
+     - 0.105
    * - shift
      - slow
      - setup
-     - 25.097
-     - 32.668
-     - 29.196
-     - 30.961
+     - 27.218
+     - 32.782
+     - 29.496
+     - 31.462
    * - shift
      - slow
      - hold
-     - 0.229
-     - 0.193
-     - 0.059
-     - 0.286
+     - 0.164
+     - 0.141
+     - 0.141
+     - 0.280
    * - shift
      - fast
      - hold
-     - 0.042
-     - 0.040
-     - 0.050
-     - 0.048
+     - 0.029
+     - 0.034
+     - 0.030
+     - 0.096
 
 Mean clock arrival at each partition's port registers and at the top's facing registers,
 in ns:
@@ -1093,41 +1095,41 @@ in ns:
      - Offset
    * - ``u_port0``
      - slow
-     - 2.385
-     - 2.365
-     - -0.020
+     - 2.495
+     - 2.490
+     - -0.005
    * - ``u_port1``
      - slow
-     - 2.425
-     - 2.449
-     - +0.024
+     - 2.585
+     - 2.588
+     - +0.003
    * - ``u_port2``
      - slow
-     - 2.450
-     - 2.433
-     - -0.017
+     - 2.520
+     - 2.525
+     - +0.005
    * - ``u_port3``
      - slow
-     - 2.399
-     - 2.392
-     - -0.007
+     - 2.528
+     - 2.509
+     - -0.019
    * - ``u_port0``
      - fast
-     - 0.992
-     - 1.031
-     - +0.039
+     - 1.033
+     - 1.080
+     - +0.047
    * - ``u_port1``
      - fast
-     - 1.007
-     - 1.053
-     - +0.046
+     - 1.067
+     - 1.092
+     - +0.025
    * - ``u_port2``
      - fast
-     - 1.003
-     - 1.049
-     - +0.046
+     - 1.055
+     - 1.067
+     - +0.012
    * - ``u_port3``
      - fast
-     - 1.006
-     - 1.048
-     - +0.042
+     - 1.062
+     - 1.102
+     - +0.040

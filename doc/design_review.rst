@@ -6,7 +6,9 @@ plan. Each fault below was shown with a concrete failing case. The specification
 every fix. A second reading of the plan against the requirements found cases S1 to S6, and
 the specification settles them in the same way. Changes that we made to the plan while
 writing the specification, laying out the top and verifying the releases are listed as C1
-to C6, each with the case that called for it and the run that covers it.
+to C10, each with the case that called for it and the run that covers it. The plans of later
+releases were reviewed in the same way: E1 to E5 for the metal-only change of release 1.4,
+and P1 to P5 for the clock gating of release 1.5.
 
 The testbench runs named below are the ``+test=`` values of the top-level testbench.
 
@@ -346,3 +348,100 @@ stage and the spare lists. Five faults were shown. Each fix is in release 1.4.
        gate simulation, on the ECO netlists; flat timing of the release by the second exit
        flip-flops, setup +0.609 ns and hold +0.351 ns (run E1); the delay simulation of the
        exit at slow and fast (run record G2)
+
+Review of the clock gating for release 1.5
+------------------------------------------
+
+The plan for release 1.5, clock gating at both levels with the function unchanged, was
+reviewed with the requirements, the specification, the RTL of the units that it gates, the
+constraints, the sign-off configurations, the kit's Liberty data for the clock gate and
+release 1.4's power reports. Five faults were shown. Each fix is in release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan counted the MAC lanes idle for 344 of 600 cycles, as if only the 256 filter
+       reads kept them busy. Each tap reaches the lanes about 8 cycles after its read, and
+       the mixer's gain products pass the same lanes after the result. A lane gate on the
+       stepping state drops the last 8 taps of channels 6 and 7, and one on the busy state
+       leaves every gain product stale.
+     - high
+     - Each lane stage is enabled by its own valid bit, ``active_pipe[k + 2] ||
+       mix_pipe[k]``, for filter taps and gain products alike, about 272 busy cycles a
+       frame (specification, section Clock gating).
+     - the testbench's ``workload`` and ``rates`` runs on the RTL and on the synthesized and
+       routed netlists, every channel against the model; ``make gate-edges``, which counts
+       each lane stage's gated edges against its valid bit, and its lane-stage fault (first
+       stage on the stepping state), which fails with E 12800 < R 13184
+   * - P2
+     - The plan grouped the partition's time register with registers that load once a
+       frame. It loads every cycle and is the ratio tracker's instant time, so a frame-gated
+       copy gives sample instants up to 600 cycles stale. The plan also counted the capture
+       registers' saving, which release 1.4's 11 gates over 2,002 flip-flops already take.
+     - medium
+     - ``time_count`` stays on the free clock, the capture registers keep their gates of
+       release 1.4, and the baseline is recounted per unit from sign-off's per-instance
+       power report.
+     - the own time-base latency check (2 stages into all four partitions) and the
+       testbench's ``rates`` runs
+   * - P3
+     - The core-side copies in the register file's slices (port enable, N, latency, select,
+       gain) loaded from the AXI registers on every core edge. Gated on an AXI write, they
+       miss the loads that a reset causes. After an AXI reset alone ``cfg_enable`` stays 1
+       and the port keeps running. After a core reset alone the copies stay cleared, and the
+       port stays disabled and muted. The partition's configuration inputs have no write
+       strobe at its pins.
+     - high
+     - The copies load on ``commit_seen``, the write commit registered in the core clock,
+       and while ``settle`` is not full, which is during either reset and for two core edges
+       after both end. The partition's configuration registers load when their pins differ
+       from them.
+     - the testbench's ``reset_axi`` and ``reset_core`` runs; ``make reset-alone-bad``
+       (copies without ``settle``, ``reset_axi`` fails on frames for unused instants and
+       ``reset_core`` on its watchdog); the P3 fault of ``make gate-edges-bad`` (E 102 < R
+       133); ``make proof-release-regs`` against release 1.4 and its bad case (``cfg_n`` of
+       port 2 at step 2); ``make config-follow`` for the partition's compare gates
+   * - P4
+     - The plan gated the BIST controller and the collars while idle. The start detector
+       resets to 1 and clears only on a clock edge with the pin low, so with its clock
+       stopped no pin start is accepted. After a run the collar needs 2 to 3 edges once the
+       enable falls to leave the BIST port. Gated on the enable, the macros stay on the BIST
+       port and the history writer never writes again, though the run reports done.
+     - high
+     - The collar's gate is open while any of ``mbist_en``, ``run``, ``bist_en`` or
+       ``changed`` is set. The start detector and the refused flag stay on the free clock.
+     - ``make bist-idle`` (pin starts after 8,000 idle cycles, read-back of all 1,024 words
+       of every port and traffic after the runs) and ``make bist-idle-bad`` (start detector
+       gated, collar without ``bist_en``); the collar fault of ``make gate-edges-bad``
+       (E 5141 < R 270073); the testbench's ``bist`` and ``tester`` runs on the RTL and the
+       netlists
+   * - P5
+     - The top's worst path at release 1.4's sign-off (+0.106 ns) is an AXI to core
+       transfer into the register file's response register. Gating it moves the enable onto
+       the gate's ``GATE`` pin, which sees the clock 0.4 to 0.5 ns ahead of the flip-flops,
+       while only 0.15 to 0.2 ns of enable mux leaves the path, about -0.2 ns in all.
+     - high
+     - The response register, and every register whose enable comes from a path within
+       0.5 ns of the worst, stays on the free clock. The gate list was fixed after the
+       clock-gating checks on the placed design.
+     - sign-off's setup at the slow corner in every mode on the routed top, +0.493 ns
+       (a scan output, func and bist) against release 1.4's +0.106 ns, with the response
+       register at +0.965 ns; the worst clock-gating check in func and bist at the slow
+       corner, +1.336 ns at the top (``u_mbist.g_port[3].u_bus_gate``) and +1.913 ns in the
+       partition (a channel gate), 0.84 ns and 0.58 ns from each level's worst setup path
+       (record runs of run R10)
+
+The review also found these parts of the plan sound: the capture register gated on an
+accepted frame (about 3.8 ns for the enable against a gate clocked 0.5 ns early), the
+partition's frame registers gated on the broadcast valid, the output register's gate of
+release 1.4, shift with ``scan_en`` on the test enable, the case analysis of the bist mode,
+both power targets, the measurement against release 1.4 (same bench, whole run, typical
+corner, each partition at its own figure) and the utilization, which moves by under one
+point.

@@ -11,12 +11,11 @@ Views
 
 Every view is rebuilt from the repository by make, and ``make handoff`` gathers them for
 both levels under ``build/handoff/asrc_port/`` and ``build/handoff/asrc_top/``, each with a
-``MANIFEST.txt`` that gives every file's size and sha256. Release 1.4 hands over the ECO
-variants of both levels: the ECO stage makes them under ``build/eco/asrc_port/`` and
-``build/eco/asrc_top/`` from release 1.3's layouts, with the same views as the targets below
-make for release 1.3 (``make eco`` for both levels). The files are copies, so a later
-rebuild of a level leaves the package as its manifest lists it. Nothing below is committed
-except the pin order, which is generated from the routed layouts.
+``MANIFEST.txt`` that gives every file's size and sha256. Release 1.5 hands over each
+level's own layout, made by the targets below from the release's RTL and scripts. It
+supersedes every view of release 1.4, whose ECO variants were made in metal from release
+1.3's layouts. The files are copies, so a later rebuild of a level leaves the package as its
+manifest lists it. Nothing below is committed except the pin order.
 
 .. list-table::
    :header-rows: 1
@@ -65,9 +64,11 @@ except the pin order, which is generated from the routed layouts.
      - ``asrc_port/MANIFEST.txt``, ``asrc_top/MANIFEST.txt``
      - make, with each file's size and sha256
    * - Pin order
-     - ``pin-order``, checked by ``pin-order-check``
+     - ``pin-order-check``
      - none; committed as ``doc/pins/asrc_port.csv`` and ``doc/pins/asrc_top.csv``
-     - ``scripts/pin_order.py``, from the routed DEF
+     - The committed lists. Each level's floorplan places every pin as its list has it and
+       stops on a pin that the list lacks. ``make pin-order`` writes the lists anew from the
+       routed DEF, only for a release that moves a pin.
 
 The SPEF files are the sign-off extraction at each RC corner: the capacitance is 1.12, 1 and
 0.88 times the kit's nominal rules at the slow, typical and fast corners, and the resistance
@@ -139,7 +140,8 @@ and south edges and on Metal3 on the west edge:
      - y = 1530.90 to 1753.92
 
 The north and west pins moved with the edge, the south pins did not. The committed pin
-order gives each pin's place and layer.
+order gives each pin's place and layer. Releases 1.2 to 1.5 keep the outline, every pin and
+the pin order of release 1.1.
 
 Clocks and budgets
 ------------------
@@ -199,30 +201,31 @@ runs of the final layouts give these mean clock arrivals, in ns from each level'
      - Fast
    * - ``asrc_port``
      - ``core_clk``, every register
-     - 1.368
-     - 0.595
+     - 1.470
+     - 0.635
    * - ``asrc_port``
      - ``core_clk``, port registers, as the timing views carry it
-     - 1.278
-     - 0.574
+     - 1.359
+     - 0.595
    * - ``asrc_port``
      - ``stream_clk``, every register
-     - 0.873
-     - 0.363
+     - 1.003
+     - 0.414
    * - ``asrc_top``
      - ``core_clk``, the top's own registers
-     - 2.416
-     - 1.000
+     - 2.534
+     - 1.056
    * - ``asrc_top``
      - ``axi_clk``, AXI slave and register file
-     - 2.437
-     - 0.987
+     - 2.558
+     - 1.106
 
-The figures are those of run R8, and the top's leave out the partitions' registers. Timed flat, ``core_clk`` reaches the partitions' port registers at 2.37 to 2.45 ns (slow)
-and 1.03 to 1.05 ns (fast), against 2.39 to 2.45 ns and 0.99 to 1.01 ns at the top's facing
-registers (Partition budgets in four positions, section North inputs). Each
-stream clock gets one buffer at the top and reaches its partition at 0.16 to 0.17 ns (slow)
-and 0.07 ns (fast).
+The figures are those of the record runs of release 1.5 (run R10), and the top's leave out
+the partitions' registers. Timed flat, ``core_clk`` must reach each partition's port
+registers and the top's facing registers above it within 0.050 ns of each other at both
+corners. The own clock-arrival check found them within 0.047 ns (Liffey-ASRC checks beyond
+sign-off, section Last results). Each stream clock gets one buffer at the top on its way to its
+partition.
 
 ``axi_clk`` must arrive at its pin as ``core_clk`` divided by 2, each rising edge aligned
 with a rising edge of ``core_clk`` at the ``core_clk`` pin. The constraints generate it from
@@ -232,10 +235,11 @@ the top, ``axi_clk`` passes the AXI clock mux. The tree builder balances the AXI
 from the mux's test input, which carries ``core_clk``, and the functional input gets a copy
 of the tree's path to the test input, with the same buffers and about the same wires, so
 that both inputs stay close at both corners (Liffey-ASRC floorplan, clocking and power,
-section Clocking). The clock balance rounds then trim that copy on extracted wires. In run
-R8 the AXI registers are clocked 0.021 ns (slow) later and 0.013 ns (fast) earlier than the
-top's core registers, and the mux's two inputs lie within 0.015 ns, where the release 1.2
-layout had the AXI registers 0.064 ns and 0.026 ns ahead. In shift mode the AXI domain runs on ``core_clk`` and ``axi_clk`` is unused.
+section Clocking). The clock balance rounds then trim that copy on extracted wires. In the
+record runs of R10 the AXI registers are clocked 0.024 ns (slow) and 0.050 ns (fast) later
+than the top's core registers on average, and the own clock-arrival check finds the mux's
+two inputs within 0.004 ns of each other. In shift mode the AXI domain runs on ``core_clk``
+and ``axi_clk`` is unused.
 
 Each reset may be asserted alone while the other domains run. What it does is specified in
 the Liffey-ASRC specification, section Resets, and the Liffey-ASRC interface, section
@@ -306,58 +310,80 @@ Power
 
 The top's TopMetal2 straps are its supply pins (VDD, VSS). The memories' array supply is
 joined to VDD inside the partition. The static IR drop was measured with the block fed over
-all of its TopMetal2 straps, so the chip grid must reach every strap; the block uses half of
+all of its TopMetal2 straps, so the chip grid must reach every strap. The block uses half of
 the 3% per rail, and the other half belongs to the partition.
 
 The power of each level comes from sign-off's power check at the typical corner, with the
 activity of the testbench's ``workload`` run on the final netlist (four ports at 192 kHz,
-983 us), simulated without cell delays, so glitch power is left out. The memories' share
-rests on the kit's SRAM views and is an estimate, and so is every total that holds it.
+983 us), simulated without cell delays, so glitch power is left out. The top counts each
+partition at the figure of the partition's own run. The memories' share rests on the kit's
+SRAM views and is an estimate, and so is every total that holds it. Release 1.5 gates the
+clocks of both levels (Liffey-ASRC specification, section Clock gating), and the figures of
+release 1.4 (run R9) and release 1.5 (the record runs of run R10) are, in mW:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Release
      - Total
+     - Sequential
      - Clock tree
-     - Registers
-     - Logic
+     - Combinational
      - Memories or partitions
-     - Leakage
    * - ``asrc_port``, each
-     - 18.07 mW
-     - 5.12 mW
-     - 11.15 mW
-     - 0.95 mW
-     - 0.86 mW (five memories)
-     - 0.007 mW
+     - 1.4
+     - 18.75
+     - 11.36
+     - 5.59
+     - 0.95
+     - 0.85 (five memories)
+   * - ``asrc_port``, each
+     - 1.5
+     - 7.93
+     - 3.94
+     - 2.22
+     - 0.92
+     - 0.85 (five memories)
    * - ``asrc_top`` with its partitions
-     - 94.43 mW
-     - 7.25 mW
-     - 14.74 mW
-     - 0.15 mW
-     - 72.29 mW (four partitions)
-     - 0.005 mW
+     - 1.4
+     - 97.41
+     - 15.08
+     - 7.18
+     - 0.16
+     - 75.00 (four partitions)
+   * - ``asrc_top`` with its partitions
+     - 1.5
+     - 36.54
+     - 2.09
+     - 2.58
+     - 0.13
+     - 31.73 (four partitions)
 
-The workload runs the stream clocks at 20 to 54 ns, slower than the 13.333 ns at which the
-func mode signs them off, so the stream domains' share is low against a 75 MHz stream.
+The top's own share, its total less the four partitions, is 4.80 mW against 22.41 mW in
+release 1.4. Leakage is under 0.01 mW at each level and is counted in the classes. The
+workload runs three of the stream clocks at 20 to 54 ns, slower than the 13.333 ns at which
+the func mode signs them off, so the stream domains' share is low against a 75 MHz stream.
 
 Test
 ----
 
 There are sixteen scan chains, shifted at 25 MHz with ``test_mode`` and ``scan_en`` high.
-Chains 0 to 3 belong to the top and chains ``4 + 3N`` to ``6 + 3N`` to partition N.
-``test_mode`` switches the AXI and stream domains onto ``core_clk`` and passes every reset
-pin straight to its domain, so the tester holds all resets inactive during shift.
+Chains 0 to 3 belong to the top and hold 985, 984, 985 and 984 flops, and chains ``4 + 3N``
+to ``6 + 3N`` belong to partition N and hold 1,492 flops each. Every chain ends on a
+flip-flop of the core clock. ``test_mode`` switches the AXI and stream domains onto
+``core_clk`` and passes every reset pin straight to its domain, so the tester holds all
+resets inactive during shift.
 
-In release 1.4 the chip's test controller may drop ``test_mode`` with the reset pins high,
-straight after a shift. Each reset synchronizer holds its domain in reset for at least 2 and
-at most 3 edges of the domain's clock after the fall, whatever scan left in its stages, and
-the domain then starts as after power-up (Liffey-ASRC specification, section Scan). The fall
-needs no timing against any clock, and it may reach the four partitions and the top at
-different times. Release 1.3 needs the old rule instead: every reset pin held low for at
-least 2 core cycles with ``scan_en`` low before ``test_mode`` falls. A test program written
-for release 1.3 still works on release 1.4.
+Since release 1.4 the chip's test controller may drop ``test_mode`` with the reset pins
+high, straight after a shift. Each reset synchronizer holds its domain in reset for at least
+2 and at most 3 edges of the domain's clock after the fall, whatever scan left in its
+stages, and the domain then starts as after power-up (Liffey-ASRC specification, section
+Scan). The fall needs no timing against any clock, and it may reach the four partitions and
+the top at different times. Release 1.3 needs the old rule instead: every reset pin held low
+for at least 2 core cycles with ``scan_en`` low before ``test_mode`` falls. A test program
+written for release 1.3 still works on releases 1.4 and 1.5. Release 1.4 made the exit in
+metal, and release 1.5 has it in the RTL, with the same bound.
 
 The exit flip-flops are in no scan chain and are cleared in test mode, so scan patterns
 test neither them, nor their clear inverter, nor the AND behind the test-mode mux. A stuck
@@ -383,8 +409,12 @@ its cells by kind, its flip-flops' clock net, and its cells in use and free, by 
 within the group (``inv_0`` is ``spare_core_reset_1_inv_0`` in group
 ``spare_core_reset_1``). A cell is free while every input but its clock is on a tie of its
 group and every output is open, and the tie cells are in neither column. Both files are
-generated from the ECO layouts of release 1.4 by ``make spare-list``, and the
-``spare-cells`` check fails when the layout and the committed lists differ.
+generated from the final layouts by ``make spare-list``, and the ``spare-cells`` check
+fails when the layout and the committed lists differ.
+
+Every spare cell of release 1.5 is free. Release 1.4 used 8 cells of the partition and 7 of
+the top, from the groups beside the reset synchronizers, for the test-mode exit, which
+release 1.5 has in the RTL.
 
 * Names begin with ``spare_`` and the group, then the cell: ``spare_grid_C_R_*`` on the
   regular grid, ``spare_core_reset_N_*``, ``spare_stream_reset_N_*`` (partition) and
@@ -398,54 +428,44 @@ generated from the ECO layouts of release 1.4 by ``make spare-list``, and the
 * The cells are placed with FIXED status and dont-touch, and they stand where the lists
   give them in every later stage.
 
-Release 1.4 is such a change. The ECO stage (``flow/eco/``) starts from each level's
-released final database, which make rebuilds by content from release 1.3's RTL and scripts,
-and a change list under ``eco/`` that names spare cells, the pins that move and the nets they
-move to. A pin that leaves a tie cuts it. The stage keeps the wiring of every net that only
-gains pins and routes a branch from the nearest point of that net, routes in full the nets
-that lose a pin and the new ones, and stops on a missing or used spare or pin, on an added,
-moved or removed cell, on router or antenna violations, on a diode that the router would add,
-and on any shape on Metal5, TopMetal1 or TopMetal2 or their vias that differs from the
-release. It writes the database, DEF, netlist, GDS, extraction at each corner and the
-level's views under ``build/eco/NAME``. The partition's change is made once and serves all
-four placements, and the top's change holds the partition's ECO views and GDS.
+A metal-only fix is a change list on a level's released final database, which make rebuilds
+by content from the release's RTL and scripts. The list names spare cells, the pins that
+move and the nets they move to, and a pin that leaves a tie cuts it. The ECO stage
+(``flow/eco/``) keeps the wiring of every net that only gains pins and routes a branch from
+the nearest point of that net, routes in full the nets that lose a pin and the new ones, and
+stops on a missing or used spare or pin, on an added, moved or removed cell, on router or
+antenna violations, on a diode that the router would add, and on any shape on Metal5,
+TopMetal1 or TopMetal2 or their vias that differs from the release. It writes the routed
+database, DEF and netlist. The partition's change is made once and serves all four
+placements.
 
-The masks that change in release 1.4 are Metal1, Via1, Metal2, Via2, Metal3, Via3 and
-Metal4 in both levels. Activ, GatPoly, Cont and every layer below them are as released,
-and so are Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. The die, the pins and
-their order and the power grid are unchanged, so the chip's floorplan and its wiring to the
-block stay as they were. The top's LEF abstract has the same statements as release 1.3's,
-with the supply pins written first. The partition's has one Metal3 obstruction inside its
-outline where release 1.3's had two. The Liberty views and SPEF are new, since the reset
-paths changed.
+Release 1.5 has no change list. Release 1.4's lists, patches, ECO configurations and the
+targets that built its variants are gone with them, and release 1.4 is rebuilt from its own
+commit (3a5add9). The stage stays ready for the next fix, which brings its change list, its
+views and an ECO sign-off configuration with a ``[frozen]`` table, as release 1.4 did. Its
+stops (``make eco-stops``) run on release 1.5's partition layout (Liffey-ASRC checks beyond
+sign-off, section ECO stage).
 
-Each level's change list uses the spare groups beside its reset synchronizers:
+Release 1.5 against release 1.4
+-------------------------------
 
-.. list-table::
-   :header-rows: 1
+Release 1.5 is an all-layer release. It cuts the power by clock gating at both levels
+(section Power), with the function at the pins unchanged, and every mask of both levels is
+new. Nothing changes at the pins, the outline or the pin order. The die, every pin with its
+edge, layer and place and the order in the committed lists are release 1.4's, so the chip's
+floorplan and its wiring to the block stay as they were. Every view of the hand-off package
+is new and supersedes release 1.4's ECO views.
 
-   * - Level
-     - Synchronizer
-     - Spare cells used
-   * - ``asrc_port``
-     - ``u_core_reset``
-     - ``spare_core_reset_1``: ``inv_0`` (clear), ``dff_0`` and ``dff_1`` (exit stages),
-       ``ao21_0`` (AND)
-   * - ``asrc_port``
-     - ``u_stream_reset``
-     - ``spare_stream_reset_0``: ``inv_0``, ``dff_0``, ``dff_1``, ``ao21_0``
-   * - ``asrc_top``
-     - ``u_core_reset_sync``
-     - ``spare_core_reset_1``: ``inv_0`` (clear of both top synchronizers), ``dff_0``,
-       ``dff_1``, ``ao21_0``
-   * - ``asrc_top``
-     - ``u_axi_reset_sync``
-     - ``spare_axi_reset_0``: ``dff_0``, ``dff_1``, ``ao21_0``
+The test-mode exit that release 1.4 made in metal with spare cells is in the RTL of release
+1.5 (``asrc_reset_sync``), with the same bound, and its exit flip-flops are plain flip-flops
+off the scan chains. The top's chains hold one or two flops more than release 1.4's 983
+each (section Test), so a tester program needs release 1.5's chain lengths and patterns. The
+partition's chains keep 1,492 flops each. Every spare cell is free again.
 
 What was run
 ------------
 
-The Liffey-ASRC sign-off note says what was run for release 1.3, on which commit, with what
-result, and what was not run or not judged. The run records give every run, and
-``signoff/pending`` lists every check that is not passing with its figure (none at the
-release).
+The Liffey-ASRC sign-off note says what was run for release 1.5, on which commit, with what
+result, and what was not run or not judged. The run records give every run, and the
+pending list beside the testbench (``tb/pending``) holds every check that is not passing,
+with its figure.

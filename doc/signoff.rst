@@ -6,34 +6,64 @@ version 1.6d), which judges each level alone, with the partition seen from the t
 its LEF abstract, timing views and own sign-off report. Our own checks cover what it leaves
 out: timing and clock arrival across both levels, the partition budgets at all four
 positions, the scan chains, the time base, the IR drop of each memory, the spare cells, the
-pin order, the hand-off constraints and BIST on the final netlists.
+pin order, the hand-off constraints, BIST on the final netlists and the top's gated blocks
+against release 1.4.
 
-Release 1.4 is a metal-only ECO on release 1.3, so what is signed off is each level's ECO
-variant, judged by its ECO configuration (``signoff/asrc_port_eco.toml``,
-``signoff/asrc_top_eco.toml``). Each holds the locked limits, a ``[frozen]`` table whose start
-is release 1.3's routed layout as make rebuilds it, and the ECO's own goals. Release 1.3's
-layouts are rebuilt with R8's SHA-256 and not judged again. This note says what was run for
-release 1.4, on which commit, with what result, and what was not run or not judged. Every
-figure here comes from run R9 (``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of
-commit 3a5add9 with an empty build folder) unless it names another run. Releases 1.3 (commit
-d775794, run R8), 1.2 (commit 1290352, run R7), 1.1 (commit a93224e, run R6) and 1.0 (commit
-f6d4262, run R3) were signed off in the same way, each on its own configurations.
+Release 1.5 is an all-layer release over release 1.4. Each level is synthesized, placed and
+routed afresh from release 1.5's RTL and judged by its own configuration
+(``signoff/asrc_port.toml``, ``signoff/asrc_top.toml``), which holds the locked limits and
+release 1.5's power goals. Nothing is held from release 1.4's layouts, so the frozen check
+has nothing to judge. Release 1.4's ECO configurations are gone with its variants, and
+release 1.4 rebuilds and signs off from its own commit (3a5add9). This note says what was
+run for release 1.5, on which commit, with what result, and what was not run or not judged.
+Every sign-off figure here comes from the record runs of release 1.5 (run R10): ``signoff
+run --record`` of the partition's and then the top's configuration on one build of commit
+b4d90da. Releases 1.4 (commit 3a5add9, run R9), 1.3 (commit d775794, run R8), 1.2 (commit
+1290352, run R7), 1.1 (commit a93224e, run R6) and 1.0 (commit f6d4262, run R3) were signed
+off each on its own configurations.
+
+Goals
+-----
+
+Both configurations hold every limit of release 1.4 and add release 1.5's power goals,
+measured as release 1.4's figures were: sign-off's power check on the whole ``workload``
+run at the typical corner, with each partition at the figure of its own run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Limit
+     - Release 1.4 (run R9)
+     - Release 1.5 (run R10)
+   * - ``asrc_port`` power
+     - at most 10.0 mW
+     - 18.75 mW
+     - 7.93 mW
+   * - ``asrc_top`` power, with its four partitions
+     - at most 50.0 mW
+     - 97.41 mW
+     - 36.54 mW
+   * - ``asrc_top`` own share (power less the four partitions)
+     - at most 10.0 mW
+     - 22.41 mW
+     - 4.80 mW
 
 Sign-off command
 ----------------
 
-Each level ran every check with ``--release``, which also compares the main figures with
-the committed record (``runs/signoff.csv``) and allows no open item.
+Each level ran every check with ``--record``, which writes the main figures into the
+committed record (``runs/signoff.csv``).
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - ``asrc_port-eco``
-     - ``asrc_top-eco``
+     - ``asrc_port``
+     - ``asrc_top``
    * - ``lock``
-     - pass (1)
-     - pass (1)
+     - pass (3)
+     - pass (3)
    * - ``design``
      - pass (14)
      - pass (14)
@@ -65,8 +95,8 @@ the committed record (``runs/signoff.csv``) and allows no open item.
      - pass (11)
      - pass (8)
    * - ``frozen``
-     - pass (10)
-     - pass (10)
+     - n/a
+     - n/a
    * - ``placement``
      - pass (3)
      - pass (3)
@@ -81,7 +111,7 @@ the committed record (``runs/signoff.csv``) and allows no open item.
      - pass (6)
    * - ``antenna``
      - pass (1)
-     - pass (1)
+     - fail (1)
    * - ``power``
      - pass (4)
      - pass (8)
@@ -125,63 +155,92 @@ the committed record (``runs/signoff.csv``) and allows no open item.
      - n/a
      - pass (1)
    * - ``goals``
-     - pass (7)
-     - pass (9)
+     - pass (3)
+     - pass (6)
    * - ``faults``
      - n/a
      - n/a
    * - ``record``
-     - pass (19)
-     - pass (19)
+     - n/a
+     - n/a
 
-Verdicts: ``asrc_port-eco`` PASS, ``asrc_top-eco`` PASS, both with ``--release``. A number is
-the count of items judged; n/a means the check had nothing to judge (no rebuilt view, no
-planted fault, and at the partition no hardened block inside). The frozen check compared
-each ECO variant with release 1.3's DEF as make rebuilt it: base layers, outline, pins, pin
-order and the six held layers (Metal5, Via4, TopMetal1, TopVia1, TopMetal2, TopVia2) with no
-change on either level, no cell added, removed, resized or moved, and 22 nets rerouted in
-the partition and 18 at the top. The goals hold the ECO's own targets on those figures.
+Verdicts: ``asrc_port`` SIGNOFF PASS, ``asrc_top`` SIGNOFF FAIL on its antenna check alone.
+Two of the top's nets break the ratio on Metal5 where they reach a partition's pin:
+``test_mode`` at ``u_port0`` (760.75 against at most 200) and a coefficient write net at
+``u_port2`` (686.10). A number is the count of items judged, and n/a means the check had
+nothing to judge (nothing frozen, no rebuilt view, no planted fault, at the partition no
+hardened block inside, and no comparison with the record in a run that writes it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``asrc_port``
+     - ``asrc_top``
+   * - setup, worst of every mode at the slow corner
+     - +1.335 ns
+     - +0.493 ns (release 1.4 +0.106 ns)
+   * - hold, worst of every mode and corner
+     - +0.034 ns
+     - +0.015 ns
+   * - synthesized cells
+     - 16,052
+     - 7,846 (the top's own)
+   * - cell area
+     - 475,282 um2
+     - 376,248 um2
+   * - static IR drop, worst rail
+     - 0.020%
+     - 0.051%
+   * - request to output latency, missed frames, BIST run
+     - 289 cycles, 0, 5,164 cycles from an AXI write
+     - 289 cycles, 0, 5,164 cycles from an AXI write
+   * - mutation check, default draw and control draw caught
+     - 27 of 30, 17 of 20
+     - 29 of 30, 19 of 20
 
 What the sign-off command did not judge, as its own notes say:
 
-* The SRAM macros are black boxes in DRC and LVS. They are the kit's cells.
-* DRC ran the kit's main deck. Its extra rules are left out for a release of over 10,000
-  cells, and metal density was not checked. The record runs before the release (commit
-  f68c985, the same layouts) ran the extra rules too, and passed. Fill is cells only (no
-  metal fill).
+* The SRAM macros are black boxes in DRC and LVS. They are the kit's cells, and the top
+  sees the partition as a black box that passed its own run.
+* DRC ran the kit's deck with its extra rules, 862 rules on each level. A run with
+  ``--release`` leaves the extra rules out for a design of over 10,000 cells. Metal density
+  was not checked, and fill is cells only (no metal fill).
 * Equivalence and the RTL comparison hold ``scan_en`` at 0 and leave the scan outputs out.
-  The RTL comparison of the partition rests 148 of its 14,634 compare points on 20,000
+  The RTL comparison of the partition rests 144 of its 14,646 compare points on 20,000
   random cycles rather than a proof (the MAC lanes' lower products).
 * Crossings are judged by structure. The shift mode was not searched, and the rate
   increment registers are static by a listed reason, not by proof. ``test_mode`` is held by
-  case analysis in every mode, so its fall into the exit flip-flops is no crossing there;
-  an entry that names it matches nothing and fails. The testbench's exits and the delay
-  simulation (run record G2) cover that synchronizer.
+  case analysis in every mode, so its fall into the exit flip-flops is no crossing there,
+  and an entry that names it matches nothing and fails. The testbench's exits and
+  ``make exit-probes`` cover that synchronizer.
 * Power comes from the workload run without cell delays, so glitch power is left out. The
   workload runs the stream clocks slower than the func mode signs them off.
 * The IR drop is static, with ideal supplies on the level's own supply pins.
-* The testbench is release 1.3's with the exits from test mode added as phases of the
-  ``tester`` run, because the design check allows 12 runs. It sees the exit at the top's
-  core and AXI domains only (run record B2).
+* The testbench holds the exits from test mode as phases of its ``tester`` run, because
+  the design check allows 12 runs. It sees the exit at the top's core and AXI domains only.
 * The testbench, mutation check, coverage and gate simulation run each memory macro as the
   kit's behavioural core inside the project's module of the macro's pins, with a fault
-  module that corrupts chosen words only in the ``tester`` run (run record M3). The
-  mutation check's report lists top 108 and partition 12, 17 and 104 as survivors, which
-  have proofs that they change no output (run record M2). Other draws (``--seed 2`` to
-  ``--seed 5``) leave more survivors, and four of the eight miss the whole draw's bar (run
-  record M3).
-* The register file of release 1.1 is proved equal to release 1.0's register for register
-  (``make regs-equivalence``). With the checker's glitch rule on, the proof ends undecided
-  on the handshake between the AXI and core domains (run record G1).
+  module that corrupts chosen words only in the ``tester`` run (run record M3). The gate
+  simulation starts every netlist from three random states and from all ones, which the
+  gates' reset terms serve (Liffey-ASRC specification, section Clock gating).
+* The mutation check passed both draws at both levels and lists eight survivors. Five have
+  a test or proof of their own. Channel 5's select compare inverted (partition) and port
+  3's ``cfg_select[17]`` stuck at 0 (top) fail ``make config-follow``, and
+  ``proof-coef-write``, ``proof-stamp-ring`` and ``proof-update-strobe`` show that the
+  coefficient write enable without its read term, the stamp address bit inverted and
+  ``u_port3.taken`` inverted in ``accepted_any`` change no output. The collar's ``data``
+  stuck at 0, and ``stream_toggle`` and the collar's ``bist_en`` without reset, have none in
+  this release.
 
 Own checks
 ----------
 
-``make own-checks`` ran on the ECO variants and sign-off runs of R9. The note Liffey-ASRC
-checks beyond sign-off gives each check's rule and bad case. The mutant proofs run in CI.
-The delay simulation of the exit ran on release 1.4's ECO netlists (run record G2). The
-register file proof with the glitch rule ran on release 1.1's RTL (run record G1) and was
-not run again.
+``make own-checks`` ran on the layouts and sign-off runs of the record runs. The note
+Liffey-ASRC checks beyond sign-off gives each check's rule and bad case. The tests of the
+clock gates, the configuration pins, BIST after an idle period, the resets alone and the
+test-mode exit in every domain, and the mutant proofs, run on the RTL in CI with their bad
+cases.
 
 .. list-table::
    :header-rows: 1
@@ -191,92 +250,83 @@ not run again.
      - Figures
    * - flat timing (``flat-timing``)
      - PASS
-     - every class, mode and corner; worst setup +0.123 ns (an AXI to core transfer into the
-       register file's response register, func, slow), worst hold +0.024 ns (a slice
-       register, fast), R8 hold +0.042 ns, R9 read +1.348 ns, E5 release by the second
-       exit flip-flops +0.609 ns setup (func, slow) and +0.351 ns hold (func, fast)
+     - every class, mode and corner; worst setup +0.269 ns (``u_port3``'s last scan flop to
+       ``scan_out[15]``, func, slow), worst hold +0.026 ns (a slice's scan path, fast), R8
+       hold +0.050 ns, R9 read +1.462 ns, E5 release by the second exit flip-flops
+       +0.715 ns setup (func, slow) and +0.299 ns hold (func, fast)
    * - clock arrival (``clock-arrival``)
      - PASS
-     - largest offset +0.046 ns (``u_port1``, fast), AXI root +0.012 ns (slow) and
-       +0.015 ns (fast), limit 0.050 ns
+     - largest offset +0.047 ns (``u_port0``, fast), AXI root +0.002 ns (slow) and
+       +0.004 ns (fast), limit 0.050 ns
    * - partition budgets (``partition-budgets``)
      - PASS
-     - worst setup +0.361 ns (test pins, ``u_port3``, func, slow), worst hold +0.042 ns
-       (north inputs, ``u_port2``, func, fast)
+     - worst setup +0.269 ns (test pins, ``u_port3``, func, slow), worst hold +0.050 ns
+       (north inputs, ``u_port1``, func, fast)
    * - scan shift (``scan-shift``)
      - PASS
-     - partition 3 x 1,492 flops, top 4 x 983 and 12 x 1,492, each shifted after exactly its
-       length
+     - partition 3 x 1,492 flops, top 985, 984, 985, 984 and 12 x 1,492, each shifted after
+       exactly its length
    * - time-base latency (``timebase-latency``)
      - PASS
      - 2 stages into all four partitions, at most 4
    * - IR drop per memory and level (``ir-per-macro``)
      - PASS
-     - both levels 0.124% (VDD) and 0.158% (VSS), worst memory pin 0.001%
+     - both levels 0.070% (VDD) and 0.062% (VSS), worst memory pin 0.001%
    * - spare cells (``spare-cells``)
      - PASS
-     - partition 288 cells in 16 groups, top 504 in 28, each as placed and fixed; the pins
-       that the change lists move on their nets (8 cells in use in the partition, 7 at the
-       top), every other input tied and output open, the lists as committed
+     - partition 288 cells in 16 groups, top 504 in 28, each as placed, fixed and free, the
+       lists as written from these layouts
    * - pin order (``pin-order-check``)
      - PASS
      - 880 partition pins and 1,369 top pins as committed
-   * - BIST on the ECO netlists (``eco-bist-fault-netlist``)
+   * - BIST on the final netlists (``test-bist-fault-netlist``)
      - PASS
      - a stuck cell in ``u_port0.u_stamp``, ``u_port1.u_coef_odd`` and ``u_port3.u_hist1``
        sets exactly ``BIST_FAIL`` bit 4, 8 and 16, 5,164 cycles each; the kit's model fails
        the first expectation
-   * - hand-off constraints (``handoff-check``)
+   * - top blocks against release 1.4 (``proof-release-top``)
      - PASS
-     - 18 SDC read-backs, each mode's SDC of each corner at its own corner on both levels
-   * - four-state testbench and BIST fault on the patched RTL (``eco-four-state``,
-       ``eco-bist-fault``)
-     - PASS
-     - ``workload``, ``reset_core`` and ``tester`` (with the exits) from X, bits 4, 8 and 16
-       set by the stuck cells
-   * - strict antenna deck (``antenna-strict``)
-     - PASS
-     - no marker on either level's ECO GDS (run E1, on the same layouts)
-   * - stops of the ECO stage (``eco-stops``)
-     - PASS
-     - twelve bad inputs, each stopping the stage with its own message (run E1)
+     - register file, capture and BIST controller equal to release 1.4's at every output
+       from reset, proved by signal correspondence
 
-``make own-checks-bad`` ran on the build of R9 after ``make signoff`` (29 s) and every bad
-case failed as it should: setup -6.903 ns in flat timing and -4.319 ns in the budgets with a
-4 ns period, ``u_port3`` 0.990 ns and the AXI root 0.852 ns early when clocked from the
-pins, chain 1 broken with ``scan_in[1]`` tied off, ``u_port3`` at 2 and 3 stages with an extra register, every
-rail over a 0.001% limit, a spare inverter moved by a site, a spare pin that the change list
-does not move, six differences with ``core_clk`` and ``axi_clk`` swapped, and an unmatched
-port in a hand-off SDC. The ECO stage's stops (``make eco-stops``) and the exit's delay
-simulation on release 1.3's netlists (``make eco-delay-sim-bad``) failed as they should in
-runs E1 and G2.
+The hand-off package with its SDC read-backs (``make handoff``), the four-state testbench
+and the BIST fault on the RTL (``make sim-four-state test-bist-fault``), which ``make
+signoff`` runs after the own checks, and the bad cases (``make own-checks-bad``) were not
+run on this build. Their last runs are release 1.4's (run R9).
 
 Estimates
 ---------
 
 The memories' timing, power and pin data come from the kit's SRAM views, which are
 abstract: every figure that rests on them is an estimate. These are the read time of the
-coefficient memories (review case R9), hold at the memory data pins (the worst hold of
-both levels, +0.012 ns), the memories' share of the power, and the IR drop at the memory
-pins. The kit's memory model also has no fault, so the BIST fault tests use a memory model
-of our own with one stuck cell.
+coefficient memories (review case R9), hold at the memory data pins, the memories' share of
+the power, and the IR drop at the memory pins. The kit's memory model also has no fault, so
+the BIST fault tests use a memory model of our own with one stuck cell.
 
 Not run
 -------
 
-* The delay simulation of the exit (run record G2) ran at slow and fast only, without the
-  OCV derate, with every fall of ``test_mode`` at least 15 ns before the next core edge, so
-  the upper end of the exit's bound was not reached. It runs run record G1's sequence before
-  the exits, on release 1.4's netlists.
+* The delay simulation (``make delay-sim``) is not part of ``make signoff``. Run record G2
+  gives its last recorded run, on release 1.4's netlists at slow and fast only, without
+  the OCV derate, with every fall of ``test_mode`` at least 15 ns before the next core edge.
 * No ATPG or fault coverage for scan. The scan shift simulation shows every chain shifts.
+  With ``scan_en`` on every gate's test enable, scan clocks every register and tests no
+  gate's functional enable. A gate held open can pass every functional test, as the output
+  register's does in the testbench (Liffey-ASRC checks beyond sign-off, section Clock gate
+  edges).
 * The exit flip-flops are in no chain and are cleared while ``test_mode`` is 1, and the AND
   sits behind the test-mode mux, so scan tests none of them. Faults that only leaving test
-  mode shows: either exit flip-flop's output stuck at 1, the clear stuck inactive (inverter
-  output stuck at 1 or its input at 0) and the AND's exit input stuck at 1 each shorten or
-  remove the hold, and the domain can leave reset early with stale stages. Faults that keep
-  a domain in reset for good once test mode is left, or after power-up: either output stuck
-  at 0, the first flip-flop's data tie stuck at 0, the clear stuck active and the AND's
-  output stuck at 0. The second kind fails every testbench run; of the first kind, the
-  testbench's exits caught the hand-made ones at the top's domains, and the delay
-  simulation's probes would see them in every domain (run records B2 and G2). On silicon
-  only a functional test after leaving test mode shows either kind.
+  mode shows: either exit flip-flop's output stuck at 1, the clear stuck inactive and the
+  AND's exit input stuck at 1 each shorten or remove the hold, and the domain can leave
+  reset early with stale stages. Faults that keep a domain in reset for good once test mode
+  is left, or after power-up: either output stuck at 0, the first flip-flop's data tie stuck
+  at 0, the clear stuck active and the AND's output stuck at 0. The second kind fails every
+  testbench run. The testbench's exits see the first kind at the top's domains, and the exit
+  probes see it in every domain, on the RTL with ``make exit-probes`` and on the netlists in
+  the delay simulation. On silicon only a functional test after leaving test mode shows
+  either kind.
+* The register file proof with the equivalence checker's glitch rule ends undecided on the
+  handshake between the AXI and core domains (run record G1) and is not in CI.
+* The strict antenna deck (``make antenna-strict``) and the stops of the ECO stage (``make
+  eco-stops``) are not part of ``make signoff``. Release 1.5 has no change list, so the
+  stage meets this release's layout only in its stops, with a test change of its own.

@@ -23,21 +23,23 @@ Levels and units
    * - Level
      - Placed as
      - Own cells (estimate)
+     - Own cells (synthesized)
      - SRAM macros
    * - ``asrc_top``
      - the block
      - 12,500
+     - 7,846
      - none
    * - ``asrc_port``
      - ``u_port0`` to ``u_port3``
      - 18,000 each
+     - 16,052 each
      - 5 each, 20 in all
 
-Synthesis gives 16,079 cells for each partition, with two MAC lanes and its clock gates
-(17,804 in release 1.4, with the hold muxes that the gates replace), and 10,018 for the
-top's own logic (9,718 in release 1.0, before the register file's slices kept their
-borders). The top's estimate was high. Its size is taken as synthesized, and no logic is
-added to reach the estimate.
+The synthesized counts are those of the record runs of release 1.5 (run R10), with two MAC
+lanes and the clock gates. Release 1.4 (run R9) had 17,799 and 10,005, with the hold muxes
+that the gates replace. The top's estimate was high. Its size is taken as synthesized, and
+no logic is added to reach the estimate.
 
 The partition contains these units:
 
@@ -501,21 +503,38 @@ Clock gating
 ------------
 
 Samples arrive once in 600 core cycles, so most registers hold their value for hundreds of
-cycles. We put each group of 10 or more flip-flops that holds its value in some cycles
-behind an ``asrc_clock_gate``, with ``scan_en`` on the test enable so that shift clocks every
-register. Gated registers keep their asynchronous reset and their place in the scan chains,
-and all but ``estimate`` are written without a hold mux. The enable drives the gate's ``GATE`` pin, which sees
-the clock 0.4 to 0.5 ns ahead of the flip-flops, so each enable is a register, a pin, or a
-short function or compare of them.
+cycles. At both levels we put each group of 10 or more flip-flops that holds its value in
+some cycles behind an ``asrc_clock_gate``, named ``u_<group>_gate``. A gate serves the
+registers of one clock, and its test enable is ``scan_en``, so shift clocks every register.
+Its enable is the group's load condition, so the group is written without a hold mux (all
+but the ratio tracker's ``estimate``). Gated registers keep their asynchronous reset and
+their place in the scan chains.
 
-The enable is the group's load condition. Some registers of release 1.4 loaded in every
-cycle but were read only in a few (the frame registers, the written frame's stamps and the
-interpolator's stages). Their gate opens only in the cycles whose value is read, so they
-hold other values in cycles in which nothing reads them. The partition's outputs are
-unchanged, cycle for cycle.
+The enable drives the gate's ``GATE`` pin, which sees the clock 0.4 to 0.5 ns ahead of the
+flip-flops. Each enable is therefore a register, a pin, or a short function or compare of
+them, and a register whose enable comes from a path within 0.5 ns of its level's worst setup
+path stays on the free clock. A gate costs about as much as one or two free flip-flops, so
+smaller groups stay on the free clock too.
 
-Partition gates
-~~~~~~~~~~~~~~~
+Every gate but the slices' status gates is also open while its domain's reset is asserted.
+The simulator applies an asynchronous reset only on an edge of the reset or of the clock. A
+reset that is low from time zero has no falling edge, so it reaches a register only on a
+clock edge, and behind a closed gate the register would keep its power-up value (``N_VALUE``
+would read 0 instead of 6144). In the chip the registers reset asynchronously, so the term
+changes nothing there. The partition's gates take their domain's synchronized reset for
+this, and so do the top's AXI-side gates. The top's core-side gates take a register that is
+0 in the reset and for the first edge after it (``live``), or for the first two (``settle``
+in the register file), because the core reset reaches the slices late, up to 6.9 ns after
+its edge at placement. The slices' status gates need no reset term, since they load on any
+difference between a copy and the partition's value.
+
+Partition
+~~~~~~~~~
+
+Some registers of release 1.4 loaded in every cycle but were read only in a few (the frame
+registers, the written frame's stamps and the interpolator's stages). Their gate opens only
+in the cycles whose value is read, so they hold other values in cycles in which nothing
+reads them. The partition's outputs are unchanged, cycle for cycle.
 
 .. list-table::
    :header-rows: 1
@@ -535,12 +554,11 @@ Partition gates
      - ``select`` and ``gain`` of one channel
      - 8 x 20
      - Configuration changes only on a register write.
-   * - ``u_rate_gate``, ``u_n_gate``, ``u_latency_gate``
+   * - ``u_n_gate``, ``u_latency_gate``
      - the pins differ from the register
-     - ``rate_inc``, ``n_value``, ``latency``
-     - 32, 20, 24
-     - As above. ``rate_inc`` has no reset, so its first load follows a compare with its
-       power-up value.
+     - ``n_value``, ``latency``
+     - 20, 24
+     - As above.
    * - ``u_coef_word_gate``
      - ``coef_write`` or ``coef_read``
      - ``coef_word``, ``coef_value``
@@ -703,20 +721,18 @@ Partition gates
      - Once a pass.
 
 The 11 gates of release 1.4 hold 2,097 flip-flops with the ratio tracker's source timing,
-and the 52 new gates hold 2,100 more. The free clocks keep 183 flip-flops of the core domain
-and 100 of the stream domain. Counts are those of the synthesized netlist with two lanes.
+and the 51 new gates hold 2,068 more, so 4,165 of the partition's 4,480 flip-flops are
+gated. The free clocks keep 215 flip-flops of the core domain and 100 of the stream domain.
+Counts are those of the synthesized netlist with two lanes.
 
-Each lane stage has its own valid bit, for filter taps and gain products alike:
+Each lane stage has its own valid bit, for filter taps and gain products alike.
 ``lane_valid[k]`` is ``active_pipe[k + 2] || mix_pipe[k]``, an OR of two bits of the
 free-running tap and gain pipes. A gate that followed ``stepping`` would close before the
 last 8 taps of channels 6 and 7 reach the lanes, and one that followed the interpolator's
 busy state would miss the gain products, which follow the filter pass.
 
 Partition registers on the free clock
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-A gate costs about as much as one or two free flip-flops, so we leave groups of fewer than
-10 flip-flops on the free clock.
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -727,6 +743,11 @@ A gate costs about as much as one or two free flip-flops, so we leave groups of 
    * - ``time_count``
      - 32
      - Loads every cycle and is the ratio tracker's instant time.
+   * - ``rate_inc``
+     - 32
+     - It has no reset, because the stream domain reads it through a core reset. A gate on
+       its compare with the pins would start unknown in a four-state simulation and never
+       open.
    * - reset synchronizers ``u_core_reset``, ``u_stream_reset``, and the ``asrc_sync``
        stages in ``u_ncts``
      - 12
@@ -768,164 +789,12 @@ A gate costs about as much as one or two free flip-flops, so we leave groups of 
      - 30
      - Single bits, or fewer than 10.
 
-Scan
-----
+Top
+~~~
 
-Scan uses muxed scan flops (``sg13g2_sdfrbp_1``) and clock gates with a test enable
-(``sg13g2_slgcp_1``). There are 16 chains, shifted at 25 MHz. Chains 0 to 3 are the top's
-own, and chains ``4 + 3N`` to ``6 + 3N`` are partition N's ``scan_in[2:0]`` to
-``scan_out[2:0]``, wired straight to the top's scan pins. Each chain is within 10% of its
-level's mean length. No chain ends on the first stage of a synchronizer.
-
-Scan leaves the stages of every reset synchronizer at whatever the chains shifted in, and
-test mode passes the reset pins around them. Each synchronizer therefore has two exit
-flip-flops in its domain's clock, cleared while ``test_mode`` is 1, which are a two-stage
-synchronizer of the fall of ``test_mode``. The second one is ANDed with the synchronizer's
-second stage ahead of the test-mode mux, so the domain stays in reset until two of its
-clock edges have seen ``test_mode`` low, whatever the stages hold and whatever the reset pin
-does. ``test_mode`` falls at no fixed time in any domain and reaches the synchronizers at
-different times, so the exit is a bound and not a cycle:
-
-* after ``test_mode`` falls, each domain's reset stays asserted for at least 2 and at most 3
-  rising edges of the domain's clock as its registers see it. A fall while a stream or the
-  AXI clock is high makes a short extra edge at the output of the plain clock mux, which
-  counts as one of them.
-* with the domain's reset pin high, the domain leaves reset at the end of that bound, as after
-  power-up, whether the stages held 1 or 0. With the pin low, it stays in reset until the
-  synchronizer releases it after the pin rises.
-
-The exit flip-flops are in no scan chain. Release 1.3 has no exit flip-flops. With it, every
-reset pin must be held low for at least 2 core cycles with ``scan_en`` = 0 while
-``test_mode`` is still 1, or a release with stale stages can let a domain out of reset for
-a cycle.
-
-Spare cells
------------
-
-Both levels carry spare cells, so that a late fix changes metal and vias only. The spares
-are sized from gate-level sketches of the fixes that they must serve:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Fix
-     - Sketch
-     - Cells for one place
-     - Places
-   * - Test-mode exit in a reset synchronizer
-     - Two flip-flops in the domain's clock, cleared while ``test_mode`` is 1 and released
-       one after the other once it falls, and an AND of their output with the
-       synchronizer's second stage ahead of the test-mode mux. The domain's reset then
-       stays asserted for 2 to 3 of its clock edges after ``test_mode`` falls, whatever
-       scan left in the stages (section Scan). Release 1.4 makes it.
-     - 2 ``sg13g2_dfrbp_1``, 2 ``sg13g2_inv_1`` (clear and AND), 1 ``sg13g2_nand2_1``
-     - ``asrc_port``: core and stream; ``asrc_top``: core and AXI
-   * - A register file field
-     - One bit more in a port's field: a flip-flop, a hold mux on its data, a write
-       enable from the slice's select and byte strobe, and an AND-OR into the slice's read
-       data.
-     - 1 ``sg13g2_dfrbp_1``, 1 ``sg13g2_mux2_1``, 1 ``sg13g2_nand2_1``, 1 ``sg13g2_inv_1``,
-       1 ``sg13g2_a21o_1``
-     - ``asrc_top``: each of the four slices
-   * - A control term of the datapath
-     - A changed enable or select term, with a pipeline flip-flop where its timing needs
-       one.
-     - 1 each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_a21o_1``,
-       ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_2``,
-       ``sg13g2_dfrbp_1``
-     - ``asrc_port``: anywhere in the core
-
-Every spare group holds the same cells: 2 ``sg13g2_nand2_1``, 2 ``sg13g2_nor2_1``, 2
-``sg13g2_inv_1``, 1 ``sg13g2_buf_2``, 1 ``sg13g2_a21o_1`` (AND-OR), 1 ``sg13g2_o21ai_1``
-(the kit's OR-AND, inverted), 1 ``sg13g2_mux2_1``, 1 ``sg13g2_xor2_1`` and 2
-``sg13g2_dfrbp_1``, with 3 ``sg13g2_tielo`` and 2 ``sg13g2_tiehi``. Two groups stand at each
-place that the sketches name, so that each fix finds twice its flip-flops and at least twice
-its gates at hand. A synchronizer's groups stand within 60 um of wire of its flip-flops,
-which adds a few ps at the slow corner, so that the test-mode exit costs the reset path
-little more than its two gates. A slice's groups stand at the mean place of its logic.
-A regular grid of groups covers the rest
-of each level's standard-cell area for fixes elsewhere: 4 by 3 over the partition's core and
-8 by 2 over the top's north strip.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Groups
-     - Cells
-     - Flip-flops
-     - Share of the level's standard-cell area
-   * - ``asrc_port``
-     - 12 on the grid, 2 at each of 2 reset synchronizers
-     - 288
-     - 32
-     - 0.8%
-   * - ``asrc_top``
-     - 16 on the grid, 2 at each of 2 reset synchronizers, 2 at each of 4 slices
-     - 504
-     - 56
-     - 1.8%
-
-The spares are placed after placement repair and fixed there, ahead of the clock tree. No
-later stage may resize, move or remove them. Their names begin with ``spare_``, then the
-group (``grid_C_R``, ``core_reset_N``, ``stream_reset_N``, ``axi_reset_N`` or ``sliceP_N``)
-and the cell (for example ``spare_core_reset_0_nand2_1``), and their tie nets end in
-``_net``. Each input is on a tie of its own group, with at most 6 inputs a tie, and every
-output is open. The flip-flops' data and reset inputs are tied low, and they are in no scan
-chain. Their clocks are connected to the clock of the logic beside their group (the core
-clock on the grid) and are on the clock tree, for two reasons. A metal-only fix can add no
-clock buffer, so a flip-flop that it connects must already be a load of the tree, whose
-skew was signed off with it. And the sign-off timing checks take every flip-flop as a
-register that must be clocked in some mode.
-
-The test-mode exit is the fix that the next release will make. With it, the rule of section
-Scan on the reset pins is no longer needed.
-
-Memories
---------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Instance in ``asrc_port``
-     - Macro
-     - Contents
-     - Place
-   * - ``u_hist0``, ``u_hist1``
-     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
-     - 128 frames of channels 0 to 3 and 4 to 7
-     - west column, R90, pins facing east
-   * - ``u_coef_even``, ``u_coef_odd``
-     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
-     - even and odd phases
-     - east column, R270, pins facing west
-   * - ``u_stamp``
-     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
-     - 256 stream-clock stamps
-     - east column below the coefficients, R270
-
-``A_DLY`` is tied to 1 on every macro, and the bit masks are tied to all ones.
-
-Clock gating at the top
------------------------
-
-This section covers the top's own logic, ``asrc_regs`` with its slices, ``asrc_capture``
-and ``asrc_mbist``. The partition's gates are described apart.
-
-In synthesis the top's own logic holds 3,942 flip-flops. We clock 3,591 of them through 69
-gates and leave 351 on the free core or AXI clock. Each gate is one ``asrc_clock_gate``
-named ``u_<group>_gate``, and its test enable is ``scan_en``, so shift clocks every
-register. A gate serves the registers of one clock. Its enable is the group's load
-condition, so the group has no hold mux. The port registers keep their byte strobes in the
-data. Gated registers keep their asynchronous resets and stay in the top's scan chains.
-
-Every gate is also open while its registers' reset is asserted. The simulator applies an
-asynchronous reset only on an edge of the reset or of the clock, and a reset that is low
-from time zero has no edge, so a closed gate would leave ``N_VALUE`` at 0 instead of 6144.
-The AXI-side gates take the AXI reset for this. The core-side gates take a register that is
-0 in the reset and for the first edge after it (``live``, or ``settle`` in the register
-file), because the core reset reaches the slices late, up to 6.9 ns after its edge at
-placement. In the chip the term changes nothing, since the registers are held in reset.
+The top's own logic (``asrc_regs`` with its slices, ``asrc_capture`` and ``asrc_mbist``)
+holds 3,942 flip-flops in synthesis. We clock 3,591 of them through 69 gates and leave 351
+on the free core or AXI clock. The port registers keep their byte strobes in the data.
 
 .. list-table::
    :header-rows: 1
@@ -1014,22 +883,26 @@ The groups are gated for these reasons:
   load only on a difference, which leaves them as they would be if they loaded on every
   edge.
 * The capture register and the facing registers load once a frame. ``up_valid`` reaches
-  only the capture gate's enable pin, with 2.89 ns of slack at sign-off's slow corner.
-  Each partition has a facing gate of its own, so that the gate stands by its registers.
+  only the capture gate's enable pin, with 2.77 ns of slack at sign-off's slow corner in
+  run R10. Each partition has a facing gate of its own, so that the gate stands by its
+  registers.
 * The BIST registers hold in functional operation. In an idle controller the march
   position and every strobe term stand still, so the facing registers need not load.
 
 Configuration copies
-~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^
 
 The core-side copies in each slice load from the slice's AXI registers and from
-``PORT_ENABLE`` through ``u_config_gate``. ``commit_seen`` is a core register of the write
-commit. It is high in the core cycle after the AXI edge that commits a write, so a copy
-takes a written value on the first core edge after its AXI register changes, as in release
-1.4. ``settle`` is a two-stage register in the core clock, cleared while either reset is
-asserted, which keeps the gate open during the reset and for the first two core edges after
-both resets have ended. ``accept_seen`` and ``settle`` open ``u_coef_bus_gate`` in the same
-way.
+``PORT_ENABLE`` through ``u_config_gate``. ``commit_seen`` is a core register of the
+register file that takes the write commit on every core edge. The commit is high for the
+whole AXI execute cycle, which spans two core cycles, so ``commit_seen`` is high from the
+core edge in the middle of that cycle to the core edge after the commit. The gate therefore
+passes two core edges for each write. At the commit edge the AXI register takes the written
+value, and the copy reloads the value that it holds. At the next core edge, the first after
+its AXI register changed, the copy takes the written value, as in release 1.4. ``settle`` is a two-stage register in the core clock, cleared while either reset
+is asserted, which keeps the gate open during the reset and for the first two core edges
+after both resets have ended. ``accept_seen`` takes the slave's accepted transfer in the same
+way, and with ``settle`` it opens ``u_coef_bus_gate``.
 
 * An AXI reset alone returns every AXI register to its reset value and clears ``settle``
   at once. The copies then load on every core edge of the reset, and the first of them takes
@@ -1040,8 +913,8 @@ way.
   ``N_VALUE``, ``LATENCY``, ``CHANNEL`` and ``RATE_INC`` values back, without a write.
 * In both cases a port sees every value in the same cycle as in release 1.4.
 
-Groups left free
-~~~~~~~~~~~~~~~~
+Top registers on the free clock
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -1095,6 +968,149 @@ Groups left free
 
 The 56 spare flip-flops of the layout stay on the free clock (section Spare cells).
 
-With the gates, synthesis gives 7,889 cells for the top's own logic, against 10,048 before,
-because the enable muxes of the gated groups go. The layout keeps release 1.4's outline, so
-the north strip is now 39% full at 219.24 um.
+The layout keeps release 1.4's outline, so the north strip keeps its 219.24 um and is now
+39% full, because the enable muxes of the gated groups go (section Levels and units).
+
+Scan
+----
+
+Scan uses muxed scan flops (``sg13g2_sdfrbp_1``) and clock gates with a test enable
+(``sg13g2_slgcp_1``). There are 16 chains, shifted at 25 MHz. Chains 0 to 3 are the top's
+own, and chains ``4 + 3N`` to ``6 + 3N`` are partition N's ``scan_in[2:0]`` to
+``scan_out[2:0]``, wired straight to the top's scan pins. Each chain is within 10% of its
+level's mean length. No chain ends on the first stage of a synchronizer, and every chain ends
+on a flip-flop of the core clock, because the functional modes time ``scan_out`` against
+``core_clk``.
+
+Scan leaves the stages of every reset synchronizer at whatever the chains shifted in, and
+test mode passes the reset pins around them. Each synchronizer therefore has two exit
+flip-flops in its domain's clock, cleared while ``test_mode`` is 1, which are a two-stage
+synchronizer of the fall of ``test_mode``. The second one is ANDed with the synchronizer's
+second stage ahead of the test-mode mux, so the domain stays in reset until two of its
+clock edges have seen ``test_mode`` low, whatever the stages hold and whatever the reset pin
+does. ``test_mode`` falls at no fixed time in any domain and reaches the synchronizers at
+different times, so the exit is a bound and not a cycle:
+
+* after ``test_mode`` falls, each domain's reset stays asserted for at least 2 and at most 3
+  rising edges of the domain's clock as its registers see it. A fall while a stream or the
+  AXI clock is high makes a short extra edge at the output of the plain clock mux, which
+  counts as one of them.
+* with the domain's reset pin high, the domain leaves reset at the end of that bound, as after
+  power-up, whether the stages held 1 or 0. With the pin low, it stays in reset until the
+  synchronizer releases it after the pin rises.
+
+The exit flip-flops are plain flip-flops in no scan chain, 4 in the partition and 4 at the
+top. They are cleared while ``test_mode`` is 1, so as scan flops they would cut their chain
+in shift. Release 1.4 made the exit in metal with spare cells, and release 1.5 has it in the
+RTL (``asrc_reset_sync``). Release 1.3 has no exit flip-flops. With it, every reset pin must
+be held low for at least 2 core cycles with ``scan_en`` = 0 while ``test_mode`` is still 1,
+or a release with stale stages can let a domain out of reset for a cycle.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late fix changes metal and vias only. The spares
+are sized from gate-level sketches of the fixes that they must serve:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Sketch
+     - Cells for one place
+     - Places
+   * - Test-mode exit in a reset synchronizer
+     - Two flip-flops in the domain's clock, cleared while ``test_mode`` is 1 and released
+       one after the other once it falls, and an AND of their output with the
+       synchronizer's second stage ahead of the test-mode mux. The domain's reset then
+       stays asserted for 2 to 3 of its clock edges after ``test_mode`` falls, whatever
+       scan left in the stages (section Scan). Release 1.4 made it with these cells.
+     - 2 ``sg13g2_dfrbp_1``, 2 ``sg13g2_inv_1`` (clear and AND), 1 ``sg13g2_nand2_1``
+     - ``asrc_port``: core and stream; ``asrc_top``: core and AXI
+   * - A register file field
+     - One bit more in a port's field: a flip-flop, a hold mux on its data, a write
+       enable from the slice's select and byte strobe, and an AND-OR into the slice's read
+       data.
+     - 1 ``sg13g2_dfrbp_1``, 1 ``sg13g2_mux2_1``, 1 ``sg13g2_nand2_1``, 1 ``sg13g2_inv_1``,
+       1 ``sg13g2_a21o_1``
+     - ``asrc_top``: each of the four slices
+   * - A control term of the datapath
+     - A changed enable or select term, with a pipeline flip-flop where its timing needs
+       one.
+     - 1 each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_a21o_1``,
+       ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``, ``sg13g2_buf_2``,
+       ``sg13g2_dfrbp_1``
+     - ``asrc_port``: anywhere in the core
+
+Every spare group holds the same cells: 2 ``sg13g2_nand2_1``, 2 ``sg13g2_nor2_1``, 2
+``sg13g2_inv_1``, 1 ``sg13g2_buf_2``, 1 ``sg13g2_a21o_1`` (AND-OR), 1 ``sg13g2_o21ai_1``
+(the kit's OR-AND, inverted), 1 ``sg13g2_mux2_1``, 1 ``sg13g2_xor2_1`` and 2
+``sg13g2_dfrbp_1``, with 3 ``sg13g2_tielo`` and 2 ``sg13g2_tiehi``. Two groups stand at each
+place that the sketches name, so that each fix finds twice its flip-flops and at least twice
+its gates at hand. A synchronizer's groups stand within 60 um of wire of its flip-flops,
+which adds a few ps at the slow corner, so that the test-mode exit costs the reset path
+little more than its two gates. A slice's groups stand at the mean place of its logic.
+A regular grid of groups covers the rest
+of each level's standard-cell area for fixes elsewhere: 4 by 3 over the partition's core and
+8 by 2 over the top's north strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells
+     - Flip-flops
+     - Share of the level's standard-cell area
+   * - ``asrc_port``
+     - 12 on the grid, 2 at each of 2 reset synchronizers
+     - 288
+     - 32
+     - 0.8%
+   * - ``asrc_top``
+     - 16 on the grid, 2 at each of 2 reset synchronizers, 2 at each of 4 slices
+     - 504
+     - 56
+     - 1.8%
+
+The spares are placed after placement repair and fixed there, ahead of the clock tree. No
+later stage may resize, move or remove them. Their names begin with ``spare_``, then the
+group (``grid_C_R``, ``core_reset_N``, ``stream_reset_N``, ``axi_reset_N`` or ``sliceP_N``)
+and the cell (for example ``spare_core_reset_0_nand2_1``), and their tie nets end in
+``_net``. Each input is on a tie of its own group, with at most 6 inputs a tie, and every
+output is open. The flip-flops' data and reset inputs are tied low, and they are in no scan
+chain. Their clocks are connected to the clock of the logic beside their group (the core
+clock on the grid) and are on the clock tree, for two reasons. A metal-only fix can add no
+clock buffer, so a flip-flop that it connects must already be a load of the tree, whose
+skew was signed off with it. And the sign-off timing checks take every flip-flop as a
+register that must be clocked in some mode.
+
+Release 1.4 made the test-mode exit in metal with 8 spare cells of the partition and 7 of
+the top, all from the groups beside the reset synchronizers. Release 1.5 has the exit in the
+RTL, so every spare cell of both levels is free again and the groups stand ready for the
+next metal-only fix.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance in ``asrc_port``
+     - Macro
+     - Contents
+     - Place
+   * - ``u_hist0``, ``u_hist1``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 128 frames of channels 0 to 3 and 4 to 7
+     - west column, R90, pins facing east
+   * - ``u_coef_even``, ``u_coef_odd``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - even and odd phases
+     - east column, R270, pins facing west
+   * - ``u_stamp``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 256 stream-clock stamps
+     - east column below the coefficients, R270
+
+``A_DLY`` is tied to 1 on every macro, and the bit masks are tied to all ones.
