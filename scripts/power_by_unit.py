@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Power of one level by unit, from sign-off's power report and the routed netlist.
 
-Usage: power_by_unit.py TOP POWER_DIR NETLIST REPORT [TOP POWER_DIR NETLIST REPORT]
+Usage: power_by_unit.py [--rst] TOP POWER_DIR NETLIST REPORT [TOP POWER_DIR NETLIST REPORT]
 
 POWER_DIR holds sign-off's instances.tsv, NETLIST is the level's final netlist and REPORT
 sign-off's report.json of the same run. With a second set, the first is the baseline and each
-row shows both. The classes add up to the report's figures, or the script fails.
+row shows both. The classes add up to the report's figures, or the script fails. --rst prints
+the table as a reStructuredText list table, without the rows that are zero in every column.
 """
 import csv
 import json
@@ -123,13 +124,16 @@ def load(top, power_dir, netlist, report):
 
 def main():
     arguments = sys.argv[1:]
+    rst = arguments[:1] == ["--rst"]
+    if rst:
+        arguments = arguments[1:]
     if len(arguments) not in (4, 8):
         sys.exit(__doc__)
     sets = [load(*arguments[i:i + 4]) for i in range(0, len(arguments), 4)]
     units = sorted({unit for rows, _ in sets for unit in rows},
                    key=lambda unit: -sum(sets[-1][0][unit][kind] for kind in CLASSES))
     header = ["unit", "flip-flops", "gated", "gates", "cells"] + [f"{kind} mW" for kind in CLASSES] + ["total mW"]
-    print("\t".join(header))
+    table = [header]
     for unit in units + ["all"]:
         cells = [unit]
         for column in ("flops", "gated", "gates", "cells") + CLASSES + ("total",):
@@ -144,6 +148,15 @@ def main():
                     value = rows[unit][column]
                 values.append(f"{value:.2f}" if column in CLASSES + ("total",) else f"{int(value)}")
             cells.append(" / ".join(values))
+        table.append(cells)
+    if rst:
+        print(".. list-table::\n   :header-rows: 1\n")
+        for index, cells in enumerate(table):
+            if index and all(float(value) == 0 for cell in cells[1:] for value in cell.split(" / ")):
+                continue
+            print("   * - " + "\n     - ".join(cells))
+        return
+    for cells in table:
         print("\t".join(cells))
     print("power_mw\t" + " / ".join(f"{figures['power_mw']:.2f}" for _, figures in sets))
 
