@@ -7,10 +7,19 @@ proc repair_routed_antennas {stage drc_report} {
     set count [check_antennas -report_file $antenna_report]
     if {!$count} break
     puts "$stage antenna round $round: $count nets"
+    # Only the new diodes move in legalization. A routed cell that moved kept its old wires,
+    # which no longer reached its pins.
+    set routed [lmap inst [[ord::get_db_block] getInsts] {
+      expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}
+    }]
     repair_antennas $::antenna_diode -ratio_margin $::antenna_margin
     global_route -start_incremental
-    puts "$stage antenna round $round: [place_block_pin_diodes $antenna_report] diodes at partition pins"
+    if {$round > 0} {
+      puts "$stage antenna round $round: [place_block_pin_diodes $antenna_report] diodes at partition pins"
+    }
+    foreach inst $routed { $inst setPlacementStatus FIRM }
     detailed_placement
+    foreach inst $routed { $inst setPlacementStatus PLACED }
     global_connect
     global_route -end_incremental
     detailed_route -output_drc $drc_report -verbose 1
@@ -19,7 +28,8 @@ proc repair_routed_antennas {stage drc_report} {
 
 # DIODES AT PARTITION PINS
 # The repair finds no row along a wire that runs over the top's channels into a partition's
-# pin, and leaves the net. Each gate inside a partition that the check still fails gets a
+# pin, and leaves the net. Each gate inside a partition that the check still fails after a
+# round of the repair gets a
 # diode of its own on the row beside the pin, outside the partition and in the pin's region,
 # and the router joins it to the net there, below the layer that breaks the rule.
 proc place_block_pin_diodes {report} {
@@ -58,7 +68,10 @@ proc place_block_pin_diodes {report} {
     set diode [odb::dbInst_create $block $master antenna_${inst_name}_$pin_name]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect [$block findNet $net_name]
+    set net [$block findNet $net_name]
+    [$diode findITerm A] connect $net
+    # The net is routed again in full: a new pin on kept wiring left the net open.
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     foreach region [$block getRegions] {
       foreach box [$region getBoundaries] {
         if {$x >= [$box xMin] && $x < [$box xMax] && $y + [$master getHeight] > [$box yMin] && $y < [$box yMax]} {
