@@ -227,14 +227,22 @@ if {[llength $lengths]} {
 }
 result [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the chains"
 set plain [regsub {_[0-9]+$} [lindex $scan_flop_map 0] {_*}]
-# Spare flip-flops stay off the chains by plan.
+# Spare flip-flops and the test-mode exit flip-flops stay off the chains by plan.
 set left 0
 set spares 0
+set exits 0
 foreach inst [$block getInsts] {
   if {![string match $plain [[$inst getMaster] getName]]} continue
-  if {[string match spare_* [$inst getName]]} { incr spares } else { incr left }
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    incr spares
+  } elseif {[llength [lmap pattern $scan_unswapped { expr {[string match $pattern $name] ? 1 : [continue]} }]]} {
+    incr exits
+  } else {
+    incr left
+  }
 }
-result [expr {$left == 0}] "$left flops left without scan, besides $spares spare flip-flops"
+result [expr {$left == 0}] "$left flops left without scan, besides $spares spare flip-flops and $exits test-mode exit flip-flops"
 
 if {$faults} {
   puts "FLOORPLAN CHECK FAILED: $faults faults"

@@ -236,17 +236,25 @@ if {[llength $lengths]} {
 set scan_flops 0
 set plain_flops 0
 set spare_flops 0
+set exit_flops 0
 set plain_cells [regsub {_[0-9]+$} [lindex $scan_flop_map 0] {_*}]
 # Spare flip-flops stay off the chains by plan.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match $scan_cells $master]} { incr scan_flops }
   if {[string match $plain_cells $master]} {
-    if {[string match spare_* [$inst getName]]} { incr spare_flops } else { incr plain_flops }
+    set name [$inst getName]
+    if {[string match spare_* $name]} {
+      incr spare_flops
+    } elseif {[llength [lmap pattern $scan_unswapped { expr {[string match $pattern $name] ? 1 : [continue]} }]]} {
+      incr exit_flops
+    } else {
+      incr plain_flops
+    }
   }
 }
 result [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the top chains"
-result [expr {$plain_flops == 0}] "$plain_flops flops left without scan, besides $spare_flops spare flip-flops"
+result [expr {$plain_flops == 0}] "$plain_flops flops left without scan, besides $spare_flops spare flip-flops and $exit_flops test-mode exit flip-flops"
 
 # PARTITION SCAN CHAINS
 # Chains 4 + 3N to 6 + 3N run straight from the scan pins through partition N.
