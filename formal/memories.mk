@@ -32,7 +32,7 @@ memory_proof_fails = status=0; \
 # inverts the gate's enable instead, so that the register misses the cycle after each read.
 # Its lemmas are those of the unchanged partition, so only miter runs.
 CAPTURE_GATE := /g_capture_gate/,/end/s/\.test_enable (scan_en),/.test_enable (scan_en ^ (memory == 0)),/
-CAPTURE_GATE_BAD := /g_capture_gate/,/end/s/\.enable      (capture_load\[memory\]),/.enable      (capture_load[memory] ^ (memory == 0)),/
+CAPTURE_GATE_BAD := /g_capture_gate/,/end/s/\.enable      (capture_load\[memory\] || !core_reset_n),/.enable      ((capture_load[memory] ^ (memory == 0)) || !core_reset_n),/
 
 proof-capture-register:
 	rm -rf $(MEMORY_PROOFS)/capture_register && mkdir -p $(MEMORY_PROOFS)/capture_register
