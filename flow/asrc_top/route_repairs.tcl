@@ -7,8 +7,7 @@ proc repair_routed_antennas {stage drc_report} {
     set count [check_antennas -report_file $antenna_report]
     if {!$count} break
     puts "$stage antenna round $round: $count nets"
-    # Only the new diodes move in legalization. A routed cell that moved kept its old wires,
-    # which no longer reached its pins.
+    # Only the new diodes move in legalization, so that no routed cell leaves its wires.
     set routed [lmap inst [[ord::get_db_block] getInsts] {
       expr {[$inst getPlacementStatus] eq "PLACED" ? $inst : [continue]}
     }]
@@ -29,9 +28,10 @@ proc repair_routed_antennas {stage drc_report} {
 # DIODES AT PARTITION PINS
 # The repair finds no row along a wire that runs over the top's channels into a partition's
 # pin, and leaves the net. Each gate inside a partition that the check still fails after a
-# round of the repair gets a
-# diode of its own on the row beside the pin, outside the partition and in the pin's region,
-# and the router joins it to the net there, below the layer that breaks the rule.
+# round of the repair gets a diode of its own on the row beside the pin, outside the
+# partition and in the pin's region, and the router joins it to the net there, below the
+# layer that breaks the rule. Placed at the first check, on seven nets, four of them came out
+# open in sign-off's extraction, for a cause not found, so the diodes wait for that round.
 proc place_block_pin_diodes {report} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::antenna_diode]
@@ -70,7 +70,7 @@ proc place_block_pin_diodes {report} {
     $diode setPlacementStatus PLACED
     set net [$block findNet $net_name]
     [$diode findITerm A] connect $net
-    # The net is routed again in full: a new pin on kept wiring left the net open.
+    # The net is routed again in full, on guides that reach the diode.
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     foreach region [$block getRegions] {
       foreach box [$region getBoundaries] {
