@@ -255,7 +255,9 @@ missing or cut report fails. ``make antenna-strict-bad`` runs the copy on a gene
 two-gate layout whose second gate reaches its diode only through Metal3, which the kit's
 deck passes. It succeeds only if the check fails there, passes with the six markers
 listed, and fails again with one row removed. The target is not in CI or ``make signoff``,
-because the top takes over 20 minutes.
+because the top takes over 20 minutes. On release 1.5's GDS (run R10) it found no marker at
+either level; on the top's layout before the diodes at partition pins it found the two nets
+that sign-off's antenna check failed, at ratios of 772 and 708.
 
 Rebuilds by content
 -------------------
@@ -975,11 +977,10 @@ read-back fails on all 1,024 words of every port.
 Last results
 ------------
 
-The last run of ``make own-checks`` read the record runs of release 1.5 (run R10) and the
-layouts that they judged. The partition's record run gave SIGNOFF PASS, and the top's failed
-its antenna check alone. ``make own-checks-bad`` and ``make handoff-check`` were not run on
-that build. Their last runs are those of release 1.4 (run R9), in which every bad case failed
-as it should.
+The last run of ``make own-checks`` was the one in release 1.5's release run (run R10),
+on the layouts that both levels' sign-off passed with ``--release``. ``make own-checks-bad``
+followed on the same build, and every bad case failed as it should; the hand-off's 18 SDC
+read-backs passed.
 
 .. list-table::
    :header-rows: 1
@@ -989,17 +990,17 @@ as it should.
      - Figures
    * - flat timing
      - PASS
-     - worst setup +0.269 ns (``u_port3``'s last scan flop to ``scan_out[15]``, func, slow),
-       worst register to register setup +0.644 ns (the top's core reset into the capture
-       registers), worst hold +0.026 ns (a slice's scan path, fast), R8 hold +0.050 ns, R9
-       read +1.462 ns, E5 release +0.715 ns setup and +0.299 ns hold
+     - worst setup +0.273 ns (``u_port3``'s last scan flop to ``scan_out[15]``, func, slow),
+       worst register to register setup +0.646 ns (the top's core reset into the capture
+       registers), worst hold +0.026 ns (a slice's scan path, fast), R8 hold +0.051 ns, R9
+       read +1.462 ns, E5 release +0.717 ns setup and +0.299 ns hold
    * - clock arrival
      - PASS
      - largest offset +0.047 ns (``u_port0``, fast), AXI root +0.002 ns (slow) and
        +0.004 ns (fast)
    * - partition budgets
      - PASS
-     - setup +0.269 ns (test pins, ``u_port3``, func, slow), hold +0.050 ns (north inputs,
+     - setup +0.273 ns (test pins, ``u_port3``, func, slow), hold +0.051 ns (north inputs,
        ``u_port1``, func, fast)
    * - scan shift
      - PASS
@@ -1042,45 +1043,45 @@ Flat timing by class, worst slack in ns:
    * - func, bist
      - slow
      - setup
-     - 0.644
+     - 0.646
      - 1.462
-     - 1.064
-     - 0.269
+     - 1.062
+     - 0.273
    * - func, bist
      - slow
      - hold
      - 0.078
      - 0.141
-     - 0.139
-     - 0.295
+     - 0.141
+     - 0.292
    * - func, bist
      - fast
      - hold
      - 0.026
      - 0.034
-     - 0.046
+     - 0.047
      - 0.105
    * - shift
      - slow
      - setup
      - 27.218
      - 32.782
-     - 29.496
-     - 31.462
+     - 29.494
+     - 31.424
    * - shift
      - slow
      - hold
      - 0.164
      - 0.141
-     - 0.141
-     - 0.280
+     - 0.143
+     - 0.290
    * - shift
      - fast
      - hold
-     - 0.029
-     - 0.034
      - 0.030
-     - 0.096
+     - 0.034
+     - 0.031
+     - 0.098
 
 Mean clock arrival at each partition's port registers and at the top's facing registers,
 in ns:

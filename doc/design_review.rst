@@ -431,7 +431,7 @@ release 1.4's power reports. Five faults were shown. Each fix is in release 1.5.
      - The response register, and every register whose enable comes from a path within
        0.5 ns of the worst, stays on the free clock. The gate list was fixed after the
        clock-gating checks on the placed design.
-     - sign-off's setup at the slow corner in every mode on the routed top, +0.493 ns
+     - sign-off's setup at the slow corner in every mode on the routed top, +0.496 ns
        (a scan output, func and bist) against release 1.4's +0.106 ns, with the response
        register at +0.965 ns; the worst clock-gating check in func and bist at the slow
        corner, +1.336 ns at the top (``u_mbist.g_port[3].u_bus_gate``) and +1.913 ns in the

@@ -354,9 +354,9 @@ release 1.4 (run R9) and release 1.5 (the record runs of run R10) are, in mW:
      - 75.00 (four partitions)
    * - ``asrc_top`` with its partitions
      - 1.5
-     - 36.54
+     - 36.53
      - 2.09
-     - 2.58
+     - 2.57
      - 0.13
      - 31.73 (four partitions)
 

@@ -17,8 +17,11 @@ has nothing to judge. Release 1.4's ECO configurations are gone with its variant
 release 1.4 rebuilds and signs off from its own commit (3a5add9). This note says what was
 run for release 1.5, on which commit, with what result, and what was not run or not judged.
 Every sign-off figure here comes from the record runs of release 1.5 (run R10): ``signoff
-run --record`` of the partition's and then the top's configuration on one build of commit
-b4d90da. Releases 1.4 (commit 3a5add9, run R9), 1.3 (commit d775794, run R8), 1.2 (commit
+run --record`` of both levels' configurations on one build of commit 07e7003, whose figures
+commit 778cc27 records. The release run followed: ``make signoff SIGNOFF_FLAGS=--release``
+in a fresh clone of commit 778cc27 with an empty build folder gave SIGNOFF PASS at both
+levels (30 and 31 checks passed), the own checks, hand-off and simulations passed, and the
+GDS of both levels carry the record build's SHA-256. Releases 1.4 (commit 3a5add9, run R9), 1.3 (commit d775794, run R8), 1.2 (commit
 1290352, run R7), 1.1 (commit a93224e, run R6) and 1.0 (commit f6d4262, run R3) were signed
 off each on its own configurations.
 
@@ -43,7 +46,7 @@ run at the typical corner, with each partition at the figure of its own run.
    * - ``asrc_top`` power, with its four partitions
      - at most 50.0 mW
      - 97.41 mW
-     - 36.54 mW
+     - 36.53 mW
    * - ``asrc_top`` own share (power less the four partitions)
      - at most 10.0 mW
      - 22.41 mW
@@ -111,7 +114,7 @@ committed record (``runs/signoff.csv``).
      - pass (6)
    * - ``antenna``
      - pass (1)
-     - fail (1)
+     - pass (1)
    * - ``power``
      - pass (4)
      - pass (8)
@@ -164,10 +167,11 @@ committed record (``runs/signoff.csv``).
      - n/a
      - n/a
 
-Verdicts: ``asrc_port`` SIGNOFF PASS, ``asrc_top`` SIGNOFF FAIL on its antenna check alone.
-Two of the top's nets break the ratio on Metal5 where they reach a partition's pin:
-``test_mode`` at ``u_port0`` (760.75 against at most 200) and a coefficient write net at
-``u_port2`` (686.10). A number is the count of items judged, and n/a means the check had
+Verdicts: SIGNOFF PASS at both levels. An earlier record run of the top, at commit b4d90da,
+failed its antenna check on two nets that break the ratio on Metal5 where they reach a
+partition's pin: ``test_mode`` at ``u_port0`` (760.75 against at most 200) and a
+coefficient write net at ``u_port2`` (686.10). The top's routed antenna repair now puts a
+diode beside each such pin. A number is the count of items judged, and n/a means the check had
 nothing to judge (nothing frozen, no rebuilt view, no planted fault, at the partition no
 hardened block inside, and no comparison with the record in a run that writes it).
 
@@ -179,16 +183,16 @@ hardened block inside, and no comparison with the record in a run that writes it
      - ``asrc_top``
    * - setup, worst of every mode at the slow corner
      - +1.335 ns
-     - +0.493 ns (release 1.4 +0.106 ns)
+     - +0.496 ns (release 1.4 +0.106 ns)
    * - hold, worst of every mode and corner
      - +0.034 ns
-     - +0.015 ns
+     - +0.016 ns
    * - synthesized cells
      - 16,052
      - 7,846 (the top's own)
    * - cell area
      - 475,282 um2
-     - 376,248 um2
+     - 376,245 um2
    * - static IR drop, worst rail
      - 0.020%
      - 0.051%
@@ -250,17 +254,17 @@ cases.
      - Figures
    * - flat timing (``flat-timing``)
      - PASS
-     - every class, mode and corner; worst setup +0.269 ns (``u_port3``'s last scan flop to
+     - every class, mode and corner; worst setup +0.273 ns (``u_port3``'s last scan flop to
        ``scan_out[15]``, func, slow), worst hold +0.026 ns (a slice's scan path, fast), R8
-       hold +0.050 ns, R9 read +1.462 ns, E5 release by the second exit flip-flops
-       +0.715 ns setup (func, slow) and +0.299 ns hold (func, fast)
+       hold +0.051 ns, R9 read +1.462 ns, E5 release by the second exit flip-flops
+       +0.717 ns setup (func, slow) and +0.299 ns hold (func, fast)
    * - clock arrival (``clock-arrival``)
      - PASS
      - largest offset +0.047 ns (``u_port0``, fast), AXI root +0.002 ns (slow) and
        +0.004 ns (fast), limit 0.050 ns
    * - partition budgets (``partition-budgets``)
      - PASS
-     - worst setup +0.269 ns (test pins, ``u_port3``, func, slow), worst hold +0.050 ns
+     - worst setup +0.273 ns (test pins, ``u_port3``, func, slow), worst hold +0.051 ns
        (north inputs, ``u_port1``, func, fast)
    * - scan shift (``scan-shift``)
      - PASS

@@ -339,3 +339,25 @@ that figure.
      - 0
      - 385,916 (top)
      - :doc:`r9_release`
+   * - W1
+     - 07e7003
+     - both
+     - record runs of release 1.5, power by unit against release 1.4 (run R9)
+     - +0.496
+     - 0
+     - +0.016
+     - 0
+     - 0
+     - 376,245 (top)
+     - :doc:`w1_clock_gating_power`
+   * - R10
+     - 778cc27
+     - both
+     - clean rebuild of release 1.5 to GDS, release sign-off of both levels, own checks, hand-off, delay simulation, ECO stops (release 1.5)
+     - +0.496
+     - 0
+     - +0.016
+     - 0
+     - 0
+     - 376,245 (top)
+     - :doc:`r10_release`

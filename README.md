@@ -14,141 +14,155 @@ edge. The picture comes from `make picture-final-top`, reduced to 1,200 pixels.
 
 ## Status
 
-Release 1.4 is commit `3a5add9`. It makes the test-mode exit of every reset
-synchronizer as a metal-only ECO on release 1.3's layouts: after `test_mode` falls each
-domain stays in reset for 2 to 3 edges of its clock, whatever scan left in its
-synchronizer, so the chip's test controller no longer needs to hold the reset pins low
-before it leaves test mode. Every cell and its place, the die, the pins and Metal5 and above
-stay as released in both levels; Metal1 to Metal4 and the vias between them change. make
-rebuilds release 1.3's layouts from their frozen RTL and scripts, with R8's SHA-256, and the
-ECO stage makes the variants from them. Both ECO configurations give SIGNOFF PASS with
-`--release` in one `make signoff` from a clean checkout of that commit (run R9), the own
-checks pass on the ECO variants, flat timing closes in every path class, mode and corner,
-and the hand-off package builds from the variants. Nothing is pending. Figures come from run
-R9 unless the table names another run. Later commits change documents and the tools'
-list of steps only. [runs/](runs/index.rst) records every run, run record E1 gives the ECO
-stage, B2 the testbench's exits, G2 the delay simulation of the exit, and
-[the sign-off note](doc/signoff.rst) says what each check judged and what was not run.
+Release 1.5 is commit `778cc27`. It recovers power by clock gating at both levels, with the
+function unchanged at the pins: each gate takes a register group that holds its value in
+some cycles, and its enable is that group's load condition (specification, section Clock
+gating). The partition draws 7.93 mW on the testbench's workload, against 18.75 mW in
+release 1.4, and the top 36.53 mW, of which 4.80 mW are its own, against 97.41 and 22.41 mW.
+Release 1.4's test-mode exit is now in the RTL. Die, outline, pins and pin order are release
+1.4's, and every mask is new. Both levels give SIGNOFF PASS with `--release` in one `make
+signoff` from a clean checkout (run R10), the own checks pass, flat timing closes in every
+path class, mode and corner, and the hand-off package builds. Nothing is pending. Later
+commits change documents, empty the pending list and correct two comments of the top's
+antenna repair, whose rebuild gives the same GDS. Figures come from run R10 unless the table
+names another run; the power record W1 sets each unit against release 1.4.
+[runs/](runs/index.rst) records every run, and [the sign-off note](doc/signoff.rst) says
+what each check judged and what was not run.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
-| top die area at most 7,300,000 um2 (goal) | 7,299,955 um2, 4162.08 x 1753.92 um | R9 | closed |
-| core clock 8.680 ns, setup at 1.08 V, 125 C, 0.26 ns uncertainty, 5% OCV | partition +1.207 ns, top +0.106 ns | R9 | closed |
-| hold at the fast corner with 0.05 ns uncertainty | partition +0.040 ns, top +0.016 ns | R9 | closed |
-| flat timing with extracted parasitics across both levels, every mode | every path class closes; setup +0.123 ns (an AXI to core transfer into the response register, func, slow), hold +0.024 ns (a slice register, fast) | own check on R9 | closed |
-| one mean clock arrival at the partitions' port registers and the top's facing registers (plan) | within 0.046 ns at slow and fast, all four partitions | own check on R9 | closed |
-| AXI clock root within 50 ps of the core tree (plan) | +0.012 ns slow, +0.015 ns fast on sign-off's extraction | own check on R9 | closed |
-| partition budgets that hold in all four positions | worst setup +0.361 ns (`u_port3`), worst hold +0.042 ns (`u_port2`) | own check on R9 | closed |
-| request to output latency with 2 lanes, at most 300 cycles | 289 cycles | R9 (testbench `workload`) | closed |
-| missed frames, four ports at 192 kHz | 0 | R9 | closed |
-| complete BIST run over 20 macros, at most 12,000 cycles, on RTL and netlists | exactly 5,161 cycles from the accepted start (5,164 from an AXI write); words corrupted in chosen macros set exactly their fail bits, each of the 20 seen set and clear | R9 (testbench `bist`, `tester`, gate simulation, own check) | closed |
-| time base into four partitions, equal, at most 4 cycles | 2 cycles into all four | own check on R9 | closed |
-| partition utilization 56%, 1.5 times as tall as wide, fixed at RTL freeze | 56.48% with spare cells (56.21% without), 1002.72 x 1500.66 um die | R9 | closed |
-| spare cells in both levels for a metal-only fix (plan) | partition 288 cells in 16 groups (0.80% of its cell area), top 504 in 28 groups (1.78%), fixed from placement to the end; release 1.4 takes 8 and 7 of them | own check on R9 | closed |
-| test-mode exit: each domain in reset for 2 to 3 of its clock edges after `test_mode` falls, whatever scan left (specification, section Scan) | 2 edges in the top's core and AXI domains on the patched RTL and the ECO netlists, with the stages at 1 and at 0 and a fall during a high AXI and stream clock; fails on release 1.3's RTL | R9 (testbench `tester`, gate simulation), run record B2; every domain in run record G2 | closed |
-| release 1.4 in metal only: every cell, its place, the die, the pins and their order, Metal5 and above as in release 1.3 | 0 cells added, removed, resized or moved; 0 changes on Metal5, Via4, TopMetal1, TopVia1, TopMetal2, TopVia2; 22 and 18 nets rerouted; release 1.3's GDS rebuilt with R8's SHA-256 | R9 (frozen check) | closed |
-| release by the second exit flip-flops, a timed path in func and bist (design review E5) | setup +0.609 ns (slow), hold +0.351 ns (fast) | own check on R9 | closed |
-| channels between partitions at most 35 um | 30.24 um | floorplan check in CI, on the floorplan that R9 rebuilds | closed |
-| static IR drop within 3% per rail, 1.5% per level | partition 0.026%, top 0.133%, both levels 0.158% | R9, own check | closed |
-| sixteen scan chains within 10% of their level's mean | 3 x 1,492 and 4 x 983 flops, all shifted in simulation on the final netlists | own check on R9 | closed |
-| partition about 18,000 cells, top about 12,500 of its own | 17,831 and 10,018 synthesized (release 1.3); the patched RTL gives 17,799 and 10,005 | R9 | closed |
+| partition power at most 10.0 mW on the workload, typical corner (goal) | 7.93 mW: sequential 3.94, clock tree 2.22, combinational 0.92, memories 0.85 | R10, W1 | closed |
+| top power at most 50.0 mW, its own share at most 10.0 mW (goals) | 36.53 mW, own share 4.80 mW: sequential 2.09, clock tree 2.57, combinational 0.13 | R10, W1 | closed |
+| clock gates with the kit's test-enabled gate, each enable its group's load condition | partition 62 gates over 4,165 of 4,480 flip-flops, top 69 over 3,591 of 3,942 (spares aside); every gate's edges equal its group's load condition in 7 runs, 317 gates | R10, own test `gate-edges` | closed |
+| clock-gating setup and hold in every mode at slow and fast | partition setup +1.913 ns, hold +0.257 ns; top setup +1.336 ns, hold +0.356 ns; each level's gating checks more than 0.5 ns from its worst path (design review P5) | R10 | closed |
+| top die area at most 7,300,000 um2 (goal) | 7,299,955 um2, 4162.08 x 1753.92 um | R10 | closed |
+| core clock 8.680 ns, setup at 1.08 V, 125 C, 0.26 ns uncertainty, 5% OCV; top no worse than release 1.4's +0.106 ns | partition +1.335 ns, top +0.496 ns | R10 | closed |
+| hold at the fast corner with 0.05 ns uncertainty | partition +0.034 ns, top +0.016 ns | R10 | closed |
+| flat timing with extracted parasitics across both levels, every mode | every path class closes; setup +0.273 ns (a partition output to a top output port, func, slow), hold +0.026 ns (reg2reg, func, fast); the release by the second exit flip-flops +0.717 ns setup, +0.299 ns hold | own check on R10 | closed |
+| one mean clock arrival at the partitions' port registers and the top's facing registers (plan) | within 0.047 ns at slow and fast, all four partitions | own check on R10 | closed |
+| AXI clock root within 50 ps of the core tree (plan) | +0.002 ns slow, +0.004 ns fast on sign-off's extraction | own check on R10 | closed |
+| partition budgets that hold in all four positions | worst setup +0.273 ns (`u_port3`, test pins), worst hold +0.051 ns (`u_port1`, north inputs) | own check on R10 | closed |
+| request to output latency with 2 lanes, at most 300 cycles | 289 cycles | R10 (testbench `workload`) | closed |
+| missed frames, four ports at 192 kHz | 0 | R10 | closed |
+| complete BIST run over 20 macros, at most 12,000 cycles, on RTL and netlists | exactly 5,161 cycles from the accepted start (5,164 from an AXI write), also after 8,000 idle cycles; words corrupted in chosen macros set exactly their fail bits | R10 (testbench `bist`, `tester`, gate simulation, own checks) | closed |
+| time base into four partitions, equal, at most 4 cycles | 2 cycles into all four | own check on R10 | closed |
+| partition utilization 56%, 1.5 times as tall as wide, fixed at RTL freeze | 55.6% with spare cells at the end, 54.4% placed before the tree, 1002.72 x 1500.66 um die | R10 | closed |
+| spare cells in both levels for a metal-only fix (plan) | partition 288 cells in 16 groups, top 504 in 28 groups, all free, fixed from placement to the end | own check on R10 | closed |
+| test-mode exit: each domain in reset for 2 to 3 of its clock edges after `test_mode` falls, whatever scan left (specification, section Scan) | 2 edges in all ten domains on the RTL (own test `exit-probes`, which fails on a partition exit one edge short) and on the routed netlists at zero delay, slow and fast; the top's domains in the testbench's `tester` run | R10, own tests | closed |
+| channels between partitions at most 35 um | 30.24 um | floorplan check in CI | closed |
+| static IR drop within 3% per rail, 1.5% per level | partition 0.022%, top 0.050%, both levels 0.070% | R10, own check | closed |
+| sixteen scan chains within 10% of their level's mean | 3 x 1,492 and 4 x 984 to 985 flops, all shifted in simulation on the final netlists | own check on R10 | closed |
+| partition about 18,000 cells, top about 12,500 of its own | 16,052 and 7,846 synthesized; gating took out the hold muxes (17,799 and 10,005 in release 1.4) | R10 | closed |
 
 The memories' timing, power and hold figures rest on the kit's SRAM views, so they are
 estimates.
 
-The specification's limits plan 36,000 cells for the partition and 25,000 for the top. These
-are the base of the size check's ceiling (1.5 times the plan), set at twice each level's
-estimate because synthesis settings alone move a count by about half. Against the estimates
-themselves, of about 18,000 per partition and 12,500 of the top's own, the project counts
-17,831 cells for the partition with two MAC lanes and 10,018 for the top. The top's
-estimate was high, so the specification now states its synthesized size, and no logic is
-added to reach the estimate.
+The specification's limits plan 36,000 cells for the partition and 25,000 for the top, the
+base of the size check's ceiling (1.5 times the plan), set at twice each level's estimate.
+Against the estimates themselves, of about 18,000 per partition and 12,500 of the top's
+own, the project counts 16,052 cells for the partition with two MAC lanes and 7,846 for
+the top, since the clock gates took out the hold muxes of the gated groups. The
+specification states the synthesized sizes, and no logic is added to reach an estimate.
 
 Known weaknesses, none failing a check:
 
-- The top's setup margin fell from +0.428 ns in release 1.2 to +0.107 ns in release 1.3
-  (+0.106 ns in release 1.4). The AXI root now
-  lies on the core tree's arrival, where release 1.2 had it 0.05 to 0.07 ns early, which
-  takes that much from the AXI to core transfers, and the rebuilt layout lengthened those
-  paths; the worst ends at the register file's response register. The worst partition clock
-  offset is +0.046 ns against 0.050 ns.
-- The AXI root's copy of the tree's path came out 0.111 ns early once routed, with the spare
-  cells placed, and is trimmed on extracted wires in the clock balance rounds. Its place
-  depends on the layout, and a later layout change needs the own clock-arrival check.
-- The hold buffer that release 1.2 had on an AXI to core transfer for the early AXI root is
-  gone, but hold repair now puts 41 hold cells on transfers from register file flip-flops,
-  38 of them on AXI to core transfers inside the slices, where a facing register's core
-  leaf can come up to 0.19 ns after its source's AXI leaf at the fast corner. The top has
-  125 hold cells in all, against 75 in release 1.2 (run R8).
-- The exit check of sign-off's testbench sees the top's core and AXI domains at the ports.
-  A partition's domains are not reached before the top's are out of reset, so a partition
-  exit one edge short passes that bench (a hand-made fault); the delay simulation's probes
-  count every domain's edges (run record G2). The bench's stream restart after the exit
-  rests on about 34 ns from a RATE_INC write to the stream domain.
-- The sign-off bench allows 12 runs, so the exits are the last phases of its `tester` run
-  and not runs of their own. In zero delay every domain measured 2 edges, the lower bound.
-- The ECO's router moved three neighbouring nets of the partition on Metal2 to Metal4 to
-  make room, and it leaves the guides' layers for short jogs, which the stage's comparison
-  catches; at the top a second clear inverter beside the AXI synchronizer would have needed
-  a new Via4, so one inverter clears both top synchronizers (run record E1).
-- The nets that lose a pin (each synchronizer's second-stage net and the spare groups' tie
-  nets) are routed again in full, since their wiring ends on the pin that left; they lie on
-  Metal1 to Metal4 within one group.
-- At the fall of `test_mode` every domain's reset asserts at once through the AND, also in
-  the core and AXI domains, whose resets otherwise assert on a clock edge; every domain is
-  then in reset together.
-- The strict antenna deck finds nothing on either ECO GDS, but the partitions' edge nets
-  stand at up to 199.5 against 200 (run record X2, release 1.2 layout), and the deck is in
-  neither CI nor `make signoff`.
+- The top's hold margin is ++0.016 ns at the fast corner (+0.016 ns in release 1.4), and
+  hold repair puts 184 delay cells into the top, against 77 in release 1.4: the gated
+  leaves of the register file and the facing registers reach their flip-flops up to a
+  gate's delay after the free leaves of their sources. The worst partition clock offset is
+  +0.047 ns against 0.050 ns.
+- The AXI root's copy of the tree's path is trimmed on extracted wires in the clock balance
+  rounds; its place depends on the layout, and a later layout change needs the own
+  clock-arrival check.
+- Two nets into partition pins, `test_mode` and a coefficient write, reached their drivers
+  only through TopMetal1 over Metal5 wire beyond the antenna limit, where the router's
+  repair finds no row. The top's routed repair now puts a diode beside each such pin (2 in
+  this layout). A first version that placed 7 such diodes left 4 of those nets, each also a
+  scan input's net, open in sign-off's extraction, for a cause not found. The strict
+  antenna deck of run record X2 found the two nets on the layouts before the repair and no
+  marker on release 1.5's GDS of either level; it is in neither CI nor `make signoff`.
+- Sign-off's testbench sees the test-mode exit bound only at the top's domains; the own
+  test `exit-probes` counts all ten domains on the RTL, and the delay simulation on the
+  routed netlists. The exits are the last phases of the `tester` run and not runs of their
+  own, because the design check allows 12 runs. Every fall of `test_mode` in simulation lies
+  at least 15 ns before a core edge, so no domain reaches the upper bound of 3 edges.
+- At the fall of `test_mode` every domain's reset asserts at once through the AND, and a
+  gate that opens in its group's reset opens with it: the delay simulation shows one setup
+  violation at an AXI gate's enable in the exit, counted as expected. The exit flip-flops,
+  their clear and the AND are outside scan, so no scan pattern tests them; the sign-off
+  note (section Not run) lists the faults that only leaving test mode shows.
+- Every partition gate opens while its domain's reset is asserted, and the top's gates in
+  their reset or the cycles after it. The reset terms serve the simulation, where a reset
+  that is low from the first instant reaches a register only on a clock edge; the proofs
+  against release 1.4 leave them out.
+- The gate-edge test's reference conditions restate the specification's gate tables, which
+  for the ratio divider, the N/CTS steps, the collar and most interpolator stages name the
+  enable's own signals, so those rows check the wiring and not the intent. The N/CTS clear
+  gates stay open through a whole stream reset or BIST run (about 70 flip-flops a port).
+  Each write commit opens all four slices' copy gates for two core edges.
+- Simulation is slower with the gates: the partition's sign-off bench takes 56 s in all
+  against 22 s in release 1.4, over sign-off's advice of 40 s, and the partition's mutation
+  check 11 minutes.
+- Sign-off's default mutation draws leave survivors that no own test answers yet: the
+  partition's 0 (`u_bist.data` stuck at 0), 19 (the coefficient write enable's term
+  `!interp_coef_read` stuck at 1) and 28 (`u_ncts.stream_toggle` without reset). The
+  partition's 99 and the top's 0 are caught by the own test `config-follow`, the top's 108
+  by `proof-update-strobe`.
+- Other draws, untuned (run record M3, release 1.3): four of the eight missed the whole
+  draw's bar of 26 then; they were not drawn again for this release.
 - Sign-off simulates each memory macro as the kit's behavioural core inside the project's
-  own module of the macro's pins with a fault module beside it (run record M3), because its
-  design check refuses a testbench that reaches into the design. With no fault chosen the
-  model behaves as the kit's, and every earlier run prints what it printed before.
-- The default mutation draws leave the top's 108 (`proof-update-strobe`) and the
-  partition's 12 (`proof-capture-register`), 17 (`proof-coef-write`, `proof-coef-regs`) and
-  104 (`proof-stamp-ring`) in sign-off's report, answered by proofs outside its testbench.
-  The proofs read the RTL, and the stamp ring's harness holds the partition's memory glue
-  written by hand.
-- Other draws, untuned (run record M3): the top's seeds 2 to 5 catch 25, 24, 20 and 27 of
-  30, the partition's 25, 29, 24 and 29, so four of the eight miss the whole draw's bar of 26.
-  The survivors sit mostly in BIST control (the pin's edge detection, a start while busy,
-  the address order, the collar guard), scan and clock-gate test enables that no port
-  shows, long counters, and outputs that the bench does not judge while their valid is low.
+  own module of the macro's pins with a fault module beside it (run record M3).
 - The gated register file, capture and BIST controller are proved equal to release 1.4's at
-  their ports, cycle for cycle from reset, with `scan_en` low and the AXI clock as the core
-  clock's ideal synchronous half (`make proof-release-top`). The register-for-register proof
-  against release 1.0 ended with the gated core-side copies. The register file's own
-  register-for-register proof against its RTL remains, and the equivalence checker's glitch
-  rule leaves it undecided on the handshake between the AXI and core domains, which the
-  specification makes synchronous and fully timed (run record G1).
-- The delay simulation (run record G1's sequence with the two exits, run record G2, release
-  1.4's netlists) covers slow and fast but not the typical corner, the OCV derate, CTS
-  (fewer than 256 instants) or stream rates other than three phase-aligned ones, and 20
-  negative timing-check pairs that the simulator could not meet were not traced. Every fall
-  of `test_mode` lies at least 15 ns before a core edge, so no domain reached the exit's
-  upper bound of 3 edges, and only stream 0 and the AXI clock get the short edge. Its probes
-  name synthesized nets (`_0816_`), which a new synthesis would rename.
-- The exit flip-flops, their clear inverter and the AND are outside scan, so no scan
-  pattern tests them; the sign-off note (section Not run) lists the faults that only leaving
-  test mode shows.
-- The release DRC leaves out the kit's extra rules and density; the record run before it
-  ran the extra rules on the same layouts and passed, and density was not checked. There is
-  no metal fill, and no ATPG.
+  their ports from reset with `scan_en` low and the AXI clock as the core clock's ideal
+  synchronous half (`make proof-release-top`). The register-for-register proof against
+  release 1.0 ended with the gated copies; the register file's own proof against its RTL
+  remains, and the equivalence checker's glitch rule leaves it undecided on the AXI to core
+  handshake (run record G1).
+- The delay simulation covers slow and fast but not the typical corner or the OCV derate,
+  and its control outputs are judged in functional cycles only, since in shift the output
+  registers carry the chains' contents.
+- The release DRC leaves out the kit's extra rules and density; the record runs ran the
+  extra rules and passed, and density was not checked. There is no metal fill, and no ATPG.
 - Rebuilds by content track no recipe text, make variable, tool version or kit file, so a
-  change of those needs the level's build cleaned. Every extraction counts as a change of
-  its SPEF (the date line), which redoes the hand-off copies but no layout stage.
-- The reference model was written from the specification before its author read any RTL,
-  but in parallel with the RTL, and committed after it.
-- Repeated code that stays: the three SRAM wrappers (one per kit macro), the three memory
-  models of the testbench and the three stuck-cell wrappers (each a module of a macro's name
-  and pin widths), the similar preambles of the two levels' scripts, the partition's antenna
-  rounds beside the top's shared ones, the hand-off copy rules, the shift tasks of the scan
-  shift testbench, the port declarations and partition instance that each proof harness
-  under `formal/` writes out again, the delay testbench's copy of the testbench's signals
-  and design instance, the two port starts of the `tester` run (test mode, then
-  functional mode), which one task could serve, and the ECO's delay-simulation inputs rule,
-  which repeats the release 1.3 rule of the delay simulation because that rule names the
-  unpatched harness and stays as released.
+  change of those needs the level's build cleaned.
+- Repeated code that stays: the three SRAM wrappers, the three memory models of the
+  testbench and the three stuck-cell wrappers, the similar preambles of the two levels'
+  scripts, the hand-off copy rules, the shift tasks of the scan shift testbench, the port
+  declarations and partition instance that each proof harness under `formal/` writes out
+  again (the three proofs against release 1.4 among them), the own testbenches' shared
+  instance against the locked testbench's, the AXI tasks of the BIST-idle and
+  configuration testbenches, the match against the unswapped patterns in the scan insertion
+  and both floorplan checks, and the two port starts of the `tester` run.
+
+## Release 1.5
+
+Commit `778cc27`, signed off in run R10. An all-layer release for power: both levels gate
+their clocks by register group, each gate's enable being the group's load condition, and the
+hold muxes those groups had go (specification, section Clock gating; design review P1 to P5).
+Release 1.4's test-mode exit is in the RTL, the exit flip-flops off the scan chains. Against
+release 1.4 (power record W1):
+
+- gates: the partition has 62 (11 in release 1.4) over 4,165 of its 4,480 flip-flops, the
+  top 69 over 3,591 of its 3,942; the time register, the time base, the synchronizers, the
+  rate register, the response register and the BIST start detector and result flags stay on
+  the free clock, with the small groups that the specification lists
+- power: 7.93 mW against 18.75 mW per partition, 4.80 mW against 22.41 mW of the
+  top's own, 36.53 mW against 97.41 mW in all
+- cells: 16,052 and 7,846 synthesized, against 17,799 and 10,005; cell area
+  475,282 and 376,245 um2
+- timing: partition setup +1.335 ns and hold +0.034 ns, top +0.496 ns and
+  +0.016 ns; every gate's clock-gating check at least 0.5 ns from its level's worst path
+- masks: every mask is new; the die, the outline, the pins and their order are release
+  1.4's, each pin placed where the committed pin list has it
+- spare cells: all 288 and 504 free again, on their local leaves; the ECO stage stays and
+  `make eco-stops` runs on this release's layouts
+- tests: own tests in CI count every gate's edges against its load condition, count the
+  exit's edges in all ten domains on the RTL, start BIST from the pin after long idle
+  periods, follow every configuration register to the partitions' pins, and prove the top's
+  gated register file, capture and BIST controller equal to release 1.4's from reset
+
+Release 1.4's layouts are superseded. `git checkout 3a5add9 && make signoff` in a clean
+checkout still rebuilds release 1.4 with its ECO variants, as in run R9.
 
 ## Release 1.4
 
@@ -234,13 +248,14 @@ cleaned (`make clean-port clean-top`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, mutants and coverage through sign-off on both levels, both levels through placement with their floorplan checks, early sign-off and equivalence, the register file proof, the top's gated blocks against release 1.4 and the mutant proofs, each with its bad case |
+| `make ci` | the test command: testbench, mutants and coverage through sign-off on both levels, both levels through placement with their floorplan checks, early sign-off and equivalence, the register file proof, the top's gated blocks against release 1.4, the mutant proofs and the own tests of the gates, exit, configuration and BIST, each with its bad case |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on both, the own checks, the hand-off package, and the four-state and BIST fault runs; `SIGNOFF_FLAGS=--release` for a release |
 | `make handoff` | the hand-off package of both levels under `build/handoff/`, and its constraints read back |
 | `make gds-port views-port`, `make gds-top views-top` | each level's GDS, LEF, Liberty per corner, SPEF and netlist |
 | `make own-checks`, `make own-checks-bad` | the checks that the sign-off command does not make (flat timing, clock arrival with the AXI root, partition budgets, scan shift, time base, IR per memory, spare cells, pin order, BIST on the netlists, the top's gated blocks against release 1.4), and each on a bad input |
 | `make sim-four-state`, `make test-bist-fault` | the testbench from X in the four-state simulator, and BIST against a stuck cell in each memory kind |
 | `make delay-sim`, `make delay-sim-probes-bad` | the routed netlists of both levels simulated with delays at slow and fast against the zero-delay run, with the test-mode exits counted in every domain at probes found in the netlists, and the probe search on two bad netlists |
+| `make gate-edges exit-probes config-follow bist-idle`, each with `-bad`, and `make reset-alone-bad` | the clock gates' edges against their load conditions, the test-mode exit in all ten domains, the configuration registers at the partitions' pins, BIST from the pin after idle periods, and the testbench's reset runs on copies loaded by the write alone (in CI) |
 | `make proofs proofs-bad memory-proofs` | the proofs that the survivors of the mutation check change no output, each with its bad case |
 | `make proof-release-top`, `make proof-release-top-bad` | the top's gated register file, capture and BIST controller proved equal to release 1.4's at their ports from reset, and a planted gating fault in each found |
 | `make eco-stops` | the metal-only ECO stage on the partition's final layout with a test change list, and each of its stops on a bad input of `tests/cases/eco_stops` |
