@@ -646,7 +646,8 @@ the gate table is bound into the module that it names, so it applies to every in
 that module. At each rising edge of the gate's clock the row takes its
 condition, delayed by the row's cycles, and counts the edge in R if the condition held and
 the group was out of reset. At the falling edge it counts the gated edge in C if a register
-of the group changed.
+of the group changed. A gated edge while the group is in reset counts in neither E nor C,
+because every gate is open in its group's reset; the report prints those edges apart.
 
 The gate table (``tests/cases/clock_gates.tsv``) is tab-separated, one row a gate:
 

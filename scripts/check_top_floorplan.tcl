@@ -238,7 +238,7 @@ set plain_flops 0
 set spare_flops 0
 set exit_flops 0
 set plain_cells [regsub {_[0-9]+$} [lindex $scan_flop_map 0] {_*}]
-# Spare flip-flops stay off the chains by plan.
+# Spare flip-flops and the test-mode exit flip-flops stay off the chains by plan.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match $scan_cells $master]} { incr scan_flops }
