@@ -339,6 +339,17 @@ that figure.
      - 0
      - 385,916 (top)
      - :doc:`r9_release`
+   * - R10-
+     - b4d90da
+     - both
+     - record rounds that failed before the release: partition crossings (chain end on a stream flip-flop), top gate simulation from random states (gates closed in reset), four-state delay simulation (rate register's compare), top antenna on two partition pins, then four nets open after the first diode placement
+     - +0.493
+     - 0
+     - +0.015
+     - 0
+     - 0
+     - 376,245 (top)
+     - :doc:`r10_release` (section Failed on the way)
    * - W1
      - 07e7003
      - both
