@@ -164,6 +164,13 @@ clean-port:
 # PARTITION BACK END AND TOP LEVEL
 include flow/asrc_port/backend.mk
 include flow/asrc_top/top.mk
+
+# DERIVATIVE TOP
+# The derivative layout asrc_top_2x2 is built by the top's rules with TOP_LEVEL set, as
+# make place-top-2x2, gds-top-2x2, signoff-top-2x2 and so on.
+TOP_2X2 := asrc_top_2x2
+%-top-2x2:
+	$(MAKE) TOP_LEVEL=$(TOP_2X2) $*-top
 include flow/eco/eco.mk
 include flow/handoff.mk
 include flow/antenna.mk
@@ -193,7 +200,7 @@ signoff:
 pin-order: $(PORT_DIR)/final.def $(TOP_DIR)/final.def
 	mkdir -p doc/pins
 	python3 scripts/pin_order.py $(PORT_DIR)/final.def doc/pins/$(PORT).csv
-	python3 scripts/pin_order.py $(TOP_DIR)/final.def doc/pins/$(TOP).csv
+	python3 scripts/pin_order.py $(TOP_DIR)/final.def doc/pins/$(TOP_LEVEL).csv
 
 # TESTBENCH TARGETS
 include tb/bench.mk

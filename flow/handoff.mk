@@ -148,7 +148,7 @@ handoff-check-bad: scripts/read_sdc_check.tcl $(PORT_HANDOFF)/$(PORT).v $(PORT_H
 pin-order-check: $(PORT_DIR)/final.def $(TOP_DIR)/final.def scripts/pin_order.py
 	status=0; \
 	python3 scripts/pin_order.py --check $(PORT_DIR)/final.def doc/pins/$(PORT).csv || status=1; \
-	python3 scripts/pin_order.py --check $(TOP_DIR)/final.def doc/pins/$(TOP).csv || status=1; \
+	python3 scripts/pin_order.py --check $(TOP_DIR)/final.def doc/pins/$(TOP_LEVEL).csv || status=1; \
 	exit $$status
 
 # The bad case swaps the names of core_clk and axi_clk, two Metal2 pins on the top's north
@@ -158,7 +158,7 @@ pin-order-check-bad: $(TOP_DIR)/final.def scripts/pin_order.py
 	  -e 's/^    - axi_clk + NET axi_clk /    - core_clk + NET core_clk /;' \
 	  -e 's/^    - SWAP + NET SWAP /    - axi_clk + NET axi_clk /}' $< > $(TOP_DIR)/swapped_pins.def
 	[ $$(diff $< $(TOP_DIR)/swapped_pins.def | grep -c '^> *- \(core_clk\|axi_clk\) + NET') -eq 2 ]
-	if python3 scripts/pin_order.py --check $(TOP_DIR)/swapped_pins.def doc/pins/$(TOP).csv \
+	if python3 scripts/pin_order.py --check $(TOP_DIR)/swapped_pins.def doc/pins/$(TOP_LEVEL).csv \
 	    > $(TOP_DIR)/swapped_pins.log 2>&1; then \
 	  echo "the check passed a DEF with core_clk and axi_clk swapped"; exit 1; \
 	fi

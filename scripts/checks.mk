@@ -7,12 +7,12 @@
 # else that of the slack run between layouts. Until the top has one, its placed database
 # stands in, with a netlist and estimated wires written from it. Each check first copies its
 # inputs, because a layout or sign-off run may rewrite them while it works.
-CHECK_DIR := $(BUILD)/checks
+CHECK_DIR := $(BUILD)/checks$(patsubst $(TOP)%,%,$(TOP_LEVEL))
 CORNERS := slow_1p08V_125C fast_1p32V_m40C
 signed = $(patsubst %/layout/final.v,%,$(firstword $(wildcard $(BUILD)/signoff/$(1)/layout/final.v \
 	$(BUILD)/signoff/$(1).slack/layout/final.v)))
 PORT_SIGNED := $(or $(call signed,$(PORT)),$(BUILD)/signoff/$(PORT))
-TOP_ROUTED := $(call signed,$(TOP))
+TOP_ROUTED := $(call signed,$(TOP_LEVEL))
 
 # $(call snapshot,DIR[,PARASITICS])
 define snapshot
@@ -160,7 +160,7 @@ timebase-latency-bad:
 # IR DROP PER MEMORY AND LEVEL
 # Only a whole sign-off run solves the grid.
 IR_PORT := $(BUILD)/signoff/$(PORT)
-IR_TOP := $(BUILD)/signoff/$(TOP)
+IR_TOP := $(BUILD)/signoff/$(TOP_LEVEL)
 
 ir-per-macro:
 	python3 scripts/ir_per_macro.py --port $(IR_PORT) --top $(IR_TOP)
@@ -191,13 +191,13 @@ spare_check = python3 scripts/check_spares.py $(if $(5),--list $(5)) $(1) $(2) $
 spare-cells: $(SPARE_INPUTS)
 	mkdir -p $(SPARE_DIR)
 	$(call spare_check,$(PORT),$(PORT_DIR)/placed.def,$(PORT_DIR)/final.def,,$(SPARE_DIR)/$(PORT).csv)
-	$(call spare_check,$(TOP),$(TOP_DIR)/placed.def,$(TOP_DIR)/final.def,$(TOP_PORT_LEF),$(SPARE_DIR)/$(TOP).csv)
-	diff doc/spares/$(PORT).csv $(SPARE_DIR)/$(PORT).csv && diff doc/spares/$(TOP).csv $(SPARE_DIR)/$(TOP).csv
+	$(call spare_check,$(TOP),$(TOP_DIR)/placed.def,$(TOP_DIR)/final.def,$(TOP_PORT_LEF),$(SPARE_DIR)/$(TOP_LEVEL).csv)
+	diff doc/spares/$(PORT).csv $(SPARE_DIR)/$(PORT).csv && diff doc/spares/$(TOP_LEVEL).csv $(SPARE_DIR)/$(TOP_LEVEL).csv
 
 spare-list: $(SPARE_INPUTS)
 	mkdir -p doc/spares
 	$(call spare_check,$(PORT),$(PORT_DIR)/placed.def,$(PORT_DIR)/final.def,,doc/spares/$(PORT).csv)
-	$(call spare_check,$(TOP),$(TOP_DIR)/placed.def,$(TOP_DIR)/final.def,$(TOP_PORT_LEF),doc/spares/$(TOP).csv)
+	$(call spare_check,$(TOP),$(TOP_DIR)/placed.def,$(TOP_DIR)/final.def,$(TOP_PORT_LEF),doc/spares/$(TOP_LEVEL).csv)
 
 # The first bad case moves one spare inverter of the partition a site to the east. The
 # second moves that inverter's input from its tie onto core_rst_n, which no change list names.

@@ -33,7 +33,7 @@ delay-sim-inputs:
 	cp $(TOP_DIR)/final.v $(DELAY_INPUTS)/top.v
 	cp $(PORT_DIR)/final.v $(DELAY_INPUTS)/port.v
 	for corner in $(DELAY_SPEF_CORNERS); do \
-	  cp $(BUILD)/signoff/$(TOP)/parasitics/$$corner.spef $(DELAY_INPUTS)/top_$$corner.spef || exit 1; \
+	  cp $(BUILD)/signoff/$(TOP_LEVEL)/parasitics/$$corner.spef $(DELAY_INPUTS)/top_$$corner.spef || exit 1; \
 	  cp $(BUILD)/signoff/$(PORT)/parasitics/$$corner.spef $(DELAY_INPUTS)/port_$$corner.spef || exit 1; \
 	done
 	python3 scripts/exit_probe_paths.py --port-netlist $(DELAY_INPUTS)/port.v --top-netlist $(DELAY_INPUTS)/top.v \

@@ -243,13 +243,20 @@ proc balance_partition_clocks {estimate} {
   }
 }
 
-# Inserts a stage that drives the partition's clock pin, placed just outside its edge.
+# Inserts a stage that drives the partition's clock pin, placed just outside its edge on the
+# strip's side. The pin is on the partition's north edge, which faces south once the
+# partition is mirrored about the x axis.
 proc add_stage {partition index master} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set pin [$block findITerm $partition/core_clk]
   set box [$pin getBBox]
-  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 2.0}]]
+  if {[[$block findInst $partition] getOrient] in {MX R180}} {
+    set height [[[ord::get_db] findMaster $master] getHeight]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {([$box yMin] - $height) / double($dbu) - 2.0}]]
+  } else {
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 2.0}]]
+  }
   set net [$pin getNet]
   if {$index > 0} {
     set net [[[$block findInst [chain_stage $partition 0]] findITerm A] getNet]

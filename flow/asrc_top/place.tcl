@@ -1,4 +1,4 @@
-source flow/asrc_top/setup.tcl
+source $::env(SETUP)
 source flow/asrc_top/read.tcl
 source flow/common/checks.tcl
 source flow/common/reports.tcl
@@ -38,22 +38,21 @@ place_clock_gates sg13g2_slgcp_1
 detailed_placement
 
 # SPARE CELLS
-# The grid covers the north strip, above the partitions.
+# The grid covers the strip of the top's logic, which the level's setup gives.
 source flow/common/spares.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-set core [$block getCoreArea]
-set strip_south [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] yMax] : [continue]}
-}]]
-set spare_area [lmap edge [list [$core xMin] $strip_south [$core xMax] [$core yMax]] { expr {$edge / double($dbu)} }]
+lassign [logic_strip $block] strip_west strip_south strip_east strip_north
+set spare_area [lmap edge [list $strip_west $strip_south $strip_east $strip_north] { expr {$edge / double($dbu)} }]
 puts "SPARES [place_spare_groups $spare_area {*}$spare_grid $spare_grid_clock $spare_sites] groups"
 
-# The south strip's port buffers are held while the spares are legalized. With spare groups
-# in both the facing and the slice regions, the legalizer moved 340 of them 1.6 mm north into
-# the facing regions, far from their pins.
+# The port buffers in the pin strips are held while the spares are legalized. With spare
+# groups in both the facing and the slice regions, the legalizer moved 340 of them 1.6 mm
+# into the facing regions, far from their pins.
 set held [lmap inst [$block getInsts] {
-  expr {[$inst getPlacementStatus] eq "PLACED" && [[$inst getBBox] yMax] <= $strip_south ? $inst : [continue]}
+  set box [$inst getBBox]
+  expr {[$inst getPlacementStatus] eq "PLACED" && ([$box yMax] <= $strip_south
+    || ("north" in $pin_strips && [$box yMin] >= $strip_north)) ? $inst : [continue]}
 }]
 foreach inst $held { $inst setPlacementStatus FIRM }
 detailed_placement

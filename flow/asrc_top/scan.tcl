@@ -1,4 +1,4 @@
-source flow/asrc_top/setup.tcl
+source $::env(SETUP)
 source flow/asrc_top/read.tcl
 source flow/common/checks.tcl
 source flow/common/scan_insert.tcl

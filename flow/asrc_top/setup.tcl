@@ -59,6 +59,16 @@ set rail_layer Metal1
 set supply_pin_layer TopMetal2
 
 # SPARE CELLS
+# The strip of the top's logic, in dbu: the core above the partitions.
+proc logic_strip {block} {
+  set core [$block getCoreArea]
+  set south [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] isBlock] ? [[$inst getBBox] yMax] : [continue]}
+  }]]
+  list [$core xMin] $south [$core xMax] [$core yMax]
+}
+# Port buffers stand in the pin strip south of the partitions.
+set pin_strips {south}
 # A grid of groups over the north strip, two groups at each reset synchronizer for its
 # test-mode exit, and two at each partition's register file slice for a field change.
 set spare_grid {8 2}

@@ -1,4 +1,4 @@
-source flow/asrc_top/setup.tcl
+source $::env(SETUP)
 set lib_corners [list $::env(CORNER)]
 source flow/asrc_top/corners.tcl
 
