@@ -67,7 +67,7 @@ estimate.
 
 Known weaknesses, none failing a check:
 
-- The top's hold margin is ++0.016 ns at the fast corner, as in release 1.4, and hold
+- The top's hold margin is +0.016 ns at the fast corner, as in release 1.4, and hold
   repair puts 184 delay cells into the top, against 77 in release 1.4, because the gated
   leaves of the register file and the facing registers reach their flip-flops up to a
   gate's delay after the free leaves of their sources. The worst partition clock offset is
