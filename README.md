@@ -105,9 +105,15 @@ Known weaknesses, none failing a check:
   check 11 minutes.
 - Sign-off's default mutation draws leave survivors that no own test answers yet: the
   partition's 0 (`u_bist.data` stuck at 0), 19 (the coefficient write enable's term
-  `!interp_coef_read` stuck at 1) and 28 (`u_ncts.stream_toggle` without reset). The
-  partition's 99 and the top's 0 are caught by the own test `config-follow`, the top's 108
-  by `proof-update-strobe`.
+  `!interp_coef_read` stuck at 1) and 28 (`u_ncts.stream_toggle` without reset).
+- Of the other survivors of run R10, numbered as in that run, all but one are answered. The
+  partition's 99 (`rtl/asrc_port.sv:211`, channel 5's `cfg_select` compare inverted in
+  `channel_load`) and the top's 0 (`rtl/asrc_cfg_slice.sv:226`, port 3's `cfg_select[17]`
+  stuck at 0) are caught by the own test `config-follow`. The top's 110
+  (`rtl/asrc_port.sv:566`, `u_port3.taken` inverted where `accepted_any` is set) and the
+  partition's 109 (`rtl/asrc_ncts.sv:196`, `stamp_address[2]` inverted in its increment)
+  change no output, as `proof-update-strobe` and `proof-stamp-ring` show. The partition's
+  102 (`rtl/asrc_bist_port.sv:92`, the collar's `bist_en` without reset) has no test.
 - Other draws, untuned (run record M3, release 1.3): four of the eight missed the whole
   draw's bar of 26 then; they were not drawn again for this release.
 - Sign-off simulates each memory macro as the kit's behavioural core inside the project's
