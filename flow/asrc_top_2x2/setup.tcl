@@ -1,0 +1,49 @@
+# The derivative takes the row layout's settings and changes its outline, pins, power grid,
+# regions and spare area.
+source flow/asrc_top/setup.tcl
+set level asrc_top_2x2
+
+# FLOORPLAN
+# Two columns of two partitions. The south row stands as placed, the north row is mirrored
+# about the x axis, so that both rows' north pins face the strip between them, which holds
+# every cell of the top. Ports 0 and 1 leave by the south pin strip, ports 2 and 3 by the
+# north one.
+set columns 2
+set north_orientation MX
+# The die-area goal over 2096.16 um leaves the strip at most 111 rows (419.58 um), which is
+# also what its cells take at strip_utilization.
+set strip_rows_limit 111
+set frozen_strip_height ""
+set north_strip 30.0
+
+# PINS
+# Every pin but the ports' is on the west edge beside the strip, on the horizontal layers.
+set west_pins {core_clk core_rst_n axi_clk axi_rst_n up_* s_axi_* scan_* test_mode bist_*}
+set west_pin_layers {Metal3 Metal5}
+set pin_list doc/pins/asrc_top_2x2.csv
+
+# SHARED LOGIC
+# The capture register and the register file's decoder stand next to their west-edge pins, so
+# that the pin nets do not cross the west column. The pattern leaves out the slices, which
+# have regions of their own.
+set west_logic_patterns {{^u_capture\.} {^u_regs\.}}
+
+# POWER GRID
+# The TopMetal2 pairs are spaced so that one pair lies in each pin strip.
+set supply_pair_pitch 50.40
+
+# SPARE CELLS
+# The strip of the top's logic, in dbu: the core between the two rows of partitions.
+proc logic_strip {block} {
+  set core [$block getCoreArea]
+  set tops {}
+  set bottoms {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend tops [[$inst getBBox] yMax]
+    lappend bottoms [[$inst getBBox] yMin]
+  }
+  list [$core xMin] [tcl::mathfunc::min {*}$tops] [$core xMax] [tcl::mathfunc::max {*}$bottoms]
+}
+set pin_strips {south north}
+set spare_grid {8 2}
