@@ -171,6 +171,38 @@ include flow/asrc_top/top.mk
 TOP_2X2 := asrc_top_2x2
 %-top-2x2:
 	$(MAKE) TOP_LEVEL=$(TOP_2X2) $*-top
+
+# FLOORPLAN CHECK BAD CASES
+# The row layout's bad case, u_port3 moved 9.76 um east, widens the derivative's column
+# channel too. The derivative's own bad case turns u_port3 to R0 and takes the VDD strap out
+# of the north pin strip, the highest VDD strap on TopMetal2. The checker must refuse both.
+.PHONY: check-floorplan-top-bad-2x2 check-floorplan-top-2x2-north-bad
+
+check-floorplan-top-bad-2x2:
+	$(MAKE) TOP_LEVEL=$(TOP_2X2) check-floorplan-top-bad
+
+ifeq ($(TOP_LEVEL),$(TOP_2X2))
+check-floorplan-top-2x2-north-bad: $(TOP_DIR)/placed.def
+	sed -e '/^ *- u_port3 $(PORT) /s/ FS ;/ N ;/' $< | awk ' \
+	  NR == FNR { \
+	    if ($$1 == "-") net = $$2; \
+	    if (net == "VDD" && $$1 == "NEW" && $$2 == "TopMetal2" && $$6 == "STRIPE" && $$9 > top) { top = $$9; line = FNR } \
+	    next \
+	  } \
+	  FNR != line' $< - > $(TOP_DIR)/bad_north.def
+	grep -q '^ *- u_port3 $(PORT) .* N ;' $(TOP_DIR)/bad_north.def
+	test $$(grep -c 'NEW TopMetal2 .* STRIPE' $(TOP_DIR)/bad_north.def) -eq $$(($$(grep -c 'NEW TopMetal2 .* STRIPE' $<) - 1))
+	if DEF=$(TOP_DIR)/bad_north.def $(TOP_CHECK_ENV) \
+	    openroad -no_init -exit $(TOP_FLOORPLAN_CHECK) > $(TOP_DIR)/bad_north.log 2>&1; then \
+	  echo "the checker passed u_port3 at R0 and a north pin strip without VDD"; exit 1; \
+	fi
+	grep '^FAIL u_port3 .* R0 (wanted fixed, MX)' $(TOP_DIR)/bad_north.log
+	grep '^FAIL north pin strip' $(TOP_DIR)/bad_north.log
+else
+check-floorplan-top-2x2-north-bad:
+	$(MAKE) TOP_LEVEL=$(TOP_2X2) $@
+endif
+
 include flow/eco/eco.mk
 include flow/handoff.mk
 include flow/antenna.mk
