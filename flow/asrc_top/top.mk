@@ -58,6 +58,7 @@ place-top: $(TOP_DIR)/placed.def
 $(TOP_DIR)/1_floorplan.odb: $(call by_content,$(TOP_SYNTH_DIR)/synth.v $(TOP_SDC) $(TOP_PORT_LEF) $(COMMON_FLOW) \
 		$(TOP_STAGES)/setup.tcl $(TOP_SETUP) $(TOP_STAGES)/read.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pins.tcl \
 		$(TOP_FLOW)/pdn.tcl $(TOP_STAGES)/partitions.tcl $(TOP_PORT_LIB) doc/pins/$(TOP_LEVEL).csv)
+	mkdir -p $(TOP_DIR)
 	$(TOP_ENV) $(call layout,$(TOP_FLOW)/floorplan.tcl,$(TOP_DIR)/floorplan.log)
 	grep '^PARTITIONS\|^OUTLINE\|^PINS\|^FACING\|^SLICE\|^PASS\|^SCAN' $(TOP_DIR)/floorplan.log
 
