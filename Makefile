@@ -108,9 +108,9 @@ $(PORT_DIR)/placed.png: $(call by_content,$(PORT_DIR)/placed.def scripts/picture
 # CONTINUOUS INTEGRATION
 # The top is placed against views of the placed partition, so CI needs no routing.
 CI_OUT := $(BUILD)/ci
-.PHONY: ci-function ci-function-top ci-function-port ci-port ci-top
+.PHONY: ci-function ci-function-top ci-function-port ci-port ci-top ci-top-2x2
 
-ci: ci-function ci-port ci-top regs-equivalence regs-equivalence-bad proofs proofs-bad memory-proofs \
+ci: ci-function ci-port ci-top ci-top-2x2 regs-equivalence regs-equivalence-bad proofs proofs-bad memory-proofs \
 	proof-release-top proof-release-top-bad exit-probes exit-probes-bad gate-edges gate-edges-bad \
 	reset-alone-bad bist-idle bist-idle-bad config-follow config-follow-bad
 
@@ -157,6 +157,13 @@ regs-equivalence-glitch:
 ci-port: place-port check-floorplan-port check-floorplan-port-bad early-port equivalence-port
 
 ci-top: place-top check-floorplan-top check-floorplan-top-bad early-top equivalence-top
+
+# The derivative top is laid out from the row layout's netlist, which equivalence-top proves,
+# so it has no equivalence run of its own. Its make starts once the row layout is placed, so
+# that the two makes never stamp the same inputs at the same time.
+ci-top-2x2: place-top
+	$(MAKE) TOP_LEVEL=$(TOP_2X2) place-top check-floorplan-top check-floorplan-top-bad \
+	  check-floorplan-top-2x2-north-bad early-top
 
 clean-port:
 	rm -rf $(PORT_DIR)
