@@ -975,6 +975,51 @@ enable. The gate then closes once the run and the change guard have fallen, with
 ``bist_en`` still set, so the macros stay on their BIST port after the first run and the
 read-back fails on all 1,024 words of every port.
 
+Derivative floorplan
+--------------------
+
+``make check-floorplan-top-2x2`` holds the placed DEF of the derivative layout
+``asrc_top_2x2`` and the settings of its setup to that layout's floorplan. It prints a
+``PASS`` or ``FAIL`` line for each item below and exits non-zero on a failure. The routing
+layer, facing register and scan chain items are shared with the row layout's check, whose
+output stays as it was.
+
+Pass rule:
+
+* four partitions, fixed: ``u_port0`` and ``u_port1`` west to east in the south row at R0,
+  ``u_port2`` and ``u_port3`` over them in the north row at the setup's north orientation
+  (MX), each row level and each column aligned
+* the channel between the columns at most 35 um in both rows, and the side margins and both
+  pin strips at least the setup's 30 um
+* the strip between the rows a whole number of 3.78 um rows, at most ``strip_rows_limit``
+  (111), and the die within the die-area goal of the level's sign-off limits
+* each partition's ``facing_`` region next to it and its ``slice_`` region beyond that, both
+  on its own half of the strip and within its span, and the ``west_logic`` region at the
+  strip's west end, west of the west column's regions; every region holds cells, all inside
+  its boxes
+* the pins of ports 0 and 1 on the south edge under their partition and those of ports 2 and
+  3 on the north edge over theirs, on ``pin_layers``, every other pin on the west edge beside
+  the strip on the horizontal ``west_pin_layers``, and no pin on the east edge
+* every top cell in the strip, or in a pin strip as the buffer of a pin on the edge beside it
+* in each pin strip, from the special nets, a TopMetal2 pair of VDD and VSS across the core,
+  4 um wide and 6 um apart (review case F1)
+* as in the row layout's check, signals within Metal1 to TopMetal1 and none on TopMetal2,
+  supply pins on TopMetal2 alone, the four top chains traced and within 10% of their mean,
+  no flop off the chains but the spare and test-mode exit flip-flops, and the twelve
+  partition chains straight from pin to pin
+* every facing register within its partition's span, on the partition's half of the strip
+
+``make check-floorplan-top-bad-2x2`` runs the row layout's bad case on the derivative. It
+moves ``u_port3`` 9.76 um east and succeeds only if the check fails, which it does on the
+column alignment, the 40.00 um channel of the north row and the 20.48 um east margin.
+``make check-floorplan-top-2x2-north-bad`` turns ``u_port3`` to R0 and takes the VDD strap out
+of the north pin strip, and succeeds only if the check fails on both.
+
+Both bad cases run in ``make ci`` with the check itself, the derivative's placement on the
+placed partition's views and its early sign-off. The derivative has no equivalence run of
+its own, because its netlist is the row layout's. On the derivative's first placed DEF all
+51 items pass, with 30.24 um channels, a strip of 111 rows and a die of 7,297,530 um2.
+
 Last results
 ------------
 
