@@ -21,11 +21,21 @@ estimate_parasitics -placement
 buffer_ports
 
 # Later timing repair takes out buffers that gain it nothing, port buffers too, so these are
-# kept as they are.
+# kept as they are. Where the floorplan gives a pin strip a region of its own, the port
+# buffers in it join that region, so that no other cell is legalized there.
+set pin_regions [lmap region [[ord::get_db_block] getRegions] {
+  expr {[string match pins_* [$region getName]] ? $region : [continue]}
+}]
 foreach bterm [[ord::get_db_block] getBTerms] {
   foreach iterm [[$bterm getNet] getITerms] {
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { set_dont_touch [$inst getName] }
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set_dont_touch [$inst getName]
+    lassign [$inst getLocation] x y
+    foreach region $pin_regions {
+      set box [lindex [$region getBoundaries] 0]
+      if {$y >= [$box yMin] && $y < [$box yMax]} { $region addInst $inst }
+    }
   }
 }
 repair_design -pre_placement

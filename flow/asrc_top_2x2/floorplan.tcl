@@ -117,38 +117,63 @@ foreach name $north_row {
     [expr {$strip_top - $facing_height}] [dict get $slices $name]
 }
 
-# WEST LOGIC
+# SHARED LOGIC
 # The capture register and the register file's decoder fill a column at the strip's west
-# end, beside their pins, as wide as their cells need at slice_utilization.
+# end, beside their pins, as wide as their cells need at slice_utilization. The centre
+# region takes the strip between the two columns' regions.
 set shared {}
 foreach name $partitions {
   dict for {cell_name cell} [dict get $facing $name] { dict set shared $cell_name 1 }
   dict for {cell_name cell} [dict get $slices $name] { dict set shared $cell_name 1 }
 }
-set west_cells {}
-set west_area 0.0
-foreach inst [$block getInsts] {
-  if {[dict exists $shared [$inst getName]]} continue
-  foreach pattern $west_logic_patterns {
-    if {[regexp $pattern [$inst getName]]} {
-      dict set west_cells [$inst getName] $inst
-      set master [$inst getMaster]
-      set west_area [expr {$west_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-      break
+foreach {region_name place patterns} $shared_logic {
+  set cells {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[dict exists $shared [$inst getName]]} continue
+    foreach pattern $patterns {
+      if {[regexp $pattern [$inst getName]]} {
+        dict set cells [$inst getName] $inst
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        break
+      }
     }
   }
+  if {$place eq "west"} {
+    set width [expr {(1.0 + $growth_allowance) * $area / ($slice_utilization * [microns [expr {$strip_top - $strip_bottom}]])}]
+    set west [$core xMin]
+    set east [expr {[$core xMin] + round($site_width * ceil($width / $site_width) * $dbu)}]
+    if {$east > [$south_box xMin] + $pin_west} {
+      error "the west logic, [dict size $cells] cells of [format %.0f $area] um2, reaches the regions of the west column at [format %.2f $width] um"
+    }
+    set bottom $strip_bottom
+    set top $strip_top
+  } else {
+    set west [expr {[$south_box xMin] + $pin_east}]
+    set east [expr {[[[$block findInst [lindex $south_row 1]] getBBox] xMin] + $pin_west}]
+    set height [expr {(1.0 + $growth_allowance) * $area / ($slice_utilization * [microns [expr {$east - $west}]])}]
+    set middle_row [expr {round(($strip_bottom + $strip_top) / 2.0 / ($row_height * $dbu))}]
+    set rows_needed [expr {int(ceil($height / $row_height / 2.0))}]
+    set bottom [expr {round(($middle_row - $rows_needed) * $row_height * $dbu)}]
+    set top [expr {round(($middle_row + $rows_needed) * $row_height * $dbu)}]
+  }
+  set region [odb::dbRegion_create $block $region_name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $west $bottom $east $top
+  dict for {cell_name cell} $cells { $region addInst $cell }
+  puts "[string toupper [string map {_ { }} $region_name]] [dict size $cells] cells, [format %.0f $area] um2, in\
+    [format %.2f [microns $west]]-[format %.2f [microns $east]] x [format %.2f [microns $bottom]]-[format %.2f [microns $top]] um"
 }
-set west_width [expr {(1.0 + $growth_allowance) * $west_area / ($slice_utilization * [microns [expr {$strip_top - $strip_bottom}]])}]
-set west_east [expr {[$core xMin] + round($site_width * ceil($west_width / $site_width) * $dbu)}]
-if {$west_east > [$south_box xMin] + $pin_west} {
-  error "the west logic, [dict size $west_cells] cells of [format %.0f $west_area] um2, reaches the regions of the west column at [format %.2f $west_width] um"
+
+# PIN STRIPS
+# Each pin strip is a region for the port buffers alone. Timing repair had legalized reset
+# buffers of the strip's middle into the north pin strip, 1.7 mm from their loads.
+foreach {side bottom top} [list south [$core yMin] [$south_box yMin] north [$north_box yMax] [$core yMax]] {
+  set region [odb::dbRegion_create $block pins_$side]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [$core xMin] $bottom [$core xMax] $top
 }
-set region [odb::dbRegion_create $block west_logic]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [$core xMin] $strip_bottom $west_east $strip_top
-dict for {cell_name cell} $west_cells { $region addInst $cell }
-puts "WEST LOGIC [dict size $west_cells] cells, [format %.0f $west_area] um2, in\
-  [format %.2f [microns [$core xMin]]]-[format %.2f [microns $west_east]] x [format %.2f [microns $strip_bottom]]-[format %.2f [microns $strip_top]] um"
 
 # POWER GRID
 source flow/asrc_top_2x2/pdn.tcl

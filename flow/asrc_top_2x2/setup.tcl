@@ -24,9 +24,15 @@ set pin_list doc/pins/asrc_top_2x2.csv
 
 # SHARED LOGIC
 # The capture register and the register file's decoder stand next to their west-edge pins, so
-# that the pin nets do not cross the west column. The pattern leaves out the slices, which
-# have regions of their own.
-set west_logic_patterns {{^u_capture\.} {^u_regs\.}}
+# that the pin nets do not cross the west column. The reset synchronizers, the time base and
+# the BIST controller stand between the columns, at equal distance from the four partitions.
+# With the synchronizers by the west pins, the core reset reached its far flops through 50
+# buffers and missed recovery by 2.8 ns. The cells of the slices and the facing registers
+# keep their own regions.
+set shared_logic {
+  west_logic west {{^u_capture\.} {^u_regs\.}}
+  centre_logic centre {{^u_core_reset_sync\.} {^u_axi_reset_sync\.} {^u_timebase\.} {^u_mbist\.}}
+}
 
 # POWER GRID
 # The TopMetal2 pairs are spaced so that one pair lies in each pin strip.
