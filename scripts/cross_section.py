@@ -6,7 +6,10 @@ inside the strip (above the partitions' north edge) runs from one side of x to t
 Each crossing net is classed by the registers and ports that drive it and that it drives,
 traced through buffers, inverters, delay cells and up to a few levels of other logic.
 
-usage: cross_section.py DEF PARTITION_HEIGHT_UM [--cuts X,X,...] [--csv FILE] [--placed]
+usage: cross_section.py DEF PARTITION_HEIGHT_UM [--cuts X,X,...] [--strip Y,Y] [--csv FILE] [--placed]
+
+With --strip, the strip lies between the two given heights, as between the rows of the
+derivative layout, instead of above the partitions.
 
 With --placed, a placed DEF is read and a net counts at a cut when its pins lie on both
 sides of it and all of them in the strip, an estimate before routing.
@@ -172,6 +175,7 @@ def main():
     ap.add_argument("def_file")
     ap.add_argument("partition_height", type=float)
     ap.add_argument("--cuts", default="")
+    ap.add_argument("--strip", default="", help="the strip's south and north edges, in um")
     ap.add_argument("--csv", default="")
     ap.add_argument("--list", default="", help="print the nets of this class")
     ap.add_argument("--placed", action="store_true", help="estimate from pin places")
@@ -192,8 +196,11 @@ def main():
     if d.die is None or not routed or len(parts) != 4:
         print(f"FAIL cross_section: die {d.die}, routed nets {routed}, partitions {parts}")
         return 1
-    strip_bottom = d.strip_bottom(args.partition_height)
     die_x0, die_y0, die_x1, die_y1 = d.die
+    if args.strip:
+        strip_bottom, strip_top = (float(y) for y in args.strip.split(","))
+    else:
+        strip_bottom, strip_top = d.strip_bottom(args.partition_height), die_y1
     if args.cuts:
         cuts = [("x=%s" % c, float(c)) for c in args.cuts.split(",")]
     else:
@@ -336,7 +343,7 @@ def main():
         crossed = []
         for label, x in cuts:
             for x1, y1, x2, y2 in segs:
-                if min(y1, y2) < strip_bottom:
+                if min(y1, y2) < strip_bottom or max(y1, y2) > strip_top:
                     continue
                 if min(x1, x2) < x < max(x1, x2):
                     crossed.append(label)
@@ -350,7 +357,7 @@ def main():
     classes = sorted({c for t in table.values() for c in t},
                      key=lambda c: (-sum(t[c] for t in table.values()), c))
     labels = [label for label, _ in cuts]
-    print(f"strip from y = {strip_bottom:.2f} um to the die's north edge at {die_y1:.2f} um")
+    print(f"strip from y = {strip_bottom:.2f} um to {strip_top:.2f} um, the die's north edge at {die_y1:.2f} um")
     print("cuts: " + ", ".join(f"{label} at x = {x:.2f} um" for label, x in cuts))
     width = max(len(c) for c in classes + ["class"])
     print(f"{'class':{width}} " + " ".join(f"{label:>14}" for label in labels))
