@@ -255,4 +255,5 @@ include formal/formal.mk
 include formal/pass_length.mk
 include formal/memories.mk
 include formal/stamp_ring.mk
+include formal/stream_toggle.mk
 include formal/release_top.mk
