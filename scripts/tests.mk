@@ -1,5 +1,5 @@
 .PHONY: exit-probes exit-probes-bad gate-edges gate-edges-bad reset-alone-bad bist-idle bist-idle-bad \
-	config-follow config-follow-bad
+	config-follow config-follow-bad bist-stuck-cells bist-stuck-cells-bad
 
 TEST_DIR := $(BUILD)/tests
 
@@ -260,3 +260,56 @@ config-follow-bad:
 	mkdir -p $(CONFIG_DIR)/select_compare $(CONFIG_DIR)/select_bit
 	$(call bench_fault,config_run,$(CONFIG_DIR)/select_compare,asrc_port.sv,$(SELECT_COMPARE_SED),$(SELECT_COMPARE_FAULT),1,$(SELECT_COMPARE_FAIL))
 	$(call bench_fault,config_run,$(CONFIG_DIR)/select_bit,asrc_cfg_slice.sv,$(SELECT_BIT_SED),$(SELECT_BIT_FAULT),1,$(SELECT_BIT_FAIL))
+
+# BIST AGAINST CELLS STUCK AT EITHER VALUE
+# The testbench's BIST run goes with one cell stuck at 0 and then at 1 in each instance of the
+# BIST fault test, and each run must set that instance's BIST_FAIL bit alone. The march
+# writes and compares both backgrounds, so a collar that loses one of them misses every cell
+# stuck at the other value. The bad case is a copy of the RTL whose collar holds the
+# background register at 0: the runs at 0 must fail on the flags and those at 1 pass.
+STUCK_DIR := $(TEST_DIR)/bist_stuck_cells
+
+# $(call stuck_cells,RESULT), one shell line that writes the result lines to RESULT
+define stuck_cells
+	( status=0; \
+	for macro in $(STUCK_MACROS); do \
+	  flag=$$($(call bist_flag,$$macro)); \
+	  test "$$(echo $$flag | wc -w)" -eq 1 || { echo "FAIL the BIST_FAIL table lists $$macro $$(echo $$flag | wc -w) times"; exit 1; }; \
+	  for value in 0 1; do \
+	    log=$(SIM_DIR)/$$macro.$$value.log; start=$$(date +%s); \
+	    $(call simulate,$(SIM_SOURCES),$(SIM_STUCK_MEMORIES),+test=bist +expect_fail=$$flag +stuck_macro=$$macro +stuck_value=$$value $(SIM_PERIOD),$$log); \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    if [ "$$(grep -c "^STUCK .*$$macro\..* at $$value$$" $$log)" -ne 1 ]; then \
+	      echo "FAIL $$macro stuck at $$value: the fault is not in exactly one memory"; status=1; \
+	    elif $(call bench_passed,$$log); then \
+	      echo "PASS $$macro stuck at $$value: BIST_FAIL bit $$flag alone, $$seconds s"; \
+	    else \
+	      echo "FAIL $$macro stuck at $$value: $$(grep -m 1 '^MISMATCH\|^BENCH' $$log || tail -n 1 $$log)"; status=1; \
+	    fi; \
+	  done; \
+	done; exit $$status ) > $(1)
+endef
+
+bist-stuck-cells: SIM_DIR = $(STUCK_DIR)/rtl
+
+bist-stuck-cells:
+	rm -rf $(SIM_DIR)
+	$(write_sources)
+	$(call stuck_cells,$(SIM_DIR)/result.txt); status=$$?; cat $(SIM_DIR)/result.txt; exit $$status
+
+bist-stuck-cells-bad: SIM_DIR = $(STUCK_DIR)/background
+bist-stuck-cells-bad: SIM_RTL_DIR = $(STUCK_DIR)/background/rtl
+
+bist-stuck-cells-bad:
+	rm -rf $(SIM_DIR) && mkdir -p $(SIM_DIR)
+	cp -r rtl $(SIM_RTL_DIR)
+	sed -e "s/^      data <= mbist_data;$$/      data <= 1'b0;/" rtl/asrc_bist_port.sv > $(SIM_RTL_DIR)/asrc_bist_port.sv
+	test "$$(diff rtl/asrc_bist_port.sv $(SIM_RTL_DIR)/asrc_bist_port.sv | grep -c '^>')" -eq 1
+	! grep -q 'data <= mbist_data;' $(SIM_RTL_DIR)/asrc_bist_port.sv
+	$(write_sources)
+	if $(call stuck_cells,$(SIM_DIR)/result.txt); then \
+	  cat $(SIM_DIR)/result.txt; echo "the BIST check passed a collar without the background of ones"; exit 1; \
+	fi
+	cat $(SIM_DIR)/result.txt
+	test "$$(grep -c '^FAIL u_port[0-3]\.u_[a-z0-9_]* stuck at 0: ' $(SIM_DIR)/result.txt)" -eq 3
+	test "$$(grep -c '^PASS u_port[0-3]\.u_[a-z0-9_]* stuck at 1: ' $(SIM_DIR)/result.txt)" -eq 3

@@ -1,4 +1,4 @@
-// Time-stamp macro model with one cell stuck at 1 in the instance named by +stuck_macro.
+// Time-stamp macro model with one cell stuck at 1, or at +stuck_value, in the instance named by +stuck_macro.
 module RM_IHPSG13_1P_256x32_c2_bm_bist (
   input         A_CLK,
   input         A_MEN,

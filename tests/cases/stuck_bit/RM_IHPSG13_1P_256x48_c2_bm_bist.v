@@ -1,4 +1,4 @@
-// History macro model with one cell stuck at 1 in the instance named by +stuck_macro.
+// History macro model with one cell stuck at 1, or at +stuck_value, in the instance named by +stuck_macro.
 module RM_IHPSG13_1P_256x48_c2_bm_bist (
   input         A_CLK,
   input         A_MEN,

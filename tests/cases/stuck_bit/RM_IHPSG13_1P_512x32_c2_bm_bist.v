@@ -1,4 +1,4 @@
-// Coefficient macro model with one cell stuck at 0 in the instance named by +stuck_macro.
+// Coefficient macro model with one cell stuck at 0, or at +stuck_value, in the instance named by +stuck_macro.
 module RM_IHPSG13_1P_512x32_c2_bm_bist (
   input         A_CLK,
   input         A_MEN,

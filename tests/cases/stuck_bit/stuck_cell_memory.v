@@ -28,6 +28,7 @@ module stuck_cell_memory #(
   logic [WIDTH-1:0] memory [WORDS];
   logic [WIDTH-1:0] read_data;
   logic             faulty;
+  int               stuck_value;            // STUCK_VALUE unless +stuck_value gives one
   string            target;
   string            name;
   string            path;
@@ -38,7 +39,9 @@ module stuck_cell_memory #(
   initial begin
     faulty = 1'b0;
     target = "";
+    stuck_value = STUCK_VALUE;
     void'($value$plusargs("stuck_macro=%s", target));
+    void'($value$plusargs("stuck_value=%d", stuck_value));
     name = $sformatf("%m");
     path = "";
     for (int index = 0; index < name.len(); index++)
@@ -48,13 +51,13 @@ module stuck_cell_memory #(
       if (path.substr(start, start + target.len() - 1) == target)
         faulty = 1'b1;
     if (faulty)
-      $display("STUCK %s: word %0d bit %0d at %0d", path, STUCK_ADDRESS, STUCK_BIT, STUCK_VALUE);
+      $display("STUCK %s: word %0d bit %0d at %0d", path, STUCK_ADDRESS, STUCK_BIT, stuck_value[0]);
   end
 
   function automatic logic [WIDTH-1:0] cell_word(logic [$clog2(WORDS)-1:0] address);
     cell_word = memory[address];
     if (faulty && address == STUCK_ADDRESS)
-      cell_word[STUCK_BIT] = STUCK_VALUE;
+      cell_word[STUCK_BIT] = stuck_value[0];
   endfunction
 
   // PORT SELECT
