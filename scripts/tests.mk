@@ -1,5 +1,6 @@
 .PHONY: exit-probes exit-probes-bad gate-edges gate-edges-bad reset-alone-bad bist-idle bist-idle-bad \
-	config-follow config-follow-bad bist-stuck-cells bist-stuck-cells-bad
+	config-follow config-follow-bad bist-stuck-cells bist-stuck-cells-bad \
+	coef-load-guard coef-load-guard-bad
 
 TEST_DIR := $(BUILD)/tests
 
@@ -313,3 +314,32 @@ bist-stuck-cells-bad:
 	cat $(SIM_DIR)/result.txt
 	test "$$(grep -c '^FAIL u_port[0-3]\.u_[a-z0-9_]* stuck at 0: ' $(SIM_DIR)/result.txt)" -eq 3
 	test "$$(grep -c '^PASS u_port[0-3]\.u_[a-z0-9_]* stuck at 1: ' $(SIM_DIR)/result.txt)" -eq 3
+
+# COEFFICIENT LOADS AGAINST FILTER READS AT THE PARTITION PINS
+# The coefficient guard testbench runs traffic on every port with flat coefficients and
+# forces each partition's coef_write pin high one cycle ahead of every coefficient read of
+# its filter pass, with another word, at addresses that walk the window. No coefficient
+# macro may be written in a cycle that reads it (design review case R1), the frames must
+# pass the source through each port's select and gain, and every word must read back flat
+# afterwards. The bad case is sign-off's mutant that drops the filter read from the even
+# memory's write enable.
+COEF_GUARD_DIR := $(TEST_DIR)/coef_guard
+COEF_GUARD_BENCH := tb/asrc_model_pkg.sv tb/asrc_coef_guard_tb.sv
+
+# $(call coef_guard_run,RTL_DIR,OUT_DIR)
+coef_guard_run = $(call bench_run,asrc_coef_guard_tb,$(COEF_GUARD_BENCH),coefficient guard,^MISMATCH\|^traffic\|^read back\|^BENCH,16,$(1),$(2))
+
+coef-load-guard:
+	rm -rf $(COEF_GUARD_DIR)/rtl
+	$(call coef_guard_run,rtl,$(COEF_GUARD_DIR)/rtl)
+	$(call bench_passed,$(COEF_GUARD_DIR)/rtl/sim.log)
+
+# Even write enable without its filter read term
+EVEN_WRITE_SED := -e "s/^\(  assign coef_even_wen = coef_load && !coef_odd && \)!interp_coef_read;$$/\11'b1;/"
+EVEN_WRITE_FAULT := coef_even_wen = coef_load && !coef_odd && 1.b1;$$
+EVEN_WRITE_FAIL := ^MISMATCH .*port [0-3]: u_coef_even written in a cycle that reads it
+
+coef-load-guard-bad:
+	rm -rf $(COEF_GUARD_DIR)/even_write
+	mkdir -p $(COEF_GUARD_DIR)/even_write
+	$(call bench_fault,coef_guard_run,$(COEF_GUARD_DIR)/even_write,asrc_port.sv,$(EVEN_WRITE_SED),$(EVEN_WRITE_FAULT),1,$(EVEN_WRITE_FAIL))
