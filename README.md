@@ -158,7 +158,7 @@ or kit file, so a change of those needs the level's build cleaned
 | `make own-checks`, `make own-checks-bad` | the checks that the sign-off command does not make (flat timing, clock arrival with the AXI root, partition budgets, scan shift, time base, IR per memory, spare cells, pin order, BIST on the netlists, the top's gated blocks against release 1.4), and each on a bad input |
 | `make sim-four-state`, `make test-bist-fault` | the testbench from X in the four-state simulator, and BIST against a stuck cell in each memory kind |
 | `make delay-sim`, `make delay-sim-probes-bad` | the routed netlists of both levels simulated with delays at slow and fast against the zero-delay run, with the test-mode exits counted in every domain at probes found in the netlists, and the probe search on two bad netlists |
-| `make gate-edges exit-probes config-follow bist-idle`, each with `-bad`, and `make reset-alone-bad` | the clock gates' edges against their load conditions, the test-mode exit in all ten domains, the configuration registers at the partitions' pins, BIST from the pin after idle periods, and the testbench's reset runs on copies loaded by the write alone (in CI) |
+| `make gate-edges exit-probes config-follow bist-idle bist-stuck-cells coef-load-guard`, each with `-bad`, and `make reset-alone-bad` | the clock gates' edges against their load conditions, the test-mode exit in all ten domains, the configuration registers at the partitions' pins, BIST from the pin after idle periods, BIST against cells stuck at 0 and at 1, coefficient loads forced onto the partition pins during filter reads, and the testbench's reset runs on copies loaded by the write alone (in CI) |
 | `make proofs proofs-bad memory-proofs` | the proofs that the survivors of the mutation check change no output, each with its bad case |
 | `make proof-release-top`, `make proof-release-top-bad` | the top's gated register file, capture and BIST controller proved equal to release 1.4's at their ports from reset, and a planted gating fault in each found |
 | `make eco-stops` | the metal-only ECO stage on the partition's final layout with a test change list, and each of its stops on a bad input of `tests/cases/eco_stops` |
