@@ -10,8 +10,9 @@ together, the spare cells, the pin order, the hand-off constraints, BIST on the 
 netlists, and the proofs that the top's gated register file, capture and BIST controller
 equal release 1.4's at their ports. The delay simulation, the register file proofs against
 the RTL, toggle coverage, the mutant proofs, the testbench's memory fault and test-mode
-checks and the simulations of the test-mode exit, the clock gates, the configuration pins
-and the review cases P3 and P4 are described below too, but run outside ``make own-checks``.
+checks and the simulations of the test-mode exit, the clock gates, the configuration pins,
+the review cases P3 and P4, BIST against stuck cells and coefficient loads at the partition
+pins are described below too, but run outside ``make own-checks``.
 Each prints one ``PASS`` or ``FAIL`` line with its figure, or a proof its result, and exits
 non-zero on a failure. A check that cannot read an input, or whose tool stops, fails.
 
@@ -599,6 +600,34 @@ memory-proofs`` runs all of them, in CI. Run record M2 gives each proof's assump
      - the N/CTS generator and BIST collar with the ring address stepping from ``a`` to
        ``(a ^ 4) + 1`` have the design's outputs
      - bit 0 inverted instead, found by bounded model checking
+   * - ``proof-stream-toggle``
+     - the N/CTS generator with ``stream_toggle`` never reset has the design's outputs
+     - the phase accumulator never reset instead
+
+``proof-stream-toggle`` answers partition mutant 28 of sign-off's default draw
+(``rtl/asrc_ncts.sv:73``, ``u_ncts.stream_toggle`` never reset). In the mutant the
+flip-flop's reset pin is inactive, so the toggle keeps its value when the stream reset
+asserts and flips on every stream edge while the reset holds its gate open. The design
+clears it. The toggle and the stream reset reach the core through two synchronizers of the
+same depth, and the edge detector compares the synchronized toggle with its last value, so
+a constant difference between the two copies cancels. The difference changes only while
+the stream reset is asserted or at its release, and the core sees every such change while
+``stream_running`` is low or ``settle`` is below 3, which masks the edge. The make target
+writes the mutant as sign-off has it, with the toggle moved into a block without reset
+(``tests/cases/stream_toggle/``). The harness gives both copies the same inputs and one
+free word for the time-stamp memory's read data, and compares every output in every cycle
+from zeros. The stream registers load at the core edges that a free input marks, so a
+stream edge comes at most once per core cycle and every level of the stream reset lasts
+across a core edge. That holds for a stream clock of at most 75 MHz against the core's
+115.2 MHz, because the partition's reset synchronizer holds the reset until the second
+stream edge after the pin rises, and in test mode, where the stream domain runs on the core
+clock. A mutant toggle of 1 at power-up is reached from zeros by one stream edge in a reset,
+so the start from zeros covers it. Signal correspondence must look four frames back, which
+the target sets, because the copies' synchronizer stages differ until the reset has passed
+both stages and the edge detector. With one frame, as the other proofs take it, the edge
+detectors were not merged and PDR was still undecided after 600 s. The synchronizers are
+ideal in the proof, so the case in which the toggle and the reset resolve one cycle apart
+is not covered. The bad case gives a counterexample on ``instant`` after 12 cycles.
 
 Test-mode exit in every domain
 ------------------------------
@@ -974,6 +1003,69 @@ on this copy. The other takes the BIST-select term (``bist_en``) off the collar'
 enable. The gate then closes once the run and the change guard have fallen, with
 ``bist_en`` still set, so the macros stay on their BIST port after the first run and the
 read-back fails on all 1,024 words of every port.
+
+BIST against cells stuck at either value
+----------------------------------------
+
+The march writes and reads both solid backgrounds, and the collar expands the background
+bit to the word width on the macros' BIST data pins and in its compare. The testbench's
+memory faults flip a written bit, which a collar that writes and compares zeros alone still
+finds, and the stuck cells of ``make test-bist-fault`` are stuck at 1 in two memory kinds.
+Partition mutant 0 of sign-off's default draw (``rtl/asrc_bist_port.sv:63``, ``u_bist.data``
+stuck at 0) therefore survived. Such a collar writes 0 into every word, compares with 0 and
+misses every cell stuck at 0.
+
+``make bist-stuck-cells`` runs the testbench's ``bist`` run on the RTL six times with the
+stuck-cell models of ``tests/cases/stuck_bit/``, in ``u_port0.u_stamp``,
+``u_port1.u_coef_odd`` and ``u_port3.u_hist1``, each with its cell stuck at 0 and at 1
+(``+stuck_value``). It prints one ``PASS`` or ``FAIL`` line per run.
+
+Pass rule:
+
+* the fault stands in exactly one memory, at the value asked for
+* the run passes with that instance's ``BIST_FAIL`` bit alone set, as the testbench checks
+  it with ``+expect_fail``
+
+``make bist-stuck-cells-bad`` plants the mutant in a copy of the RTL, with the background
+register loading 0, and must fail with the three runs at 0 failing and the three at 1
+passing. In the last run each of the three failed on its ``BIST_FAIL`` read (0x00000000
+where 0x10, 0x100 and 0x10000 were expected). Each run takes 1 to 2 s.
+
+Coefficient loads against filter reads
+--------------------------------------
+
+The register file sends a coefficient load only to a port that is disabled and idle
+(design review case R1, proved by ``proof-coef-write`` and ``proof-coef-regs``), so no
+top-level run brings a load into a filter pass. The partition also drops a load that meets
+a coefficient read of its own, by the read term in each memory's write enable. Sign-off
+judges the partition at its pins, where such a load can come, and partition mutant 19 of
+its default draw (``rtl/asrc_port.sv:642``, ``!interp_coef_read`` stuck at 1 in
+``coef_even_wen``) survived. The mutant writes the load's word into the even memory at the
+filter's read address, and the read returns that word.
+
+``make coef-load-guard`` runs a testbench of its own (``tb/asrc_coef_guard_tb.sv``) on the RTL
+with the kit's memory models. The ports are set up as in the BIST idle testbench, without
+mutes, with every coefficient loaded as 512 over AXI and a constant source. While every
+port runs until it has given 6 frames of a valid window, the testbench forces each
+partition's ``coef_write`` pin with its interpolator's ``stepping``, which registers the
+coefficient read one cycle later. Every forced load then reaches ``coef_load`` in a cycle of
+``interp_coef_read``. ``coef_wdata`` is forced to 0x7FFF8001 and ``coef_addr`` walks the
+window in steps of 37, so both memories are addressed. The forces are released, the ports
+stopped and every word of every port read back.
+
+Pass rule:
+
+* no coefficient macro has ``A_MEN``, ``A_WEN`` and ``A_REN`` high together with
+  ``A_BIST_EN`` low
+* at least 1,000 forced loads in every port
+* every frame is of an invalid window or is the source through the port's select and gain
+* all 1,024 words of every port read back as 0x02000200
+
+The last run forced 1,536 loads into each of ports 0 to 2 and 1,792 into port 3, wrote no
+macro and changed no word, in 4 s. ``make coef-load-guard-bad`` plants the mutant in a copy
+of the RTL and must fail on the macro pins. It failed in the first pass, on port 3's
+``u_coef_even`` written in a cycle that reads it, on a frame of port 3 and on two of port 3's
+words read back as 0x7FFF8001.
 
 Derivative floorplan
 --------------------
