@@ -621,7 +621,9 @@ stream edge comes at most once per core cycle and every level of the stream rese
 across a core edge. That holds for a stream clock of at most 75 MHz against the core's
 115.2 MHz, because the partition's reset synchronizer holds the reset until the second
 stream edge after the pin rises, and in test mode, where the stream domain runs on the core
-clock. A mutant toggle of 1 at power-up is reached from zeros by one stream edge in a reset,
+clock. The proof rests on that rule: with both clocks free and unrelated the same harness
+gives a counterexample, in which a stream reset pulse falls between two core edges and
+three stream edges follow within one core period. A mutant toggle of 1 at power-up is reached from zeros by one stream edge in a reset,
 so the start from zeros covers it. Signal correspondence must look four frames back, which
 the target sets, because the copies' synchronizer stages differ until the reset has passed
 both stages and the edge detector. With one frame, as the other proofs take it, the edge
