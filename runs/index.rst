@@ -372,3 +372,14 @@ that figure.
      - 0
      - 376,245 (top)
      - :doc:`r10_release`
+   * - M4
+     - 1843632
+     - asrc_port
+     - own tests and a proof for the three survivors of release 1.5's default mutation draw
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`m4_partition_survivor_tests`
