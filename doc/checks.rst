@@ -1012,8 +1012,8 @@ BIST against cells stuck at either value
 The march writes and reads both solid backgrounds, and the collar expands the background
 bit to the word width on the macros' BIST data pins and in its compare. The testbench's
 memory faults flip a written bit, which a collar that writes and compares zeros alone still
-finds, and the stuck cells of ``make test-bist-fault`` are stuck at 1 in two memory kinds.
-Partition mutant 0 of sign-off's default draw (``rtl/asrc_bist_port.sv:63``, ``u_bist.data``
+finds. Of the stuck cells of ``make test-bist-fault`` only the coefficient memory's is stuck
+at 0, and that target runs outside CI. Partition mutant 0 of sign-off's default draw (``rtl/asrc_bist_port.sv:63``, ``u_bist.data``
 stuck at 0) therefore survived. Such a collar writes 0 into every word, compares with 0 and
 misses every cell stuck at 0.
 

@@ -48,8 +48,9 @@ In ``mutated.v`` the mutant gates the data register's output (``_1108_ = _0716_ 
 ~on[0]``), which drives ``A_BIST_DIN`` of all five macros and the compare delay, so the
 march writes and expects 0 in every operation. With fault-free memories nothing differs.
 The testbench's memory faults flip a written bit, which is found against either
-background, and ``test-bist-fault`` has cells stuck at 1 in two of its three kinds, so no run
-saw the missing background of ones. The new target runs the ``bist`` run with each of the
+background. Of ``test-bist-fault``'s stuck cells only the coefficient memory's is stuck at 0,
+and that target runs in ``make signoff`` alone, outside CI and outside sign-off's mutation
+check. The new target runs the ``bist`` run with each of the
 three stuck cells at 0 and at 1, through a ``+stuck_value`` that the stuck-cell model now
 takes. The bad case plants the mutant as a data register that loads 0:
 
@@ -133,7 +134,7 @@ Before and after
      - After
      - Test and bad case
    * - 0
-     - survivor, no run with a cell stuck at 0 outside the coefficient kind
+     - survivor, a cell stuck at 0 only in ``test-bist-fault``, which is not in CI
      - caught by the own test
      - ``bist-stuck-cells`` 6.2 s, ``bist-stuck-cells-bad`` 6.4 s
    * - 19
