@@ -30,8 +30,9 @@ proc repair_routed_antennas {stage drc_report} {
 # pin, and leaves the net. Each gate inside a partition that the check still fails after a
 # round of the repair gets a diode of its own on the row beside the pin, outside the
 # partition and in the pin's region, and the router joins it to the net there, below the
-# layer that breaks the rule. Placed at the first check, on seven nets, four of them came out
-# open in sign-off's extraction, for a cause not found, so the diodes wait for that round.
+# layer that breaks the rule. Placed at the first check, on seven nets, the four diodes of bus
+# pins took the pin's brackets into their names, and those nets were partly annotated in
+# sign-off's extraction.
 proc place_block_pin_diodes {report} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::antenna_diode]
@@ -65,7 +66,11 @@ proc place_block_pin_diodes {report} {
     } else {
       set y [expr {[$partition yMin] - [$master getHeight]}]
     }
-    set diode [odb::dbInst_create $block $master antenna_${inst_name}_$pin_name]
+    # A bus pin's index goes into the name without brackets. The database keeps the netlist's
+    # brackets escaped, and the timer found no diode named with bare ones in the extracted
+    # SPEF, which left the net partly annotated.
+    set name [string map {\[ _ \] {}} antenna_${inst_name}_$pin_name]
+    set diode [odb::dbInst_create $block $master $name]
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     set net [$block findNet $net_name]
