@@ -13,7 +13,7 @@ proc repair_routed_antennas {stage drc_report} {
     }]
     repair_antennas $::antenna_diode -ratio_margin $::antenna_margin
     global_route -start_incremental
-    if {$round > 0} {
+    if {$round >= $::block_pin_diode_round} {
       puts "$stage antenna round $round: [place_block_pin_diodes $antenna_report] diodes at partition pins"
     }
     foreach inst $routed { $inst setPlacementStatus FIRM }
@@ -27,12 +27,10 @@ proc repair_routed_antennas {stage drc_report} {
 
 # DIODES AT PARTITION PINS
 # The repair finds no row along a wire that runs over the top's channels into a partition's
-# pin, and leaves the net. Each gate inside a partition that the check still fails after a
-# round of the repair gets a diode of its own on the row beside the pin, outside the
-# partition and in the pin's region, and the router joins it to the net there, below the
-# layer that breaks the rule. Placed at the first check, on seven nets, the four diodes of bus
-# pins took the pin's brackets into their names, and those nets were partly annotated in
-# sign-off's extraction.
+# pin, and leaves the net. Each gate inside a partition that the check still fails in round
+# block_pin_diode_round or later gets a diode of its own on the row beside the pin, outside
+# the partition and in the pin's region, and the router joins it to the net there, below the
+# layer that breaks the rule.
 proc place_block_pin_diodes {report} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::antenna_diode]

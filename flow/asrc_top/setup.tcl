@@ -51,6 +51,10 @@ set partition_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set route_adjustment 0.00
 set antenna_diode sg13g2_antennanp
 set antenna_margin 10
+# First round of the routed antenna repair that puts diodes beside partition pins. From round
+# 1 only the nets that the repair itself left get one (2 in release 1.5), and from round 0
+# every partition pin that the first check fails (7).
+set block_pin_diode_round 1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # POWER GRID
