@@ -383,3 +383,14 @@ that figure.
      - -
      - -
      - :doc:`m4_partition_survivor_tests`
+   * - X3
+     - 4bc7d1c
+     - asrc_top
+     - route stage rebuilt from release 1.5's clock tree with the partition-pin diodes at the first check, in the first version and with bracket-free names, through ECO and fill, then sign-off's parasitics, routing, antenna, placement, LVS, slack and electrical checks
+     - +0.497
+     - 0
+     - +0.016
+     - -
+     - 0
+     - 376,287 (top)
+     - :doc:`x3_diode_open_nets`
