@@ -19,7 +19,7 @@ define snapshot
 	rm -rf $(1) && mkdir -p $(1)
 	cp $(PORT_SIGNED)/layout/final.v $(1)/port.v
 	$(if $(TOP_ROUTED),cp $(TOP_ROUTED)/layout/final.v $(1)/top.v,TOP_DB=$(TOP_DIR)/3_place.odb RESULTS=$(1) \
-	  PORT_VIEWS=$(TOP_PORT_VIEWS) $(call layout,scripts/top_estimate.tcl,$(1)/top_estimate.log))
+	  $(TOP_CHECK_ENV) $(call layout,scripts/top_estimate.tcl,$(1)/top_estimate.log))
 	$(if $(2),for corner in $(CORNERS); do \
 	  cp $(PORT_SIGNED)/parasitics/$$corner.spef $(1)/port_$$corner.spef || exit 1; \
 	  cp $(if $(TOP_ROUTED),$(TOP_ROUTED)/parasitics/$$corner.spef,$(1)/top.spef) $(1)/top_$$corner.spef || exit 1; \

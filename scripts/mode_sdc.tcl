@@ -5,12 +5,13 @@
 # constraints as the timer holds them. The port budgets then name the register nearest that
 # corner's mean clock arrival as their reference pin, and every clock is propagated.
 # Environment: DESIGN (asrc_port or asrc_top), DB, SPEF, SDC, MODE, CORNER (slow, typ or
-# fast) and OUT; the top also needs PORT_VIEWS.
-set level $::env(DESIGN)
-source flow/$level/setup.tcl
-if {$design ne $level} { error "flow/$level/setup.tcl names design $design" }
+# fast) and OUT; the top also needs PORT_VIEWS. SETUP names the setup of a layout other than
+# the design's own, such as flow/asrc_top_2x2/setup.tcl.
+set setup [expr {[info exists ::env(SETUP)] ? $::env(SETUP) : "flow/$::env(DESIGN)/setup.tcl"}]
+source $setup
+if {$design ne $::env(DESIGN)} { error "$setup names design $design" }
 set lib_corners [list $::env(CORNER)]
-if {$level eq "asrc_top"} {
+if {$design eq "asrc_top"} {
   source flow/asrc_top/corners.tcl
 } else {
   source flow/common/corners.tcl

@@ -1,4 +1,4 @@
-source flow/asrc_top/setup.tcl
+source $::env(SETUP)
 source flow/asrc_top/read.tcl
 read_db $::env(TOP_DB)
 
