@@ -47,15 +47,18 @@ def percent(volts):
     return 100.0 * volts / arguments.supply
 
 
+# Each level is named by its sign-off folder, such as asrc_top_2x2 for the derivative top.
+port_name = Path(arguments.port).name
+top_name = Path(arguments.top).name
 levels = {}
 macros = {}
-for level, folder in (("asrc_port", arguments.port), ("asrc_top", arguments.top)):
+for level, folder in ((port_name, arguments.port), (top_name, arguments.top)):
     for rail in rails:
         found = drops(folder, rail)
         if found is None:
             continue
         levels[level, rail] = found[0]
-        if level == "asrc_port":
+        if level == port_name:
             macros.update(found[1])
 
 # MEMORIES (R6)
@@ -70,16 +73,16 @@ for (instance, terminal), drop in macros.items():
         faults.append(f"{instance} {terminal} {percent(drop):.3f}% over {arguments.level_limit}%")
 
 # LEVELS AND THEIR SUM
-print(f"\n{'level':<10} {'rail':<5} {'drop mV':>8} {'%':>7} {'limit %':>8}")
+print(f"\n{'level':<12} {'rail':<5} {'drop mV':>8} {'%':>7} {'limit %':>8}")
 for (level, rail), drop in sorted(levels.items()):
-    print(f"{level:<10} {rail:<5} {1000 * drop:>8.3f} {percent(drop):>7.3f} {arguments.level_limit:>8.2f}")
+    print(f"{level:<12} {rail:<5} {1000 * drop:>8.3f} {percent(drop):>7.3f} {arguments.level_limit:>8.2f}")
     if percent(drop) > arguments.level_limit:
         faults.append(f"{level} {rail} {percent(drop):.3f}% over {arguments.level_limit}%")
 sums = []
 for rail in rails:
-    if ("asrc_port", rail) in levels and ("asrc_top", rail) in levels:
-        total = percent(levels["asrc_port", rail] + levels["asrc_top", rail])
-        print(f"{'both':<10} {rail:<5} {'':>8} {total:>7.3f} {arguments.total_limit:>8.2f}")
+    if (port_name, rail) in levels and (top_name, rail) in levels:
+        total = percent(levels[port_name, rail] + levels[top_name, rail])
+        print(f"{'both':<12} {rail:<5} {'':>8} {total:>7.3f} {arguments.total_limit:>8.2f}")
         sums.append(f"{rail} {total:.3f}%")
         if total > arguments.total_limit:
             faults.append(f"{rail} {total:.3f}% over {arguments.total_limit}% for both levels")
@@ -87,7 +90,8 @@ for rail in rails:
         faults.append(f"{rail} of both levels not summed")
 
 worst_macro = max(macros.values(), default=None)
-figure = (f"worst memory pin {percent(worst_macro):.3f}%, " if worst_macro is not None else "") + \
+figure = f"{port_name} in {top_name}, " + \
+    (f"worst memory pin {percent(worst_macro):.3f}%, " if worst_macro is not None else "") + \
     f"both levels {', '.join(sums) or 'not summed'} (limits {arguments.level_limit}% a level, {arguments.total_limit}% in all)"
 if faults:
     print(f"FAIL ir-per-macro: {figure}; {'; '.join(faults[:6])}")
