@@ -211,6 +211,12 @@ check-floorplan-top-2x2-north-bad:
 	$(MAKE) TOP_LEVEL=$(TOP_2X2) $@
 endif
 
+# Any other target of the top level, as make delay-sim-2x2 or spare-list-2x2. The checks and
+# simulations of the derivative write to folders whose names end in TOP_SUFFIX (_2x2), beside
+# those of the row layout.
+TOP_SUFFIX := $(patsubst $(TOP)%,%,$(TOP_LEVEL))
+%-2x2:
+	$(MAKE) TOP_LEVEL=$(TOP_2X2) $*
 include flow/eco/eco.mk
 include flow/handoff.mk
 include flow/antenna.mk

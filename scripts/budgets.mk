@@ -17,13 +17,15 @@ endef
 # $(call budget_run,MODE,CORNER,SDC,INPUTS,RESULTS)
 budget_run = $(call flat_run,$(1),$(2),$(3),$(4),$(5),scripts/partition_budgets.tcl)
 
-# The page goes to doc/ only when every slack is met.
+# The page goes to doc/ only when every slack is met, one page for each top layout.
+BUDGET_PAGE := doc/budgets$(TOP_SUFFIX).rst
+
 partition-budgets:
 	rm -rf $(BUDGET_DIR) && mkdir -p $(BUDGET_DIR)
 	$(call budget_inputs,$(BUDGET_DIR)/inputs)
 	@$(foreach run,$(FLAT_RUNS),$(call budget_run,$(firstword $(subst :, ,$(run))),$(lastword $(subst :, ,$(run))),$(TOP_SDC),$(BUDGET_DIR)/inputs,$(BUDGET_DIR)/$(subst :,_,$(run)));)
-	python3 scripts/budgets_summary.py $(BUDGET_DIR) $(BUDGET_DIR)/budgets.rst $(FLAT_RUNS)
-	cp $(BUDGET_DIR)/budgets.rst doc/budgets.rst
+	python3 scripts/budgets_summary.py $(BUDGET_DIR) $(BUDGET_DIR)/budgets.rst $(FLAT_RUNS) $(if $(TOP_SUFFIX),--level $(TOP_LEVEL))
+	cp $(BUDGET_DIR)/budgets.rst $(BUDGET_PAGE)
 
 # The bad case times func at the slow corner with the core period cut to 4 ns.
 partition-budgets-bad:

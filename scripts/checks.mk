@@ -7,7 +7,7 @@
 # else that of the slack run between layouts. Until the top has one, its placed database
 # stands in, with a netlist and estimated wires written from it. Each check first copies its
 # inputs, because a layout or sign-off run may rewrite them while it works.
-CHECK_DIR := $(BUILD)/checks$(patsubst $(TOP)%,%,$(TOP_LEVEL))
+CHECK_DIR := $(BUILD)/checks$(TOP_SUFFIX)
 CORNERS := slow_1p08V_125C fast_1p32V_m40C
 signed = $(patsubst %/layout/final.v,%,$(firstword $(wildcard $(BUILD)/signoff/$(1)/layout/final.v \
 	$(BUILD)/signoff/$(1).slack/layout/final.v)))

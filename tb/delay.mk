@@ -5,7 +5,7 @@
 # parasitics are copied first, because a later run may rewrite them.
 include tools/delay_sim.mk
 
-DELAY_DIR ?= $(BUILD)/delay_sim
+DELAY_DIR ?= $(BUILD)/delay_sim$(TOP_SUFFIX)
 DELAY_INPUTS := $(DELAY_DIR)/inputs
 DELAY_SPEF_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 DELAY_HARNESS := tb/asrc_model_pkg.sv tb/asrc_delay_tb.sv
