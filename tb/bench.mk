@@ -19,7 +19,8 @@ write_sources = mkdir -p $(SIM_DIR) && python3 -c 'import json; design = json.lo
 bench_passed = tail -n 1 $(1) | grep -qx 'BENCH PASS'
 bench_summary = grep -h '^MISMATCH\|^FIGURE\|^BENCH' $(1) | head -n 12
 
-.PHONY: sim-four-state test-bist-fault test-bist-fault-netlist test-bist-fault-design
+.PHONY: sim-four-state sim-four-state-netlist sim-four-state-netlist-bad test-bist-fault test-bist-fault-netlist \
+	test-bist-fault-design
 
 # FOUR-STATE RUNS
 sim-four-state:
@@ -80,18 +81,57 @@ test-bist-fault:
 # BIST FAULT ON THE NETLISTS
 # The bench runs on the top's routed netlist with the partition's in all four places. Both
 # are copied first, because a layout or sign-off run may rewrite them.
-NETLIST_SIM_DIR ?= $(SIM_DIR)/netlist
+NETLIST_SIM_DIR ?= $(SIM_DIR)/netlist$(TOP_SUFFIX)
 
 own-checks: test-bist-fault-netlist
 
-test-bist-fault-netlist:
-	rm -rf $(NETLIST_SIM_DIR) && mkdir -p $(NETLIST_SIM_DIR)
-	cp $(TOP_DIR)/final.v $(NETLIST_SIM_DIR)/top.v
-	cp $(PORT_DIR)/final.v $(NETLIST_SIM_DIR)/port.v
+# $(call netlist_sources,DIR[,TOP_NETLIST])
+define netlist_sources
+	rm -rf $(1) && mkdir -p $(1)
+	cp $(or $(2),$(TOP_DIR)/final.v) $(1)/top.v
+	cp $(PORT_DIR)/final.v $(1)/port.v
 	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))' \
-	  > $(NETLIST_SIM_DIR)/sources.f
-	printf '%s\n' $(NETLIST_SIM_DIR)/top.v $(NETLIST_SIM_DIR)/port.v >> $(NETLIST_SIM_DIR)/sources.f
+	  > $(1)/sources.f
+	printf '%s\n' $(1)/top.v $(1)/port.v >> $(1)/sources.f
+endef
+
+test-bist-fault-netlist:
+	$(call netlist_sources,$(NETLIST_SIM_DIR))
 	$(call bist_fault,$(NETLIST_SIM_DIR)/sources.f,$(NETLIST_SIM_DIR))
+
+# FOUR-STATE RUNS ON THE NETLISTS
+# The runs of sim-four-state on the final netlists, from X, so that a control output left
+# unknown after reset by the layout (a register without its reset, a cut net) shows. The bad
+# case cuts the net from up_ready's driver to its port in a copy of the top's netlist.
+FOUR_STATE_DIR ?= $(SIM_DIR)/four_state$(TOP_SUFFIX)
+FOUR_STATE_TESTS := workload reset_core tester
+
+# $(call four_state_runs,SOURCE_LIST,OUT_DIR)
+define four_state_runs
+	status=0; \
+	for test in $(FOUR_STATE_TESTS); do \
+	  log=$(2)/$$test.log; start=$$(date +%s); \
+	  $(call simulate,$(1),$(SIM_FAULT_MEMORIES),+test=$$test $(SIM_PERIOD),$$log); \
+	  echo "$$test: $$(( $$(date +%s) - start )) s"; $(call bench_summary,$$log); \
+	  $(call bench_passed,$$log) || status=1; \
+	done; \
+	exit $$status
+endef
+
+sim-four-state-netlist:
+	$(call netlist_sources,$(FOUR_STATE_DIR))
+	$(call four_state_runs,$(FOUR_STATE_DIR)/sources.f,$(FOUR_STATE_DIR))
+
+sim-four-state-netlist-bad:
+	mkdir -p $(FOUR_STATE_DIR)_bad
+	sed -e 's/\.X(up_ready));/.X(up_ready_cut));/' $(TOP_DIR)/final.v > $(FOUR_STATE_DIR)_bad/cut_up_ready.v
+	test $$(grep -c '\.X(up_ready_cut));' $(FOUR_STATE_DIR)_bad/cut_up_ready.v) -eq 1
+	$(call netlist_sources,$(FOUR_STATE_DIR)_bad/run,$(FOUR_STATE_DIR)_bad/cut_up_ready.v)
+	log=$(FOUR_STATE_DIR)_bad/run/reset_core.log; \
+	  $(call simulate,$(FOUR_STATE_DIR)_bad/run/sources.f,$(SIM_FAULT_MEMORIES),+test=reset_core $(SIM_PERIOD),$$log); \
+	  $(call bench_summary,$$log); \
+	  if $(call bench_passed,$$log); then echo "the four-state run passed a top with up_ready cut"; exit 1; fi; \
+	  grep -q '^MISMATCH.*unknown control output: up_ready' $$log
 
 # BIST FAULT ON A DESIGN FILE
 # FAULT_DESIGN is one Verilog file that holds the whole top, such as the flattened design of
