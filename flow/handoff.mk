@@ -6,14 +6,18 @@
 # arrival beside each Liberty view. Files are copied, so that a later rebuild of a level
 # cannot change the package under its MANIFEST.txt, which lists every file with its size and
 # sha256. Nothing here is committed.
-.PHONY: handoff handoff-check handoff-check-bad pin-order-check pin-order-check-bad
+# The derivative top's package holds the same views of its own layout, under the cell name
+# asrc_top_2x2 in every view, in build/handoff/asrc_top_2x2/. Only the hand-off copies are
+# renamed: the layout and its sign-off keep the module asrc_top.
+.PHONY: handoff handoff-top handoff-check handoff-check-top handoff-check-bad handoff-names-bad \
+	pin-order-check pin-order-check-top pin-order-check-bad
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func bist shift
 PORT_HANDOFF := $(HANDOFF_DIR)/$(PORT)
-TOP_HANDOFF := $(HANDOFF_DIR)/$(TOP)
+TOP_HANDOFF := $(HANDOFF_DIR)/$(TOP_LEVEL)
 
 # $(call handoff_views,DESIGN): the files that the views rules write
 handoff_views = $(1).lef $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef)
@@ -22,14 +26,25 @@ handoff_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNER
 
 PORT_HANDOFF_VIEWS := $(call handoff_views,$(PORT)) $(foreach corner,$(HANDOFF_CORNERS),$(PORT)_$(corner).latency)
 PORT_HANDOFF_NAMES := $(PORT).gds $(PORT).v $(PORT_HANDOFF_VIEWS) $(call handoff_sdcs,$(PORT))
-TOP_HANDOFF_VIEWS := $(call handoff_views,$(TOP))
-TOP_HANDOFF_NAMES := $(TOP).gds $(TOP).v $(TOP_HANDOFF_VIEWS) $(call handoff_sdcs,$(TOP))
+TOP_HANDOFF_VIEWS := $(call handoff_views,$(TOP_LEVEL))
+TOP_HANDOFF_NAMES := $(TOP_LEVEL).gds $(TOP_LEVEL).v $(TOP_HANDOFF_VIEWS) $(call handoff_sdcs,$(TOP_LEVEL))
 
-handoff: $(PORT_HANDOFF)/MANIFEST.txt $(TOP_HANDOFF)/MANIFEST.txt handoff-check
+# Both top layouts are packed, the second even if the first fails.
+handoff:
+	status=0; \
+	$(MAKE) $(PORT_HANDOFF)/MANIFEST.txt $(TOP_HANDOFF)/MANIFEST.txt handoff-check || status=1; \
+	$(MAKE) TOP_LEVEL=$(TOP_2X2) handoff-top || status=1; \
+	exit $$status
+
+handoff-top: $(TOP_HANDOFF)/MANIFEST.txt handoff-check-top
 
 # COPIES
 # Written under a temporary name and renamed, so that a stopped copy leaves no whole-looking file.
 handoff_copy = mkdir -p $(@D) && cp $(first_input) $@.part && mv $@.part $@
+# A top layout other than the row's is copied with the block's name changed to its own.
+TOP_RENAME := $(if $(TOP_SUFFIX),scripts/handoff_names.py)
+top_handoff_copy = $(if $(TOP_SUFFIX),mkdir -p $(@D) && python3 scripts/handoff_names.py rename $(TOP) $(TOP_LEVEL) \
+	$(first_input) $@.part && mv $@.part $@,$(handoff_copy))
 
 $(PORT_HANDOFF)/$(PORT).gds: $(call by_content,$(PORT_DIR)/final.gds)
 	$(handoff_copy)
@@ -38,12 +53,13 @@ $(PORT_HANDOFF)/$(PORT).v: $(call by_content,$(PORT_DIR)/final.v)
 $(addprefix $(PORT_HANDOFF)/,$(PORT_HANDOFF_VIEWS)): $(PORT_HANDOFF)/%: $(call by_content,$(PORT_VIEWS)/%)
 	$(handoff_copy)
 
-$(TOP_HANDOFF)/$(TOP).gds: $(call by_content,$(TOP_DIR)/final.gds)
-	$(handoff_copy)
-$(TOP_HANDOFF)/$(TOP).v: $(call by_content,$(TOP_DIR)/final.v)
-	$(handoff_copy)
-$(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_VIEWS)): $(TOP_HANDOFF)/%: $(call by_content,$(TOP_VIEWS)/%)
-	$(handoff_copy)
+$(TOP_HANDOFF)/$(TOP_LEVEL).gds: $(call by_content,$(TOP_DIR)/final.gds $(TOP_RENAME))
+	$(top_handoff_copy)
+$(TOP_HANDOFF)/$(TOP_LEVEL).v: $(call by_content,$(TOP_DIR)/final.v $(TOP_RENAME))
+	$(top_handoff_copy)
+$(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_VIEWS)): $(TOP_HANDOFF)/$(TOP_LEVEL)%: \
+		$(call by_content,$(TOP_VIEWS)/$(TOP)% $(TOP_RENAME))
+	$(top_handoff_copy)
 
 # CONSTRAINTS BY MODE AND CORNER
 # One layout session a mode and corner: the final database with the kit's libraries and the
@@ -65,15 +81,16 @@ $(addprefix $(PORT_HANDOFF)/,$(call handoff_sdcs,$(PORT))): $(PORT_HANDOFF)/$(PO
 	mv $@.part $@
 	grep '^REFERENCE\|^SDC' $(HANDOFF_LOGS)/$(PORT)_$*.log
 
-$(addprefix $(TOP_HANDOFF)/,$(call handoff_sdcs,$(TOP))): $(TOP_HANDOFF)/$(TOP)_%.sdc: $(call by_content,$(TOP_DIR)/6_final.odb \
-		$(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).spef) $(TOP_SDC) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/corners.tcl $(TOP_PORT_VIEW_FILES) \
-		$(HANDOFF_SDC_SCRIPTS))
+$(addprefix $(TOP_HANDOFF)/,$(call handoff_sdcs,$(TOP_LEVEL))): $(TOP_HANDOFF)/$(TOP_LEVEL)_%.sdc: $(call by_content,$(TOP_DIR)/6_final.odb \
+		$(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).spef) $(TOP_SDC) $(TOP_STAGES)/setup.tcl $(TOP_SETUP) \
+		$(TOP_STAGES)/corners.tcl $(TOP_PORT_VIEW_FILES) $(HANDOFF_SDC_SCRIPTS) $(TOP_RENAME))
 	mkdir -p $(@D) $(HANDOFF_LOGS)
-	DESIGN=$(TOP) DB=$(TOP_DIR)/6_final.odb SPEF=$(TOP_VIEWS)/$(TOP)_$(call sdc_corner,$*).spef SDC=$(TOP_SDC) \
-	  MODE=$(call sdc_mode,$*) CORNER=$(call sdc_corner,$*) OUT=$@.part \
-	  PORT_VIEWS=$(TOP_PORT_VIEWS) $(call layout,scripts/mode_sdc.tcl,$(HANDOFF_LOGS)/$(TOP)_$*.log)
+	DESIGN=$(TOP) SETUP=$(TOP_SETUP) DB=$(TOP_DIR)/6_final.odb SPEF=$(TOP_VIEWS)/$(TOP)_$(call sdc_corner,$*).spef SDC=$(TOP_SDC) \
+	  MODE=$(call sdc_mode,$*) CORNER=$(call sdc_corner,$*) OUT=$@.sdc.part \
+	  PORT_VIEWS=$(TOP_PORT_VIEWS) $(call layout,scripts/mode_sdc.tcl,$(HANDOFF_LOGS)/$(TOP_LEVEL)_$*.log)
+	$(if $(TOP_SUFFIX),python3 scripts/handoff_names.py rename $(TOP) $(TOP_LEVEL) $@.sdc.part $@.part && rm $@.sdc.part,mv $@.sdc.part $@.part)
 	mv $@.part $@
-	grep '^REFERENCE\|^SDC' $(HANDOFF_LOGS)/$(TOP)_$*.log
+	grep '^REFERENCE\|^SDC' $(HANDOFF_LOGS)/$(TOP_LEVEL)_$*.log
 
 # MANIFEST
 # A file in the folder that the package does not name fails, rather than being listed or
@@ -102,7 +119,7 @@ $(TOP_HANDOFF)/MANIFEST.txt: $(call by_content,$(addprefix $(TOP_HANDOFF)/,$(TOP
 # Liberty of its own corner and, at the top, the partition's hand-off Liberty of that corner.
 # Any error or warning fails, and so does a constraint that does not come out of the session
 # as it went in.
-HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
+HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check$(TOP_SUFFIX)
 # The kit's corners as flow/common/corners.tcl names them; the memories are characterized at
 # -55 C where the cells are at -40 C.
 handoff_cell_corner = $(word 2,$(subst :, ,$(filter $(1):%,slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C)))
@@ -117,15 +134,27 @@ read_back = ( DESIGN=$(1) NETLIST=$(2) LIBS="$(3)" SDC=$(4) WORK=$(5) \
 	status=$$?; grep '^PASS\|^FAIL' $(5)_$(basename $(notdir $(4))).log || tail -n 20 $(5)_$(basename $(notdir $(4))).log; \
 	[ $$status -eq 0 ] && grep -q '^PASS' $(5)_$(basename $(notdir $(4))).log )
 
-handoff-check: scripts/read_sdc_check.tcl \
-		$(addprefix $(PORT_HANDOFF)/,$(PORT).v $(call handoff_sdcs,$(PORT))) \
-		$(addprefix $(TOP_HANDOFF)/,$(TOP).v $(call handoff_sdcs,$(TOP))) \
-		$(foreach corner,$(HANDOFF_CORNERS),$(PORT_HANDOFF)/$(PORT)_$(corner).lib)
+# $(call top_read_back,CORNER,MODE)
+top_read_back = $(call read_back,$(TOP_LEVEL),$(TOP_HANDOFF)/$(TOP_LEVEL).v,$(call top_check_libs,$(1)),$(TOP_HANDOFF)/$(TOP_LEVEL)_$(2)_$(1).sdc,$(HANDOFF_CHECK_DIR)/$(1))
+HANDOFF_TOP_CHECK_INPUTS := scripts/read_sdc_check.tcl scripts/handoff_names.py \
+	$(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_NAMES)) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(PORT_HANDOFF)/$(PORT)_$(corner).lib)
+
+handoff-check: $(HANDOFF_TOP_CHECK_INPUTS) $(addprefix $(PORT_HANDOFF)/,$(PORT).v $(call handoff_sdcs,$(PORT)))
 	rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
 	status=0; \
 	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
 	  $(call read_back,$(PORT),$(PORT_HANDOFF)/$(PORT).v,$(call port_check_libs,$(corner)),$(PORT_HANDOFF)/$(PORT)_$(mode)_$(corner).sdc,$(HANDOFF_CHECK_DIR)/$(corner)) || status=1; \
-	  $(call read_back,$(TOP),$(TOP_HANDOFF)/$(TOP).v,$(call top_check_libs,$(corner)),$(TOP_HANDOFF)/$(TOP)_$(mode)_$(corner).sdc,$(HANDOFF_CHECK_DIR)/$(corner)) || status=1;)) \
+	  $(call top_read_back,$(corner),$(mode)) || status=1;)) \
+	python3 scripts/handoff_names.py check $(TOP_LEVEL) $(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_NAMES)) || status=1; \
+	exit $$status
+
+# The top's package alone, with the name of the block in every view.
+handoff-check-top: $(HANDOFF_TOP_CHECK_INPUTS)
+	rm -rf $(HANDOFF_CHECK_DIR) && mkdir -p $(HANDOFF_CHECK_DIR)
+	status=0; \
+	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(call top_read_back,$(corner),$(mode)) || status=1;)) \
+	python3 scripts/handoff_names.py check $(TOP_LEVEL) $(addprefix $(TOP_HANDOFF)/,$(TOP_HANDOFF_NAMES)) || status=1; \
 	exit $$status
 
 # The bad case renames the port out_ready in the first constraint of the partition's func SDC
@@ -142,6 +171,18 @@ handoff-check-bad: scripts/read_sdc_check.tcl $(PORT_HANDOFF)/$(PORT).v $(PORT_H
 	fi
 	grep -q "^FAIL.*'out_readx' not found" $(HANDOFF_BAD_DIR)/fast_renamed_port.log
 
+# The names' bad case gives the check the top's LEF and slow Liberty as the layout wrote them,
+# which name the block asrc_top, against the derivative's name.
+handoff-names-bad: scripts/handoff_names.py $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP)_slow.lib
+	mkdir -p $(HANDOFF_BAD_DIR)
+	if python3 scripts/handoff_names.py check $(TOP_2X2) $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP)_slow.lib \
+	    > $(HANDOFF_BAD_DIR)/names$(TOP_SUFFIX).txt; then \
+	  echo "the name check passed views that name the block $(TOP) as $(TOP_2X2)"; exit 1; \
+	fi
+	cat $(HANDOFF_BAD_DIR)/names$(TOP_SUFFIX).txt
+	grep -q '^FAIL handoff-names: $(TOP).lef: MACRO gives $(TOP),' $(HANDOFF_BAD_DIR)/names$(TOP_SUFFIX).txt
+	grep -q '^FAIL handoff-names: $(TOP)_slow.lib: cell gives $(TOP),' $(HANDOFF_BAD_DIR)/names$(TOP_SUFFIX).txt
+
 # PIN ORDER CHECK
 # Compares the routed DEF of each level with its committed pin order. Both levels are checked
 # even if the first fails.
@@ -151,8 +192,11 @@ pin-order-check: $(PORT_DIR)/final.def $(TOP_DIR)/final.def scripts/pin_order.py
 	python3 scripts/pin_order.py --check $(TOP_DIR)/final.def doc/pins/$(TOP_LEVEL).csv || status=1; \
 	exit $$status
 
-# The bad case swaps the names of core_clk and axi_clk, two Metal2 pins on the top's north
-# edge, which the check must refuse as both out of order and moved.
+pin-order-check-top: $(TOP_DIR)/final.def scripts/pin_order.py
+	python3 scripts/pin_order.py --check $(TOP_DIR)/final.def doc/pins/$(TOP_LEVEL).csv
+
+# The bad case swaps the names of core_clk and axi_clk, two pins of one edge (north in the row
+# layout, west in the derivative), which the check must refuse as both out of order and moved.
 pin-order-check-bad: $(TOP_DIR)/final.def scripts/pin_order.py
 	sed -e '/^PINS /,/^END PINS/{s/^    - core_clk + NET core_clk /    - SWAP + NET SWAP /;' \
 	  -e 's/^    - axi_clk + NET axi_clk /    - core_clk + NET core_clk /;' \
