@@ -1,6 +1,7 @@
-.PHONY: own-checks own-checks-bad flat-timing flat-timing-bad clock-arrival clock-arrival-bad \
-	scan-shift scan-shift-port scan-shift-top scan-shift-bad timebase-latency timebase-latency-bad \
-	ir-per-macro ir-per-macro-bad spare-cells spare-cells-bad
+.PHONY: own-checks own-checks-bad own-checks-top own-checks-top-bad own-checks-2x2 own-checks-bad-2x2 \
+	flat-timing flat-timing-bad clock-arrival clock-arrival-bad scan-shift scan-shift-port scan-shift-top \
+	scan-shift-bad scan-shift-top-bad timebase-latency timebase-latency-bad ir-per-macro ir-per-macro-bad \
+	spare-cells spare-cells-port spare-cells-top spare-cells-bad spare-cells-top-bad
 
 # INPUTS
 # The checks read the netlists and parasitics of a sign-off run: the whole run's copy, or
@@ -32,6 +33,23 @@ endef
 own-checks: flat-timing clock-arrival scan-shift timebase-latency ir-per-macro spare-cells
 
 own-checks-bad: flat-timing-bad clock-arrival-bad scan-shift-bad timebase-latency-bad ir-per-macro-bad spare-cells-bad
+
+# TOP LEVEL ALONE
+# The checks of the top layout that TOP_LEVEL names, without the partition's, which run once
+# in own-checks. Unlike own-checks, they also hold the four-state runs on the netlists and the
+# delay simulation. The delay simulation's bad cases read its runs, so they follow it.
+own-checks-top: flat-timing clock-arrival scan-shift-top timebase-latency ir-per-macro spare-cells-top \
+	partition-budgets pin-order-check-top test-bist-fault-netlist sim-four-state-netlist delay-sim
+
+own-checks-top-bad: flat-timing-bad clock-arrival-bad scan-shift-top-bad timebase-latency-bad ir-per-macro-bad \
+	spare-cells-top-bad partition-budgets-bad pin-order-check-bad handoff-names-bad sim-four-state-netlist-bad \
+	delay-sim-bad delay-sim-probes-bad
+
+own-checks-2x2:
+	$(MAKE) TOP_LEVEL=$(TOP_2X2) own-checks-top
+
+own-checks-bad-2x2:
+	$(MAKE) TOP_LEVEL=$(TOP_2X2) own-checks-top-bad
 
 # FLAT TIMING
 # One session for each mode and corner, as sign-off times each level. A session that stops
@@ -134,6 +152,17 @@ scan-shift-bad:
 	fi
 	grep '^FAIL.*chain 1 ' $(SCAN_DIR)/cut_chain.txt
 
+# The top's bad case ties its own scan_in[1] off at its first load, which cuts top chain 1.
+scan-shift-top-bad:
+	$(call snapshot,$(SCAN_DIR)/cut_top_inputs)
+	sed -e "s/(scan_in\[1\])/(1'b0)/" $(SCAN_DIR)/cut_top_inputs/top.v > $(SCAN_DIR)/cut_top_chain.v
+	grep -q '(scan_in\[1\])' $(SCAN_DIR)/cut_top_inputs/top.v && ! grep -q '(scan_in\[1\])' $(SCAN_DIR)/cut_top_chain.v
+	if $(call scan_shift,cut_top_chain,$(TOP),16,0-3$(comma)4-15,$(SCAN_DIR)/cut_top_chain.v $(SCAN_DIR)/cut_top_inputs/port.v,+define+SCAN_TOP) \
+	    > $(SCAN_DIR)/cut_top_chain.txt; then \
+	  echo "scan shift passed a top with scan_in[1] tied off"; exit 1; \
+	fi
+	grep '^FAIL.*chain 1 ' $(SCAN_DIR)/cut_top_chain.txt
+
 # TIME BASE LATENCY
 TIMEBASE_DIR := $(CHECK_DIR)/timebase
 
@@ -188,16 +217,22 @@ SPARE_INPUTS := $(PORT_DIR)/placed.def $(PORT_DIR)/final.def $(TOP_DIR)/placed.d
 spare_check = python3 scripts/check_spares.py $(if $(5),--list $(5)) $(1) $(2) $(3) $(SPARE_LEFS) $(4)
 .PHONY: spare-list
 
-spare-cells: $(SPARE_INPUTS)
+spare-cells: spare-cells-port spare-cells-top
+
+spare-cells-port: $(SPARE_INPUTS)
 	mkdir -p $(SPARE_DIR)
 	$(call spare_check,$(PORT),$(PORT_DIR)/placed.def,$(PORT_DIR)/final.def,,$(SPARE_DIR)/$(PORT).csv)
-	$(call spare_check,$(TOP),$(TOP_DIR)/placed.def,$(TOP_DIR)/final.def,$(TOP_PORT_LEF),$(SPARE_DIR)/$(TOP_LEVEL).csv)
-	diff doc/spares/$(PORT).csv $(SPARE_DIR)/$(PORT).csv && diff doc/spares/$(TOP_LEVEL).csv $(SPARE_DIR)/$(TOP_LEVEL).csv
+	diff doc/spares/$(PORT).csv $(SPARE_DIR)/$(PORT).csv
+
+spare-cells-top: $(SPARE_INPUTS)
+	mkdir -p $(SPARE_DIR)
+	$(call spare_check,$(TOP_LEVEL),$(TOP_DIR)/placed.def,$(TOP_DIR)/final.def,$(TOP_PORT_LEF),$(SPARE_DIR)/$(TOP_LEVEL).csv)
+	diff doc/spares/$(TOP_LEVEL).csv $(SPARE_DIR)/$(TOP_LEVEL).csv
 
 spare-list: $(SPARE_INPUTS)
 	mkdir -p doc/spares
 	$(call spare_check,$(PORT),$(PORT_DIR)/placed.def,$(PORT_DIR)/final.def,,doc/spares/$(PORT).csv)
-	$(call spare_check,$(TOP),$(TOP_DIR)/placed.def,$(TOP_DIR)/final.def,$(TOP_PORT_LEF),doc/spares/$(TOP_LEVEL).csv)
+	$(call spare_check,$(TOP_LEVEL),$(TOP_DIR)/placed.def,$(TOP_DIR)/final.def,$(TOP_PORT_LEF),doc/spares/$(TOP_LEVEL).csv)
 
 # The first bad case moves one spare inverter of the partition a site to the east. The
 # second moves that inverter's input from its tie onto core_rst_n, which no change list names.
@@ -219,3 +254,17 @@ spare-cells-bad: $(PORT_DIR)/placed.def $(PORT_DIR)/final.def scripts/check_spar
 	  echo "the spare check passed a spare input taken off its tie"; exit 1; \
 	fi
 	grep '^FAIL.*spare_grid_1_1_inv_0/A is on core_rst_n, not on a tie of its group' $(SPARE_DIR)/rewired_spare.txt
+
+# The top's bad case moves the first spare inverter of its grid a site to the east.
+spare-cells-top-bad: $(TOP_DIR)/placed.def $(TOP_DIR)/final.def $(TOP_PORT_LEF) scripts/check_spares.py
+	mkdir -p $(SPARE_DIR)
+	spare=$$(awk '$$1 == "-" && $$2 ~ /^spare_grid_[0-9]+_[0-9]+_inv_0$$/ { print $$2; exit }' $(TOP_DIR)/final.def); \
+	  test -n "$$spare" || { echo "no spare inverter of the grid in $(TOP_DIR)/final.def"; exit 1; }; \
+	  awk -v spare=$$spare '$$2 == spare { for (i = 1; i < NF; i++) if ($$i == "(") { $$(i + 1) += 480; break } } { print }' \
+	    $(TOP_DIR)/final.def > $(SPARE_DIR)/moved_top_spare.def; \
+	  ! cmp -s $(TOP_DIR)/final.def $(SPARE_DIR)/moved_top_spare.def || exit 1; \
+	  if $(call spare_check,$(TOP_LEVEL),$(TOP_DIR)/placed.def,$(SPARE_DIR)/moved_top_spare.def,$(TOP_PORT_LEF)) \
+	      > $(SPARE_DIR)/moved_top_spare.txt; then \
+	    echo "the spare check passed a moved spare cell of the top"; exit 1; \
+	  fi; \
+	  grep "^FAIL.*$$spare moved" $(SPARE_DIR)/moved_top_spare.txt
