@@ -223,17 +223,21 @@ include flow/antenna.mk
 
 # SIGN-OFF OF EVERY LEVEL
 # The partition signs off first, since the top's levels check reads its run. The own checks
-# then run on both levels' routed netlists and sign-off parasitics. Every step runs even if
-# an earlier one fails, and the target fails if any did.
+# then run on both levels' routed netlists and sign-off parasitics. The derivative top signs
+# off and is checked after the row layout, with its own checks of the top level alone, whose
+# BIST and four-state runs are on its netlist. make handoff packs both tops. Every step runs
+# even if an earlier one fails, and the target fails if any did.
 .PHONY: signoff
-# SIGNOFF_FLAGS passes options to both sign-off runs, --release --record for a release.
+# SIGNOFF_FLAGS passes options to every sign-off run, --release --record for a release.
 SIGNOFF_FLAGS ?=
 
 signoff:
 	status=0; \
 	$(MAKE) signoff-port || status=1; \
 	$(MAKE) signoff-top || status=1; \
+	$(MAKE) signoff-top-2x2 || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-2x2 || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) sim-four-state test-bist-fault || status=1; \
 	exit $$status
