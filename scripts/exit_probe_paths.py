@@ -2,7 +2,7 @@
 import argparse
 import re
 import sys
-from collections import defaultdict
+from collections import defaultdict, deque
 from pathlib import Path
 
 from netlist import BUFFERS, INVERTERS, parse
@@ -105,20 +105,28 @@ class Level:
                     waiting.append((nets.get("Y"), not inverted))
         return found
 
-    # Nets forward from a register output through logic, nearest first
+    # Nets forward from a register output through logic, nearest first. A buffer adds no
+    # distance, because the layout adds as many as a wire's length needs: the derivative top
+    # puts 15 between the AXI synchronizer's second stage and its reset logic.
     def fan_out(self, start):
-        order = [start]
+        order = {}
         distance = {start: 0}
-        for net in order:
+        waiting = deque([start])
+        while waiting:
+            net = waiting.popleft()
+            if net in order:
+                continue
+            order[net] = distance[net]
             for name, pin in self.loads[net]:
                 master, nets = self.cells[name]
-                if "CLK" in nets or distance[net] >= 8:
+                step = 0 if master.startswith(BUFFERS) else 1
+                if "CLK" in nets or distance[net] + step > 8:
                     continue
                 for output in OUTPUTS & nets.keys():
-                    if nets[output] not in distance:
-                        distance[nets[output]] = distance[net] + 1
-                        order.append(nets[output])
-        return order
+                    if distance[net] + step < distance.get(nets[output], 9):
+                        distance[nets[output]] = distance[net] + step
+                        (waiting.appendleft if step == 0 else waiting.append)(nets[output])
+        return list(order)
 
     # SYNCHRONIZER
     # The reset is the first net after stage 2 that is also reached from exit stage 2 and
