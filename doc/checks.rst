@@ -218,7 +218,10 @@ Hand-off constraints
 OpenSTA at its own corner, against the hand-off netlist and Liberty, writes them out again
 and compares. A warning, an unmatched name or a dropped constraint fails.
 ``make handoff-check-bad`` renames one port in the partition's func SDC of the fast corner and
-succeeds only if the check fails.
+succeeds only if the check fails. The same target checks that every view of the top's package
+names the block as the package does (``scripts/handoff_names.py``): the GDS top cell, the LEF
+macro, the Liberty library and cell, the netlist module, the SPEF ``*DESIGN`` and the SDC's
+``current_design``.
 
 Spare cells
 -----------
@@ -1113,6 +1116,104 @@ Both bad cases run in ``make ci`` with the check itself, the derivative's placem
 placed partition's views and its early sign-off. The derivative has no equivalence run of
 its own, because its netlist is the row layout's. On the derivative's first placed DEF all
 51 items pass, with 30.24 um channels, a strip of 111 rows and a die of 7,297,530 um2.
+
+Derivative layout
+-----------------
+
+The derivative top layout ``asrc_top_2x2`` places the same netlist around the same partition,
+in two rows of two with the north row mirrored about the x axis. Its checks are the row
+layout's scripts, run by the top's rules with ``TOP_LEVEL=asrc_top_2x2``. ``make
+own-checks-2x2`` runs the checks of the top level alone (``own-checks-top``), because the
+partition's own checks do not depend on where it is placed, and ``make own-checks-bad-2x2``
+runs their bad cases. The inputs come from the derivative's sign-off run
+(``build/signoff/asrc_top_2x2``, or its slack run between layouts), and every output goes to a
+folder of its own whose name ends in ``_2x2``, such as ``build/checks_2x2/`` and
+``build/delay_sim_2x2/``, so that the row layout's folders keep its results.
+
+What runs on the derivative, and how it differs from the row:
+
+* flat timing, clock arrival and partition budgets as for the row. The scripts find the
+  partitions by instance name and their pins by name, never by position or orientation, so
+  the mirrored ``u_port2`` and ``u_port3`` need nothing of their own. The budget page is
+  ``doc/budgets_2x2.rst``. Its groups of pins keep the names of the partition's own edges, so
+  the north pins of a mirrored partition face south, towards the strip.
+* scan shift through all 16 chains of its final netlist, with chains 0 to 3 held to their
+  mean and the partitions' chains 4 to 15 to theirs, and the time-base latency
+* IR drop with the derivative's sign-off run as the top level
+* spare cells of the top, against ``doc/spares/asrc_top_2x2.csv``, which ``make
+  spare-list-2x2`` writes from its placed and final DEF
+* pin order against ``doc/pins/asrc_top_2x2.csv``
+* BIST on the final netlists, and the testbench's ``workload``, ``reset_core`` and ``tester``
+  runs in four states on them (``make sim-four-state-netlist``). The row runs the four-state
+  runs on the RTL alone, which the derivative shares.
+* the delay simulation at the slow and fast corners against zero delay, which the row runs
+  outside ``make own-checks``
+
+The partition's bad cases are replaced by bad cases of the top. ``make scan-shift-top-bad``
+ties the top's own ``scan_in[1]`` off at its first load, and chain 1 must fail. ``make
+spare-cells-top-bad`` moves the first spare inverter of the top's grid a site to the east.
+``make sim-four-state-netlist-bad`` cuts ``up_ready`` from its driver in a copy of the top's
+netlist, and the ``reset_core`` run must fail on the unknown output. ``make
+handoff-names-bad`` gives the name check the top's LEF and Liberty as the layout wrote them,
+under the name ``asrc_top``. The other bad cases are the row's, and ``pin-order-check-bad``
+swaps ``core_clk`` and ``axi_clk``, which lie on the west edge in the derivative.
+
+The first run was on the derivative's first routed layout, before any whole sign-off run of
+it. Timing read the netlist and parasitics of its slack run, and the IR drop and the delay
+simulation those of a sign-off run of its grid and extraction alone (``--only
+ir,parasitics``). Every bad case above failed as it should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - flat timing
+     - FAIL
+     - setup -3.506 ns from the core reset synchronizer into the recovery check of
+       ``u_capture.capture_timestamp[31]`` and -0.625 ns from ``bist_start`` into
+       ``u_mbist.timer[0]``, func and bist at the slow corner, E5 release setup -3.480 ns;
+       hold +0.022 ns (fast), R8 hold +0.023 ns, R9 read +1.462 ns
+   * - clock arrival
+     - PASS
+     - largest offset +0.038 ns (``u_port2``, fast), AXI root +0.032 ns (slow) and +0.007 ns
+       (fast)
+   * - partition budgets
+     - PASS
+     - setup +1.932 ns (test pins, ``u_port1``, func, slow), hold +0.023 ns (north inputs,
+       ``u_port2``, func, fast)
+   * - scan shift
+     - PASS
+     - top chains 0 to 3 of 985, 984, 985 and 984 flops and 4 to 15 of 1,492, each seen after
+       exactly its length
+   * - time-base latency
+     - PASS
+     - 2 stages into every bit of all four partitions
+   * - IR drop
+     - PASS
+     - top 0.121% (VDD) and 0.078% (VSS), both levels together 0.141% and 0.097%, worst
+       memory pin 0.001%
+   * - spare cells
+     - PASS
+     - 504 cells in 28 groups, as placed and fixed, all free
+   * - pin order
+     - PASS
+     - 1,369 pins as committed (north 490, south 490, west 389)
+   * - BIST on the final netlists
+     - PASS
+     - bits 4, 8 and 16, 5,164 cycles each, and the kit's model fails the first expectation
+   * - four-state runs on the netlists
+     - PASS
+     - ``workload``, ``reset_core`` and ``tester``
+   * - delay simulation
+     - FAIL
+     - outputs equal in all 61,844 compared cycles at both corners. At the slow corner
+       ``u_regs.g_port[2].u_slice.cfg_rate_inc[11]`` fails a setup check at 32.4 ns, during
+       the first reset, for no expected cause. The fast corner passes.
+   * - hand-off
+     - PASS
+     - 9 SDC read-backs, 18 views named ``asrc_top_2x2``
 
 Last results
 ------------

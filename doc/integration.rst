@@ -112,6 +112,21 @@ offset (``REFERENCE`` lines).
 The memories' views are the kit's. Figures that rest on them (the read time of the
 coefficient memories, hold at the memory pins, the memories' power) are estimates.
 
+The derivative layout is handed over under the cell name ``asrc_top_2x2``, in
+``build/handoff/asrc_top_2x2/``, which ``make handoff`` fills beside the other two folders.
+The name is the GDS top cell, the LEF macro, the Liberty cell (in the libraries
+``asrc_top_2x2_slow``, ``_typ`` and ``_fast``), the netlist module, the SPEF ``*DESIGN`` and
+the SDC's ``current_design``. The folder holds:
+
+* ``asrc_top_2x2.gds``, ``asrc_top_2x2.lef`` and ``asrc_top_2x2.v``
+* ``asrc_top_2x2_<corner>.lib`` and ``asrc_top_2x2_<corner>.spef`` for the slow, typical and
+  fast corners
+* ``asrc_top_2x2_<mode>_<corner>.sdc`` for func, bist and shift at each corner
+* ``MANIFEST.txt``
+
+The layout and its sign-off keep the module name ``asrc_top``. Only the copies in the
+package are renamed, and the read-back of ``make handoff`` checks them under the new name.
+
 Outline and pins
 ----------------
 
