@@ -9,8 +9,15 @@ source flow/common/parasitics.tcl
 set reports $::env(RESULTS)/reports
 file mkdir $reports
 
+# RESET TRUNKS
+# The clusters come from the scan stage's first placement.
+source flow/asrc_top/reset_trunks.tcl
+if {[llength $reset_trunks]} {
+  puts "RESET TRUNKS [build_reset_trunks {*}$reset_trunks] buffers"
+}
+
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven {*}$place_options -density $place_density
 
 # PORT BUFFERS AND DESIGN REPAIR
 # Every switching port gets a buffer of its own. Repair then plans the buffers of every net

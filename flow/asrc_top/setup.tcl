@@ -102,6 +102,10 @@ set scan_unswapped {*.exit_stage1* *.exit_stage2*}
 
 # PLACEMENT
 set place_density 0.55
+set place_options {}
+# Reset nets that get a buffer for each cluster of their registers ahead of repair: the least
+# count of reset pins, the pins per cluster and the buffer.
+set reset_trunks {}
 
 # CLOCK TREE
 set cts_cluster_size 8

@@ -67,7 +67,7 @@ $(TOP_DIR)/2_scan.odb: $(call by_content,$(TOP_DIR)/1_floorplan.odb $(TOP_STAGES
 	grep '^SCAN' $(TOP_DIR)/scan.log
 
 $(TOP_DIR)/3_place.odb $(TOP_DIR)/placed.def $(TOP_DIR)/placed.v &: \
-		$(call by_content,$(TOP_DIR)/2_scan.odb $(TOP_STAGES)/place.tcl $(TOP_STAGE_INPUTS))
+		$(call by_content,$(TOP_DIR)/2_scan.odb $(TOP_STAGES)/place.tcl $(TOP_STAGES)/reset_trunks.tcl $(TOP_STAGE_INPUTS))
 	$(TOP_ENV) $(call layout,$(TOP_STAGES)/place.tcl,$(TOP_DIR)/place.log)
 	grep '^PASS\|^worst slack\|^tns\|^Design area' $(TOP_DIR)/place.log
 

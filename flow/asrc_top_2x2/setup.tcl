@@ -34,6 +34,21 @@ set shared_logic {
   centre_logic centre {{^u_core_reset_sync\.} {^u_axi_reset_sync\.} {^u_timebase\.} {^u_mbist\.}}
 }
 
+# PLACEMENT
+# The strip's west end carries every pin net and the buses that leave the west logic. With
+# placement for timing alone, detailed routing left 520 shorts and spacing faults there, in
+# 300 x 150 um beside the west logic, where global routing had found 130% of what detailed
+# routing can fill.
+set place_options {-routability_driven}
+# The core reset reaches some 3,900 registers over both rows and the west end. Buffered by
+# repair alone it reached the capture register through 65 buffers in a chain, and recovery
+# missed by 2.4 ns once the wires were extracted.
+set reset_trunks {400 200 sg13g2_buf_16}
+
+# ROUTING
+# Every partition-pin net that the first routed antenna check fails gets its diode at once.
+set block_pin_diode_round 0
+
 # POWER GRID
 # The TopMetal2 pairs are spaced so that one pair lies in each pin strip.
 set supply_pair_pitch 50.40
