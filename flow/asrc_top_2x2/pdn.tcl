@@ -16,10 +16,12 @@ set south_middle [expr {([$core yMin] + [$south_box yMin]) / 2.0 / $dbu}]
 set north_middle [expr {([$north_box yMax] + [$core yMax]) / 2.0 / $dbu}]
 set pair_count [expr {round(($north_middle - $south_middle) / $supply_pair_pitch)}]
 set pair_pitch [expr {round(100.0 * ($north_middle - $south_middle) / $pair_count) / 100.0}]
-set pair_offset [expr {round(100.0 * ($south_middle - $pair_height / 2.0 - [microns [$core yMin]])) / 100.0}]
-set last_pair [expr {[microns [$core yMin]] + $pair_offset + $pair_count * $pair_pitch}]
-puts "POWER TopMetal2 pairs at pitch [format %.2f $pair_pitch] um from [format %.2f [expr {[microns [$core yMin]] + $pair_offset}]] um,\
-  pair $pair_count at [format %.2f $last_pair] to [format %.2f [expr {$last_pair + $pair_height}]] um"
+# The offset gives the first strap's centre above the core's edge.
+set pair_offset [expr {round(100.0 * ($south_middle - $pair_height / 2.0 + $pair_width / 2.0 - [microns [$core yMin]])) / 100.0}]
+set first_pair [expr {[microns [$core yMin]] + $pair_offset - $pair_width / 2.0}]
+set last_pair [expr {$first_pair + $pair_count * $pair_pitch}]
+puts "POWER TopMetal2 pairs at pitch [format %.2f $pair_pitch] um, pair 0 at [format %.2f $first_pair] to\
+  [format %.2f [expr {$first_pair + $pair_height}]] um, pair $pair_count at [format %.2f $last_pair] to [format %.2f [expr {$last_pair + $pair_height}]] um"
 if {$last_pair < [microns [$north_box yMax]] || $last_pair + $pair_height > [microns [$core yMax]]} {
   error "no whole supply pair in the north pin strip"
 }
