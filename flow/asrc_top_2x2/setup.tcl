@@ -45,6 +45,11 @@ set place_options {-routability_driven}
 # missed by 2.4 ns once the wires were extracted.
 set reset_trunks {400 200 sg13g2_buf_16}
 
+# TIMING REPAIR
+# Sign-off found 0.025 ns less hold in shift at an AXI register than the shift round's
+# estimate, on a path from a west-edge AXI pin into the west logic.
+set shift_hold_margin 0.040
+
 # ROUTING
 # Every partition-pin net that the first routed antenna check fails gets its diode at once.
 set block_pin_diode_round 0
