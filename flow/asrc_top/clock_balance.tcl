@@ -229,6 +229,9 @@ proc balance_partition_clocks {estimate} {
         eval $estimate
       }
     }
+    if {$::clock_delay_search eq "all" && [llength $chain] > 1} {
+      set worst [search_delay_sizes $partition [lrange $chain 1 end] $estimate $worst]
+    }
 
     set nets [list [[$block findITerm $partition/core_clk] getNet]]
     foreach name $chain {
@@ -291,6 +294,31 @@ proc chain_stage {partition index} {
 proc partition_worst_offset {partition estimate} {
   eval $estimate
   tcl::mathfunc::max {*}[lmap corner {slow fast} { expr {abs([lindex [partition_offset $partition $corner 1] 2])} }]
+}
+
+# Every choice of sizes for the stages ahead of the pin's, where stage by stage the steps were
+# too coarse: the sizes that bring the worse offset nearest zero stay.
+proc search_delay_sizes {partition names estimate worst} {
+  set best [lmap name $names { [[[ord::get_db_block] findInst $name] getMaster] getName }]
+  set choices {{}}
+  foreach name $names {
+    set longer {}
+    foreach choice $choices {
+      foreach cell $::clock_delay_cells { lappend longer [concat $choice [list $cell]] }
+    }
+    set choices $longer
+  }
+  foreach choice $choices {
+    foreach name $names cell $choice { replace_cell $name $cell }
+    set trial [partition_worst_offset $partition $estimate]
+    if {$trial < $worst} {
+      set worst $trial
+      set best $choice
+    }
+  }
+  foreach name $names cell $best { replace_cell $name $cell }
+  eval $estimate
+  return $worst
 }
 
 proc best_delay_size {partition name estimate} {

@@ -121,6 +121,9 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_delay_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set clock_delay_pin_cells {sg13g2_buf_16}
 set clock_delay_stages 4
+# Sizes of the chain's stages are chosen one stage at a time (greedy), or from every choice
+# (all).
+set clock_delay_search greedy
 
 # TIMING REPAIR
 set setup_margin 0.050

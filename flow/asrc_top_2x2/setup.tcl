@@ -45,6 +45,12 @@ set place_options {-routability_driven}
 # missed by 2.4 ns once the wires were extracted.
 set reset_trunks {400 200 sg13g2_buf_16}
 
+# CLOCK TREE
+# Chosen one stage at a time, the chain at u_port2 left its port registers 0.056 ns after the
+# facing registers at the fast corner and 0.003 ns after them at the slow one, where a step
+# between the two was wanted.
+set clock_delay_search all
+
 # TIMING REPAIR
 # Sign-off found 0.025 ns less hold in shift at an AXI register than the shift round's
 # estimate, on a path from a west-edge AXI pin into the west logic.
