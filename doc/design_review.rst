@@ -8,7 +8,8 @@ the specification settles them in the same way. Changes that we made to the plan
 writing the specification, laying out the top and verifying the releases are listed as C1
 to C10, each with the case that called for it and the run that covers it. The plans of later
 releases were reviewed in the same way: E1 to E5 for the metal-only change of release 1.4,
-and P1 to P5 for the clock gating of release 1.5.
+P1 to P5 for the clock gating of release 1.5, and F1 to F5 for the derivative layout of
+release 1.6.
 
 The testbench runs named below are the ``+test=`` values of the top-level testbench.
 
@@ -445,3 +446,67 @@ release 1.4, shift with ``scan_en`` on the test enable, the case analysis of the
 both power targets, the measurement against release 1.4 (same bench, whole run, typical
 corner, each partition at its own figure) and the utilization, which moves by under one
 point.
+
+Derivative layout review
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The row layout's TopMetal2 pairs (pitch 50.40 um, offset 5.00 um) put one pair in
+       the south pin strip. Over the derivative's outline no whole pair falls in the north
+       pin strip at any strip height from 107 to 111 rows, so the port buffers of ports 2
+       and 3 have no supply.
+     - medium
+     - The pairs are placed from the derived outline: 68 steps of 50.70 um between the
+       middles of the two pin strips, a whole pair in each.
+     - the derivative's floorplan check (a pair of VDD and VSS in each pin strip) and its
+       bad case ``make check-floorplan-top-2x2-north-bad``; sign-off's grid and IR checks on
+       the derivative
+   * - F2
+     - The requirements hold channels between partitions to 35 um. ``u_port0`` faces
+       ``u_port2`` across the logic strip, about 420 um apart, and the plan did not list that
+       with the row rules that the derivative gives up.
+     - medium
+     - The derivative states that its rows stand 419.58 um apart across the strip that holds
+       the top's logic, beside the other row rules it does not meet. Its column channel is
+       30.24 um, and the row layout meets every row rule.
+     - the derivative's floorplan check (column channel at most 35 um) and its bad case
+       ``make check-floorplan-top-bad-2x2``; the README, the floorplan note and the
+       integration notes
+   * - F3
+     - At most 111 rows of strip fit the die goal. With the capture register, decoder, time
+       base and BIST controller at the strip's centre, about 1,470 nets would cross the west
+       column on 1,998 horizontal tracks, 74%.
+     - medium
+     - The capture register and the decoder stand in a region at the strip's west end beside
+       their pins, the synchronizers, time base and BIST controller between the columns, and
+       the strip is 111 rows.
+     - global route without overflow and the routed cut counts in the floorplan note
+       (1,145 nets, 57%, through the west column, and no pin net, run record T5); sign-off's
+       die-area goal
+   * - F4
+     - The row layout's scripts assume that every partition's pins face north: the clock
+       balance puts each chain stage 2 um above the pin, inside a mirrored partition, and
+       every stage script read the row layout's setup by a fixed path.
+     - medium
+     - The shared scripts read the setup of the level being built (``SETUP``), and a chain
+       stage stands below the clock pin of a partition in MX or R180. Release 1.5's layouts
+       rebuild with run R10's GDS SHA-256.
+     - the derivative's clock-arrival check; the SHA-256 of both release 1.5 GDS in the
+       release run's record
+   * - F5
+     - Both hand-off packages would name their macro and Liberty cell ``asrc_top``, with
+       different outlines and pins.
+     - low
+     - The derivative's hand-off views carry the cell name ``asrc_top_2x2`` (integration
+       notes, section Views).
+     - the hand-off's read-back of the derivative's views under that name, and its bad case
+       ``make handoff-names-bad``

@@ -278,3 +278,107 @@ IR drop
 
 The limit of 3% per rail is split as 1.5% inside the partition and 1.5% in the top's grid to
 the partition pins, because the two drops add.
+
+Derivative layout
+-----------------
+
+``asrc_top_2x2`` is a second layout of the same top for a slot about 2.1 mm wide. It places
+the released partition, unchanged, in two columns of two. ``u_port0`` and ``u_port1`` form
+the south row in R0, and ``u_port2`` and ``u_port3`` the north row, mirrored about the x
+axis (MX), so that both rows turn their north pins to the strip between them, which holds
+every cell of the top. Ports 0 and 1 leave on the die's south edge under their partitions,
+ports 2 and 3 on its north edge over theirs, each in the partition's pin order, and every
+other pin stands on the west edge beside the strip, on Metal3 and Metal5. The east edge has
+no pins. The scripts that differ from the row layout's are in ``flow/asrc_top_2x2``: setup,
+floorplan, pins and power grid. Placement, clock tree, routing, the ECO rounds and the
+views are the row layout's scripts, which take the level's setup and find each partition's
+pin side from its orientation.
+
+Outline
+~~~~~~~
+
+The side margins, the channel between the columns and the two pin strips are 30.24 um, as
+in the row layout, so the die is 2 x 1002.72 + 3 x 30.24 = 2096.16 um wide and the channel
+stays within the 35 um of the specification. The strip takes the top's cells: 356,965 um2
+with the scan flops and 15% for the tree and repairs fill 2088.48 um of strip at 41% when
+it is 111 rows (419.58 um) tall. The die is then 2096.16 x 3481.38 um (7,297,530 um2),
+and the die-area goal of 7,300,000 um2 leaves no further row (design review F3).
+
+The derivative gives up four rules that the row layout meets: the four partitions in a
+row, the upstream input and AXI on the north edge, every port on the south edge, and
+partitions at most 35 um apart. Its rows stand 419.58 um apart across the strip, because
+that strip holds the top's logic, and with the partitions in two rows the upstream, AXI and
+test pins can only reach the strip from its west end. The channel between the columns is
+30.24 um. The row layout keeps every one of these rules.
+
+Regions
+~~~~~~~
+
+Each partition's facing registers and slice stand on its own side of the strip over the span
+of its north pins and 40 um beyond (127.58 to 833.38 um of the partition), at 62% density as
+in the row layout: for the south row the facing registers from the row's edge up
+113.40 um and the slice 64.26 um above them, for the north row mirrored below it. The two
+sides take 355.32 um and leave a band of 64.26 um in the middle. Two more regions hold the
+shared registers:
+
+* west logic, 3.84 to 152.16 um across the whole strip: the capture register and the
+  register file's decoder, 965 cells and 33,476 um2, beside their 389 pins, so that no pin
+  net crosses the west column;
+* centre logic, 863.62 to 1190.78 um by 52.92 um at the strip's middle, between the two
+  columns' regions: the reset synchronizers, the time base and the BIST controller, 379 cells,
+  at equal distance from the four partitions.
+
+Each pin strip is a region that the port buffers join, so that no other cell is legalized
+there. Each of the two reset nets gets a ``sg13g2_buf_16`` for each cluster of about 200
+registers before placement, 14 for the core reset and 6 for the AXI reset, and repair buffers
+each cluster on its own. Run record T5 gives the attempts that led to these.
+
+Routed cuts
+~~~~~~~~~~~
+
+The strip has 999 tracks each on Metal3 and Metal5 over its height, 1,998 in all. The routed
+nets across it (run record T5, layout D5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Nets
+     - Share of the 1,998 tracks
+   * - west logic's east edge, x = 160 um
+     - 1,685
+     - 84%
+   * - west column, x = 450 um
+     - 1,145
+     - 57%
+   * - channel, x = 1048 um
+     - 711
+     - 36%
+   * - east column, x = 1600 um
+     - 683
+     - 34%
+
+The cut at the west logic's edge carries the 602 upstream and AXI pin nets, which reach the
+port buffers just east of the region, and the broadcast and register buses that leave it.
+Global routing found no overflow at 21% of the resources, and detailed routing closed
+without violations.
+
+Power
+~~~~~
+
+The grid is the row layout's: Metal1 rails, TopMetal1 straps every 75.60 um, and TopMetal2
+pairs (4 um straps 6 um apart) across the whole die as the supply pins, joined to each
+partition's TopMetal1 supply pins by vias. The row layout's pitch of 50.40 um would leave
+the north pin strip without a whole pair (design review F1), so the derivative derives its
+own: the 3,447.36 um between the middles of the two pin strips in 68 steps gives a pitch of
+50.70 um, with pair 0 at 10.01 to 24.01 um in the south pin strip and pair 68 at 3457.61 to
+3471.61 um in the north one.
+
+Clock
+~~~~~
+
+``core_clk`` enters on the west edge, and the tree's first branch stands by the centre region
+at the centroid of the core registers. Each partition's clock delay chain stands on the
+strip's side of its clock pin, below the pin for the mirrored north row, and is sized as in
+the row layout. The AXI root copies the tree's path from the ``core_clk`` pin as in the row
+layout.

@@ -461,6 +461,54 @@ views and an ECO sign-off configuration with a ``[frozen]`` table, as release 1.
 stops (``make eco-stops``) run on release 1.5's partition layout (Liffey-ASRC checks beyond
 sign-off, section ECO stage).
 
+Derivative layout
+-----------------
+
+``asrc_top_2x2`` is a second layout of the same block for a slot about 2.1 mm wide. Its RTL,
+register map, constraints, modes, clocks, budgets and test access are those of
+``asrc_top``, and its four partitions are release 1.5's hardened ``asrc_port`` with the same
+GDS, LEF, Liberty views and budgets. The die is 2096.16 x 3481.38 um (7,297,530 um2).
+``u_port0`` (west) and ``u_port1`` (east) stand in the south row in R0, ``u_port2`` and
+``u_port3`` above them in the north row mirrored about the x axis (MX), and the top's logic
+in a 419.58 um strip between the rows. The pins are listed in ``doc/pins/asrc_top_2x2.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Span (um)
+   * - clocks and resets
+     - west, Metal5
+     - y = 1692.18 to 1720.74
+   * - upstream input (``up_*``)
+     - west, Metal3
+     - y = 1599.78 to 1795.50
+   * - AXI4-Lite (``s_axi_*``)
+     - west, Metal5
+     - y = 1723.26 to 1818.18
+   * - test (``scan_*``, ``test_mode``, ``bist_*``)
+     - west, Metal3 and Metal5
+     - y = 1531.74 to 1950.06
+   * - port 0 and port 1 (``portN_*``, ``streamN_*``)
+     - south, Metal2 and Metal4
+     - x = 231.84 to 750.24 and 1264.80 to 1783.20
+   * - port 2 and port 3
+     - north, Metal2 and Metal4
+     - x = 231.84 to 750.24 and 1264.80 to 1783.20
+
+The east edge has no pins. Each port's pins keep the x order of the partition's own port
+pins, which the mirror does not change. The supply pins are 69 TopMetal2 pairs of VSS and
+VDD across the whole die, each pair two 4 um straps 6 um apart, at a pitch of 50.70 um from
+pair 0 at y = 10.01 um to pair 68 at y = 3457.61 um, so that one whole pair lies in each
+pin strip. The chip's grid must join them there as for the row layout.
+
+The derivative gives up these rules of the specification, which the row layout meets: the
+four partitions in a row, the upstream input and AXI on the north edge, every port on the
+south edge, and partitions at most 35 um apart. Its rows stand 419.58 um apart across the
+strip that holds the top's logic, which the die-area goal holds to 111 rows. The channel
+between its columns is 30.24 um.
+
 Release 1.5 against release 1.4
 -------------------------------
 

@@ -394,3 +394,14 @@ that figure.
      - 0
      - 376,287 (top)
      - :doc:`x3_diode_open_nets`
+   * - T5
+     - 25cfa7f
+     - asrc_top_2x2
+     - first placements and routes of the derivative layout, D1 to D8: shared logic regions, pin-strip regions, reset trunks, routability-driven placement, chain sizes searched in full; D5 signed off in full and D7 by its slack run
+     - +0.354 (D7)
+     - 0
+     - +0.004 (D7)
+     - 0
+     - 0
+     - -
+     - :doc:`t5_derivative_layout`

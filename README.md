@@ -22,8 +22,11 @@ timing closes in every path class, mode and corner, and the hand-off package bui
 is pending. Later commits change documents, empty the pending list and correct two comments
 of the top's antenna repair, whose rebuild gives the same GDS.
 
-Release 1.6 is in progress, a derivative top outline `asrc_top_2x2` with the four
-partitions in two rows of two in a 2096.16 um wide die.
+Release 1.6 adds `asrc_top_2x2`, a derivative layout of the same top for a slot about
+2.1 mm wide: the four released partitions in two rows of two, the north row mirrored, with
+the top's logic in a strip between the rows (floorplan note, section Derivative layout). It
+gives SIGNOFF PASS in its record run at commit `25cfa7f`, and the row layout and the
+partition rebuild with run R10's GDS. The release run is still to come.
 
 Figures come from run R10 unless the table names another run. The
 [release notes](doc/releases.rst) give every release with its commit and run and what it
@@ -55,6 +58,25 @@ says what each check judged and what was not run.
 | sixteen scan chains within 10% of their level's mean | 3 x 1,492 and 4 x 984 to 985 flops, all shifted in simulation on the final netlists | own check on R10 | closed |
 | partition about 18,000 cells, top about 12,500 of its own | 16,052 and 7,846 synthesized | R10 | closed |
 
+The derivative layout `asrc_top_2x2`, from its record sign-off run at commit `25cfa7f`
+(run record T5, layout D8) and the own checks on it:
+
+| Target (specification) | Measured | State |
+|---|---|---|
+| die area at most 7,300,000 um2 (goal), column channel at most 35 um | 7,297,530 um2, 2096.16 x 3481.38 um; 30.24 um between the columns | closed |
+| top power at most 50.0 mW, its own share at most 10.0 mW (goals) | 36.36 mW, own share 4.63 mW: sequential 2.07, clock tree 2.46, combinational 0.10 | closed |
+| setup at the slow corner, hold at the fast corner | +0.354 ns; hold +0.004 ns (shift, an AXI pin into the decoder), +0.021 ns in func and bist | closed |
+| flat timing with extracted parasitics across both levels, every mode | setup +0.383 ns (in2reg, func, slow), hold +0.015 ns (in2reg, shift, fast) | closed |
+| one mean clock arrival at the partitions' port registers and the top's facing registers, AXI root within 50 ps | within 0.046 ns (`u_port2`, fast); AXI root -0.017 ns slow, +0.001 ns fast | closed |
+| global route without overflow, routed cut counts (design review F3) | no overflow at 21% of the resources; 1,145 nets through the west column, 57% of its tracks, no pin net among them | closed |
+| a TopMetal2 supply pair in each pin strip (design review F1), IR within 1.5% per level | pairs at a pitch of 50.70 um, one in each pin strip; top 0.060% | closed |
+
+The derivative gives up four row rules of the specification, which the row layout meets:
+the four partitions in a row, the upstream input and AXI on the north edge, every port on
+the south edge, and partitions at most 35 um apart. Its rows stand 419.58 um apart across
+the strip that holds the top's logic, and its upstream, AXI and test pins can reach that
+strip only from its west end (design review F2).
+
 The memories' timing, power and hold figures rest on the kit's SRAM views, so they are
 estimates.
 
@@ -75,12 +97,14 @@ Known weaknesses, none failing a check:
 - The AXI root's copy of the tree's path is trimmed on extracted wires in the clock balance
   rounds; its place depends on the layout, and a later layout change needs the own
   clock-arrival check.
-- The top's routed antenna repair puts a diode beside each partition pin whose net the
-  router's repair cannot mend, `test_mode` and a coefficient write in this layout. Why its
-  first version left 4 nets open in sign-off's extraction is not known (release notes,
-  release 1.5). The strict antenna deck of run record X2 found those two nets on the
-  layouts before the repair and no marker on release 1.5's GDS of either level. It is in
-  neither CI nor `make signoff`.
+- The row layout's routed antenna repair puts a diode beside each partition pin whose net
+  the router's repair cannot mend, `test_mode` and a coefficient write in this layout, from
+  the second check on. Its first version, with diodes from the first check, left 4 nets
+  only partly annotated in sign-off's extraction because their diodes' names held a bus
+  pin's bare brackets (run record X3). The names no longer hold brackets, and the
+  derivative places its diodes from the first check, but the row layout keeps its repair as
+  released. The strict antenna deck of run record X2 found no marker on release 1.5's GDS
+  of either level. It is in neither CI nor `make signoff`.
 - Sign-off's testbench sees the test-mode exit bound only at the top's domains; the own
   test `exit-probes` counts all ten domains on the RTL, and the delay simulation on the
   routed netlists. The exits are the last phases of the `tester` run and not runs of their
@@ -103,9 +127,13 @@ Known weaknesses, none failing a check:
 - Simulation is slower with the gates: the partition's sign-off bench takes 56 s in all
   against 22 s in release 1.4, over sign-off's advice of 40 s, and the partition's mutation
   check 11 minutes.
-- Sign-off's default mutation draws leave survivors that no own test answers yet: the
-  partition's 0 (`u_bist.data` stuck at 0), 19 (the coefficient write enable's term
-  `!interp_coef_read` stuck at 1) and 28 (`u_ncts.stream_toggle` without reset).
+- Sign-off's default mutation draws still list the partition's 0 (`rtl/asrc_bist_port.sv:63`,
+  `u_bist.data` stuck at 0), 19 (`rtl/asrc_port.sv:642`, `!interp_coef_read` stuck at 1 in
+  the even coefficient write enable) and 28 (`rtl/asrc_ncts.sv:73`, `u_ncts.stream_toggle`
+  without reset) as survivors of run R10, since sign-off counts its own testbench alone. The
+  own tests `bist-stuck-cells` and `coef-load-guard` fail on 0 and 19, and
+  `proof-stream-toggle` proves that 28 changes no output while the stream clock is slower
+  than the core clock, as the specification requires (run record M4).
 - Of the other survivors of run R10, numbered as in that run, all but one are answered. The
   partition's 99 (`rtl/asrc_port.sv:211`, channel 5's `cfg_select` compare inverted in
   `channel_load`) and the top's 0 (`rtl/asrc_cfg_slice.sv:226`, port 3's `cfg_select[17]`
@@ -114,6 +142,16 @@ Known weaknesses, none failing a check:
   partition's 109 (`rtl/asrc_ncts.sv:196`, `stamp_address[2]` inverted in its increment)
   change no output, as `proof-update-strobe` and `proof-stamp-ring` show. The partition's
   102 (`rtl/asrc_bist_port.sv:92`, the collar's `bist_en` without reset) has no test.
+- The derivative's hold in shift is +0.004 ns at the fast corner, on a path from an AXI pin
+  into the decoder, where the flow's last ECO round had estimated +0.042 ns. Its worst
+  clock offset is +0.046 ns against 0.050 ns: the top's tree grows 2.42 times from fast to
+  slow up to the facing registers and the partition's path 2.30 times, so the port
+  registers come early at slow and late at fast whatever the chain.
+- The derivative's tree branches first at the centroid of the core registers, (864.0,
+  1795.5) um, 185 um west of the strip's centre, because the west logic holds a quarter of
+  the registers. Its cut at the west logic's edge carries 1,685 nets on 1,998 tracks
+  (84%), and global routing found that area the tightest (128% of what detailed routing
+  can fill) though without overflow.
 - Other draws, untuned (run record M3, release 1.3): four of the eight missed the whole
   draw's bar of 26 then; they were not drawn again for this release.
 - Sign-off simulates each memory macro as the kit's behavioural core inside the project's
@@ -151,9 +189,10 @@ or kit file, so a change of those needs the level's build cleaned
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: testbench, mutants and coverage through sign-off on both levels, both levels through placement with their floorplan checks, early sign-off and equivalence, the register file proof, the top's gated blocks against release 1.4, the mutant proofs and the own tests of the gates, exit, configuration and BIST, each with its bad case |
-| `make signoff` | every level from a clean checkout to GDS, the sign-off command on both, the own checks, the hand-off package, and the four-state and BIST fault runs; `SIGNOFF_FLAGS=--release` for a release |
-| `make handoff` | the hand-off package of both levels under `build/handoff/`, and its constraints read back |
+| `make ci` | the test command: testbench, mutants and coverage through sign-off on both levels, the partition and both top layouts through placement with their floorplan checks and early sign-off, equivalence, the register file proof, the top's gated blocks against release 1.4, the mutant proofs and the own tests of the gates, exit, configuration and BIST, each with its bad case |
+| `make signoff` | the partition, the row top and the derivative from a clean checkout to GDS, the sign-off command on each, the own checks, the hand-off package, and the four-state and BIST fault runs; `SIGNOFF_FLAGS=--release` for a release |
+| `make gds-top-2x2`, `make signoff-top-2x2`, `make own-checks-2x2` | any top target for the derivative layout (`TOP_LEVEL=asrc_top_2x2`), and the own checks of its top level with their bad cases in `own-checks-bad-2x2` |
+| `make handoff` | the hand-off package of the partition and both tops under `build/handoff/`, the derivative's under its own cell name, and its constraints read back |
 | `make gds-port views-port`, `make gds-top views-top` | each level's GDS, LEF, Liberty per corner, SPEF and netlist |
 | `make own-checks`, `make own-checks-bad` | the checks that the sign-off command does not make (flat timing, clock arrival with the AXI root, partition budgets, scan shift, time base, IR per memory, spare cells, pin order, BIST on the netlists, the top's gated blocks against release 1.4), and each on a bad input |
 | `make sim-four-state`, `make test-bist-fault` | the testbench from X in the four-state simulator, and BIST against a stuck cell in each memory kind |
@@ -173,8 +212,8 @@ or kit file, so a change of those needs the level's build cleaned
   register map and the BIST registers
 - [Floorplan, clocking and power](doc/floorplan.rst), with the RTL freeze and the outline
 - [Design review](doc/design_review.rst)
-- [Integration notes](doc/integration.rst) and the pin order of [the top](doc/pins/asrc_top.csv)
-  and [the partition](doc/pins/asrc_port.csv)
+- [Integration notes](doc/integration.rst) and the pin order of [the top](doc/pins/asrc_top.csv),
+  [the derivative](doc/pins/asrc_top_2x2.csv) and [the partition](doc/pins/asrc_port.csv)
 - [Own checks](doc/checks.rst), [partition budgets](doc/budgets.rst), the
   [sign-off note](doc/signoff.rst) and [run records](runs/index.rst)
 - [Release notes](doc/releases.rst), every release with its commit, run and changes
