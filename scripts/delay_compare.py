@@ -6,6 +6,7 @@ import sys
 CONTROL_FIELDS = ["up_ready", "awready_wready", "arready", "scan_out", "bist_done", "bist_fail"] + [
     f"port{i}_{name}" for i in range(4) for name in ("valid", "update")]
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"(^|\.)u_\w*(sync|reset)\.stage1\$")
+EXIT_STAGE = re.compile(r"\.exit_stage[12](\$|$)")
 
 
 def read_trace(path):
@@ -264,7 +265,8 @@ def main():
     # Every violation is listed with the pin that changed. Expected are those of a register
     # held in reset inside a reset window, those at a synchronizer's first stage and those on
     # a scan input while scan enable is low, which the cell's multiplexer does not pass, and
-    # those at a clock gate's enable in an exit from test mode. Any other fails the run.
+    # in an exit from test mode those at a clock gate's enable and the exit flip-flops'
+    # recovery and removal. Any other fails the run.
     windows = reset_windows(delayed)
     changes = read_probe(arguments.probe) if arguments.probe else {}
     groups = {}
@@ -282,6 +284,12 @@ def main():
                 and phase_at(delayed, time_ps).startswith("exit"):
             # At the fall of test_mode every domain's reset asserts at once, and a gate that
             # opens in its group's reset opens with it, at no fixed time in its clock.
+            cause = "exit"
+        elif EXIT_STAGE.search(split_instance(instance)[1]) and check in ("$recovery", "$removal") \
+                and phase_at(delayed, time_ps).startswith("exit"):
+            # The exit flip-flops are cleared by test_mode, whose fall is the asynchronous
+            # input of their two-stage synchronizer, so the clear's release lands at no fixed
+            # time in their clock.
             cause = "exit"
         else:
             cause = "other"

@@ -130,7 +130,9 @@ delay-sim-fast: delay-sim-zero
 
 # BAD TRACE
 # One sample bit of port 2's first frame is flipped in the slow run's trace, which the
-# comparison must refuse on exactly that cycle.
+# comparison must refuse on exactly that cycle. Two violations are then added at the time of
+# the first: an exit flip-flop's recovery outside an exit from test mode and a register's
+# setup, which the comparison must count as having no expected cause.
 delay-sim-bad:
 	awk '!done && $$1 == "O" && $$22 == "1" { \
 	  last = substr($$23, 48, 1); $$23 = substr($$23, 1, 47) (last == "0" ? "1" : "0"); done = 1 } { print }' \
@@ -142,6 +144,17 @@ delay-sim-bad:
 	  echo "the comparison passed a trace with one sample bit flipped"; exit 1; \
 	fi
 	grep '^  cycle \|^FAIL slow: 1 traced cycles differ' $(DELAY_DIR)/slow/bad_compare.txt
+	awk -F '\t' 'NR == 1 { print; \
+	  print $$1 "\tasrc_delay_tb.dut.u_core_reset_sync.exit_stage1$$_DFF_PP0_\tsg13g2_dfrbp_1\t$$recovery\t" $$5; \
+	  print $$1 "\tasrc_delay_tb.dut.u_regs.response_toggle$$_DFFE_PP0P_\tsg13g2_sdfrbp_1\t$$setup\t" $$5; next } { print }' \
+	  $(DELAY_DIR)/slow/violations.tsv > $(DELAY_DIR)/slow/bad_violations.tsv
+	test $$(( $$(wc -l < $(DELAY_DIR)/slow/bad_violations.tsv) - $$(wc -l < $(DELAY_DIR)/slow/violations.tsv) )) -eq 2
+	if python3 scripts/delay_compare.py --reference $(DELAY_DIR)/zero/trace.txt \
+	    --trace $(DELAY_DIR)/slow/trace.txt --violations $(DELAY_DIR)/slow/bad_violations.tsv \
+	    --probe $(DELAY_DIR)/slow/pin_changes.txt --corner slow > $(DELAY_DIR)/slow/bad_violations.txt; then \
+	  echo "the comparison passed an exit flip-flop's recovery outside an exit and a register's setup"; exit 1; \
+	fi
+	grep '^FAIL slow: 2 registers violate a timing check for no expected cause' $(DELAY_DIR)/slow/bad_violations.txt
 
 # BAD CROSSING
 # Port 1's stream clock starts 1.5 ns earlier, which moves its instants across the core edge.
