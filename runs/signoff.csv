@@ -34,3 +34,21 @@ asrc_top,setup_slack_ns,0.495525
 asrc_top,synth_cells,7846
 asrc_top,timed_endpoints,41341
 asrc_top,wire_length_um,3.04625e+06
+asrc_top_2x2,bench_bist_cycles,5164
+asrc_top_2x2,bench_cycles,113281
+asrc_top_2x2,bench_latency_cycles,289
+asrc_top_2x2,bench_missed_frames,0
+asrc_top_2x2,cell_area_um2,375425
+asrc_top_2x2,core_area_um2,7.255e+06
+asrc_top_2x2,die_area_um2,7.29753e+06
+asrc_top_2x2,excepted_endpoints,52
+asrc_top_2x2,exceptions,11
+asrc_top_2x2,hold_slack_ns,0.003906
+asrc_top_2x2,max_delays_ns,8.68
+asrc_top_2x2,own_power_mw,4.6272
+asrc_top_2x2,period_ns,8.68
+asrc_top_2x2,power_mw,36.3594
+asrc_top_2x2,setup_slack_ns,0.353523
+asrc_top_2x2,synth_cells,7846
+asrc_top_2x2,timed_endpoints,41341
+asrc_top_2x2,wire_length_um,2.67516e+06
