@@ -1158,10 +1158,11 @@ handoff-names-bad`` gives the name check the top's LEF and Liberty as the layout
 under the name ``asrc_top``. The other bad cases are the row's, and ``pin-order-check-bad``
 swaps ``core_clk`` and ``axi_clk``, which lie on the west edge in the derivative.
 
-The first run was on the derivative's first routed layout, before any whole sign-off run of
-it. Timing read the netlist and parasitics of its slack run, and the IR drop and the delay
-simulation those of a sign-off run of its grid and extraction alone (``--only
-ir,parasitics``). Every bad case above failed as it should.
+The first run was on the derivative's first routed layout (D1 of run record T5), from its
+slack run. Flat timing failed there on the core reset's recovery (-3.506 ns) and the delay
+simulation at the slow corner on a slice register during the first reset, both caused by
+that layout's reset tree. On layout D8, from its record sign-off run at commit 25cfa7f,
+``make own-checks-2x2`` passed every check, and every bad case failed as it should:
 
 .. list-table::
    :header-rows: 1
@@ -1170,50 +1171,40 @@ ir,parasitics``). Every bad case above failed as it should.
      - Result
      - Figures
    * - flat timing
-     - FAIL
-     - setup -3.506 ns from the core reset synchronizer into the recovery check of
-       ``u_capture.capture_timestamp[31]`` and -0.625 ns from ``bist_start`` into
-       ``u_mbist.timer[0]``, func and bist at the slow corner, E5 release setup -3.480 ns;
-       hold +0.022 ns (fast), R8 hold +0.023 ns, R9 read +1.462 ns
+     - PASS
+     - setup +0.383 ns (in2reg, func, slow), hold +0.015 ns (in2reg, shift, fast), R8 hold
+       +0.050 ns, R9 read +1.462 ns, E5 release +1.605 ns setup and +0.299 ns hold
    * - clock arrival
      - PASS
-     - largest offset +0.038 ns (``u_port2``, fast), AXI root +0.032 ns (slow) and +0.007 ns
-       (fast)
+     - largest offset +0.046 ns (``u_port2``, fast), AXI root -0.017 ns (slow) and
+       +0.001 ns (fast)
    * - partition budgets
      - PASS
-     - setup +1.932 ns (test pins, ``u_port1``, func, slow), hold +0.023 ns (north inputs,
-       ``u_port2``, func, fast)
+     - setup +2.044 ns (``out_ready``, ``u_port1``, func, slow), hold +0.050 ns (north
+       inputs, ``u_port1``, func, fast)
    * - scan shift
      - PASS
-     - top chains 0 to 3 of 985, 984, 985 and 984 flops and 4 to 15 of 1,492, each seen after
-       exactly its length
+     - top chains 0 to 3 of 985, 984, 985 and 984 flops and 4 to 15 of 1,492, 0.1% from
+       their means at most
    * - time-base latency
      - PASS
      - 2 stages into every bit of all four partitions
    * - IR drop
      - PASS
-     - top 0.121% (VDD) and 0.078% (VSS), both levels together 0.141% and 0.097%, worst
-       memory pin 0.001%
+     - both levels together 0.079% on VDD and VSS, worst memory pin 0.001%
    * - spare cells
      - PASS
      - 504 cells in 28 groups, as placed and fixed, all free
    * - pin order
      - PASS
      - 1,369 pins as committed (north 490, south 490, west 389)
-   * - BIST on the final netlists
+   * - BIST and four-state runs on the final netlists
      - PASS
-     - bits 4, 8 and 16, 5,164 cycles each, and the kit's model fails the first expectation
-   * - four-state runs on the netlists
-     - PASS
-     - ``workload``, ``reset_core`` and ``tester``
+     - BIST fail bits as planted; ``workload``, ``reset_core`` and ``tester``
    * - delay simulation
-     - FAIL
-     - outputs equal in all 61,844 compared cycles at both corners. At the slow corner
-       ``u_regs.g_port[2].u_slice.cfg_rate_inc[11]`` fails a setup check at 32.4 ns, during
-       the first reset, for no expected cause. The fast corner passes.
-   * - hand-off
      - PASS
-     - 9 SDC read-backs, 18 views named ``asrc_top_2x2``
+     - outputs equal in all 61,844 compared cycles at slow and fast; 20 exits at 2 edges;
+       the AXI exit flip-flops' recovery at the fall of ``test_mode`` counted as expected
 
 Last results
 ------------

@@ -294,6 +294,14 @@ floorplan, pins and power grid. Placement, clock tree, routing, the ECO rounds a
 views are the row layout's scripts, which take the level's setup and find each partition's
 pin side from its orientation.
 
+.. image:: images/asrc_top_2x2_routed.png
+   :alt: Routed derivative layout asrc_top_2x2
+
+The routed derivative (2096.16 x 3481.38 um, layout D8 of run record T5): the mirrored north
+row above the strip, the south row below it, the port pins on the north and south edges and
+every other pin on the west edge. The picture comes from ``make picture-final-top-2x2``,
+reduced to 1,200 pixels high.
+
 Outline
 ~~~~~~~
 

@@ -1,9 +1,10 @@
 Liffey-ASRC release notes
 =========================
 
-Every release hands over both levels, the partition ``asrc_port`` and the top ``asrc_top``.
-Each is named below by its commit and by the run that signed it off, and the run records
-give that run's figures in full. Release 1.5 is the release of record.
+Every release hands over both levels, the partition ``asrc_port`` and the top ``asrc_top``,
+and from release 1.6 the derivative top ``asrc_top_2x2``. Each is named below by its
+commit and by the run that signed it off, and the run records give that run's figures in
+full.
 
 .. list-table::
    :header-rows: 1
@@ -12,6 +13,11 @@ give that run's figures in full. Release 1.5 is the release of record.
      - Commit
      - Run
      - Main change
+   * - 1.6
+     - ``3690ca4``
+     - R11
+     - the derivative top layout ``asrc_top_2x2``, the partitions in two rows of two, around
+       release 1.5's partition; release 1.5's two layouts rebuilt bit for bit
    * - 1.5
      - ``778cc27``
      - R10
@@ -36,6 +42,33 @@ give that run's figures in full. Release 1.5 is the release of record.
      - ``f6d4262``
      - R3
      - first release
+
+Release 1.6
+-----------
+
+Commit ``3690ca4``, signed off in run R11. A second layout of the same top, ``asrc_top_2x2``,
+for a slot about 2.1 mm wide: release 1.5's partition, unchanged, in two columns of two with
+the north row mirrored about the x axis, and the top's logic in a 111-row strip between the
+rows (floorplan note, section Derivative layout; run record T5). The RTL, the constraints,
+the locked testbench and the limits are release 1.5's, and the partition and the row top
+rebuild with run R10's GDS, which stays the release of record for the first chip. Against
+the row layout:
+
+- die: 2096.16 x 3481.38 um (7,297,530 um2) against 4162.08 x 1753.92 um; the column
+  channel 30.24 um, the rows 419.58 um apart across the strip
+- pins: ports 0 and 1 on the south edge, ports 2 and 3 on the north edge, every other pin on
+  the west edge; the TopMetal2 supply pairs at a pitch of 50.70 um, one in each pin strip
+- shared logic: the capture register and the decoder at the strip's west end, the reset
+  synchronizers, time base and BIST controller between the columns, a buffer for each
+  cluster of 200 registers on both reset nets
+- power: 36.36 mW, the top's own share 4.63 mW (36.53 and 4.80 mW for the row layout)
+- timing: setup +0.354 ns, hold +0.004 ns (shift), flat timing +0.383 and +0.015 ns; clock
+  arrival within 0.046 ns
+- hand-off: its own folder and the cell name ``asrc_top_2x2`` in every view
+
+Also in release 1.6: own tests for the partition's three survivors of release 1.5's default
+mutation draw (run record M4), the cause of the first partition-pin diodes' open nets
+found and their names freed of brackets (run record X3), and this page.
 
 Release 1.5
 -----------

@@ -25,6 +25,17 @@ GDS of both levels carry the record build's SHA-256. Releases 1.4 (commit 3a5add
 1290352, run R7), 1.1 (commit a93224e, run R6) and 1.0 (commit f6d4262, run R3) were signed
 off each on its own configurations.
 
+Release 1.6 adds the derivative top layout ``asrc_top_2x2``, judged by its own configuration
+(``signoff/asrc_top_2x2.toml``) with the row top's locked limits, modes, testbench, partition
+and crossings, and release 1.5's power goals. Its record run (``signoff run --record`` on
+one build of commit 25cfa7f, layout D8 of run record T5) gave SIGNOFF PASS with 30 checks
+passed and the kit's extra DRC rules; the partition's and the row top's record runs on the
+same build repeated their R10 figures. Every own check of the top also runs on the
+derivative (``make own-checks-2x2``), with the partition's budgets in its four positions, the
+delay simulation of its routed netlist and the four-state and BIST runs on it. The release
+run, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit 3690ca4, is run
+R11.
+
 Goals
 -----
 

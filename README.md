@@ -214,6 +214,7 @@ or kit file, so a change of those needs the level's build cleaned
 - [Design review](doc/design_review.rst)
 - [Integration notes](doc/integration.rst) and the pin order of [the top](doc/pins/asrc_top.csv),
   [the derivative](doc/pins/asrc_top_2x2.csv) and [the partition](doc/pins/asrc_port.csv)
-- [Own checks](doc/checks.rst), [partition budgets](doc/budgets.rst), the
+- [Own checks](doc/checks.rst), partition budgets in [the row top](doc/budgets.rst) and
+  [the derivative](doc/budgets_2x2.rst), the
   [sign-off note](doc/signoff.rst) and [run records](runs/index.rst)
 - [Release notes](doc/releases.rst), every release with its commit, run and changes
