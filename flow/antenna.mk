@@ -31,7 +31,8 @@ antenna_summary = python3 scripts/antenna_strict.py $(1) --level $(2) --standing
 	|| { cat $(1:.lyrdb=.txt); exit 1; }; cat $(1:.lyrdb=.txt)
 
 # BOTH LEVELS
-# Each level's routed GDS is judged against the standing ratios. The top's deck reads the
+# Each level's routed GDS is judged against the standing ratios; antenna-strict-top-2x2 judges
+# the derivative top. The top's deck reads the
 # partitions' own layouts, and a marker inside one is named by its instance there.
 antenna-strict:
 	status=0; \
@@ -42,14 +43,14 @@ antenna-strict:
 $(ANTENNA_DIR)/$(PORT).lyrdb: $(call by_content,$(PORT_DIR)/final.gds $(ANTENNA_DECK))
 	$(call antenna_deck,$(first_input),$(PORT),$@)
 
-$(ANTENNA_DIR)/$(TOP).lyrdb: $(call by_content,$(TOP_DIR)/final.gds $(PORT_DIR)/final.gds $(ANTENNA_DECK))
+$(ANTENNA_DIR)/$(TOP_LEVEL).lyrdb: $(call by_content,$(TOP_DIR)/final.gds $(PORT_DIR)/final.gds $(ANTENNA_DECK))
 	$(call antenna_deck,$(first_input),$(TOP),$@)
 
 antenna-strict-port: $(ANTENNA_DIR)/$(PORT).lyrdb
 	$(call antenna_summary,$<,$(PORT),$(ANTENNA_STANDING),--def $(PORT_DIR)/final.def $(addprefix --lef ,$(ANTENNA_LEFS)))
 
-antenna-strict-top: $(ANTENNA_DIR)/$(TOP).lyrdb
-	$(call antenna_summary,$<,$(TOP),$(ANTENNA_STANDING),--def $(TOP_DIR)/final.def $(addprefix --lef ,$(ANTENNA_LEFS)) \
+antenna-strict-top: $(ANTENNA_DIR)/$(TOP_LEVEL).lyrdb
+	$(call antenna_summary,$<,$(TOP_LEVEL),$(ANTENNA_STANDING),--def $(TOP_DIR)/final.def $(addprefix --lef ,$(ANTENNA_LEFS)) \
 	  --block $(PORT)=$(PORT_DIR)/final.def)
 
 # BAD CASES
