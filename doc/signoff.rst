@@ -33,8 +33,10 @@ passed and the kit's extra DRC rules; the partition's and the row top's record r
 same build repeated their R10 figures. Every own check of the top also runs on the
 derivative (``make own-checks-2x2``), with the partition's budgets in its four positions, the
 delay simulation of its routed netlist and the four-state and BIST runs on it. The release
-run, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit 3690ca4, is run
-R11.
+run, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of commit 3690ca4 with an
+empty build folder (run R11), gave SIGNOFF PASS at all three levels (30, 31 and 31 checks
+passed), the own checks, hand-off and simulations passed, and the three GDS carry the
+record build's SHA-256, those of the partition and the row top being run R10's.
 
 Goals
 -----

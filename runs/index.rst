@@ -405,3 +405,14 @@ that figure.
      - 0
      - -
      - :doc:`t5_derivative_layout`
+   * - R11
+     - 3690ca4
+     - all three
+     - clean rebuild of release 1.6 to GDS, release sign-off of the partition, the row top and the derivative, own checks of all three, hand-off, derivative's delay simulation (release 1.6)
+     - +0.354 (asrc_top_2x2)
+     - 0
+     - +0.004 (asrc_top_2x2)
+     - 0
+     - 0
+     - 375,425 (asrc_top_2x2)
+     - :doc:`r11_release`

@@ -14,24 +14,20 @@ edge. The picture comes from `make picture-final-top`, reduced to 1,200 pixels.
 
 ## Status
 
-Release 1.5, commit `778cc27`, is the release of record. It gates the clocks of both levels
-by register group, each gate's enable being its group's load condition, with the function at
-the pins unchanged (specification, section Clock gating). Both levels give SIGNOFF PASS with
-`--release` in one `make signoff` from a clean checkout (run R10), the own checks pass, flat
-timing closes in every path class, mode and corner, and the hand-off package builds. Nothing
-is pending. Later commits change documents, empty the pending list and correct two comments
-of the top's antenna repair, whose rebuild gives the same GDS.
+Release 1.6 is commit `3690ca4` (run R11). It adds `asrc_top_2x2`, a derivative layout of the
+same top for a slot about 2.1 mm wide: the four released partitions in two rows of two, the
+north row mirrored, with the top's logic in a strip between the rows (floorplan note,
+section Derivative layout). One `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout gives SIGNOFF PASS for the partition, the row top and the derivative, the own
+checks of all three pass, and the hand-off package builds. The partition and the row top
+rebuild with run R10's GDS SHA-256, so release 1.5's layouts of commit `778cc27` stay the
+release of record for the first chip. Nothing is pending. Later commits change documents.
 
-Release 1.6 adds `asrc_top_2x2`, a derivative layout of the same top for a slot about
-2.1 mm wide: the four released partitions in two rows of two, the north row mirrored, with
-the top's logic in a strip between the rows (floorplan note, section Derivative layout). It
-gives SIGNOFF PASS in its record run at commit `25cfa7f`, and the row layout and the
-partition rebuild with run R10's GDS. The release run is still to come.
-
-Figures come from run R10 unless the table names another run. The
-[release notes](doc/releases.rst) give every release with its commit and run and what it
-changed, [runs/](runs/index.rst) records every run, and [the sign-off note](doc/signoff.rst)
-says what each check judged and what was not run.
+The table gives the row top and the partition; their figures come from run R10, repeated
+by run R11, unless a row names another run. The [release notes](doc/releases.rst) give every
+release with its commit and run and what it changed, [runs/](runs/index.rst) records every
+run, and [the sign-off note](doc/signoff.rst) says what each check judged and what was not
+run.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
@@ -58,8 +54,7 @@ says what each check judged and what was not run.
 | sixteen scan chains within 10% of their level's mean | 3 x 1,492 and 4 x 984 to 985 flops, all shifted in simulation on the final netlists | own check on R10 | closed |
 | partition about 18,000 cells, top about 12,500 of its own | 16,052 and 7,846 synthesized | R10 | closed |
 
-The derivative layout `asrc_top_2x2`, from its record sign-off run at commit `25cfa7f`
-(run record T5, layout D8) and the own checks on it:
+The derivative layout `asrc_top_2x2`, from run R11 (layout D8 of run record T5):
 
 | Target (specification) | Measured | State |
 |---|---|---|
