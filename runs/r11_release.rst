@@ -122,8 +122,13 @@ On the same build, or on the record build whose GDS are the release's, we also r
 
 * ``make own-checks-bad own-checks-bad-2x2``: exit 0 after 107 s, every bad case of the
   partition, the row top and the derivative failing as it should.
-* ``make delay-sim delay-sim-bad delay-sim-probes-bad eco-stops`` for the row layout: see
-  below.
+* ``make delay-sim delay-sim-bad delay-sim-probes-bad eco-stops`` for the row layout: exit 0
+  after 615 s. Slow and fast gave 61,844 of 61,844 cycles equal to the zero-delay run and
+  every exit 2 edges; timing-check violations only at scan inputs, held resets,
+  synchronizers and, once at the slow corner, an AXI gate's enable in an exit. The delay
+  simulation's bad cases and the probe search's failed as they should, and the ECO stage
+  passed the test change on the partition's layout and refused each of its bad inputs with
+  its own message.
 * ``make antenna-strict-top-2x2`` on the record build: no marker on the derivative's GDS
   (8.5 minutes at 4 threads). The row's strict run of release 1.5 (record R10) stands, its
   GDS being the same.

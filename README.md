@@ -167,8 +167,10 @@ Known weaknesses, none failing a check:
   declarations and partition instance that each proof harness under `formal/` writes out
   again (the three proofs against release 1.4 among them), the own testbenches' shared
   instance against the locked testbench's, the AXI tasks of the BIST-idle and
-  configuration testbenches, the match against the unswapped patterns in the scan insertion
-  and both floorplan checks, and the two port starts of the `tester` run.
+  configuration testbenches, which the coefficient guard testbench repeats, the match against
+  the unswapped patterns in the scan insertion and the floorplan checks, the two port starts
+  of the `tester` run, and the derivative's floorplan preamble and its power grid's supply and
+  partition-grid lines beside the row layout's.
 
 ## Building
 
