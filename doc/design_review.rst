@@ -490,7 +490,7 @@ Derivative layout review
        their pins, the synchronizers, time base and BIST controller between the columns, and
        the strip is 111 rows.
      - global route without overflow and the routed cut counts in the floorplan note
-       (1,145 nets, 57%, through the west column, and no pin net, run record T5); sign-off's
+       (1,144 nets, 57%, through the west column, and no pin net, run record T5); sign-off's
        die-area goal
    * - F4
      - The row layout's scripts assume that every partition's pins face north: the clock

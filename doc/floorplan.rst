@@ -345,7 +345,7 @@ Routed cuts
 ~~~~~~~~~~~
 
 The strip has 999 tracks each on Metal3 and Metal5 over its height, 1,998 in all. The routed
-nets across it (run record T5, layout D5):
+nets across it (run record T5, layout D8):
 
 .. list-table::
    :header-rows: 1
@@ -354,19 +354,19 @@ nets across it (run record T5, layout D5):
      - Nets
      - Share of the 1,998 tracks
    * - west logic's east edge, x = 160 um
-     - 1,685
+     - 1,673
      - 84%
    * - west column, x = 450 um
-     - 1,145
+     - 1,144
      - 57%
    * - channel, x = 1048 um
      - 711
      - 36%
    * - east column, x = 1600 um
-     - 683
+     - 684
      - 34%
 
-The cut at the west logic's edge carries the 602 upstream and AXI pin nets, which reach the
+The cut at the west logic's edge carries the 592 upstream and AXI pin nets, which reach the
 port buffers just east of the region, and the broadcast and register buses that leave it.
 Global routing found no overflow at 21% of the resources, and detailed routing closed
 without violations.

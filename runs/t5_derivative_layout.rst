@@ -109,7 +109,7 @@ edge, where the pin nets and the buses leave the capture register and the decode
 Cuts across the strip
 ---------------------
 
-Routed nets of D5 that cross vertical lines through the strip (``scripts/cross_section.py``
+Routed nets of D8, the release's layout, that cross vertical lines through the strip (``scripts/cross_section.py``
 with ``--strip 1530.90,1950.48``), against the 1,998 horizontal tracks of Metal3 and Metal5
 over the strip's height:
 
@@ -121,11 +121,11 @@ over the strip's height:
      - Share of 1,998 tracks
      - Upstream and AXI pin nets
    * - x = 160 um, east edge of the west logic
-     - 1,685
+     - 1,673
      - 84%
-     - 602
+     - 592
    * - x = 450 um, middle of the west column
-     - 1,145
+     - 1,144
      - 57%
      - 0
    * - x = 860 um, east edge of the west column's regions
@@ -137,17 +137,17 @@ over the strip's height:
      - 36%
      - 0
    * - x = 1240 um, west edge of the east column's regions
-     - 804
+     - 803
      - 40%
      - 0
    * - x = 1600 um, middle of the east column
-     - 683
+     - 684
      - 34%
      - 0
 
 Design review F3 estimated about 1,470 nets through the west column with the shared logic
 at the centre. With the capture register and the decoder beside their pins, no pin net
-crosses the west column, and the column carries 1,145 nets. The cut at x = 160 um lies
+crosses the west column, and the column carries 1,144 nets. The cut at x = 160 um lies
 inside the port buffers of the west pins, which stand just east of the west logic.
 
 Clock

@@ -63,7 +63,7 @@ The derivative layout `asrc_top_2x2`, from run R11 (layout D8 of run record T5):
 | setup at the slow corner, hold at the fast corner | +0.354 ns; hold +0.004 ns (shift, an AXI pin into the decoder), +0.021 ns in func and bist | closed |
 | flat timing with extracted parasitics across both levels, every mode | setup +0.383 ns (in2reg, func, slow), hold +0.015 ns (in2reg, shift, fast) | closed |
 | one mean clock arrival at the partitions' port registers and the top's facing registers, AXI root within 50 ps | within 0.046 ns (`u_port2`, fast); AXI root -0.017 ns slow, +0.001 ns fast | closed |
-| global route without overflow, routed cut counts (design review F3) | no overflow at 21% of the resources; 1,145 nets through the west column, 57% of its tracks, no pin net among them | closed |
+| global route without overflow, routed cut counts (design review F3) | no overflow at 21% of the resources; 1,144 nets through the west column, 57% of its tracks, no pin net among them | closed |
 | a TopMetal2 supply pair in each pin strip (design review F1), IR within 1.5% per level | pairs at a pitch of 50.70 um, one in each pin strip; top 0.060% | closed |
 
 The derivative gives up four row rules of the specification, which the row layout meets:
@@ -144,7 +144,7 @@ Known weaknesses, none failing a check:
   registers come early at slow and late at fast whatever the chain.
 - The derivative's tree branches first at the centroid of the core registers, (864.0,
   1795.5) um, 185 um west of the strip's centre, because the west logic holds a quarter of
-  the registers. Its cut at the west logic's edge carries 1,685 nets on 1,998 tracks
+  the registers. Its cut at the west logic's edge carries 1,673 nets on 1,998 tracks
   (84%), and global routing found that area the tightest (128% of what detailed routing
   can fill) though without overflow.
 - Other draws, untuned (run record M3, release 1.3): four of the eight missed the whole
