@@ -142,6 +142,10 @@ module asrc_regs (
   logic        status_clear;
   logic [3:0]  write_issue;
   logic [3:0]  read_issue;
+  logic        write_start;
+  logic        write_replay;
+  logic [3:0]  write_wait;        // core edges since a coefficient write was issued, one bit each
+  logic        write_owed;        // a write was cut by a core reset and is to be issued again
 
   // CORE-SIDE COPY LOADS
   logic        commit_seen;
@@ -208,8 +212,8 @@ module asrc_regs (
   // The core reset also clears ready at once, so that no transfer is taken in a core reset
   // that begins while ready is raised.
   assign ready_rst_n   = axi_rst_n && core_rst_n;
-  assign write_request = s_axi_awvalid && s_axi_wvalid && core_live;
-  assign read_request  = s_axi_arvalid && core_live;
+  assign write_request = s_axi_awvalid && s_axi_wvalid && core_live && !write_owed;
+  assign read_request  = s_axi_arvalid && core_live && !write_owed;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -533,6 +537,7 @@ module asrc_regs (
                         && (coef_touched & (port_enable | ~idle_bits)) == 4'b0000;
   assign bist_request    = command_new && command == BIST_START && core_live;
   assign status_clear    = command_new && command == STATUS_CLEAR;
+  assign write_start     = (command_new && command == COEF_WRITE && coef_allowed) || write_replay;
   assign readback_busy   = readback_wait;
 
   always_ff @(posedge core_clk or negedge axi_rst_n) begin
@@ -585,13 +590,38 @@ module asrc_regs (
     end
   end
 
+  // COEFFICIENT WRITES THROUGH A CORE RESET
+  // A write is answered when it is issued, at edge I. It passes write_issue, the slice's
+  // coef_write and the partition's coef_load, which the core reset clears, and reaches the
+  // memories at I+3. Each partition synchronizes core_rst_n itself, one edge before or after
+  // this level at most, so a reset seen here at any of edges I+1 to I+4 may have cut the write.
+  // The write is then issued again two edges after the reset ends, when the slices hold its
+  // address and data again and every partition is out of reset. No transfer is accepted until
+  // the second write is through, so that nothing can change the address, data or COEF_CTRL
+  // first, or overtake the write.
+  assign write_replay = write_owed && core_live && settle[1] && write_wait == 4'b0000;
+
+  always_ff @(posedge core_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      write_wait <= 4'b0000;
+      write_owed <= 1'b0;
+    end else begin
+      write_wait <= {write_wait[2:0] & {3{core_live}}, write_start};
+      if (!core_live && write_wait != 4'b0000) begin
+        write_owed <= 1'b1;
+      end else if (write_wait[3]) begin
+        write_owed <= 1'b0;
+      end
+    end
+  end
+
   // COEFFICIENT STROBES
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       write_issue <= 4'b0000;
       read_issue  <= 4'b0000;
     end else begin
-      write_issue <= command_new && command == COEF_WRITE && coef_allowed ? coef_ctrl[3:0] : 4'b0000;
+      write_issue <= write_start ? coef_ctrl[3:0] : 4'b0000;
       read_issue  <= command_new && command == COEF_READ && coef_allowed ? readback_select : 4'b0000;
     end
   end
