@@ -113,7 +113,8 @@ CI_OUT := $(BUILD)/ci
 ci: ci-function ci-port ci-top ci-top-2x2 regs-equivalence regs-equivalence-bad proofs proofs-bad memory-proofs \
 	proof-release-top proof-release-top-bad exit-probes exit-probes-bad gate-edges gate-edges-bad \
 	reset-alone-bad bist-idle bist-idle-bad config-follow config-follow-bad bist-stuck-cells \
-	bist-stuck-cells-bad coef-load-guard coef-load-guard-bad proof-stream-toggle proof-stream-toggle-bad
+	bist-stuck-cells-bad coef-load-guard coef-load-guard-bad coef-write-reset coef-write-reset-bad proof-stream-toggle \
+	proof-stream-toggle-bad
 
 # The two levels' runs go side by side, since each spends most of its time in the mutant
 # benches.

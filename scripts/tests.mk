@@ -1,6 +1,6 @@
 .PHONY: exit-probes exit-probes-bad gate-edges gate-edges-bad reset-alone-bad bist-idle bist-idle-bad \
 	config-follow config-follow-bad bist-stuck-cells bist-stuck-cells-bad \
-	coef-load-guard coef-load-guard-bad
+	coef-load-guard coef-load-guard-bad coef-write-reset coef-write-reset-bad
 
 TEST_DIR := $(BUILD)/tests
 
@@ -343,3 +343,40 @@ coef-load-guard-bad:
 	rm -rf $(COEF_GUARD_DIR)/even_write
 	mkdir -p $(COEF_GUARD_DIR)/even_write
 	$(call bench_fault,coef_guard_run,$(COEF_GUARD_DIR)/even_write,asrc_port.sv,$(EVEN_WRITE_SED),$(EVEN_WRITE_FAULT),1,$(EVEN_WRITE_FAIL))
+
+# COEFFICIENT WRITES THROUGH A CORE RESET
+# The coefficient reset testbench writes word 300 to every port while the core reset pin
+# falls, so that the top's synchronized reset asserts 0 to 8 core edges after the write
+# handshake, with the pin low for 10 or 4 cycles and the partitions' resets one edge ahead of
+# the top's, aligned or one edge behind. The next transfer, a read of the word or a write of
+# word 301, waits through the reset. A write answered OKAY must leave its word in all four
+# ports and one answered SLVERR the old word, read back over AXI and from the memory models,
+# and every transfer must be answered. The bad cases are copies of the register file without
+# the second write after a reset, and with a cut window one edge short, which only a
+# partition reset one edge ahead of the top's can show.
+COEF_RESET_DIR := $(TEST_DIR)/coef_reset
+COEF_RESET_BENCH := tb/asrc_model_pkg.sv tb/asrc_coef_reset_tb.sv
+
+# $(call coef_reset_run,RTL_DIR,OUT_DIR)
+coef_reset_run = $(call bench_run,asrc_coef_reset_tb,$(COEF_RESET_BENCH),coefficient reset,^case\|^summary\|^BENCH,112,$(1),$(2))
+
+coef-write-reset:
+	rm -rf $(COEF_RESET_DIR)/rtl
+	$(call coef_reset_run,rtl,$(COEF_RESET_DIR)/rtl)
+	$(call bench_passed,$(COEF_RESET_DIR)/rtl/sim.log)
+
+# No second write
+REPLAY_SED := -e 's/^\(  assign write_start     = (command_new && command == COEF_WRITE && coef_allowed)\) || write_replay;$$/\1;/'
+REPLAY_FAULT := ^  assign write_start     = (command_new && command == COEF_WRITE && coef_allowed);$$
+REPLAY_FAIL := ^MISMATCH .*: port [0-3] memory holds 0x[0-9a-f]* after OKAY
+
+# Cut window one edge short
+WINDOW_SED := -e 's/^\(      if (!core_live && \)write_wait != 4.b0000) begin$$/\1(|write_wait[2:0])) begin/'
+WINDOW_FAULT := ^      if (!core_live && (|write_wait\[2:0\])) begin$$
+WINDOW_FAIL := ^MISMATCH .*offset 6, skew -1, pin low 10, then read: port [0-3] memory holds 0x[0-9a-f]* after OKAY
+
+coef-write-reset-bad:
+	rm -rf $(COEF_RESET_DIR)/no_replay $(COEF_RESET_DIR)/short_window
+	mkdir -p $(COEF_RESET_DIR)/no_replay $(COEF_RESET_DIR)/short_window
+	$(call bench_fault,coef_reset_run,$(COEF_RESET_DIR)/no_replay,asrc_regs.sv,$(REPLAY_SED),$(REPLAY_FAULT),1,$(REPLAY_FAIL))
+	$(call bench_fault,coef_reset_run,$(COEF_RESET_DIR)/short_window,asrc_regs.sv,$(WINDOW_SED),$(WINDOW_FAULT),1,$(WINDOW_FAIL))

@@ -1,0 +1,600 @@
+// Testbench of coefficient writes that meet a core reset, with the partitions' resets skewed by one edge.
+module asrc_coef_reset_tb;
+
+  import asrc_model_pkg::*;
+
+  localparam real CORE_PERIOD   = 8.680;
+  localparam int  WORD          = 300;       // coefficient word under test
+  localparam int  NEXT_WORD     = 301;       // written by the first transfer after a reset
+  localparam int  LAST_OFFSET   = 8;         // offsets 0 to 8 of the synchronized reset after W
+  localparam int  LOW_CYCLES [2] = '{10, 4}; // core cycles with the pin low
+  localparam int  TIMEOUT       = 400;       // core cycles for one handshake or response
+  localparam real STREAM_PERIOD [4] = '{13.333, 20.000, 33.670, 53.872};   // ns
+
+`include "asrc_top_instance.svh"
+
+`include "asrc_bench_support.svh"
+
+  // EDGE NUMBERS
+  // Edge E is the core edge at which cycle reads E. After it, cycle holds E + 1, so at the
+  // following falling edge the last rising edge is cycle - 1.
+  task automatic after_edge(longint number);
+    while (cycle < number + 1)
+      @(negedge core_clk);
+  endtask
+
+  // The AXI clock rises on core edges of one parity, found once after reset.
+  longint axi_parity;
+
+  function automatic longint next_axi_edge(longint number);
+    return number % 2 == axi_parity ? number : number + 1;
+  endfunction
+
+  // AXI MASTER
+  // Requests change on falling core edges, between the AXI edges that sample them. The
+  // handshake edge is recorded. A transfer that gets no handshake or no response within
+  // TIMEOUT cycles sets stuck, and every later transfer returns X at once until recover
+  // has put the slave back with an AXI reset.
+  longint handshake_edge;
+  bit     stuck;
+
+  task automatic hung(string what);
+    fail($sformatf("%s: no answer within %0d core cycles", what, TIMEOUT));
+    stuck = 1;
+    @(negedge core_clk);
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_bready = 0;
+    s_axi_arvalid = 0;
+    s_axi_rready = 0;
+  endtask
+
+  task automatic axi_write(logic [15:0] addr, logic [31:0] data, output logic [1:0] resp);
+    longint start;
+    resp = 'x;
+    if (stuck)
+      return;
+    @(negedge core_clk);
+    s_axi_awaddr = addr;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1;
+    s_axi_wvalid = 1;
+    start = cycle;
+    forever begin
+      @(posedge axi_clk);
+      if (s_axi_awready === 1'b1 && s_axi_wready === 1'b1)
+        break;
+      if (cycle > start + TIMEOUT) begin
+        hung($sformatf("write of 0x%08h to 0x%04h", data, addr));
+        return;
+      end
+    end
+    handshake_edge = cycle;
+    @(negedge core_clk);
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_bready = 1;
+    forever begin
+      @(posedge axi_clk);
+      if (s_axi_bvalid === 1'b1)
+        break;
+      if (cycle > handshake_edge + TIMEOUT) begin
+        hung($sformatf("response to the write of 0x%08h to 0x%04h", data, addr));
+        return;
+      end
+    end
+    resp = s_axi_bresp;
+    @(negedge core_clk);
+    s_axi_bready = 0;
+  endtask
+
+  task automatic axi_read(logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    longint start;
+    data = 'x;
+    resp = 'x;
+    if (stuck)
+      return;
+    @(negedge core_clk);
+    s_axi_araddr = addr;
+    s_axi_arvalid = 1;
+    start = cycle;
+    forever begin
+      @(posedge axi_clk);
+      if (s_axi_arready === 1'b1)
+        break;
+      if (cycle > start + TIMEOUT) begin
+        hung($sformatf("read of 0x%04h", addr));
+        return;
+      end
+    end
+    handshake_edge = cycle;
+    @(negedge core_clk);
+    s_axi_arvalid = 0;
+    s_axi_rready = 1;
+    forever begin
+      @(posedge axi_clk);
+      if (s_axi_rvalid === 1'b1)
+        break;
+      if (cycle > handshake_edge + TIMEOUT) begin
+        hung($sformatf("response to the read of 0x%04h", addr));
+        return;
+      end
+    end
+    data = s_axi_rdata;
+    resp = s_axi_rresp;
+    @(negedge core_clk);
+    s_axi_rready = 0;
+  endtask
+
+  // The AXI reset clears COEF_CTRL, which is written again.
+  task automatic recover();
+    if (!stuck)
+      return;
+    @(negedge core_clk);
+    axi_rst_n = 0;
+    wait_cycles(6);
+    @(negedge core_clk);
+    axi_rst_n = 1;
+    wait_cycles(8);
+    stuck = 0;
+    write_expect(ADDR_COEF_CTRL, 32'h1F);
+  endtask
+
+  task automatic write_expect(logic [15:0] addr, logic [31:0] data);
+    logic [1:0] resp;
+    axi_write(addr, data, resp);
+    if (!stuck && resp !== RESP_OKAY)
+      fail($sformatf("write of 0x%08h to 0x%04h: response %0d", data, addr, resp));
+  endtask
+
+  // COEFFICIENT MEMORY MODELS
+  // Word c is phase c >> 5 and word c mod 32 of that phase, kept in u_coef_even or u_coef_odd
+  // at (phase / 2) * 32 + (c mod 32), as the specification's coefficient table gives.
+  function automatic logic [31:0] peek(int port, int word);
+    int phase;
+    int address;
+    phase = word >> 5;
+    address = (phase / 2) * 32 + word % 32;
+    unique case ({port[1:0], phase[0]})
+      3'b000: return dut.u_port0.u_coef_even.u_mem.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      3'b001: return dut.u_port0.u_coef_odd.u_mem.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      3'b010: return dut.u_port1.u_coef_even.u_mem.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      3'b011: return dut.u_port1.u_coef_odd.u_mem.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      3'b100: return dut.u_port2.u_coef_even.u_mem.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      3'b101: return dut.u_port2.u_coef_odd.u_mem.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      3'b110: return dut.u_port3.u_coef_even.u_mem.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      default: return dut.u_port3.u_coef_odd.u_mem.i_SRAM_1P_behavioral_bm_bist.memory[address];
+    endcase
+  endfunction
+
+  // What every word of every port must hold, X where nothing was written yet.
+  logic [31:0] expected [4][1024];
+
+  // Returns the number of words, other than WORD and NEXT_WORD, that differ from the expectation.
+  function automatic int other_words_changed(int port);
+    int changed;
+    changed = 0;
+    for (int word = 0; word < 1024; word++)
+      if (word != WORD && word != NEXT_WORD && peek(port, word) !== expected[port][word])
+        changed++;
+    return changed;
+  endfunction
+
+  function automatic string signed_text(longint value);
+    return value > 0 ? $sformatf("+%0d", value) : $sformatf("%0d", value);
+  endfunction
+
+  // RESET PROBES
+  // The top's synchronized core reset and each partition's, sampled at every falling edge,
+  // with the rising edge at which each asserted and released.
+  logic   top_reset_n;
+  logic   port_reset_n [4];
+  longint top_assert;
+  longint top_release;
+  longint port_assert [4];
+  longint port_release [4];
+  logic   top_reset_last;
+  logic   port_reset_last [4];
+
+  assign top_reset_n = dut.core_reset_n;
+  assign port_reset_n[0] = dut.u_port0.core_reset_n;
+  assign port_reset_n[1] = dut.u_port1.core_reset_n;
+  assign port_reset_n[2] = dut.u_port2.core_reset_n;
+  assign port_reset_n[3] = dut.u_port3.core_reset_n;
+
+  always @(negedge core_clk) begin
+    if (top_reset_last === 1'b1 && top_reset_n === 1'b0)
+      top_assert = cycle - 1;
+    if (top_reset_last === 1'b0 && top_reset_n === 1'b1)
+      top_release = cycle - 1;
+    top_reset_last = top_reset_n;
+    for (int i = 0; i < 4; i++) begin
+      if (port_reset_last[i] === 1'b1 && port_reset_n[i] === 1'b0)
+        port_assert[i] = cycle - 1;
+      if (port_reset_last[i] === 1'b0 && port_reset_n[i] === 1'b1)
+        port_release[i] = cycle - 1;
+      port_reset_last[i] = port_reset_n[i];
+    end
+  end
+
+  // SKEW
+  // A copy of the pin one core period late is sampled by a first stage of the testbench's own,
+  // which is forced onto the first stage of the top's synchronizer for skew -1 (the partitions
+  // assert one edge ahead of the top) or of the four partitions' for skew +1. Their pins are
+  // one net with the top's, which a force on a synchronizer's input would delay as a whole.
+  logic core_rst_late;
+  logic late_stage1;
+
+  always @(core_rst_n)
+    core_rst_late <= #(CORE_PERIOD) core_rst_n;
+
+  always @(posedge core_clk)
+    late_stage1 <= core_rst_late;
+
+  task automatic apply_skew(int skew);
+    if (skew < 0) begin
+      force dut.u_core_reset_sync.stage1 = late_stage1;
+    end else if (skew > 0) begin
+      force dut.u_port0.u_core_reset.stage1 = late_stage1;
+      force dut.u_port1.u_core_reset.stage1 = late_stage1;
+      force dut.u_port2.u_core_reset.stage1 = late_stage1;
+      force dut.u_port3.u_core_reset.stage1 = late_stage1;
+    end
+  endtask
+
+  task automatic remove_skew();
+    release dut.u_core_reset_sync.stage1;
+    release dut.u_port0.u_core_reset.stage1;
+    release dut.u_port1.u_core_reset.stage1;
+    release dut.u_port2.u_core_reset.stage1;
+    release dut.u_port3.u_core_reset.stage1;
+  endtask
+
+  // HANDSHAKE LATENCY
+  // Core edges from the first AXI edge that sees a write request to its handshake, measured
+  // on every ordinary coefficient write while the block is idle. The case write is placed by
+  // this figure, and its own handshake edge is checked against it.
+  longint request_edge;
+  int     latency;
+
+  task automatic timed_write(logic [15:0] addr, logic [31:0] data, output logic [1:0] resp);
+    request_edge = next_axi_edge(cycle + 2);
+    after_edge(request_edge - 2);
+    axi_write(addr, data, resp);
+  endtask
+
+  // ORDINARY WRITE AND READ
+  // The word is written to every port and read back from each, over AXI and from the models.
+  int ordinary_errors;
+
+  task automatic ordinary_load(logic [31:0] data);
+    logic [1:0]  resp;
+    logic [31:0] value;
+    int          errors_before;
+    errors_before = errors;
+    timed_write(ADDR_COEF_WINDOW + 16'(4 * WORD), data, resp);
+    if (!stuck) begin
+      if (resp !== RESP_OKAY)
+        fail($sformatf("ordinary write of 0x%08h: response %0d", data, resp));
+      if (latency == 0)
+        latency = int'(handshake_edge - request_edge);
+      else if (handshake_edge - request_edge != latency)
+        fail($sformatf("ordinary write: handshake %0d edges after the request, earlier %0d", handshake_edge -
+                       request_edge, latency));
+    end
+    for (int i = 0; i < 4; i++)
+      expected[i][WORD] = data;
+    for (int i = 0; i < 4; i++) begin
+      write_expect(ADDR_COEF_CTRL, {26'h0, 2'(i), 4'hF});
+      axi_read(ADDR_COEF_WINDOW + 16'(4 * WORD), value, resp);
+      if (!stuck && (resp !== RESP_OKAY || value !== data))
+        fail($sformatf("ordinary read, port %0d: 0x%08h with response %0d, expected 0x%08h", i, value, resp, data));
+      if (peek(i, WORD) !== data)
+        fail($sformatf("ordinary write, port %0d: the memory holds 0x%08h, expected 0x%08h", i, peek(i, WORD), data));
+    end
+    write_expect(ADDR_COEF_CTRL, 32'h1F);
+    recover();
+    if (errors != errors_before)
+      ordinary_errors++;
+  endtask
+
+  // WRITES AT THE MACROS
+  // The edges, counted from W, at which each port's macro that holds the word is written at
+  // its address while a case runs.
+  localparam int WORD_PHASE   = WORD >> 5;
+  localparam int WORD_ADDRESS = (WORD_PHASE / 2) * 32 + WORD % 32;
+
+  function automatic bit macro_written(int port);
+    unique case ({port[1:0], WORD_PHASE[0]})
+      3'b000: return dut.u_port0.u_coef_even.u_mem.A_MEN === 1'b1 && dut.u_port0.u_coef_even.u_mem.A_WEN === 1'b1
+                    && dut.u_port0.u_coef_even.u_mem.A_ADDR === 9'(WORD_ADDRESS);
+      3'b001: return dut.u_port0.u_coef_odd.u_mem.A_MEN === 1'b1 && dut.u_port0.u_coef_odd.u_mem.A_WEN === 1'b1
+                    && dut.u_port0.u_coef_odd.u_mem.A_ADDR === 9'(WORD_ADDRESS);
+      3'b010: return dut.u_port1.u_coef_even.u_mem.A_MEN === 1'b1 && dut.u_port1.u_coef_even.u_mem.A_WEN === 1'b1
+                    && dut.u_port1.u_coef_even.u_mem.A_ADDR === 9'(WORD_ADDRESS);
+      3'b011: return dut.u_port1.u_coef_odd.u_mem.A_MEN === 1'b1 && dut.u_port1.u_coef_odd.u_mem.A_WEN === 1'b1
+                    && dut.u_port1.u_coef_odd.u_mem.A_ADDR === 9'(WORD_ADDRESS);
+      3'b100: return dut.u_port2.u_coef_even.u_mem.A_MEN === 1'b1 && dut.u_port2.u_coef_even.u_mem.A_WEN === 1'b1
+                    && dut.u_port2.u_coef_even.u_mem.A_ADDR === 9'(WORD_ADDRESS);
+      3'b101: return dut.u_port2.u_coef_odd.u_mem.A_MEN === 1'b1 && dut.u_port2.u_coef_odd.u_mem.A_WEN === 1'b1
+                    && dut.u_port2.u_coef_odd.u_mem.A_ADDR === 9'(WORD_ADDRESS);
+      3'b110: return dut.u_port3.u_coef_even.u_mem.A_MEN === 1'b1 && dut.u_port3.u_coef_even.u_mem.A_WEN === 1'b1
+                    && dut.u_port3.u_coef_even.u_mem.A_ADDR === 9'(WORD_ADDRESS);
+      default: return dut.u_port3.u_coef_odd.u_mem.A_MEN === 1'b1 && dut.u_port3.u_coef_odd.u_mem.A_WEN === 1'b1
+                     && dut.u_port3.u_coef_odd.u_mem.A_ADDR === 9'(WORD_ADDRESS);
+    endcase
+  endfunction
+
+  bit     case_open;
+  longint write_edge;
+  string  macro_writes [4];
+
+  always @(posedge core_clk)
+    if (case_open)
+      for (int i = 0; i < 4; i++)
+        if (macro_written(i))
+          macro_writes[i] = {macro_writes[i], " W", signed_text(cycle - write_edge)};
+
+  // ONE CASE
+  // W is the edge of the write's handshake, and the top's synchronized reset asserts at edge
+  // W + offset. Its synchronizer first samples the pin low one edge earlier, so its input
+  // falls between edges W + offset - 2 and W + offset - 1, and the pin one core period before
+  // that for skew -1. With next_write, a write of another word to NEXT_WORD is requested as
+  // soon as the write is answered, and it must not take the place of the word in flight. The
+  // read of the word from port 1 is requested once the pin is high again, so that it is taken
+  // at the first edge at which the block accepts a transfer.
+  int cases;
+  int okay_cases;
+  int slverr_cases;
+  int case_errors;
+
+  function automatic string word_text(logic [31:0] value, logic [31:0] new_value, logic [31:0] old_value);
+    return value === new_value ? "new" : value === old_value ? "old" : $sformatf("0x%08h", value);
+  endfunction
+
+  function automatic string response_text(logic [1:0] resp);
+    return resp === RESP_OKAY ? "OKAY" : resp === RESP_SLVERR ? "SLVERR" : "none";
+  endfunction
+
+  function automatic string padded(string text, int width);
+    string result;
+    result = text;
+    while (result.len() < width)
+      result = {result, " "};
+    return result;
+  endfunction
+
+  task automatic run_case(int offset, int skew, int low_cycles, bit next_write, logic [31:0] old_word,
+                          logic [31:0] new_word, logic [31:0] next_word);
+    longint      pin_edge;
+    longint      next_edge;
+    logic [1:0]  resp;
+    logic [1:0]  next_resp;
+    logic [1:0]  read_resp [4];
+    logic [31:0] read_word [4];
+    logic [31:0] memory_word [4];
+    logic [1:0]  next_read_resp [4];
+    logic [31:0] next_read_word [4];
+    logic [31:0] next_memory_word [4];
+    logic [31:0] next_old [4];
+    logic [31:0] want;
+    logic [31:0] next_want [4];
+    int          changed [4];
+    int          errors_before;
+    bit          pin_high;
+    bit          case_stuck;
+    string       name;
+    string       line;
+
+    name = $sformatf("offset %0d, skew %s, pin low %0d, then %s", offset, signed_text(skew), low_cycles,
+                     next_write ? "write" : "read");
+    errors_before = errors;
+    cases++;
+    top_assert = -1;
+    top_release = -1;
+    for (int i = 0; i < 4; i++) begin
+      port_assert[i] = -1;
+      port_release[i] = -1;
+      macro_writes[i] = "";
+      next_old[i] = expected[i][NEXT_WORD];
+    end
+
+    apply_skew(skew);
+    request_edge = next_axi_edge(cycle + 12);
+    write_edge = request_edge + latency;
+    pin_edge = write_edge + offset - 2 - (skew < 0 ? 1 : 0);
+    pin_high = 0;
+    case_open = 1;
+    fork
+      begin
+        after_edge(pin_edge);
+        core_rst_n = 0;
+        repeat (low_cycles)
+          @(negedge core_clk);
+        core_rst_n = 1;
+        pin_high = 1;
+      end
+    join_none
+    after_edge(request_edge - 2);
+    axi_write(ADDR_COEF_WINDOW + 16'(4 * WORD), new_word, resp);
+    if (!stuck && handshake_edge != write_edge)
+      fail($sformatf("%s: write handshake at edge %0d, placed at %0d", name, handshake_edge, write_edge));
+
+    // First transfer, requested while the pin or the block may still hold it off
+    next_resp = 'x;
+    if (next_write)
+      axi_write(ADDR_COEF_WINDOW + 16'(4 * NEXT_WORD), next_word, next_resp);
+    next_edge = handshake_edge;
+    wait (pin_high);
+    axi_read(ADDR_COEF_WINDOW + 16'(4 * WORD), read_word[1], read_resp[1]);
+    case_stuck = stuck;
+    recover();
+    wait_cycles(4);
+    remove_skew();
+    case_open = 0;
+
+    // Reset edges seen at the probes
+    if (top_assert - write_edge != offset)
+      fail($sformatf("%s: the top's reset asserted at W%s", name, signed_text(top_assert - write_edge)));
+    if (top_release - top_assert != low_cycles)
+      fail($sformatf("%s: the top's reset held for %0d edges", name, top_release - top_assert));
+    for (int i = 0; i < 4; i++)
+      if (port_assert[i] - top_assert != skew || port_release[i] - top_release != skew)
+        fail($sformatf("%s: port %0d reset from W%s to W%s, the top's from W%s to W%s", name, i,
+                       signed_text(port_assert[i] - write_edge), signed_text(port_release[i] - write_edge),
+                       signed_text(top_assert - write_edge), signed_text(top_release - write_edge)));
+
+    // Words in every port, over AXI and in the models
+    for (int i = 0; i < 4; i++) begin
+      write_expect(ADDR_COEF_CTRL, {26'h0, 2'(i), 4'hF});
+      if (i != 1 || case_stuck)
+        axi_read(ADDR_COEF_WINDOW + 16'(4 * WORD), read_word[i], read_resp[i]);
+      if (next_write)
+        axi_read(ADDR_COEF_WINDOW + 16'(4 * NEXT_WORD), next_read_word[i], next_read_resp[i]);
+      memory_word[i] = peek(i, WORD);
+      next_memory_word[i] = peek(i, NEXT_WORD);
+    end
+    write_expect(ADDR_COEF_CTRL, 32'h1F);
+    recover();
+
+    // Outcome against the responses
+    if (resp === RESP_OKAY) begin
+      want = new_word;
+      okay_cases++;
+    end else if (resp === RESP_SLVERR) begin
+      want = old_word;
+      slverr_cases++;
+    end else begin
+      want = 'x;
+      fail($sformatf("%s: write response %0d", name, resp));
+    end
+    for (int i = 0; i < 4; i++) begin
+      next_want[i] = next_write && next_resp === RESP_OKAY ? next_word : next_old[i];
+      if (read_resp[i] !== RESP_OKAY || read_word[i] !== want)
+        fail($sformatf("%s: port %0d reads 0x%08h with response %0d after %s, expected 0x%08h", name, i, read_word[i],
+                       read_resp[i], response_text(resp), want));
+      if (memory_word[i] !== want)
+        fail($sformatf("%s: port %0d memory holds 0x%08h after %s, expected 0x%08h", name, i, memory_word[i],
+                       response_text(resp), want));
+      if (next_write && (next_read_resp[i] !== RESP_OKAY || next_read_word[i] !== next_want[i]))
+        fail($sformatf("%s: port %0d reads 0x%08h with response %0d from the next word after %s, expected 0x%08h",
+                       name, i, next_read_word[i], next_read_resp[i], response_text(next_resp), next_want[i]));
+      if (next_memory_word[i] !== next_want[i])
+        fail($sformatf("%s: port %0d memory holds 0x%08h at the next word after %s, expected 0x%08h", name, i,
+                       next_memory_word[i], response_text(next_resp), next_want[i]));
+      expected[i][WORD] = memory_word[i];
+      expected[i][NEXT_WORD] = next_memory_word[i];
+      changed[i] = other_words_changed(i);
+      if (changed[i] != 0)
+        fail($sformatf("%s: port %0d has %0d other coefficient words changed", name, i, changed[i]));
+    end
+    if (next_write && next_resp !== RESP_OKAY && next_resp !== RESP_SLVERR)
+      fail($sformatf("%s: next write response %0d", name, next_resp));
+
+    // Case line
+    line = $sformatf("case offset %0d skew %2s low %2d then %s: %s", offset, signed_text(skew), low_cycles,
+                     padded(next_write ? "write" : "read", 5), padded(response_text(resp), 6));
+    for (int i = 0; i < 4; i++)
+      line = {line, $sformatf(" port%0d %s", i, word_text(memory_word[i], new_word, old_word))};
+    if (next_write)
+      line = {line, ", next write at W", signed_text(next_edge - write_edge), " ", response_text(next_resp), next_memory_word[0] === next_word && next_memory_word[1] ===
+              next_word && next_memory_word[2] === next_word && next_memory_word[3] === next_word ? " written" :
+              " not written everywhere"};
+    line = {line, ", reset W", signed_text(top_assert - write_edge), " at the top, W", signed_text(port_assert[0] -
+                                                                                         write_edge), " at the ports"};
+    if (macro_writes[0] == macro_writes[1] && macro_writes[0] == macro_writes[2] && macro_writes[0] == macro_writes[3])
+      line = {line, ", written at", macro_writes[0] == "" ? " no edge" : macro_writes[0]};
+    else
+      for (int i = 0; i < 4; i++)
+        line = {line, $sformatf(", port%0d written at%s", i, macro_writes[i] == "" ? " no edge" : macro_writes[i])};
+    line = {line, case_stuck ? ", a transfer hung" : "", errors == errors_before ? "" : "  MISMATCH"};
+    $display("%s", line);
+    if (errors != errors_before)
+      case_errors++;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #(1000.0 * 1000.0);
+    fail("watchdog expired at 1000 us");
+    finish_run();
+  end
+
+  // SEQUENCE
+  initial begin
+    int index;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+
+    core_rst_n = 0;
+    axi_rst_n = 0;
+    for (int i = 0; i < 4; i++) begin
+      stream_rst_n[i] = 0;
+      port_ready[i] = 1;
+      for (int word = 0; word < 1024; word++)
+        expected[i][word] = 'x;
+    end
+    up_valid = 0;
+    up_sample = '0;
+    up_mask = '0;
+    up_timestamp = '0;
+    scan_in = '0;
+    scan_en = 0;
+    test_mode = 0;
+    bist_start = 0;
+    s_axi_awaddr = '0;
+    s_axi_awvalid = 0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_wvalid = 0;
+    s_axi_bready = 0;
+    s_axi_araddr = '0;
+    s_axi_arvalid = 0;
+    s_axi_rready = 0;
+    errors = 0;
+    latency = 0;
+    cases = 0;
+    okay_cases = 0;
+    slverr_cases = 0;
+    case_errors = 0;
+    ordinary_errors = 0;
+    stuck = 0;
+    case_open = 0;
+
+    // RESET
+    wait_cycles(6);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    axi_rst_n = 1;
+    for (int i = 0; i < 4; i++) begin
+      @(negedge stream_clk[i]);
+      stream_rst_n[i] = 1;
+    end
+    wait_cycles(20);
+    @(negedge core_clk);
+    axi_parity = axi_clk === 1'b0 ? cycle % 2 : (cycle + 1) % 2;
+
+    // CASES
+    // Every port is disabled and idle throughout, and no BIST run is started.
+    write_expect(ADDR_COEF_CTRL, 32'h1F);
+    index = 0;
+    for (int next_write = 0; next_write < 2; next_write++)
+      for (int low = 0; low < 2; low++)
+        for (int skew = -1; skew <= 1; skew++)
+          for (int offset = 0; offset <= LAST_OFFSET; offset++) begin
+            old_word = 32'h8ACE_0000 | 32'(index << 8) | 32'(index);
+            new_word = 32'h1357_2468 + 32'(index << 16) + 32'(index);
+            ordinary_load(old_word);
+            run_case(offset, skew, LOW_CYCLES[low], next_write, old_word, new_word, 32'h6B00_0000 | 32'(index));
+            index++;
+          end
+    ordinary_load(32'h5A5A_C3C3);
+
+    $display("simulated %0.1f us", $realtime / 1000.0);
+    $display("summary: %0d cases, %0d OKAY, %0d SLVERR, %0d with a mismatch; ordinary write and read %s", cases,
+             okay_cases, slverr_cases, case_errors, ordinary_errors == 0 ? "passed" : "failed");
+    finish_run();
+  end
+
+endmodule
