@@ -271,9 +271,9 @@ Conflicts:
      - asserted and released on ``core_clk``, in each level
      - every core-domain register of both levels, the BIST controller and its flags, but
        not the memories, the register file or each port's rate
-     - ``up_ready`` low from the second edge that samples the pin low until 2 cycles after
-       the release, every ``portN_valid`` low, no new AXI transfer accepted and one
-       already accepted completed
+     - ``up_ready`` low from the second core edge that samples ``core_rst_n`` low, rising at
+       the earliest at the third core edge that samples it high, every ``portN_valid`` low,
+       no new AXI transfer accepted and one already accepted completed
    * - ``axi_rst_n``
      - asserted and released on ``axi_clk``
      - the AXI slave and the register file, so ``PORT_ENABLE`` is 0 and every port stops

@@ -192,9 +192,10 @@ Upstream input
 
 A frame is taken on each ``core_clk`` edge at which ``up_valid`` and ``up_ready`` are high.
 ``up_ready`` is a register and does not depend on ``up_valid`` in the same cycle. It is
-low during a core reset and for 2 cycles after its release, while any partition has no
-credit left, and while a BIST run is pending or running. A source may keep ``up_valid``
-high and present a new frame on every cycle. Frames are never dropped once accepted.
+low from the second core edge that samples ``core_rst_n`` low and rises at the earliest at
+the third core edge that samples it high. It is also low while any partition has no credit
+left and while a BIST run is pending or running. A source may keep ``up_valid`` high and
+present a new frame on every cycle. Frames are never dropped once accepted.
 
 Port outputs
 ------------
@@ -249,7 +250,7 @@ Register map
    * - 0x0008
      - ``PORT_STATUS``
      - RO, W1C
-     - 0
+     - 0x0000000F, with every port idle
      - [3:0] idle (RO), [7:4] overrun (W1C), [11:8] missed (W1C)
    * - 0x0010
      - ``COEF_CTRL``
@@ -366,10 +367,11 @@ Coefficient load and readback
 -----------------------------
 
 A write to the coefficient window goes to every port selected in ``COEF_CTRL`` [3:0]. A read
-returns the word from the port in ``COEF_CTRL`` [5:4]. Both are accepted only while every
-port that they touch is idle (its ``PORT_ENABLE`` bit is 0 and its partition reports
-``sts_idle``) and no BIST run is pending or running. Otherwise the transfer gets SLVERR and
-no port is written; a refused read returns 0.
+returns the word from the port in ``COEF_CTRL`` [5:4]. Both are checked at the third core
+edge after their handshake, and accepted only if every port that they touch is idle (its
+``PORT_ENABLE`` bit is 0 and its partition reports ``sts_idle``) and no BIST run is pending
+or running, counting a start accepted at that edge. Otherwise the transfer gets SLVERR and
+no port is written, and a refused read returns 0.
 
 Conflicts
 ---------
@@ -408,12 +410,16 @@ Conflicts
        ``s_axi_wvalid`` are both high.
    * - BIST start while a run is pending or running
      - Refused (SLVERR, or the refused flag for the pin).
-   * - Pin start in the cycle of a ``PORT_ENABLE`` write that sets a bit
-     - The enable bit counts as set, so the start is refused and the write gets OKAY.
+   * - Pin start at one of the two core edges after the handshake of a ``PORT_ENABLE`` write
+       that sets a bit
+     - The enable bit counts as set, so the start is refused and the write gets OKAY. A pin
+       start accepted at the handshake edge or earlier starts the run, and the write gets
+       SLVERR.
    * - Pin start and AXI start in one cycle
      - One run. The AXI write gets OKAY.
-   * - Coefficient transfer in the cycle in which a BIST start is accepted
-     - SLVERR.
+   * - Coefficient transfer against a BIST start
+     - A coefficient transfer is checked at the third core edge after its handshake. It gets
+       SLVERR if a BIST start has been accepted by then (a read returns 0).
    * - ``bist_start`` held high through a core reset
      - No run. A start needs a rising edge seen after the reset.
    * - ``PORT_STATUS`` flag set and cleared in one cycle

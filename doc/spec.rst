@@ -148,11 +148,11 @@ other domains keep running.
        flag. Memory contents and the AXI-domain registers (configuration and the sticky
        ``PORT_STATUS`` flags) are kept. The core-domain registers that carry ``RATE_INC``
        to the stream domain have no reset, so each port's accumulator keeps its rate.
-     - ``up_ready`` is low while the synchronized core reset is asserted, which begins at
-       the second core edge that samples ``core_rst_n`` low, and for 2 cycles after its
-       release. Every ``portN_valid`` is low. The AXI slave raises no
-       ``awready``, ``wready`` or ``arready`` while the core domain is in reset, and an
-       AXI transfer already accepted completes with its response.
+     - ``up_ready`` is low from the second core edge that samples ``core_rst_n`` low and
+       rises at the earliest at the third core edge that samples it high. Every
+       ``portN_valid`` is low. The AXI slave raises no ``awready``, ``wready`` or
+       ``arready`` while the core domain is in reset, and an AXI transfer already accepted
+       completes with its response.
    * - ``axi_rst_n``
      - The AXI slave and every register of the register file, which return to their reset
        values. ``PORT_ENABLE`` becomes 0, so every port stops after the filter pass in
@@ -213,9 +213,9 @@ stage above each partition and the partition's input register. The broadcast car
 The broadcast is credit based. The top holds four credits for each partition, spends one
 per frame and gets it back on that partition's ``bc_done`` pulse, which the history writer
 raises once for each frame that it has written into both history memories. ``up_ready`` is
-a register. It is high in a cycle only if, at the previous edge, every partition had at
-least one credit left after the frames already broadcast, the core domain was out of reset,
-and no BIST run was pending or running. An upstream burst is therefore held off and never
+a register. It is high in a cycle if and only if, at the previous edge, every partition had
+at least one credit left after the frames already broadcast, the core domain was out of
+reset, and no BIST run was pending or running. An upstream burst is therefore held off and never
 overruns a history writer.
 
 History writer
@@ -442,11 +442,11 @@ For each used instant with stamp ``s(k)``:
   ``CTS = min(q >> 12, 2^20 - 1)`` and ``rem = q mod 4096``;
 * ``s(k)`` is stored and ``fc`` increments up to 256.
 
-Carrying the remainder makes the mean CTS over many frames exact. For a 148.5 MHz TMDS
+Carrying the remainder keeps rounding from building up in the mean CTS. For a 148.5 MHz TMDS
 clock at 48 kHz with N = 6,144, ``d`` is 99,000 and CTS is 148,500 on every frame. For
 148.5 MHz at 44.1 kHz with N = 6,272 the values vary by a few counts around 165,000, and
-their mean over the frames observed is 165,000 to within one count divided by the number of
-frames.
+their mean over M frames approaches 2^28 N / ``RATE_INC`` (165,000.0015 for the nearest
+``RATE_INC``, 10,203,801) to within about 10 counts divided by M.
 
 Each output frame carries the ``N`` (the port's ``N_VALUE``) that was used when its own
 instant was processed, and the CTS after that instant. ``portN_update`` is high on a frame
@@ -474,12 +474,13 @@ A run takes exactly 5,161 core cycles, against the 12,000 allowed, counted from 
 that accepts the start to the first edge at which ``bist_done`` is high. It is made of 16
 cycles of settling, 4 to hand the macros to their BIST port, 5,120 of march (10 operations on
 each of 512 addresses), 16 to drain the compare pipeline, 4 to hand the macros back and the
-cycle that sets ``bist_done``. Frames and coefficient readbacks accepted before the start
-complete within the settling cycles, so the length does not depend on them. A pin start is
-accepted at the first core edge that samples ``bist_start`` high after it was low. An AXI
-start is accepted 3 core cycles after the edge of the write handshake on ``BIST_CTRL``
-(``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_wvalid`` and ``s_axi_wready`` high), so
-``bist_done`` is first high 5,164 cycles after that edge.
+cycle that sets ``bist_done``. Frames accepted before the start and coefficient readbacks
+accepted at least 4 core cycles before the start complete within the settling cycles, so the
+length does not depend on them. A pin start is accepted at the first core edge that samples
+``bist_start`` high after it was low. An AXI start is accepted 3 core cycles after the edge
+of the write handshake on ``BIST_CTRL`` (``s_axi_awvalid``, ``s_axi_awready``,
+``s_axi_wvalid`` and ``s_axi_wready`` high), so ``bist_done`` is first high 5,164 cycles
+after that edge.
 
 Start and interlock:
 
