@@ -443,10 +443,11 @@ For each used instant with stamp ``s(k)``:
 * ``s(k)`` is stored and ``fc`` increments up to 256.
 
 Carrying the remainder keeps rounding from building up in the mean CTS. For a 148.5 MHz TMDS
-clock at 48 kHz with N = 6,144, ``d`` is 99,000 and CTS is 148,500 on every frame. For
-148.5 MHz at 44.1 kHz with N = 6,272 the values vary by a few counts around 165,000, and
-their mean over M frames approaches 2^28 N / ``RATE_INC`` (165,000.0015 for the nearest
-``RATE_INC``, 10,203,801) to within about 10 counts divided by M.
+clock at 48 kHz with N = 6,144 and the nearest ``RATE_INC`` (11,106,178), ``d`` is 99,000
+and CTS is 148,500 on all but about one frame in 1,900, on which ``d`` is 99,001 and CTS is
+148,501 or 148,502. For 148.5 MHz at 44.1 kHz with N = 6,272 the values vary by a few counts
+around 165,000, and their mean over M frames approaches 2^28 N / ``RATE_INC`` (165,000.0015
+for the nearest ``RATE_INC``, 10,203,801) to within about 10 counts divided by M.
 
 Each output frame carries the ``N`` (the port's ``N_VALUE``) that was used when its own
 instant was processed, and the CTS after that instant. ``portN_update`` is high on a frame
