@@ -156,7 +156,8 @@ other domains keep running.
    * - ``axi_rst_n``
      - The AXI slave and every register of the register file, which return to their reset
        values. ``PORT_ENABLE`` becomes 0, so every port stops after the filter pass in
-       flight.
+       flight. ``BIST_STATUS`` and ``BIST_FAIL`` belong to the BIST controller, so the core
+       reset clears them and the AXI reset keeps them.
      - No ``awready``, ``wready``, ``arready``, ``bvalid`` or ``rvalid`` while the AXI
        domain is in reset. A transfer in flight is abandoned without a response.
    * - ``streamN_rst_n``
@@ -302,7 +303,8 @@ and decides in this order:
 
 1. If ``vc`` is less than 17, the window is not valid.
 2. If ``D`` is negative, the source has underrun (it has paused or stopped). The window is
-   not valid and ``vc`` is cleared.
+   not valid and ``vc`` is cleared at the core edge after the one that takes the instant's
+   operands. Frames written at either edge are not counted.
 3. If ``16 D`` is at least ``60 P16``, the source is too far ahead of the port. The window is
    not valid.
 4. Otherwise ``B = floor(D * 2^17 / P16)``, which is less than 60 x 2^13. With ``r = B mod
@@ -394,7 +396,8 @@ For output channel ``j`` (0 to 7) with select ``s(j)`` and gain ``g(j)`` from th
 
 The mixer has no multipliers of its own. After the filter pass it issues ``LANES`` output
 channels a cycle to the MAC lanes, each with its selected sample and its gain, and the lanes
-return the rounded and saturated products. A muted channel is issued with a gain of 0.
+return the rounded and saturated products. A muted channel is issued with a gain of 0. Each
+output channel takes its select and gain when the mixer issues it, after the filter pass.
 
 N/CTS generator and the stream domain
 -------------------------------------
@@ -409,38 +412,47 @@ port's sample rate is ``f_stream * RATE_INC / 2^32``. A 32-bit counter ``s`` cou
 register takes the value of ``s`` in that cycle and the toggle changes.
 
 The toggle passes a two-flop synchronizer into the core domain, and an edge detector then
-raises the instant. The core time stamp ``t`` of the instant is ``tb_count`` in the cycle in
-which the edge detector raises it. An instant is used only while the port is enabled.
+raises the instant. The core time stamp ``t`` of the instant is ``T`` in the cycle that
+begins at the first core edge after the stream-clock edge that makes the instant, or one
+cycle later when the synchronizer resolves late. An instant is used only while the port is
+enabled.
 
 Request and output
 ~~~~~~~~~~~~~~~~~~
 
-Each used instant starts one filter pass. An instant that arrives while the previous
-instant's frame is still being computed is dropped, and the port's sticky missed flag is
-set. The finished frame goes into the output register. If the output register still holds
-an unaccepted frame, the new frame is dropped, the old one is held unchanged, and the
-port's sticky overrun flag is set.
+Each used instant starts one filter pass. An instant raised before the edge at which the
+previous pass ends, with its frame loaded or dropped, is dropped, and the port's sticky
+missed flag is set. One raised at or after that edge starts a pass. The finished frame goes
+into the output register. If the output register still holds an unaccepted frame, the new
+frame is dropped, the old one is held unchanged, and the port's sticky overrun flag is set.
+A frame completed at the edge at which the sink takes the waiting one is loaded.
 
 The request-to-output latency is counted in core cycles from the first core edge after the
 stream-clock edge that makes the instant to the first edge at which ``portN_valid`` is high
-with that instant's frame. With two lanes it is at most 300 cycles: 3 of synchronizer,
-up to 14 for the position, 4 to issue the first read, 256 of filter, 8 of pipeline drain,
-up to 8 for the mixer and 1 of output register.
+with that instant's frame. For a valid window it is 29 + 520/LANES cycles, and one more
+when the synchronizer resolves late. That is 549, 289 and 159 cycles with 1, 2 and 4 lanes,
+against the 300 allowed with two. The parts are 3 cycles of synchronizer and edge detector,
+11 for the position, 1 to start the pass, 512/LANES of filter, 8 of pipeline drain,
+8/LANES + 4 for the mixer, 1 of output register and 1 to the sink's first edge. An invalid
+window skips the filter.
 
 CTS
 ~~~
 
-The time-stamp memory keeps the last 256 stream-clock stamps of used instants in a ring. The
-fill count ``fc`` (0 to 256) counts stamps stored since it was last cleared. It is cleared by
-the core reset, by the port's stream reset, by enabling the port (``PORT_ENABLE`` bit going
-from 0 to 1) and by a BIST run. The remainder ``rem`` and the value ``CTS`` are cleared with
-it.
+The time-stamp memory keeps the last 256 stream-clock stamps in a ring. The stamp of every
+instant of an enabled port is stored, a missed one too. The fill count ``fc`` (0 to 256)
+counts stamps stored since it was last cleared. It is cleared by the core reset, by the
+port's stream reset, by enabling the port (``PORT_ENABLE`` bit going from 0 to 1) and by a
+BIST run. The remainder ``rem`` and the value ``CTS`` are cleared with it.
 
 For each used instant with stamp ``s(k)``:
 
 * if ``fc`` is 256, ``d = s(k) - s(k-256)`` (32 bits, modulo 2^32), ``q = d * N + rem``,
   ``CTS = min(q >> 12, 2^20 - 1)`` and ``rem = q mod 4096``;
 * ``s(k)`` is stored and ``fc`` increments up to 256.
+
+``sts_cts`` takes an instant's CTS 12 core edges after the edge that begins ``t``'s cycle,
+and the ``CTS`` register one edge later.
 
 Carrying the remainder keeps rounding from building up in the mean CTS. For a 148.5 MHz TMDS
 clock at 48 kHz with N = 6,144 and the nearest ``RATE_INC`` (11,106,178), ``d`` is 99,000
@@ -453,9 +465,10 @@ Each output frame carries the ``N`` (the port's ``N_VALUE``) that was used when 
 instant was processed, and the CTS after that instant. ``portN_update`` is high on a frame
 if a CTS was computed for its instant (``fc`` was 256 before the stamp was stored) and its
 (N, CTS) pair differs from the pair of the last frame that the sink accepted since the fill
-count was last cleared, or if the sink has accepted no frame since then. The update is therefore
-kept until a frame that carries it is accepted, even when frames are dropped. While ``fc``
-is below 256, CTS is 0 and ``portN_update`` is low.
+count was last cleared, or if the sink has accepted no frame since then. The pair is
+compared when the frame enters the output register, against the last frame accepted up to
+that edge. The update is therefore kept until a frame that carries it is accepted, even when
+frames are dropped. While ``fc`` is below 256, CTS is 0 and ``portN_update`` is low.
 
 Memory BIST
 -----------
