@@ -194,7 +194,10 @@ the block's registers:
      - 3.0 ns
 
 Every input is assumed driven by ``sg13g2_buf_4`` and every output loaded by 20 fF. The
-resets are asynchronous inputs bounded by 8.68 ns.
+resets are asynchronous inputs bounded by 8.68 ns. ``core_rst_n`` must stay low for at least
+4 core cycles. The top and each partition sample it in synchronizers of their own, and a
+shorter pulse can reset some levels and not others, which breaks the broadcast credit count
+and can leave a BIST run waiting for credits for good.
 
 Inside the block the partition's north interfaces take 45% of the period both ways, and its
 south interfaces 4.6 ns, as the floorplan note derives. These budgets hold in all four

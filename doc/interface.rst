@@ -29,7 +29,7 @@ Top-level ports
      - 1
      - core_clk
      - north
-     - core reset, active low
+     - core reset, active low, which must stay low for at least 4 core cycles
    * - ``axi_clk``
      - in
      - 1
@@ -220,9 +220,11 @@ first and the read after its response has been accepted. Reads and writes comple
 order in which they are accepted.
 
 Every register is 32 bits wide and word aligned. Bits 1..0 of the address are ignored.
-An address that is not listed reads 0 and ignores writes, with OKAY. Writes to registers
-use ``s_axi_wstrb`` per byte. A coefficient write needs all four strobes, or it gets
-SLVERR and nothing is written.
+An address that is not listed reads 0 and ignores writes, with OKAY, and bits outside a
+register's fields read 0 and ignore writes. Writes to registers use ``s_axi_wstrb`` per
+byte. A coefficient write needs all four strobes, or it gets SLVERR and nothing is written.
+A write to ``PORT_ENABLE`` or a port register reaches the partition's pins at the third core
+edge after its handshake.
 
 A response is SLVERR in the cases listed under Conflicts below; nothing is then written.
 
@@ -251,7 +253,9 @@ Register map
      - ``PORT_STATUS``
      - RO, W1C
      - 0x0000000F, with every port idle
-     - [3:0] idle (RO), [7:4] overrun (W1C), [11:8] missed (W1C)
+     - [3:0] idle (RO), [7:4] overrun (W1C), [11:8] missed (W1C). Idle means that the port
+       is disabled and has no filter pass or CTS computation in flight. A frame waiting in
+       the output register does not count.
    * - 0x0010
      - ``COEF_CTRL``
      - RW
@@ -276,7 +280,8 @@ Register map
      - ``RATE_INC``
      - RW
      - 0
-     - [31:0] phase increment per stream clock cycle
+     - [31:0] phase increment per stream clock cycle, at most 2^29, so that instants are at
+       least 8 stream cycles apart
    * - 0x0104 + 0x100 N
      - ``N_VALUE``
      - RW
@@ -324,8 +329,9 @@ and read as follows:
    memory at 0.
 
 An accepted start clears ``bist_done``, ``bist_fail``, ``BIST_FAIL`` and ``BIST_STATUS``
-bits 1 to 3. The result then holds until the next accepted start. The run length is given
-in the Liffey-ASRC specification (section Memory BIST).
+bits 1 to 3. The result then holds until the next accepted start. ``BIST_STATUS`` and
+``BIST_FAIL`` belong to the BIST controller, so the core reset clears them and the AXI reset
+keeps them. The run length is given in the Liffey-ASRC specification (section Memory BIST).
 
 The flags of partition ``u_portN`` are ``BIST_FAIL`` bits 5N to 5N+4, in the order of its
 collar: both history memories, both coefficient memories, then the time-stamp memory. A
@@ -395,9 +401,12 @@ Conflicts
      - SLVERR. The stream domain reads ``RATE_INC`` without a handshake, so it may change
        only while the port is disabled.
    * - AXI during a core reset
-     - No new transfer is accepted. A transfer already accepted completes.
+     - No new transfer is accepted. A transfer already accepted completes. ``awready``,
+       ``wready`` and ``arready`` can rise from the first AXI edge after the third core edge
+       that samples ``core_rst_n`` high.
    * - AXI during an AXI reset
-     - Nothing is accepted or answered. A transfer in flight is lost.
+     - Nothing is accepted or answered. A transfer in flight is lost. A coefficient write in
+       flight is written in full or not at all.
    * - Upstream burst against history writes
      - ``up_ready`` drops when any partition runs out of credit. No frame is lost.
    * - Output back-pressure against new frames
@@ -415,8 +424,10 @@ Conflicts
      - The enable bit counts as set, so the start is refused and the write gets OKAY. A pin
        start accepted at the handshake edge or earlier starts the run, and the write gets
        SLVERR.
-   * - Pin start and AXI start in one cycle
-     - One run. The AXI write gets OKAY.
+   * - Pin start accepted at the edge that accepts an AXI start, 3 core edges after its
+       handshake
+     - One run, and the AXI write gets OKAY. A pin start accepted earlier starts the run, and
+       the AXI write gets SLVERR.
    * - Coefficient transfer against a BIST start
      - A coefficient transfer is checked at the third core edge after its handshake. It gets
        SLVERR if a BIST start has been accepted by then (a read returns 0).
@@ -491,10 +502,16 @@ Partition ports
      - in
      - 32, 128
      - 4-bit select and 16-bit gain of output channel j in bits 4j+3..4j and 16j+15..16j
-   * - ``sts_idle``, ``sts_overrun``, ``sts_missed``
+   * - ``sts_idle``
      - out
-     - 1, 1, 1
-     - idle, and one-cycle pulses for an overrun and a missed instant
+     - 1
+     - high while the port is disabled and has no filter pass or CTS computation in flight.
+       A frame waiting in the output register does not count.
+   * - ``sts_overrun``, ``sts_missed``
+     - out
+     - 1, 1
+     - one-cycle pulses for an overrun and a missed instant, each high in the cycle after the
+       dropped frame's edge or after the instant is raised
    * - ``sts_cts``
      - out
      - 20
@@ -522,7 +539,9 @@ Partition ports
    * - ``mbist_addr``, ``mbist_data``, ``mbist_cmp``, ``mbist_clear``
      - in
      - 9, 1, 1, 1
-     - BIST address, background bit, compare strobe and clear of the flags
+     - BIST address, background bit, compare strobe and clear of the flags. ``mbist_cmp`` is
+       high in the same cycle as ``mbist_ren``. The collar compares three cycles later, when
+       the capture register holds the word.
    * - ``mbist_fail``
      - out
      - 5
