@@ -194,7 +194,10 @@ the block's registers:
      - 3.0 ns
 
 Every input is assumed driven by ``sg13g2_buf_4`` and every output loaded by 20 fF. The
-resets are asynchronous inputs bounded by 8.68 ns.
+resets are asynchronous inputs bounded by 8.68 ns. ``core_rst_n`` must stay low for at least
+4 core cycles. The top and each partition sample it in synchronizers of their own, and a
+shorter pulse can reset some levels and not others, which breaks the broadcast credit count
+and can leave a BIST run waiting for credits for good.
 
 Inside the block the partition's north interfaces take 45% of the period both ways, and its
 south interfaces 4.6 ns, as the floorplan note derives. These budgets hold in all four
@@ -271,9 +274,9 @@ Conflicts:
      - asserted and released on ``core_clk``, in each level
      - every core-domain register of both levels, the BIST controller and its flags, but
        not the memories, the register file or each port's rate
-     - ``up_ready`` low from the second edge that samples the pin low until 2 cycles after
-       the release, every ``portN_valid`` low, no new AXI transfer accepted and one
-       already accepted completed
+     - ``up_ready`` low from the second core edge that samples ``core_rst_n`` low, rising at
+       the earliest at the third core edge that samples it high, every ``portN_valid`` low,
+       no new AXI transfer accepted and one already accepted completed
    * - ``axi_rst_n``
      - asserted and released on ``axi_clk``
      - the AXI slave and the register file, so ``PORT_ENABLE`` is 0 and every port stops
