@@ -505,6 +505,11 @@ flow of the mutant proofs builds the model with Yosys and proves it with ABC:
   asserted and released in any cycle, alone or together, which also gives both phases of
   the AXI clock against each reset
 * the resets act at once and are released between two core edges
+* the core reset reaches both copies of the register file only outside the four core edges
+  after a coefficient write's issue. A write that the reset may cut there is issued again
+  after the reset in the gated copy and lost in release 1.4's (Liffey-ASRC interface,
+  section Conflicts). ``make coef-write-reset`` tests those cases, and without the hold-off
+  the proof finds the difference on ``coef_write`` of port 2 at step 14
 * no input is constrained, so AXI transfers need not follow the protocol
 
 Signal correspondence proves all three before PDR starts. The bad cases plant one fault in a

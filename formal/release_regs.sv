@@ -52,8 +52,16 @@ module release_regs (
   logic         readback_busy [2];
   logic         bist_request [2];
 
+  // CORE RESET AGAINST A COEFFICIENT WRITE
+  // A coefficient write that a core reset may have cut is issued again after the reset, and
+  // transfers wait for it, where release 1.4 lost the write. Both copies therefore see the
+  // core reset only outside a write's four edges after its issue.
+  logic core_reset_n;
+
+  assign core_reset_n = core_rst_n || gated.write_wait != 4'b0000;
+
   asrc_regs_release released (
-    .axi_clk, .axi_rst_n, .core_clk, .core_rst_n,
+    .axi_clk, .axi_rst_n, .core_clk, .core_rst_n (core_reset_n),
     .s_axi_awaddr, .s_axi_awvalid, .s_axi_awready (s_axi_awready[0]), .s_axi_wdata,
     .s_axi_wstrb, .s_axi_wvalid, .s_axi_wready (s_axi_wready[0]), .s_axi_bresp (s_axi_bresp[0]),
     .s_axi_bvalid (s_axi_bvalid[0]), .s_axi_bready, .s_axi_araddr, .s_axi_arvalid,
@@ -70,7 +78,7 @@ module release_regs (
   );
 
   asrc_regs gated (
-    .axi_clk, .axi_rst_n, .core_clk, .core_rst_n, .scan_en (1'b0),
+    .axi_clk, .axi_rst_n, .core_clk, .core_rst_n (core_reset_n), .scan_en (1'b0),
     .s_axi_awaddr, .s_axi_awvalid, .s_axi_awready (s_axi_awready[1]), .s_axi_wdata,
     .s_axi_wstrb, .s_axi_wvalid, .s_axi_wready (s_axi_wready[1]), .s_axi_bresp (s_axi_bresp[1]),
     .s_axi_bvalid (s_axi_bvalid[1]), .s_axi_bready, .s_axi_araddr, .s_axi_arvalid,
@@ -104,7 +112,7 @@ module release_regs (
   logic started = 1'b0;
 
   always_ff @(posedge core_clk) begin
-    if (!axi_rst_n && !core_rst_n) begin
+    if (!axi_rst_n && !core_reset_n) begin
       started <= 1'b1;
     end
   end
