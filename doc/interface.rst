@@ -403,7 +403,14 @@ Conflicts
    * - AXI during a core reset
      - No new transfer is accepted. A transfer already accepted completes. ``awready``,
        ``wready`` and ``arready`` can rise from the first AXI edge after the third core edge
-       that samples ``core_rst_n`` high.
+       that samples ``core_rst_n`` high. A coefficient transfer that reaches the core domain
+       (third core edge after its handshake) while the reset is asserted gets SLVERR, nothing
+       is written, and a read returns 0. So does a readback that the reset cuts before its
+       word returns. A coefficient write that got OKAY is in the memories of every port it
+       selected once the reset ends. If the top's synchronized reset asserted 3 to 6 core
+       edges after the write's handshake, the write is issued again and reaches the memories
+       at the eighth core edge that samples ``core_rst_n`` high, and the ready signals can
+       rise only from the first AXI edge after the ninth.
    * - AXI during an AXI reset
      - Nothing is accepted or answered. A transfer in flight is lost. A coefficient write in
        flight is written in full or not at all.
