@@ -525,7 +525,7 @@ copy of the gated RTL and must give a counterexample on an output.
      - Counterexample
    * - ``proof-release-regs``
      - proved
-     - 33 s
+     - 97 s
      - configuration copies loaded on a write commit alone, without the cycles after a
        reset (design review case P3)
      - ``cfg_n`` of port 2, step 2 after the first reset
@@ -541,8 +541,8 @@ copy of the gated RTL and must give a counterexample on an output.
      - bus register gate open only in the march state
      - ``mbist_clear`` of port 2, step 19
 
-Times are for the whole target on one thread, Yosys included. The three proofs together take
-35 s and the bad cases 39 s.
+Times are for the whole target on one thread, Yosys included, on commit 95963b3 beside other
+runs. The three proofs together take 131 s and the bad cases 198 s.
 
 What the proofs leave out:
 
