@@ -141,6 +141,7 @@ module asrc_regs (
   logic        coef_allowed;
   logic        status_clear;
   logic [3:0]  write_issue;
+  logic [3:0]  write_again;       // the second write after a core reset
   logic [3:0]  read_issue;
   logic        write_start;
   logic        write_replay;
@@ -475,7 +476,7 @@ module asrc_regs (
       .config_load      (config_load),
       .coef_bus_load    (coef_bus_load),
       .port_enable      (port_enable[p]),
-      .write_issue      (write_issue[p]),
+      .write_issue      (write_issue[p] || write_again[p]),
       .read_issue       (read_issue[p]),
       .readback_port    (coef_ctrl[5:4]),
       .coef_rvalid_in   (chain_rvalid[p]),
@@ -599,6 +600,11 @@ module asrc_regs (
   // address and data again and every partition is out of reset. No transfer is accepted until
   // the second write is through, so that nothing can change the address, data or COEF_CTRL
   // first, or overtake the write.
+  //
+  // I is never an AXI edge, but the second write's issue can be. An AXI reset just after it
+  // would clear the address and data that the slices then reload, so the second write's strobe
+  // is cleared by either reset. An AXI reset clears the owed write too, since its address and
+  // data are gone.
   assign write_replay = write_owed && core_live && settle[1] && write_wait == 4'b0000;
 
   always_ff @(posedge core_clk or negedge axi_rst_n) begin
@@ -621,8 +627,16 @@ module asrc_regs (
       write_issue <= 4'b0000;
       read_issue  <= 4'b0000;
     end else begin
-      write_issue <= write_start ? coef_ctrl[3:0] : 4'b0000;
+      write_issue <= command_new && command == COEF_WRITE && coef_allowed ? coef_ctrl[3:0] : 4'b0000;
       read_issue  <= command_new && command == COEF_READ && coef_allowed ? readback_select : 4'b0000;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge ready_rst_n) begin
+    if (!ready_rst_n) begin
+      write_again <= 4'b0000;
+    end else begin
+      write_again <= write_replay ? coef_ctrl[3:0] : 4'b0000;
     end
   end
 
