@@ -8,8 +8,8 @@ the specification settles them in the same way. Changes that we made to the plan
 writing the specification, laying out the top and verifying the releases are listed as C1
 to C10, each with the case that called for it and the run that covers it. The plans of later
 releases were reviewed in the same way: E1 to E5 for the metal-only change of release 1.4,
-P1 to P5 for the clock gating of release 1.5, and F1 to F5 for the derivative layout of
-release 1.6.
+P1 to P5 for the clock gating of release 1.5, F1 to F5 for the derivative layout of
+release 1.6, and K1 to K4 for the coefficient writes through a core reset of release 1.7.
 
 The testbench runs named below are the ``+test=`` values of the top-level testbench.
 
@@ -510,3 +510,60 @@ Derivative layout review
        notes, section Views).
      - the hand-off's read-back of the derivative's views under that name, and its bad case
        ``make handoff-names-bad``
+
+Coefficient writes through a core reset
+---------------------------------------
+
+Release 1.7 carries a coefficient write that got OKAY through a core reset (Liffey-ASRC
+interface, section Conflicts). K1 is the fault that called for it. The change was then
+reviewed by working cases through it edge by edge, in simulation, which found K2 to K4. W is
+the write's handshake edge and I = W+3 the edge that issues it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The write gets OKAY at I and reaches the memories at I+3 through three registers that
+       the core reset clears. A core reset synchronized at W+3 to W+5 drops it, and the word
+       keeps its old value in every port. With a partition's reset one edge ahead of the
+       top's, W+6 drops it too.
+     - high
+     - A write whose core reset is seen at I+1 to I+4 is issued again two core edges after
+       the reset ends, and no transfer is accepted until that write is through. Answering
+       later instead cannot be exact both ways, since the partitions synchronize the reset
+       themselves (run record B3).
+     - ``make coef-write-reset`` (108 cases, offsets 0 to 8, partition resets one edge
+       ahead, aligned and behind), which fails 36 cases on release 1.6's register file, and
+       its bad cases
+   * - K2
+     - The second write's issue edge can be an AXI edge, where I never is. An AXI reset just
+       after it clears the address and data that the slices then reload, and the second
+       write puts zeros into word 0 of every selected port.
+     - medium
+     - The second write's strobe is a register of its own that either reset clears. The
+       first write's strobe keeps the core reset alone.
+     - the AXI reset cases of ``make coef-write-reset``, whose bad case clears the second
+       strobe on the core reset alone
+   * - K3
+     - An AXI reset before the second write drops the owed write, whose address and data it
+       clears. A partition whose reset came one edge later has written the word and the
+       others have not, so the word is new in some ports after an OKAY.
+     - medium
+     - None in the RTL, since the AXI reset clears the write's address and data. The
+       interface's Conflicts rows say that each selected port may then hold either word and
+       that software writes it again.
+     - the AXI reset cases of ``make coef-write-reset``, which accept either word per port
+       there and no change to any other word
+   * - K4
+     - The edge counts of the second write hold at the top's synchronizer. With the
+       partitions one edge ahead, the word lands at the ninth edge at which a partition
+       samples the pin high.
+     - low
+     - The Conflicts row counts the edges at the top's synchronizer.
+     - the interface's Conflicts row

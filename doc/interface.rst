@@ -409,11 +409,13 @@ Conflicts
        word returns. A coefficient write that got OKAY is in the memories of every port it
        selected once the reset ends. If the top's synchronized reset asserted 3 to 6 core
        edges after the write's handshake, the write is issued again and reaches the memories
-       at the eighth core edge that samples ``core_rst_n`` high, and the ready signals can
-       rise only from the first AXI edge after the ninth.
+       at the eighth core edge at which the top's synchronizer samples ``core_rst_n`` high,
+       and the ready signals can rise only from the first AXI edge after the ninth.
    * - AXI during an AXI reset
      - Nothing is accepted or answered. A transfer in flight is lost. A coefficient write in
-       flight is written in full or not at all.
+       flight is written in full or not at all, and no other word is written. A write that a
+       core reset has cut and that is not yet written again is dropped, so each port it
+       selected may hold the old word or the new one, and software writes it again.
    * - Upstream burst against history writes
      - ``up_ready`` drops when any partition runs out of credit. No frame is lost.
    * - Output back-pressure against new frames

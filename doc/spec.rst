@@ -153,7 +153,8 @@ other domains keep running.
        ``portN_valid`` is low. The AXI slave raises no ``awready``, ``wready`` or
        ``arready`` while the core domain is in reset, and an AXI transfer already accepted
        completes with its response. A coefficient write that got OKAY is in the memories
-       once the reset ends (Liffey-ASRC interface, section Conflicts).
+       once the reset ends, unless an AXI reset comes first (Liffey-ASRC interface, section
+       Conflicts).
    * - ``axi_rst_n``
      - The AXI slave and every register of the register file, which return to their reset
        values. ``PORT_ENABLE`` becomes 0, so every port stops after the filter pass in
