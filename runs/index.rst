@@ -416,3 +416,14 @@ that figure.
      - 0
      - 375,425 (asrc_top_2x2)
      - :doc:`r11_release`
+   * - B3
+     - 09b139a
+     - asrc_top
+     - own testbench of coefficient writes that meet a core reset, on release 1.6's register file, on an answer after the write and on the write carried through the reset; the sign-off testbench on the answer after the write
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`b3_coef_write_reset`
