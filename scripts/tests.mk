@@ -351,14 +351,27 @@ coef-load-guard-bad:
 # the top's, aligned or one edge behind. The next transfer, a read of the word or a write of
 # word 301, waits through the reset. A write answered OKAY must leave its word in all four
 # ports and one answered SLVERR the old word, read back over AXI and from the memory models,
-# and every transfer must be answered. The bad cases are copies of the register file without
-# the second write after a reset, and with a cut window one edge short, which only a
-# partition reset one edge ahead of the top's can show.
+# and every transfer must be answered.
+#
+# The AXI reset cases follow. An owed write (offsets 3 to 6) meets an AXI reset at each of six
+# AXI edges from the core reset's release, with the second write issued on an AXI edge or
+# between two. Both pins also fall together after the handshake, and the AXI reset comes
+# alone at each AXI edge from W to W+10. Word 0 and five other words hold values of their own
+# in each port, and after every case no word of any port but 300 may have changed. Word 300
+# must be new in all four ports where no AXI reset came before the second write reached the
+# memories, old or new in each port otherwise, and the same in all four after an AXI reset
+# alone. The master drops a transfer that the AXI reset cuts, and requests a read of the word
+# in the first cycle after that reset ends.
+#
+# The bad cases are copies of the register file that never set the second write's strobe,
+# with a cut window one edge short, which only a partition reset one edge ahead of the top's
+# can show, and with the second write's strobe cleared by the core reset alone, which lets an
+# AXI reset at its issue edge write zeros into word 0.
 COEF_RESET_DIR := $(TEST_DIR)/coef_reset
 COEF_RESET_BENCH := tb/asrc_model_pkg.sv tb/asrc_coef_reset_tb.sv
 
 # $(call coef_reset_run,RTL_DIR,OUT_DIR)
-coef_reset_run = $(call bench_run,asrc_coef_reset_tb,$(COEF_RESET_BENCH),coefficient reset,^case\|^summary\|^BENCH,112,$(1),$(2))
+coef_reset_run = $(call bench_run,asrc_coef_reset_tb,$(COEF_RESET_BENCH),coefficient reset,^case\|^summary\|^BENCH,280,$(1),$(2))
 
 coef-write-reset:
 	rm -rf $(COEF_RESET_DIR)/rtl
@@ -366,8 +379,8 @@ coef-write-reset:
 	$(call bench_passed,$(COEF_RESET_DIR)/rtl/sim.log)
 
 # No second write
-REPLAY_SED := -e 's/^\(  assign write_start     = (command_new && command == COEF_WRITE && coef_allowed)\) || write_replay;$$/\1;/'
-REPLAY_FAULT := ^  assign write_start     = (command_new && command == COEF_WRITE && coef_allowed);$$
+REPLAY_SED := -e 's/^\(      write_again <= \)write_replay ? \(coef_ctrl\[3:0\] : 4.b0000;\)$$/\11\x27b0 ? \2/'
+REPLAY_FAULT := ^      write_again <= 1.b0 ? coef_ctrl\[3:0\] : 4.b0000;$$
 REPLAY_FAIL := ^MISMATCH .*: port [0-3] memory holds 0x[0-9a-f]* after OKAY
 
 # Cut window one edge short
@@ -375,8 +388,14 @@ WINDOW_SED := -e 's/^\(      if (!core_live && \)write_wait != 4.b0000) begin$$/
 WINDOW_FAULT := ^      if (!core_live && (|write_wait\[2:0\])) begin$$
 WINDOW_FAIL := ^MISMATCH .*offset 6, skew -1, pin low 10, then read: port [0-3] memory holds 0x[0-9a-f]* after OKAY
 
+# Second write's strobe on the core reset alone, the third block on core_rst_n
+AGAIN_SED := -e '/^  always_ff @(posedge core_clk or negedge ready_rst_n) begin$$/{N;N;/write_again <= 4.b0000;/s/ready_rst_n/core_rst_n/g}'
+AGAIN_FAULT := ^  always_ff @(posedge core_clk or negedge core_rst_n) begin$$
+AGAIN_FAIL := ^MISMATCH .*: port [0-3] word 0 changed from 0x[0-9a-f]* to 0x00000000
+
 coef-write-reset-bad:
-	rm -rf $(COEF_RESET_DIR)/no_replay $(COEF_RESET_DIR)/short_window
-	mkdir -p $(COEF_RESET_DIR)/no_replay $(COEF_RESET_DIR)/short_window
+	rm -rf $(COEF_RESET_DIR)/no_replay $(COEF_RESET_DIR)/short_window $(COEF_RESET_DIR)/again_core_reset
+	mkdir -p $(COEF_RESET_DIR)/no_replay $(COEF_RESET_DIR)/short_window $(COEF_RESET_DIR)/again_core_reset
 	$(call bench_fault,coef_reset_run,$(COEF_RESET_DIR)/no_replay,asrc_regs.sv,$(REPLAY_SED),$(REPLAY_FAULT),1,$(REPLAY_FAIL))
 	$(call bench_fault,coef_reset_run,$(COEF_RESET_DIR)/short_window,asrc_regs.sv,$(WINDOW_SED),$(WINDOW_FAULT),1,$(WINDOW_FAIL))
+	$(call bench_fault,coef_reset_run,$(COEF_RESET_DIR)/again_core_reset,asrc_regs.sv,$(AGAIN_SED),$(AGAIN_FAULT),3,$(AGAIN_FAIL))

@@ -1,4 +1,4 @@
-// Testbench of coefficient writes that meet a core reset, with the partitions' resets skewed by one edge.
+// Testbench of coefficient writes that meet a core reset, an AXI reset or both, with the partitions' resets skewed.
 module asrc_coef_reset_tb;
 
   import asrc_model_pkg::*;
@@ -35,8 +35,30 @@ module asrc_coef_reset_tb;
   // handshake edge is recorded. A transfer that gets no handshake or no response within
   // TIMEOUT cycles sets stuck, and every later transfer returns X at once until recover
   // has put the slave back with an AXI reset.
+  //
+  // The master synchronizes axi_rst_n as the slave does, and a transfer that its reset meets
+  // is dropped with X as its result, since the slave never answers it. The check comes one
+  // AXI edge after that reset asserts, while the slave holds its ready signals low.
   longint handshake_edge;
   bit     stuck;
+  bit     cut;
+  logic   master_stage;
+  logic   master_reset_n;
+
+  always @(posedge axi_clk) begin
+    master_stage   <= axi_rst_n;
+    master_reset_n <= master_stage;
+  end
+
+  task automatic drop();
+    cut = 1;
+    @(negedge core_clk);
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_bready = 0;
+    s_axi_arvalid = 0;
+    s_axi_rready = 0;
+  endtask
 
   task automatic hung(string what);
     fail($sformatf("%s: no answer within %0d core cycles", what, TIMEOUT));
@@ -52,6 +74,7 @@ module asrc_coef_reset_tb;
   task automatic axi_write(logic [15:0] addr, logic [31:0] data, output logic [1:0] resp);
     longint start;
     resp = 'x;
+    cut = 0;
     if (stuck)
       return;
     @(negedge core_clk);
@@ -65,6 +88,10 @@ module asrc_coef_reset_tb;
       @(posedge axi_clk);
       if (s_axi_awready === 1'b1 && s_axi_wready === 1'b1)
         break;
+      if (master_reset_n === 1'b0) begin
+        drop();
+        return;
+      end
       if (cycle > start + TIMEOUT) begin
         hung($sformatf("write of 0x%08h to 0x%04h", data, addr));
         return;
@@ -79,6 +106,10 @@ module asrc_coef_reset_tb;
       @(posedge axi_clk);
       if (s_axi_bvalid === 1'b1)
         break;
+      if (master_reset_n === 1'b0) begin
+        drop();
+        return;
+      end
       if (cycle > handshake_edge + TIMEOUT) begin
         hung($sformatf("response to the write of 0x%08h to 0x%04h", data, addr));
         return;
@@ -93,6 +124,7 @@ module asrc_coef_reset_tb;
     longint start;
     data = 'x;
     resp = 'x;
+    cut = 0;
     if (stuck)
       return;
     @(negedge core_clk);
@@ -103,6 +135,10 @@ module asrc_coef_reset_tb;
       @(posedge axi_clk);
       if (s_axi_arready === 1'b1)
         break;
+      if (master_reset_n === 1'b0) begin
+        drop();
+        return;
+      end
       if (cycle > start + TIMEOUT) begin
         hung($sformatf("read of 0x%04h", addr));
         return;
@@ -116,6 +152,10 @@ module asrc_coef_reset_tb;
       @(posedge axi_clk);
       if (s_axi_rvalid === 1'b1)
         break;
+      if (master_reset_n === 1'b0) begin
+        drop();
+        return;
+      end
       if (cycle > handshake_edge + TIMEOUT) begin
         hung($sformatf("response to the read of 0x%04h", addr));
         return;
@@ -514,10 +554,301 @@ module asrc_coef_reset_tb;
       case_errors++;
   endtask
 
+  // AXI RESET PROBE
+  // The top's synchronized AXI reset, with the rising edge at which it asserted.
+  logic   axi_reset_probe;
+  logic   axi_reset_last;
+  longint axi_assert;
+
+  assign axi_reset_probe = dut.axi_reset_n;
+
+  always @(negedge core_clk) begin
+    if (axi_reset_last === 1'b1 && axi_reset_probe === 1'b0)
+      axi_assert = cycle - 1;
+    axi_reset_last = axi_reset_probe;
+  end
+
+  // PRELOAD
+  // Word 0 of either memory and a few other words get a value of their own in each port, so
+  // that a write with a cleared address or data changes a known word.
+  localparam int PRELOAD_WORDS [6] = '{0, 1, 32, 299, 302, 1023};
+
+  task automatic preload();
+    logic [31:0] value;
+    for (int i = 0; i < 4; i++) begin
+      write_expect(ADDR_COEF_CTRL, {26'h0, 2'(i), 4'(1 << i)});
+      foreach (PRELOAD_WORDS[k]) begin
+        value = 32'hC0DE_0000 | 32'(i << 12) | 32'(PRELOAD_WORDS[k]);
+        write_expect(ADDR_COEF_WINDOW + 16'(4 * PRELOAD_WORDS[k]), value);
+        expected[i][PRELOAD_WORDS[k]] = value;
+      end
+    end
+    write_expect(ADDR_COEF_CTRL, 32'h1F);
+    for (int i = 0; i < 4; i++)
+      foreach (PRELOAD_WORDS[k])
+        if (peek(i, PRELOAD_WORDS[k]) !== expected[i][PRELOAD_WORDS[k]])
+          fail($sformatf("preload, port %0d: word %0d holds 0x%08h, expected 0x%08h", i, PRELOAD_WORDS[k],
+                         peek(i, PRELOAD_WORDS[k]), expected[i][PRELOAD_WORDS[k]]));
+  endtask
+
+  // AXI RESET CASES
+  // The synchronized AXI reset asserts at the AXI edge A, so the pin falls between core edges
+  // A - 3 and A - 2. There are three kinds of case:
+  //  - after release: a core reset that leaves the write owed, as above, and A at one of six
+  //    AXI edges from the top's release R, with a read of the word from port 1 waiting behind
+  //  - together: both pins fall after edge W + offset - 2 and rise together
+  //  - alone: A at one of six AXI edges from W, without a core reset
+  // When the master's own reset ends, a read of the word from port 0, the read-back port of
+  // the reset COEF_CTRL, is requested at once, and COEF_CTRL is then written again.
+  typedef enum {AFTER_RELEASE, TOGETHER, ALONE} axi_case_t;
+
+  localparam int AXI_STEPS = 6;   // AXI edges for A
+  localparam int AXI_LOW   = 6;   // core cycles with axi_rst_n low, unless together
+
+  // The second write is issued at R + 3, so its parity against the AXI edges follows the sum of
+  // offset and pin low. Lows of 4 and 5 give every offset both parities, where 4 and 10 would
+  // give it the same one twice.
+  localparam int OWED_LOW_CYCLES [2] = '{4, 5};
+
+  int axi_cases;
+  int axi_case_errors;
+
+  task automatic run_axi_case(axi_case_t kind, int offset, int skew, int low_cycles, int step, logic [31:0] old_word,
+                              logic [31:0] new_word);
+    longint      core_fall;
+    longint      axi_fall;
+    longint      axi_edge;
+    longint      arrival;
+    longint      issue_edge;
+    int          axi_low;
+    logic [1:0]  resp;
+    logic [1:0]  wait_resp;
+    logic [31:0] wait_word;
+    longint      wait_edge;
+    logic [1:0]  first_resp;
+    logic [31:0] first_word;
+    logic [31:0] memory_word [4];
+    int          changed;
+    int          first_changed;
+    bit          any_changed;
+    int          errors_before;
+    bit          core_high;
+    bit          axi_high;
+    bit          owed;
+    bit          write_cut;
+    bit          case_stuck;
+    string       name;
+    string       line;
+
+    errors_before = errors;
+    axi_cases++;
+    top_assert = -1;
+    top_release = -1;
+    axi_assert = -1;
+    for (int i = 0; i < 4; i++) begin
+      port_assert[i] = -1;
+      port_release[i] = -1;
+      macro_writes[i] = "";
+    end
+
+    // Placement
+    apply_skew(skew);
+    request_edge = next_axi_edge(cycle + 12);
+    write_edge = request_edge + latency;
+    core_fall = -1;
+    axi_low = AXI_LOW;
+    if (kind == AFTER_RELEASE) begin
+      core_fall = write_edge + offset - 2 - (skew < 0 ? 1 : 0);
+      axi_edge = next_axi_edge(write_edge + offset + low_cycles) + 2 * step;
+      axi_fall = axi_edge - 3;
+    end else if (kind == TOGETHER) begin
+      core_fall = write_edge + offset - 2;
+      axi_fall = core_fall;
+      axi_edge = next_axi_edge(axi_fall + 1) + 2;
+      axi_low = low_cycles;
+    end else begin
+      axi_edge = write_edge + 2 * step;
+      axi_fall = axi_edge - 3;
+    end
+    unique case (kind)
+      AFTER_RELEASE: name = $sformatf("after release, offset %0d, skew %s, pin low %0d, AXI reset at R%s", offset,
+                                      signed_text(skew), low_cycles, signed_text(axi_edge - (write_edge + offset +
+                                      low_cycles)));
+      TOGETHER:      name = $sformatf("together after W%s, pins low %0d", signed_text(offset - 2), low_cycles);
+      default:       name = $sformatf("AXI reset alone at W%s", signed_text(axi_edge - write_edge));
+    endcase
+
+    // Pins
+    core_high = 0;
+    axi_high = 0;
+    case_open = 1;
+    fork
+      if (core_fall >= 0) begin
+        after_edge(core_fall);
+        core_rst_n = 0;
+        repeat (low_cycles)
+          @(negedge core_clk);
+        core_rst_n = 1;
+        core_high = 1;
+      end
+      begin
+        after_edge(axi_fall);
+        axi_rst_n = 0;
+        repeat (axi_low)
+          @(negedge core_clk);
+        axi_rst_n = 1;
+        axi_high = 1;
+      end
+    join_none
+
+    // Transfers
+    after_edge(request_edge - 2);
+    handshake_edge = -1;
+    axi_write(ADDR_COEF_WINDOW + 16'(4 * WORD), new_word, resp);
+    write_cut = cut;
+    if (handshake_edge != write_edge)
+      fail($sformatf("%s: write handshake at edge %0d, placed at %0d", name, handshake_edge, write_edge));
+    wait_resp = 'x;
+    wait_word = 'x;
+    wait_edge = -1;
+    if (kind == AFTER_RELEASE) begin
+      wait (core_high);
+      handshake_edge = -1;
+      axi_read(ADDR_COEF_WINDOW + 16'(4 * WORD), wait_word, wait_resp);
+      wait_edge = handshake_edge;
+    end
+    wait (axi_high);
+    wait (master_reset_n === 1'b1);
+    axi_read(ADDR_COEF_WINDOW + 16'(4 * WORD), first_word, first_resp);
+    write_expect(ADDR_COEF_CTRL, 32'h1F);
+    case_stuck = stuck;
+    recover();
+    wait_cycles(4);
+    remove_skew();
+    case_open = 0;
+
+    // Reset edges seen at the probes
+    if (axi_assert != axi_edge)
+      fail($sformatf("%s: the top's AXI reset asserted at W%s, placed at W%s", name,
+                     signed_text(axi_assert - write_edge), signed_text(axi_edge - write_edge)));
+    if (core_fall >= 0) begin
+      if (top_assert - write_edge != offset)
+        fail($sformatf("%s: the top's core reset asserted at W%s", name, signed_text(top_assert - write_edge)));
+      if (top_release - top_assert != low_cycles)
+        fail($sformatf("%s: the top's core reset held for %0d edges", name, top_release - top_assert));
+      for (int i = 0; i < 4; i++)
+        if (port_assert[i] - top_assert != skew || port_release[i] - top_release != skew)
+          fail($sformatf("%s: port %0d reset from W%s to W%s, the top's from W%s to W%s", name, i,
+                         signed_text(port_assert[i] - write_edge), signed_text(port_release[i] - write_edge),
+                         signed_text(top_assert - write_edge), signed_text(top_release - write_edge)));
+    end else if (top_assert != -1) begin
+      fail($sformatf("%s: the top's core reset asserted at W%s", name, signed_text(top_assert - write_edge)));
+    end
+
+    // Word under test
+    // A write owed after the core reset reaches the memories at the eighth core edge that
+    // samples the pin high, which is edge R + 6, and is issued three core edges before.
+    owed = core_fall >= 0 && resp === RESP_OKAY && offset >= 3 && offset <= 6;
+    arrival = top_release + 6;
+    issue_edge = arrival - 3;
+    for (int i = 0; i < 4; i++)
+      memory_word[i] = peek(i, WORD);
+    if (resp === RESP_SLVERR) begin
+      for (int i = 0; i < 4; i++)
+        if (memory_word[i] !== old_word)
+          fail($sformatf("%s: port %0d memory holds 0x%08h after SLVERR, expected the old 0x%08h", name, i,
+                         memory_word[i], old_word));
+    end else if (kind == ALONE) begin
+      for (int i = 0; i < 4; i++)
+        if (resp === RESP_OKAY ? memory_word[i] !== new_word : memory_word[i] !== memory_word[0] ||
+            (memory_word[i] !== old_word && memory_word[i] !== new_word))
+          fail($sformatf("%s: port %0d memory holds 0x%08h after %s, port 0 0x%08h, old 0x%08h, new 0x%08h", name,
+                         i, memory_word[i], response_text(resp), memory_word[0], old_word, new_word));
+    end else if (resp === RESP_OKAY && (!owed || axi_assert >= arrival)) begin
+      for (int i = 0; i < 4; i++)
+        if (memory_word[i] !== new_word)
+          fail($sformatf("%s: port %0d memory holds 0x%08h after OKAY, expected the new 0x%08h", name, i,
+                         memory_word[i], new_word));
+    end else begin
+      for (int i = 0; i < 4; i++)
+        if (memory_word[i] !== old_word && memory_word[i] !== new_word)
+          fail($sformatf("%s: port %0d memory holds 0x%08h, expected the old 0x%08h or the new 0x%08h", name, i,
+                         memory_word[i], old_word, new_word));
+    end
+    if (resp !== RESP_OKAY && resp !== RESP_SLVERR && !write_cut)
+      fail($sformatf("%s: write response %0d without an AXI reset", name, resp));
+
+    // Reads
+    // The ready signals rise at the earliest on the first AXI edge after the ninth core edge
+    // that samples the pin high, edge R + 7, and the handshake follows one AXI edge later.
+    if (wait_edge >= 0 && wait_edge <= top_release + 9)
+      fail($sformatf("%s: the waiting read was taken at R%s", name, signed_text(wait_edge - top_release)));
+    if (wait_resp !== 2'bxx && (wait_resp !== RESP_OKAY || wait_word !== new_word))
+      fail($sformatf("%s: the waiting read returns 0x%08h with response %0d, expected 0x%08h", name, wait_word,
+                     wait_resp, new_word));
+    if (first_resp !== RESP_OKAY || first_word !== memory_word[0])
+      fail($sformatf("%s: the first read after the AXI reset returns 0x%08h with response %0d, port 0 holds 0x%08h",
+                     name, first_word, first_resp, memory_word[0]));
+
+    // Every other word of every port
+    // A changed word is loaded again, so that the next case can show the same fault.
+    any_changed = 0;
+    for (int i = 0; i < 4; i++) begin
+      changed = 0;
+      first_changed = -1;
+      for (int word = 0; word < 1024; word++)
+        if (word != WORD && peek(i, word) !== expected[i][word]) begin
+          changed++;
+          if (first_changed < 0)
+            first_changed = word;
+        end
+      if (changed != 0)
+        fail($sformatf("%s: port %0d word %0d changed from 0x%08h to 0x%08h, %s", name, i, first_changed,
+                       expected[i][first_changed], peek(i, first_changed), changed == 1 ?
+                       "the only other word that changed" : $sformatf("the first of %0d other words that changed",
+                       changed)));
+      for (int word = 0; word < 1024; word++)
+        expected[i][word] = peek(i, word);
+      if (changed != 0)
+        any_changed = 1;
+    end
+    if (any_changed)
+      preload();
+
+    // Case line
+    unique case (kind)
+      AFTER_RELEASE: line = $sformatf("case after release offset %0d skew %2s low %0d issue %s reset R%s:", offset,
+                                      signed_text(skew), low_cycles,
+                                      issue_edge % 2 == axi_parity ? "on AXI edge " : "off AXI edge",
+                                      padded(signed_text(axi_edge - top_release), 3));
+      TOGETHER:      line = $sformatf("case together at W%s low %2d, core reset W%s, AXI reset W%s:",
+                                      signed_text(offset - 2), low_cycles, signed_text(top_assert - write_edge),
+                                      signed_text(axi_assert - write_edge));
+      default:       line = $sformatf("case AXI reset alone at W%s:", padded(signed_text(axi_assert - write_edge), 3));
+    endcase
+    line = {line, " ", padded(response_text(resp), 6)};
+    for (int i = 0; i < 4; i++)
+      line = {line, $sformatf(" port%0d %s", i, word_text(memory_word[i], new_word, old_word))};
+    if (kind == AFTER_RELEASE && wait_edge < 0)
+      line = {line, ", waiting read cut before its handshake"};
+    else if (kind == AFTER_RELEASE)
+      line = {line, ", waiting read taken at R", signed_text(wait_edge - top_release),
+              wait_resp === 2'bxx ? " and cut" : {" with ", response_text(wait_resp)}};
+    if (macro_writes[0] == macro_writes[1] && macro_writes[0] == macro_writes[2] && macro_writes[0] == macro_writes[3])
+      line = {line, ", written at", macro_writes[0] == "" ? " no edge" : macro_writes[0]};
+    else
+      for (int i = 0; i < 4; i++)
+        line = {line, $sformatf(", port%0d written at%s", i, macro_writes[i] == "" ? " no edge" : macro_writes[i])};
+    line = {line, case_stuck ? ", a transfer hung" : "", errors == errors_before ? "" : "  MISMATCH"};
+    $display("%s", line);
+    if (errors != errors_before)
+      axi_case_errors++;
+  endtask
+
   // WATCHDOG
   initial begin
-    #(1000.0 * 1000.0);
-    fail("watchdog expired at 1000 us");
+    #(3000.0 * 1000.0);
+    fail("watchdog expired at 3000 us");
     finish_run();
   end
 
@@ -589,11 +920,42 @@ module asrc_coef_reset_tb;
             run_case(offset, skew, LOW_CYCLES[low], next_write, old_word, new_word, 32'h6B00_0000 | 32'(index));
             index++;
           end
+
+    // AXI RESET CASES
+    preload();
+    axi_cases = 0;
+    axi_case_errors = 0;
+    for (int low = 0; low < 2; low++)
+      for (int skew = -1; skew <= 1; skew++)
+        for (int offset = 3; offset <= 6; offset++)
+          for (int step = 0; step < AXI_STEPS; step++) begin
+            old_word = 32'h8ACE_0000 | 32'(index << 8) | 32'(index);
+            new_word = 32'h1357_2468 + 32'(index << 16) + 32'(index);
+            ordinary_load(old_word);
+            run_axi_case(AFTER_RELEASE, offset, skew, OWED_LOW_CYCLES[low], step, old_word, new_word);
+            index++;
+          end
+    for (int low = 0; low < 2; low++)
+      for (int offset = 2; offset <= LAST_OFFSET + 2; offset++) begin
+        old_word = 32'h8ACE_0000 | 32'(index << 8) | 32'(index);
+        new_word = 32'h1357_2468 + 32'(index << 16) + 32'(index);
+        ordinary_load(old_word);
+        run_axi_case(TOGETHER, offset, 0, LOW_CYCLES[low], 0, old_word, new_word);
+        index++;
+      end
+    for (int step = 0; step < AXI_STEPS; step++) begin
+      old_word = 32'h8ACE_0000 | 32'(index << 8) | 32'(index);
+      new_word = 32'h1357_2468 + 32'(index << 16) + 32'(index);
+      ordinary_load(old_word);
+      run_axi_case(ALONE, 0, 0, 0, step, old_word, new_word);
+      index++;
+    end
     ordinary_load(32'h5A5A_C3C3);
 
     $display("simulated %0.1f us", $realtime / 1000.0);
     $display("summary: %0d cases, %0d OKAY, %0d SLVERR, %0d with a mismatch; ordinary write and read %s", cases,
              okay_cases, slverr_cases, case_errors, ordinary_errors == 0 ? "passed" : "failed");
+    $display("summary: %0d AXI reset cases, %0d with a mismatch", axi_cases, axi_case_errors);
     finish_run();
   end
 
