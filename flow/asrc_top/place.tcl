@@ -10,10 +10,12 @@ set reports $::env(RESULTS)/reports
 file mkdir $reports
 
 # RESET TRUNKS
-# The clusters come from the scan stage's first placement.
+# The clusters come from the scan stage's first placement. A second level, if the setup
+# gives one, splits each trunk's net again, and any other net with as many reset pins.
 source flow/asrc_top/reset_trunks.tcl
-if {[llength $reset_trunks]} {
-  puts "RESET TRUNKS [build_reset_trunks {*}$reset_trunks] buffers"
+foreach {min_loads per_trunk master_name} $reset_trunks prefix {reset_trunk reset_branch} {
+  if {$min_loads eq ""} break
+  puts "RESET TRUNKS [build_reset_trunks $min_loads $per_trunk $master_name $prefix] buffers"
 }
 
 # GLOBAL PLACEMENT

@@ -3,8 +3,8 @@
 # about per_trunk of them, at the cluster's centre, and repair then buffers each cluster on
 # its own. Clusters are found by k-means over the placed registers, seeded along x. A trunk
 # buffer joins the region of its registers where they all share one, and is kept through the
-# repairs.
-proc build_reset_trunks {min_loads per_trunk master_name} {
+# repairs. The buffers and their nets are named by prefix and a number.
+proc build_reset_trunks {min_loads per_trunk master_name prefix} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set nets {}
@@ -68,8 +68,8 @@ proc build_reset_trunks {min_loads per_trunk master_name} {
 
     dict for {index group} $members {
       lassign [lindex $centres $index] cx cy
-      set buffer [odb::dbInst_create $block $master reset_trunk_$trunk]
-      set output [odb::dbNet_create $block reset_trunk_${trunk}_net]
+      set buffer [odb::dbInst_create $block $master ${prefix}_$trunk]
+      set output [odb::dbNet_create $block ${prefix}_${trunk}_net]
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $output
       foreach point $group {

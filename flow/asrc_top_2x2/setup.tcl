@@ -42,8 +42,10 @@ set shared_logic {
 set place_options {-routability_driven}
 # The core reset reaches some 3,900 registers over both rows and the west end. Buffered by
 # repair alone it reached the capture register through 65 buffers in a chain, and recovery
-# missed by 2.4 ns once the wires were extracted.
-set reset_trunks {400 200 sg13g2_buf_16}
+# missed by 2.4 ns once the wires were extracted. A trunk for each 200 registers still left
+# repair a net of 200 loads, which it once buffered as a chain of 39 along the west logic's
+# edge (recovery -0.46 ns), so a branch buffer for each 16 registers follows.
+set reset_trunks {400 200 sg13g2_buf_16 100 16 sg13g2_buf_8}
 
 # CLOCK TREE
 # Chosen one stage at a time, the chain at u_port2 left its port registers 0.056 ns after the
