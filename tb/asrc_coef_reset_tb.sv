@@ -50,19 +50,37 @@ module asrc_coef_reset_tb;
     master_reset_n <= master_stage;
   end
 
-  task automatic drop();
-    cut = 1;
-    @(negedge core_clk);
-    s_axi_awvalid = 0;
-    s_axi_wvalid = 0;
-    s_axi_bready = 0;
-    s_axi_arvalid = 0;
-    s_axi_rready = 0;
-  endtask
+  typedef enum {WRITE_REQUEST, WRITE_RESPONSE, READ_REQUEST, READ_RESPONSE} axi_handshake_t;
 
-  task automatic hung(string what);
-    fail($sformatf("%s: no answer within %0d core cycles", what, TIMEOUT));
-    stuck = 1;
+  function automatic bit handshake_seen(axi_handshake_t handshake);
+    unique case (handshake)
+      WRITE_REQUEST:  return s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
+      WRITE_RESPONSE: return s_axi_bvalid === 1'b1;
+      READ_REQUEST:   return s_axi_arready === 1'b1;
+      default:        return s_axi_rvalid === 1'b1;
+    endcase
+  endfunction
+
+  // Where the master's reset or the timeout comes before the handshake, every request is taken
+  // down at the next falling core edge and taken returns 0.
+  task automatic wait_handshake(axi_handshake_t handshake, longint since, string what, output bit taken);
+    taken = 0;
+    forever begin
+      @(posedge axi_clk);
+      if (handshake_seen(handshake)) begin
+        taken = 1;
+        return;
+      end
+      if (master_reset_n === 1'b0) begin
+        cut = 1;
+        break;
+      end
+      if (cycle > since + TIMEOUT) begin
+        fail($sformatf("%s: no answer within %0d core cycles", what, TIMEOUT));
+        stuck = 1;
+        break;
+      end
+    end
     @(negedge core_clk);
     s_axi_awvalid = 0;
     s_axi_wvalid = 0;
@@ -72,7 +90,7 @@ module asrc_coef_reset_tb;
   endtask
 
   task automatic axi_write(logic [15:0] addr, logic [31:0] data, output logic [1:0] resp);
-    longint start;
+    bit taken;
     resp = 'x;
     cut = 0;
     if (stuck)
@@ -83,45 +101,25 @@ module asrc_coef_reset_tb;
     s_axi_wstrb = 4'hF;
     s_axi_awvalid = 1;
     s_axi_wvalid = 1;
-    start = cycle;
-    forever begin
-      @(posedge axi_clk);
-      if (s_axi_awready === 1'b1 && s_axi_wready === 1'b1)
-        break;
-      if (master_reset_n === 1'b0) begin
-        drop();
-        return;
-      end
-      if (cycle > start + TIMEOUT) begin
-        hung($sformatf("write of 0x%08h to 0x%04h", data, addr));
-        return;
-      end
-    end
+    wait_handshake(WRITE_REQUEST, cycle, $sformatf("write of 0x%08h to 0x%04h", data, addr), taken);
+    if (!taken)
+      return;
     handshake_edge = cycle;
     @(negedge core_clk);
     s_axi_awvalid = 0;
     s_axi_wvalid = 0;
     s_axi_bready = 1;
-    forever begin
-      @(posedge axi_clk);
-      if (s_axi_bvalid === 1'b1)
-        break;
-      if (master_reset_n === 1'b0) begin
-        drop();
-        return;
-      end
-      if (cycle > handshake_edge + TIMEOUT) begin
-        hung($sformatf("response to the write of 0x%08h to 0x%04h", data, addr));
-        return;
-      end
-    end
+    wait_handshake(WRITE_RESPONSE, handshake_edge, $sformatf("response to the write of 0x%08h to 0x%04h", data, addr),
+                   taken);
+    if (!taken)
+      return;
     resp = s_axi_bresp;
     @(negedge core_clk);
     s_axi_bready = 0;
   endtask
 
   task automatic axi_read(logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp);
-    longint start;
+    bit taken;
     data = 'x;
     resp = 'x;
     cut = 0;
@@ -130,37 +128,16 @@ module asrc_coef_reset_tb;
     @(negedge core_clk);
     s_axi_araddr = addr;
     s_axi_arvalid = 1;
-    start = cycle;
-    forever begin
-      @(posedge axi_clk);
-      if (s_axi_arready === 1'b1)
-        break;
-      if (master_reset_n === 1'b0) begin
-        drop();
-        return;
-      end
-      if (cycle > start + TIMEOUT) begin
-        hung($sformatf("read of 0x%04h", addr));
-        return;
-      end
-    end
+    wait_handshake(READ_REQUEST, cycle, $sformatf("read of 0x%04h", addr), taken);
+    if (!taken)
+      return;
     handshake_edge = cycle;
     @(negedge core_clk);
     s_axi_arvalid = 0;
     s_axi_rready = 1;
-    forever begin
-      @(posedge axi_clk);
-      if (s_axi_rvalid === 1'b1)
-        break;
-      if (master_reset_n === 1'b0) begin
-        drop();
-        return;
-      end
-      if (cycle > handshake_edge + TIMEOUT) begin
-        hung($sformatf("response to the read of 0x%04h", addr));
-        return;
-      end
-    end
+    wait_handshake(READ_RESPONSE, handshake_edge, $sformatf("response to the read of 0x%04h", addr), taken);
+    if (!taken)
+      return;
     data = s_axi_rdata;
     resp = s_axi_rresp;
     @(negedge core_clk);
