@@ -50,3 +50,20 @@
   task automatic wait_cycles(int count);
     repeat (count) @(posedge core_clk);
   endtask
+
+  // TEST AND AXI PINS AT START
+  task automatic idle_test_and_axi_pins();
+    scan_in = '0;
+    scan_en = 0;
+    test_mode = 0;
+    bist_start = 0;
+    s_axi_awaddr = '0;
+    s_axi_awvalid = 0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_wvalid = 0;
+    s_axi_bready = 0;
+    s_axi_araddr = '0;
+    s_axi_arvalid = 0;
+    s_axi_rready = 0;
+  endtask

@@ -529,19 +529,7 @@ module asrc_config_tb;
       for (int j = 0; j < 8; j++)
         channel_edge[i][j] = -1000;
     end
-    scan_in = '0;
-    scan_en = 0;
-    test_mode = 0;
-    bist_start = 0;
-    s_axi_awaddr = '0;
-    s_axi_awvalid = 0;
-    s_axi_wdata = '0;
-    s_axi_wstrb = '0;
-    s_axi_wvalid = 0;
-    s_axi_bready = 0;
-    s_axi_araddr = '0;
-    s_axi_arvalid = 0;
-    s_axi_rready = 0;
+    idle_test_and_axi_pins();
     errors = 0;
     writes = 0;
     pin_cycles = 0;
