@@ -276,12 +276,14 @@ Conflicts:
        not the memories, the register file or each port's rate
      - ``up_ready`` low from the second core edge that samples ``core_rst_n`` low, rising at
        the earliest at the third core edge that samples it high, every ``portN_valid`` low,
-       no new AXI transfer accepted and one already accepted completed
+       no new AXI transfer accepted and one already accepted completed; a coefficient
+       write that got OKAY is written, if need be again after the reset
    * - ``axi_rst_n``
      - asserted and released on ``axi_clk``
      - the AXI slave and the register file, so ``PORT_ENABLE`` is 0 and every port stops
        after its filter pass in flight
-     - no AXI handshake or response, and a transfer in flight is lost
+     - no AXI handshake or response, and a transfer in flight is lost; after one that met a
+       core reset, software loads the coefficient it was writing again
    * - ``streamN_rst_n``
      - asserted at once, released on ``streamN_clk``
      - port N's stream domain, and its CTS fill count, remainder and value in the core
