@@ -83,8 +83,7 @@ address and data from the AXI registers and every partition is out of reset, the
 issued again, and no AXI transfer is accepted until that second write has had its four edges.
 The AXI registers cannot change meanwhile: the next handshake after an OKAY comes at the
 earliest seven core edges after I, and the core reset clears ready at once. Both registers are
-cleared by the AXI reset alone, so an AXI reset drops the owed write, which is then written in
-full or not at all.
+cleared by the AXI reset alone, so an AXI reset drops the owed write (section AXI resets).
 
 Outcome on commit 09b139a (``make coef-write-reset``): 108 cases, 72 OKAY, 36 SLVERR, no
 mismatch. Offsets 0 to 2 give SLVERR and leave the old word; offsets 3 to 8 give OKAY and the
@@ -93,17 +92,42 @@ memories are written again at the eighth core edge that samples the pin high (W+
 with the pin low for 10 cycles, W+13 to W+16 for 4). The sign-off testbench's runs are as in
 release 1.6, since nothing changes without a core reset.
 
-``make coef-write-reset-bad`` fails the test on two copies of the register file:
+``make coef-write-reset-bad`` fails the test on three copies of the register file. The
+figures are those of commit 2b0124a, with the AXI reset cases below:
 
 .. list-table::
    :header-rows: 1
 
    * - Copy
-     - Cases that fail
-   * - without the second write
-     - 48: offsets 3 to 6 at every skew, with the old word, and the next transfer hangs
+     - Core reset cases that fail (of 108)
+     - AXI reset cases that fail (of 168)
+   * - second write never issued (``write_again`` never set)
+     - 36: offsets 3 to 6, OKAY and the old word
+     - 54
    * - cut window one edge short (``write_wait`` [2:0])
      - 4: offset 6 with the partitions one edge ahead, OKAY and the old word
+     - 24
+   * - second write's strobe cleared by the core reset alone
+     - 0
+     - 12: zeros in word 0 of all four ports
+
+AXI resets
+----------
+
+A review of the mend, working cases edge by edge in simulation, found that the second write's
+issue edge can be an AXI edge, where the first write's never is (design review K2 to K4). An
+AXI reset just after it cleared the AXI registers, the slices reloaded the cleared address and
+data, and the second write put zeros into word 0 of every selected port. Since commit 1cc59d6
+the second write has a strobe register of its own (``write_again``), which either reset
+clears. An AXI reset before the second write drops it, since it clears the write's address
+and data, so a selected port may keep the old word (K3), which the interface now says.
+
+The testbench gained 168 cases: the AXI reset at each AXI edge from the core reset's release
+to after the second write, with the second write issued on and between AXI edges, both reset
+pins together, and the AXI reset alone from W to W+10. Every word of every port is compared
+with the memory models after each case, and only word 300 may change. On commit 2b0124a all
+276 cases pass. The bad target's third copy, with ``write_again`` on the core reset alone,
+fails 12 cases, each with zeros in word 0 of all four ports.
 
 The proof of the gated register file against release 1.4's now holds the core reset off
 during the four edges after a write's issue, since release 1.4 loses the write there. Without
@@ -123,6 +147,10 @@ copies after every core reset. None needs a change.
 
 What is open
 ------------
+
+The testbench moves all four partitions' resets together, so no case has one port with the
+new word and another with the old, which K3 allows. Between the second write's issue and its
+arrival the testbench accepts either word after an AXI reset, where the RTL gives the new one.
 
 The test cannot show that the hold-off on ``awready``, ``wready`` and ``arready`` is needed.
 Without it the first transfer after the reset still reaches the slices one core edge after
