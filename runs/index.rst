@@ -427,3 +427,14 @@ that figure.
      - -
      - -
      - :doc:`b3_coef_write_reset`
+   * - T6
+     - fe0cd64
+     - asrc_top_2x2
+     - the derivative laid out again on release 1.7's register file: D9 and D10 with one level of reset trunks, D9b and D11 with a second level of branch buffers; D11 signed off
+     - +0.854 (D11)
+     - 0
+     - +0.019 (D11)
+     - 0
+     - 0
+     - 372,077 (D11)
+     - :doc:`t6_derivative_relayout`

@@ -20,35 +20,35 @@ asrc_top,bench_bist_cycles,5164
 asrc_top,bench_cycles,113281
 asrc_top,bench_latency_cycles,289
 asrc_top,bench_missed_frames,0
-asrc_top,cell_area_um2,376245
+asrc_top,cell_area_um2,376319
 asrc_top,core_area_um2,7.25508e+06
 asrc_top,die_area_um2,7.29996e+06
 asrc_top,excepted_endpoints,52
 asrc_top,exceptions,11
-asrc_top,hold_slack_ns,0.016191
+asrc_top,hold_slack_ns,0.008529
 asrc_top,max_delays_ns,8.68
-asrc_top,own_power_mw,4.79701
+asrc_top,own_power_mw,5.02721
 asrc_top,period_ns,8.68
-asrc_top,power_mw,36.5292
-asrc_top,setup_slack_ns,0.495525
-asrc_top,synth_cells,7846
-asrc_top,timed_endpoints,41341
-asrc_top,wire_length_um,3.04625e+06
+asrc_top,power_mw,36.7594
+asrc_top,setup_slack_ns,0.759441
+asrc_top,synth_cells,7882
+asrc_top,timed_endpoints,41413
+asrc_top,wire_length_um,3.01107e+06
 asrc_top_2x2,bench_bist_cycles,5164
 asrc_top_2x2,bench_cycles,113281
 asrc_top_2x2,bench_latency_cycles,289
 asrc_top_2x2,bench_missed_frames,0
-asrc_top_2x2,cell_area_um2,375425
+asrc_top_2x2,cell_area_um2,372077
 asrc_top_2x2,core_area_um2,7.255e+06
 asrc_top_2x2,die_area_um2,7.29753e+06
 asrc_top_2x2,excepted_endpoints,52
 asrc_top_2x2,exceptions,11
-asrc_top_2x2,hold_slack_ns,0.003906
+asrc_top_2x2,hold_slack_ns,0.01894
 asrc_top_2x2,max_delays_ns,8.68
-asrc_top_2x2,own_power_mw,4.6272
+asrc_top_2x2,own_power_mw,4.59872
 asrc_top_2x2,period_ns,8.68
-asrc_top_2x2,power_mw,36.3594
-asrc_top_2x2,setup_slack_ns,0.353523
-asrc_top_2x2,synth_cells,7846
-asrc_top_2x2,timed_endpoints,41341
-asrc_top_2x2,wire_length_um,2.67516e+06
+asrc_top_2x2,power_mw,36.3309
+asrc_top_2x2,setup_slack_ns,0.853563
+asrc_top_2x2,synth_cells,7882
+asrc_top_2x2,timed_endpoints,41413
+asrc_top_2x2,wire_length_um,2.57522e+06
