@@ -382,6 +382,29 @@ module asrc_coef_reset_tb;
     return result;
   endfunction
 
+  // The four ports' words in a case line.
+  function automatic string ports_text(logic [31:0] words [4], logic [31:0] new_word, logic [31:0] old_word);
+    string text;
+    text = "";
+    for (int i = 0; i < 4; i++)
+      text = {text, $sformatf(" port%0d %s", i, word_text(words[i], new_word, old_word))};
+    return text;
+  endfunction
+
+  // The end of a case line: the edges at which the memories took the word, a hang and a
+  // mismatch.
+  function automatic string writes_text(bit hung, bit mismatch);
+    string text;
+    if (macro_writes[0] == macro_writes[1] && macro_writes[0] == macro_writes[2] && macro_writes[0] == macro_writes[3])
+      text = {", written at", macro_writes[0] == "" ? " no edge" : macro_writes[0]};
+    else begin
+      text = "";
+      for (int i = 0; i < 4; i++)
+        text = {text, $sformatf(", port%0d written at%s", i, macro_writes[i] == "" ? " no edge" : macro_writes[i])};
+    end
+    return {text, hung ? ", a transfer hung" : "", mismatch ? "  MISMATCH" : ""};
+  endfunction
+
   task automatic run_case(int offset, int skew, int low_cycles, bit next_write, logic [31:0] old_word,
                           logic [31:0] new_word, logic [31:0] next_word);
     longint      pin_edge;
@@ -512,20 +535,14 @@ module asrc_coef_reset_tb;
     // Case line
     line = $sformatf("case offset %0d skew %2s low %2d then %s: %s", offset, signed_text(skew), low_cycles,
                      padded(next_write ? "write" : "read", 5), padded(response_text(resp), 6));
-    for (int i = 0; i < 4; i++)
-      line = {line, $sformatf(" port%0d %s", i, word_text(memory_word[i], new_word, old_word))};
+    line = {line, ports_text(memory_word, new_word, old_word)};
     if (next_write)
       line = {line, ", next write at W", signed_text(next_edge - write_edge), " ", response_text(next_resp), next_memory_word[0] === next_word && next_memory_word[1] ===
               next_word && next_memory_word[2] === next_word && next_memory_word[3] === next_word ? " written" :
               " not written everywhere"};
     line = {line, ", reset W", signed_text(top_assert - write_edge), " at the top, W", signed_text(port_assert[0] -
                                                                                          write_edge), " at the ports"};
-    if (macro_writes[0] == macro_writes[1] && macro_writes[0] == macro_writes[2] && macro_writes[0] == macro_writes[3])
-      line = {line, ", written at", macro_writes[0] == "" ? " no edge" : macro_writes[0]};
-    else
-      for (int i = 0; i < 4; i++)
-        line = {line, $sformatf(", port%0d written at%s", i, macro_writes[i] == "" ? " no edge" : macro_writes[i])};
-    line = {line, case_stuck ? ", a transfer hung" : "", errors == errors_before ? "" : "  MISMATCH"};
+    line = {line, writes_text(case_stuck, errors != errors_before)};
     $display("%s", line);
     if (errors != errors_before)
       case_errors++;
@@ -804,19 +821,13 @@ module asrc_coef_reset_tb;
       default:       line = $sformatf("case AXI reset alone at W%s:", padded(signed_text(axi_assert - write_edge), 3));
     endcase
     line = {line, " ", padded(response_text(resp), 6)};
-    for (int i = 0; i < 4; i++)
-      line = {line, $sformatf(" port%0d %s", i, word_text(memory_word[i], new_word, old_word))};
+    line = {line, ports_text(memory_word, new_word, old_word)};
     if (kind == AFTER_RELEASE && wait_edge < 0)
       line = {line, ", waiting read cut before its handshake"};
     else if (kind == AFTER_RELEASE)
       line = {line, ", waiting read taken at R", signed_text(wait_edge - top_release),
               wait_resp === 2'bxx ? " and cut" : {" with ", response_text(wait_resp)}};
-    if (macro_writes[0] == macro_writes[1] && macro_writes[0] == macro_writes[2] && macro_writes[0] == macro_writes[3])
-      line = {line, ", written at", macro_writes[0] == "" ? " no edge" : macro_writes[0]};
-    else
-      for (int i = 0; i < 4; i++)
-        line = {line, $sformatf(", port%0d written at%s", i, macro_writes[i] == "" ? " no edge" : macro_writes[i])};
-    line = {line, case_stuck ? ", a transfer hung" : "", errors == errors_before ? "" : "  MISMATCH"};
+    line = {line, writes_text(case_stuck, errors != errors_before)};
     $display("%s", line);
     if (errors != errors_before)
       axi_case_errors++;
