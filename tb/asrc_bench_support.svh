@@ -67,3 +67,20 @@
     s_axi_arvalid = 0;
     s_axi_rready = 0;
   endtask
+
+  // RESET RELEASE
+  // The core and AXI resets rise together at a falling core edge after 6 core cycles, and
+  // each stream reset at a falling edge of its own clock, port by port.
+  task automatic release_core_and_axi_resets();
+    wait_cycles(6);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    axi_rst_n = 1;
+  endtask
+
+  task automatic release_stream_resets();
+    for (int i = 0; i < 4; i++) begin
+      @(negedge stream_clk[i]);
+      stream_rst_n[i] = 1;
+    end
+  endtask

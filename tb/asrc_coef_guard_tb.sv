@@ -327,10 +327,7 @@ module asrc_coef_guard_tb;
     source_due = 0;
 
     // RESET AND CONFIGURATION
-    wait_cycles(6);
-    @(negedge core_clk);
-    core_rst_n = 1;
-    axi_rst_n = 1;
+    release_core_and_axi_resets();
     wait_cycles(8);
     for (int i = 0; i < 4; i++) begin
       write_expect(port_reg(i, OFFSET_RATE_INC), 32'($rtoi(192000.0 * STREAM_PERIOD[i] * 1.0e-9 * 4294967296.0 + 0.5)));
@@ -340,10 +337,7 @@ module asrc_coef_guard_tb;
         write_expect(channel_reg(i, j), {12'd0, 4'(SELECT[i][j]), GAIN[i][j]});
     end
     load_flat();
-    for (int i = 0; i < 4; i++) begin
-      @(negedge stream_clk[i]);
-      stream_rst_n[i] = 1;
-    end
+    release_stream_resets();
     wait_cycles(20);
 
     // TRAFFIC WITH LOADS AT THE PARTITION PINS

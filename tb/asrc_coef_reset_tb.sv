@@ -870,14 +870,8 @@ module asrc_coef_reset_tb;
     case_open = 0;
 
     // RESET
-    wait_cycles(6);
-    @(negedge core_clk);
-    core_rst_n = 1;
-    axi_rst_n = 1;
-    for (int i = 0; i < 4; i++) begin
-      @(negedge stream_clk[i]);
-      stream_rst_n[i] = 1;
-    end
+    release_core_and_axi_resets();
+    release_stream_resets();
     wait_cycles(20);
     @(negedge core_clk);
     axi_parity = axi_clk === 1'b0 ? cycle % 2 : (cycle + 1) % 2;

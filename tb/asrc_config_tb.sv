@@ -543,14 +543,8 @@ module asrc_config_tb;
 
     // RESET
     // The pins show the registers' reset values once the copies have settled.
-    wait_cycles(6);
-    @(negedge core_clk);
-    core_rst_n = 1;
-    axi_rst_n = 1;
-    for (int i = 0; i < 4; i++) begin
-      @(negedge stream_clk[i]);
-      stream_rst_n[i] = 1;
-    end
+    release_core_and_axi_resets();
+    release_stream_resets();
     wait_cycles(8);
     @(negedge core_clk);
     pins_checked = 1;
