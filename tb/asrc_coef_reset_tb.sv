@@ -382,6 +382,21 @@ module asrc_coef_reset_tb;
     return result;
   endfunction
 
+  // The core reset edges that the probes saw against those that the case placed: the top's
+  // synchronized reset asserted at W + offset for low_cycles edges, and each partition's skew
+  // edges after it.
+  function automatic void check_core_reset_edges(string name, int offset, int skew, int low_cycles);
+    if (top_assert - write_edge != offset)
+      fail($sformatf("%s: the top's core reset asserted at W%s", name, signed_text(top_assert - write_edge)));
+    if (top_release - top_assert != low_cycles)
+      fail($sformatf("%s: the top's core reset held for %0d edges", name, top_release - top_assert));
+    for (int i = 0; i < 4; i++)
+      if (port_assert[i] - top_assert != skew || port_release[i] - top_release != skew)
+        fail($sformatf("%s: port %0d reset from W%s to W%s, the top's from W%s to W%s", name, i,
+                       signed_text(port_assert[i] - write_edge), signed_text(port_release[i] - write_edge),
+                       signed_text(top_assert - write_edge), signed_text(top_release - write_edge)));
+  endfunction
+
   // The four ports' words in a case line.
   function automatic string ports_text(logic [31:0] words [4], logic [31:0] new_word, logic [31:0] old_word);
     string text;
@@ -475,15 +490,7 @@ module asrc_coef_reset_tb;
     case_open = 0;
 
     // Reset edges seen at the probes
-    if (top_assert - write_edge != offset)
-      fail($sformatf("%s: the top's reset asserted at W%s", name, signed_text(top_assert - write_edge)));
-    if (top_release - top_assert != low_cycles)
-      fail($sformatf("%s: the top's reset held for %0d edges", name, top_release - top_assert));
-    for (int i = 0; i < 4; i++)
-      if (port_assert[i] - top_assert != skew || port_release[i] - top_release != skew)
-        fail($sformatf("%s: port %0d reset from W%s to W%s, the top's from W%s to W%s", name, i,
-                       signed_text(port_assert[i] - write_edge), signed_text(port_release[i] - write_edge),
-                       signed_text(top_assert - write_edge), signed_text(top_release - write_edge)));
+    check_core_reset_edges(name, offset, skew, low_cycles);
 
     // Words in every port, over AXI and in the models
     for (int i = 0; i < 4; i++) begin
@@ -726,15 +733,7 @@ module asrc_coef_reset_tb;
       fail($sformatf("%s: the top's AXI reset asserted at W%s, placed at W%s", name,
                      signed_text(axi_assert - write_edge), signed_text(axi_edge - write_edge)));
     if (core_fall >= 0) begin
-      if (top_assert - write_edge != offset)
-        fail($sformatf("%s: the top's core reset asserted at W%s", name, signed_text(top_assert - write_edge)));
-      if (top_release - top_assert != low_cycles)
-        fail($sformatf("%s: the top's core reset held for %0d edges", name, top_release - top_assert));
-      for (int i = 0; i < 4; i++)
-        if (port_assert[i] - top_assert != skew || port_release[i] - top_release != skew)
-          fail($sformatf("%s: port %0d reset from W%s to W%s, the top's from W%s to W%s", name, i,
-                         signed_text(port_assert[i] - write_edge), signed_text(port_release[i] - write_edge),
-                         signed_text(top_assert - write_edge), signed_text(top_release - write_edge)));
+      check_core_reset_edges(name, offset, skew, low_cycles);
     end else if (top_assert != -1) begin
       fail($sformatf("%s: the top's core reset asserted at W%s", name, signed_text(top_assert - write_edge)));
     end
