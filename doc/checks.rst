@@ -599,10 +599,13 @@ memory-proofs`` runs all of them, in CI. Run record M2 gives each proof's assump
      - the gate's enable inverted
    * - ``proof-coef-write``
      - a coefficient load never meets a filter read, so the even write enable without its
-       read term equals the design's
+       read term equals the design's, for loads that come as ``proof-coef-regs`` shows
      - ``sts_idle`` ignores a pass in flight
    * - ``proof-coef-regs``
-     - the register file loads a partition only three cycles after its idle status
+     - the register file loads a partition only three cycles after its idle status, or, for
+       the second write after a core reset, with its reset low at one of the last 5 core
+       edges and the port's enable low at each of the last 6; from power-up with both resets
+       low, the AXI clock at half the core clock, each reset released at an edge of its clock
      - the load check without the idle bits
    * - ``proof-stamp-ring``
      - the N/CTS generator and BIST collar with the ring address stepping from ``a`` to
@@ -1044,8 +1047,10 @@ where 0x10, 0x100 and 0x10000 were expected). Each run takes 1 to 2 s.
 Coefficient loads against filter reads
 --------------------------------------
 
-The register file sends a coefficient load only to a port that is disabled and idle
-(design review case R1, proved by ``proof-coef-write`` and ``proof-coef-regs``), so no
+The register file sends a coefficient load only to a port that is disabled and idle, or,
+as the second write after a core reset, to a port that the reset left with no pass in flight
+and that stayed disabled (design review case R1, proved by ``proof-coef-write`` and
+``proof-coef-regs``), so no
 top-level run brings a load into a filter pass. The partition also drops a load that meets
 a coefficient read of its own, by the read term in each memory's write enable. Sign-off
 judges the partition at its pins, where such a load can come, and partition mutant 19 of
@@ -1166,8 +1171,9 @@ swaps ``core_clk`` and ``axi_clk``, which lie on the west edge in the derivative
 The first run was on the derivative's first routed layout (D1 of run record T5), from its
 slack run. Flat timing failed there on the core reset's recovery (-3.506 ns) and the delay
 simulation at the slow corner on a slice register during the first reset, both caused by
-that layout's reset tree. On layout D8, from its record sign-off run at commit 25cfa7f,
-``make own-checks-2x2`` passed every check, and every bad case failed as it should:
+that layout's reset tree. On layout D11 of run record T6, in release 1.7's release run (run
+R12), ``make own-checks-2x2`` passed every check, and ``make own-checks-bad-2x2`` on the same
+build failed every bad case as it should:
 
 .. list-table::
    :header-rows: 1
@@ -1177,26 +1183,26 @@ that layout's reset tree. On layout D8, from its record sign-off run at commit 2
      - Figures
    * - flat timing
      - PASS
-     - setup +0.383 ns (in2reg, func, slow), hold +0.015 ns (in2reg, shift, fast), R8 hold
-       +0.050 ns, R9 read +1.462 ns, E5 release +1.605 ns setup and +0.299 ns hold
+     - setup +0.857 ns (in2reg, func, slow), hold +0.019 ns (reg2reg, func, fast), R8 hold
+       +0.056 ns, R9 read +1.462 ns, E5 release +2.692 ns setup and +0.299 ns hold
    * - clock arrival
      - PASS
-     - largest offset +0.046 ns (``u_port2``, fast), AXI root -0.017 ns (slow) and
-       +0.001 ns (fast)
+     - largest offset +0.031 ns (``u_port3``, fast), AXI root -0.032 ns (slow) and
+       +0.006 ns (fast)
    * - partition budgets
      - PASS
-     - setup +2.044 ns (``out_ready``, ``u_port1``, func, slow), hold +0.050 ns (north
-       inputs, ``u_port1``, func, fast)
+     - setup +1.664 ns (test pins, ``u_port1``, func, slow), hold +0.056 ns (north inputs,
+       ``u_port3``, func, fast)
    * - scan shift
      - PASS
-     - top chains 0 to 3 of 985, 984, 985 and 984 flops and 4 to 15 of 1,492, 0.1% from
+     - top chains 0 to 3 of 987, 987, 987 and 986 flops and 4 to 15 of 1,492, 0.1% from
        their means at most
    * - time-base latency
      - PASS
      - 2 stages into every bit of all four partitions
    * - IR drop
      - PASS
-     - both levels together 0.079% on VDD and VSS, worst memory pin 0.001%
+     - both levels together 0.121% on VDD and 0.087% on VSS, worst memory pin 0.001%
    * - spare cells
      - PASS
      - 504 cells in 28 groups, as placed and fixed, all free
@@ -1208,16 +1214,15 @@ that layout's reset tree. On layout D8, from its record sign-off run at commit 2
      - BIST fail bits as planted; ``workload``, ``reset_core`` and ``tester``
    * - delay simulation
      - PASS
-     - outputs equal in all 61,844 compared cycles at slow and fast; 20 exits at 2 edges;
-       the AXI exit flip-flops' recovery at the fall of ``test_mode`` counted as expected
+     - outputs equal in all 61,844 compared cycles at slow and fast; 20 exits at 2 edges
 
 Last results
 ------------
 
-The last run of ``make own-checks`` was the one in release 1.5's release run (run R10),
-on the layouts that both levels' sign-off passed with ``--release``. ``make own-checks-bad``
-followed on the same build, and every bad case failed as it should; the hand-off's 18 SDC
-read-backs passed.
+The last run of ``make own-checks`` was the one in release 1.7's release run (run R12), on
+the layouts that all three levels' sign-off passed with ``--release``. ``make
+own-checks-bad`` followed on the same build, and every bad case failed as it should; the
+hand-off's 27 SDC read-backs passed.
 
 .. list-table::
    :header-rows: 1
@@ -1227,28 +1232,28 @@ read-backs passed.
      - Figures
    * - flat timing
      - PASS
-     - worst setup +0.273 ns (``u_port3``'s last scan flop to ``scan_out[15]``, func, slow),
-       worst register to register setup +0.646 ns (the top's core reset into the capture
-       registers), worst hold +0.026 ns (a slice's scan path, fast), R8 hold +0.051 ns, R9
-       read +1.462 ns, E5 release +0.717 ns setup and +0.299 ns hold
+     - worst setup +0.763 ns (the core reset's recovery at the BIST controller's
+       ``mbist_ren[0]``, func, slow), worst register to output setup +0.983 ns, worst hold
+       +0.003 ns (``s_axi_rdata[29]``'s register to its port, shift, fast), R8 hold
+       +0.086 ns, R9 read +1.462 ns, E5 release +1.033 ns setup and +0.299 ns hold
    * - clock arrival
      - PASS
-     - largest offset +0.047 ns (``u_port0``, fast), AXI root +0.002 ns (slow) and
-       +0.004 ns (fast)
+     - largest offset +0.032 ns (``u_port3``, fast), AXI root +0.002 ns (slow) and
+       -0.002 ns (fast)
    * - partition budgets
      - PASS
-     - setup +0.273 ns (test pins, ``u_port3``, func, slow), hold +0.051 ns (north inputs,
-       ``u_port1``, func, fast)
+     - setup +0.983 ns (test pins, ``u_port2``, func, slow), hold +0.086 ns (north inputs,
+       ``u_port0``, func, fast)
    * - scan shift
      - PASS
-     - partition chains of 1,492 flops, top chains 0 to 3 of 985, 984, 985 and 984 flops and
+     - partition chains of 1,492 flops, top chains 0 to 3 of 987, 987, 987 and 986 flops and
        4 to 15 of 1,492, each seen after exactly its length
    * - time-base latency
      - PASS
      - 2 stages into every bit of all four partitions, against at most 4
    * - IR drop
      - PASS
-     - both levels together 0.070% (VDD) and 0.062% (VSS), worst memory pin 0.001%
+     - both levels together 0.093% (VDD) and 0.080% (VSS), worst memory pin 0.001%
    * - spare cells
      - PASS
      - partition 288 cells in 16 groups, top 504 in 28, as placed and fixed, all free, lists
@@ -1263,7 +1268,8 @@ read-backs passed.
        expectation
    * - top blocks against release 1.4
      - PASS
-     - register file, capture and BIST controller proved by signal correspondence
+     - register file, capture and BIST controller proved by signal correspondence, with the
+       core reset held off for the four core edges after a coefficient write's issue
 
 Flat timing by class, worst slack in ns:
 
@@ -1280,45 +1286,45 @@ Flat timing by class, worst slack in ns:
    * - func, bist
      - slow
      - setup
-     - 0.646
+     - 0.763
      - 1.462
-     - 1.062
-     - 0.273
+     - 1.214
+     - 0.983
    * - func, bist
-     - slow
-     - hold
-     - 0.078
-     - 0.141
-     - 0.141
-     - 0.292
-   * - func, bist
-     - fast
-     - hold
-     - 0.026
-     - 0.034
-     - 0.047
-     - 0.105
-   * - shift
-     - slow
-     - setup
-     - 27.218
-     - 32.782
-     - 29.494
-     - 31.424
-   * - shift
      - slow
      - hold
      - 0.164
      - 0.141
-     - 0.143
-     - 0.290
+     - 0.136
+     - 0.288
+   * - func, bist
+     - fast
+     - hold
+     - 0.020
+     - 0.034
+     - 0.034
+     - 0.097
+   * - shift
+     - slow
+     - setup
+     - 28.292
+     - 32.782
+     - 29.819
+     - 31.550
+   * - shift
+     - slow
+     - hold
+     - 0.182
+     - 0.141
+     - 0.134
+     - 0.283
    * - shift
      - fast
      - hold
-     - 0.030
+     - 0.033
      - 0.034
-     - 0.031
-     - 0.098
+     - 0.039
+     - 0.003
 
 Mean clock arrival at each partition's port registers and at the top's facing registers,
 in ns:
@@ -1333,41 +1339,41 @@ in ns:
      - Offset
    * - ``u_port0``
      - slow
-     - 2.495
-     - 2.490
-     - -0.005
+     - 2.410
+     - 2.407
+     - -0.003
    * - ``u_port1``
      - slow
-     - 2.585
-     - 2.588
-     - +0.003
+     - 2.513
+     - 2.513
+     - +0.000
    * - ``u_port2``
      - slow
-     - 2.520
-     - 2.525
-     - +0.005
+     - 2.477
+     - 2.483
+     - +0.006
    * - ``u_port3``
      - slow
-     - 2.528
-     - 2.509
-     - -0.019
+     - 2.425
+     - 2.412
+     - -0.013
    * - ``u_port0``
      - fast
-     - 1.033
-     - 1.080
-     - +0.047
+     - 1.020
+     - 1.042
+     - +0.022
    * - ``u_port1``
      - fast
-     - 1.067
-     - 1.092
-     - +0.025
+     - 1.045
+     - 1.061
+     - +0.016
    * - ``u_port2``
      - fast
-     - 1.055
-     - 1.067
-     - +0.012
+     - 1.042
+     - 1.066
+     - +0.024
    * - ``u_port3``
      - fast
-     - 1.062
-     - 1.102
-     - +0.040
+     - 1.014
+     - 1.046
+     - +0.032

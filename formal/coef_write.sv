@@ -1,4 +1,5 @@
-// The partition without the filter read in its even coefficient write enable, loaded as the register file allows.
+// The partition without the filter read in its even coefficient write enable, loaded as the
+// register file allows.
 module coef_write (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -53,17 +54,27 @@ module coef_write (
   // A load is accepted only while the port reports idle (interface specification, sections
   // Coefficient load and readback, and Conflicts). The register file registers sts_idle,
   // decides, and drives coef_write two registers later, so the strobe comes three cycles
-  // after an idle report, as the coef_regs proof shows. No other input is constrained, so
-  // resets, BIST, scan and the port enable are free.
-  logic [2:0] idle_before;                  // sts_idle one, two and three cycles before
+  // after an idle report, as the coef_regs proof shows. A write that a core reset cut is
+  // issued again after the reset without a new idle report; the coef_regs proof shows that
+  // the register file's reset was then low at one of the last RECENT - 1 core edges and
+  // the port's enable low at each of the last RECENT. This partition's own reset lies within
+  // one edge of the register file's, so its reset was low at one of the last RECENT. No other
+  // input is constrained, so resets, BIST, scan and the port enable are free.
+  localparam int RECENT = 6;
+
+  logic [2:0]        idle_before;           // sts_idle one, two and three cycles before
+  logic [RECENT-1:0] reset_before;          // core reset low at the last RECENT edges
+  logic [RECENT-1:0] enable_before;         // cfg_enable at the last RECENT edges
 
   always_ff @(posedge core_clk) begin
     idle_before <= {idle_before[1:0], sts_idle};
+    reset_before <= {reset_before[RECENT-2:0], !partition.core_reset_n};
+    enable_before <= {enable_before[RECENT-2:0], cfg_enable};
   end
 
   always_comb begin
     if (coef_write) begin
-      assume (idle_before[2]);
+      assume (idle_before[2] || (reset_before != '0 && enable_before == '0));
     end
   end
 
