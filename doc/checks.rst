@@ -260,7 +260,7 @@ two-gate layout whose second gate reaches its diode only through Metal3, which t
 deck passes. It succeeds only if the check fails there, passes with the six markers
 listed, and fails again with one row removed. The target is not in CI or ``make signoff``,
 because the top takes over 20 minutes. On release 1.5's GDS (run R10) it found no marker at
-either level; on the top's layout before the diodes at partition pins it found the two nets
+either level, nor on release 1.7's two tops (run R12); on the top's layout before the diodes at partition pins it found the two nets
 that sign-off's antenna check failed, at ratios of 772 and 708.
 
 Rebuilds by content

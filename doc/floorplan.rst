@@ -297,7 +297,7 @@ pin side from its orientation.
 .. image:: images/asrc_top_2x2_routed.png
    :alt: Routed derivative layout asrc_top_2x2
 
-The routed derivative (2096.16 x 3481.38 um, layout D8 of run record T5): the mirrored north
+The routed derivative (2096.16 x 3481.38 um, layout D11 of run record T6): the mirrored north
 row above the strip, the south row below it, the port pins on the north and south edges and
 every other pin on the west edge. The picture comes from ``make picture-final-top-2x2``,
 reduced to 1,200 pixels high.
@@ -307,7 +307,7 @@ Outline
 
 The side margins, the channel between the columns and the two pin strips are 30.24 um, as
 in the row layout, so the die is 2 x 1002.72 + 3 x 30.24 = 2096.16 um wide and the channel
-stays within the 35 um of the specification. The strip takes the top's cells: 356,965 um2
+stays within the 35 um of the specification. The strip takes the top's cells: 357,837 um2
 with the scan flops and 15% for the tree and repairs fill 2088.48 um of strip at 41% when
 it is 111 rows (419.58 um) tall. The die is then 2096.16 x 3481.38 um (7,297,530 um2),
 and the die-area goal of 7,300,000 um2 leaves no further row (design review F3).
@@ -329,23 +329,25 @@ in the row layout: for the south row the facing registers from the row's edge up
 sides take 355.32 um and leave a band of 64.26 um in the middle. Two more regions hold the
 shared registers:
 
-* west logic, 3.84 to 152.16 um across the whole strip: the capture register and the
-  register file's decoder, 965 cells and 33,476 um2, beside their 389 pins, so that no pin
+* west logic, 3.84 to 155.04 um across the whole strip: the capture register and the
+  register file's decoder, 974 cells and 34,114 um2, beside their 389 pins, so that no pin
   net crosses the west column;
 * centre logic, 863.62 to 1190.78 um by 52.92 um at the strip's middle, between the two
-  columns' regions: the reset synchronizers, the time base and the BIST controller, 379 cells,
+  columns' regions: the reset synchronizers, the time base and the BIST controller, 378 cells,
   at equal distance from the four partitions.
 
 Each pin strip is a region that the port buffers join, so that no other cell is legalized
 there. Each of the two reset nets gets a ``sg13g2_buf_16`` for each cluster of about 200
-registers before placement, 14 for the core reset and 6 for the AXI reset, and repair buffers
-each cluster on its own. Run record T5 gives the attempts that led to these.
+registers before placement, 14 for the core reset and 6 for the AXI reset. Every net that
+then still drives 100 or more reset pins, each of those 20 trunks' nets among them, gets a
+``sg13g2_buf_8`` for each cluster of about 16 registers, 249 in all, so that repair is left
+no large reset net to buffer. Run records T5 and T6 give the attempts that led to these.
 
 Routed cuts
 ~~~~~~~~~~~
 
 The strip has 999 tracks each on Metal3 and Metal5 over its height, 1,998 in all. The routed
-nets across it (run record T5, layout D8):
+nets across it (run record T6, layout D11):
 
 .. list-table::
    :header-rows: 1
@@ -354,19 +356,19 @@ nets across it (run record T5, layout D8):
      - Nets
      - Share of the 1,998 tracks
    * - west logic's east edge, x = 160 um
-     - 1,673
-     - 84%
+     - 1,541
+     - 77%
    * - west column, x = 450 um
-     - 1,144
-     - 57%
+     - 1,108
+     - 55%
    * - channel, x = 1048 um
-     - 711
+     - 713
      - 36%
    * - east column, x = 1600 um
-     - 684
-     - 34%
+     - 691
+     - 35%
 
-The cut at the west logic's edge carries the 592 upstream and AXI pin nets, which reach the
+The cut at the west logic's edge carries the 600 upstream and AXI pin nets, which reach the
 port buffers just east of the region, and the broadcast and register buses that leave it.
 Global routing found no overflow at 21% of the resources, and detailed routing closed
 without violations.

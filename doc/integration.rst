@@ -11,10 +11,9 @@ Views
 
 Every view is rebuilt from the repository by make, and ``make handoff`` gathers them for
 both levels under ``build/handoff/asrc_port/`` and ``build/handoff/asrc_top/``, each with a
-``MANIFEST.txt`` that gives every file's size and sha256. Release 1.5 hands over each
-level's own layout, made by the targets below from the release's RTL and scripts. It
-supersedes every view of release 1.4, whose ECO variants were made in metal from release
-1.3's layouts. The files are copies, so a later rebuild of a level leaves the package as its
+``MANIFEST.txt`` that gives every file's size and sha256. Release 1.7 hands over each
+level's own layout, made by the targets below from the release's RTL and scripts: new
+layouts of both tops, and the partition of release 1.5, which rebuilds bit for bit. The files are copies, so a later rebuild of a level leaves the package as its
 manifest lists it. Nothing below is committed except the pin order.
 
 .. list-table::
@@ -207,8 +206,9 @@ Clocks and resets at the boundary
 ---------------------------------
 
 Each level has its own core clock tree, and the top's tree is balanced to the partition's
-insertion delay (Liffey-ASRC floorplan, clocking and power, section Clocking). The sign-off
-runs of the final layouts give these mean clock arrivals, in ns from each level's clock pin:
+insertion delay (Liffey-ASRC floorplan, clocking and power, section Clocking). Timing on
+sign-off's extraction of the final layouts gives these mean clock arrivals, in ns from each
+level's clock pin:
 
 .. list-table::
    :header-rows: 1
@@ -231,17 +231,19 @@ runs of the final layouts give these mean clock arrivals, in ns from each level'
      - 0.414
    * - ``asrc_top``
      - ``core_clk``, the top's own registers
-     - 2.534
-     - 1.056
+     - 2.458
+     - 1.032
    * - ``asrc_top``
      - ``axi_clk``, AXI slave and register file
-     - 2.558
-     - 1.106
+     - 2.419
+     - 0.981
 
-The figures are those of the record runs of release 1.5 (run R10), and the top's leave out
-the partitions' registers. Timed flat, ``core_clk`` must reach each partition's port
+The partition's figures are those of release 1.5's layout (run R10), which releases 1.6 and
+1.7 place unchanged. The top's are those of release 1.7's row layout (run R12), taken in
+flat timing on sign-off's extraction, and leave out the partitions' registers and the spare
+cells. Timed flat, ``core_clk`` must reach each partition's port
 registers and the top's facing registers above it within 0.050 ns of each other at both
-corners. The own clock-arrival check found them within 0.047 ns (Liffey-ASRC checks beyond
+corners. The own clock-arrival check found them within 0.032 ns (Liffey-ASRC checks beyond
 sign-off, section Last results). Each stream clock gets one buffer at the top on its way to its
 partition.
 
@@ -254,9 +256,9 @@ from the mux's test input, which carries ``core_clk``, and the functional input 
 of the tree's path to the test input, with the same buffers and about the same wires, so
 that both inputs stay close at both corners (Liffey-ASRC floorplan, clocking and power,
 section Clocking). The clock balance rounds then trim that copy on extracted wires. In the
-record runs of R10 the AXI registers are clocked 0.024 ns (slow) and 0.050 ns (fast) later
-than the top's core registers on average, and the own clock-arrival check finds the mux's
-two inputs within 0.004 ns of each other. In shift mode the AXI domain runs on ``core_clk``
+row layout of release 1.7 (run R12) the AXI registers are clocked 0.039 ns (slow) and
+0.051 ns (fast) earlier than the top's core registers on average, and the own clock-arrival
+check finds the mux's two inputs within 0.002 ns of each other. In shift mode the AXI domain runs on ``core_clk``
 and ``axi_clk`` is unused.
 
 Each reset may be asserted alone while the other domains run. What it does is specified in
@@ -338,8 +340,9 @@ activity of the testbench's ``workload`` run on the final netlist (four ports at
 983 us), simulated without cell delays, so glitch power is left out. The top counts each
 partition at the figure of the partition's own run. The memories' share rests on the kit's
 SRAM views and is an estimate, and so is every total that holds it. Release 1.5 gates the
-clocks of both levels (Liffey-ASRC specification, section Clock gating), and the figures of
-release 1.4 (run R9) and release 1.5 (the record runs of run R10) are, in mW:
+clocks of both levels (Liffey-ASRC specification, section Clock gating). The figures of
+release 1.4 (run R9), release 1.5 (the record runs of run R10) and release 1.7's row layout
+(run R12) are, in mW, and the partition of release 1.7 is release 1.5's:
 
 .. list-table::
    :header-rows: 1
@@ -379,8 +382,16 @@ release 1.4 (run R9) and release 1.5 (the record runs of run R10) are, in mW:
      - 2.57
      - 0.13
      - 31.73 (four partitions)
+   * - ``asrc_top`` with its partitions
+     - 1.7
+     - 36.76
+     - 2.13
+     - 2.77
+     - 0.13
+     - 31.73 (four partitions)
 
-The top's own share, its total less the four partitions, is 4.80 mW against 22.41 mW in
+The top's own share, its total less the four partitions, is 5.03 mW in release 1.7's row
+layout and 4.60 mW in its derivative, against 4.80 mW in release 1.5 and 22.41 mW in
 release 1.4. Leakage is under 0.01 mW at each level and is counted in the classes. The
 workload runs three of the stream clocks at 20 to 54 ns, slower than the 13.333 ns at which
 the func mode signs them off, so the stream domains' share is low against a 75 MHz stream.
@@ -389,7 +400,7 @@ Test
 ----
 
 There are sixteen scan chains, shifted at 25 MHz with ``test_mode`` and ``scan_en`` high.
-Chains 0 to 3 belong to the top and hold 985, 984, 985 and 984 flops, and chains ``4 + 3N``
+Chains 0 to 3 belong to the top and hold 987, 987, 987 and 986 flops, and chains ``4 + 3N``
 to ``6 + 3N`` belong to partition N and hold 1,492 flops each. Every chain ends on a
 flip-flop of the core clock. ``test_mode`` switches the AXI and stream domains onto
 ``core_clk`` and passes every reset pin straight to its domain, so the tester holds all
@@ -432,9 +443,9 @@ group and every output is open, and the tie cells are in neither column. Both fi
 generated from the final layouts by ``make spare-list``, and the ``spare-cells`` check
 fails when the layout and the committed lists differ.
 
-Every spare cell of release 1.5 is free. Release 1.4 used 8 cells of the partition and 7 of
-the top, from the groups beside the reset synchronizers, for the test-mode exit, which
-release 1.5 has in the RTL.
+Every spare cell of releases 1.5 to 1.7 is free. Release 1.4 used 8 cells of the partition
+and 7 of the top, from the groups beside the reset synchronizers, for the test-mode exit,
+which release 1.5 has in the RTL.
 
 * Names begin with ``spare_`` and the group, then the cell: ``spare_grid_C_R_*`` on the
   regular grid, ``spare_core_reset_N_*``, ``spare_stream_reset_N_*`` (partition) and
@@ -459,11 +470,11 @@ TopMetal1 or TopMetal2 or their vias that differs from the release. It writes th
 database, DEF and netlist. The partition's change is made once and serves all four
 placements.
 
-Release 1.5 has no change list. Release 1.4's lists, patches, ECO configurations and the
+Releases 1.5 to 1.7 have no change list. Release 1.4's lists, patches, ECO configurations and the
 targets that built its variants are gone with them, and release 1.4 is rebuilt from its own
 commit (3a5add9). The stage stays ready for the next fix, which brings its change list, its
 views and an ECO sign-off configuration with a ``[frozen]`` table, as release 1.4 did. Its
-stops (``make eco-stops``) run on release 1.5's partition layout (Liffey-ASRC checks beyond
+stops (``make eco-stops``) run on the released partition layout (Liffey-ASRC checks beyond
 sign-off, section ECO stage).
 
 Derivative layout
@@ -514,6 +525,24 @@ south edge, and partitions at most 35 um apart. Its rows stand 419.58 um apart a
 strip that holds the top's logic, which the die-area goal holds to 111 rows. The channel
 between its columns is 30.24 um.
 
+Release 1.7 against release 1.6
+-------------------------------
+
+Release 1.7 changes the register file at the top, so that a coefficient write that gets
+OKAY is in the memories even when a core reset cuts it (interface specification, section
+Conflicts, "AXI during a core reset"). Without a core reset nothing changes at the pins.
+With one, a write answered OKAY that the reset may have cut is issued again, and
+``awready``, ``wready`` and ``arready`` stay low until the first AXI edge after the ninth
+core edge that samples ``core_rst_n`` high, where release 1.6 let them rise after the third.
+Software need not write such a word again, unless an AXI reset met the owed write (section
+Clocks and resets at the boundary).
+
+Both tops are laid out anew, so every view of ``asrc_top`` and ``asrc_top_2x2`` is new and
+supersedes release 1.6's. The dies, every pin with its edge, layer and place, and the
+committed pin orders are release 1.6's. The partition is release 1.5's, with the same GDS
+and views. The top's scan chains hold 987, 987, 987 and 986 flops against release 1.6's
+985, 984, 985 and 984, so a tester program needs release 1.7's chain lengths and patterns.
+
 Release 1.5 against release 1.4
 -------------------------------
 
@@ -533,7 +562,7 @@ partition's chains keep 1,492 flops each. Every spare cell is free again.
 What was run
 ------------
 
-The Liffey-ASRC sign-off note says what was run for release 1.5, on which commit, with what
+The Liffey-ASRC sign-off note says what was run for each release, on which commit, with what
 result, and what was not run or not judged. The run records give every run, and the
 pending list beside the testbench (``tb/pending``) holds every check that is not passing,
 with its figure.

@@ -13,6 +13,11 @@ full.
      - Commit
      - Run
      - Main change
+   * - 1.7
+     - ``2887d25``
+     - R12
+     - a coefficient write cut by a core reset after its OKAY issued again after the reset;
+       both top layouts new, release 1.5's partition unchanged
    * - 1.6
      - ``3690ca4``
      - R11
@@ -42,6 +47,40 @@ full.
      - ``f6d4262``
      - R3
      - first release
+
+Release 1.7
+-----------
+
+Commit ``2887d25``, signed off in run R12. A coefficient write that gets OKAY must reach the
+memories of every port that ``COEF_CTRL`` selects, since the core reset keeps memory
+contents. Release 1.6 answered the write at the core edge that issued it, and a core reset
+that asserted in the next three edges dropped it (run record B3). The register file now
+remembers a write that a core reset may have cut and issues it again two core edges after
+the reset ends, and no AXI transfer is accepted until that second write has reached the
+memories. A second strobe register, which either reset clears, issues it, so an AXI reset
+drops the owed write rather than writing the cleared address and data. The interface
+specification (section Conflicts) gives both outcomes. Nothing changes without a core
+reset, and the sign-off testbench's runs are release 1.6's.
+
+The register file is in the top, so both top layouts are built anew from release 1.6's
+floorplans, and the partition is release 1.5's, rebuilt with run R10's GDS. The
+derivative's first layout of this RTL missed the core reset's recovery, and it now buffers
+its reset trunks in a second level (run record T6). Against release 1.6:
+
+- row top: setup +0.759 ns against +0.496 ns, hold +0.009 ns against +0.016 ns (shift, the
+  ``up_mask`` input into the capture register), power 36.76 mW against 36.53 mW, the top's
+  own share 5.03 mW against 4.80 mW, cell area 376,319 um2 against 376,245 um2
+- derivative: setup +0.854 ns against +0.354 ns, hold +0.019 ns against +0.004 ns, power
+  36.33 mW against 36.36 mW, own share 4.60 mW against 4.63 mW, cell area 372,077 um2
+  against 375,425 um2
+- synthesis: 7,882 cells for the top against 7,846, and 3,951 flip-flops against 3,942, spares
+  aside; the top's scan chains hold 987, 987, 987 and 986 flops
+- a new own test in CI, ``make coef-write-reset``, applies the core reset 0 to 8 core edges
+  after a coefficient write's handshake and the AXI reset around the second write, 276
+  cases, and fails on three copies of the register file (``make coef-write-reset-bad``)
+- the specification, interface specification and integration notes state five behaviours
+  as the RTL has them and close twenty gaps, among them the minimum low time of
+  ``core_rst_n`` (4 core cycles) and the latency for every lane count
 
 Release 1.6
 -----------

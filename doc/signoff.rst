@@ -38,6 +38,42 @@ empty build folder (run R11), gave SIGNOFF PASS at all three levels (30, 31 and 
 passed), the own checks, hand-off and simulations passed, and the three GDS carry the
 record build's SHA-256, those of the partition and the row top being run R10's.
 
+Release 1.7 changes the top's register file (run record B3), so both top layouts are built
+anew from its netlist; the partition is release 1.5's and rebuilds with run R10's GDS. The
+record runs (``signoff run --record`` of all three configurations on one build of commit
+a13a289) gave SIGNOFF PASS at each level with 30 checks passed, and commit b808d31 records
+the tops' figures; the partition's repeated run R10's. The release run, ``make signoff
+SIGNOFF_FLAGS=--release`` from a fresh clone of commit 2887d25 with an empty build folder and
+an empty home folder (run R12), gave SIGNOFF PASS at all three levels (30, 31 and 31 checks
+passed), the own checks, hand-off and simulations passed, and the three GDS carry the record
+build's SHA-256. The checks and their item counts are those of the table below at both tops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (release 1.7, run R12)
+     - ``asrc_top`` (row)
+     - ``asrc_top_2x2``
+   * - setup, worst of every mode at the slow corner
+     - +0.759 ns (the core reset's recovery at the BIST controller)
+     - +0.854 ns
+   * - hold, worst of every mode and corner
+     - +0.009 ns (shift, the ``up_mask`` input into the capture register), +0.020 ns in
+       func and bist
+     - +0.019 ns (func and bist), +0.037 ns in shift
+   * - power on the workload, the top's own share
+     - 36.76 mW, 5.03 mW
+     - 36.33 mW, 4.60 mW
+   * - synthesized cells, cell area
+     - 7,882 (the top's own), 376,319 um2
+     - 7,882, 372,077 um2
+   * - static IR drop, worst rail
+     - 0.073%
+     - 0.101%
+   * - mutation check, default draw and control draw caught
+     - 29 of 30, 19 of 20 (survivors as in run R10)
+     - 29 of 30, 19 of 20
+
 Goals
 -----
 
@@ -253,11 +289,12 @@ What the sign-off command did not judge, as its own notes say:
 Own checks
 ----------
 
-``make own-checks`` ran on the layouts and sign-off runs of the record runs. The note
-Liffey-ASRC checks beyond sign-off gives each check's rule and bad case. The tests of the
-clock gates, the configuration pins, BIST after an idle period, the resets alone and the
-test-mode exit in every domain, and the mutant proofs, run on the RTL in CI with their bad
-cases.
+``make own-checks`` ran on the row layout and the sign-off runs of release 1.7's release run
+(run R12); the table gives its figures. The note Liffey-ASRC checks beyond sign-off gives
+each check's rule and bad case, and the derivative's figures. The tests of the clock gates,
+the configuration pins, BIST after an idle period, the resets alone, the test-mode exit in
+every domain and the coefficient writes through a core reset, and the mutant proofs, run on
+the RTL in CI with their bad cases.
 
 .. list-table::
    :header-rows: 1
@@ -267,28 +304,29 @@ cases.
      - Figures
    * - flat timing (``flat-timing``)
      - PASS
-     - every class, mode and corner; worst setup +0.273 ns (``u_port3``'s last scan flop to
-       ``scan_out[15]``, func, slow), worst hold +0.026 ns (a slice's scan path, fast), R8
-       hold +0.051 ns, R9 read +1.462 ns, E5 release by the second exit flip-flops
-       +0.717 ns setup (func, slow) and +0.299 ns hold (func, fast)
+     - every class, mode and corner; worst setup +0.763 ns (the core reset's recovery at
+       the BIST controller, func, slow), worst hold +0.003 ns (``s_axi_rdata[29]``'s
+       register to its port, shift, fast), R8 hold +0.086 ns, R9 read +1.462 ns, E5
+       release by the second exit flip-flops +1.033 ns setup (func, slow) and +0.299 ns hold
+       (func, fast)
    * - clock arrival (``clock-arrival``)
      - PASS
-     - largest offset +0.047 ns (``u_port0``, fast), AXI root +0.002 ns (slow) and
-       +0.004 ns (fast), limit 0.050 ns
+     - largest offset +0.032 ns (``u_port3``, fast), AXI root +0.002 ns (slow) and
+       -0.002 ns (fast), limit 0.050 ns
    * - partition budgets (``partition-budgets``)
      - PASS
-     - worst setup +0.273 ns (test pins, ``u_port3``, func, slow), worst hold +0.051 ns
-       (north inputs, ``u_port1``, func, fast)
+     - worst setup +0.983 ns (test pins, ``u_port2``, func, slow), worst hold +0.086 ns
+       (north inputs, ``u_port0``, func, fast)
    * - scan shift (``scan-shift``)
      - PASS
-     - partition 3 x 1,492 flops, top 985, 984, 985, 984 and 12 x 1,492, each shifted after
+     - partition 3 x 1,492 flops, top 987, 987, 987, 986 and 12 x 1,492, each shifted after
        exactly its length
    * - time-base latency (``timebase-latency``)
      - PASS
      - 2 stages into all four partitions, at most 4
    * - IR drop per memory and level (``ir-per-macro``)
      - PASS
-     - both levels 0.070% (VDD) and 0.062% (VSS), worst memory pin 0.001%
+     - both levels 0.093% (VDD) and 0.080% (VSS), worst memory pin 0.001%
    * - spare cells (``spare-cells``)
      - PASS
      - partition 288 cells in 16 groups, top 504 in 28, each as placed, fixed and free, the
@@ -306,10 +344,10 @@ cases.
      - register file, capture and BIST controller equal to release 1.4's at every output
        from reset, proved by signal correspondence
 
-The hand-off package with its SDC read-backs (``make handoff``), the four-state testbench
-and the BIST fault on the RTL (``make sim-four-state test-bist-fault``), which ``make
-signoff`` runs after the own checks, and the bad cases (``make own-checks-bad``) were not
-run on this build. Their last runs are release 1.4's (run R9).
+The same release run built the hand-off package with its 27 SDC read-backs (``make
+handoff``) and ran the four-state testbench and the BIST fault on the RTL (``make
+sim-four-state test-bist-fault``), which all passed. The bad cases (``make own-checks-bad
+own-checks-bad-2x2``) ran on the same build afterwards (run record R12).
 
 Estimates
 ---------
@@ -323,9 +361,10 @@ the BIST fault tests use a memory model of our own with one stuck cell.
 Not run
 -------
 
-* The delay simulation (``make delay-sim``) is not part of ``make signoff``. Run record G2
-  gives its last recorded run, on release 1.4's netlists at slow and fast only, without
-  the OCV derate, with every fall of ``test_mode`` at least 15 ns before the next core edge.
+* The row layout's delay simulation (``make delay-sim``) is not part of ``make signoff``;
+  the derivative's is, in ``make own-checks-2x2``. Both ran on release 1.7's netlists (run
+  record R12), at slow and fast only, without the OCV derate, with every fall of
+  ``test_mode`` at least 15 ns before the next core edge.
 * No ATPG or fault coverage for scan. The scan shift simulation shows every chain shifts.
   With ``scan_en`` on every gate's test enable, scan clocks every register and tests no
   gate's functional enable. A gate held open can pass every functional test, as the output

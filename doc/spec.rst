@@ -28,7 +28,7 @@ Levels and units
    * - ``asrc_top``
      - the block
      - 12,500
-     - 7,846
+     - 7,882
      - none
    * - ``asrc_port``
      - ``u_port0`` to ``u_port3``
@@ -36,9 +36,9 @@ Levels and units
      - 16,052 each
      - 5 each, 20 in all
 
-The synthesized counts are those of the record runs of release 1.5 (run R10), with two MAC
-lanes and the clock gates. Release 1.4 (run R9) had 17,799 and 10,005, with the hold muxes
-that the gates replace. The top's estimate was high. Its size is taken as synthesized, and
+The synthesized counts are those of release 1.7 (run R12; the partition's as in run R10),
+with two MAC lanes and the clock gates. Release 1.4 (run R9) had 17,799 and 10,005, with the
+hold muxes that the gates replace. The top's estimate was high. Its size is taken as synthesized, and
 no logic is added to reach the estimate.
 
 The partition contains these units:

@@ -134,6 +134,24 @@ during the four edges after a write's issue, since release 1.4 loses the write t
 the hold-off it gives ``COUNTEREXAMPLE on g_equal[2].equal_coef_write at step 14``; with it the
 proof closes by signal correspondence in 97 s.
 
+The coefficient load proofs
+---------------------------
+
+CI on commit 2887d25 failed ``proof-coef-regs``, which shows that the register file loads a
+partition only three cycles after the partition reports idle, since the second write
+leaves without a new idle report. Its first counterexample also began with an owed write
+in a state that no AXI reset had cleared, and its second let both free clocks and a core
+reset pulse between two core edges bring a ``COEF_CTRL`` write in before the reset, which
+the register file's 2:1 clocks rule out. The harness now starts where both resets are low
+together, runs the AXI clock at half the core clock with rising edges aligned, and releases
+each reset at an edge of its clock. Its property allows the second write: the register
+file's reset low at one of the last 5 core edges and the port's enable low at each of the
+last 6. With 4 and 5 the proof fails, with 5 and 6 it passes in 8 s. ``proof-coef-write``
+assumes the same of the partition's own reset over 6 edges, one more for the skew between
+the two synchronizers, and passes in 18 s; the partition's reset clears any pass in flight,
+and a pass starts only on an instant while the port is enabled. Both bad cases still fail
+with a counterexample (commit 7df5e18).
+
 Other commands
 --------------
 

@@ -438,3 +438,14 @@ that figure.
      - 0
      - 372,077 (D11)
      - :doc:`t6_derivative_relayout`
+   * - R12
+     - 2887d25
+     - all three
+     - clean rebuild of release 1.7 to GDS, release sign-off of the partition, the row top and the derivative, own checks of all three, hand-off, both tops' delay simulations, strict antenna deck on both tops (release 1.7)
+     - +0.759 (asrc_top)
+     - 0
+     - +0.009 (asrc_top)
+     - 0
+     - 0
+     - 376,319 (asrc_top)
+     - :doc:`r12_release`
