@@ -2,9 +2,11 @@
 # Each proof builds its model with Yosys and runs PDR from ABC in its own build folder. A
 # proof target passes only when PDR, or the signal correspondence ahead of it, proves the
 # property, and its bad case only when PDR finds a counterexample; an undecided run or an
-# error fails both.
+# error fails both. PDR has 30 minutes: in CI the proofs share the machine with sign-off's
+# mutant runs, and proof-update-strobe, 93 s on an idle machine, once ended undecided there
+# after 600 s.
 FORMAL := $(BUILD)/formal
-FORMAL_SECONDS := 600
+FORMAL_SECONDS := 1800
 FORMAL_RTL = $(addprefix $(CURDIR)/,$(PORT_RTL))
 FORMAL_CELLS := $(CURDIR)/formal/cells.sv
 FORMAL_CHECK := read_aiger model.aig; fold; strash; scorr; dc2; scorr; print_stats; pdr -T $(FORMAL_SECONDS)
