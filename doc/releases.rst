@@ -14,7 +14,7 @@ full.
      - Run
      - Main change
    * - 1.7
-     - ``2887d25``
+     - ``7df5e18``
      - R12
      - a coefficient write cut by a core reset after its OKAY issued again after the reset;
        both top layouts new, release 1.5's partition unchanged
@@ -51,7 +51,10 @@ full.
 Release 1.7
 -----------
 
-Commit ``2887d25``, signed off in run R12. A coefficient write that gets OKAY must reach the
+Commit ``7df5e18``, signed off in run R12, which ran on commit ``2887d25``: the commits
+between change only the own testbenches' shared code and the harnesses of
+``proof-coef-regs`` and ``proof-coef-write``, none of which ``make signoff`` reads, and CI
+failed ``proof-coef-regs`` at ``2887d25`` (run record B3). A coefficient write that gets OKAY must reach the
 memories of every port that ``COEF_CTRL`` selects, since the core reset keeps memory
 contents. Release 1.6 answered the write at the core edge that issued it, and a core reset
 that asserted in the next three edges dropped it (run record B3). The register file now

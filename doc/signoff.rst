@@ -44,7 +44,8 @@ record runs (``signoff run --record`` of all three configurations on one build o
 a13a289) gave SIGNOFF PASS at each level with 30 checks passed, and commit b808d31 records
 the tops' figures; the partition's repeated run R10's. The release run, ``make signoff
 SIGNOFF_FLAGS=--release`` from a fresh clone of commit 2887d25 with an empty build folder and
-an empty home folder (run R12), gave SIGNOFF PASS at all three levels (30, 31 and 31 checks
+an empty home folder (run R12; release 1.7 is commit 7df5e18, whose changes since 2887d25
+``make signoff`` does not read), gave SIGNOFF PASS at all three levels (30, 31 and 31 checks
 passed), the own checks, hand-off and simulations passed, and the three GDS carry the record
 build's SHA-256. The checks and their item counts are those of the table below at both tops.
 

@@ -8,7 +8,10 @@ that order, ran the own checks of the partition and both tops, built the hand-of
 of all three and ran the four-state and BIST fault simulations. Before it, ``signoff run
 --record`` of the three configurations ran on one build of commit a13a289: the partition
 repeated its R10 figures, and both tops' figures went into ``runs/signoff.csv`` (commit
-b808d31). The release run's GDS carry the SHA-256 of the record build (first 16 digits):
+b808d31). Release 1.7 is commit 7df5e18: the commits after 2887d25 change the own testbenches'
+shared code, the harnesses of ``proof-coef-regs`` and ``proof-coef-write`` and documents,
+none of which ``make signoff`` reads, since CI at 2887d25 failed ``proof-coef-regs`` (run
+record B3). The release run's GDS carry the SHA-256 of the record build (first 16 digits):
 
 .. list-table::
    :header-rows: 1

@@ -15,13 +15,16 @@ reduced to 1,200 pixels.
 
 ## Status
 
-Release 1.7 is commit `2887d25` (run R12). It mends a coefficient write that a core reset
+Release 1.7 is commit `7df5e18` (run R12). It mends a coefficient write that a core reset
 cut after its OKAY: the register file now issues such a write again once the reset ends
 (interface specification, section Conflicts, "AXI during a core reset"; run record B3), and
 both top layouts are built anew from that RTL, the derivative with a second level of reset
 buffers (run record T6). One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
 gives SIGNOFF PASS for the partition, the row top and the derivative, the own checks of all
-three pass, and the hand-off package builds. The partition rebuilds with run R10's GDS
+three pass, and the hand-off package builds. Run R12 ran on commit `2887d25`; the commits
+up to `7df5e18` change only code that four own testbenches share and two proof harnesses,
+which `make signoff` does not read, so that CI passes, which it did not at `2887d25` (run
+record B3, section The coefficient load proofs). The partition rebuilds with run R10's GDS
 SHA-256: release 1.5's partition of commit `778cc27` is unchanged, and the tops of release
 1.7 place it. Nothing is pending. Later commits change documents, and code that four own
 testbenches share, with every line of their logs unchanged.
@@ -182,9 +185,9 @@ Known weaknesses, none failing a check:
   reset at an edge of its clock, as the interface specification gives them; with both
   clocks free it fails, since the second write after a core reset then can meet a
   `COEF_CTRL` write that the 2:1 clocks rule out (run record B3).
-- The formal proofs give PDR 600 s each. `proof-update-strobe` takes about 93 s on an idle
-  machine, and ended undecided once in a CI run that shared the machine with a layout run;
-  an undecided proof fails CI, as it must.
+- The formal proofs give PDR 1,800 s each. `proof-update-strobe` takes about 93 s on an
+  idle machine, and ended undecided after 600 s, the earlier limit, in one CI run that
+  shared the machine with a layout run; an undecided proof fails CI, as it must.
 - Other draws, untuned (run record M3, release 1.3): four of the eight missed the whole
   draw's bar of 26 then; they were not drawn again for this release.
 - Sign-off simulates each memory macro as the kit's behavioural core inside the project's
