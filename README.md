@@ -21,13 +21,13 @@ cut after its OKAY: the register file now issues such a write again once the res
 both top layouts are built anew from that RTL, the derivative with a second level of reset
 buffers (run record T6). One `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
 gives SIGNOFF PASS for the partition, the row top and the derivative, the own checks of all
-three pass, and the hand-off package builds. Run R12 ran on commit `2887d25`; the commits
+three pass, and the hand-off package builds. Run R12 ran on commit `2887d25`. The commits
 up to `7df5e18` change only code that four own testbenches share and two proof harnesses,
-which `make signoff` does not read, so that CI passes, which it did not at `2887d25` (run
-record B3, section The coefficient load proofs). The partition rebuilds with run R10's GDS
+which `make signoff` does not read; the harnesses changed because CI failed
+`proof-coef-regs` at `2887d25` (run record B3, section The coefficient load proofs). The partition rebuilds with run R10's GDS
 SHA-256: release 1.5's partition of commit `778cc27` is unchanged, and the tops of release
-1.7 place it. Nothing is pending. Later commits change documents, and code that four own
-testbenches share, with every line of their logs unchanged.
+1.7 place it. Nothing is pending. Later commits change documents and the formal proofs'
+time limit.
 
 The table gives the row top and the partition. The partition's figures come from run R10,
 repeated by runs R11 and R12, and the row top's from run R12, unless a row names another
