@@ -183,8 +183,9 @@ Known weaknesses, none failing a check:
   record B3). The testbench is locked.
 - `proof-coef-regs` runs the AXI clock at exactly half the core clock and releases each
   reset at an edge of its clock, as the interface specification gives them; with both
-  clocks free it fails, since the second write after a core reset then can meet a
-  `COEF_CTRL` write that the 2:1 clocks rule out (run record B3).
+  clocks free and a core reset released between two core edges it fails, since the second
+  write after the reset then meets a `COEF_CTRL` write that the 2:1 clocks rule out (run
+  record B3).
 - The formal proofs give PDR 1,800 s each. `proof-update-strobe` takes about 93 s on an
   idle machine, and ended undecided after 600 s, the earlier limit, in one CI run that
   shared the machine with a layout run; an undecided proof fails CI, as it must.
