@@ -163,6 +163,10 @@ On the same build
 * ``make picture-final-top`` and ``make picture-final-top TOP_LEVEL=asrc_top_2x2``: the
   pictures in the README and the floorplan note.
 
+CI from fresh clones with an empty home folder: at commit 2887d25 it failed after 1,739 s on
+``proof-coef-regs`` (run record B3, section The coefficient load proofs); at commit 7df5e18
+it exited 0 after 2,046 s, with ``proof-update-strobe`` proved by PDR in 66 s.
+
 Not run
 -------
 
