@@ -211,8 +211,10 @@ Known weaknesses, none failing a check:
   instance against the locked testbench's, the AXI tasks of the BIST-idle and
   configuration testbenches, which the coefficient guard testbench repeats, the match against
   the unswapped patterns in the scan insertion and the floorplan checks, the two port starts
-  of the `tester` run, and the derivative's floorplan preamble and its power grid's supply and
-  partition-grid lines beside the row layout's.
+  of the `tester` run, the derivative's floorplan preamble and its power grid's supply and
+  partition-grid lines beside the row layout's, and the coefficient reset testbench's
+  probe of each port's coefficient macros, one line for each partition instance, since
+  their names cannot be indexed.
 
 ## Building
 
