@@ -165,7 +165,9 @@ On the same build
 
 CI from fresh clones with an empty home folder: at commit 2887d25 it failed after 1,739 s on
 ``proof-coef-regs`` (run record B3, section The coefficient load proofs); at commit 7df5e18
-it exited 0 after 2,046 s, with ``proof-update-strobe`` proved by PDR in 66 s.
+it exited 0 after 2,046 s, with ``proof-update-strobe`` proved by PDR in 66 s; at commit
+e2aba2a, with PDR's limit raised to 1,800 s, it exited 0 after 2,031 s, the slowest proof
+taking 233 s.
 
 Not run
 -------
